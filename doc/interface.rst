@@ -1,0 +1,180 @@
+Interface
+=========
+
+This page lists what you see at the ports and registers of ``mig_engine`` and
+``mig_slice``, with the outcome wherever two requests can meet on one address
+or resource. The function behind them is in the specification.
+
+Engine ports
+------------
+
+=====================  ====  =========  ==============================================
+Port                   Dir   Clock      Function
+=====================  ====  =========  ==============================================
+``clk_core``           in    -          core clock, 120 MHz
+``clk_acq``            in    -          acquisition clock, 40 MHz, asynchronous
+``rst_core_n``         in    async      core reset, active low
+``rst_acq_n``          in    async      acquisition reset, active low
+``rst_axi_n``          in    async      register-port reset, active low
+``acq_valid``          in    clk_acq    beat valid
+``acq_ready``          out   clk_acq    beat accepted when both are high
+``acq_data[127:0]``    in    clk_acq    eight samples, sample ``8b + i`` in bits ``16i+15:16i``
+``acq_first``          in    clk_acq    first beat of a frame
+``acq_last``           in    clk_acq    last beat of an angle
+``img_valid``          out   clk_core   image beat valid
+``img_ready``          in    clk_core   image beat accepted when both are high
+``img_data[63:0]``     out   clk_core   two pixels, word format of the specification
+``img_last``           out   clk_core   last beat of the image
+``clk_axi``            out   -          ``clk_core`` divided by two, forwarded
+``axi_rst_n``          out   clk_axi    reset for the register-port master
+``axi_awvalid``        in    clk_axi    AXI4-Lite write address channel
+``axi_awready``        out   clk_axi
+``axi_awaddr[11:0]``   in    clk_axi
+``axi_wvalid``         in    clk_axi    write data channel
+``axi_wready``         out   clk_axi
+``axi_wdata[31:0]``    in    clk_axi
+``axi_wstrb[3:0]``     in    clk_axi
+``axi_bvalid``         out   clk_axi    write response channel
+``axi_bready``         in    clk_axi
+``axi_bresp[1:0]``     out   clk_axi
+``axi_arvalid``        in    clk_axi    read address channel
+``axi_arready``        out   clk_axi
+``axi_araddr[11:0]``   in    clk_axi
+``axi_rvalid``         out   clk_axi    read data channel
+``axi_rready``         in    clk_axi
+``axi_rdata[31:0]``    out   clk_axi
+``axi_rresp[1:0]``     out   clk_axi
+``axi_irq``            out   clk_axi    level, ``IRQ_STATUS & IRQ_ENABLE`` not zero
+``scan_en``            in    -          scan shift enable
+``test_mode``          in    -          test clocks and reset bypass
+``scan_in[19:0]``      in    clk_core   chains 0 to 15 through the slices, 16 to 19 the top's
+``scan_out[19:0]``     out   clk_core
+=====================  ====  =========  ==============================================
+
+Slice ports
+-----------
+
+All slice ports are on ``clk_core``. Every output is driven by a register and
+every input is captured by a register at the slice edge.
+
+=========================  ====  ==================================================
+Port                       Dir   Function
+=========================  ====  ==================================================
+``clk_core``               in    core clock
+``rst_core_n``             in    synchronized core reset, active low
+``scan_en``                in    scan shift enable
+``test_mode``              in    test mode
+``scan_in[3:0]``           in    four scan chains
+``scan_out[3:0]``          out
+``slice_id[1:0]``          in    quadrant number, tied at the top
+``ctl_run``                in    frame in progress; opens the slice's root clock gate
+``ctl_valid``              in    one-cycle command strobe
+``ctl_op[2:0]``            in    command, table below
+``ctl_first``              in    first angle of the frame (``LOAD_TT``, ``INTERP``)
+``ctl_array``              in    ``TURN`` on the working (0) or accumulator (1) banks
+``ctl_coef_a[15:0]``       in    Stolt coefficient ``coef_a``, Q8.8
+``ctl_coef_b[15:0]``       in    Stolt coefficient ``coef_b``, Q8.8
+``ctl_phase0[15:0]``       in    phase at source bin 0
+``ctl_phase_step[15:0]``   in    phase step per source bin
+``ctl_scale[6:0]``         in    stage scaling mask for ``KZ_INV`` (bits 6:0) or ``X_INV`` (bits 5:0)
+``ctl_done``               out   one-cycle strobe when the command has finished
+``xm_req_valid``           out   master request (reads only)
+``xm_req_slice[1:0]``      out   target slice
+``xm_req_bank[1:0]``       out   target bank ``{array, bank}``
+``xm_req_addr[8:0]``       out   target SRAM address
+``xm_rsp_valid``           in    read data returned
+``xm_rsp_data[63:0]``      in
+``xs_req_valid``           in    slave request
+``xs_req_write``           in    write (load) or read
+``xs_req_bank[1:0]``       in    ``{array, bank}``
+``xs_req_addr[8:0]``       in    SRAM address
+``xs_req_data[63:0]``      in    write data
+``xs_rsp_valid``           out   read data valid, four cycles after ``xs_req_*``
+``xs_rsp_data[63:0]``      out
+=========================  ====  ==================================================
+
+Commands
+~~~~~~~~
+
+=====  ===========  ===================================================================
+Code   Command      Action
+=====  ===========  ===================================================================
+0      ``ABORT``    stop ``LOAD_TT``, drop the load buffer, finish in-flight writes, done
+1      ``LOAD_TT``  take load writes and run the time transform as lines land
+2      ``TURN``     turn the banks that ``ctl_array`` selects, all slices in one cycle
+3      ``ELEM``     forward element transform on the working banks
+4      ``INTERP``   interpolate the working banks into the accumulator
+5      ``KZ_INV``   inverse transform of each accumulator line
+6      ``X_INV``    inverse transform of each accumulator column
+=====  ===========  ===================================================================
+
+The sequencer sends a command only while the slice is idle, to all four
+slices in the same cycle, and waits for all four ``ctl_done`` strobes. The
+parameters are held with ``ctl_valid`` only; the slice keeps its own copy.
+``ABORT`` in an idle slice gives ``ctl_done`` at once. Code 7 is not used and
+is ignored.
+
+Registers
+---------
+
+The register file is on ``clk_axi``. Addresses are byte addresses; only
+aligned 32-bit accesses are defined. Unmapped addresses read as zero and
+ignore writes. Every response is OKAY.
+
+=============  ===============  ====  =========  =================================================
+Offset         Name             Type  Reset      Fields
+=============  ===============  ====  =========  =================================================
+0x000          ``CTRL``         RW    0x00000000 ``[0]`` ENABLE, ``[7:4]`` ANGLES (angles per frame minus one)
+0x004          ``SCALE``        RW    0x00001FFF ``[6:0]`` KZ_INV stage scaling, ``[12:7]`` X_INV stage scaling
+0x008          ``STATUS``       RO    0x00000000 ``[0]`` BUSY, ``[1]`` ABORT (cleared with IRQ_STATUS[1]), ``[23:8]`` FRAMES done
+0x00C          ``IRQ_STATUS``   W1C   0x00000000 ``[0]`` frame done, ``[1]`` frame aborted
+0x010          ``IRQ_ENABLE``   RW    0x00000000 ``[1:0]``
+0x014          ``ID``           RO    0x4D494701 constant
+0x100 + 8n     ``STOLT[n]``     RW    0x00000000 ``[15:0]`` coef_a, ``[31:16]`` coef_b, for angle ``n`` = 0 to 15
+0x104 + 8n     ``PHASE[n]``     RW    0x00000000 ``[15:0]`` phase0, ``[31:16]`` phase_step
+=============  ===============  ====  =========  =================================================
+
+Write strobes select bytes. ``STATUS.FRAMES`` counts done frames modulo
+65,536 and survives a core reset.
+
+Where requests meet
+-------------------
+
+=====================================================  ==========================================================
+Case                                                   Outcome
+=====================================================  ==========================================================
+AXI read and write of one register accepted together   the read returns the value before the write
+Write to ``IRQ_STATUS`` in the cycle an event sets it  the event wins; the bit stays set
+AXI write to ``CTRL`` or ``SCALE`` during a frame      takes effect at the next frame start
+AXI write to an angle entry during a frame             takes effect at that entry's next angle start
+Write and address channels                             a write is accepted when address and data are both valid,
+                                                       and only while no write response is pending
+Two crossbar requests to one slave port in one cycle   never scheduled; an assertion fails
+A local and a remote access to one bank in one cycle   never scheduled; the SRAM wrapper's assertion fails
+FIFO full                                              ``acq_ready`` low; the beat waits at the front end
+FIFO empty                                             the distributor waits; the slices idle or transform
+Image back-pressure                                    the image reader stops issuing reads while its 16-entry
+                                                       buffer could overflow; no beat is lost or repeated
+Beat with ``acq_first`` while a frame runs             the running frame is aborted, and that beat starts the next
+                                                       frame once the engine is idle
+=====================================================  ==========================================================
+
+Reset of one domain alone
+-------------------------
+
+=================  ==================================================================================
+Reset              Effect
+=================  ==================================================================================
+``rst_core_n``     the frame in progress is aborted, both FIFO pointers are cleared, ``acq_ready`` is
+                   low until both FIFO sides are out of reset, the register file keeps its contents
+                   and sets ``STATUS.ABORT`` if a frame was running; ``clk_axi`` keeps running
+``rst_acq_n``      both FIFO pointers are cleared, the frame in progress is aborted and
+                   ``STATUS.ABORT`` is set; the core drops beats until one carries ``acq_first``
+``rst_axi_n``      every register returns to its reset value, ``clk_axi`` stops low, the frame in
+                   progress is aborted (``ENABLE`` is clear afterwards); ``axi_rst_n`` rises 16
+                   ``clk_axi`` cycles after the divider restarts
+=================  ==================================================================================
+
+Every reset must be held low for at least 400 ns. No port accepts a transfer
+while the logic behind it is in reset: ``acq_ready``, ``img_valid``,
+``axi_awready``, ``axi_wready`` and ``axi_arready`` are low.

@@ -1,0 +1,495 @@
+Plane-wave migration engine specification
+==========================================
+
+The engine forms one complex ultrasound image from a frame of 1 to 16
+plane-wave transmissions. For each transmit angle it takes 64 element records
+of 256 real 16-bit samples, transforms them along time and along the elements
+into a spectral tile of 64 lines by 128 complex bins, remaps every line along
+frequency with a Stolt interpolator and adds the result into an
+angle-compounded wavenumber tile. After the last angle of a frame the
+compounded tile is inverse-transformed in place and leaves the engine as 4,096
+beats of two complex pixels.
+
+The design has two levels. The top level ``mig_engine`` holds four copies of
+the hardened slice ``mig_slice`` (``u_slice0`` to ``u_slice3``), the crossbar,
+the sequencer, the acquisition FIFO and distributor, the image reader and the
+AXI4-Lite register file. The process is IHP SG13G2, and every slice holds four
+``RM_IHPSG13_1P_512x64_c2_bm_bist`` SRAMs. The ports and registers are listed
+in the interface description; this document gives the function, the
+arithmetic, the schedule and the physical plan. The bit-exact reference model
+in ``model/`` follows this document, and where the two differ this document
+wins and the model is wrong.
+
+Number formats
+--------------
+
+Every sample, spectral value and pixel is a complex number with 16-bit signed
+two's-complement real and imaginary parts. A 64-bit word holds two complex
+values:
+
+========  ===============================
+Bits      Field
+========  ===============================
+15:0      real part of the low value
+31:16     imaginary part of the low value
+47:32     real part of the high value
+63:48     imaginary part of the high value
+========  ===============================
+
+The following operators are used throughout.
+
+``rnd(x, n)``
+   ``floor((x + 2**(n-1)) / 2**n)`` for ``n > 0`` (round half up, computed as
+   an add and an arithmetic right shift), and ``x`` for ``n = 0``.
+
+``sat(x)``
+   ``x`` clamped to ``[-32768, 32767]``. Real and imaginary parts saturate
+   separately.
+
+``conj(z)``
+   ``(re, -im)``, computed at 17 bits, so that ``conj`` of ``-32768`` is
+   ``+32768`` until the next ``sat``.
+
+Twiddle factors
+~~~~~~~~~~~~~~~
+
+One table serves every transform and the interpolator. For ``k`` in 0 to 127,
+
+``C[k] = min(32767, floor(32768 * cos(2*pi*k/256) + 0.5))``
+``S[k] = min(32767, floor(32768 * sin(2*pi*k/256) + 0.5))``
+
+and ``W(k) = (C[k], -S[k])`` for ``k < 128`` and ``W(k) = (-C[k-128],
+S[k-128])`` for ``128 <= k < 256``. ``W(k)`` is ``exp(-2*pi*j*k/256)`` in Q1.15.
+The inverse transforms use ``conj(W(k))``.
+
+Complex product
+~~~~~~~~~~~~~~~
+
+``mul(z, w, n)`` for a 17-bit complex ``z`` and a twiddle ``w`` gives
+``(rnd(zr*wr - zi*wi, n), rnd(zr*wi + zi*wr, n))`` with the products and sums
+at full precision. Every use of the slice's complex multiplier is one
+``mul``.
+
+Data flow for one angle
+-----------------------
+
+========================  ==================================================  ===========
+Step                      Work                                                Slice op
+========================  ==================================================  ===========
+Load and time transform   2,048 beats arrive; element ``e`` goes to slice     ``LOAD_TT``
+                          ``e mod 4``; each slice transforms a line as soon
+                          as it has landed
+Corner turn               every slice exchanges 256 words with each other     ``TURN``
+                          slice
+Element transform         64-point transform across elements for 32 bins      ``ELEM``
+                          in each slice
+Turn back                 the same exchange again                             ``TURN``
+Interpolation             16 lines of 128 output bins into the accumulator    ``INTERP``
+========================  ==================================================  ===========
+
+After the last angle of a frame the tail runs ``KZ_INV``, ``TURN`` on the
+accumulator, ``X_INV`` and the image read-out.
+
+Time transform
+~~~~~~~~~~~~~~
+
+Element record ``e`` is 256 real samples ``x[0]`` to ``x[255]``. It is packed
+as 128 complex points ``z[n] = (x[2n], x[2n+1])``, and word ``w`` of the line
+(0 to 63) holds ``z[2w]`` low and ``z[2w+1]`` high. This is the order in which
+the samples arrive, so a beat of 128 bits is exactly words ``2b`` and
+``2b+1`` of its line.
+
+The 128-point complex transform is radix-2 decimation in frequency, in place,
+in seven stages ``s = 0`` to 6. In stage ``s`` the half span is ``h = 64 >>
+s`` points, and the butterfly on points ``p`` and ``p + h`` (with ``p mod 2h <
+h``) uses ``t = ((p mod h) << s) << 1`` and gives
+
+``a' = sat(rnd(a + b, 1))``
+``b' = sat(mul(a - b, W(t), 16))``
+
+Every forward stage divides by two. Stages 0 to 5 pair points in different
+words (word span ``h/2``); each word pair is two butterflies, on the low values
+and on the high values, with their own twiddles. Stage 6 pairs the two values
+of one word, with ``W(0)``. The result at point position ``p`` is
+``Z[rev7(p)] / 128``, where ``rev7`` reverses seven bits, so word ``w`` holds
+``Z[r]`` low and ``Z[r+64]`` high with ``r = rev6(w)``.
+
+The split step then gives the first 128 bins of the 256-point real transform,
+scaled by 1/256. For a bin ``k`` and its partner ``m = (128 - k) mod 128``:
+
+``Sum = Z[k] + conj(Z[m])`` and ``Dif = Z[k] - conj(Z[m])`` (17 bits),
+``P = j * W(k) * Dif`` at full precision (``P = (-(Difr*Wi + Difi*Wr),
+Difr*Wr - Difi*Wi)``),
+
+``X[k] = sat(rnd(Sum * 2**15 - P, 17))``
+``X[m] = sat(conj(rnd(Sum * 2**15 + P, 17)))``
+
+One split operation therefore takes one complex multiplier cycle and gives
+two bins. Word ``rev6(r)`` holds ``Z[r]`` and ``Z[64+r]``, and word
+``rev6(64-r)`` holds ``Z[64-r]`` and ``Z[128-r]``, so the two words of a split
+pair give each other all four partners. For ``r`` = 1 to 31 the pair of words
+(``wa = rev6(r)``, ``wb = rev6(64-r)``) takes two operations: ``k = r`` on
+(``wa`` low, ``wb`` high), writing ``X[r]`` to ``wa`` low and ``X[128-r]`` to
+``wb`` high, and ``k = 64-r`` on (``wb`` low, ``wa`` high), writing
+``X[64-r]`` to ``wb`` low and ``X[64+r]`` to ``wa`` high. Word 1 holds ``Z[32]``
+and ``Z[96]`` and takes one operation, ``k = 32`` on (low, high). Word 0 takes
+two operations that pair a value with itself: ``k = 0`` on (low, low), whose
+first result goes to the low value, and ``k = 64`` on (high, high), whose first
+result goes to the high value. The Nyquist bin is dropped.
+
+After the split, word ``w`` of a line holds bins ``X[r]`` low and ``X[r+64]``
+high, ``r = rev6(w)``. This is the spectral word order for the rest of the
+angle.
+
+Element transform
+~~~~~~~~~~~~~~~~~
+
+The spectral tile is 64 lines (elements ``e``) by 64 words ``w``. The corner
+turn gives each slice 16 word columns, all 64 elements deep, and the
+element transform is then a 64-point radix-2 decimation-in-frequency
+transform along ``e`` for each column, in place, in six stages. In stage ``s``
+the half span is ``h = 32 >> s`` and the twiddle for element ``e`` is ``W(((e
+mod h) << s) << 2)``. Both values of a word use the same twiddle, so a word
+pair is two butterflies. The arithmetic is that of the time transform. The
+result at element position ``e`` is wavenumber line ``kx = rev6(e)``.
+
+Interpolation
+~~~~~~~~~~~~~
+
+After the turn back, line ``j`` of slice ``s`` holds wavenumber line ``kx =
+rev6(4j + s)``, with the signed wavenumber ``kxs = kx - 64`` for ``kx >= 32``
+and ``kxs = kx`` otherwise. Source bin ``i`` (0 to 127) of the line is in word
+``rev6(i mod 64)``, low for ``i < 64`` and high otherwise.
+
+Each angle has four 16-bit parameters from its register entry: ``coef_a``
+and ``coef_b`` (unsigned Q8.8), ``phase0`` and ``phase_step`` (unsigned,
+1/65536 of a turn). The output bin ``kz`` takes its source position ``f`` from
+``f**2 = coef_a * kz**2 + coef_b * kxs**2``. The stepper tracks ``Q = 256 *
+f**2`` incrementally and needs no divider or square root:
+
+::
+
+   Q = coef_b * kxs*kxs;  dQ = coef_a;  i = 0;  Isq = 0;  Inext = 256
+   phase = phase0;  kz = 0
+   every cycle, until kz = 128:
+     if i < 127 and Inext <= Q:                       (advance)
+       i = i + 1;  Isq = Inext;  Inext = Inext + (2*i + 1) * 256
+       phase = (phase + phase_step) mod 65536
+     else:                                            (emit bin kz)
+       emit (i, Q - Isq, phase, Q >= 128*128*256)
+       Q = Q + dQ;  dQ = dQ + 2*coef_a;  kz = kz + 1
+
+``Q`` is held in 32 bits. A line takes at most 255 cycles, one advance or one
+emit each, so the source index moves at most one bin per cycle. An emitted
+bin is
+
+::
+
+   a = bin[i];  b = bin[i+1] if i < 127 else 0
+   frac = min(65535, ((Q - Isq) * R[i]) >> 8)
+   v = sat(a + rnd((b - a) * frac, 16))      (real and imaginary alike)
+   out = sat(mul(v, W(phase >> 8), 15))
+   out = 0 where Q >= 128*128*256
+
+with the reciprocal table ``R[i] = min(65535, floor(65536 / (2i + 1) +
+0.5))``. ``Q - Isq`` is below 65,536 wherever ``out`` is not forced to zero.
+
+The accumulator holds output bin ``kz`` of line ``j`` in word ``m = kz >> 1``
+(low for even ``kz``). The first angle of a frame writes ``out``; every later
+angle writes ``sat(acc + out)``. No clear pass is needed, and nothing from an
+earlier frame or from power-up is read.
+
+Frame tail
+~~~~~~~~~~
+
+``KZ_INV`` is a 128-point decimation-in-frequency transform of each
+accumulator line, like the time transform but with ``conj(W)`` and without the
+split. Its stages divide by two where the matching bit of ``SCALE[6:0]`` is set
+(bit ``s`` for stage ``s``), with ``a' = sat(rnd(a + b, 1))`` and ``b' =
+sat(mul(a - b, conj(W(t)), 16))``, and otherwise use ``a' = sat(a + b)`` and
+``b' = sat(mul(a - b, conj(W(t)), 15))``. Point position ``p`` then holds depth
+sample ``z = rev7(p)``, so word ``m`` holds depth rows ``rev6(m)`` low and
+``rev6(m) + 64`` high.
+
+The accumulator is turned like the working tile. ``X_INV`` is then a 64-point
+inverse transform along the elements with ``conj(W)`` and ``SCALE[12:7]`` (bit
+``7 + s`` for stage ``s``). Because element position ``e`` holds wavenumber
+``rev6(e)``, the transform addresses logical index ``n`` at position
+``rev6(n)``; a decimation-in-frequency transform run that way leaves lateral
+pixel ``x`` at position ``e = x``.
+
+Image order
+~~~~~~~~~~~
+
+The image is 64 columns ``x`` by 128 rows ``z``. Beat ``n`` (0 to 4095)
+carries column ``x = n >> 6``, row ``zz = n mod 64`` as its low value and row
+``zz + 64`` as its high value. ``img_last`` marks beat 4095.
+
+Memory organisation
+-------------------
+
+Each slice has two working banks (``W0``, ``W1``) and two accumulator banks
+(``A0``, ``A1``), each one SRAM of 512 words. A slice's share of a tile is
+1,024 words with the local index ``q`` (0 to 1023). The bank of ``q`` is
+``q[0] ^ q[1] ^ q[2]`` and its SRAM address is ``q[9:1]``, so the words
+``2a`` and ``2a + 1`` always sit at address ``a`` of the two banks. The
+crossbar's 2-bit bank field is ``{array, bank}`` with array 0 for the working
+banks and 1 for the accumulator banks.
+
+Layouts
+~~~~~~~
+
+============  =================================================  =======================
+Layout        Contents                                           ``q``
+============  =================================================  =======================
+Line          line ``j`` (global line ``4j + s``), word ``w``    ``64*j + w``
+Column        element ``e``, column ``c`` (word ``w = 4c + s``)  ``64*(e>>2) + 4*c + (e & 3)``
+============  =================================================  =======================
+
+The load, the time transform, the interpolation source, the accumulator and
+``KZ_INV`` use the line layout. ``ELEM`` and ``X_INV`` use the column layout.
+A turn takes one layout to the other, and the same exchange serves both
+directions.
+
+Turn
+~~~~
+
+A turn has three sub-phases ``p`` = 1, 2 and 3. In sub-phase ``p`` slice ``s``
+is master towards slice ``t = s ^ p``, which is at the same time master
+towards ``s``, so every slave port serves exactly one master. In step ``k``
+(0 to 255) master ``s`` reads word ``P(k, s)`` of slice ``t`` and writes the
+returned word into its own word ``P(k, t)``, where
+
+``P(k, x) = 64*(k >> 4) + 4*(k mod 16) + x``
+
+Slice ``t`` reads ``P(k, t)`` of slice ``s`` in the same step, so every word
+is read by the remote master before the returned word overwrites it, and the
+turn is in place. Words with ``q mod 4 = s`` stay where they are.
+
+Master ``s`` issues step ``k`` of a sub-phase in cycle ``k`` of that
+sub-phase. The returned word is in the master's ``xm_rsp`` register in cycle
+``k + 9`` and is written to its bank in cycle ``k + 12``, one register later
+than the nearest possible. The remote read of step ``k + 7`` reaches the same
+slice's banks in that cycle, and ``P(k, t)`` and ``P(k + 7, t)`` differ in
+``q[2]`` alone among the bank bits, so they never share a bank. A sub-phase
+starts 264 cycles after the previous one, once its last write is done, and a
+turn takes 3 x 264 + 13 = 805 cycles from the command.
+
+Transform schedule
+~~~~~~~~~~~~~~~~~~
+
+A transform runs as a continuous sequence of four-cycle groups. In cycles 0
+and 1 of a group it reads four words, two from each bank, one from each bank
+in each cycle; in cycles 2 and 3 it writes back, two to each bank, the four
+words that the group three groups earlier read. Each bank therefore serves
+exactly one access a cycle. A group is two butterfly pairs, and their bank
+pattern is chosen so that it is two and two:
+
+* Where the partners of a pair sit in different banks, any two pairs form a
+  group. A group takes the pair at the lowest unprocessed index and the next
+  one.
+* Where both partners sit in one bank, the group takes the pair at index
+  ``i`` and the pair at ``i ^ 1`` (the lowest index bit that is not the pair
+  distance bit and that the bank function sees), which sits in the other
+  bank.
+* Stage 6 of a 128-point transform reads four consecutive words ``4g`` to
+  ``4g + 3``.
+* The split step runs its own table of 17 groups, given below.
+
+The four butterflies of a group run one per cycle. A group that carries fewer
+(the last two split groups) leaves the butterfly idle. A word written by group
+``n`` is read at the earliest by group ``n + 4``, and the group order in every
+stage keeps to that, so no stage waits for the previous one. The reference
+model replays every read and write of every stage, split, turn and load
+against this rule and against one access per bank per cycle.
+
+Split groups, in order (``wa:wb`` is a pair, ``w0`` and ``w1`` the single
+words):
+
+=====  ===========================
+Group  Words
+=====  ===========================
+0      6:5, 4:7
+1      2:3, 12:11
+2      10:13, 14:9
+3      8:15, 24:23
+4      22:25, 26:21
+5      20:27, 28:19
+6      18:29, 30:17
+7      16:31, 48:47
+8      46:49, 50:45
+9      44:51, 52:43
+10     42:53, 54:41
+11     40:55, 56:39
+12     38:57, 58:37
+13     36:59, 60:35
+14     34:61, 62:33
+15     32:63, w1
+16     w0
+=====  ===========================
+
+A line of the time transform is therefore 7 x 16 + 17 = 129 groups, and an
+element-transform column, a ``KZ_INV`` line and an ``X_INV`` column are 96,
+112 and 96 groups.
+
+Load
+~~~~
+
+The distributor writes each beat as two words in consecutive cycles, the low
+64 bits to the even word, and starts at most one beat every three core
+cycles. The slice keeps up to eight load words in a buffer. At a group
+boundary, when at least two pairs of load words are buffered, or one pair is
+buffered and no transform group is ready, the slice runs a load group in place
+of a transform group: cycles 0 and 1 each write one pair, the two words of
+which sit in different banks, and cycles 2 and 3 carry the write-back as
+usual. Line ``j`` is ready for its time transform once all 32 of its pairs
+are written; the slice counts them.
+
+Interpolator timing
+~~~~~~~~~~~~~~~~~~~
+
+The interpolator reads one source word for each advance and two at the start
+of a line, so it reads at most one word a cycle from the working banks. The
+accumulate collects the two bins of a word and then reads the old word (not
+on the first angle), adds and writes it back in the same single-port bank.
+Reads are issued only in even cycles of the slice's cycle count and writes
+only in odd cycles, and the pipeline from read to write-back has an odd
+length, so a read and a write never meet.
+
+Cycle budget
+~~~~~~~~~~~~
+
+=====================  ===============================================  ==========
+Step                   Count                                            Cycles
+=====================  ===============================================  ==========
+Load                   2,048 beats at 40 MHz                            6,144
+Time transform         16 lines x 129 groups x 4, plus 16 load groups   about 9,700 from the
+                       per element, the last line landing at 6,144      first beat
+Turn                                                                    805
+Element transform      16 columns x 96 groups x 4                       6,144 + 12
+Turn back                                                               805
+Interpolation          16 lines x (2 + 255) plus fill                   at most 4,130
+Sequencer hand-overs   about 10 per step                                60
+Angle period                                                            about 21,650
+=====================  ===============================================  ==========
+
+The limit on the angle period is 24,000 core cycles, so the margin is about
+10%. The frame tail is ``KZ_INV`` (7,168), a turn (805), ``X_INV`` (6,144) and
+4,096 image beats, about 18,300 cycles after the last interpolation.
+
+Remote read
+-----------
+
+A remote read takes exactly nine cycles from request to data, the farthest
+quadrant included, with one register at each station:
+
+=====  ==========================================================
+Cycle  Register
+=====  ==========================================================
+0      request issued by the master's address generator
+1      master's port-out register (``xm_req_*``)
+2      center request register of the target's slave port
+3      target's port-in register (``xs_req_*``)
+4      target's bank request register beside the SRAM
+5      SRAM access
+6      read-data register beside the SRAM
+7      target's port-out register (``xs_rsp_*``)
+8      center response register
+9      master's port-in register (``xm_rsp_*``)
+=====  ==========================================================
+
+The center routes each response back by a six-cycle record of which master
+addressed each slave port, so the ports carry no tag. The crossbar has no
+arbitration. The sequencer schedules the masters so that no two requests reach
+one slave port in one cycle, and no remote and local access reach one bank in
+one cycle; assertions in the crossbar and the SRAM wrapper check both.
+
+Frame and angle sequence
+------------------------
+
+A frame starts with a beat that carries ``acq_first`` while ``CTRL.ENABLE``
+is set and the engine is idle. The sequencer samples ``CTRL.ANGLES`` and
+``SCALE`` then, and the angle's register entry at the start of each angle. For
+each angle it issues ``LOAD_TT`` with the angle's parameters and whether the
+angle is the first, lets the distributor pass 2,048 beats, and issues
+``TURN``, ``ELEM``, ``TURN`` and ``INTERP`` in turn, each once all four slices
+report done. The next angle's beats are taken once every slice has finished
+``INTERP``. After the last angle the sequencer runs ``KZ_INV``, ``TURN`` on the
+accumulator and ``X_INV``, and the image reader then sends the image. The
+frame is done when ``img_last`` is accepted; the done count and interrupt are
+then raised.
+
+The distributor checks the link. A frame's first beat must carry
+``acq_first``, every 2,048th beat of an angle must carry ``acq_last`` and no
+other beat may carry either. A beat that breaks this rule aborts the frame.
+An aborted frame sets ``STATUS.ABORT`` and the abort interrupt, sends no image,
+and the distributor then drops beats until one carries ``acq_first``, which
+starts a new frame. Any reset of the core or of the acquisition side alone, and
+an AXI reset alone, also aborts the frame in progress, so that the next image
+holds exactly one frame's angles. Where the slices are in ``LOAD_TT`` at an
+abort the sequencer sends ``ABORT``; otherwise it lets the running step
+finish and then stops.
+
+The angle period figure ``angle_cycles`` is the mean number of core cycles
+between the accepted ``acq_last`` beats of consecutive angles of one frame.
+Each such interval contains one complete wait for the working banks, so the
+figure is the steady period. ``frame_tail_cycles`` is the number of core
+cycles from the frame's last accepted ``acq_last`` to the accepted
+``img_last``.
+
+Clocks, resets and modes
+------------------------
+
+=================  ===========  ==================================================
+Clock              Period       Source
+=================  ===========  ==================================================
+``clk_core``       8.333 ns     port, south edge
+``clk_acq``        25 ns        port, west edge, asynchronous to the core
+``clk_axi_int``    16.667 ns    divide-by-two of ``clk_core`` in the clock wrapper
+``clk_axi``        16.667 ns    ``clk_axi_int`` forwarded on the output port
+=================  ===========  ==================================================
+
+Every reset input is active low and passes a two-flop synchronizer on its own
+domain's clock, so that each domain enters and leaves reset on its own clock
+edge. A domain that is reset never changes a signal of a running domain
+between clock edges. Where a reset must be kept from a running domain, the
+synchronized assertion first blocks that domain's use of the signals, and the
+domain is cleared only some cycles later:
+
+* ``rst_acq_n``: the acquisition side raises its reset flag to the core first
+  and clears its write pointer four ``clk_acq`` cycles later. The core side
+  then stops reading, clears its read pointer and aborts the frame.
+* ``rst_core_n``: the core raises its reset flag to the acquisition side and
+  to the register file first and clears its own logic 16 core cycles later.
+  The acquisition side holds ``acq_ready`` low and clears its write pointer.
+  The register file keeps its contents and records the abort.
+* ``rst_axi_n``: the core sees the flag first and aborts any frame; the
+  register file is cleared 16 core cycles later.
+
+A reset of either side of the FIFO therefore clears both pointers, and
+``acq_ready`` stays low until both sides are out of reset. No port accepts a
+transfer while the logic behind it is in reset.
+
+The divider is reset only by ``rst_axi_n``, synchronized on ``clk_core``, so
+``clk_axi`` stops low without a runt pulse during an AXI reset and keeps running
+through a core reset. ``axi_rst_n`` is driven low while ``rst_axi_n`` is low
+and rises 16 ``clk_axi`` cycles after the divider starts, so that a
+synchronously reset master sees clock edges during its reset. The register
+file accepts no transfer before ``axi_rst_n`` rises.
+
+Each reset must be held low for at least 400 ns (16 ``clk_acq`` periods), which
+covers every synchronizer, the 16-cycle hold-off and the pointer handshake of
+the FIFO.
+
+Test modes
+----------
+
+``test_mode`` alone selects the test clocks and the reset bypasses: with it
+high, ``clk_core`` clocks every flip-flop through the test multiplexers (the
+divider and ``clk_acq`` are bypassed) and the reset synchronizers are
+bypassed, so the reset pins reach the flops directly. ``scan_en`` selects the
+scan path and holds every clock gate's test enable. ``shift`` is
+``test_mode`` and ``scan_en`` high at 25 MHz. Each slice has four balanced
+chains and the top has four of its own; the top's ``scan_in[15:0]`` and
+``scan_out[15:0]`` carry the slice chains (slice ``s`` on bits ``4s`` to ``4s +
+3``) and bits 16 to 19 carry the top's.
