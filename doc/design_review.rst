@@ -1,0 +1,179 @@
+Design review
+=============
+
+The architecture was reviewed before any design work by reviewers who had no
+part in it and were given only the requirements and the plan. A second set
+of cases came from a later reading of the plan and the requirements. Each row
+gives the failing case, its severity, what was done and the test or run that
+covers it. A case marked open is listed in ``signoff/pending`` or
+``tb/pending`` with its figure.
+
+First review of the plan
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A bank chosen by the low address bit puts time-transform partners two
+       to 32 words apart in one bank, and the XOR of all address bits puts
+       element-transform partners in one bank after the turn (words 0 and 48).
+       Five of seven stages then run at half rate and an angle takes about
+       33,200 cycles.
+     - serious
+     - The bank is ``q[0] ^ q[1] ^ q[2]``, and every stage runs in four-cycle
+       groups of two butterfly pairs that read two words from each bank. The
+       split step runs a fixed table of 17 groups. The specification fixes the
+       bank function, the line and column layouts and the schedule together
+       (Memory organisation, Transform schedule).
+     - The model's schedule replay reports no bank conflict and no early read
+       in any stage. The SRAM wrapper asserts one access per bank per cycle in
+       every bench run. ``angle_cycles`` at most 24,000.
+   * - R2
+     - An angle figure averaged over several frames takes in the frame tail,
+       and a single-frame run hides it; the mean fails for frames of seven
+       angles or fewer.
+     - serious
+     - ``angle_cycles`` is the mean interval between consecutive angles of
+       one frame, and the frame tail is its own figure
+       (``frame_tail_cycles``). Frames hold 1 to 16 angles.
+     - Bench workload run, which prints both figures; the sign-off goal on
+       ``bench_angle_cycles``.
+   * - R3
+     - A reset of one side of the acquisition link loses the beats in the
+       FIFO, and without an angle marker every later angle is shifted for
+       good.
+     - serious
+     - ``acq_last`` marks the last beat of an angle and ``acq_first`` the first
+       beat of a frame (see S1). A reset of either side alone aborts the frame,
+       sets ``STATUS.ABORT`` and the abort interrupt, and the core drops beats
+       until one carries ``acq_first``.
+     - Bench runs with each reset alone in mid-load followed by a checked
+       frame, and an access in the first cycle after each reset.
+   * - R4
+     - A divide-by-two flip-flop reset asynchronously by ``rst_core_n`` cuts a
+       runt pulse into the register file and ``clk_axi`` and stops the AXI
+       port for the whole core reset.
+     - serious
+     - The divider is reset only by ``rst_axi_n``, synchronized on
+       ``clk_core``. ``clk_axi`` runs through a core reset, and the AXI domain
+       leaves reset only once the divider runs.
+     - Bench run with a core reset during AXI traffic and register read-back;
+       the four-state reset simulation shows ``clk_axi`` known.
+   * - R5
+     - In the in-place turn a returned word is written six cycles after the
+       remote read of its slot, in the bank that the remote read of slot
+       ``k + 6`` uses in the same cycle. Stalls would make a turn about 1,570
+       cycles.
+     - minor
+     - The returned word is written at ``k + 12`` and the remote read of slot
+       ``k + 7`` meets it. The two slots differ only in ``q[2]`` among the bank
+       bits, so they are always in different banks (Turn).
+     - The model's replay of all three sub-phases in every slice; the SRAM
+       wrapper assertion in the bench.
+   * - R6
+     - The accumulator is never cleared, so frame 2 adds onto frame 1 and the
+       first frame after reset adds onto unknown SRAM contents.
+     - minor
+     - The first angle of a frame writes the accumulator without reading it.
+     - Bench run with two frames back to back, each checked against the model;
+       gate-level runs from random SRAM contents at sign-off.
+   * - R7
+     - Two butterflies, as first described (four points in two words), can't
+       halve the element transform, whose words hold two bins of one element.
+     - minor
+     - With two butterflies a pass would read four words over two cycles and
+       run two radix-2 stages on two radix-4 groups. Only one butterfly is
+       built, because the cycle budget closes with it (Cycle budget).
+     - Cell count at first synthesis, recorded in the run table. The two-butterfly
+       variant is not built, so its count is open.
+   * - R8
+     - The plan's 52% utilization never states the halo; with a 40 um halo the
+       same outline reads 63%, and the layout's own figure (cells and SRAMs
+       over the core) reads 68%.
+     - serious
+     - Utilization is standard-cell area over the core less the SRAM
+       footprints alone, so it does not move with the halo. The planned halo is
+       10 um, and the layout's own figure is reported beside it.
+     - The project's utilization script on the placed and routed slice, with
+       both figures in the run table.
+   * - R9
+     - The SRAM's hold on ``A_DIN`` (1.0 to 1.2 ns) and ``A_ADDR`` (0.85 to
+       1.0 ns) at the slow corner leaves every data and address pin 0.1 to
+       0.3 ns short with a 0.5 ns clock advance.
+     - minor
+     - One hold delay cell per pin is budgeted in the bank channels, unless a
+       larger advance (about 1.1 ns at the slow corner) closes hold at both
+       corners.
+     - Sign-off hold at the slow and fast corners on the slice; the flat timing
+       script.
+
+Second review of the plan
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - With four-angle frames, a core reset in the middle of angle 1 drops
+       beats through angle 1's ``acq_last``. The front end goes on with angles
+       2 and 3, which the core takes as the start of a new frame, and every
+       later image mixes two frames without any further error.
+     - serious
+     - ``acq_first`` marks the first beat of a frame. After an abort or any
+       reset the core drops beats until one carries it, so the next image holds
+       exactly one frame's angles.
+     - Bench runs with a core or acquisition reset in mid-frame of a
+       four-angle frame, then a checked frame.
+   * - S2
+     - Measured from first beat to first beat, the first interval is only the
+       6,144-cycle load, because the FIFO is empty when angle 0 ends. An engine
+       with a true period of 30,000 cycles prints 22,048 and passes.
+     - serious
+     - ``angle_cycles`` is measured between the accepted ``acq_last`` beats of
+       consecutive angles, so each interval holds one full wait for the
+       working banks.
+     - Bench workload run.
+   * - S3
+     - ``rst_axi_n`` falling just before a ``clk_core`` edge clears the register
+       file asynchronously, so the angle count changes inside the sequencer's
+       setup window on a path without synchronizers; the same holds for
+       ``rst_core_n`` and the status logic.
+     - serious
+     - Every reset is synchronized on its own clock in assertion and in
+       release. Where a running domain must not see the change, the
+       synchronized assertion first raises a flag to that domain and the
+       domain is cleared some cycles later (Clocks, resets and modes).
+     - The sign-off crossing check on the final netlist; bench runs with each
+       reset alone. Simulation can't show metastability, so the structure is
+       what is judged.
+   * - S4
+     - A master with a synchronous reset from ``rst_axi_n`` sees no
+       ``clk_axi`` edge while its reset is low, because the divider is held,
+       and starts from a random state.
+     - serious
+     - ``axi_rst_n`` is an output that rises 16 ``clk_axi`` cycles after the
+       divider restarts. The register file accepts no transfer before it rises.
+     - Bench, whose AXI master is reset synchronously by ``axi_rst_n``; the
+       AXI reset run.
+   * - S5
+     - With the test clocks selected by ``test_mode`` and ``scan_en`` together,
+       lowering ``scan_en`` for capture switches the AXI clock multiplexer and
+       gives the AXI flip-flops an extra edge. Hold between the acquisition and
+       core domains in capture is timed in neither mode.
+     - serious
+     - ``test_mode`` alone selects the test clocks and the reset bypasses.
+     - A capture timing run (``test_mode`` high, ``scan_en`` low) at both
+       corners. This run is not yet set up, so the case is open.
