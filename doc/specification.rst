@@ -96,8 +96,9 @@ Time transform
 Element record ``e`` is 256 real samples ``x[0]`` to ``x[255]``. It is packed
 as 128 complex points ``z[n] = (x[2n], x[2n+1])``, and word ``w`` of the line
 (0 to 63) holds ``z[2w]`` low and ``z[2w+1]`` high. This is the order in which
-the samples arrive, so a beat of 128 bits is exactly words ``2b`` and
-``2b+1`` of its line.
+the samples arrive: beat ``n`` of an angle carries samples ``8b`` to ``8b + 7``
+of element ``n >> 5`` with ``b = n mod 32``, so a beat of 128 bits is exactly
+words ``2b`` and ``2b+1`` of its line and the elements arrive in order.
 
 The 128-point complex transform is radix-2 decimation in frequency, in place,
 in seven stages ``s = 0`` to 6. In stage ``s`` the half span is ``h = 64 >>
@@ -289,9 +290,10 @@ pattern is chosen so that it is two and two:
   group. A group takes the pair at the lowest unprocessed index and the next
   one.
 * Where both partners sit in one bank, the group takes the pair at index
-  ``i`` and the pair at ``i ^ 1`` (the lowest index bit that is not the pair
-  distance bit and that the bank function sees), which sits in the other
-  bank.
+  ``i`` and the pair at ``i ^ 1``, which sits in the other bank. In ``X_INV``
+  the index is the logical index ``n`` held at position ``rev6(n)``, where
+  ``n ^ 1`` stays in the same bank, so stages 2 to 5 of ``X_INV`` take the
+  pair at ``n`` and the pair at ``n ^ 16`` instead.
 * Stage 6 of a 128-point transform reads four consecutive words ``4g`` to
   ``4g + 3``.
 * The split step runs its own table of 17 groups, given below.
