@@ -1,0 +1,201 @@
+// AXI4-Lite register file
+
+module mig_axi_regs (
+  input  wire        clk,
+  input  wire        clear_n,
+  input  wire        port_rst_n,
+
+  input  wire        axi_awvalid,
+  output reg         axi_awready,
+  input  wire [11:0] axi_awaddr,
+  input  wire        axi_wvalid,
+  output wire        axi_wready,
+  input  wire [31:0] axi_wdata,
+  input  wire [3:0]  axi_wstrb,
+  output reg         axi_bvalid,
+  input  wire        axi_bready,
+  output wire [1:0]  axi_bresp,
+  input  wire        axi_arvalid,
+  output reg         axi_arready,
+  input  wire [11:0] axi_araddr,
+  output reg         axi_rvalid,
+  input  wire        axi_rready,
+  output reg  [31:0] axi_rdata,
+  output wire [1:0]  axi_rresp,
+  output reg         axi_irq,
+
+  output wire        ctrl_enable,
+  output wire [3:0]  ctrl_angles,
+  output wire [12:0] scale,
+  input  wire [3:0]  angle_index,
+  output wire [31:0] angle_stolt,
+  output wire [31:0] angle_phase,
+
+  input  wire        core_flag_n,
+  input  wire        core_busy,
+  input  wire        done_toggle,
+  input  wire        abort_toggle
+);
+
+  localparam [31:0] ID_VALUE = 32'h4D494701;
+
+  reg  [31:0] ctrl;
+  reg  [31:0] scale_reg;
+  reg  [1:0]  irq_status;
+  reg  [1:0]  irq_enable;
+  reg  [15:0] frames;
+  reg  [31:0] stolt [0:15];
+  reg  [31:0] phase [0:15];
+
+  reg         settled;
+  reg         core_up;
+  reg         busy_seen;
+  reg         done_seen;
+  reg         abort_seen;
+
+  wire        write_fire = axi_awready & axi_awvalid & axi_wvalid;
+  wire        read_fire = axi_arready & axi_arvalid;
+  wire [31:0] strobe_mask = {{8{axi_wstrb[3]}}, {8{axi_wstrb[2]}}, {8{axi_wstrb[1]}}, {8{axi_wstrb[0]}}};
+  wire [9:0]  write_word = axi_awaddr[11:2];
+  wire [9:0]  read_word = axi_araddr[11:2];
+  wire        write_table = write_fire & (write_word[9:5] == 5'b00010);
+  wire [3:0]  write_entry = write_word[4:1];
+
+  wire        done_event = settled & core_flag_n & (done_toggle != done_seen);
+  wire        abort_event = settled & core_flag_n & (abort_toggle != abort_seen);
+  wire        reset_event = settled & core_up & ~core_flag_n & busy_seen;
+  wire [1:0]  irq_set = {abort_event | reset_event, done_event};
+  wire [1:0]  irq_clear = (write_fire && write_word == 10'h003 && axi_wstrb[0]) ? axi_wdata[1:0] : 2'b00;
+  reg  [31:0] read_value;
+  integer     n;
+
+  assign axi_wready = axi_awready;
+  assign axi_bresp = 2'b00;
+  assign axi_rresp = 2'b00;
+
+  assign ctrl_enable = ctrl[0];
+  assign ctrl_angles = ctrl[7:4];
+  assign scale = scale_reg[12:0];
+  assign angle_stolt = stolt[angle_index];
+  assign angle_phase = phase[angle_index];
+
+  // Write channel, address and data together and one response at a time
+  always @(posedge clk or negedge port_rst_n) begin
+    if (!port_rst_n) begin
+      axi_awready <= 1'b0;
+      axi_bvalid <= 1'b0;
+    end else begin
+      axi_awready <= axi_awvalid & axi_wvalid & ~axi_awready & ~axi_bvalid;
+      if (write_fire) begin
+        axi_bvalid <= 1'b1;
+      end else if (axi_bready) begin
+        axi_bvalid <= 1'b0;
+      end
+    end
+  end
+
+  // Read channel
+  always @(posedge clk or negedge port_rst_n) begin
+    if (!port_rst_n) begin
+      axi_arready <= 1'b0;
+      axi_rvalid <= 1'b0;
+    end else begin
+      axi_arready <= axi_arvalid & ~axi_arready & ~axi_rvalid;
+      if (read_fire) begin
+        axi_rvalid <= 1'b1;
+      end else if (axi_rready) begin
+        axi_rvalid <= 1'b0;
+      end
+    end
+  end
+
+  always @(*) begin
+    read_value = 32'd0;
+    case (read_word)
+      10'h000: read_value = {24'd0, ctrl[7:4], 3'd0, ctrl[0]};
+      10'h001: read_value = {19'd0, scale_reg[12:0]};
+      10'h002: read_value = {8'd0, frames, 6'd0, irq_status[1], busy_seen};
+      10'h003: read_value = {30'd0, irq_status};
+      10'h004: read_value = {30'd0, irq_enable};
+      10'h005: read_value = ID_VALUE;
+      default: begin
+        if (read_word[9:5] == 5'b00010) begin
+          read_value = read_word[0] ? phase[read_word[4:1]] : stolt[read_word[4:1]];
+        end
+      end
+    endcase
+  end
+
+  always @(posedge clk) begin
+    if (read_fire) begin
+      axi_rdata <= read_value;
+    end
+  end
+
+  // Configuration registers
+  always @(posedge clk or negedge clear_n) begin
+    if (!clear_n) begin
+      ctrl <= 32'd0;
+      scale_reg <= 32'h00001FFF;
+      irq_enable <= 2'b00;
+    end else if (write_fire) begin
+      if (write_word == 10'h000) begin
+        ctrl <= ((ctrl & ~strobe_mask) | (axi_wdata & strobe_mask)) & 32'h000000F1;
+      end
+      if (write_word == 10'h001) begin
+        scale_reg <= ((scale_reg & ~strobe_mask) | (axi_wdata & strobe_mask)) & 32'h00001FFF;
+      end
+      if (write_word == 10'h004 && axi_wstrb[0]) begin
+        irq_enable <= axi_wdata[1:0];
+      end
+    end
+  end
+
+  always @(posedge clk or negedge clear_n) begin
+    if (!clear_n) begin
+      for (n = 0; n < 16; n = n + 1) begin
+        stolt[n] <= 32'd0;
+        phase[n] <= 32'd0;
+      end
+    end else if (write_table) begin
+      if (write_word[0]) begin
+        phase[write_entry] <= (phase[write_entry] & ~strobe_mask) | (axi_wdata & strobe_mask);
+      end else begin
+        stolt[write_entry] <= (stolt[write_entry] & ~strobe_mask) | (axi_wdata & strobe_mask);
+      end
+    end
+  end
+
+  // Core events, sampled directly because the divided clock is synchronous
+  always @(posedge clk or negedge clear_n) begin
+    if (!clear_n) begin
+      settled <= 1'b0;
+      core_up <= 1'b0;
+      busy_seen <= 1'b0;
+      done_seen <= 1'b0;
+      abort_seen <= 1'b0;
+    end else begin
+      settled <= 1'b1;
+      core_up <= core_flag_n;
+      busy_seen <= core_busy & core_flag_n;
+      done_seen <= done_toggle;
+      abort_seen <= abort_toggle;
+    end
+  end
+
+  // Status, interrupt and frame count, an event wins over a clear
+  always @(posedge clk or negedge clear_n) begin
+    if (!clear_n) begin
+      irq_status <= 2'b00;
+      frames <= 16'd0;
+      axi_irq <= 1'b0;
+    end else begin
+      irq_status <= (irq_status & ~irq_clear) | irq_set;
+      if (done_event) begin
+        frames <= frames + 16'd1;
+      end
+      axi_irq <= |(((irq_status & ~irq_clear) | irq_set) & irq_enable);
+    end
+  end
+
+endmodule

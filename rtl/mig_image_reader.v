@@ -1,0 +1,135 @@
+// Image reader
+
+module mig_image_reader (
+  input  wire        clk,
+  input  wire        rst_n,
+
+  input  wire        start,
+  output reg         done,
+
+  output reg         rd_valid,
+  output reg  [1:0]  rd_slice,
+  output reg  [1:0]  rd_bank,
+  output reg  [8:0]  rd_addr,
+  input  wire        rsp_valid,
+  input  wire [63:0] rsp_data,
+
+  output reg         img_valid,
+  input  wire        img_ready,
+  output reg  [63:0] img_data,
+  output reg         img_last
+);
+
+  reg  [63:0] buffer [0:15];
+  reg  [3:0]  buffer_write;
+  reg  [3:0]  buffer_read;
+  reg  [4:0]  buffer_count;
+  reg  [4:0]  credits;
+  reg         active;
+  reg  [12:0] issued;
+  reg  [11:0] sent;
+
+  wire [5:0]  column = issued[11:6];
+  wire [5:0]  row = issued[5:0];
+  wire [5:0]  word = {row[0], row[1], row[2], row[3], row[4], row[5]};
+  wire        issue = active & ~issued[12] & (credits != 5'd0);
+  wire        advance = (buffer_count != 5'd0) & (~img_valid | img_ready);
+  wire        finish = img_valid & img_ready & img_last;
+
+  // Read requests, column layout of the accumulator
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      active <= 1'b0;
+      issued <= 13'd0;
+      rd_valid <= 1'b0;
+      done <= 1'b0;
+    end else begin
+      rd_valid <= issue;
+      done <= finish;
+      if (start) begin
+        active <= 1'b1;
+        issued <= 13'd0;
+      end else if (finish) begin
+        active <= 1'b0;
+      end else if (issue) begin
+        issued <= issued + 13'd1;
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (issue) begin
+      rd_slice <= word[1:0];
+      rd_bank <= {1'b1, column[0] ^ column[1] ^ word[2]};
+      rd_addr <= {column[5:2], word[5:2], column[1]};
+    end
+  end
+
+  // Count every read in flight against the buffer
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      credits <= 5'd16;
+    end else if (issue && !advance) begin
+      credits <= credits - 5'd1;
+    end else if (advance && !issue) begin
+      credits <= credits + 5'd1;
+    end
+  end
+
+  // Return buffer
+  always @(posedge clk) begin
+    if (rsp_valid) begin
+      buffer[buffer_write] <= rsp_data;
+    end
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      buffer_write <= 4'd0;
+      buffer_read <= 4'd0;
+      buffer_count <= 5'd0;
+    end else begin
+      if (rsp_valid) begin
+        buffer_write <= buffer_write + 4'd1;
+      end
+      if (advance) begin
+        buffer_read <= buffer_read + 4'd1;
+      end
+      if (rsp_valid && !advance) begin
+        buffer_count <= buffer_count + 5'd1;
+      end else if (advance && !rsp_valid) begin
+        buffer_count <= buffer_count - 5'd1;
+      end
+    end
+  end
+
+  // Output register
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      img_valid <= 1'b0;
+      img_last <= 1'b0;
+      sent <= 12'd0;
+    end else if (advance) begin
+      img_valid <= 1'b1;
+      img_last <= sent == 12'd4095;
+      sent <= sent + 12'd1;
+    end else if (img_ready) begin
+      img_valid <= 1'b0;
+      img_last <= 1'b0;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (advance) begin
+      img_data <= buffer[buffer_read];
+    end
+  end
+
+  // Checks
+  always @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(rsp_valid && buffer_count == 5'd16 && !advance));
+    end
+  end
+
+endmodule

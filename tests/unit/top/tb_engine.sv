@@ -1,0 +1,332 @@
+// Engine bench with slice models: frame sequence, load routing, image order, abort
+
+module tb_engine;
+
+  reg clk_core = 1'b0;
+  reg clk_acq = 1'b0;
+  always #4.1665 clk_core = ~clk_core;
+  initial begin
+    #5.3;
+    forever #12.5 clk_acq = ~clk_acq;
+  end
+
+  reg          rst_core_n = 1'b0;
+  reg          rst_acq_n = 1'b0;
+  reg          rst_axi_n = 1'b0;
+  reg          acq_valid = 1'b0;
+  wire         acq_ready;
+  reg  [127:0] acq_data = 128'd0;
+  reg          acq_first = 1'b0;
+  reg          acq_last = 1'b0;
+  wire         img_valid;
+  reg          img_ready = 1'b0;
+  wire [63:0]  img_data;
+  wire         img_last;
+  wire         clk_axi;
+  wire         axi_rst_n;
+  reg          awvalid = 1'b0;
+  wire         awready;
+  reg  [11:0]  awaddr = 12'd0;
+  reg          wvalid = 1'b0;
+  wire         wready;
+  reg  [31:0]  wdata = 32'd0;
+  wire         bvalid;
+  wire [1:0]   bresp;
+  reg          arvalid = 1'b0;
+  wire         arready;
+  reg  [11:0]  araddr = 12'd0;
+  wire         rvalid;
+  wire [31:0]  rdata;
+  wire [1:0]   rresp;
+  wire         irq;
+  wire [19:0]  scan_out;
+
+  mig_engine dut (
+    .clk_core(clk_core),
+    .clk_acq(clk_acq),
+    .rst_core_n(rst_core_n),
+    .rst_acq_n(rst_acq_n),
+    .rst_axi_n(rst_axi_n),
+    .acq_valid(acq_valid),
+    .acq_ready(acq_ready),
+    .acq_data(acq_data),
+    .acq_first(acq_first),
+    .acq_last(acq_last),
+    .img_valid(img_valid),
+    .img_ready(img_ready),
+    .img_data(img_data),
+    .img_last(img_last),
+    .clk_axi(clk_axi),
+    .axi_rst_n(axi_rst_n),
+    .axi_awvalid(awvalid),
+    .axi_awready(awready),
+    .axi_awaddr(awaddr),
+    .axi_wvalid(wvalid),
+    .axi_wready(wready),
+    .axi_wdata(wdata),
+    .axi_wstrb(4'hF),
+    .axi_bvalid(bvalid),
+    .axi_bready(1'b1),
+    .axi_bresp(bresp),
+    .axi_arvalid(arvalid),
+    .axi_arready(arready),
+    .axi_araddr(araddr),
+    .axi_rvalid(rvalid),
+    .axi_rready(1'b1),
+    .axi_rdata(rdata),
+    .axi_rresp(rresp),
+    .axi_irq(irq),
+    .scan_en(1'b0),
+    .test_mode(1'b0),
+    .scan_in(20'd0),
+    .scan_out(scan_out)
+  );
+
+  integer errors = 0;
+
+  // Register port
+  task automatic axi_write(input [11:0] addr, input [31:0] data);
+    reg accepted;
+    @(posedge clk_axi);
+    #1;
+    awvalid = 1'b1;
+    wvalid = 1'b1;
+    awaddr = addr;
+    wdata = data;
+    accepted = 1'b0;
+    while (!accepted) begin
+      accepted = awready;
+      @(posedge clk_axi);
+      #1;
+    end
+    awvalid = 1'b0;
+    wvalid = 1'b0;
+    while (!bvalid) begin
+      @(posedge clk_axi);
+      #1;
+    end
+  endtask
+
+  task automatic axi_read(input [11:0] addr, output [31:0] data);
+    reg accepted;
+    @(posedge clk_axi);
+    #1;
+    arvalid = 1'b1;
+    araddr = addr;
+    accepted = 1'b0;
+    while (!accepted) begin
+      accepted = arready;
+      @(posedge clk_axi);
+      #1;
+    end
+    arvalid = 1'b0;
+    while (!rvalid) begin
+      @(posedge clk_axi);
+      #1;
+    end
+    data = rdata;
+  endtask
+
+  task automatic expect_read(input [11:0] addr, input [31:0] value, input string what);
+    reg [31:0] data;
+    axi_read(addr, data);
+    if (data !== value) begin
+      $display("ERROR: %s reads %h, expected %h", what, data, value);
+      errors = errors + 1;
+    end
+  endtask
+
+  // Acquisition link, one angle of 2048 beats at random valid
+  task automatic send_angle(input integer angle, input integer first_frame, input integer bad_beat);
+    integer b;
+    integer e;
+    integer w;
+    for (b = 0; b < 2048; b = b + 1) begin
+      e = b >> 5;
+      w = 2 * (b % 32);
+      @(posedge clk_acq);
+      while ($urandom_range(9) == 0) begin
+        acq_valid <= 1'b0;
+        @(posedge clk_acq);
+      end
+      acq_valid <= 1'b1;
+      acq_first <= (first_frame != 0) && b == 0;
+      acq_last <= b == 2047 || b == bad_beat;
+      acq_data <= {16'hBEEF, angle[7:0], 2'b00, e[5:0], 22'd0, w[9:0] + 10'd1,
+                   16'hBEEF, angle[7:0], 2'b00, e[5:0], 22'd0, w[9:0]};
+      @(posedge clk_acq);
+      while (!acq_ready) begin
+        @(posedge clk_acq);
+      end
+      acq_valid <= 1'b0;
+    end
+  endtask
+
+  // Accumulator pattern read back as the image
+  function automatic [63:0] pattern(input integer slice, input integer q);
+    pattern = {8'h1C, slice[7:0], 16'h0000, 22'd0, q[9:0]} ^ {q[15:0], 48'd0};
+  endfunction
+
+  task automatic preload;
+    integer s;
+    integer q;
+    for (q = 0; q < 1024; q = q + 1) begin
+      dut.u_slice0.memory[{1'b1, q[0] ^ q[1] ^ q[2], q[9:1]}] = pattern(0, q);
+      dut.u_slice1.memory[{1'b1, q[0] ^ q[1] ^ q[2], q[9:1]}] = pattern(1, q);
+      dut.u_slice2.memory[{1'b1, q[0] ^ q[1] ^ q[2], q[9:1]}] = pattern(2, q);
+      dut.u_slice3.memory[{1'b1, q[0] ^ q[1] ^ q[2], q[9:1]}] = pattern(3, q);
+    end
+  endtask
+
+  // Image checker with random back-pressure
+  integer image_beats = 0;
+  integer frames_seen = 0;
+  always @(posedge clk_core) begin
+    img_ready <= $urandom_range(3) != 0;
+    if (img_valid && img_ready) begin
+      integer x;
+      integer zz;
+      integer m;
+      integer slice;
+      integer q;
+      x = image_beats >> 6;
+      zz = image_beats % 64;
+      m = 0;
+      for (int i = 0; i < 6; i++) begin
+        m = m | (((zz >> i) & 1) << (5 - i));
+      end
+      slice = m % 4;
+      q = 64 * (x >> 2) + 4 * (m >> 2) + (x % 4);
+      if (img_data !== pattern(slice, q)) begin
+        $display("ERROR: image beat %0d is %h, expected %h", image_beats, img_data, pattern(slice, q));
+        errors = errors + 1;
+      end
+      if (img_last != (image_beats == 4095)) begin
+        $display("ERROR: img_last on beat %0d", image_beats);
+        errors = errors + 1;
+      end
+      image_beats = image_beats + 1;
+      if (img_last) begin
+        frames_seen = frames_seen + 1;
+        image_beats = 0;
+      end
+    end
+  end
+
+  // Expected command words of a frame
+  reg [63:0] expected [0:255];
+  integer expected_count = 0;
+
+  task automatic expect_command(input [2:0] op, input first, input array, input [6:0] scale, input [63:0] params);
+    expected[expected_count] = params ^ {first, array, scale, 52'd0, op};
+    expected_count = expected_count + 1;
+  endtask
+
+  function automatic [63:0] params_of(input integer angle);
+    params_of = {16'h0100 + angle[15:0], 16'h0200 + angle[15:0], 16'h3000 + angle[15:0], 16'h0040 + angle[15:0]};
+  endfunction
+
+  task automatic expect_frame(input integer angles, input [12:0] scale);
+    integer a;
+    for (a = 0; a < angles; a = a + 1) begin
+      expect_command(3'd1, a == 0, 1'b0, 7'd0, params_of(a));
+      expect_command(3'd2, 1'b0, 1'b0, 7'd0, 64'd0);
+      expect_command(3'd3, 1'b0, 1'b0, 7'd0, 64'd0);
+      expect_command(3'd2, 1'b0, 1'b0, 7'd0, 64'd0);
+      expect_command(3'd4, a == 0, 1'b0, 7'd0, params_of(a));
+    end
+    expect_command(3'd5, 1'b0, 1'b0, scale[6:0], 64'd0);
+    expect_command(3'd2, 1'b0, 1'b1, 7'd0, 64'd0);
+    expect_command(3'd6, 1'b0, 1'b0, {1'b0, scale[12:7]}, 64'd0);
+  endtask
+
+  task automatic check_commands;
+    integer n;
+    if (dut.u_slice2.command_count != expected_count) begin
+      $display("ERROR: %0d commands, expected %0d", dut.u_slice2.command_count, expected_count);
+      errors = errors + 1;
+    end
+    for (n = 0; n < expected_count && n < dut.u_slice2.command_count; n = n + 1) begin
+      if (dut.u_slice2.commands[n] !== expected[n]) begin
+        $display("ERROR: command %0d is %h, expected %h", n, dut.u_slice2.commands[n], expected[n]);
+        errors = errors + 1;
+      end
+    end
+  endtask
+
+  integer a;
+  integer t0;
+  reg [31:0] value;
+
+  initial begin
+    #600;
+    rst_core_n = 1'b1;
+    rst_acq_n = 1'b1;
+    rst_axi_n = 1'b1;
+    @(posedge axi_rst_n);
+    $display("INFO: register port out of reset at %0t", $time);
+
+    axi_write(12'h010, 32'h3);
+    axi_write(12'h004, 32'h1ABC);
+    for (a = 0; a < 16; a = a + 1) begin
+      axi_write(12'h100 + 8 * a, {params_of(a)[47:32], params_of(a)[63:48]});
+      axi_write(12'h104 + 8 * a, {params_of(a)[15:0], params_of(a)[31:16]});
+    end
+    axi_write(12'h000, 32'h0000_0011);
+    preload();
+
+    // Two-angle frame
+    expect_frame(2, 13'h1ABC);
+    t0 = $time;
+    send_angle(0, 1, -1);
+    send_angle(1, 0, -1);
+    wait (frames_seen == 1);
+    $display("INFO: two-angle frame done after %0d ns", ($time - t0));
+    #500;
+    check_commands();
+    expect_read(12'h008, 32'h0000_0100, "STATUS after one frame");
+    expect_read(12'h00C, 32'h0000_0001, "IRQ_STATUS after one frame");
+    if (!irq) begin
+      $display("ERROR: irq low after the frame");
+      errors = errors + 1;
+    end
+    axi_write(12'h00C, 32'h3);
+
+    // Misplaced acq_last in angle 0 aborts while the slices load
+    expect_command(3'd1, 1'b1, 1'b0, 7'd0, params_of(0));
+    expect_command(3'd0, 1'b0, 1'b0, 7'd0, 64'd0);
+    send_angle(0, 1, 700);
+    #2000;
+    expect_read(12'h008, 32'h0000_0102, "STATUS after a link error");
+    expect_read(12'h00C, 32'h0000_0002, "IRQ_STATUS after a link error");
+    axi_write(12'h00C, 32'h3);
+
+    // One-angle frame after the abort
+    axi_write(12'h000, 32'h0000_0001);
+    expect_frame(1, 13'h1ABC);
+    send_angle(0, 1, -1);
+    wait (frames_seen == 2);
+    #500;
+    check_commands();
+    expect_read(12'h008, 32'h0000_0200, "STATUS after the second frame");
+
+    if (dut.u_slice0.load_errors + dut.u_slice1.load_errors + dut.u_slice2.load_errors + dut.u_slice3.load_errors != 0) begin
+      $display("ERROR: slice models saw bad loads or commands");
+      errors = errors + 1;
+    end
+
+    if (errors == 0) begin
+      $display("PASS tb_engine");
+    end else begin
+      $display("FAIL tb_engine: %0d errors", errors);
+    end
+    $finish;
+  end
+
+  initial begin
+    #20ms;
+    $display("FAIL tb_engine: timeout");
+    $finish;
+  end
+
+endmodule
