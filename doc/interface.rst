@@ -99,7 +99,7 @@ Commands
 =====  ===========  ===================================================================
 Code   Command      Action
 =====  ===========  ===================================================================
-0      ``ABORT``    stop ``LOAD_TT``, drop the load buffer, finish in-flight writes, done
+0      ``ABORT``    end a running ``LOAD_TT`` early (drop the load buffer, finish in-flight writes); nothing while idle
 1      ``LOAD_TT``  take load writes and run the time transform as lines land
 2      ``TURN``     turn the banks that ``ctl_array`` selects, all slices in one cycle
 3      ``ELEM``     forward element transform on the working banks
@@ -108,11 +108,13 @@ Code   Command      Action
 6      ``X_INV``    inverse transform of each accumulator column
 =====  ===========  ===================================================================
 
-The sequencer sends a command only while the slice is idle, to all four
-slices in the same cycle, and waits for all four ``ctl_done`` strobes. The
-parameters are held with ``ctl_valid`` only; the slice keeps its own copy.
-``ABORT`` in an idle slice gives ``ctl_done`` at once. Code 7 is not used and
-is ignored.
+The sequencer sends a command to all four slices in the same cycle, and
+waits for all four ``ctl_done`` strobes. Every command but ``ABORT`` is sent
+only while the slice is idle. Each command gives exactly one ``ctl_done``; a
+``LOAD_TT`` that ``ABORT`` ends gives its own, and ``ABORT`` gives none. The
+parameters are valid with ``ctl_valid`` only, and the slice keeps its own copy.
+Load words that reach an idle slice are dropped. Code 7 is not used and is
+ignored.
 
 Registers
 ---------
@@ -135,7 +137,10 @@ Offset         Name             Type  Reset      Fields
 =============  ===============  ====  =========  =================================================
 
 Write strobes select bytes. ``STATUS.FRAMES`` counts done frames modulo
-65,536 and survives a core reset.
+65,536 and survives a core reset. A write is accepted when address and data
+are both valid and no write response is pending. A read is accepted only while
+no read response is pending, so ``axi_arready`` is low while ``axi_rvalid`` is
+high. The acquisition FIFO holds eight beats.
 
 Where requests meet
 -------------------
@@ -146,7 +151,9 @@ Case                                                   Outcome
 AXI read and write of one register accepted together   the read returns the value before the write
 Write to ``IRQ_STATUS`` in the cycle an event sets it  the event wins; the bit stays set
 AXI write to ``CTRL`` or ``SCALE`` during a frame      takes effect at the next frame start
-AXI write to an angle entry during a frame             takes effect at that entry's next angle start
+AXI write to an angle entry during a frame             takes effect at that entry's next angle start; an angle
+                                                       that starts in the cycle of the write samples the old
+                                                       value, so write an entry only before its angle starts
 Write and address channels                             a write is accepted when address and data are both valid,
                                                        and only while no write response is pending
 Two crossbar requests to one slave port in one cycle   never scheduled; an assertion fails

@@ -273,8 +273,10 @@ sub-phase. The returned word is in the master's ``xm_rsp`` register in cycle
 than the nearest possible. The remote read of step ``k + 7`` reaches the same
 slice's banks in that cycle, and ``P(k, t)`` and ``P(k + 7, t)`` differ in
 ``q[2]`` alone among the bank bits, so they never share a bank. A sub-phase
-starts 264 cycles after the previous one, once its last write is done, and a
-turn takes 3 x 264 + 13 = 805 cycles from the command.
+starts 264 cycles after the previous one. The writes of its steps 253 to 255
+(cycles 265 to 267) therefore run into the next sub-phase, whose first remote
+read reaches the banks in cycle 269 and touches other words. The last write of
+a turn is in cycle 2 x 264 + 267 = 795, and ``ctl_done`` follows it.
 
 Transform schedule
 ~~~~~~~~~~~~~~~~~~
@@ -367,16 +369,16 @@ Step                   Count                                            Cycles
 Load                   2,048 beats at 40 MHz                            6,144
 Time transform         16 lines x 129 groups x 4, plus 16 load groups   about 9,700 from the
                        per element, the last line landing at 6,144      first beat
-Turn                                                                    805
+Turn                                                                    800
 Element transform      16 columns x 96 groups x 4                       6,144 + 12
-Turn back                                                               805
+Turn back                                                               800
 Interpolation          16 lines x (2 + 255) plus fill                   at most 4,130
 Sequencer hand-overs   about 10 per step                                60
 Angle period                                                            about 21,650
 =====================  ===============================================  ==========
 
 The limit on the angle period is 24,000 core cycles, so the margin is about
-10%. The frame tail is ``KZ_INV`` (7,168), a turn (805), ``X_INV`` (6,144) and
+10%. The frame tail is ``KZ_INV`` (7,168), a turn (800), ``X_INV`` (6,144) and
 4,096 image beats, about 18,300 cycles after the last interpolation.
 
 Remote read
@@ -421,16 +423,35 @@ accumulator and ``X_INV``, and the image reader then sends the image. The
 frame is done when ``img_last`` is accepted; the done count and interrupt are
 then raised.
 
+While no frame runs, the distributor drops every beat until one carries
+``acq_first`` while ``CTRL.ENABLE`` is set. Dropping these beats sets no flag.
+The beat that starts a frame waits at the head of the FIFO until the engine has
+finished any step that is still running.
+
 The distributor checks the link. A frame's first beat must carry
 ``acq_first``, every 2,048th beat of an angle must carry ``acq_last`` and no
 other beat may carry either. A beat that breaks this rule aborts the frame.
-An aborted frame sets ``STATUS.ABORT`` and the abort interrupt, sends no image,
-and the distributor then drops beats until one carries ``acq_first``, which
-starts a new frame. Any reset of the core or of the acquisition side alone, and
-an AXI reset alone, also aborts the frame in progress, so that the next image
-holds exactly one frame's angles. Where the slices are in ``LOAD_TT`` at an
-abort the sequencer sends ``ABORT``; otherwise it lets the running step
-finish and then stops.
+An aborted frame sets ``STATUS.ABORT`` and the abort interrupt and sends no
+image. A reset of the acquisition side alone and a reset of the AXI port alone
+also abort the frame, so that the next image holds exactly one frame's angles.
+These aborts apply only until the frame's last ``acq_last`` has been accepted;
+after that the tail and the image complete. An abort by an AXI reset is not
+recorded, because the register file is being cleared. A core reset ends
+everything in the core at once, and an image in progress stops without
+``img_last``.
+
+Where the slices are in ``LOAD_TT`` at an abort, the sequencer sends ``ABORT``
+at least four cycles after the last load word it sent; otherwise it lets the
+running step finish. ``STATUS.BUSY`` stays set, and no frame starts, until
+that step has ended.
+
+The sequencer keeps to three rules towards the slices. It raises ``ctl_run``
+at least four cycles before the first command of a frame and lowers it no
+sooner than four cycles after the last ``ctl_done``. It issues ``LOAD_TT`` at
+least four cycles before the distributor sends the angle's first load word.
+Every command gives exactly one ``ctl_done`` from each slice, and ``ABORT``
+makes a running ``LOAD_TT`` end early and give its ``ctl_done`` then; in an
+idle slice ``ABORT`` does nothing.
 
 The angle period figure ``angle_cycles`` is the mean number of core cycles
 between the accepted ``acq_last`` beats of consecutive angles of one frame.
@@ -465,19 +486,22 @@ domain is cleared only some cycles later:
   to the register file first and clears its own logic 16 core cycles later.
   The acquisition side holds ``acq_ready`` low and clears its write pointer.
   The register file keeps its contents and records the abort.
-* ``rst_axi_n``: the core sees the flag first and aborts any frame; the
-  register file is cleared 16 core cycles later.
+* ``rst_axi_n``: the reset is synchronized on ``clk_core``. The core sees the
+  flag first, takes no new frame and aborts a frame as described above. The
+  register file is cleared on ``clk_axi_int`` 16 core cycles later.
 
 A reset of either side of the FIFO therefore clears both pointers, and
 ``acq_ready`` stays low until both sides are out of reset. No port accepts a
 transfer while the logic behind it is in reset.
 
-The divider is reset only by ``rst_axi_n``, synchronized on ``clk_core``, so
-``clk_axi`` stops low without a runt pulse during an AXI reset and keeps running
-through a core reset. ``axi_rst_n`` is driven low while ``rst_axi_n`` is low
-and rises 16 ``clk_axi`` cycles after the divider starts, so that a
-synchronously reset master sees clock edges during its reset. The register
-file accepts no transfer before ``axi_rst_n`` rises.
+The divider is reset only by ``rst_axi_n``. The synchronized assertion holds
+it low for two core cycles, which clears it at power-up, and it then runs
+through the rest of the AXI reset and through any core reset. ``clk_axi``
+therefore never carries a runt pulse, the register file is cleared on real
+clock edges, and a master with a synchronous reset sees clock edges during its
+reset. ``axi_rst_n`` is low while the AXI domain is in reset and rises 16
+``clk_axi`` cycles after the synchronized ``rst_axi_n`` is released. The
+register file accepts no transfer before ``axi_rst_n`` rises.
 
 Each reset must be held low for at least 400 ns (16 ``clk_acq`` periods), which
 covers every synchronizer, the 16-cycle hold-off and the pointer handshake of
