@@ -172,14 +172,16 @@ Reset of one domain alone
 =================  ==================================================================================
 Reset              Effect
 =================  ==================================================================================
-``rst_core_n``     the frame in progress is aborted, both FIFO pointers are cleared, ``acq_ready`` is
-                   low until both FIFO sides are out of reset, the register file keeps its contents
-                   and sets ``STATUS.ABORT`` if a frame was running; ``clk_axi`` keeps running
-``rst_acq_n``      both FIFO pointers are cleared, the frame in progress is aborted and
-                   ``STATUS.ABORT`` is set; the core drops beats until one carries ``acq_first``
-``rst_axi_n``      every register returns to its reset value, ``clk_axi`` stops low, the frame in
-                   progress is aborted (``ENABLE`` is clear afterwards); ``axi_rst_n`` rises 16
-                   ``clk_axi`` cycles after the divider restarts
+``rst_core_n``     the core stops at once: a frame in progress is lost and an image in progress ends
+                   without ``img_last``; both FIFO pointers are cleared and ``acq_ready`` is low until
+                   both FIFO sides are out of reset; the register file keeps its contents and sets
+                   ``STATUS.ABORT`` if a frame was running; ``clk_axi`` keeps running
+``rst_acq_n``      both FIFO pointers are cleared; a frame whose last ``acq_last`` has not been
+                   accepted is aborted and ``STATUS.ABORT`` is set; the core drops beats until one
+                   carries ``acq_first``
+``rst_axi_n``      every register returns to its reset value; ``clk_axi`` pauses low for two core cycles
+                   and then runs; a frame whose last ``acq_last`` has not been accepted is aborted
+                   without a record; ``axi_rst_n`` rises 16 ``clk_axi`` cycles after the reset ends
 =================  ==================================================================================
 
 Every reset must be held low for at least 400 ns. No port accepts a transfer
