@@ -519,3 +519,78 @@ scan path and holds every clock gate's test enable. ``shift`` is
 chains and the top has four of its own; the top's ``scan_in[15:0]`` and
 ``scan_out[15:0]`` carry the slice chains (slice ``s`` on bits ``4s`` to ``4s +
 3``) and bits 16 to 19 carry the top's.
+
+Floorplan
+---------
+
+The top outline is square. The four slices are copies of one abstract, one
+in each quadrant, and the center band between the upper and lower pairs
+holds the crossbar and the sequencer in its middle, the FIFO and the
+distributor at its west end beside the acquisition pins and the image reader
+at its east end beside the image pins.
+
+==========  ============  ===========
+Quadrant    Instance      Orientation
+==========  ============  ===========
+north-west  ``u_slice0``  R0
+north-east  ``u_slice1``  MY
+south-west  ``u_slice2``  MX
+south-east  ``u_slice3``  R180
+==========  ============  ===========
+
+The slice is drawn as the north-west copy. Its four SRAMs stand in one column
+along its west (outer) edge, in two pairs whose pin edges face each other
+across a channel of about 100 um that holds the bank request and read-data
+registers: the accumulator banks above, the working banks below. The halo
+around each SRAM is 10 um. The datapath fills the area between the column and
+the east edge. The crossbar port, the ``ctl_*`` inputs, the clock, the reset
+and the scan pins lie on the south edge, which faces the center band, toward
+the east end. Mirroring puts every copy's pins on the edge and corner that face
+the die center, so each port path has the same length in all four placements.
+The slice outline is a multiple of the routing pitches in both directions, so
+that the mirrored copies land on the top's tracks.
+
+The slice outline is fixed at RTL freeze from a standard-cell utilization of
+52%, which is the standard-cell area of the routed slice (no fill or decap)
+over the core area less the four SRAM footprints. Halos count as free area, so
+the figure does not move with the halo. The layout's own figure, which counts
+the SRAMs as used area, is reported beside it. The plain channels between the
+slices are 50 um wide, between the two slices of a row and along the north and
+south edges of the die. The derivation of the outlines and the port budgets,
+with the figures of the runs they rest on, is in the floorplan guide.
+
+Slices route on Metal1 to Metal5 and TopMetal1, and the top adds TopMetal2. The
+slice's grid has Metal1 rails, Metal5 straps across the SRAMs' Metal4 supply
+pins and TopMetal1 straps, which are the slice's supply pins. The top's
+TopMetal2 straps cross them. The static drop limit of 3% is shared: 2% in the
+slice and 1% in the top.
+
+======================  ===========================  =========
+Pins                    Edge                         Layers
+======================  ===========================  =========
+``acq_*``, ``clk_acq``  west                         Metal2, Metal4
+``img_*``               east                         Metal2, Metal4
+``axi_*``, ``clk_axi``  north, through the channel   Metal3, Metal5
+``clk_core``, resets    south, ``clk_core`` central  Metal3
+scan and test           south                        Metal3
+======================  ===========================  =========
+
+Clock tree
+----------
+
+``clk_core`` enters on the south edge and runs up the south channel to a root
+at the die center, from which equal branches reach the four slice clock pins
+and the center band. The top's tree is balanced to the insertion delay that the
+slice's timing views give, so that the center registers and the slice port
+registers see the same clock within the skew limit, under 5% OCV at both
+corners.
+
+Inside the slice a root clock gate, opened by ``ctl_run`` or by any busy
+unit, drives everything but the ``ctl_*`` port-in registers. Further gates
+cover the transform engine, the interpolator, the turn engine and each SRAM.
+The SRAM clock pins hang on an early branch ahead of the bank registers, which
+lengthens the read path by the advance and eases the SRAM's hold. The SRAM's
+hold on ``A_DIN`` (1.0 to 1.2 ns) and ``A_ADDR`` (0.85 to 1.0 ns) at the slow
+corner, and about 0.45 ns at the fast corner, is closed by one hold delay cell
+per pin in the bank channels unless a larger advance closes it at both
+corners.
