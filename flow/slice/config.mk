@@ -1,0 +1,77 @@
+# Slice layout settings
+
+export DESIGN_NAME     = mig_slice
+export DESIGN_NICKNAME = slice
+export PLATFORM        = ihp-sg13g2
+
+SLICE_FLOW   := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_ROOT := $(abspath $(SLICE_FLOW)/../..)
+export FLOW_SCRIPTS := $(PROJECT_ROOT)/flow/scripts
+
+# netlist and constraints
+export SYNTH_NETLIST_FILES ?= $(PROJECT_ROOT)/build/slice/synth/mig_slice.v
+export SDC_FILE        = $(PROJECT_ROOT)/constraints/slice_func.sdc
+export SLICE_SCAN_FREE = 1
+export NUM_CORES      ?= 4
+
+# SRAMs and corners
+export SLICE_SRAM = RM_IHPSG13_1P_512x64_c2_bm_bist
+export SLICE_BANKS = a0 a1 w0 w1
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(SLICE_SRAM).lef
+export ADDITIONAL_GDS  = $(PLATFORM_DIR)/gds/$(SLICE_SRAM).gds
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(PLATFORM_DIR)/lib/$(SLICE_SRAM)_slow_1p08V_125C.lib
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(PLATFORM_DIR)/lib/$(SLICE_SRAM)_fast_1p32V_m55C.lib
+export TYP_LIB_FILES  = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                        $(PLATFORM_DIR)/lib/$(SLICE_SRAM)_typ_1p20V_25C.lib
+export LIB_FILES      = $(SLOW_LIB_FILES)
+
+# outline: 142 x 9.12 um by 311 rows of 3.78 um (doc: Floorplan, Slice)
+export SLICE_WIDTH  ?= 1295.04
+export SLICE_HEIGHT ?= 1175.58
+export SLICE_MARGIN_X = 4.80
+export SLICE_MARGIN_Y = 7.56
+export DIE_AREA  = 0 0 $(SLICE_WIDTH) $(SLICE_HEIGHT)
+export CORE_AREA = $(SLICE_MARGIN_X) $(SLICE_MARGIN_Y) \
+                   $(shell echo "$(SLICE_WIDTH) - $(SLICE_MARGIN_X)" | bc) \
+                   $(shell echo "$(SLICE_HEIGHT) - $(SLICE_MARGIN_Y)" | bc)
+export MAKE_TRACKS  = $(SLICE_FLOW)/tracks.tcl
+export FASTROUTE_TCL = $(SLICE_FLOW)/fastroute.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal1
+export POST_SYNTH_TCL     = $(FLOW_SCRIPTS)/check_constraints.tcl
+export POST_FLOORPLAN_TCL = $(SLICE_FLOW)/floorplan.tcl
+
+# SRAM column
+export SLICE_CHANNEL    = 100
+export SLICE_PAIR_GAP   = 20
+export MACRO_PLACE_HALO = 10 10
+export MACRO_PLACEMENT_TCL = $(SLICE_FLOW)/macros.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_SCRIPTS)/check_macros.tcl
+export TAPCELL_TCL = $(SLICE_FLOW)/rows.tcl
+
+# pins on the south edge, toward the east end
+export IO_PLACER_V = Metal4
+export IO_PLACER_H = Metal3
+export SLICE_PIN_SPAN = 480
+export IO_CONSTRAINTS = $(SLICE_FLOW)/pins.tcl
+export PLACE_PINS_ARGS = -min_distance 3 -min_distance_in_tracks -corner_avoidance 10
+
+# power grid
+export PDN_TCL = $(SLICE_FLOW)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_SCRIPTS)/check_supplies.tcl
+
+# placement
+export PLACE_DENSITY ?= 0.62
+export GPL_TIMING_DRIVEN ?= 1
+export GPL_ROUTABILITY_DRIVEN ?= 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/check_setup.tcl
+export POST_DETAIL_PLACE_TCL = $(SLICE_FLOW)/placed.tcl
+
+# scan chains, stitched after the first global placement
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export SCAN_CHAINS = 4
+export SCAN_STRIP_WIDTH = 60
+export SCAN_SYNC_PATTERN = *sync*
