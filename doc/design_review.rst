@@ -177,3 +177,96 @@ Second review of the plan
      - ``test_mode`` alone selects the test clocks and the reset bypasses.
      - A capture timing run (``test_mode`` high, ``scan_en`` low) at both
        corners. This run is not yet set up, so the case is open.
+
+Review of the specification
+---------------------------
+
+The specification changed the plan (the turn partner ``s ^ p``, the three-bit
+bank function, synchronized reset assertion, ``acq_first``, ``axi_rst_n``), so
+it was reviewed again in the same way before its RTL was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - With ``clk_axi`` stopped for the whole AXI reset, the register file's
+       synchronizer on ``clk_axi`` sees at most one edge, so ``CTRL`` and the
+       angle entries keep old values and the ready outputs hold their last
+       state.
+     - serious
+     - The divider pauses for two core cycles and then runs through the AXI
+       reset, so the register file is cleared on real edges.
+     - Bench AXI reset run, which reads every register back after
+       ``axi_rst_n`` rises.
+   * - T2
+     - A 400 ns ``rst_acq_n`` at image beat 2,000 leaves the outcome open: the
+       frame store gets a partial image with or without ``img_last``.
+     - serious
+     - Acquisition and AXI resets abort a frame only until its last
+       ``acq_last`` is accepted. A core reset ends an image without
+       ``img_last``.
+     - Bench reset runs in the load and in the image read-out.
+   * - T3
+     - The specification had no floorplan, port sides, channel widths, layers,
+       drop split or clock plan, although the slice outline is fixed at RTL
+       freeze.
+     - serious
+     - Floorplan and Clock tree sections added; the derived figures are in
+       the floorplan guide.
+     - The floorplan check script on the placed slice and top.
+   * - T4
+     - The pairing rule ``i ^ 1`` taken in the logical index of ``X_INV``
+       puts all four reads of every group of stages 2 to 5 in one bank.
+     - minor
+     - ``X_INV`` stages 2 to 5 pair ``n`` with ``n ^ 16``.
+     - The model's schedule replay.
+   * - T5
+     - The turn text said a sub-phase starts once the last write is done, but
+       the writes of steps 253 to 255 run into the next sub-phase.
+     - minor
+     - The text gives the overlap and the real end (cycle 795).
+     - The model's schedule replay of the sub-phase boundaries.
+   * - T6
+     - A beat without ``acq_first`` at the FIFO head while no frame runs had
+       no defined outcome and could hold ``acq_ready`` low for good.
+     - minor
+     - Outside a frame the distributor drops beats until one carries
+       ``acq_first`` while ``ENABLE`` is set.
+     - Bench protocol-error run.
+   * - T7
+     - ``ABORT`` meeting the ``ctl_done`` of a finishing ``LOAD_TT`` gives a
+       second done strobe; a load word can reach a slice before its
+       ``LOAD_TT``; ``ctl_run`` had no lead.
+     - minor
+     - One ``ctl_done`` per command, none for ``ABORT``; ``LOAD_TT`` four
+       cycles ahead of the first word and ``ABORT`` four after the last;
+       ``ctl_run`` four cycles ahead.
+     - Bench reset and protocol-error runs; the sequencer's assertions.
+   * - T8
+     - The FIFO depth was not given, so the fall of ``acq_ready`` could not be
+       verified.
+     - minor
+     - Eight beats, stated in the interface.
+     - Bench workload run.
+   * - T9
+     - An angle entry written in the cycle its angle starts, or between its
+       two registers, gives a mixed parameter set; the read channel rule was
+       missing.
+     - minor
+     - The sample sees the old value, and entries are written before their
+       angle starts; ``axi_arready`` is low while ``axi_rvalid`` is high.
+     - Bench run with AXI writes during a frame.
+   * - T10
+     - An AXI reset during ``ELEM`` let the aborted step run on with
+       ``BUSY`` set and an abort record appearing after software had
+       re-initialized.
+     - minor
+     - An AXI-reset abort is not recorded; ``BUSY`` stays set and no frame
+       starts until the aborted step ends.
+     - Bench AXI reset run.
