@@ -49,20 +49,24 @@ module mig_complex_mult (
     mode_a <= mode;
   end
 
-  // product stage
-  reg signed [32:0] product_rr;
-  reg signed [32:0] product_ii;
-  reg signed [32:0] product_ri;
-  reg signed [32:0] product_ir;
+  // product stage, three products:
+  // zr*wr - zi*wi = wr*(zr + zi) - zi*(wr + wi)
+  // zr*wi + zi*wr = wr*(zr + zi) + zr*(wi - wr)
+  wire signed [17:0] z_sum = za_re + za_im;
+  wire signed [16:0] w_sum = wa_re + wa_im;
+  wire signed [16:0] w_diff = wa_im - wa_re;
+
+  reg signed [33:0] product_shared;
+  reg signed [33:0] product_re;
+  reg signed [33:0] product_im;
   reg signed [16:0] sb_re;
   reg signed [16:0] sb_im;
   reg        [1:0]  mode_b;
 
   always @(posedge clk) begin
-    product_rr <= za_re * wa_re;
-    product_ii <= za_im * wa_im;
-    product_ri <= za_re * wa_im;
-    product_ir <= za_im * wa_re;
+    product_shared <= wa_re * z_sum;
+    product_re <= za_im * w_sum;
+    product_im <= za_re * w_diff;
     sb_re <= sa_re;
     sb_im <= sa_im;
     mode_b <= mode_a;
@@ -80,10 +84,10 @@ module mig_complex_mult (
   wire signed [35:0] offset_rr = split ? split_im : mul_round;
   wire signed [35:0] offset_ri = split ? split_re : mul_round;
 
-  wire signed [35:0] sum_rr = offset_rr + product_rr - product_ii;
-  wire signed [35:0] sum_ri = offset_ri + product_ri + product_ir;
-  wire signed [35:0] sum_mirror_re = split_re - product_ri - product_ir;
-  wire signed [35:0] sum_mirror_im = split_im - product_rr + product_ii;
+  wire signed [35:0] sum_rr = offset_rr + product_shared - product_re;
+  wire signed [35:0] sum_ri = offset_ri + product_shared + product_im;
+  wire signed [35:0] sum_mirror_re = split_re - product_shared - product_im;
+  wire signed [35:0] sum_mirror_im = split_im - product_shared + product_re;
 
   wire signed [35:0] rr_by_15 = sum_rr >>> 15;
   wire signed [35:0] rr_by_16 = sum_rr >>> 16;

@@ -157,11 +157,11 @@ module mig_transform (
   wire [1:0] active_type = running ? command_type : start_type;
   wire       boundary = running ? (phase == 2'd3) : cmd_start;
 
-  // Load buffer of four pairs
+  // Load buffer of three pairs
 
-  reg [8:0]  entry_addr [0:3];
-  reg [63:0] entry_low [0:3];
-  reg [63:0] entry_high [0:3];
+  reg [8:0]  entry_addr [0:2];
+  reg [63:0] entry_low [0:2];
+  reg [63:0] entry_high [0:2];
   reg [1:0]  head;
   reg [1:0]  tail;
   reg [2:0]  pairs;
@@ -402,9 +402,9 @@ module mig_transform (
         if (load_take)
           half <= !half;
         if (load_complete)
-          tail <= tail + 2'd1;
+          tail <= (tail == 2'd2) ? 2'd0 : tail + 2'd1;
         if (pop)
-          head <= head + 2'd1;
+          head <= (head == 2'd2) ? 2'd0 : head + 2'd1;
         pairs <= pairs_ready - {2'd0, pop};
         if (boundary)
           second_pop <= load_group && (pairs_ready >= 3'd2);
@@ -419,10 +419,10 @@ module mig_transform (
     end
   end
 
-  // a fifth pair has no entry; the load timing keeps the buffer at three pairs or fewer
+  // a beat every three cycles needs three entries at most
   always @(posedge clk) begin
     if (rst_n && load_take && !half)
-      assert (pairs_ready - {2'd0, pop} < 3'd4);
+      assert (pairs_ready - {2'd0, pop} < 3'd3);
   end
 
   always @(posedge clk) begin
@@ -579,30 +579,41 @@ module mig_transform (
 
   assign mult_product = result_second;
 
-  // Results of the group in flight 2, then held for the write-back
+  // Results of the group in flight 2
 
-  wire       result_valid = result_tag[7];
-  wire [2:0] result_slot_a = result_tag[6:4];
-  wire [2:0] result_slot_b = result_tag[3:1];
-  wire       result_write_b = result_tag[0];
+  // Delay the results by one cycle, so that the last one lands before
+  // cycle 1 of the write-back group and the next group's first one after it.
+  reg [31:0] delayed_first;
+  reg [31:0] delayed_second;
+  reg [7:0]  delayed_tag;
+
+  always @(posedge clk) begin
+    delayed_first <= result_first;
+    delayed_second <= result_second;
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      delayed_tag <= 8'd0;
+    else
+      delayed_tag <= result_tag;
+  end
+
+  wire       result_valid = delayed_tag[7];
+  wire [2:0] result_slot_a = delayed_tag[6:4];
+  wire [2:0] result_slot_b = delayed_tag[3:1];
+  wire       result_write_b = delayed_tag[0];
 
   reg [255:0] collected;
-  reg [255:0] write_words;
   integer v;
 
   always @(posedge clk) begin
     for (v = 0; v < 8; v = v + 1) begin
       if (result_valid && result_slot_a == v)
-        collected[32 * v +: 32] <= result_first;
+        collected[32 * v +: 32] <= delayed_first;
       else if (result_valid && result_write_b && result_slot_b == v)
-        collected[32 * v +: 32] <= result_second;
+        collected[32 * v +: 32] <= delayed_second;
     end
-  end
-
-  // take the group in flight 3 before the next group's results arrive
-  always @(posedge clk) begin
-    if (phase == 2'd0)
-      write_words <= collected;
   end
 
   // Bank requests, all from registers
@@ -611,6 +622,7 @@ module mig_transform (
   reg [1:0]   request_write;
   reg [17:0]  request_addr;
   reg [127:0] request_data;
+  reg [127:0] late_data;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -650,11 +662,17 @@ module mig_transform (
       request_addr <= slot_addr0[35:18];
     end else if (phase == 2'd1) begin
       request_addr <= slot_addr3[17:0];
-      request_data <= write_words[127:0];
+      request_data <= collected[127:0];
     end else if (phase == 2'd2) begin
       request_addr <= slot_addr3[35:18];
-      request_data <= write_words[255:128];
+      request_data <= late_data;
     end
+  end
+
+  // hold the cycle 1 words while the next group's results come in
+  always @(posedge clk) begin
+    if (phase == 2'd1)
+      late_data <= collected[255:128];
   end
 
   assign bank_array = array_select;
