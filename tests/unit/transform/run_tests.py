@@ -14,6 +14,7 @@ ROOT = os.path.dirname(os.path.dirname(os.path.dirname(HERE)))
 sys.path.insert(0, os.path.join(ROOT, "model"))
 
 import mig_model as model  # noqa: E402
+import schedule_check as schedule  # noqa: E402
 
 BUILD = os.environ.get("TRANSFORM_BUILD", "/var/cache/mig-build/transform")
 SOURCES = ["rtl/mig_twiddle_rom.v", "rtl/mig_complex_mult.v", "rtl/mig_butterfly.v", "rtl/mig_transform.v",
@@ -99,8 +100,9 @@ class Run:
             handle.write("\n".join("%016x" % word for word in self.memory) + "\n")
         dump_file = os.path.join(self.folder, "dump.hex")
         log_file = os.path.join(self.folder, "run.log")
+        access_file = os.path.join(self.folder, "accesses.txt")
         result = subprocess.run([self.binary, "+events=" + events_file, "+init=" + init_file,
-                                 "+dump=" + dump_file, "+log=" + log_file],
+                                 "+dump=" + dump_file, "+log=" + log_file, "+accesses=" + access_file],
                                 capture_output=True, text=True, cwd=self.folder)
         self.output = result.stdout + result.stderr
         self.done = []
@@ -126,6 +128,12 @@ class Run:
         for line in self.output.splitlines():
             if line.startswith("ERROR"):
                 print("    " + line)
+        self.accesses = []
+        with open(access_file) as handle:
+            for line in handle:
+                cycle, bank, addr, write = (int(word) for word in line.split())
+                q = 2 * addr if BANK[2 * addr] == bank % 2 else 2 * addr + 1
+                self.accesses.append((cycle, write, q))
         return self
 
 
@@ -336,6 +344,49 @@ def test_random(binary, report, seed):
             test_load_tt(binary, report, "random", beats, model.pack_words(engine.work[s]), s, phase, False, 200 + s)
 
 
+# Every bank access against the model's schedule replay
+
+def replay_accesses(slots):
+    replay = schedule.Replay(schedule.spec_bank, "rtl")
+    schedule.replay_groups(replay, slots, 3)
+    return sorted((event[0], event[1], event[2]) for event in replay.events)
+
+
+def test_schedule(binary, report):
+    transforms = [
+        ("ELEM", OP_ELEM, 0, [g for c in range(16) for g in schedule.column_transform_groups(c, False)[0]]),
+        ("KZ_INV", OP_KZ_INV, 1, [g for j in range(16) for g in schedule.line_transform_groups(j, False)[0]]),
+        ("X_INV", OP_X_INV, 1, [g for c in range(16) for g in schedule.column_transform_groups(c, True)[0]]),
+    ]
+    for label, op, accumulator, groups in transforms:
+        run = Run(binary, "schedule_" + label)
+        run.command(10, op, 0x7F)
+        run.run(8000)
+        got = sorted((cycle - 11, write, q) for cycle, write, q in run.accesses)
+        expected = replay_accesses([("transform", group) for group in groups])
+        report.check("%s accesses against the schedule replay" % label, got == expected,
+                     "%d accesses, %d expected" % (len(got), len(expected)))
+
+    # the replay sends beat n at 3n + p from the first group's start
+    beats = [n for n in range(2048)]
+    for s in range(4):
+        for p in (1, 2, 3):
+            run = Run(binary, "schedule_load_s%d_p%d" % (s, p))
+            run.command(10, OP_LOAD_TT)
+            for number in range(2048):
+                element = number >> 5
+                if element & 3 == s:
+                    for half in range(2):
+                        q = 64 * (element >> 2) + 2 * (number & 31) + half
+                        run.load(11 + 3 * number + p + half, int(BANK[q]), q >> 1, 0)
+            run.run(12000)
+            got = sorted((cycle - 11, write, q) for cycle, write, q in run.accesses)
+            slots, _ = schedule.load_tt_slots(s, p, 3)
+            expected = replay_accesses(slots)
+            report.check("LOAD_TT slice %d phase %d accesses against the replay" % (s, p), got == expected,
+                         "%d accesses, %d expected" % (len(got), len(expected)))
+
+
 # ABORT while idle and during LOAD_TT
 
 def test_abort(binary, report):
@@ -370,6 +421,7 @@ def main():
     report = Report()
     test_mult(binary, report, 3000, 5)
     test_abort(binary, report)
+    test_schedule(binary, report)
     if args.quick:
         test_case(binary, report, args.case, [0], [0])
     else:

@@ -112,13 +112,23 @@ module tb_mig_transform;
     request_data <= bank_wdata;
   end
 
-  // Check every request as the engine drives it
+  // Check every request as the engine drives it, and list it when asked
   reg load_mode;
+  reg [1023:0] access_file;
+  integer accesses;
+
+  initial begin
+    accesses = 0;
+    if ($value$plusargs("accesses=%s", access_file))
+      accesses = $fopen(access_file, "w");
+  end
 
   always @(posedge clk) begin
     if (rst_n) begin
       for (c = 0; c < 2; c = c + 1) begin
         word = 1024 * bank_array + 512 * c + bank_addr[9 * c +: 9];
+        if (accesses != 0 && bank_valid[c])
+          $fdisplay(accesses, "%0d %0d %0d %0d", cycle, 2 * bank_array + c, bank_addr[9 * c +: 9], bank_write[c]);
         if (bank_write[c] && !bank_valid[c]) begin
           $display("ERROR cycle %0d: write without valid on bank %0d", cycle, c);
           errors = errors + 1;
@@ -233,6 +243,8 @@ module tb_mig_transform;
             $fdisplay(log, "errors %0d", errors);
             $fdisplay(log, "end %0d", cycle + 1);
             $fclose(log);
+            if (accesses != 0)
+              $fclose(accesses);
             $finish;
           end
           default: begin
