@@ -15,7 +15,7 @@ KIT_FILES="$KIT/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
   $KIT/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   $KIT/sg13g2_stdcell/verilog/sg13g2_udp.v $KIT/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
 
-TESTS=${*:-"tb_slice_interp"}
+TESTS=${*:-"tb_slice_interp tb_slice_quad"}
 failed=0
 
 for test in $TESTS; do
@@ -26,8 +26,17 @@ for test in $TESTS; do
     "$ROOT/tests/unit/slice/$test.sv" $SLICE_FILES $ENGINE_FILES $KIT_FILES \
     > "$BUILD/$test/build.log" 2>&1 || { echo "build of $test failed, see $BUILD/$test/build.log"; failed=$((failed + 1)); continue; }
   echo "== running $test"
-  "$BUILD/$test/$test" | tee "$BUILD/$test/run.log"
-  if tail -n 5 "$BUILD/$test/run.log" | grep -q "^BENCH PASS"; then
+  if [ "$test" = tb_slice_quad ]; then
+    for case in ${CASES:-frame1 frame4}; do
+      echo "== model dumps of $case"
+      python3 "$ROOT/model/mig_model.py" "$ROOT/tests/cases/$case" --dump "$BUILD/dump/$case" > "$BUILD/dump-$case.log"
+      (cd "$ROOT" && "$BUILD/$test/$test" +case=tests/cases/$case +dump=$BUILD/dump/$case) | tee "$BUILD/$test/run-$case.log"
+    done
+    cat "$BUILD/$test"/run-*.log > "$BUILD/$test/run.log"
+  else
+    "$BUILD/$test/$test" | tee "$BUILD/$test/run.log"
+  fi
+  if grep -q "^BENCH PASS" "$BUILD/$test/run.log" && ! grep -q "^BENCH FAIL" "$BUILD/$test/run.log"; then
     echo "== $test passed"
   else
     echo "== $test failed"
