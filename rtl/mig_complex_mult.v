@@ -81,10 +81,20 @@ module mig_complex_mult (
   wire signed [35:0] split_im = {{4{sb_im[16]}}, sb_im, 15'd0} + 36'sd65536;
   wire signed [35:0] mul_round = scaled ? 36'sd32768 : 36'sd16384;
 
-  wire signed [35:0] offset_rr = split ? split_im : mul_round;
+  // The split's -rnd(Si * 2**15 + Mr, 17) is formed as
+  // floor((-(Si * 2**15) - Mr + 2**16 - 1) / 2**17), so that no negation
+  // follows the sum. The operands are inverted instead, with the carry in the offset.
+  wire signed [17:0] negated_s_im = 18'sd0 - {sb_im[16], sb_im};
+  wire signed [35:0] split_negated_im = {{3{negated_s_im[17]}}, negated_s_im, 15'd0} + 36'sd65536;
+  wire signed [35:0] product_shared_wide = product_shared;
+  wire signed [35:0] product_re_wide = product_re;
+  wire signed [35:0] rr_first = split ? ~product_shared_wide : product_shared_wide;
+  wire signed [35:0] rr_second = split ? product_re_wide : ~product_re_wide;
+
+  wire signed [35:0] offset_rr = split ? split_negated_im : (mul_round + 36'sd1);
   wire signed [35:0] offset_ri = split ? split_re : mul_round;
 
-  wire signed [35:0] sum_rr = offset_rr + product_shared - product_re;
+  wire signed [35:0] sum_rr = offset_rr + rr_first + rr_second;
   wire signed [35:0] sum_ri = offset_ri + product_shared + product_im;
   wire signed [35:0] sum_mirror_re = split_re - product_shared - product_im;
   wire signed [35:0] sum_mirror_im = split_im - product_shared + product_re;
@@ -102,7 +112,6 @@ module mig_complex_mult (
   wire signed [21:0] shifted_ri = split ? ri_by_17[21:0] : (scaled ? ri_by_16[21:0] : ri_by_15[21:0]);
   wire signed [21:0] shifted_mirror_re = mirror_re_by_17[21:0];
   wire signed [21:0] shifted_mirror_im = mirror_im_by_17[21:0];
-  wire signed [21:0] negated_rr = 22'sd0 - shifted_rr;
 
   // the butterfly's upper output is rnd(a + b, 1) or a + b
   wire signed [17:0] sum_plus_re = {sb_re[16], sb_re} + 18'sd1;
@@ -115,7 +124,7 @@ module mig_complex_mult (
       first_re <= sat16(shifted_ri);
       first_im <= sat16(shifted_mirror_im);
       second_re <= sat16(shifted_mirror_re);
-      second_im <= sat16(negated_rr);
+      second_im <= sat16(shifted_rr);
     end else begin
       first_re <= sat16(upper_re);
       first_im <= sat16(upper_im);

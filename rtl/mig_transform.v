@@ -153,9 +153,9 @@ module mig_transform (
   wire cmd_abort = cmd_valid && (cmd_op == OP_ABORT);
   wire stopping = aborting || (running && cmd_abort);
 
-  // the start cycle stands in for cycle 3 of the group before the first
-  wire [1:0] active_type = running ? command_type : start_type;
-  wire       boundary = running ? (phase == 2'd3) : cmd_start;
+  // the cycle after the start is cycle 3 of the group before the first
+  wire [1:0] active_type = command_type;
+  wire       boundary = running && (phase == 2'd3);
 
   // Load buffer of three pairs
 
@@ -363,7 +363,7 @@ module mig_transform (
         aborting <= 1'b1;
 
       if (cmd_start)
-        phase <= 2'd0;
+        phase <= 2'd3;
       else if (finish)
         phase <= 2'd3;
       else if (running)

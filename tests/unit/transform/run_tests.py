@@ -362,7 +362,7 @@ def test_schedule(binary, report):
         run = Run(binary, "schedule_" + label)
         run.command(10, op, 0x7F)
         run.run(8000)
-        got = sorted((cycle - 11, write, q) for cycle, write, q in run.accesses)
+        got = sorted((cycle - 12, write, q) for cycle, write, q in run.accesses)
         expected = replay_accesses([("transform", group) for group in groups])
         report.check("%s accesses against the schedule replay" % label, got == expected,
                      "%d accesses, %d expected" % (len(got), len(expected)))
@@ -378,9 +378,9 @@ def test_schedule(binary, report):
                 if element & 3 == s:
                     for half in range(2):
                         q = 64 * (element >> 2) + 2 * (number & 31) + half
-                        run.load(11 + 3 * number + p + half, int(BANK[q]), q >> 1, 0)
+                        run.load(12 + 3 * number + p + half, int(BANK[q]), q >> 1, 0)
             run.run(12000)
-            got = sorted((cycle - 11, write, q) for cycle, write, q in run.accesses)
+            got = sorted((cycle - 12, write, q) for cycle, write, q in run.accesses)
             slots, _ = schedule.load_tt_slots(s, p, 3)
             expected = replay_accesses(slots)
             report.check("LOAD_TT slice %d phase %d accesses against the replay" % (s, p), got == expected,
