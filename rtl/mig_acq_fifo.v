@@ -36,7 +36,7 @@ module mig_acq_fifo (
   wire [3:0]   read_next;
   wire [3:0]   write_gray_core;
   wire         acq_up_core;
-  wire         read_enable;
+  reg          read_enable;
   wire         empty;
   reg          core_block;
 
@@ -107,7 +107,14 @@ module mig_acq_fifo (
   );
 
   // Stop reading at the core flag, before the logic is cleared
-  assign read_enable = core_flag_n & acq_up_core;
+  always @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      read_enable <= 1'b0;
+    end else begin
+      read_enable <= core_flag_n & acq_up_core;
+    end
+  end
+
   assign empty = read_gray == write_gray_core;
   assign rd_valid = read_enable & ~empty;
   assign read_next = read_bin + 4'd1;

@@ -68,6 +68,7 @@ module mig_axi_regs (
   wire [1:0]  irq_clear = (write_fire && write_word == 10'h003 && axi_wstrb[0]) ? axi_wdata[1:0] : 2'b00;
   reg  [31:0] read_value;
   integer     n;
+  integer     b;
 
   assign axi_wready = axi_awready;
   assign axi_bresp = 2'b00;
@@ -158,10 +159,13 @@ module mig_axi_regs (
         phase[n] <= 32'd0;
       end
     end else if (write_table) begin
-      if (write_word[0]) begin
-        phase[write_entry] <= (phase[write_entry] & ~strobe_mask) | (axi_wdata & strobe_mask);
-      end else begin
-        stolt[write_entry] <= (stolt[write_entry] & ~strobe_mask) | (axi_wdata & strobe_mask);
+      for (b = 0; b < 4; b = b + 1) begin
+        if (axi_wstrb[b] && write_word[0]) begin
+          phase[write_entry][8*b +: 8] <= axi_wdata[8*b +: 8];
+        end
+        if (axi_wstrb[b] && !write_word[0]) begin
+          stolt[write_entry][8*b +: 8] <= axi_wdata[8*b +: 8];
+        end
       end
     end
   end

@@ -28,13 +28,14 @@ module mig_distributor (
 
   reg        dropping;
   reg        taking;
-  reg        angle_zero;
+  reg        at_first;
+  reg        at_last;
   reg [10:0] beat;
   reg [1:0]  phase;
   reg [63:0] high_word;
 
-  wire expect_first = angle_zero & (beat == 11'd0);
-  wire expect_last = beat == 11'd2047;
+  wire expect_first = at_first;
+  wire expect_last = at_last;
   wire take = taking & ~dropping & rd_valid & (phase == 2'd0);
   wire bad_first = rd_first & ~expect_first;
   wire bad_marks = (rd_first != expect_first) | (rd_last != expect_last);
@@ -62,7 +63,8 @@ module mig_distributor (
     if (!rst_n) begin
       dropping <= 1'b1;
       taking <= 1'b0;
-      angle_zero <= 1'b0;
+      at_first <= 1'b0;
+      at_last <= 1'b0;
       beat <= 11'd0;
     end else begin
       if (frame_request) begin
@@ -75,13 +77,15 @@ module mig_distributor (
         taking <= 1'b0;
       end else if (load_start) begin
         taking <= 1'b1;
-        angle_zero <= load_first;
+        at_first <= load_first;
+        at_last <= 1'b0;
         beat <= 11'd0;
       end else if (accept) begin
         beat <= beat + 11'd1;
+        at_first <= 1'b0;
+        at_last <= beat == 11'd2046;
         if (expect_last) begin
           taking <= 1'b0;
-          angle_zero <= 1'b0;
         end
       end
     end
@@ -112,8 +116,10 @@ module mig_distributor (
   end
 
   // Line layout, element e = beat >> 5 on slice e mod 4
+  // Load the word registers whenever a beat may be taken, so that the link
+  // check stays off their enables.
   always @(posedge clk) begin
-    if (accept) begin
+    if (phase == 2'd0 && rd_valid) begin
       wr_slice <= beat[6:5];
       wr_bank <= {1'b0, beat[1] ^ beat[0]};
       wr_addr <= {beat[10:7], beat[4:0]};

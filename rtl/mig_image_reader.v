@@ -20,20 +20,21 @@ module mig_image_reader (
   output reg         img_last
 );
 
-  reg  [63:0] buffer [0:15];
-  reg  [3:0]  buffer_write;
-  reg  [3:0]  buffer_read;
-  reg  [4:0]  buffer_count;
+  reg  [64:0] buffer [0:15];
+  reg  [4:0]  buffer_write;
+  reg  [4:0]  buffer_read;
   reg  [4:0]  credits;
   reg         active;
   reg  [12:0] issued;
-  reg  [11:0] sent;
+  reg  [11:0] returned;
+  reg         advanced;
 
   wire [5:0]  column = issued[11:6];
   wire [5:0]  row = issued[5:0];
   wire [5:0]  word = {row[0], row[1], row[2], row[3], row[4], row[5]};
   wire        issue = active & ~issued[12] & (credits != 5'd0);
-  wire        advance = (buffer_count != 5'd0) & (~img_valid | img_ready);
+  wire        filled = buffer_write != buffer_read;
+  wire        advance = filled & (~img_valid | img_ready);
   wire        finish = img_valid & img_ready & img_last;
 
   // Read requests, column layout of the accumulator
@@ -48,9 +49,11 @@ module mig_image_reader (
       done <= finish;
       if (start) begin
         active <= 1'b1;
-        issued <= 13'd0;
       end else if (finish) begin
         active <= 1'b0;
+      end
+      if (start) begin
+        issued <= 13'd0;
       end else if (issue) begin
         issued <= issued + 13'd1;
       end
@@ -66,39 +69,41 @@ module mig_image_reader (
   end
 
   // Count every read in flight against the buffer
+  // Return a credit one cycle after its entry leaves, which keeps img_ready off
+  // the counter.
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      advanced <= 1'b0;
       credits <= 5'd16;
-    end else if (issue && !advance) begin
-      credits <= credits - 5'd1;
-    end else if (advance && !issue) begin
-      credits <= credits + 5'd1;
+    end else begin
+      advanced <= advance;
+      if (issue && !advanced) begin
+        credits <= credits - 5'd1;
+      end else if (advanced && !issue) begin
+        credits <= credits + 5'd1;
+      end
     end
   end
 
-  // Return buffer
+  // Return buffer, the last beat marked as it arrives
   always @(posedge clk) begin
     if (rsp_valid) begin
-      buffer[buffer_write] <= rsp_data;
+      buffer[buffer_write[3:0]] <= {returned == 12'd4095, rsp_data};
     end
   end
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      buffer_write <= 4'd0;
-      buffer_read <= 4'd0;
-      buffer_count <= 5'd0;
+      buffer_write <= 5'd0;
+      buffer_read <= 5'd0;
+      returned <= 12'd0;
     end else begin
       if (rsp_valid) begin
-        buffer_write <= buffer_write + 4'd1;
+        buffer_write <= buffer_write + 5'd1;
+        returned <= returned + 12'd1;
       end
       if (advance) begin
-        buffer_read <= buffer_read + 4'd1;
-      end
-      if (rsp_valid && !advance) begin
-        buffer_count <= buffer_count + 5'd1;
-      end else if (advance && !rsp_valid) begin
-        buffer_count <= buffer_count - 5'd1;
+        buffer_read <= buffer_read + 5'd1;
       end
     end
   end
@@ -108,11 +113,9 @@ module mig_image_reader (
     if (!rst_n) begin
       img_valid <= 1'b0;
       img_last <= 1'b0;
-      sent <= 12'd0;
     end else if (advance) begin
       img_valid <= 1'b1;
-      img_last <= sent == 12'd4095;
-      sent <= sent + 12'd1;
+      img_last <= buffer[buffer_read[3:0]][64];
     end else if (img_ready) begin
       img_valid <= 1'b0;
       img_last <= 1'b0;
@@ -121,14 +124,14 @@ module mig_image_reader (
 
   always @(posedge clk) begin
     if (advance) begin
-      img_data <= buffer[buffer_read];
+      img_data <= buffer[buffer_read[3:0]][63:0];
     end
   end
 
   // Checks
   always @(posedge clk) begin
     if (rst_n) begin
-      assert (!(rsp_valid && buffer_count == 5'd16 && !advance));
+      assert (!(rsp_valid && buffer_write == {~buffer_read[4], buffer_read[3:0]}));
     end
   end
 

@@ -10,6 +10,7 @@ module mig_reset_delay #(
 );
 
   reg [DEPTH-1:0] history;
+  wire            held_n;
 
   // Record the synchronized flag
   always @(posedge clk) begin
@@ -17,6 +18,18 @@ module mig_reset_delay #(
   end
 
   // Assert DEPTH cycles after the flag and release with it
-  assign rst_n = test_mode ? flag_n : (flag_n | history[DEPTH-1]);
+  sg13g2_or2_1 u_hold (
+    .A(flag_n),
+    .B(history[DEPTH-1]),
+    .X(held_n)
+  );
+
+  // Bypass in test mode
+  sg13g2_mux2_1 u_bypass (
+    .A0(held_n),
+    .A1(flag_n),
+    .S(test_mode),
+    .X(rst_n)
+  );
 
 endmodule

@@ -20,7 +20,12 @@ module mig_reset_sync (
     .q(rst_sync_n)
   );
 
-  // Bypass in test mode
-  assign rst_out_n = test_mode ? rst_in_n : rst_sync_n;
+  // Bypass in test mode through one cell, so the reset cannot glitch
+  sg13g2_mux2_1 u_bypass (
+    .A0(rst_sync_n),
+    .A1(rst_in_n),
+    .S(test_mode),
+    .X(rst_out_n)
+  );
 
 endmodule

@@ -81,6 +81,11 @@ module tb_acq_fifo;
   integer full_cycles = 0;
   integer seed = 1;
 
+  // One random stream for the bench, seeded by +seed=N
+  function automatic integer pick(input integer range);
+    pick = {$random(seed)} % range;
+  endfunction
+
   // Writer: sequence numbers with random valid
   always @(posedge clk_acq) begin
     if (acq_valid && acq_ready) begin
@@ -89,8 +94,8 @@ module tb_acq_fifo;
     if (!rst_acq_n || !rst_core_n) begin
       acq_valid <= 1'b0;
     end else if (!acq_valid || acq_ready) begin
-      acq_valid <= ($urandom_range(99) < valid_percent);
-      acq_data <= {epoch[31:0], 32'hCAFE0000, $urandom, (acq_valid && acq_ready) ? written + 1 : written};
+      acq_valid <= (pick(100) < valid_percent);
+      acq_data <= {epoch[31:0], 32'hCAFE0000, pick(32'h7FFF_FFFF), (acq_valid && acq_ready) ? written + 1 : written};
       acq_first <= ((acq_valid && acq_ready) ? written + 1 : written) % 5 == 0;
       acq_last <= ((acq_valid && acq_ready) ? written + 1 : written) % 7 == 0;
     end
@@ -100,11 +105,12 @@ module tb_acq_fifo;
   end
 
   // Reader: random pops, beats in order and unbroken within an epoch
+  reg pop_wish = 1'b0;
   always @(posedge clk_core) begin
-    rd_pop <= 1'b0;
-    if (rd_valid && !rd_pop && $urandom_range(99) < ready_percent) begin
-      rd_pop <= 1'b1;
-    end
+    pop_wish <= pick(100) < ready_percent;
+  end
+  always @(*) begin
+    rd_pop = rd_valid & pop_wish;
   end
 
   always @(posedge clk_core) begin
@@ -170,7 +176,6 @@ module tb_acq_fifo;
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
     end
-    void'($urandom(seed));
     #500;
     rst_core_n = 1'b1;
     rst_acq_n = 1'b1;

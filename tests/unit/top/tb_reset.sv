@@ -1,0 +1,254 @@
+// Reset sequence bench: divided clock, register port release and reset of one domain alone
+
+module tb_reset;
+
+  reg clk_core = 1'b0;
+  reg clk_acq = 1'b0;
+  always #4.1665 clk_core = ~clk_core;
+  initial begin
+    #7.1;
+    forever #12.5 clk_acq = ~clk_acq;
+  end
+
+  reg          rst_core_n = 1'b0;
+  reg          rst_acq_n = 1'b0;
+  reg          rst_axi_n = 1'b0;
+  wire         acq_ready;
+  wire         img_valid;
+  wire [63:0]  img_data;
+  wire         img_last;
+  wire         clk_axi;
+  wire         axi_rst_n;
+  reg          awvalid = 1'b0;
+  wire         awready;
+  reg  [11:0]  awaddr = 12'd0;
+  reg          wvalid = 1'b0;
+  wire         wready;
+  reg  [31:0]  wdata = 32'd0;
+  wire         bvalid;
+  wire [1:0]   bresp;
+  reg          arvalid = 1'b0;
+  wire         arready;
+  reg  [11:0]  araddr = 12'd0;
+  wire         rvalid;
+  wire [31:0]  rdata;
+  wire [1:0]   rresp;
+  wire         irq;
+  wire [19:0]  scan_out;
+
+  mig_engine dut (
+    .clk_core(clk_core),
+    .clk_acq(clk_acq),
+    .rst_core_n(rst_core_n),
+    .rst_acq_n(rst_acq_n),
+    .rst_axi_n(rst_axi_n),
+    .acq_valid(1'b0),
+    .acq_ready(acq_ready),
+    .acq_data(128'd0),
+    .acq_first(1'b0),
+    .acq_last(1'b0),
+    .img_valid(img_valid),
+    .img_ready(1'b1),
+    .img_data(img_data),
+    .img_last(img_last),
+    .clk_axi(clk_axi),
+    .axi_rst_n(axi_rst_n),
+    .axi_awvalid(awvalid),
+    .axi_awready(awready),
+    .axi_awaddr(awaddr),
+    .axi_wvalid(wvalid),
+    .axi_wready(wready),
+    .axi_wdata(wdata),
+    .axi_wstrb(4'hF),
+    .axi_bvalid(bvalid),
+    .axi_bready(1'b1),
+    .axi_bresp(bresp),
+    .axi_arvalid(arvalid),
+    .axi_arready(arready),
+    .axi_araddr(araddr),
+    .axi_rvalid(rvalid),
+    .axi_rready(1'b1),
+    .axi_rdata(rdata),
+    .axi_rresp(rresp),
+    .axi_irq(irq),
+    .scan_en(1'b0),
+    .test_mode(1'b0),
+    .scan_in(20'd0),
+    .scan_out(scan_out)
+  );
+
+  integer errors = 0;
+
+  // No runt pulse on the divided clock
+  realtime last_edge = 0;
+  integer axi_edges = 0;
+  integer restart_edge = 0;
+  always @(clk_axi) begin
+    if ($realtime > 100 && last_edge > 0 && $realtime - last_edge < 8.3) begin
+      $display("ERROR: clk_axi phase of %0.3f ns at %0t", $realtime - last_edge, $time);
+      errors = errors + 1;
+    end
+    if (clk_axi === 1'b1) begin
+      axi_edges = axi_edges + 1;
+      if ($realtime - last_edge > 20) begin
+        restart_edge = axi_edges;
+      end
+    end
+    last_edge = $realtime;
+  end
+
+  // Ports stay closed while the logic behind them is in reset
+  always @(posedge clk_core) begin
+    if ((awready || wready || arready) && !axi_rst_n) begin
+      $display("ERROR: register port ready in reset at %0t", $time);
+      errors = errors + 1;
+    end
+    if (img_valid) begin
+      $display("ERROR: img_valid without a frame at %0t", $time);
+      errors = errors + 1;
+    end
+  end
+
+  task automatic axi_write(input [11:0] addr, input [31:0] data);
+    reg accepted;
+    @(posedge clk_axi);
+    #1;
+    awvalid = 1'b1;
+    wvalid = 1'b1;
+    awaddr = addr;
+    wdata = data;
+    accepted = 1'b0;
+    while (!accepted) begin
+      accepted = awready;
+      @(posedge clk_axi);
+      #1;
+    end
+    awvalid = 1'b0;
+    wvalid = 1'b0;
+    while (!bvalid) begin
+      @(posedge clk_axi);
+      #1;
+    end
+  endtask
+
+  task automatic expect_read(input [11:0] addr, input [31:0] value, input string what);
+    reg accepted;
+    @(posedge clk_axi);
+    #1;
+    arvalid = 1'b1;
+    araddr = addr;
+    accepted = 1'b0;
+    while (!accepted) begin
+      accepted = arready;
+      @(posedge clk_axi);
+      #1;
+    end
+    arvalid = 1'b0;
+    while (!rvalid) begin
+      @(posedge clk_axi);
+      #1;
+    end
+    if (rdata !== value) begin
+      $display("ERROR: %s reads %h, expected %h", what, rdata, value);
+      errors = errors + 1;
+    end
+  endtask
+
+  // Divided clock edges from restart until the register port leaves reset
+  task automatic check_port_release(input string what);
+    integer cycles;
+    wait (axi_rst_n === 1'b1);
+    cycles = axi_edges - restart_edge + 1;
+    $display("INFO: %s: axi_rst_n rose on clk_axi edge %0d after the divider started", what, cycles);
+    if (cycles != 16) begin
+      $display("ERROR: %s: expected 16 cycles", what);
+      errors = errors + 1;
+    end
+  endtask
+
+  task automatic check_acq_ready(input expected, input string what);
+    if (acq_ready !== expected) begin
+      $display("ERROR: %s: acq_ready %b", what, acq_ready);
+      errors = errors + 1;
+    end
+  endtask
+
+  integer edges;
+
+  initial begin
+    // Power-up with every reset low
+    #200;
+    if (clk_axi !== 1'b0 || axi_rst_n !== 1'b0) begin
+      $display("ERROR: power-up: clk_axi %b axi_rst_n %b", clk_axi, axi_rst_n);
+      errors = errors + 1;
+    end
+    check_acq_ready(1'b0, "power-up");
+    #300;
+    rst_core_n = 1'b1;
+    rst_acq_n = 1'b1;
+    rst_axi_n = 1'b1;
+    check_port_release("power-up");
+    #200;
+    check_acq_ready(1'b1, "after power-up");
+    axi_write(12'h000, 32'h0000_0040);
+    axi_write(12'h108, 32'h1234_5678);
+
+    // Core reset alone
+    #13;
+    rst_core_n = 1'b0;
+    #100;
+    edges = axi_edges;
+    check_acq_ready(1'b0, "core reset");
+    expect_read(12'h000, 32'h0000_0040, "CTRL during core reset");
+    #300;
+    if (axi_edges - edges < 20 || axi_rst_n !== 1'b1) begin
+      $display("ERROR: core reset stopped the register port (%0d edges)", axi_edges - edges);
+      errors = errors + 1;
+    end
+    rst_core_n = 1'b1;
+    #200;
+    check_acq_ready(1'b1, "after core reset");
+    expect_read(12'h108, 32'h1234_5678, "STOLT[1] after core reset");
+    expect_read(12'h008, 32'h0000_0000, "STATUS after an idle core reset");
+
+    // Acquisition reset alone
+    #7;
+    rst_acq_n = 1'b0;
+    #150;
+    check_acq_ready(1'b0, "acquisition reset");
+    #300;
+    rst_acq_n = 1'b1;
+    #300;
+    check_acq_ready(1'b1, "after acquisition reset");
+    expect_read(12'h000, 32'h0000_0040, "CTRL after acquisition reset");
+
+    // AXI reset alone, the divided clock stops low
+    #3;
+    rst_axi_n = 1'b0;
+    #50;
+    edges = axi_edges;
+    if (axi_rst_n !== 1'b0) begin
+      $display("ERROR: axi_rst_n high during the AXI reset");
+      errors = errors + 1;
+    end
+    #400;
+    if (axi_edges != edges || clk_axi !== 1'b0) begin
+      $display("ERROR: clk_axi ran during the AXI reset");
+      errors = errors + 1;
+    end
+    check_acq_ready(1'b1, "AXI reset");
+    rst_axi_n = 1'b1;
+    check_port_release("AXI reset");
+    expect_read(12'h000, 32'h0000_0000, "CTRL after AXI reset");
+    expect_read(12'h004, 32'h0000_1FFF, "SCALE after AXI reset");
+    expect_read(12'h108, 32'h0000_0000, "STOLT[1] after AXI reset");
+
+    if (errors == 0) begin
+      $display("PASS tb_reset");
+    end else begin
+      $display("FAIL tb_reset: %0d errors", errors);
+    end
+    $finish;
+  end
+
+endmodule
