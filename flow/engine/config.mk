@@ -1,0 +1,62 @@
+# Engine layout settings
+
+export DESIGN_NAME     = mig_engine
+export DESIGN_NICKNAME = engine
+export PLATFORM        = ihp-sg13g2
+
+ENGINE_FLOW  := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_ROOT := $(abspath $(ENGINE_FLOW)/../..)
+export ENGINE_FLOW
+
+# netlist and constraints
+export SYNTH_NETLIST_FILES ?= $(PROJECT_ROOT)/build/engine/synth.v
+export SDC_FILE         = $(PROJECT_ROOT)/constraints/engine_func.sdc
+export ENGINE_SCAN_FREE = 1
+export NUM_CORES       ?= 4
+
+# slice abstract and corners
+export ENGINE_SLICE_VIEWS ?= $(PROJECT_ROOT)/build/engine/abstract
+export ADDITIONAL_LEFS = $(ENGINE_SLICE_VIEWS)/mig_slice.lef
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(ENGINE_SLICE_VIEWS)/mig_slice_slow.lib
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(ENGINE_SLICE_VIEWS)/mig_slice_fast.lib
+export LIB_FILES      = $(SLOW_LIB_FILES)
+
+# outline (doc: Floorplan, Engine)
+# The slice's size comes from its abstract. The side is two slices and the band
+# high, with the north and south channels, rounded up to 3.36 um (7 tracks across,
+# 8 up), so that every slice corner falls on the tracks of Metal1 to Metal5.
+SLICE_SIZE := $(shell awk '$$1 == "SIZE" { print $$2, $$4; exit }' $(ADDITIONAL_LEFS) 2>/dev/null)
+export ENGINE_SLICE_WIDTH  = $(or $(word 1,$(SLICE_SIZE)),1295.04)
+export ENGINE_SLICE_HEIGHT = $(or $(word 2,$(SLICE_SIZE)),1175.58)
+export ENGINE_BAND    = 300
+export ENGINE_CHANNEL = 50.40
+export ENGINE_EDGE    = 50.40
+export ENGINE_SIDE := $(shell awk 'BEGIN { s = 2 * $(ENGINE_SLICE_HEIGHT) + $(ENGINE_BAND) + 2 * $(ENGINE_EDGE); \
+                                            n = int(s / 3.36); if (n * 3.36 < s - 1e-6) n++; printf "%.2f", n * 3.36 }')
+export DIE_AREA  = 0 0 $(ENGINE_SIDE) $(ENGINE_SIDE)
+export CORE_AREA = 4.80 3.78 $(shell awk 'BEGIN { printf "%.2f %.2f", $(ENGINE_SIDE) - 4.80, $(ENGINE_SIDE) - 3.78 }')
+export MAKE_TRACKS   = $(ENGINE_FLOW)/tracks.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal2
+
+# slices
+export MACRO_PLACE_HALO    = 4.80 3.78
+export MACRO_PLACEMENT_TCL = $(ENGINE_FLOW)/macros.tcl
+
+# pins by edge
+export IO_PLACER_V = Metal2 Metal4
+export IO_PLACER_H = Metal3 Metal5
+export IO_CONSTRAINTS  = $(ENGINE_FLOW)/pins.tcl
+export PLACE_PINS_ARGS = -min_distance 2 -min_distance_in_tracks
+
+# power grid
+export PDN_TCL = $(ENGINE_FLOW)/pdn.tcl
+
+# placement
+export PLACE_DENSITY ?= 0.55
+export GPL_TIMING_DRIVEN ?= 1
+export GPL_ROUTABILITY_DRIVEN ?= 1
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(ENGINE_FLOW)/regions.tcl

@@ -1,0 +1,71 @@
+# Engine build
+
+include $(PROJECT_ROOT)/tools/engine.mk
+
+.PHONY: engine-synth engine-abstract engine-floorplan engine-place engine-early engine-picture
+
+ENGINE_BUILD   ?= $(PROJECT_ROOT)/build/engine
+ENGINE_RTL     ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.v))
+ENGINE_SDC      = $(PROJECT_ROOT)/constraints/engine_func.sdc
+ENGINE_CONFIG   = $(PROJECT_ROOT)/flow/engine/config.mk
+ENGINE_STAGES   = $(PROJECT_ROOT)/flow/engine/stages.mk
+ENGINE_NETLIST  = $(ENGINE_BUILD)/synth.v
+ENGINE_RESULTS  = $(ENGINE_BUILD)/results/ihp-sg13g2/engine/base
+ENGINE_LAYOUT   = $(call layout,$(ENGINE_CONFIG),$(ENGINE_BUILD),$(ENGINE_RESULTS),$(ENGINE_NETLIST),$(ENGINE_STAGES),$(1))
+ENGINE_EARLY   ?= signoff run signoff/engine.toml --early $(ENGINE_BUILD)/placed.def
+
+# slice abstract, from the slice's placed database
+export ENGINE_SLICE_VIEWS ?= $(ENGINE_BUILD)/abstract
+ENGINE_SLICE_DB  ?= $(SLICE_RESULTS)/3_place.odb
+ENGINE_SLICE_SDC ?= $(PROJECT_ROOT)/constraints/slice_func.sdc
+ENGINE_CORNER_slow = slow_1p08V_125C
+ENGINE_CORNER_typ  = typ_1p20V_25C
+ENGINE_CORNER_fast = fast_1p32V_m40C
+ENGINE_SRAM_CORNER_fast = fast_1p32V_m55C
+
+engine-abstract: $(foreach corner,slow typ fast,$(ENGINE_SLICE_VIEWS)/mig_slice_$(corner).lib)
+
+$(ENGINE_SLICE_VIEWS)/mig_slice_%.lib: $(ENGINE_SLICE_DB) $(ENGINE_SLICE_SDC) $(PROJECT_ROOT)/flow/engine/abstract.tcl
+	mkdir -p $(dir $@)
+	env ABSTRACT_CORNER=$* ABSTRACT_DIR=$(dir $@) ABSTRACT_DB=$(ENGINE_SLICE_DB) ABSTRACT_SDC=$(ENGINE_SLICE_SDC) \
+	    ABSTRACT_LIBS="$(PLATFORM_DIR)/lib/sg13g2_stdcell_$(ENGINE_CORNER_$*).lib \
+	        $(PLATFORM_DIR)/lib/$(SLICE_SRAM)_$(or $(ENGINE_SRAM_CORNER_$*),$(ENGINE_CORNER_$*)).lib" \
+	    PLATFORM_DIR=$(PLATFORM_DIR) \
+	    $(PNR_EXE) -no_init -threads $(NUM_CORES) -exit $(PROJECT_ROOT)/flow/engine/abstract.tcl \
+	    2>&1 | tee $(dir $@)/abstract_$*.log
+
+$(ENGINE_SLICE_VIEWS)/mig_slice.lef: $(ENGINE_SLICE_VIEWS)/mig_slice_slow.lib
+
+# synthesis, with the slice as a black box timed by its slow view and the band's
+# units kept whole for their placement regions
+ENGINE_KEPT_MODULES ?= mig_acq_fifo mig_distributor mig_image_reader mig_crossbar mig_sequencer mig_axi_regs
+
+engine-synth: $(ENGINE_NETLIST)
+
+$(ENGINE_NETLIST): $(ENGINE_RTL) $(ENGINE_SDC) $(PROJECT_ROOT)/tools/engine.mk
+	$(call synthesize_engine,$(ENGINE_RTL),$(ENGINE_SDC),$(wildcard $(ENGINE_SLICE_VIEWS)/mig_slice_slow.lib),$(ENGINE_BUILD)/synth,$@)
+
+# hand the netlist and constraints to the layout flow as its synthesis results
+$(ENGINE_RESULTS)/1_2_yosys.v: $(ENGINE_NETLIST)
+	mkdir -p $(dir $@)
+	cp $< $@
+
+$(ENGINE_RESULTS)/1_2_yosys.sdc: $(ENGINE_SDC)
+	mkdir -p $(dir $@)
+	cp $< $@
+
+engine-floorplan: $(ENGINE_RESULTS)/1_2_yosys.v $(ENGINE_RESULTS)/1_2_yosys.sdc
+	$(call ENGINE_LAYOUT,floorplan)
+
+engine-place: $(ENGINE_RESULTS)/1_2_yosys.v $(ENGINE_RESULTS)/1_2_yosys.sdc
+	$(call ENGINE_LAYOUT,place)
+
+$(ENGINE_BUILD)/placed.def: $(ENGINE_RESULTS)/3_place.odb
+	$(call write_def,$<,$@)
+
+engine-early: $(ENGINE_BUILD)/placed.def
+	$(ENGINE_EARLY)
+
+engine-picture: $(ENGINE_BUILD)/placed.def
+	$(call picture,$<,$(ENGINE_BUILD)/placed.png,$(PLATFORM_DIR)/lef/sg13g2_tech.lef \
+	    $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(ENGINE_SLICE_VIEWS)/mig_slice.lef)

@@ -1,0 +1,26 @@
+# Pin placement by edge
+
+# Derive the band and the channels from the outline
+set side $::env(ENGINE_SIDE)
+set width $::env(ENGINE_SLICE_WIDTH)
+set height $::env(ENGINE_SLICE_HEIGHT)
+set channel $::env(ENGINE_CHANNEL)
+set edge $::env(ENGINE_EDGE)
+set west [expr {floor(($side - 2 * $width - $channel) / 2 / 0.48) * 0.48}]
+set band [format {%.2f-%.2f} [expr {$edge + $height}] [expr {$side - $edge - $height}]]
+set middle [expr {$west + $width + $channel / 2}]
+set centre [format {%.2f-%.2f} [expr {$middle - 80}] [expr {$middle + 80}]]
+
+# Acquisition link on the west edge, along the band
+set_io_pin_constraint -region left:$band -pin_names [get_ports {clk_acq acq_*}]
+
+# Image port on the east edge, along the band
+set_io_pin_constraint -region right:$band -pin_names [get_ports img_*]
+
+# Register port on the north edge, over the channel between the north slices
+set_io_pin_constraint -region top:$centre -pin_names [get_ports {clk_axi axi_*}]
+
+# Clock at the middle of the south edge, with the resets and scan beside it
+set clock_x [expr {round($middle / 0.48) * 0.48}]
+place_pin -pin_name clk_core -layer Metal4 -location [list $clock_x 0.5] -pin_size {0.42 1.0}
+set_io_pin_constraint -region bottom:$centre -pin_names [get_ports {rst_* test_mode scan_*}]
