@@ -9,10 +9,10 @@ PICTURE_EXE ?= openroad
 FLOW_HOME   ?= /opt/orfs/flow
 PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
 
-# $(call synthesize,top,rtl files,sdc,macros,out folder)
+# $(call synthesize,top,rtl files,sdc,macros,out folder,reset inputs)
 define synthesize
 	mkdir -p $(5)
-	env SYNTH_TOP=$(1) SYNTH_RTL="$(2)" SYNTH_SDC=$(3) SYNTH_MACROS="$(4)" SYNTH_OUT=$(5) \
+	env SYNTH_TOP=$(1) SYNTH_RTL="$(2)" SYNTH_SDC=$(3) SYNTH_MACROS="$(4)" SYNTH_OUT=$(5) SYNTH_RESETS="$(6)" \
 	    PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(NUM_CORES) \
 	    DONT_USE_CELLS="sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1" \
 	    $(SYNTH_EXE) $(PROJECT_ROOT)/tools/synth.tcl 2>&1 | tee $(5)/synth.log
@@ -36,6 +36,6 @@ endef
 # $(call picture,def,png,lefs)
 define picture
 	printf '%s\n' $(foreach lef,$(3),'read_lef $(lef)') 'read_def $(1)' \
-	    'save_image -width 900 $(2)' > $(2).tcl
+	    'save_image -width 480 $(2)' > $(2).tcl
 	QT_QPA_PLATFORM=offscreen $(PICTURE_EXE) -no_init -exit $(2).tcl
 endef

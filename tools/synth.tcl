@@ -30,7 +30,7 @@ set_register_policy keep
 set_keep_registers
 
 # design
-if {[info exists ::env(SYNTH_RESETS)]} {
+if {[info exists ::env(SYNTH_RESETS)] && $::env(SYNTH_RESETS) ne ""} {
     set_reset_inputs $::env(SYNTH_RESETS)
 }
 puts "synth: reading [llength $::env(SYNTH_RTL)] source files"
