@@ -22,7 +22,7 @@ SIGNOFF_EARLY ?= signoff run signoff/slice.toml --early $(SLICE_BUILD)/placed.de
 slice-synth: $(SLICE_NETLIST)
 
 $(SLICE_NETLIST): $(SLICE_RTL) $(SLICE_SDC) tools/synth.tcl
-	$(call synthesize,mig_slice,$(SLICE_RTL),$(SLICE_SDC),$(SLICE_SRAM),$(dir $@))
+	$(call synthesize,mig_slice,$(SLICE_RTL),$(SLICE_SDC),$(SLICE_SRAM),$(dir $@),rst_core_n)
 
 # hand the netlist and constraints to the layout flow as its synthesis results
 $(SLICE_RESULTS)/1_2_yosys.v: $(SLICE_NETLIST)

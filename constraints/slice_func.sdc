@@ -22,7 +22,7 @@ if {![info exists ::env(SLICE_SCAN_FREE)]} {
 
 # port drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs -no_clocks]
-set_load 0.02 [all_outputs]
+set_load 0.05 [all_outputs]
 
 # port budgets
 source /opt/signoff/sdc.tcl
@@ -46,9 +46,13 @@ set_input_delay {*}$outside -min 0.1 [get_ports {ctl_run ctl_valid ctl_op[*] ctl
 set_output_delay {*}$outside -max 5.0 [get_ports ctl_done]
 set_output_delay {*}$outside -min 0.0 [get_ports ctl_done]
 
-# reset and quadrant number
-set_input_delay {*}$outside -max 5.0 [get_ports {rst_core_n slice_id[*]}]
-set_input_delay {*}$outside -min 0.1 [get_ports {rst_core_n slice_id[*]}]
+# quadrant number
+set_input_delay {*}$outside -max 5.0 [get_ports slice_id[*]]
+set_input_delay {*}$outside -min 0.1 [get_ports slice_id[*]]
+
+# core reset, which reaches every register's reset pin through the slice's own tree
+set_input_delay {*}$outside -max 2.5 [get_ports rst_core_n]
+set_input_delay {*}$outside -min 0.1 [get_ports rst_core_n]
 
 # scan
 set_input_delay {*}$outside -max 1.667 [get_ports {scan_en scan_in[*]}]

@@ -19,7 +19,7 @@ set_case_analysis 1 [get_ports scan_en]
 
 # port drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs -no_clocks]
-set_load 0.02 [all_outputs]
+set_load 0.05 [all_outputs]
 
 # port budgets, 20% of the period
 source /opt/signoff/sdc.tcl

@@ -16,7 +16,7 @@ export NUM_CORES      ?= 4
 
 # SRAMs and corners
 export SLICE_SRAM = RM_IHPSG13_1P_512x64_c2_bm_bist
-export SLICE_BANKS = a0 a1 w0 w1
+export SLICE_BANKS ?= A0:g_bank[2]. A1:g_bank[3]. W0:g_bank[0]. W1:g_bank[1].
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(SLICE_SRAM).lef
 export ADDITIONAL_GDS  = $(PLATFORM_DIR)/gds/$(SLICE_SRAM).gds
 export CORNERS = slow fast
@@ -28,9 +28,9 @@ export TYP_LIB_FILES  = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
                         $(PLATFORM_DIR)/lib/$(SLICE_SRAM)_typ_1p20V_25C.lib
 export LIB_FILES      = $(SLOW_LIB_FILES)
 
-# outline: 142 x 9.12 um by 311 rows of 3.78 um (doc: Floorplan, Slice)
-export SLICE_WIDTH  ?= 1295.04
-export SLICE_HEIGHT ?= 1175.58
+# outline: 152 x 9.12 um by 321 x 3.78 um, derived in the floorplan guide
+export SLICE_WIDTH  ?= 1386.24
+export SLICE_HEIGHT ?= 1213.38
 export SLICE_MARGIN_X = 4.80
 export SLICE_MARGIN_Y = 7.56
 export DIE_AREA  = 0 0 $(SLICE_WIDTH) $(SLICE_HEIGHT)

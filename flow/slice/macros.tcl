@@ -9,7 +9,8 @@ set core [$block getCoreArea]
 set left [ord::dbu_to_microns [$core xMin]]
 set top [ord::dbu_to_microns [$core yMax]]
 
-# find the SRAMs by master and tell their banks by the wrapper's instance name
+# Find the SRAMs by master, and tell their banks by the wrapper instance in their
+# names. SLICE_BANKS lists bank:wrapper pairs from north to south.
 set srams {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq $::env(SLICE_SRAM)} { lappend srams $inst }
@@ -18,15 +19,16 @@ if {[llength $srams] != 4} {
     utl::error FLW 930 "Expected 4 instances of $::env(SLICE_SRAM), found [llength $srams]."
 }
 set banks {}
-foreach bank $::env(SLICE_BANKS) {
+foreach pair $::env(SLICE_BANKS) {
+    lassign [split $pair :] bank wrapper
     set found {}
     foreach inst $srams {
-        if {[regexp -nocase "(^|\[._/\])(u_)?(bank_?)?${bank}(\[._/\]|$)" [$inst getName]]} {
+        if {[string first $wrapper [string map {\\ {}} [$inst getName]]] >= 0} {
             lappend found $inst
         }
     }
     if {[llength $found] != 1} {
-        utl::error FLW 931 "Bank $bank matches [llength $found] SRAM instances."
+        utl::error FLW 931 "Bank $bank ($wrapper) matches [llength $found] SRAM instances."
     }
     lappend banks $bank [lindex $found 0]
 }

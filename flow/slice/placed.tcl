@@ -11,5 +11,8 @@ report_tns >> $reports/3_slack.rpt
 report_worst_slack -min >> $reports/3_slack.rpt
 report_checks -path_delay max -corner slow -group_path_count 10 -endpoint_path_count 1 \
     -fields {fanout capacitance slew} > $reports/3_slow_paths.rpt
+report_checks -path_delay max -corner slow -from [all_registers] -to [all_registers] \
+    -group_path_count 10 -endpoint_path_count 1 > $reports/3_slow_register_paths.rpt
 report_design_area > $reports/3_area.rpt
+source $::env(FLOW_SCRIPTS)/report_utilization.tcl
 puts "placed: reports in $reports"
