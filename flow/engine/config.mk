@@ -25,17 +25,22 @@ export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 export LIB_FILES      = $(SLOW_LIB_FILES)
 
 # outline (doc: Floorplan, Engine)
-# The slice's size comes from its abstract. The side is two slices and the band
-# high, with the north and south channels, rounded up to 3.36 um (7 tracks across,
-# 8 up), so that every slice corner falls on the tracks of Metal1 to Metal5.
+# The slice's size comes from its abstract. The side is the larger of two slices
+# and the band high, with the north and south channels, and two slices and their
+# channel across, with a margin for the core edge and the halo. It is rounded up to
+# 3.36 um (7 tracks across, 8 up), so that every slice corner falls on the tracks
+# of Metal1 to Metal5.
 SLICE_SIZE := $(shell awk '$$1 == "SIZE" { print $$2, $$4; exit }' $(ADDITIONAL_LEFS) 2>/dev/null)
-export ENGINE_SLICE_WIDTH  = $(or $(word 1,$(SLICE_SIZE)),1295.04)
-export ENGINE_SLICE_HEIGHT = $(or $(word 2,$(SLICE_SIZE)),1175.58)
+export ENGINE_SLICE_WIDTH  = $(or $(word 1,$(SLICE_SIZE)),1386.24)
+export ENGINE_SLICE_HEIGHT = $(or $(word 2,$(SLICE_SIZE)),1213.38)
 export ENGINE_BAND    = 300
 export ENGINE_CHANNEL = 50.40
 export ENGINE_EDGE    = 50.40
-export ENGINE_SIDE := $(shell awk 'BEGIN { s = 2 * $(ENGINE_SLICE_HEIGHT) + $(ENGINE_BAND) + 2 * $(ENGINE_EDGE); \
-                                            n = int(s / 3.36); if (n * 3.36 < s - 1e-6) n++; printf "%.2f", n * 3.36 }')
+export ENGINE_MARGIN  = 9.60
+export ENGINE_SIDE := $(shell awk 'BEGIN { \
+    high = 2 * $(ENGINE_SLICE_HEIGHT) + $(ENGINE_BAND) + 2 * $(ENGINE_EDGE); \
+    wide = 2 * $(ENGINE_SLICE_WIDTH) + $(ENGINE_CHANNEL) + 2 * $(ENGINE_MARGIN); \
+    s = high > wide ? high : wide; n = int(s / 3.36); if (n * 3.36 < s - 1e-6) n++; printf "%.2f", n * 3.36 }')
 export DIE_AREA  = 0 0 $(ENGINE_SIDE) $(ENGINE_SIDE)
 export CORE_AREA = 4.80 3.78 $(shell awk 'BEGIN { printf "%.2f %.2f", $(ENGINE_SIDE) - 4.80, $(ENGINE_SIDE) - 3.78 }')
 export MAKE_TRACKS   = $(ENGINE_FLOW)/tracks.tcl
