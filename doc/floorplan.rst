@@ -1,0 +1,216 @@
+Floorplan guide
+===============
+
+Slice
+-----
+
+The slice ``mig_slice`` is laid out once, as the north-west copy (R0), and the
+top places it four times in its quadrant orientations. Its four SRAMs stand in
+one column along the west edge, the datapath fills the area east of the column
+and below it, and every pin lies on the south edge toward the east end, where
+the slice meets the center band.
+
+You build it with these targets, each of which restarts at the first stage whose
+inputs changed (RTL, constraints, settings or a hook):
+
+================================  ==============================================
+Command                           Result in ``build/slice/``
+================================  ==============================================
+``make slice-synth``              ``synth/mig_slice.v`` and its reports
+``make slice-floorplan``          ``results/.../2_floorplan.odb``: outline, SRAMs,
+                                  rows, scan flops, power grid
+``make slice-place``              ``results/.../3_place.odb``: global and detailed
+                                  placement with the scan chains stitched
+``make slice-early``              ``placed.def``, then the early sign-off run
+``make slice-picture``            ``placed.png``
+================================  ==============================================
+
+The tools behind each step are listed in the tools folder's README.
+
+Outline
+~~~~~~~
+
+The outline follows from the synthesized cell area at a standard-cell
+utilization of 52%, counted as the standard-cell area of the routed slice over
+the core less the four SRAM footprints. The derivation below rests on the RTL at
+the commit "Shorten the start and split-sum paths of the transform engine" and
+on the placed run ``slice-place-3`` of the run table.
+
+==============================================  ============
+Figure                                          Value
+==============================================  ============
+Synthesized cells, SRAMs excluded               405,718 um2
+Scan twins for 4,049 flops (+14.52 um2 each)    +58,772 um2
+Cells with scan                                 464,490 um2
+Clock tree and repairs (+17.5%)                 +81,286 um2
+Expected routed cell area                       545,776 um2
+Free core needed at 52%                         1,049,570 um2
+Four SRAM footprints (784.48 x 191.34 um)       600,410 um2
+Core area needed                                1,649,980 um2
+==============================================  ============
+
+The width is a multiple of 9.12 um, the least common multiple of the vertical
+track pitches (0.48 um on Metal2 and Metal4, 2.28 um on TopMetal1), and the
+height a multiple of 3.78 um, which is one row and nine horizontal track pitches
+of 0.42 um. Mirrored copies then keep every track on the top's grid. The core
+keeps 4.80 um (10 sites) to the die edge across and 7.56 um (two rows) up.
+
+==================  ======================================  ================
+Quantity            Value                                   Grid
+==================  ======================================  ================
+Die                 1386.24 x 1213.38 um                    152 x 9.12, 321 x 3.78
+Core                1376.64 x 1198.26 um, 1,649,573 um2
+Free core           1,049,163 um2
+Expected            52.0% of the free core
+==================  ======================================  ================
+
+The column of SRAMs needs 4 x 191.34 + 2 x 100 + 20 = 985.36 um of the core's
+height, which leaves 212.9 um of rows below it, between the column and the pins.
+Recompute this table at RTL freeze from the synthesis report and the scan flop
+count, and change ``SLICE_WIDTH`` and ``SLICE_HEIGHT`` in the slice settings.
+
+Placed utilization
+~~~~~~~~~~~~~~~~~~
+
+``make slice-place`` writes both figures to ``reports/.../utilization.rpt``.
+
+======================  ==================  =====================
+Run                     Cells (area)        Utilization
+======================  ==================  =====================
+``slice-place-3``       30,213 (491,829)    46.9% of the free core, 66.2% of the core
+                                            with the SRAMs (the layout's figure)
+======================  ==================  =====================
+
+The placed figure is below 52% because the clock tree, hold repair and timing
+repair after the tree are still to come.
+
+SRAM column
+~~~~~~~~~~~
+
+The SRAMs are found by their master, ``RM_IHPSG13_1P_512x64_c2_bm_bist``, and
+told apart by the bank wrapper in their instance names (``SLICE_BANKS``). The
+column is flush with the core's west and north edges. The upper SRAM of each
+pair is R0, with its pins on its south edge, and the lower one MX, so that the
+pins of a pair face each other across a 100 um channel. The two pairs stand
+back to back, 20 um apart (two halos of 10 um), so no rows lie between them.
+
+=====  ======================  ======  ==============
+Bank   Wrapper                 Orient  Lower left (um)
+=====  ======================  ======  ==============
+A0     ``g_bank[2].u_bank``    R0      4.80, 1014.48
+A1     ``g_bank[3].u_bank``    MX      4.80, 723.14
+W0     ``g_bank[0].u_bank``    R0      4.80, 511.80
+W1     ``g_bank[1].u_bank``    MX      4.80, 220.46
+=====  ======================  ======  ==============
+
+Rows are cut 10 um around each SRAM, and no row piece under 14 um is kept.
+
+Tracks and layers
+~~~~~~~~~~~~~~~~~
+
+Signals route on Metal2 to TopMetal1. The tracks start at the slice origin:
+
+==============  =================  ==================
+Layer           Pitch across (um)  Pitch up (um)
+==============  =================  ==================
+Metal1..Metal5  0.48, offset 0     0.42, offset 0
+TopMetal1       2.28, offset 1.14  2.28, offset 1.14
+==============  =================  ==================
+
+The TopMetal1 offset of half a pitch makes its tracks symmetric about the slice's
+center line, since the width is a whole number of pitches.
+
+Pins
+~~~~
+
+All 314 signal pins are on Metal4, on the south edge, between 490 um and 10 um
+from the east end, at least three tracks (1.44 um) apart. Each bus keeps its bits
+together and in order. Mirroring puts this span at the corner that faces the die
+center in every quadrant.
+
+Power grid
+~~~~~~~~~~
+
+========================  ==========================================================
+Layer                     Use
+========================  ==========================================================
+Metal1                    rails along the rows, 0.44 um
+Metal5                    straps across each SRAM, 2.0 um wide at a 15 um pitch,
+                          joined to the SRAM's Metal4 pins (``VDD!``, ``VDDARRAY!``,
+                          ``VSS!``) and to the TopMetal1 straps
+TopMetal1                 straps 2.2 um wide, VDD and VSS alternating every 22.8 um;
+                          these are the slice's supply pins
+========================  ==========================================================
+
+``VDD!`` and ``VDDARRAY!`` join ``VDD``, and ``VSS!`` joins ``VSS``. The top
+crosses the TopMetal1 straps with its TopMetal2 straps.
+
+Port budgets
+~~~~~~~~~~~~
+
+Each port path runs from a register at the slice edge to a register in the
+center band, or back, across one hop of the top's wiring. Port delays count from
+the mean clock arrival at the slice's registers. With a period of 8.333 ns and
+0.25 ns of setup uncertainty, 8.083 ns are shared between the two sides.
+
+=========================================  =========  ==========================
+Part                                       Time (ns)  Basis
+=========================================  =========  ==========================
+Slice: clock to output and output buffer   1.34       worst output, placed run
+Slice: input buffer, wire and setup        0.8        worst input, placed run
+Top: center register clock to output       0.45       slice's own port registers
+Top: hop of up to 0.7 mm, buffered         0.5        pin span to the die center
+Top: crossbar select                       0.6        one 4:1 select per bit
+Top: setup and skew to the slice's mean    0.5        300 ps arrival limit
+=========================================  =========  ==========================
+
+The top needs about 2.1 ns and the slice about 1.4 ns. The rest is shared with
+the larger part outside, where the hop and the crossbar lie, which gives the
+budgets below. Because the pin span lies at the same place relative to the die
+center in all four orientations, one budget holds for every copy.
+
+======================================  =========  =========  ==========  ==========
+Ports                                   In, max    In, min    Out, max    Out, min
+======================================  =========  =========  ==========  ==========
+``xm_*``, ``xs_*``, ``ctl_*``           5.0        0.1        5.0         0.0
+``slice_id``                            5.0        0.1
+``rst_core_n``                          2.5        0.1
+``scan_en``, ``scan_in``, ``scan_out``  1.667      0.0        1.667       0.0
+======================================  =========  =========  ==========  ==========
+
+The reset reaches every register's reset pin through the slice's own tree of
+about 4,000 loads, so it leaves the slice 5.58 ns, and the top must drive it
+from a register within one short hop of the pin. The scan ports get 20% of the
+period in the functional constraints as in shift mode. Inputs are driven by
+``sg13g2_buf_4`` (the clock port has no driving cell, so that the timing views
+carry no driver delay) and outputs see 0.05 pF, which is a pin and about 250 um
+of the top's wire before its first buffer.
+
+Scan
+~~~~
+
+Right after the floorplan every flop is replaced by its scan twin
+(``sg13g2_dfrbpq_1`` by ``sg13g2_sdfrbpq_1`` and so on), with ``SCE`` on
+``scan_en``; this runs before the power grid. After the first global placement
+the flops are ordered along a serpentine of 60 um strips and cut into four chains
+of equal length, ``scan_in[i]`` to ``scan_out[i]``. A chain never ends on a
+flop that drives a port or on a synchronizer's first stage (``SCAN_SYNC_PATTERN``).
+Repair then buffers ``scan_en`` and the chain wires. The clock gates' test
+enables are on ``scan_en`` in the RTL.
+
+Checks in the flow
+~~~~~~~~~~~~~~~~~~
+
+The flow stops when any of these fails:
+
+==================================  ========================  ==============
+Check                               Command                   Stage
+==================================  ========================  ==============
+constraints that match nothing      ``read_sdc`` of the SDC   synthesis load
+unconstrained endpoints, gaps       ``check_setup``           floorplan, global placement
+SRAM placement                      fixed, in core, on grid,  macro placement
+                                    clear of halos
+supply pins and grid                ``global_connect``,       grid, detailed placement
+                                    ``check_power_grid``
+placement legality                  ``check_placement``       detailed placement
+==================================  ========================  ==============
