@@ -74,8 +74,8 @@ module mig_interp #(
   wire line_end = emit & (kz == 7'd127);
   wire last_line = line == 4'd15;
 
-  // kxs squared of the line that the next LOAD0 starts
-  wire [3:0] square_line = in_body ? line + 4'd1 : line;
+  // kxs squared of the next line
+  wire [3:0] square_line = line + 4'd1;
   wire [5:0] position = {square_line, slice_id};
   wire [5:0] kx = {position[0], position[1], position[2], position[3], position[4], position[5]};
   wire [5:0] kx_magnitude = kx[5] ? 6'd0 - kx : kx;
@@ -85,17 +85,43 @@ module mig_interp #(
     kx_square <= kx_magnitude * kx_magnitude;
   end
 
-  // coef_b * kxs^2 over LOAD0 and LOAD1, and the same plus coef_a
-  reg  [21:0] start_low;
-  reg  [22:0] start_low_plus;
-  reg  [20:0] start_high;
-  wire [31:0] start_q = {10'd0, start_low} + {5'd0, start_high, 6'd0};
-  wire [31:0] start_q_next = {9'd0, start_low_plus} + {5'd0, start_high, 6'd0};
+  // Line 0 has kxs of 0, -32, 16 or -16, so its start value coef_b * kxs^2
+  // is a shift. The next line's start value is built one bit a cycle in the
+  // body of the line before, which lasts at least 128 cycles.
+  reg  [26:0] start_q;
+  reg  [26:0] start_q_next;
+  reg  [17:0] start_dq_next;
+  reg  [3:0]  start_count;
+  reg         start_sum;
+  wire [26:0] line0_q = (slice_id == 2'd0) ? 27'd0
+                      : (slice_id == 2'd1) ? {1'b0, start_coef_b, 10'd0}
+                      : {3'd0, start_coef_b, 8'd0};
 
   always @(posedge clk) begin
-    start_low <= coef_b * kx_square[5:0];
-    start_low_plus <= coef_b * kx_square[5:0] + {7'd0, coef_a};
-    start_high <= coef_b * kx_square[10:6];
+    if (start) begin
+      start_q <= line0_q;
+      start_q_next <= line0_q + {11'd0, start_coef_a};
+      start_dq_next <= {2'd0, start_coef_a} + {1'd0, start_coef_a, 1'b0};
+    end else if ((state == STATE_LOAD1) & (line != 4'd15)) begin
+      start_q <= 27'd0;
+    end else if (start_count != 4'd0) begin
+      start_q <= {start_q[25:0], 1'b0} + (kx_square[start_count - 4'd1] ? {11'd0, coef_b} : 27'd0);
+    end else if (start_sum) begin
+      start_q_next <= start_q + {11'd0, coef_a};
+    end
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      start_count <= 4'd0;
+      start_sum <= 1'b0;
+    end else begin
+      start_sum <= start_count == 4'd1;
+      if ((state == STATE_LOAD1) & (line != 4'd15))
+        start_count <= 4'd11;
+      else if (start_count != 4'd0)
+        start_count <= start_count - 4'd1;
+    end
   end
 
   // sequence the lines
@@ -124,9 +150,9 @@ module mig_interp #(
   // advance or emit, one a cycle
   always @(posedge clk) begin
     if (state == STATE_LOAD1) begin
-      q <= start_q;
-      q_next <= start_q_next;
-      dq_next <= {10'd0, coef_a} + {9'd0, coef_a, 1'b0};
+      q <= {5'd0, start_q};
+      q_next <= {5'd0, start_q_next};
+      dq_next <= {8'd0, start_dq_next};
       index <= 7'd0;
       isq <= 16'd0;
       inext <= 23'd256;
@@ -154,11 +180,9 @@ module mig_interp #(
   reg [3:0]  e1_line;
   reg        e1_emit;
   reg [6:0]  e1_index;
-  reg [15:0] e1_q;
-  reg [15:0] e1_isq;
+  reg [15:0] e1_offset;
   reg        e1_zero;
   reg [7:0]  e1_phase;
-  reg [6:0]  e1_kz;
 
   wire [7:0] new_bin = (state == STATE_LOAD0) ? 8'd0
                      : (state == STATE_LOAD1) ? 8'd1
@@ -180,11 +204,9 @@ module mig_interp #(
     e1_bin <= new_bin;
     e1_line <= line;
     e1_index <= index;
-    e1_q <= q[15:0];
-    e1_isq <= isq;
+    e1_offset <= q[15:0] - isq;
     e1_zero <= q[31:22] != 10'd0;
     e1_phase <= phase[15:8];
-    e1_kz <= kz;
   end
 
   // read the new source bin from the working banks
@@ -222,8 +244,6 @@ module mig_interp #(
   reg  [15:0] e2_recip;
   reg         e2_zero;
   reg  [7:0]  e2_phase;
-  reg  [6:0]  e2_kz;
-  reg  [3:0]  e2_line;
 
   mig_recip_rom u_recip (
     .index (e1_index),
@@ -238,12 +258,10 @@ module mig_interp #(
   end
 
   always @(posedge clk) begin
-    e2_offset <= e1_q - e1_isq;
+    e2_offset <= e1_offset;
     e2_recip <= recip;
     e2_zero <= e1_zero;
     e2_phase <= e1_phase;
-    e2_kz <= e1_kz;
-    e2_line <= e1_line;
   end
 
   // stage 3: offset times reciprocal, partial products
@@ -252,8 +270,6 @@ module mig_interp #(
   reg [23:0] e3_high;
   reg        e3_zero;
   reg [7:0]  e3_phase;
-  reg [6:0]  e3_kz;
-  reg [3:0]  e3_line;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n)
@@ -267,8 +283,6 @@ module mig_interp #(
     e3_high <= e2_offset * e2_recip[15:8];
     e3_zero <= e2_zero;
     e3_phase <= e2_phase;
-    e3_kz <= e2_kz;
-    e3_line <= e2_line;
   end
 
   // stage 4: weight, clamped to 16 bits
@@ -277,8 +291,6 @@ module mig_interp #(
   reg  [15:0] e4_frac;
   reg         e4_zero;
   reg  [7:0]  e4_phase;
-  reg  [6:0]  e4_kz;
-  reg  [3:0]  e4_line;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n)
@@ -291,8 +303,6 @@ module mig_interp #(
     e4_frac <= (weight_full[31:24] != 8'd0) ? 16'hFFFF : weight_full[23:8];
     e4_zero <= e3_zero;
     e4_phase <= e3_phase;
-    e4_kz <= e3_kz;
-    e4_line <= e3_line;
   end
 
   // window of bins i and i + 1, with their difference kept alongside
@@ -321,8 +331,6 @@ module mig_interp #(
   reg  [31:0] e5_a;
   reg         e5_zero;
   reg  [7:0]  e5_phase;
-  reg  [6:0]  e5_kz;
-  reg  [3:0]  e5_line;
 
   wire signed [8:0]  frac_low = {1'b0, e4_frac[7:0]};
   wire signed [8:0]  frac_high = {1'b0, e4_frac[15:8]};
@@ -348,8 +356,6 @@ module mig_interp #(
     e5_a <= window_a;
     e5_zero <= e4_zero;
     e5_phase <= e4_phase;
-    e5_kz <= e4_kz;
-    e5_line <= e4_line;
   end
 
   // stage 6: v = sat(a + rnd((b - a) * frac, 16))
@@ -382,8 +388,6 @@ module mig_interp #(
   reg [15:0] e6_im;
   reg        e6_zero;
   reg [7:0]  e6_phase;
-  reg [6:0]  e6_kz;
-  reg [3:0]  e6_line;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n)
@@ -397,8 +401,6 @@ module mig_interp #(
     e6_im <= clamp19(im_value);
     e6_zero <= e5_zero;
     e6_phase <= e5_phase;
-    e6_kz <= e5_kz;
-    e6_line <= e5_line;
   end
 
   // phase factor on the lent multiplier
@@ -407,9 +409,6 @@ module mig_interp #(
 
   reg [MULT_LATENCY-1:0] product_emit;
   reg [MULT_LATENCY-1:0] product_zero;
-  reg [6:0]              product_kz [0:MULT_LATENCY-1];
-  reg [3:0]              product_line [0:MULT_LATENCY-1];
-  integer stage;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n)
@@ -420,18 +419,23 @@ module mig_interp #(
 
   always @(posedge clk) begin
     product_zero <= {product_zero[MULT_LATENCY-2:0], e6_zero};
-    product_kz[0] <= e6_kz;
-    product_line[0] <= e6_line;
-    for (stage = 1; stage < MULT_LATENCY; stage = stage + 1) begin
-      product_kz[stage] <= product_kz[stage - 1];
-      product_line[stage] <= product_line[stage - 1];
-    end
   end
 
-  wire       out_valid = product_emit[MULT_LATENCY-1];
-  wire [6:0] out_kz = product_kz[MULT_LATENCY-1];
-  wire [3:0] out_line = product_line[MULT_LATENCY-1];
+  // products come in line and kz order, so a count places them
+  reg  [10:0] out_count;
+  wire        out_valid = product_emit[MULT_LATENCY-1];
+  wire [6:0]  out_kz = out_count[6:0];
+  wire [3:0]  out_line = out_count[10:7];
   wire [31:0] out_value = product_zero[MULT_LATENCY-1] ? 32'd0 : mult_product;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      out_count <= 11'd0;
+    else if (start)
+      out_count <= 11'd0;
+    else if (out_valid)
+      out_count <= out_count + 11'd1;
+  end
 
   // collect the two bins of an accumulator word
   reg [31:0] low_value;

@@ -31,10 +31,17 @@ for test in $TESTS; do
       echo "== model dumps of $case"
       python3 "$ROOT/model/mig_model.py" "$ROOT/tests/cases/$case" --dump "$BUILD/dump/$case" > "$BUILD/dump-$case.log"
       (cd "$ROOT" && "$BUILD/$test/$test" +case=tests/cases/$case +dump=$BUILD/dump/$case) | tee "$BUILD/$test/run-$case.log"
+      if [ "$case" = frame1 ]; then
+        echo "== $case with every clock gate open"
+        (cd "$ROOT" && "$BUILD/$test/$test" +case=tests/cases/$case +dump=$BUILD/dump/$case +gates_open) | tee "$BUILD/$test/run-$case-open.log"
+      fi
     done
     cat "$BUILD/$test"/run-*.log > "$BUILD/$test/run.log"
   else
-    "$BUILD/$test/$test" | tee "$BUILD/$test/run.log"
+    for run in "" +gates_open +run_gaps; do
+      echo "== run ${run:-plain}"
+      "$BUILD/$test/$test" $run
+    done | tee "$BUILD/$test/run.log"
   fi
   if grep -q "^BENCH PASS" "$BUILD/$test/run.log" && ! grep -q "^BENCH FAIL" "$BUILD/$test/run.log"; then
     echo "== $test passed"

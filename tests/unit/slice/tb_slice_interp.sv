@@ -14,6 +14,8 @@ module tb_slice_interp;
   always @(posedge clk) cycle <= cycle + 1;
 
   // slice ports
+  reg         scan_en = 1'b0;
+  reg         run_gaps = 1'b0;
   reg         ctl_run = 1'b0;
   reg         ctl_valid = 1'b0;
   reg  [2:0]  ctl_op = 3'd0;
@@ -41,7 +43,7 @@ module tb_slice_interp;
   mig_slice dut (
     .clk_core       (clk),
     .rst_core_n     (rst_n),
-    .scan_en        (1'b0),
+    .scan_en        (scan_en),
     .test_mode      (1'b0),
     .scan_in        (4'd0),
     .scan_out       (scan_out),
@@ -273,6 +275,8 @@ module tb_slice_interp;
   // command strobe, then wait for ctl_done
   task automatic command(input [2:0] op, input bit first, output integer cycles);
     integer start_cycle;
+    if (run_gaps)
+      ctl_run <= 1'b0;
     ctl_valid <= 1'b1;
     ctl_op <= op;
     ctl_first <= first;
@@ -287,6 +291,7 @@ module tb_slice_interp;
       @(posedge clk);
     cycles = cycle - start_cycle;
     @(posedge clk);
+    ctl_run <= 1'b1;
     if (ctl_done) begin
       $display("ERROR ctl_done longer than one cycle");
       errors = errors + 1;
@@ -361,6 +366,12 @@ module tb_slice_interp;
 
   initial begin
     integer cycles;
+    scan_en = $test$plusargs("gates_open");
+    run_gaps = $test$plusargs("run_gaps");
+    if (scan_en)
+      $display("every clock gate held open through scan_en");
+    if (run_gaps)
+      $display("ctl_run low while a command runs");
     repeat (5) @(posedge clk);
     rst_n <= 1'b1;
     ctl_run <= 1'b1;
@@ -370,7 +381,26 @@ module tb_slice_interp;
     command(3'd0, 1'b0, cycles);
     $display("idle ABORT: ctl_done %0d cycles after ctl_valid", cycles);
 
+    $display("ABORT during LOAD_TT");
+    ctl_valid <= 1'b1;
+    ctl_op <= 3'd1;
+    ctl_first <= 1'b1;
+    @(posedge clk);
+    ctl_valid <= 1'b0;
+    repeat (2) @(posedge clk);
+    fork
+      load_slice(5);
+    join_none
+    repeat (200) @(posedge clk);
+    disable fork;
+    xs_req_valid <= 1'b0;
+    command(3'd0, 1'b0, cycles);
+    $display("ABORT during LOAD_TT: ctl_done %0d cycles after ctl_valid", cycles);
+    repeat (20) @(posedge clk);
+
     $display("loading the working banks through the slave port");
+    if (run_gaps)
+      ctl_run <= 1'b0;
     ctl_valid <= 1'b1;
     ctl_op <= 3'd1;
     ctl_first <= 1'b1;
@@ -380,6 +410,7 @@ module tb_slice_interp;
     load_slice(17);
     while (!ctl_done)
       @(posedge clk);
+    ctl_run <= 1'b1;
     $display("LOAD_TT done at cycle %0d", cycle);
     repeat (4) @(posedge clk);
 

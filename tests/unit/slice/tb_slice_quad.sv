@@ -12,6 +12,7 @@ module tb_slice_quad;
   always @(posedge clk) cycle <= cycle + 1;
 
   // shared command port
+  reg         scan_en = 1'b0;
   reg         ctl_run = 1'b0;
   reg         ctl_valid = 1'b0;
   reg  [2:0]  ctl_op = 3'd0;
@@ -67,7 +68,7 @@ module tb_slice_quad;
       mig_slice dut (
         .clk_core       (clk),
         .rst_core_n     (rst_n),
-        .scan_en        (1'b0),
+        .scan_en        (scan_en),
         .test_mode      (1'b0),
         .scan_in        (4'd0),
         .scan_out       (scan_out),
@@ -347,6 +348,9 @@ module tb_slice_quad;
     integer start_cycle;
     integer worst_interp;
     integer worst_turn;
+    scan_en = $test$plusargs("gates_open");
+    if (scan_en)
+      $display("every clock gate held open through scan_en");
     if (!$value$plusargs("case=%s", case_dir))
       case_dir = "tests/cases/frame1";
     if (!$value$plusargs("dump=%s", dump_dir))
