@@ -1,7 +1,6 @@
 # Tools of the build
-#
-# Synthesis runs gatesyn on tools/synth.tcl. Layout runs the OpenROAD flow scripts in
-# $(FLOW_HOME) on laypnr; pictures are drawn by openroad, which reads the layouts as DEF.
+
+SHELL := /bin/bash
 
 SYNTH_EXE   ?= gatesyn
 PNR_EXE     ?= /usr/local/bin/laypnr
@@ -12,7 +11,7 @@ PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
 # $(call synthesize,top,rtl files,sdc,macros,out folder,reset inputs)
 define synthesize
 	mkdir -p $(5)
-	env SYNTH_TOP=$(1) SYNTH_RTL="$(2)" SYNTH_SDC=$(3) SYNTH_MACROS="$(4)" SYNTH_OUT=$(5) SYNTH_RESETS="$(6)" \
+	set -o pipefail; env SYNTH_TOP=$(1) SYNTH_RTL="$(2)" SYNTH_SDC=$(3) SYNTH_MACROS="$(4)" SYNTH_OUT=$(5) SYNTH_RESETS="$(6)" \
 	    PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(NUM_CORES) \
 	    DONT_USE_CELLS="sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1" \
 	    $(SYNTH_EXE) $(PROJECT_ROOT)/tools/synth.tcl 2>&1 | tee $(5)/synth.log
