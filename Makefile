@@ -9,7 +9,9 @@ include tools/flow.mk
 
 # slice
 SLICE_BUILD   ?= $(PROJECT_ROOT)/build/slice
-SLICE_RTL     ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv $(PROJECT_ROOT)/rtl/*.v))
+SLICE_UNITS   = mig_slice mig_bank_mux mig_butterfly mig_clock_gate mig_complex_mult mig_interp \
+                mig_recip_rom mig_slave_port mig_sram_bank mig_transform mig_turn mig_twiddle_rom
+SLICE_RTL     ?= $(foreach unit,$(SLICE_UNITS),$(PROJECT_ROOT)/rtl/$(unit).v)
 SLICE_SDC      = $(PROJECT_ROOT)/constraints/slice_func.sdc
 SLICE_SRAM     = RM_IHPSG13_1P_512x64_c2_bm_bist
 SLICE_CONFIG   = $(PROJECT_ROOT)/flow/slice/config.mk
