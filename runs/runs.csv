@@ -2,3 +2,4 @@ run,design,rtl,outline_um,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cells,cell_ar
 slice-place-1,mig_slice,work tree before d61064d,1295.04 x 1175.58,detailed placement,-0.39,-9.65,-0.51,0.099 (global placement),not routed,31725,515166,57.8,74.8
 slice-place-2,mig_slice,5e2572f,1386.24 x 1254.96,detailed placement,-0.08,-0.27,-0.60,0.099 (global placement),not routed,30068,490908,44.4,63.9
 slice-place-3,mig_slice,5e2572f,1386.24 x 1213.38,detailed placement,-0.24,-20.73,-0.62,0.099 (global placement),not routed,30213,491829,46.9,66.2
+slice-place-4,mig_slice,work tree after 99a2267 (mig_interp.v edited),1386.24 x 1213.38,detailed placement,-1.02,-115.49,-0.60,0.099 (global placement),not routed,29268,479201,45.7,65.4
