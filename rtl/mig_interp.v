@@ -80,6 +80,7 @@ module mig_interp #(
   wire [5:0] kx = {position[0], position[1], position[2], position[3], position[4], position[5]};
   wire [5:0] kx_magnitude = kx[5] ? 6'd0 - kx : kx;
   reg  [10:0] kx_square;
+  wire [15:0] kx_square_bits = {5'd0, kx_square};
 
   always @(posedge clk) begin
     kx_square <= kx_magnitude * kx_magnitude;
@@ -105,7 +106,7 @@ module mig_interp #(
     end else if ((state == STATE_LOAD1) & (line != 4'd15)) begin
       start_q <= 27'd0;
     end else if (start_count != 4'd0) begin
-      start_q <= {start_q[25:0], 1'b0} + (kx_square[start_count - 4'd1] ? {11'd0, coef_b} : 27'd0);
+      start_q <= {start_q[25:0], 1'b0} + (kx_square_bits[start_count - 4'd1] ? {11'd0, coef_b} : 27'd0);
     end else if (start_sum) begin
       start_q_next <= start_q + {11'd0, coef_a};
     end
