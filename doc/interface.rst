@@ -113,8 +113,8 @@ waits for all four ``ctl_done`` strobes. Every command but ``ABORT`` is sent
 only while the slice is idle. Each command gives exactly one ``ctl_done``; a
 ``LOAD_TT`` that ``ABORT`` ends gives its own, and ``ABORT`` gives none. The
 parameters are valid with ``ctl_valid`` only, and the slice keeps its own copy.
-Load words that reach an idle slice are dropped. Code 7 is not used and is
-ignored.
+The sequencer sends load words only during ``LOAD_TT``; a slice writes every
+load word it receives. Code 7 is not used and is ignored.
 
 Registers
 ---------

@@ -69,7 +69,12 @@ module mig_slice (
     end
   end
 
+  // Register the tied quadrant number too, so that no input reaches the
+  // turn and interpolator address logic without a flop at the slice edge.
+  reg [1:0] slice_id_q;
+
   always @(posedge clk_core) begin
+    slice_id_q <= slice_id;
     ctl_op_q <= ctl_op;
     ctl_first_q <= ctl_first;
     ctl_array_q <= ctl_array;
@@ -139,7 +144,6 @@ module mig_slice (
   wire engine_command = command & ((ctl_op_q == OP_LOAD_TT) | (ctl_op_q == OP_ELEM)
                                  | (ctl_op_q == OP_KZ_INV) | (ctl_op_q == OP_X_INV)
                                  | ((ctl_op_q == OP_ABORT) & engine_busy));
-  wire idle_abort = command & (ctl_op_q == OP_ABORT) & ~engine_busy;
   wire turn_start = command & (ctl_op_q == OP_TURN);
   wire interp_start = command & (ctl_op_q == OP_INTERP);
   wire [6:0] engine_scale = (ctl_op_q == OP_X_INV) ? {1'b0, ctl_scale_q[5:0]} : ctl_scale_q;
@@ -284,7 +288,7 @@ module mig_slice (
   mig_turn u_turn (
     .clk            (clk_turn),
     .rst_n          (rst_n),
-    .slice_id       (slice_id),
+    .slice_id       (slice_id_q),
     .start          (turn_start),
     .start_array    (ctl_array_q),
     .busy           (turn_busy),
@@ -316,7 +320,7 @@ module mig_slice (
   mig_interp u_interp (
     .clk              (clk_interp),
     .rst_n            (rst_n),
-    .slice_id         (slice_id),
+    .slice_id         (slice_id_q),
     .cycle_odd        (cycle_odd),
     .start            (interp_start),
     .start_first      (ctl_first_q),
@@ -412,7 +416,7 @@ module mig_slice (
       xm_req_valid_q <= 1'b0;
       xs_rsp_valid_q <= 1'b0;
     end else begin
-      ctl_done_q <= engine_done | turn_done | interp_done | idle_abort;
+      ctl_done_q <= engine_done | turn_done | interp_done;
       xm_req_valid_q <= master_valid;
       xs_rsp_valid_q <= slave_rsp_valid;
     end

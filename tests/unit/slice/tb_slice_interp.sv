@@ -377,9 +377,20 @@ module tb_slice_interp;
     ctl_run <= 1'b1;
     repeat (3) @(posedge clk);
 
+    // expect no ctl_done from an idle ABORT
     $display("idle ABORT");
-    command(3'd0, 1'b0, cycles);
-    $display("idle ABORT: ctl_done %0d cycles after ctl_valid", cycles);
+    ctl_valid <= 1'b1;
+    ctl_op <= 3'd0;
+    @(posedge clk);
+    ctl_valid <= 1'b0;
+    repeat (20) begin
+      @(posedge clk);
+      if (ctl_done) begin
+        $display("ERROR idle ABORT gave ctl_done");
+        errors = errors + 1;
+      end
+    end
+    $display("idle ABORT: no ctl_done in 20 cycles");
 
     $display("ABORT during LOAD_TT");
     ctl_valid <= 1'b1;
