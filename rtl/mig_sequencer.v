@@ -162,9 +162,13 @@ module mig_sequencer (
           end
         end
 
+        // Keep the load's done strobes across an ABORT, because a slice that
+        // has already finished its load may give no second strobe.
         S_ISSUE: begin
           ctl_valid <= 1'b1;
-          done_seen <= 4'd0;
+          if (step != T_ABORT) begin
+            done_seen <= 4'd0;
+          end
           state <= S_WAIT;
           case (step)
             T_LOAD: begin
