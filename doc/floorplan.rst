@@ -214,3 +214,168 @@ supply pins and grid                ``global_connect``,       grid, detailed pla
                                     ``check_power_grid``
 placement legality                  ``check_placement``       detailed placement
 ==================================  ========================  ==============
+
+Engine
+------
+
+The top level ``mig_engine`` is a square die that holds the four slices as
+hardened blocks, one in each quadrant, and the top's own logic in a band across
+the middle. Each slice turns its pin corner toward the die center, so the
+crossbar ports of all four meet the band within a few hundred microns of the
+center. The acquisition pins enter the band from the west, the image pins from
+the east, the register port comes down the channel between the north slices,
+and the clock, resets and scan come up the channel between the south slices.
+
+You build it with these targets, each of which restarts at the first stage whose
+inputs changed:
+
+================================  ==============================================
+Command                           Result in ``build/engine/``
+================================  ==============================================
+``make engine-abstract``          ``abstract/``: the slice's LEF and one Liberty
+                                  view per corner, from the slice's placed
+                                  database
+``make engine-synth``             ``synth.v`` and its reports in ``synth/``
+``make engine-floorplan``         ``results/.../2_floorplan.odb``: outline,
+                                  slices, rows, power grid
+``make engine-place``             ``results/.../3_place.odb``: band regions,
+                                  pins, global and detailed placement
+``make engine-early``             ``placed.def``, then the early sign-off run
+``make engine-picture``           ``placed.png``
+================================  ==============================================
+
+Synthesis keeps ``mig_slice`` as a black box, timed by the slow view of the
+abstract when it exists. The band's larger units (FIFO, distributor, image
+reader, crossbar, sequencer and register file) keep their module borders, so
+that every cell carries its unit's instance name and can be fenced.
+
+Slice abstract
+~~~~~~~~~~~~~~
+
+The abstract is written from the slice's placed database with the slice's
+functional constraints, which set no driving cell on the clock port. Each
+corner's Liberty view is written in a session of its own with only that corner's
+libraries loaded, because a session with several corners gives every view the
+slow corner's clock-to-output times. The views have ideal clocks until the slice
+has a clock tree, so the top's tree must later allow for the slice's insertion
+delay.
+
+Outline
+~~~~~~~
+
+The side is the larger of the stack of slices up the die and the pair across it,
+rounded up to 3.36 um, which is seven Metal2 pitches and eight Metal3 pitches.
+Every slice corner then falls on the top's tracks, and so do the mirrored
+copies' pins, since the slice's own size is a whole number of both pitches. The
+figures below are for the slice outline of 1386.24 x 1213.38 um; the settings
+derive them again from the abstract's size.
+
+=============================================  ====================================
+Quantity                                       Value (um)
+=============================================  ====================================
+Up: north channel, two slices, band, south     50.40 + 2 x 1213.38 + 300 + 50.40
+channel                                        = 2827.56
+Across: margin, two slices, channel, margin    9.60 + 2 x 1386.24 + 50.40 + 9.60
+                                               = 2842.08
+Side, rounded up to 846 x 3.36                 2842.56
+Band, what is left of the side up the die      2842.56 - 2 x 1213.38 - 2 x 50.40
+                                               = 315.00
+Core                                           4.80 across and 3.78 up from the die
+                                               edge
+=============================================  ====================================
+
+The slice came out wider than planned, so the pair across the die now sets the
+side. The margin beside the outer slice edges is the core's 4.80 um and a 4.80 um
+halo, and the band grows from the planned 300 um to 315 um. With the planned
+slice of 1295.04 x 1175.58 um, the stack up the die set the side instead.
+
+Slices
+~~~~~~
+
+The slices are found by their master, ``mig_slice``, and placed by name with
+``place_macro``. The west column starts on the 0.48 um grid, the east column
+follows after the 50.40 um channel, and the rows keep 50.40 um to the north and
+south edges. The flow stops if a corner is off the 0.48 um grid across or the
+0.42 um grid up.
+
+==========  ===========  ======  ==================
+Instance    Quadrant     Orient  Lower left (um)
+==========  ===========  ======  ==================
+u_slice0    north-west   R0      9.60, 1578.78
+u_slice1    north-east   MY      1446.24, 1578.78
+u_slice2    south-west   MX      9.60, 50.40
+u_slice3    south-east   R180    1446.24, 50.40
+==========  ===========  ======  ==================
+
+The slice pins span 897 um to 1348 um of the slice's width, on Metal4 along its
+south edge. In the top they lie along both edges of the band, from 907 um to
+1358 um for the west slices and from 1484 um to 1935 um for the east slices.
+
+Band regions
+~~~~~~~~~~~~
+
+The band's units are held in exclusive regions that span the band's height.
+Each region is as long as its cells' area needs at 60% fill, so it follows the
+RTL. The other cells (reset control, clock cells, port buffers) are free, and
+soft blockages over every channel keep global placement out of them, so that
+the logic lands in the band and the channels stay for buffers.
+
+=============  =========================================  ===========  ============
+Region         Units                                      Anchor       Placed (um)
+=============  =========================================  ===========  ============
+acquisition    ``u_acq_fifo``, ``u_distributor``          west end     4.8 to 544
+center         ``u_crossbar``, ``u_sequencer``,           die center   969 to 1873
+               ``u_axi_regs``
+image          ``u_image_reader``                         east end     2320 to 2838
+=============  =========================================  ===========  ============
+
+Pins
+~~~~
+
+==============  ===============================================  =====================
+Edge            Pins                                             Span (um)
+==============  ===============================================  =====================
+west            ``clk_acq``, ``acq_*`` (133)                     the band, 1264 to 1579
+east            ``img_*`` (67)                                   the band, 1264 to 1579
+north           ``clk_axi``, ``axi_*`` (109), on Metal2 and      1341 to 1501, over the
+                Metal4                                           channel
+south           ``clk_core`` at the middle (1421.28), resets,    1341 to 1501, under the
+                ``test_mode``, ``scan_*`` (46)                   channel
+==============  ===============================================  =====================
+
+Pins on the west and east edges use Metal3 and Metal5, and all pins keep at least
+two tracks apart. ``clk_acq`` stays with the acquisition link and ``clk_axi`` with
+the register port, since each is the clock of its pins.
+
+Tracks and layers
+~~~~~~~~~~~~~~~~~
+
+Signals route on Metal2 to TopMetal2. Over the slices only TopMetal2 is free,
+so the register port, the clock, the resets and the scan wires reach the band
+through the two 50.40 um channels between the slices.
+
+==============  =================  ==================
+Layer           Pitch across (um)  Pitch up (um)
+==============  =================  ==================
+Metal1..Metal5  0.48, offset 0     0.42, offset 0
+TopMetal1       2.28, offset 1.14  2.28, offset 1.14
+TopMetal2       4.0, offset 2.0    4.0, offset 2.0
+==============  =================  ==================
+
+Power grid
+~~~~~~~~~~
+
+==========  ================================================================
+Layer       Use
+==========  ================================================================
+Metal1      rails along the rows of the band and channels, 0.44 um
+TopMetal1   straps up the die, 2.2 um wide at a pitch of 45.6 um, over the
+            band and channels only
+TopMetal2   straps across the whole die, 5.0 um wide at a pitch of 40 um;
+            these are the engine's supply pins
+==========  ================================================================
+
+The slices are joined by a macro grid that only places vias where the top's
+TopMetal2 straps cross the slices' TopMetal1 straps. The placed grid has 4,281
+such vias on each supply net, those of the band's own straps included. The
+static drop at the top must stay within 1%.
