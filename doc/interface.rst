@@ -89,7 +89,7 @@ Port                       Dir   Function
 ``xs_req_bank[1:0]``       in    ``{array, bank}``
 ``xs_req_addr[8:0]``       in    SRAM address
 ``xs_req_data[63:0]``      in    write data
-``xs_rsp_valid``           out   read data valid, four cycles after ``xs_req_*``
+``xs_rsp_valid``           out   read data valid, five cycles after ``xs_req_*`` at the port
 ``xs_rsp_data[63:0]``      out
 =========================  ====  ==================================================
 
