@@ -1,0 +1,95 @@
+{
+ "top": "mig_engine",
+ "files": [
+  "rtl/mig_engine.v",
+  "rtl/mig_crossbar.v",
+  "rtl/mig_sequencer.v",
+  "rtl/mig_acq_fifo.v",
+  "rtl/mig_distributor.v",
+  "rtl/mig_image_reader.v",
+  "rtl/mig_axi_regs.v",
+  "rtl/mig_clock_divider.v",
+  "rtl/mig_clock_mux.v",
+  "rtl/mig_sync.v",
+  "rtl/mig_reset_sync.v",
+  "rtl/mig_reset_ctrl.v",
+  "rtl/mig_reset_delay.v",
+  "rtl/mig_slice.v",
+  "rtl/mig_transform.v",
+  "rtl/mig_butterfly.v",
+  "rtl/mig_complex_mult.v",
+  "rtl/mig_twiddle_rom.v",
+  "rtl/mig_bank_mux.v",
+  "rtl/mig_sram_bank.v",
+  "rtl/mig_clock_gate.v",
+  "rtl/mig_turn.v",
+  "rtl/mig_interp.v",
+  "rtl/mig_recip_rom.v",
+  "rtl/mig_slave_port.v"
+ ],
+ "inc": [],
+ "clocks": [
+  {
+   "port": "clk_core",
+   "period_ns": 8.333,
+   "target_ns": 8.333
+  },
+  {
+   "port": "clk_acq",
+   "period_ns": 25.0,
+   "target_ns": 25.0
+  }
+ ],
+ "reset": {
+  "port": "rst_core_n",
+  "active": "low",
+  "sync": false
+ },
+ "more_resets": [
+  {
+   "port": "rst_acq_n",
+   "active": "low",
+   "sync": false
+  },
+  {
+   "port": "rst_axi_n",
+   "active": "low",
+   "sync": false
+  }
+ ],
+ "bench": {
+  "top": "mig_engine_tb",
+  "files": [
+   "tb/mig_engine_tb.sv"
+  ],
+  "inc": [],
+  "data": [
+   "tests/cases"
+  ],
+  "seconds": 60,
+  "plusargs": [
+   "+test=workload"
+  ]
+ },
+ "spec": "doc/specification.rst",
+ "model": "model/mig_model.py",
+ "macros": [
+  "RM_IHPSG13_1P_512x64_c2_bm_bist",
+  "mig_slice"
+ ],
+ "platform": "ihp-sg13g2",
+ "flow": {
+  "config": "flow/engine/config.mk",
+  "sdc": [
+   "constraints/engine_func.sdc"
+  ]
+ },
+ "goal": {
+  "figure": "bench_angle_cycles",
+  "claimed": null
+ },
+ "lineage": {
+  "kind": "own",
+  "documents": []
+ }
+}

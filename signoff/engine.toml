@@ -1,0 +1,30 @@
+include = "signoff/engine.limits.toml"
+design = "designs/engine.json"
+
+[files]
+synth = "build/engine/synth/mig_engine.v"
+def = "build/engine/final.def"
+gds = "build/engine/final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "mig_slice"
+lef = "build/slice/views/mig_slice.lef"
+gds = "build/slice/final.gds"
+lib = { slow = "build/slice/views/mig_slice_slow.lib", typical = "build/slice/views/mig_slice_typ.lib", fast = "build/slice/views/mig_slice_fast.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/engine_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/engine_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted after the floorplan and stitched after a first placement"
