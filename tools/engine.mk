@@ -9,7 +9,7 @@
 # $(call synthesize_engine,rtl files,sdc,slice liberty,out folder,netlist)
 define synthesize_engine
 	mkdir -p $(4)
-	$(SYNTH_EXE) -e 'puts "synth: reading libraries"' \
+	set -o pipefail; $(SYNTH_EXE) -e 'puts "synth: reading libraries"' \
 	    'set_thread_count $(NUM_CORES)' \
 	    'read_liberty $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(3)' \
 	    'read_lef -tech $(PLATFORM_DIR)/lef/sg13g2_tech.lef' \
@@ -20,7 +20,8 @@ define synthesize_engine
 	    'set_register_policy keep' \
 	    'set_keep_registers' \
 	    'set_keep_hierarchy $(ENGINE_KEPT_MODULES)' \
-	    'puts "synth: reading [llength {$(1)}] source files"' \
+	    'set_reset_inputs {rst_core_n rst_acq_n rst_axi_n}' \
+	    'puts "synth: reading $(words $(1)) source files"' \
 	    'read_rtl -top mig_engine -blackbox mig_slice $(1)' \
 	    'read_sdc -read_dir /opt/signoff $(2)' \
 	    'puts "synth: building mig_engine"' \
