@@ -54,10 +54,13 @@ $(ENGINE_RESULTS)/1_2_yosys.sdc: $(ENGINE_SDC)
 	mkdir -p $(dir $@)
 	cp $< $@
 
-engine-floorplan: $(ENGINE_RESULTS)/1_2_yosys.v $(ENGINE_RESULTS)/1_2_yosys.sdc
+ENGINE_INPUTS = $(ENGINE_RESULTS)/1_2_yosys.v $(ENGINE_RESULTS)/1_2_yosys.sdc \
+    $(ENGINE_SLICE_VIEWS)/mig_slice.lef $(foreach corner,slow fast,$(ENGINE_SLICE_VIEWS)/mig_slice_$(corner).lib)
+
+engine-floorplan: $(ENGINE_INPUTS)
 	$(call ENGINE_LAYOUT,floorplan)
 
-engine-place: $(ENGINE_RESULTS)/1_2_yosys.v $(ENGINE_RESULTS)/1_2_yosys.sdc
+engine-place: $(ENGINE_INPUTS)
 	$(call ENGINE_LAYOUT,place)
 
 $(ENGINE_BUILD)/placed.def: $(ENGINE_RESULTS)/3_place.odb
