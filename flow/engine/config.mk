@@ -9,7 +9,7 @@ PROJECT_ROOT := $(abspath $(ENGINE_FLOW)/../..)
 export ENGINE_FLOW
 
 # netlist and constraints
-export SYNTH_NETLIST_FILES ?= $(PROJECT_ROOT)/build/engine/synth.v
+export SYNTH_NETLIST_FILES ?= $(PROJECT_ROOT)/build/engine/synth/mig_engine.v
 export SDC_FILE         = $(PROJECT_ROOT)/constraints/engine_func.sdc
 export ENGINE_SCAN_FREE = 1
 export NUM_CORES       ?= 4

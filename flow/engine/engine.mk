@@ -9,7 +9,7 @@ ENGINE_RTL     ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.v))
 ENGINE_SDC      = $(PROJECT_ROOT)/constraints/engine_func.sdc
 ENGINE_CONFIG   = $(PROJECT_ROOT)/flow/engine/config.mk
 ENGINE_STAGES   = $(PROJECT_ROOT)/flow/engine/stages.mk
-ENGINE_NETLIST  = $(ENGINE_BUILD)/synth.v
+ENGINE_NETLIST  = $(ENGINE_BUILD)/synth/mig_engine.v
 ENGINE_RESULTS  = $(ENGINE_BUILD)/results/ihp-sg13g2/engine/base
 ENGINE_LAYOUT   = $(call layout,$(ENGINE_CONFIG),$(ENGINE_BUILD),$(ENGINE_RESULTS),$(ENGINE_NETLIST),$(ENGINE_STAGES),$(1))
 ENGINE_EARLY   ?= signoff run signoff/engine.toml --early $(ENGINE_BUILD)/placed.def
@@ -55,7 +55,7 @@ $(ENGINE_RESULTS)/1_2_yosys.sdc: $(ENGINE_SDC)
 	cp $< $@
 
 ENGINE_INPUTS = $(ENGINE_RESULTS)/1_2_yosys.v $(ENGINE_RESULTS)/1_2_yosys.sdc \
-    $(ENGINE_SLICE_VIEWS)/mig_slice.lef $(foreach corner,slow fast,$(ENGINE_SLICE_VIEWS)/mig_slice_$(corner).lib)
+    $(ENGINE_SLICE_VIEWS)/mig_slice.lef $(foreach corner,slow typ fast,$(ENGINE_SLICE_VIEWS)/mig_slice_$(corner).lib)
 
 engine-floorplan: $(ENGINE_INPUTS)
 	$(call ENGINE_LAYOUT,floorplan)
