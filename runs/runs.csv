@@ -4,6 +4,9 @@ slice-place-2,mig_slice,5e2572f,1386.24 x 1254.96,detailed placement,-0.08,-0.27
 slice-place-3,mig_slice,5e2572f,1386.24 x 1213.38,detailed placement,-0.24,-20.73,-0.62,0.099 (global placement),not routed,30213,491829,46.9,66.2
 slice-place-4,mig_slice,work tree after 99a2267 (mig_interp.v edited),1386.24 x 1213.38,detailed placement,-1.02,-115.49,-0.60,0.099 (global placement),not routed,29268,479201,45.7,65.4
 engine-place-1,mig_engine,work tree after 31a554d,2751.84 x 2751.84 (stand-in slice 1295.04 x 1175.58),detailed placement,-2.08,-46.97,not measured,not measured,not routed,not measured,not measured,not measured,not measured
-engine-place-2,mig_engine,work tree after 96847a3,2751.84 x 2751.84 (stand-in slice 1295.04 x 1175.58),detailed placement,0.00,0.00,not measured,not measured,not routed,not measured,not measured,not measured,not measured
+engine-place-2,mig_engine,work tree after 96847a3,2751.84 x 2751.84 (stand-in slice 1295.04 x 1175.58),detailed placement,met (no path below 0),0.00,not measured,not measured,not routed,not measured,not measured,not measured,not measured
 engine-place-3,mig_engine,work tree after 92e3c0e,2842.56 x 2842.56,detailed placement,0.808,0.00,0.069,0 tracks (1395 over the router's reserve; global route),not routed,22837,375263,28.8,88.4
 engine-place-4,mig_engine,work tree after 92e3c0e (center region at 45%),2842.56 x 2842.56,detailed placement,-2.531,-5.23,0.069,0 tracks (global route),not routed,not measured,not measured,not measured,not measured
+engine-place-5,mig_engine,work tree after ac973ee,2842.56 x 2842.56,detailed placement,-1.019,-1.633,0.069,181 gcell edges short of tracks (global route),not routed,23005,376294,28.9,88.5
+engine-place-6,mig_engine,work tree after ac973ee (register file split from the crossbar),2842.56 x 2842.56,detailed placement,1.371,0.00,0.069,global route fails (1082 nets over 1023 tracks),not routed,not measured,not measured,not measured,not measured
+engine-place-7,mig_engine,work tree after a5ddc4c,2842.56 x 2842.56,detailed placement,1.262,0.00,0.069,0 tracks (1213 over the router's reserve; global route),not routed,22908,375356,28.8,88.4
