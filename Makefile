@@ -4,8 +4,9 @@ PROJECT_ROOT := $(abspath $(dir $(firstword $(MAKEFILE_LIST))))
 NUM_CORES ?= 4
 
 include tools/flow.mk
+include tools/equivalence.mk
 
-.PHONY: slice-synth slice-floorplan slice-place slice-early slice-picture
+.PHONY: slice-synth slice-floorplan slice-place slice-early slice-picture slice-equivalence slice-floorplan-check
 
 # slice
 SLICE_BUILD   ?= $(PROJECT_ROOT)/build/slice
@@ -47,8 +48,60 @@ $(SLICE_BUILD)/placed.def: $(SLICE_RESULTS)/3_place.odb
 slice-early: slice-place $(SLICE_BUILD)/placed.def
 	$(SIGNOFF_EARLY)
 
+# The proof takes the placed database, with its scan chains stitched, and holds
+# scan_en at 0. The scan outputs are tied off in the RTL, so they are left out.
+SLICE_EQUIVALENCE ?= $(SLICE_BUILD)/equivalence
+
+slice-equivalence: slice-place
+	$(call prove_equal,$(PROJECT_ROOT)/designs/slice.json,$(SLICE_RESULTS)/3_place.odb,$(SLICE_EQUIVALENCE),scan_en=0,scan_out)
+
+SLICE_FLOORPLAN_CHECK = $(PROJECT_ROOT)/flow/scripts/check_floorplan.tcl
+SLICE_FLOORPLAN_TEST  = $(PROJECT_ROOT)/tests/floorplan/bad_input.sh
+
+slice-floorplan-check: $(SLICE_BUILD)/placed.def
+	@for file in $(SLICE_FLOORPLAN_CHECK) $(SLICE_FLOORPLAN_TEST); do \
+	    test -f $$file || { echo "slice-floorplan-check: FAIL, $$file is missing"; exit 1; }; \
+	done
+	env DESIGN_CONFIG=$(SLICE_CONFIG) PLATFORM_DIR=$(PLATFORM_DIR) PLACED_DESIGN=$< \
+	    $(PNR_EXE) -no_init -exit -threads $(NUM_CORES) $(SLICE_FLOORPLAN_CHECK)
+	env FPCHECK_DIR=$(SLICE_BUILD)/floorplan_check PLATFORM_DIR=$(PLATFORM_DIR) bash $(SLICE_FLOORPLAN_TEST) $<
+
 slice-picture: $(SLICE_BUILD)/placed.def
 	$(call picture,$<,$(SLICE_BUILD)/placed.png,$(PLATFORM_DIR)/lef/sg13g2_tech.lef \
 	    $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PLATFORM_DIR)/lef/$(SLICE_SRAM).lef)
 
 -include flow/engine/engine.mk
+
+# continuous integration
+# Every step runs even after one fails, so that a run shows all that is broken, and the
+# run fails at the end if any step did.
+.PHONY: ci ci-lock ci-function-slice ci-function-engine ci-early-engine
+
+CI_STEPS = ci-lock ci-function-slice ci-function-engine slice-place slice-equivalence \
+           slice-early ci-early-engine slice-floorplan-check
+CI_FUNCTION = lock,design,bench,mutants
+
+ci:
+	@passed=0; failed=0; summary=; \
+	for step in $(CI_STEPS); do \
+	    echo "ci: $$step"; start=$$(date +%s); \
+	    if $(MAKE) --no-print-directory $$step; then result=pass; passed=$$((passed + 1)); \
+	    else result=FAIL; failed=$$((failed + 1)); fi; \
+	    line=$$(printf '%-22s %-4s %5d s' $$step $$result $$(($$(date +%s) - start))); \
+	    echo "ci: $$line"; summary="$$summary$$line\n"; \
+	done; \
+	printf "\nci: steps\n$$summary"; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+ci-lock:
+	signoff lock
+
+ci-function-slice:
+	signoff run signoff/slice.toml -j $(NUM_CORES) --only $(CI_FUNCTION) --out build/signoff/ci-slice
+
+ci-function-engine:
+	signoff run signoff/engine.toml -j $(NUM_CORES) --only $(CI_FUNCTION) --out build/signoff/ci-engine
+
+ci-early-engine: engine-synth
+	signoff run signoff/engine.toml -j $(NUM_CORES) --early $(ENGINE_NETLIST)
