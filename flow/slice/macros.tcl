@@ -43,6 +43,13 @@ foreach {bank inst} $banks {
     set y [expr {round($y * 200) / 200.0}]
     place_macro -macro_name [$inst getName] -location [list $left $y] -orientation $orientation -exact
     puts "macros: bank $bank [$inst getName] at ($left, $y) $orientation"
+
+    # keep cells 10 um clear of the SRAM, as its halo
+    set box [$inst getBBox]
+    set halo [ord::microns_to_dbu 10]
+    odb::dbBlockage_create $block \
+        [expr {max([$box xMin] - $halo, [$core xMin])}] [expr {max([$box yMin] - $halo, [$core yMin])}] \
+        [expr {min([$box xMax] + $halo, [$core xMax])}] [expr {min([$box yMax] + $halo, [$core yMax])}]
     if {$orientation eq "R0"} {
         set y [expr {$y - $channel - $height}]
         set orientation MX
