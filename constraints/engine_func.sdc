@@ -65,11 +65,27 @@ set_input_delay {*}$outside -min 0.0 [get_ports img_ready]
 set_output_delay {*}$outside -max 4.6 [get_ports {img_valid img_data[*] img_last}]
 set_output_delay {*}$outside -min 0.0 [get_ports {img_valid img_data[*] img_last}]
 
-# scan ports, 20% of the period
-set_input_delay {*}$outside -max 1.667 [get_ports {scan_en scan_in[*]}]
-set_input_delay {*}$outside -min 0.0 [get_ports {scan_en scan_in[*]}]
-set_output_delay {*}$outside -max 1.667 [get_ports scan_out[*]]
-set_output_delay {*}$outside -min 0.0 [get_ports scan_out[*]]
+# scan ports, 20% of the period of each chain's clock
+# The top's chain 16 holds the acquisition flops and chain 17 the register-port
+# flops, so their ports count against those clocks. The other chains are on clk_core.
+set core_chains {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 18 19}
+set chain_inputs [get_ports [lmap chain $core_chains {format {scan_in[%d]} $chain}]]
+set chain_outputs [get_ports [lmap chain $core_chains {format {scan_out[%d]} $chain}]]
+set_input_delay {*}$outside -max 1.667 [concat [get_ports scan_en] $chain_inputs]
+set_input_delay {*}$outside -min 0.0 [concat [get_ports scan_en] $chain_inputs]
+set_output_delay {*}$outside -max 1.667 $chain_outputs
+set_output_delay {*}$outside -min 0.0 $chain_outputs
+
+set outside [at_mean_arrival clk_acq]
+set_input_delay {*}$outside -max 5.0 [get_ports {scan_in[16]}]
+set_input_delay {*}$outside -min 0.0 [get_ports {scan_in[16]}]
+set_output_delay {*}$outside -max 5.0 [get_ports {scan_out[16]}]
+set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[16]}]
+set outside [at_mean_arrival clk_axi_int]
+set_input_delay {*}$outside -max 3.334 [get_ports {scan_in[17]}]
+set_input_delay {*}$outside -min 0.0 [get_ports {scan_in[17]}]
+set_output_delay {*}$outside -max 3.334 [get_ports {scan_out[17]}]
+set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[17]}]
 
 # register port
 # The master samples on the forwarded clock, so these budgets count from clk_axi at its port.
