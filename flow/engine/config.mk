@@ -7,6 +7,7 @@ export PLATFORM        = ihp-sg13g2
 ENGINE_FLOW  := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 PROJECT_ROOT := $(abspath $(ENGINE_FLOW)/../..)
 export ENGINE_FLOW
+export FLOW_SCRIPTS := $(PROJECT_ROOT)/flow/scripts
 
 # netlist and constraints
 export SYNTH_NETLIST_FILES ?= $(PROJECT_ROOT)/build/engine/synth/mig_engine.v
@@ -59,6 +60,13 @@ export PLACE_PINS_ARGS = -min_distance 2 -min_distance_in_tracks
 
 # power grid
 export PDN_TCL = $(ENGINE_FLOW)/pdn.tcl
+
+# scan flops after the floorplan, chains after the first global placement
+# Chains 16 to 19 are the top's own, the slices' chains pass through 0 to 15.
+export POST_FLOORPLAN_TCL = $(ENGINE_FLOW)/floorplan.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(ENGINE_FLOW)/scan.tcl
+export ENGINE_SCAN_CHAINS = 16 acq 17 axi 18 core 19 core
+export SCAN_STRIP_WIDTH = 60
 
 # placement
 export PLACE_DENSITY ?= 0.55
