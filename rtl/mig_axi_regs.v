@@ -95,7 +95,7 @@ module mig_axi_regs (
     end
   end
 
-  // Read channel
+  // Read channel, one read at a time
   always @(posedge clk or negedge port_rst_n) begin
     if (!port_rst_n) begin
       axi_arready <= 1'b0;
@@ -134,7 +134,9 @@ module mig_axi_regs (
   end
 
   // Configuration registers
-  always @(posedge clk or negedge clear_n) begin
+  // The clear is synchronous, because the divided clock runs through the
+  // whole AXI reset.
+  always @(posedge clk) begin
     if (!clear_n) begin
       ctrl <= 32'd0;
       scale_reg <= 32'h00001FFF;
@@ -152,7 +154,7 @@ module mig_axi_regs (
     end
   end
 
-  always @(posedge clk or negedge clear_n) begin
+  always @(posedge clk) begin
     if (!clear_n) begin
       for (n = 0; n < 16; n = n + 1) begin
         stolt[n] <= 32'd0;
@@ -170,8 +172,9 @@ module mig_axi_regs (
     end
   end
 
-  // Core events, sampled directly because the divided clock is synchronous
-  always @(posedge clk or negedge clear_n) begin
+  // Core events, sampled directly because the core side changes them only
+  // where the divided clock falls
+  always @(posedge clk) begin
     if (!clear_n) begin
       settled <= 1'b0;
       core_up <= 1'b0;
@@ -188,7 +191,7 @@ module mig_axi_regs (
   end
 
   // Status, interrupt and frame count, an event wins over a clear
-  always @(posedge clk or negedge clear_n) begin
+  always @(posedge clk) begin
     if (!clear_n) begin
       irq_status <= 2'b00;
       frames <= 16'd0;
@@ -199,6 +202,15 @@ module mig_axi_regs (
         frames <= frames + 16'd1;
       end
       axi_irq <= |(((irq_status & ~irq_clear) | irq_set) & irq_enable);
+    end
+  end
+
+  // Checks
+  always @(posedge clk) begin
+    if (port_rst_n) begin
+      assert (!(axi_arready && axi_rvalid));
+      assert (!(axi_awready && axi_bvalid));
+      assert (!(write_fire && !(axi_awvalid && axi_wvalid)));
     end
   end
 

@@ -18,6 +18,7 @@ module mig_distributor (
   input  wire         abort,
   output reg          frame_request,
   output reg          link_error,
+  output wire         angle_end,
 
   output reg          wr_valid,
   output reg  [1:0]   wr_slice,
@@ -40,6 +41,8 @@ module mig_distributor (
   wire bad_first = rd_first & ~expect_first;
   wire bad_marks = (rd_first != expect_first) | (rd_last != expect_last);
   wire accept = take & ~bad_marks;
+
+  assign angle_end = accept & expect_last;
 
   // Beat handling and link check
   always @(*) begin

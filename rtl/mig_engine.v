@@ -47,6 +47,10 @@ module mig_engine (
 
   // Clocks and resets
   wire         clk_axi_int;
+  wire         axi_phase;
+  wire         axi_update;
+  wire         divider_rst_n;
+  wire         core_flag_axi_n;
   wire         clk_acq_domain;
   wire         clk_axi_domain;
   wire         core_flag_n;
@@ -78,6 +82,7 @@ module mig_engine (
   wire [31:0]  angle_phase;
   wire         frame_request;
   wire         link_error;
+  wire         angle_end;
   wire         engine_idle;
   wire         start_block;
   wire         load_start;
@@ -125,9 +130,10 @@ module mig_engine (
   // Divided clock and test clock selection
   mig_clock_divider u_clock_divider (
     .clk_core(clk_core),
-    .rst_n(axi_flag_n),
+    .rst_n(divider_rst_n),
     .clk_axi_int(clk_axi_int),
-    .clk_axi(clk_axi)
+    .clk_axi(clk_axi),
+    .axi_phase(axi_phase)
   );
 
   mig_clock_mux u_acq_clock_mux (
@@ -152,7 +158,11 @@ module mig_engine (
     .rst_acq_n(rst_acq_n),
     .rst_axi_n(rst_axi_n),
     .test_mode(test_mode),
+    .axi_phase(axi_phase),
+    .axi_update(axi_update),
+    .divider_rst_n(divider_rst_n),
     .core_flag_n(core_flag_n),
+    .core_flag_axi_n(core_flag_axi_n),
     .core_rst_n(core_rst_n),
     .acq_flag_n(acq_flag_n),
     .acq_clear_n(acq_clear_n),
@@ -198,6 +208,7 @@ module mig_engine (
     .abort(abort),
     .frame_request(frame_request),
     .link_error(link_error),
+    .angle_end(angle_end),
     .wr_valid(wr_valid),
     .wr_slice(wr_slice),
     .wr_bank(wr_bank),
@@ -214,8 +225,11 @@ module mig_engine (
     .angle_index(angle_index),
     .angle_stolt(angle_stolt),
     .angle_phase(angle_phase),
+    .axi_update(axi_update),
     .frame_request(frame_request),
     .link_error(link_error),
+    .angle_end(angle_end),
+    .load_word(wr_valid),
     .acq_down(acq_down),
     .axi_down(~axi_flag_n),
     .engine_idle(engine_idle),
@@ -245,6 +259,7 @@ module mig_engine (
   mig_image_reader u_image_reader (
     .clk(clk_core),
     .rst_n(core_rst_n),
+    .halt(~core_flag_n),
     .start(image_start),
     .done(image_done),
     .rd_valid(img_req_valid),
@@ -320,7 +335,7 @@ module mig_engine (
     .angle_index(angle_index),
     .angle_stolt(angle_stolt),
     .angle_phase(angle_phase),
-    .core_flag_n(core_flag_n),
+    .core_flag_n(core_flag_axi_n),
     .core_busy(busy),
     .done_toggle(done_toggle),
     .abort_toggle(abort_toggle)

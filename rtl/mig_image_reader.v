@@ -4,6 +4,7 @@ module mig_image_reader (
   input  wire        clk,
   input  wire        rst_n,
 
+  input  wire        halt,
   input  wire        start,
   output reg         done,
 
@@ -47,10 +48,10 @@ module mig_image_reader (
     end else begin
       rd_valid <= issue;
       done <= finish;
-      if (start) begin
-        active <= 1'b1;
-      end else if (finish) begin
+      if (halt || finish) begin
         active <= 1'b0;
+      end else if (start) begin
+        active <= 1'b1;
       end
       if (start) begin
         issued <= 13'd0;
@@ -108,9 +109,12 @@ module mig_image_reader (
     end
   end
 
-  // Output register
+  // Output register, closed at the core reset flag ahead of the clear
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      img_valid <= 1'b0;
+      img_last <= 1'b0;
+    end else if (halt) begin
       img_valid <= 1'b0;
       img_last <= 1'b0;
     end else if (advance) begin

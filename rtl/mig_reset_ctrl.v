@@ -8,7 +8,11 @@ module mig_reset_ctrl (
   input  wire rst_acq_n,
   input  wire rst_axi_n,
   input  wire test_mode,
+  input  wire axi_phase,
+  output wire axi_update,
+  output wire divider_rst_n,
   output wire core_flag_n,
+  output reg  core_flag_axi_n,
   output wire core_rst_n,
   output wire acq_flag_n,
   output wire acq_clear_n,
@@ -17,6 +21,9 @@ module mig_reset_ctrl (
   output reg  axi_port_rst_n
 );
 
+  wire      axi_sync_n;
+  reg       axi_flag_q;
+  reg [1:0] axi_seen;
   reg [3:0] axi_count;
 
   // Core reset, flag first and logic 16 cycles later
@@ -31,6 +38,7 @@ module mig_reset_ctrl (
     .DEPTH(16)
   ) u_core_delay (
     .clk(clk_core),
+    .enable(1'b1),
     .flag_n(core_flag_n),
     .test_mode(test_mode),
     .rst_n(core_rst_n)
@@ -48,29 +56,61 @@ module mig_reset_ctrl (
     .DEPTH(4)
   ) u_acq_delay (
     .clk(clk_acq),
+    .enable(1'b1),
     .flag_n(acq_flag_n),
     .test_mode(test_mode),
     .rst_n(acq_clear_n)
   );
 
-  // AXI reset on the core clock, which also stops the divider
+  // AXI reset on the core clock
   mig_reset_sync u_axi_sync (
     .clk(clk_core),
     .rst_in_n(rst_axi_n),
     .test_mode(test_mode),
-    .rst_out_n(axi_flag_n)
+    .rst_out_n(axi_sync_n)
   );
 
+  // Hold the divider low for the first two cycles of the reset only
+  always @(posedge clk_core) begin
+    axi_seen <= {axi_seen[0], axi_sync_n};
+  end
+
+  assign divider_rst_n = axi_sync_n | ~axi_seen[1];
+
+  // Core-side signals that a clk_axi_int register samples change only where
+  // clk_axi_int falls. With a balanced tree the AXI flops take the old value
+  // at a shared rising edge, and a zero-delay simulation would take the new.
+  // The AXI flag is taken after the divider hold, which breaks the alternation.
+  assign axi_update = axi_phase | test_mode;
+
+  always @(posedge clk_core) begin
+    if (axi_update) begin
+      axi_flag_q <= axi_seen[1];
+      core_flag_axi_n <= core_flag_n;
+    end
+  end
+
+  // Bypass the alignment in test mode, so that the pin reaches the port reset
+  sg13g2_mux2_1 u_axi_bypass (
+    .A0(axi_flag_q),
+    .A1(rst_axi_n),
+    .S(test_mode),
+    .X(axi_flag_n)
+  );
+
+  // Clear the register file 16 core cycles after the flag. The delay counts
+  // aligned cycles, because the divider hold breaks the parity of a plain count.
   mig_reset_delay #(
-    .DEPTH(16)
+    .DEPTH(8)
   ) u_axi_delay (
     .clk(clk_core),
+    .enable(axi_update),
     .flag_n(axi_flag_n),
     .test_mode(test_mode),
     .rst_n(axi_clear_n)
   );
 
-  // Hold the register port for 16 divided clock edges after restart
+  // Hold the register port for 16 divided clock edges after the release
   always @(posedge clk_axi or negedge axi_flag_n) begin
     if (!axi_flag_n) begin
       axi_count <= 4'd0;

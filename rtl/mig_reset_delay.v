@@ -4,6 +4,7 @@ module mig_reset_delay #(
   parameter DEPTH = 16
 ) (
   input  wire clk,
+  input  wire enable,
   input  wire flag_n,
   input  wire test_mode,
   output wire rst_n
@@ -14,10 +15,12 @@ module mig_reset_delay #(
 
   // Record the synchronized flag
   always @(posedge clk) begin
-    history <= {history[DEPTH-2:0], flag_n};
+    if (enable) begin
+      history <= {history[DEPTH-2:0], flag_n};
+    end
   end
 
-  // Assert DEPTH cycles after the flag and release with it
+  // Assert DEPTH enabled cycles after the flag and release with it
   sg13g2_or2_1 u_hold (
     .A(flag_n),
     .B(history[DEPTH-1]),

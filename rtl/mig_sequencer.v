@@ -10,8 +10,12 @@ module mig_sequencer (
   input  wire [31:0] angle_stolt,
   input  wire [31:0] angle_phase,
 
+  input  wire        axi_update,
+
   input  wire        frame_request,
   input  wire        link_error,
+  input  wire        angle_end,
+  input  wire        load_word,
   input  wire        acq_down,
   input  wire        axi_down,
   output wire        engine_idle,
@@ -35,7 +39,7 @@ module mig_sequencer (
   output reg         image_start,
   input  wire        image_done,
 
-  output wire        busy,
+  output reg         busy,
   output reg         done_toggle,
   output reg         abort_toggle
 );
@@ -54,6 +58,7 @@ module mig_sequencer (
   localparam [2:0] S_WAIT    = 3'd3;
   localparam [2:0] S_IMAGE   = 3'd4;
   localparam [2:0] S_QUIET   = 3'd5;
+  localparam [2:0] S_DRAIN   = 3'd6;
 
   localparam [3:0] T_LOAD    = 4'd0;
   localparam [3:0] T_TURN    = 4'd1;
@@ -75,18 +80,31 @@ module mig_sequencer (
   reg  [3:0]  done_in;
   reg  [4:0]  count;
   reg         aborted;
+  reg         loaded;
   reg         open_load;
+  reg         load_wait;
+  reg         frame_done;
+  reg         frame_abort;
 
   wire        abort_source = link_error | acq_down | axi_down;
-  wire        abort_now = abort_source & ~aborted & (state != S_IDLE) & (state != S_QUIET);
+  wire        abort_now = abort_source & ~aborted & ~loaded & (state != S_IDLE) & (state != S_QUIET);
+  wire        abort_record = link_error | acq_down;
   wire [3:0]  done_all = done_seen | done_in;
   wire        all_done = &done_all;
 
   assign engine_idle = state == S_IDLE;
   assign start_block = acq_down | axi_down;
-  assign busy = state != S_IDLE;
   assign abort = abort_now;
   assign angle_index = angle;
+
+  // Status towards the register file, on the aligned phase only
+  always @(posedge clk) begin
+    if (axi_update) begin
+      busy <= state != S_IDLE;
+      done_toggle <= frame_done;
+      abort_toggle <= frame_abort;
+    end
+  end
 
   // Slice done strobes at the center
   always @(posedge clk or negedge rst_n) begin
@@ -108,7 +126,9 @@ module mig_sequencer (
       done_seen <= 4'd0;
       count <= 5'd0;
       aborted <= 1'b0;
+      loaded <= 1'b0;
       open_load <= 1'b0;
+      load_wait <= 1'b0;
       ctl_run <= 1'b0;
       ctl_valid <= 1'b0;
       ctl_op <= OP_ABORT;
@@ -118,21 +138,30 @@ module mig_sequencer (
       load_start <= 1'b0;
       load_first <= 1'b0;
       image_start <= 1'b0;
-      done_toggle <= 1'b0;
-      abort_toggle <= 1'b0;
+      frame_done <= 1'b0;
+      frame_abort <= 1'b0;
     end else begin
       ctl_valid <= 1'b0;
       load_start <= 1'b0;
       image_start <= 1'b0;
       open_load <= 1'b0;
+      load_wait <= open_load;
 
+      // Record no abort for an AXI reset, whose register file is being cleared
       if (abort_now) begin
         aborted <= 1'b1;
-        abort_toggle <= ~abort_toggle;
+        if (abort_record) begin
+          frame_abort <= ~frame_abort;
+        end
       end
 
-      // Let the slices take load writes one cycle after the command
-      if (open_load) begin
+      // Mark the frame's last acq_last, after which nothing aborts the frame
+      if (angle_end && angle == angle_last && state != S_IDLE) begin
+        loaded <= 1'b1;
+      end
+
+      // Let the slices take load writes four cycles after the command
+      if (load_wait && !abort_now && !aborted) begin
         load_start <= 1'b1;
         load_first <= angle == 4'd0;
       end
@@ -140,6 +169,7 @@ module mig_sequencer (
       case (state)
         S_IDLE: begin
           aborted <= 1'b0;
+          loaded <= 1'b0;
           if (frame_request) begin
             angle <= 4'd0;
             angle_last <= ctrl_angles;
@@ -208,8 +238,8 @@ module mig_sequencer (
         S_WAIT: begin
           done_seen <= done_all;
           if ((abort_now || aborted) && step == T_LOAD) begin
-            step <= T_ABORT;
-            state <= S_ISSUE;
+            count <= 5'd0;
+            state <= S_DRAIN;
           end else if (all_done) begin
             if (aborted || abort_now || step == T_ABORT) begin
               count <= 5'd0;
@@ -253,12 +283,22 @@ module mig_sequencer (
           end
         end
 
-        // Finish a started image even after an abort
+        // Send ABORT once the load words have stopped for four cycles
+        S_DRAIN: begin
+          if (load_word) begin
+            count <= 5'd0;
+          end else begin
+            count <= count + 5'd1;
+          end
+          if (count == 5'd3 && !load_word) begin
+            step <= T_ABORT;
+            state <= S_ISSUE;
+          end
+        end
+
         S_IMAGE: begin
           if (image_done) begin
-            if (!aborted && !abort_now) begin
-              done_toggle <= ~done_toggle;
-            end
+            frame_done <= ~frame_done;
             count <= 5'd0;
             state <= S_QUIET;
           end

@@ -54,11 +54,78 @@ module mig_slice (
   integer    load_errors = 0;
   integer    command_count = 0;
   reg [63:0] commands [0:255];
+  reg [2:0]  running_op = 3'd0;
+
+  // Port timing of the command rules, in core cycles
+  integer    cycle = 0;
+  integer    run_rise = -1000;
+  integer    last_done = -1000;
+  integer    last_write = -1000;
+  integer    load_command = -1000;
+  integer    load_lead = -1;
+  integer    min_load_lead = 1000000;
+  integer    min_abort_lag = 1000000;
+  integer    aborts = 0;
+  integer    dones = 0;
+  integer    rule_errors = 0;
+  reg        run_seen = 1'b0;
+  reg        first_write_pending = 1'b0;
 
   wire [9:0] q = {in_data[39:32] >> 2, 6'd0} + in_data[9:0];
   wire [5:0] element = in_data[37:32];
 
   assign scan_out = scan_in;
+
+  // Check ctl_run, LOAD_TT and ABORT against the load words at the port
+  always @(posedge clk_core) begin
+    if (rst_core_n) begin
+      cycle <= cycle + 1;
+      run_seen <= ctl_run;
+      if (ctl_run && !run_seen) begin
+        run_rise <= cycle;
+      end
+      if (!ctl_run && run_seen && (cycle - last_done < 4 || busy != 0)) begin
+        $display("ERROR: slice %0d ctl_run fell %0d cycles after the last done, busy %0d", slice_id, cycle - last_done, busy);
+        rule_errors <= rule_errors + 1;
+      end
+      if (ctl_done) begin
+        last_done <= cycle;
+        dones <= dones + 1;
+      end
+      if (ctl_valid && (!ctl_run || cycle - run_rise < 4)) begin
+        $display("ERROR: slice %0d command %0d %0d cycles after ctl_run rose", slice_id, ctl_op, cycle - run_rise);
+        rule_errors <= rule_errors + 1;
+      end
+      if (ctl_valid && ctl_op == 3'd1) begin
+        load_command <= cycle;
+        first_write_pending <= 1'b1;
+      end
+      if (ctl_valid && ctl_op == 3'd0) begin
+        aborts <= aborts + 1;
+        if (cycle - last_write < min_abort_lag) begin
+          min_abort_lag <= cycle - last_write;
+        end
+        if (cycle - last_write < 4) begin
+          $display("ERROR: slice %0d ABORT %0d cycles after the last load word", slice_id, cycle - last_write);
+          rule_errors <= rule_errors + 1;
+        end
+      end
+      if (xs_req_valid && xs_req_write) begin
+        last_write <= cycle;
+        if (first_write_pending) begin
+          first_write_pending <= 1'b0;
+          load_lead <= cycle - load_command;
+          if (cycle - load_command < min_load_lead) begin
+            min_load_lead <= cycle - load_command;
+          end
+          if (cycle - load_command < 4) begin
+            $display("ERROR: slice %0d first load word %0d cycles after LOAD_TT", slice_id, cycle - load_command);
+            rule_errors <= rule_errors + 1;
+          end
+        end
+      end
+    end
+  end
 
   always @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
@@ -105,19 +172,28 @@ module mig_slice (
                      ctl_scale & {7{ctl_op == 3'd5 || ctl_op == 3'd6}}, 52'd0, ctl_op};
       ctl_done <= 1'b0;
       if (cmd_valid) begin
-        if (busy > 0 && cmd_op != 3'd0) begin
+        if (busy != 0 && cmd_op != 3'd0) begin
           $display("ERROR: slice %0d got command %0d while busy", slice_id, cmd_op);
+          load_errors <= load_errors + 1;
+        end
+        if (busy != 0 && cmd_op == 3'd0 && running_op != 3'd1) begin
+          $display("ERROR: slice %0d got ABORT in command %0d", slice_id, running_op);
           load_errors <= load_errors + 1;
         end
         commands[command_count] <= cmd_word;
         command_count <= command_count + 1;
+        // ABORT ends a running LOAD_TT with its one done and does nothing idle
         if (cmd_op == 3'd1) begin
           busy <= -1;
           loads <= 0;
+          running_op <= cmd_op;
         end else if (cmd_op == 3'd0) begin
-          busy <= 2;
+          if (busy != 0) begin
+            busy <= 2;
+          end
         end else begin
           busy <= 40 + slice_id;
+          running_op <= cmd_op;
         end
       end else if (busy == -1) begin
         if (loads == 1024) begin

@@ -1,4 +1,4 @@
-// Engine bench with slice models: frame sequence, load routing, image order, abort
+// Engine bench with slice models
 
 module tb_engine;
 
@@ -162,6 +162,62 @@ module tb_engine;
     end
   endtask
 
+  // Beats with acq_first on the first only, outside any frame
+  task automatic send_loose(input integer count, input integer with_first);
+    integer b;
+    for (b = 0; b < count; b = b + 1) begin
+      @(posedge clk_acq);
+      acq_valid <= 1'b1;
+      acq_first <= with_first != 0 && b == 0;
+      acq_last <= 1'b0;
+      acq_data <= 128'd0;
+      @(posedge clk_acq);
+      while (!acq_ready) begin
+        @(posedge clk_acq);
+      end
+      acq_valid <= 1'b0;
+    end
+  endtask
+
+  // Program the angle entries, SCALE and interrupts, as after an AXI reset
+  task automatic program_registers;
+    integer n;
+    axi_write(12'h010, 32'h3);
+    axi_write(12'h004, 32'h1ABC);
+    for (n = 0; n < 16; n = n + 1) begin
+      axi_write(12'h100 + 8 * n, {params_of(n)[47:32], params_of(n)[63:48]});
+      axi_write(12'h104 + 8 * n, {params_of(n)[15:0], params_of(n)[31:16]});
+    end
+  endtask
+
+  // Core-side inputs of clk_axi_int registers never change at its rising edge
+  reg [5:0] core_side;
+  integer   race_checks = 0;
+  always @(negedge clk_core) begin
+    core_side = {dut.u_axi_regs.core_flag_n, dut.u_axi_regs.core_busy, dut.u_axi_regs.done_toggle,
+                 dut.u_axi_regs.abort_toggle, dut.u_axi_regs.clear_n, dut.u_reset_ctrl.axi_flag_n};
+  end
+
+  always @(posedge dut.clk_axi_int) begin
+    if ($realtime > 100) begin
+      race_checks = race_checks + 1;
+      if (core_side !== {dut.u_axi_regs.core_flag_n, dut.u_axi_regs.core_busy, dut.u_axi_regs.done_toggle,
+                         dut.u_axi_regs.abort_toggle, dut.u_axi_regs.clear_n, dut.u_reset_ctrl.axi_flag_n}) begin
+        $display("ERROR: core-side input of the register file changed at a clk_axi_int rise at %0t", $time);
+        errors = errors + 1;
+      end
+    end
+  end
+
+  // The engine is busy and takes no frame while any slice step runs
+  always @(posedge clk_core) begin
+    if (rst_core_n && dut.core_rst_n && dut.u_sequencer.engine_idle
+        && (dut.u_slice0.busy != 0 || dut.u_slice1.busy != 0 || dut.u_slice2.busy != 0 || dut.u_slice3.busy != 0)) begin
+      $display("ERROR: sequencer idle while a slice step runs at %0t", $time);
+      errors = errors + 1;
+    end
+  end
+
   // Accumulator pattern read back as the image
   function automatic [63:0] pattern(input integer slice, input integer q);
     pattern = {8'h1C, slice[7:0], 16'h0000, 22'd0, q[9:0]} ^ {q[15:0], 48'd0};
@@ -263,7 +319,8 @@ module tb_engine;
     rst_core_n = 1'b1;
     rst_acq_n = 1'b1;
     rst_axi_n = 1'b1;
-    @(posedge axi_rst_n);
+    wait (axi_rst_n);
+    #100;
     $display("INFO: register port out of reset at %0t", $time);
 
     axi_write(12'h010, 32'h3);
@@ -309,6 +366,125 @@ module tb_engine;
     #500;
     check_commands();
     expect_read(12'h008, 32'h0000_0200, "STATUS after the second frame");
+
+    // Beats outside a frame are dropped with no flag, also one with acq_first
+    // while CTRL.ENABLE is clear
+    axi_write(12'h00C, 32'h3);
+    axi_write(12'h000, 32'h0000_0000);
+    send_loose(40, 0);
+    send_loose(40, 1);
+    #2000;
+    if (dut.u_acq_fifo.rd_valid || dut.u_sequencer.state != 0) begin
+      $display("ERROR: beats outside a frame were not dropped");
+      errors = errors + 1;
+    end
+    expect_read(12'h008, 32'h0000_0200, "STATUS after dropped beats");
+    expect_read(12'h00C, 32'h0000_0000, "IRQ_STATUS after dropped beats");
+    check_commands();
+
+    // AXI reset in the load aborts without a record
+    axi_write(12'h000, 32'h0000_0001);
+    expect_command(3'd1, 1'b1, 1'b0, 7'd0, params_of(0));
+    expect_command(3'd0, 1'b0, 1'b0, 7'd0, 64'd0);
+    fork
+      send_angle(0, 1, -1);
+      begin
+        wait (dut.u_slice0.busy == -1 && dut.u_slice0.loads > 300);
+        rst_axi_n = 1'b0;
+        #500;
+        rst_axi_n = 1'b1;
+      end
+    join
+    wait (axi_rst_n);
+    #100;
+    #2000;
+    check_commands();
+    expect_read(12'h008, 32'h0000_0000, "STATUS after an AXI reset in a load");
+    expect_read(12'h00C, 32'h0000_0000, "IRQ_STATUS after an AXI reset in a load");
+    if (frames_seen != 2) begin
+      $display("ERROR: image sent for a frame aborted by an AXI reset");
+      errors = errors + 1;
+    end
+    program_registers();
+    axi_write(12'h000, 32'h0000_0001);
+
+    // AXI reset after the last acq_last, the frame completes and is counted
+    expect_frame(1, 13'h1ABC);
+    fork
+      send_angle(0, 1, -1);
+      begin
+        wait (dut.u_sequencer.loaded);
+        rst_axi_n = 1'b0;
+        #500;
+        rst_axi_n = 1'b1;
+      end
+    join
+    wait (axi_rst_n);
+    #100;
+    program_registers();
+    wait (frames_seen == 3);
+    #500;
+    check_commands();
+    expect_read(12'h008, 32'h0000_0100, "STATUS after an AXI reset in the tail");
+    expect_read(12'h00C, 32'h0000_0001, "IRQ_STATUS after an AXI reset in the tail");
+    axi_write(12'h00C, 32'h3);
+
+    // Acquisition reset after the last acq_last, the frame completes
+    axi_write(12'h000, 32'h0000_0001);
+    expect_frame(1, 13'h1ABC);
+    send_angle(0, 1, -1);
+    wait (dut.u_sequencer.loaded);
+    rst_acq_n = 1'b0;
+    #500;
+    rst_acq_n = 1'b1;
+    wait (frames_seen == 4);
+    #500;
+    check_commands();
+    expect_read(12'h008, 32'h0000_0200, "STATUS after an acquisition reset in the tail");
+    expect_read(12'h00C, 32'h0000_0001, "IRQ_STATUS after an acquisition reset in the tail");
+    axi_write(12'h00C, 32'h3);
+
+    // Core reset in the image ends it without img_last
+    expect_frame(1, 13'h1ABC);
+    send_angle(0, 1, -1);
+    wait (image_beats == 1000);
+    rst_core_n = 1'b0;
+    #200;
+    if (img_valid) begin
+      $display("ERROR: img_valid high in a core reset");
+      errors = errors + 1;
+    end
+    #300;
+    rst_core_n = 1'b1;
+    #2000;
+    if (frames_seen != 4 || image_beats < 1000 || image_beats > 1020) begin
+      $display("ERROR: image went on after a core reset (%0d beats, %0d frames)", image_beats, frames_seen);
+      errors = errors + 1;
+    end
+    $display("INFO: core reset ended the image after %0d beats", image_beats);
+    image_beats = 0;
+    check_commands();
+    expect_read(12'h008, 32'h0000_0202, "STATUS after a core reset in the image");
+    expect_read(12'h00C, 32'h0000_0002, "IRQ_STATUS after a core reset in the image");
+    axi_write(12'h00C, 32'h3);
+
+    // Slice command rules at the ports
+    $display("INFO: slice 0 took its first load word %0d cycles after LOAD_TT at least, ABORT %0d cycles after its last load word at least",
+             dut.u_slice0.min_load_lead, dut.u_slice0.min_abort_lag);
+    $display("INFO: %0d race checks at clk_axi_int rises", race_checks);
+    if (dut.u_slice0.min_load_lead < 4 || dut.u_slice0.aborts != 2 || dut.u_slice0.min_abort_lag < 4) begin
+      $display("ERROR: slice command timing");
+      errors = errors + 1;
+    end
+    if (dut.u_slice0.rule_errors + dut.u_slice1.rule_errors + dut.u_slice2.rule_errors + dut.u_slice3.rule_errors != 0) begin
+      $display("ERROR: slice models saw command rule violations");
+      errors = errors + 1;
+    end
+    if (dut.u_slice2.dones != dut.u_slice2.command_count - dut.u_slice2.aborts) begin
+      $display("ERROR: slice 2 gave %0d done strobes for %0d commands and %0d ABORTs", dut.u_slice2.dones,
+               dut.u_slice2.command_count, dut.u_slice2.aborts);
+      errors = errors + 1;
+    end
 
     if (dut.u_slice0.load_errors + dut.u_slice1.load_errors + dut.u_slice2.load_errors + dut.u_slice3.load_errors != 0) begin
       $display("ERROR: slice models saw bad loads or commands");

@@ -1,4 +1,4 @@
-// Reset sequence bench: divided clock, register port release and reset of one domain alone
+// Reset sequence bench
 
 module tb_reset;
 
@@ -79,22 +79,81 @@ module tb_reset;
 
   integer errors = 0;
 
-  // No runt pulse on the divided clock
+  // No runt pulse on the divided clock: every high and low phase lasts at
+  // least one core period, and only the AXI reset pause is longer
   realtime last_edge = 0;
+  realtime min_high = 1000;
+  realtime min_low = 1000;
+  realtime max_low = 0;
   integer axi_edges = 0;
-  integer restart_edge = 0;
+  integer long_lows = 0;
   always @(clk_axi) begin
-    if ($realtime > 100 && last_edge > 0 && $realtime - last_edge < 8.3) begin
-      $display("ERROR: clk_axi phase of %0.3f ns at %0t", $realtime - last_edge, $time);
-      errors = errors + 1;
+    if ($realtime > 100 && last_edge > 0) begin
+      if (clk_axi === 1'b0 && $realtime - last_edge < min_high) begin
+        min_high = $realtime - last_edge;
+      end
+      if (clk_axi === 1'b1 && $realtime - last_edge < min_low) begin
+        min_low = $realtime - last_edge;
+      end
+      if (clk_axi === 1'b1 && $realtime - last_edge > max_low) begin
+        max_low = $realtime - last_edge;
+      end
+      if (clk_axi === 1'b1 && $realtime - last_edge > 9.0) begin
+        long_lows = long_lows + 1;
+      end
+      if ($realtime - last_edge < 8.3 || (clk_axi === 1'b0 && $realtime - last_edge > 8.4) || $realtime - last_edge > 25.1) begin
+        $display("ERROR: clk_axi %s phase of %0.3f ns at %0t", clk_axi ? "low" : "high", $realtime - last_edge, $time);
+        errors = errors + 1;
+      end
     end
     if (clk_axi === 1'b1) begin
       axi_edges = axi_edges + 1;
-      if ($realtime - last_edge > 20) begin
-        restart_edge = axi_edges;
-      end
     end
     last_edge = $realtime;
+  end
+
+  // Core-side inputs of clk_axi_int registers never change at its rising edge
+  reg [5:0] core_side;
+  integer   race_checks = 0;
+  always @(negedge clk_core) begin
+    core_side = {dut.u_axi_regs.core_flag_n, dut.u_axi_regs.core_busy, dut.u_axi_regs.done_toggle,
+                 dut.u_axi_regs.abort_toggle, dut.u_axi_regs.clear_n, dut.u_reset_ctrl.axi_flag_n};
+  end
+
+  always @(posedge dut.clk_axi_int) begin
+    if ($realtime > 100) begin
+      race_checks = race_checks + 1;
+      if (core_side !== {dut.u_axi_regs.core_flag_n, dut.u_axi_regs.core_busy, dut.u_axi_regs.done_toggle,
+                         dut.u_axi_regs.abort_toggle, dut.u_axi_regs.clear_n, dut.u_reset_ctrl.axi_flag_n}) begin
+        $display("ERROR: core-side input of the register file changed at a clk_axi_int rise at %0t", $time);
+        errors = errors + 1;
+      end
+    end
+  end
+
+  // Register file clear, 16 core cycles after the flag, before the port opens
+  integer core_cycles = 0;
+  integer flag_cycle = 0;
+  always @(posedge clk_core) begin
+    core_cycles = core_cycles + 1;
+  end
+
+  always @(negedge dut.u_reset_ctrl.axi_flag_n) begin
+    flag_cycle = core_cycles;
+  end
+
+  always @(negedge dut.u_reset_ctrl.axi_clear_n) begin
+    if ($realtime > 100 && core_cycles - flag_cycle != 16) begin
+      $display("ERROR: register clear %0d core cycles after the AXI flag", core_cycles - flag_cycle);
+      errors = errors + 1;
+    end
+  end
+
+  always @(posedge axi_rst_n) begin
+    if (dut.u_axi_regs.ctrl !== 32'd0 || dut.u_axi_regs.stolt[1] !== 32'd0 || dut.u_axi_regs.scale_reg !== 32'h1FFF) begin
+      $display("ERROR: register file not cleared when axi_rst_n rose at %0t", $time);
+      errors = errors + 1;
+    end
   end
 
   // Ports stay closed while the logic behind them is in reset
@@ -154,12 +213,15 @@ module tb_reset;
     end
   endtask
 
-  // Divided clock edges from restart until the register port leaves reset
+  // Divided clock edges from the synchronized release until the port opens
   task automatic check_port_release(input string what);
     integer cycles;
+    integer released;
+    wait (dut.u_reset_ctrl.axi_flag_n === 1'b1);
+    released = axi_edges;
     wait (axi_rst_n === 1'b1);
-    cycles = axi_edges - restart_edge + 1;
-    $display("INFO: %s: axi_rst_n rose on clk_axi edge %0d after the divider started", what, cycles);
+    cycles = axi_edges - released;
+    $display("INFO: %s: axi_rst_n rose on clk_axi edge %0d after the synchronized release", what, cycles);
     if (cycles != 16) begin
       $display("ERROR: %s: expected 16 cycles", what);
       errors = errors + 1;
@@ -222,8 +284,9 @@ module tb_reset;
     check_acq_ready(1'b1, "after acquisition reset");
     expect_read(12'h000, 32'h0000_0040, "CTRL after acquisition reset");
 
-    // AXI reset alone, the divided clock stops low
+    // AXI reset alone, the divided clock pauses and runs on, no transfer taken
     #3;
+    long_lows = 0;
     rst_axi_n = 1'b0;
     #50;
     edges = axi_edges;
@@ -231,18 +294,34 @@ module tb_reset;
       $display("ERROR: axi_rst_n high during the AXI reset");
       errors = errors + 1;
     end
+    awvalid = 1'b1;
+    wvalid = 1'b1;
+    awaddr = 12'h000;
+    wdata = 32'h0000_0011;
+    arvalid = 1'b1;
+    araddr = 12'h014;
     #400;
-    if (axi_edges != edges || clk_axi !== 1'b0) begin
-      $display("ERROR: clk_axi ran during the AXI reset");
+    $display("INFO: AXI reset: %0d clk_axi edges in 400 ns, %0d long low phase of %0.3f ns", axi_edges - edges, long_lows, max_low);
+    if (axi_edges - edges < 20 || long_lows != 1 || max_low > 25.1) begin
+      $display("ERROR: clk_axi did not pause once and run on through the AXI reset");
       errors = errors + 1;
     end
     check_acq_ready(1'b1, "AXI reset");
     rst_axi_n = 1'b1;
     check_port_release("AXI reset");
+    if (bvalid || rvalid) begin
+      $display("ERROR: transfer taken during the AXI reset");
+      errors = errors + 1;
+    end
+    awvalid = 1'b0;
+    wvalid = 1'b0;
+    arvalid = 1'b0;
     expect_read(12'h000, 32'h0000_0000, "CTRL after AXI reset");
     expect_read(12'h004, 32'h0000_1FFF, "SCALE after AXI reset");
     expect_read(12'h108, 32'h0000_0000, "STOLT[1] after AXI reset");
 
+    $display("INFO: clk_axi phases: high at least %0.3f ns, low at least %0.3f ns, longest low %0.3f ns", min_high, min_low, max_low);
+    $display("INFO: %0d clk_axi_int rises with no core-side change of a register file input", race_checks);
     if (errors == 0) begin
       $display("PASS tb_reset");
     end else begin
