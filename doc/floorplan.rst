@@ -347,6 +347,33 @@ Pins on the west and east edges use Metal3 and Metal5, and all pins keep at leas
 two tracks apart. ``clk_acq`` stays with the acquisition link and ``clk_axi`` with
 the register port, since each is the clock of its pins.
 
+Scan
+~~~~
+
+Right after the floorplan every flop of the top is replaced by its scan twin,
+with ``SCE`` on ``scan_en``, as in the slice. After the first global placement
+the top's flops are stitched into its own chains, 16 to 19, one clock domain to
+a chain, so that no chain crosses between clocks that are asynchronous in
+functional mode. A flop's domain is found from the cell that drives its clock
+pin: a test multiplexer whose ``A0`` comes from ``clk_acq`` means the
+acquisition domain, the other test multiplexer the register-port domain, and
+anything else the core. Within a domain the flops are ordered along a
+serpentine of 60 um strips and cut into runs of equal length, and no chain ends
+on a synchronizer's first stage or on a flop that drives a port.
+
+=======  ===================  =================
+Chain    Clock in function    Flops
+=======  ===================  =================
+16       ``clk_acq``          1,064
+17       ``clk_axi_int``      1,109
+18       ``clk_core``         1,130
+19       ``clk_core``         1,130
+=======  ===================  =================
+
+In functional mode the ports of each chain are timed against the chain's clock
+at 20% of its period. Chains 0 to 15 pass through the slices and are stitched in
+the slice's own flow.
+
 Tracks and layers
 ~~~~~~~~~~~~~~~~~
 
