@@ -58,13 +58,17 @@ slice-equivalence: slice-place
 SLICE_FLOORPLAN_CHECK = $(PROJECT_ROOT)/flow/scripts/check_floorplan.tcl
 SLICE_FLOORPLAN_TEST  = $(PROJECT_ROOT)/tests/floorplan/bad_input.sh
 
+# Both parts run even when the first fails, and a missing file fails the target.
 slice-floorplan-check: $(SLICE_BUILD)/placed.def
 	@for file in $(SLICE_FLOORPLAN_CHECK) $(SLICE_FLOORPLAN_TEST); do \
 	    test -f $$file || { echo "slice-floorplan-check: FAIL, $$file is missing"; exit 1; }; \
 	done
+	status=0; \
 	env DESIGN_CONFIG=$(SLICE_CONFIG) PLATFORM_DIR=$(PLATFORM_DIR) PLACED_DESIGN=$< \
-	    $(PNR_EXE) -no_init -exit -threads $(NUM_CORES) $(SLICE_FLOORPLAN_CHECK)
-	env FPCHECK_DIR=$(SLICE_BUILD)/floorplan_check PLATFORM_DIR=$(PLATFORM_DIR) bash $(SLICE_FLOORPLAN_TEST) $<
+	    $(PNR_EXE) -no_init -exit -threads $(NUM_CORES) $(SLICE_FLOORPLAN_CHECK) || status=1; \
+	env FPCHECK_DIR=$(SLICE_BUILD)/floorplan_check PLATFORM_DIR=$(PLATFORM_DIR) \
+	    bash $(SLICE_FLOORPLAN_TEST) $< || status=1; \
+	exit $$status
 
 slice-picture: $(SLICE_BUILD)/placed.def
 	$(call picture,$<,$(SLICE_BUILD)/placed.png,$(PLATFORM_DIR)/lef/sg13g2_tech.lef \
@@ -87,8 +91,8 @@ ci:
 	    echo "ci: $$step"; start=$$(date +%s); \
 	    if $(MAKE) --no-print-directory $$step; then result=pass; passed=$$((passed + 1)); \
 	    else result=FAIL; failed=$$((failed + 1)); fi; \
-	    line=$$(printf '%-22s %-4s %5d s' $$step $$result $$(($$(date +%s) - start))); \
-	    echo "ci: $$line"; summary="$$summary$$line\n"; \
+	    line=$$(printf 'ci: %-22s %-4s %5d s' $$step $$result $$(($$(date +%s) - start))); \
+	    echo "$$line"; summary="$$summary$$line\n"; \
 	done; \
 	printf "\nci: steps\n$$summary"; \
 	echo "ci: $$passed passed, $$failed failed"; \
