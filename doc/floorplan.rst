@@ -405,4 +405,8 @@ TopMetal2   straps across the whole die, 5.0 um wide at a pitch of 40 um;
 The slices are joined by a macro grid that only places vias where the top's
 TopMetal2 straps cross the slices' TopMetal1 straps. The placed grid has 4,281
 such vias on each supply net, those of the band's own straps included. The
-static drop at the top must stay within 1%.
+static drop at the top must stay within 1%. An estimate on the placed top with
+every TopMetal2 strap fed and only the top's own cells drawing current (17 mW at
+an input activity of 0.2, typical corner) gives 3.5 mV, or 0.29%. The slices'
+current through the straps is not in that figure, because their timing views
+carry no power.
