@@ -47,9 +47,15 @@ Port                   Dir   Clock      Function
 ``axi_irq``            out   clk_axi    level, ``IRQ_STATUS & IRQ_ENABLE`` not zero
 ``scan_en``            in    -          scan shift enable
 ``test_mode``          in    -          test clocks and reset bypass
-``scan_in[19:0]``      in    clk_core   chains 0 to 15 through the slices, 16 to 19 the top's
-``scan_out[19:0]``     out   clk_core
+``scan_in[19:0]``      in    see below  chains 0 to 15 through the slices, 16 to 19 the top's
+``scan_out[19:0]``     out   see below
 =====================  ====  =========  ==============================================
+
+In ``shift`` every scan port is timed on ``clk_core``. Each of the top's own
+chains holds the flip-flops of one clock domain, so in ``func`` the ports of
+chains 16 to 19 are timed on the clock of the flops at their ends
+(``clk_acq`` for the acquisition chain, ``clk_axi_int`` for the register
+chain, ``clk_core`` otherwise).
 
 Slice ports
 -----------
