@@ -80,12 +80,13 @@ module mig_reset_ctrl (
   // Core-side signals that a clk_axi_int register samples change only where
   // clk_axi_int falls. With a balanced tree the AXI flops take the old value
   // at a shared rising edge, and a zero-delay simulation would take the new.
-  // The AXI flag is taken after the divider hold, which breaks the alternation.
+  // The AXI flag falls only after the divider hold, which breaks the
+  // alternation, and rises with the synchronized release.
   assign axi_update = axi_phase | test_mode;
 
   always @(posedge clk_core) begin
     if (axi_update) begin
-      axi_flag_q <= axi_seen[1];
+      axi_flag_q <= axi_sync_n | axi_seen[1];
       core_flag_axi_n <= core_flag_n;
     end
   end
