@@ -187,7 +187,7 @@ Reset              Effect
                    carries ``acq_first``
 ``rst_axi_n``      every register returns to its reset value; ``clk_axi`` pauses low for two core cycles
                    and then runs; a frame whose last ``acq_last`` has not been accepted is aborted
-                   without a record; ``axi_rst_n`` rises 16 ``clk_axi`` cycles after the reset ends
+                   without a record; ``axi_rst_n`` rises at the 16th to 20th ``clk_axi`` edge after the reset ends
 =================  ==================================================================================
 
 Every reset must be held low for at least 400 ns. No port accepts a transfer

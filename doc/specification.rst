@@ -500,8 +500,10 @@ through the rest of the AXI reset and through any core reset. ``clk_axi``
 therefore never carries a runt pulse, the register file is cleared on real
 clock edges, and a master with a synchronous reset sees clock edges during its
 reset. ``axi_rst_n`` is low while the AXI domain is in reset and rises 16
-``clk_axi`` cycles after the synchronized ``rst_axi_n`` is released. The
-register file accepts no transfer before ``axi_rst_n`` rises.
+``clk_axi`` cycles after the synchronized ``rst_axi_n`` is released. Seen at
+the ports, with the synchronizer's latency, that is the 16th to 20th rising
+edge of ``clk_axi`` after ``rst_axi_n`` rises. The register file accepts no
+transfer before ``axi_rst_n`` rises.
 
 Each reset must be held low for at least 400 ns (16 ``clk_acq`` periods), which
 covers every synchronizer, the 16-cycle hold-off and the pointer handshake of
