@@ -6,7 +6,8 @@ NUM_CORES ?= 4
 include tools/flow.mk
 include tools/equivalence.mk
 
-.PHONY: slice-synth slice-floorplan slice-place slice-early slice-picture slice-equivalence slice-floorplan-check
+.PHONY: slice-synth slice-floorplan slice-place slice-early slice-picture slice-equivalence slice-floorplan-check \
+        slice-cts slice-grt slice-route slice-layout-finish slice-gds slice-views slice-final-picture
 
 # slice
 SLICE_BUILD   ?= $(PROJECT_ROOT)/build/slice
@@ -42,6 +43,68 @@ slice-floorplan: $(SLICE_RESULTS)/1_2_yosys.v $(SLICE_RESULTS)/1_2_yosys.sdc
 slice-place: $(SLICE_RESULTS)/1_2_yosys.v $(SLICE_RESULTS)/1_2_yosys.sdc
 	$(call SLICE_LAYOUT,place)
 
+slice-cts: $(SLICE_RESULTS)/1_2_yosys.v $(SLICE_RESULTS)/1_2_yosys.sdc
+	$(call SLICE_LAYOUT,cts)
+
+# Global routing alone, to judge overflow and timing before the detailed route
+slice-grt: $(SLICE_RESULTS)/1_2_yosys.v $(SLICE_RESULTS)/1_2_yosys.sdc
+	$(call SLICE_LAYOUT,grt)
+
+slice-route: $(SLICE_RESULTS)/1_2_yosys.v $(SLICE_RESULTS)/1_2_yosys.sdc
+	$(call SLICE_LAYOUT,route)
+
+slice-layout-finish: $(SLICE_RESULTS)/1_2_yosys.v $(SLICE_RESULTS)/1_2_yosys.sdc
+	$(call SLICE_LAYOUT,finish)
+
+# The sign-off configuration reads final.def and final.gds.
+$(SLICE_BUILD)/final.def: $(SLICE_RESULTS)/6_final.odb
+	$(call write_def,$<,$@)
+
+$(SLICE_BUILD)/final.gds: $(SLICE_RESULTS)/6_final.gds
+	cp $< $@
+
+slice-gds: slice-layout-finish
+	$(MAKE) --no-print-directory $(SLICE_BUILD)/final.def $(SLICE_BUILD)/final.gds
+
+# hand-off views for the engine
+SLICE_VIEWS        = $(SLICE_BUILD)/views
+SLICE_VIEW_SCRIPTS = $(PROJECT_ROOT)/flow/slice/views.tcl $(PROJECT_ROOT)/flow/slice/view_timing.tcl
+SLICE_CORNER_slow  = slow_1p08V_125C
+SLICE_CORNER_typ   = typ_1p20V_25C
+SLICE_CORNER_fast  = fast_1p32V_m40C
+SLICE_SRAM_CORNER_fast = fast_1p32V_m55C
+SLICE_VIEW_FILES   = mig_slice.lef mig_slice.v mig_slice.gds mig_slice.sdc \
+                     $(foreach corner,slow typ fast,mig_slice_$(corner).lib mig_slice_$(corner).spef)
+
+slice-views: slice-gds
+	$(MAKE) --no-print-directory $(addprefix $(SLICE_VIEWS)/,$(SLICE_VIEW_FILES))
+
+# LEF, netlist and one SPEF a corner, from one extraction
+$(SLICE_VIEWS)/mig_slice.lef: $(SLICE_RESULTS)/6_final.odb $(SLICE_VIEW_SCRIPTS)
+	mkdir -p $(dir $@)
+	set -o pipefail; env VIEWS_DIR=$(SLICE_VIEWS) VIEWS_DB=$< PLATFORM_DIR=$(PLATFORM_DIR) \
+	    $(PNR_EXE) -no_init -threads $(NUM_CORES) -exit $(PROJECT_ROOT)/flow/slice/views.tcl \
+	    2>&1 | tee $(SLICE_VIEWS)/views.log
+
+$(SLICE_VIEWS)/mig_slice.v $(foreach corner,slow typ fast,$(SLICE_VIEWS)/mig_slice_$(corner).spef): $(SLICE_VIEWS)/mig_slice.lef
+
+# Each corner's Liberty view is written in a session with that corner's libraries
+# alone, because with several corners loaded every view gets the slow clock to output.
+$(SLICE_VIEWS)/mig_slice_%.lib: $(SLICE_VIEWS)/mig_slice_%.spef $(SLICE_SDC) $(SLICE_VIEW_SCRIPTS)
+	set -o pipefail; env VIEW_CORNER=$* VIEWS_DIR=$(SLICE_VIEWS) VIEWS_DB=$(SLICE_RESULTS)/6_final.odb \
+	    VIEW_SDC=$(SLICE_SDC) VIEW_SPEF=$< \
+	    VIEW_LIBS="$(PLATFORM_DIR)/lib/sg13g2_stdcell_$(SLICE_CORNER_$*).lib \
+	        $(PLATFORM_DIR)/lib/$(SLICE_SRAM)_$(or $(SLICE_SRAM_CORNER_$*),$(SLICE_CORNER_$*)).lib" \
+	    PLATFORM_DIR=$(PLATFORM_DIR) \
+	    $(PNR_EXE) -no_init -threads $(NUM_CORES) -exit $(PROJECT_ROOT)/flow/slice/view_timing.tcl \
+	    2>&1 | tee $(SLICE_VIEWS)/view_$*.log
+
+$(SLICE_VIEWS)/mig_slice.sdc: $(SLICE_VIEWS)/mig_slice_slow.lib
+
+$(SLICE_VIEWS)/mig_slice.gds: $(SLICE_BUILD)/final.gds
+	mkdir -p $(dir $@)
+	cp $< $@
+
 $(SLICE_BUILD)/placed.def: $(SLICE_RESULTS)/3_place.odb
 	$(call write_def,$<,$@)
 
@@ -72,6 +135,10 @@ slice-floorplan-check: $(SLICE_BUILD)/placed.def
 
 slice-picture: $(SLICE_BUILD)/placed.def
 	$(call picture,$<,$(SLICE_BUILD)/placed.png,$(PLATFORM_DIR)/lef/sg13g2_tech.lef \
+	    $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PLATFORM_DIR)/lef/$(SLICE_SRAM).lef)
+
+slice-final-picture: $(SLICE_BUILD)/final.def
+	$(call picture,$<,$(SLICE_BUILD)/final.png,$(PLATFORM_DIR)/lef/sg13g2_tech.lef \
 	    $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PLATFORM_DIR)/lef/$(SLICE_SRAM).lef)
 
 -include flow/engine/engine.mk

@@ -75,3 +75,8 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export SCAN_CHAINS = 4
 export SCAN_STRIP_WIDTH = 60
 export SCAN_SYNC_PATTERN = *sync*
+
+
+# Clock tree and routing settings stand in files of their own, so that a change
+# restarts the flow at the tree or at global routing.
+include $(SLICE_FLOW)/tree.mk $(SLICE_FLOW)/route.mk

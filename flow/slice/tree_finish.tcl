@@ -1,0 +1,137 @@
+# SRAM clock branch and repair after the tree
+
+set block [ord::get_db_block]
+set reach [ord::microns_to_dbu $::env(SLICE_SRAM_CLOCK_REACH)]
+estimate_parasitics -placement
+
+# Return the late arrival of the clock's rising edge at a pin, at one corner.
+proc ::slice_arrival {pin corner} {
+    with_output_to_variable text { report_arrival -scene $corner -digits 4 [get_pins $pin] }
+    if {![regexp {\(clk_core \^\) r ([-\d.]+):([-\d.]+)} $text -> early late]} {
+        utl::error FLW 953 "No clk_core arrival at $pin."
+    }
+    return $late
+}
+
+proc ::slice_pin_name {iterm} {
+    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# Collect the nets of the root gate's tree, from its output through the tree's buffers.
+# Nets behind the other clock gates are left out, since they stop in some cycles.
+set root [$block findNet $::slice_sram_clock_net]
+set tree {}
+set queue [list $root]
+while {[llength $queue]} {
+    set queue [lassign $queue net]
+    lappend tree $net
+    foreach sink [$net getITerms] {
+        set inst [$sink getInst]
+        set master [$inst getMaster]
+        if {[$sink isInputSignal] && [string match sg13g2_buf_* [$master getName]]} {
+            lappend queue [[$inst findITerm X] getNet]
+        }
+    }
+}
+puts "tree: [llength $tree] nets in the tree of [$root getName]"
+
+# Hang each SRAM gate on the earliest net of that tree whose driver lies within reach.
+# An early SRAM clock eases the SRAM's long hold on its inputs and lengthens its read path.
+foreach name $::slice_sram_gates {
+    set gate [$block findInst $name]
+    lassign [$gate getLocation] x y
+    set best ""
+    set best_arrival 1e9
+    foreach net $tree {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm }
+        }
+        if {$driver eq ""} continue
+        lassign [[$driver getInst] getLocation] driver_x driver_y
+        if {abs($driver_x - $x) + abs($driver_y - $y) > $reach} continue
+        set arrival [::slice_arrival [::slice_pin_name $driver] slow]
+        if {$arrival < $best_arrival} {
+            set best $net
+            set best_arrival $arrival
+        }
+    }
+    if {$best eq ""} {
+        utl::error FLW 952 "No net of the clock tree within reach of $name."
+    }
+    [$gate findITerm CLK] connect $best
+    puts [format "tree: %s on %s, %.3f ns at its driver (slow)" $name [$best getName] $best_arrival]
+}
+estimate_parasitics -placement
+
+# Return the register behind a net, through buffers and delay cells.
+proc ::slice_driving_register {net} {
+    while {$net ne "NULL"} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq ""} { return "" }
+        if {[$driver findITerm CLK] ne "NULL"} { return $driver }
+        set input [$driver findITerm A]
+        if {$input eq "NULL" || [llength [$driver getITerms]] > 4} { return "" }
+        set net [$input getNet]
+    }
+    return ""
+}
+
+# Report the advance of each SRAM clock on the registers that drive its data pins.
+proc ::slice_report_advance {} {
+    set block [ord::get_db_block]
+    foreach name $::slice_sram_gates {
+        set gate [$block findInst $name]
+        set sram_clock ""
+        foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+            if {[[$iterm getMTerm] getName] eq "A_CLK"} { set sram_clock $iterm }
+        }
+        set sram [$sram_clock getInst]
+        set registers {}
+        foreach iterm [$sram getITerms] {
+            if {![string match {A_DIN*} [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+            set register [::slice_driving_register [$iterm getNet]]
+            if {$register ne ""} { lappend registers "[$register getName]/CLK" }
+        }
+        set registers [lsort -unique $registers]
+        set line "tree: [$sram getName] A_CLK advance on [llength $registers] data registers"
+        foreach corner {slow fast} {
+            set total 0.0
+            foreach pin $registers { set total [expr {$total + [::slice_arrival $pin $corner]}] }
+            set mean [expr {[llength $registers] ? $total / [llength $registers] : 0}]
+            set at [::slice_arrival [::slice_pin_name $sram_clock] $corner]
+            append line [format ", %s %.3f ns (A_CLK %.3f, registers %.3f)" $corner [expr {$mean - $at}] $at $mean]
+        }
+        puts $line
+    }
+}
+::slice_report_advance
+
+# Read the constraints again so that the port budgets follow the tree.
+set ::clock_tree_built 1
+read_sdc $::env(SLICE_SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Repair setup and hold at both corners, then legalize.
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+::slice_report_advance
+
+# Reports
+set reports $::env(REPORTS_DIR)
+report_worst_slack -max > $reports/4_slack.rpt
+report_tns >> $reports/4_slack.rpt
+report_worst_slack -min >> $reports/4_slack.rpt
+report_clock_latency >> $reports/4_slack.rpt
+report_checks -path_delay max -corner slow -group_path_count 10 -endpoint_path_count 1 \
+    -fields {fanout capacitance slew} > $reports/4_slow_paths.rpt
+report_checks -path_delay min -corner fast -group_path_count 10 -endpoint_path_count 1 > $reports/4_fast_hold_paths.rpt
+report_checks -path_delay min -corner slow -group_path_count 10 -endpoint_path_count 1 > $reports/4_slow_hold_paths.rpt
+source $::env(FLOW_SCRIPTS)/report_utilization.tcl
+puts "tree: reports in $reports"
