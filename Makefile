@@ -73,6 +73,7 @@ SLICE_CORNER_slow  = slow_1p08V_125C
 SLICE_CORNER_typ   = typ_1p20V_25C
 SLICE_CORNER_fast  = fast_1p32V_m40C
 SLICE_SRAM_CORNER_fast = fast_1p32V_m55C
+SLICE_SRAM_LIBS   ?= $(or $(PDK_ROOT),/opt/pdk)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 SLICE_VIEW_FILES   = mig_slice.lef mig_slice.v mig_slice.gds mig_slice.sdc \
                      $(foreach corner,slow typ fast,mig_slice_$(corner).lib mig_slice_$(corner).spef)
 
@@ -94,7 +95,7 @@ $(SLICE_VIEWS)/mig_slice_%.lib: $(SLICE_VIEWS)/mig_slice_%.spef $(SLICE_SDC) $(S
 	set -o pipefail; env VIEW_CORNER=$* VIEWS_DIR=$(SLICE_VIEWS) VIEWS_DB=$(SLICE_RESULTS)/6_final.odb \
 	    VIEW_SDC=$(SLICE_SDC) VIEW_SPEF=$< \
 	    VIEW_LIBS="$(PLATFORM_DIR)/lib/sg13g2_stdcell_$(SLICE_CORNER_$*).lib \
-	        $(PLATFORM_DIR)/lib/$(SLICE_SRAM)_$(or $(SLICE_SRAM_CORNER_$*),$(SLICE_CORNER_$*)).lib" \
+	        $(SLICE_SRAM_LIBS)/$(SLICE_SRAM)_$(or $(SLICE_SRAM_CORNER_$*),$(SLICE_CORNER_$*)).lib" \
 	    PLATFORM_DIR=$(PLATFORM_DIR) \
 	    $(PNR_EXE) -no_init -threads $(NUM_CORES) -exit $(PROJECT_ROOT)/flow/slice/view_timing.tcl \
 	    2>&1 | tee $(SLICE_VIEWS)/view_$*.log

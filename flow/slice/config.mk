@@ -19,13 +19,18 @@ export SLICE_SRAM = RM_IHPSG13_1P_512x64_c2_bm_bist
 export SLICE_BANKS ?= A0:g_bank[2]. A1:g_bank[3]. W0:g_bank[0]. W1:g_bank[1].
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(SLICE_SRAM).lef
 export ADDITIONAL_GDS  = $(PLATFORM_DIR)/gds/$(SLICE_SRAM).gds
+# The platform's copies of the SRAM views give the read data's capacitance limit as
+# 6.4e-14 pF, which no wire meets, so repair buffered every read data pin. The
+# kit's own views give 0.064 pF and are otherwise the same.
+PDK_ROOT ?= /opt/pdk
+export SLICE_SRAM_LIBS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-                        $(PLATFORM_DIR)/lib/$(SLICE_SRAM)_slow_1p08V_125C.lib
+                        $(SLICE_SRAM_LIBS)/$(SLICE_SRAM)_slow_1p08V_125C.lib
 export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-                        $(PLATFORM_DIR)/lib/$(SLICE_SRAM)_fast_1p32V_m55C.lib
+                        $(SLICE_SRAM_LIBS)/$(SLICE_SRAM)_fast_1p32V_m55C.lib
 export TYP_LIB_FILES  = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
-                        $(PLATFORM_DIR)/lib/$(SLICE_SRAM)_typ_1p20V_25C.lib
+                        $(SLICE_SRAM_LIBS)/$(SLICE_SRAM)_typ_1p20V_25C.lib
 export LIB_FILES      = $(SLOW_LIB_FILES)
 
 # outline: 152 x 9.12 um by 321 x 3.78 um, derived in the floorplan guide

@@ -17,50 +17,64 @@ proc ::slice_pin_name {iterm} {
     return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
-# Collect the nets of the root gate's tree, from its output through the tree's buffers.
-# Nets behind the other clock gates are left out, since they stop in some cycles.
+# Collect the nets of the root gate's tree that carry the clock upright, from its
+# output through the tree's buffers and inverters. Nets behind the other clock
+# gates are left out, since they stop in some cycles.
 set root [$block findNet $::slice_sram_clock_net]
 set tree {}
-set queue [list $root]
+set queue [list $root 0]
 while {[llength $queue]} {
-    set queue [lassign $queue net]
-    lappend tree $net
+    set queue [lassign $queue net inverted]
+    if {!$inverted} { lappend tree $net }
     foreach sink [$net getITerms] {
-        set inst [$sink getInst]
-        set master [$inst getMaster]
-        if {[$sink isInputSignal] && [string match sg13g2_buf_* [$master getName]]} {
-            lappend queue [[$inst findITerm X] getNet]
+        set master [[$sink getInst] getMaster]
+        if {![$sink isInputSignal]} continue
+        if {[string match sg13g2_buf_* [$master getName]]} {
+            lappend queue [[[$sink getInst] findITerm X] getNet] $inverted
+        } elseif {[string match sg13g2_inv_* [$master getName]]} {
+            lappend queue [[[$sink getInst] findITerm Y] getNet] [expr {!$inverted}]
         }
     }
 }
 puts "tree: [llength $tree] nets in the tree of [$root getName]"
 
-# Hang each SRAM gate on the earliest net of that tree whose driver lies within reach.
-# An early SRAM clock eases the SRAM's long hold on its inputs and lengthens its read path.
+# Hang each SRAM gate on the earliest net of that tree with a pin within reach, and
+# widen the reach where none has. An early SRAM clock eases the SRAM's long hold on
+# its inputs and lengthens its read path.
+proc ::slice_distance {net x y} {
+    set nearest 1e12
+    foreach iterm [$net getITerms] {
+        lassign [[$iterm getInst] getLocation] pin_x pin_y
+        set nearest [expr {min($nearest, abs($pin_x - $x) + abs($pin_y - $y))}]
+    }
+    return $nearest
+}
+
 foreach name $::slice_sram_gates {
     set gate [$block findInst $name]
     lassign [$gate getLocation] x y
     set best ""
     set best_arrival 1e9
-    foreach net $tree {
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} { set driver $iterm }
-        }
-        if {$driver eq ""} continue
-        lassign [[$driver getInst] getLocation] driver_x driver_y
-        if {abs($driver_x - $x) + abs($driver_y - $y) > $reach} continue
-        set arrival [::slice_arrival [::slice_pin_name $driver] slow]
-        if {$arrival < $best_arrival} {
-            set best $net
-            set best_arrival $arrival
+    for {set limit $reach} {$best eq "" && $limit < 4 * $reach} {set limit [expr {$limit * 3 / 2}]} {
+        foreach net $tree {
+            set driver ""
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} { set driver $iterm }
+            }
+            if {$driver eq "" || [::slice_distance $net $x $y] > $limit} continue
+            set arrival [::slice_arrival [::slice_pin_name $driver] slow]
+            if {$arrival < $best_arrival} {
+                set best $net
+                set best_arrival $arrival
+            }
         }
     }
     if {$best eq ""} {
         utl::error FLW 952 "No net of the clock tree within reach of $name."
     }
+    puts [format "tree: %s on %s, %.3f ns at its driver (slow), %.0f um away" $name [$best getName] \
+        $best_arrival [ord::dbu_to_microns [::slice_distance $best $x $y]]]
     [$gate findITerm CLK] connect $best
-    puts [format "tree: %s on %s, %.3f ns at its driver (slow)" $name [$best getName] $best_arrival]
 }
 estimate_parasitics -placement
 
