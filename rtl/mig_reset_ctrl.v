@@ -3,7 +3,6 @@
 module mig_reset_ctrl (
   input  wire clk_core,
   input  wire clk_acq,
-  input  wire clk_axi,
   input  wire rst_core_n,
   input  wire rst_acq_n,
   input  wire rst_axi_n,
@@ -18,13 +17,14 @@ module mig_reset_ctrl (
   output wire acq_clear_n,
   output wire axi_flag_n,
   output wire axi_clear_n,
-  output reg  axi_port_rst_n
+  output wire axi_port_rst_n
 );
 
   wire      axi_sync_n;
   reg       axi_flag_q;
   reg [1:0] axi_seen;
-  reg [3:0] axi_count;
+  reg [4:0] axi_count;
+  reg       axi_port_q;
 
   // Core reset, flag first and logic 16 cycles later
   mig_reset_sync u_core_sync (
@@ -111,17 +111,30 @@ module mig_reset_ctrl (
     .rst_n(axi_clear_n)
   );
 
-  // Hold the register port for 16 divided clock edges after the release
-  always @(posedge clk_axi or negedge axi_flag_n) begin
-    if (!axi_flag_n) begin
-      axi_count <= 4'd0;
-      axi_port_rst_n <= 1'b0;
-    end else if (!axi_port_rst_n) begin
-      axi_count <= axi_count + 4'd1;
-      if (axi_count == 4'd15) begin
-        axi_port_rst_n <= 1'b1;
-      end
+  // Count the clk_axi_int rises after the synchronized release on the core
+  // side, and open the register port at the falling edge after the 16th. A
+  // port reset on clk_axi_int could only follow a release that falls on its
+  // rising edge one cycle late.
+  always @(posedge clk_core) begin
+    if (!axi_sync_n) begin
+      axi_count <= 5'd0;
+    end else if (!axi_phase && axi_count != 5'd16) begin
+      axi_count <= axi_count + 5'd1;
     end
   end
+
+  always @(posedge clk_core) begin
+    if (axi_update) begin
+      axi_port_q <= axi_sync_n & (axi_count == 5'd16);
+    end
+  end
+
+  // Bypass in test mode
+  sg13g2_mux2_1 u_port_bypass (
+    .A0(axi_port_q),
+    .A1(rst_axi_n),
+    .S(test_mode),
+    .X(axi_port_rst_n)
+  );
 
 endmodule

@@ -117,14 +117,14 @@ module tb_reset;
   integer   race_checks = 0;
   always @(negedge clk_core) begin
     core_side = {dut.u_axi_regs.core_flag_n, dut.u_axi_regs.core_busy, dut.u_axi_regs.done_toggle,
-                 dut.u_axi_regs.abort_toggle, dut.u_axi_regs.clear_n, dut.u_reset_ctrl.axi_flag_n};
+                 dut.u_axi_regs.abort_toggle, dut.u_axi_regs.clear_n, dut.u_axi_regs.port_rst_n};
   end
 
   always @(posedge dut.clk_axi_int) begin
     if ($realtime > 100) begin
       race_checks = race_checks + 1;
       if (core_side !== {dut.u_axi_regs.core_flag_n, dut.u_axi_regs.core_busy, dut.u_axi_regs.done_toggle,
-                         dut.u_axi_regs.abort_toggle, dut.u_axi_regs.clear_n, dut.u_reset_ctrl.axi_flag_n}) begin
+                         dut.u_axi_regs.abort_toggle, dut.u_axi_regs.clear_n, dut.u_axi_regs.port_rst_n}) begin
         $display("ERROR: core-side input of the register file changed at a clk_axi_int rise at %0t", $time);
         errors = errors + 1;
       end
@@ -217,7 +217,7 @@ module tb_reset;
   task automatic check_port_release(input string what);
     integer cycles;
     integer released;
-    wait (dut.u_reset_ctrl.axi_flag_n === 1'b1);
+    wait (dut.u_reset_ctrl.axi_sync_n === 1'b1);
     released = axi_edges;
     wait (axi_rst_n === 1'b1);
     cycles = axi_edges - released;
