@@ -22,6 +22,11 @@ if {![info exists ::env(SLICE_SCAN_FREE)]} {
 
 # port drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs -no_clocks]
+# Leave the clock port undriven when the slice's timing views are written, so
+# that the driver's delay is not counted into every arc of the views.
+if {![info exists ::env(SLICE_VIEW_SDC)]} {
+    set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports clk_core]
+}
 set_load 0.05 [all_outputs]
 
 # port budgets

@@ -19,6 +19,7 @@ set_case_analysis 1 [get_ports scan_en]
 
 # port drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs -no_clocks]
+set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports clk_core]
 set_load 0.05 [all_outputs]
 
 # port budgets, 20% of the period

@@ -22,3 +22,30 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted after the floorplan and stitched after a first placement"
+
+# slice port budgets, derived in the floorplan guide so that they hold in all
+# four mirrored placements
+[[timing.port]]
+name = ["xm_*", "xs_*", "ctl_*", "slice_id*"]
+modes = ["func"]
+input_ns = [0.1, 5.0]
+output_ns = [0.0, 5.0]
+driver = "sg13g2_buf_4"
+load_ff = 50.0
+
+[[timing.port]]
+name = ["rst_core_n"]
+modes = ["func"]
+input_ns = [0.1, 2.5]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = ["clk_core"]
+driver = "sg13g2_buf_8"
+
+[[timing.port]]
+name = ["*"]
+input_pct = [0.0, 20.0]
+output_pct = [0.0, 20.0]
+driver = "sg13g2_buf_4"
+load_ff = 50.0
