@@ -97,10 +97,11 @@ module mig_sequencer (
   assign abort = abort_now;
   assign angle_index = angle;
 
-  // Status towards the register file, on the aligned phase only
+  // Status towards the register file, on the aligned phase only. The quiet
+  // cycles that drain the crossbar follow the last step, so they are not busy.
   always @(posedge clk) begin
     if (axi_update) begin
-      busy <= state != S_IDLE;
+      busy <= (state != S_IDLE) & (state != S_QUIET);
       done_toggle <= frame_done;
       abort_toggle <= frame_abort;
     end
