@@ -8,6 +8,9 @@ PICTURE_EXE ?= openroad
 FLOW_HOME   ?= /opt/orfs/flow
 PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
 
+# the layout flow's hook for timing repair on routed, extracted wires
+export ROUTED_REPAIR_TCL = $(PROJECT_ROOT)/tools/routed_repair.tcl
+
 # $(call synthesize,top,rtl files,sdc,macros,out folder,reset inputs)
 define synthesize
 	mkdir -p $(5)
