@@ -91,9 +91,11 @@ $(SLICE_VIEWS)/mig_slice.v $(foreach corner,slow typ fast,$(SLICE_VIEWS)/mig_sli
 
 # Each corner's Liberty view is written in a session with that corner's libraries
 # alone, because with several corners loaded every view gets the slow clock to output.
+# SLICE_VIEW_SDC leaves the clock port without a driving cell, whose delay would
+# otherwise enter every arc.
 $(SLICE_VIEWS)/mig_slice_%.lib: $(SLICE_VIEWS)/mig_slice_%.spef $(SLICE_SDC) $(SLICE_VIEW_SCRIPTS)
 	set -o pipefail; env VIEW_CORNER=$* VIEWS_DIR=$(SLICE_VIEWS) VIEWS_DB=$(SLICE_RESULTS)/6_final.odb \
-	    VIEW_SDC=$(SLICE_SDC) VIEW_SPEF=$< \
+	    VIEW_SDC=$(SLICE_SDC) VIEW_SPEF=$< SLICE_VIEW_SDC=1 \
 	    VIEW_LIBS="$(PLATFORM_DIR)/lib/sg13g2_stdcell_$(SLICE_CORNER_$*).lib \
 	        $(SLICE_SRAM_LIBS)/$(SLICE_SRAM)_$(or $(SLICE_SRAM_CORNER_$*),$(SLICE_CORNER_$*)).lib" \
 	    PLATFORM_DIR=$(PLATFORM_DIR) \

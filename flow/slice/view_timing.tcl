@@ -11,8 +11,7 @@ foreach lib $::env(VIEW_LIBS) {
 read_db $::env(VIEWS_DB)
 read_spef $::env(VIEW_SPEF)
 
-# The functional constraints set no driving cell on the clock port, which would
-# otherwise enter every arc of the view. Port budgets follow the built tree.
+# Port budgets follow the built tree.
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
