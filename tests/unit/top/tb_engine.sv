@@ -468,6 +468,30 @@ module tb_engine;
     expect_read(12'h00C, 32'h0000_0002, "IRQ_STATUS after a core reset in the image");
     axi_write(12'h00C, 32'h3);
 
+    // Core reset in a load, then the next frame
+    expect_command(3'd1, 1'b1, 1'b0, 7'd0, params_of(0));
+    fork
+      send_angle(0, 1, -1);
+      begin
+        wait (dut.u_slice0.busy == -1 && dut.u_slice0.loads > 300);
+        rst_core_n = 1'b0;
+      end
+    join_any
+    disable fork;
+    @(posedge clk_acq);
+    acq_valid <= 1'b0;
+    #100;
+    expect_frame(1, 13'h1ABC);
+    #400;
+    rst_core_n = 1'b1;
+    wait (acq_ready);
+    send_angle(0, 1, -1);
+    wait (frames_seen == 5);
+    #500;
+    check_commands();
+    expect_read(12'h008, 32'h0000_0302, "STATUS after a frame that follows a core reset in a load");
+    axi_write(12'h00C, 32'h3);
+
     // Slice command rules at the ports
     $display("INFO: slice 0 took its first load word %0d cycles after LOAD_TT at least, ABORT %0d cycles after its last load word at least",
              dut.u_slice0.min_load_lead, dut.u_slice0.min_abort_lag);
@@ -480,7 +504,8 @@ module tb_engine;
       $display("ERROR: slice models saw command rule violations");
       errors = errors + 1;
     end
-    if (dut.u_slice2.dones != dut.u_slice2.command_count - dut.u_slice2.aborts) begin
+    // Every command gave one done, but for the load that the core reset cut
+    if (dut.u_slice2.dones != dut.u_slice2.command_count - dut.u_slice2.aborts - 1) begin
       $display("ERROR: slice 2 gave %0d done strobes for %0d commands and %0d ABORTs", dut.u_slice2.dones,
                dut.u_slice2.command_count, dut.u_slice2.aborts);
       errors = errors + 1;
