@@ -23,6 +23,16 @@ Command                           Result in ``build/slice/``
                                   placement with the scan chains stitched
 ``make slice-early``              ``placed.def``, then the early sign-off run
 ``make slice-picture``            ``placed.png``
+``make slice-cts``                ``results/.../4_cts.odb``: clock tree, SRAM
+                                  clock branch, repair at both corners
+``make slice-grt``                ``results/.../5_1_grt.odb``: global route with
+                                  repair and antenna repair
+``make slice-route``              ``results/.../5_route.odb``: detailed route,
+                                  repair on extracted wires, fill cells
+``make slice-gds``                ``final.def`` and ``final.gds``, which the
+                                  sign-off configuration reads
+``make slice-views``              ``views/``: the hand-off views for the engine
+``make slice-final-picture``      ``final.png``
 ================================  ==============================================
 
 The tools behind each step are listed in the tools folder's README.
@@ -198,6 +208,121 @@ flop that drives a port or on a synchronizer's first stage (``SCAN_SYNC_PATTERN`
 Repair then buffers ``scan_en`` and the chain wires. The clock gates' test
 enables are on ``scan_en`` in the RTL.
 
+Clock tree
+~~~~~~~~~~
+
+``clk_core`` reaches the ``ctl_*`` port-in registers and the root clock gate
+``u_root_gate``. The tree is built on the root gate's output, whose sinks are
+the registers, the unit gates (``u_engine_gate``, ``u_interp_gate``,
+``u_turn_gate``) and each bank's read-data gate ``u_rdata_gate``. The tree
+builder balances the branches behind the gates against the rest of the tree.
+
+==========================  ===========  ==========================================
+Setting                     Value        Reason
+==========================  ===========  ==========================================
+``CTS_CLUSTER_SIZE``        8            the kit's fanout limit of 8 binds clocks too
+``CTS_BUF_DISTANCE``        100 um       the builder takes 151 um as its least
+``CTS_MAX_SKEW``            0.15 ns      port registers within 300 ps of the mean
+``HOLD_SLACK_MARGIN``       0.1 ns       hold into the SRAMs
+``SLICE_SRAM_CLOCK_REACH``  250 um       SRAM clock branch, below
+==========================  ===========  ==========================================
+
+The tree of the routed slice has 878 buffers and inverters, 16 to 23 levels, a
+latency of 2.19 to 2.24 ns and a skew of 47 ps at the slow corner, as the
+builder reports it.
+
+Each SRAM's own clock gate ``u_sram_gate`` is taken off the tree before it is
+built, so that the builder does not balance the SRAM clock against the bank
+registers. Once the tree stands, the gate is hung on the earliest net of the
+root gate's tree that carries the clock upright and has a pin within
+``SLICE_SRAM_CLOCK_REACH`` of the gate (the reach grows by half where no net
+lies within it). The SRAM then sees the clock earlier than the registers that
+drive its inputs. This advance pays for the SRAM's hold on ``A_DIN`` and
+``A_ADDR``, and it lengthens the read path from ``A_CLK`` to the read-data
+register by the same amount. The write path loses it, which the SRAM's
+negative setup time on its data and address pins covers.
+
+The advance below is the mean clock latency of the 64 registers on ``A_DIN``
+less the latency at ``A_CLK``, after repair.
+
+=====  =============  =============
+Bank   Advance, slow  Advance, fast
+=====  =============  =============
+W0     1.08 ns        0.44 ns
+W1     1.07 ns        0.44 ns
+A0     0.96 ns        0.40 ns
+A1     0.96 ns        0.40 ns
+=====  =============  =============
+
+No hold cell sits on an SRAM input, so the advance alone closes the hold. The
+worst SRAM input hold slack is 0.39 ns at the slow corner, against a library
+hold time of 1.01 ns, and 0.11 ns at the fast corner, against 0.39 ns, both on
+``A_DIN[61]`` of W1.
+
+The accumulator banks' request registers stand farther from their SRAMs, so
+their gates find a later net within reach. Should a change of the RTL or the
+placement shorten the advance, hold repair puts delay cells on the SRAM inputs
+in the bank channels, as the specification allows.
+
+After the SRAM gates are hung, the functional constraints are read again with
+the tree marked as built, so that the port budgets count from the tree's mean
+arrival. Setup and hold are then repaired at both corners and the placement is
+legalized.
+
+Routing
+~~~~~~~
+
+Signals route on Metal2 to TopMetal1, with the global router keeping back half
+of Metal2, 35% of Metal3 and 15% of the layers above. Global routing repairs
+the design and timing again on its own wire estimates, and antenna faults with
+jumpers and diodes. Judge a change at global routing first: the routed slice
+left 584 gcell edges over the router's reserve there and none without a free
+track, with setup met by 0.73 ns.
+
+The detailed route repairs antennas again and then repairs setup, hold, slew and
+capacitance once more on extracted wires, routing what changed. Detailed routes
+can run far round the SRAM column where global routes crossed it (one net grew
+from about 520 um to 1,170 um), and the slow corner at sign-off takes 12% more
+wire capacitance than the flow's extraction. The repair therefore keeps 0.4 ns
+of setup in hand. The rows are then filled with ``sg13g2_fill_*`` cells alone,
+because decap cells beside some cells break rule M1.b. The GDS is the layout
+merged with the kit's SRAM GDS.
+
+The SRAM Liberty views are the kit's own, in ``libs.ref/sg13g2_sram``. The
+flow platform's copies give the read data pins a capacitance limit of
+6.4e-14 pF, and repair then put a buffer on each of the 256 read-data nets. The
+kit's views give 0.064 pF and are otherwise the same.
+
+From the netlist to the views the flow takes about two minutes on eight threads.
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+``make slice-views`` writes the views that the engine's sign-off configuration
+reads, into ``build/slice/views/``:
+
+========================  =====================================================
+File                      Contents
+========================  =====================================================
+``mig_slice.lef``         abstract of the final layout, every used layer
+                          blocked over the die
+``mig_slice_slow.lib``    timing view, slow corner
+``mig_slice_typ.lib``     timing view, typical corner
+``mig_slice_fast.lib``    timing view, fast corner (SRAMs at -55 C)
+``mig_slice.v``           final netlist without fill cells
+``mig_slice_*.spef``      parasitics of the final layout, one file a corner
+``mig_slice.sdc``         functional constraints as read after the tree
+``mig_slice.gds``         final GDS with the SRAMs merged
+========================  =====================================================
+
+Each timing view is written in a session of its own, with only that corner's
+libraries and parasitics, because with several corners loaded every view gets
+the slow corner's clock-to-output times. The constraints are read with
+``SLICE_VIEW_SDC`` set, so that the clock port has no driving cell whose delay
+would enter every arc, and the views carry no source latency. The kit's
+extraction rules are nominal, so the slow and fast parasitics take 1.12 and 0.88
+times the extracted capacitance, the spread that sign-off uses.
+
 Checks in the flow
 ~~~~~~~~~~~~~~~~~~
 
@@ -212,7 +337,9 @@ SRAM placement                      fixed, in core, on grid,  macro placement
                                     clear of halos
 supply pins and grid                ``global_connect``,       grid, detailed placement
                                     ``check_power_grid``
-placement legality                  ``check_placement``       detailed placement
+placement legality                  ``check_placement``       detailed placement, clock tree
+four SRAM clock gates on one net    SRAM clock branch         clock tree
+unrouted nets                       ``design_is_routed``      detailed route
 ==================================  ========================  ==============
 
 Engine
