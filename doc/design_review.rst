@@ -200,8 +200,11 @@ it was reviewed again in the same way before its RTL was written.
        angle entries keep old values and the ready outputs hold their last
        state.
      - serious
-     - The divider pauses for two core cycles and then runs through the AXI
-       reset, so the register file is cleared on real edges.
+     - The divider is held only while the core and AXI resets are both
+       asserted, so it runs through an AXI reset alone and the register file
+       is cleared on real edges. A hold that started only on the falling edge
+       of the synchronized AXI reset left the divider unknown after power-up in
+       a four-state simulation, so the hold follows both resets' levels.
      - Bench AXI reset run, which reads every register back after
        ``axi_rst_n`` rises.
    * - T2

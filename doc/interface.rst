@@ -185,8 +185,8 @@ Reset              Effect
 ``rst_acq_n``      both FIFO pointers are cleared; a frame whose last ``acq_last`` has not been
                    accepted is aborted and ``STATUS.ABORT`` is set; the core drops beats until one
                    carries ``acq_first``
-``rst_axi_n``      every register returns to its reset value; ``clk_axi`` pauses low for two core cycles
-                   and then runs; a frame whose last ``acq_last`` has not been accepted is aborted
+``rst_axi_n``      every register returns to its reset value; ``clk_axi`` keeps running (it stops low
+                   only while the core is reset too); a frame whose last ``acq_last`` has not been accepted is aborted
                    without a record; ``axi_rst_n`` rises at the 16th to 20th ``clk_axi`` edge after the reset ends
 =================  ==================================================================================
 

@@ -494,12 +494,12 @@ A reset of either side of the FIFO therefore clears both pointers, and
 ``acq_ready`` stays low until both sides are out of reset. No port accepts a
 transfer while the logic behind it is in reset.
 
-The divider is reset only by ``rst_axi_n``. The synchronized assertion holds
-it low for two core cycles, which clears it at power-up, and it then runs
-through the rest of the AXI reset and through any core reset. ``clk_axi``
-therefore never carries a runt pulse, the register file is cleared on real
-clock edges, and a master with a synchronous reset sees clock edges during its
-reset. ``axi_rst_n`` is low while the AXI domain is in reset and rises 16
+The divider is held low only while the synchronized core and AXI resets are
+both asserted, as at power-up, and runs through a reset of either alone. The
+hold is synchronous, so ``clk_axi`` never carries a runt pulse, and the
+divider leaves power-up in a known phase. Because ``clk_axi`` runs through an
+AXI reset, the register file is cleared on real clock edges and a master with
+a synchronous reset sees clock edges during its reset. ``axi_rst_n`` is low while the AXI domain is in reset and rises 16
 ``clk_axi`` cycles after the synchronized ``rst_axi_n`` is released. Seen at
 the ports, with the synchronizer's latency, that is the 16th to 20th rising
 edge of ``clk_axi`` after ``rst_axi_n`` rises. The register file accepts no
