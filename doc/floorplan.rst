@@ -276,7 +276,7 @@ Signals route on Metal2 to TopMetal1, with the global router keeping back half
 of Metal2, 35% of Metal3 and 15% of the layers above. Global routing repairs
 the design and timing again on its own wire estimates, and antenna faults with
 jumpers and diodes. Judge a change at global routing first: the routed slice
-left 584 gcell edges over the router's reserve there and none without a free
+left 555 gcell edges over the router's reserve there and none without a free
 track, with setup met by 0.73 ns.
 
 The detailed route repairs antennas again and then repairs setup, hold, slew and
