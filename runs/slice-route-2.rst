@@ -132,6 +132,31 @@ same for the synthesized and the final netlist, so it does not come from the
 layout. The work tree held uncommitted changes of ``mig_engine.v``,
 ``mig_reset_ctrl.v`` and ``mig_sequencer.v`` when the run read it.
 
+Bank request registers
+----------------------
+
+The placement keeps the read-data registers beside their SRAMs, but not the
+request registers of the accumulator banks. Their address and write-data
+registers stand in and around the working banks' channel, 460 to 580 um south of
+their SRAMs' pins, and drive them across the SRAM column:
+
+=====  ========================  ========================  ========================
+Bank   ``addr_q``, y (um)        ``wdata_q``, median y     ``rdata_q``, y (um)
+=====  ========================  ========================  ========================
+W0     363 to 503                469                       484 to 529
+W1     340 to 438                438                       401 to 442
+A0     416 to 457                469                       983 to 994
+A1     408 to 507                469                       930 to 941
+=====  ========================  ========================  ========================
+
+The channels lie between 411.8 and 511.8 um (W0 and W1) and between 914.2 and
+1014.5 um (A0 and A1). Timing and the limits are met, and the long wires help the
+SRAM hold, but ``A_DIN[41]`` of A1 reaches 95% of its slew limit at the fast
+corner, and the specification places every bank's request register beside its
+SRAM. A placement region for each bank's request and read-data registers in its
+channel would restore that; the SRAM hold would then rest on the advance and on
+delay cells in the channel.
+
 Pending rows proposed
 ---------------------
 
