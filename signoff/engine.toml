@@ -11,9 +11,9 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
 [[macro]]
 name = "mig_slice"
-lef = "build/engine/abstract/mig_slice.lef"
+lef = "build/slice/views/mig_slice.lef"
 gds = "build/slice/final.gds"
-lib = { slow = "build/engine/abstract/mig_slice_slow.lib", typical = "build/engine/abstract/mig_slice_typ.lib", fast = "build/engine/abstract/mig_slice_fast.lib" }
+lib = { slow = "build/slice/views/mig_slice_slow.lib", typical = "build/slice/views/mig_slice_typ.lib", fast = "build/slice/views/mig_slice_fast.lib" }
 
 [[mode]]
 name = "func"

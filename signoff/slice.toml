@@ -49,3 +49,8 @@ input_pct = [0.0, 20.0]
 output_pct = [0.0, 20.0]
 driver = "sg13g2_buf_4"
 load_ff = 50.0
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode", "xm_rsp_valid"]
+reason = "the slice has no test clock or reset bypass of its own, and the turn engine takes returned words by their fixed nine-cycle latency, so neither input is read"
