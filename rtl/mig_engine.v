@@ -153,6 +153,7 @@ module mig_engine (
   mig_reset_ctrl u_reset_ctrl (
     .clk_core(clk_core),
     .clk_acq(clk_acq_domain),
+    .clk_axi(clk_axi_domain),
     .rst_core_n(rst_core_n),
     .rst_acq_n(rst_acq_n),
     .rst_axi_n(rst_axi_n),

@@ -3,6 +3,7 @@
 module mig_reset_ctrl (
   input  wire clk_core,
   input  wire clk_acq,
+  input  wire clk_axi,
   input  wire rst_core_n,
   input  wire rst_acq_n,
   input  wire rst_axi_n,
@@ -20,11 +21,11 @@ module mig_reset_ctrl (
   output wire axi_port_rst_n
 );
 
-  wire      axi_sync_n;
-  reg       axi_flag_q;
-  reg [1:0] axi_seen;
-  reg [4:0] axi_count;
-  reg       axi_port_q;
+  wire       axi_sync_n;
+  reg        axi_flag_q;
+  reg  [4:0] axi_count;
+  reg        axi_port_q;
+  reg        axi_port_out_q;
 
   // Core reset, flag first and logic 16 cycles later
   mig_reset_sync u_core_sync (
@@ -70,23 +71,19 @@ module mig_reset_ctrl (
     .rst_out_n(axi_sync_n)
   );
 
-  // Hold the divider low for the first two cycles of the reset only
-  always @(posedge clk_core) begin
-    axi_seen <= {axi_seen[0], axi_sync_n};
-  end
-
-  assign divider_rst_n = axi_sync_n | ~axi_seen[1];
+  // Hold the divider only while the core and AXI resets are both asserted
+  assign divider_rst_n = core_flag_n | axi_sync_n;
 
   // Core-side signals that a clk_axi_int register samples change only where
-  // clk_axi_int falls. With a balanced tree the AXI flops take the old value
-  // at a shared rising edge, and a zero-delay simulation would take the new.
-  // The AXI flag falls only after the divider hold, which breaks the
-  // alternation, and rises with the synchronized release.
-  assign axi_update = axi_phase | test_mode;
+  // clk_axi_int falls or is held. With a balanced tree the AXI flops take the
+  // old value at a shared rising edge, and a zero-delay simulation would take
+  // the new. Updates go on through the hold, so that the register file clear
+  // is asserted when the divided clock starts after power-up.
+  assign axi_update = axi_phase | ~divider_rst_n | test_mode;
 
   always @(posedge clk_core) begin
     if (axi_update) begin
-      axi_flag_q <= axi_sync_n | axi_seen[1];
+      axi_flag_q <= axi_sync_n;
       core_flag_axi_n <= core_flag_n;
     end
   end
@@ -100,7 +97,7 @@ module mig_reset_ctrl (
   );
 
   // Clear the register file 16 core cycles after the flag. The delay counts
-  // aligned cycles, because the divider hold breaks the parity of a plain count.
+  // aligned cycles, because a divider hold breaks the parity of a plain count.
   mig_reset_delay #(
     .DEPTH(8)
   ) u_axi_delay (
@@ -112,26 +109,31 @@ module mig_reset_ctrl (
   );
 
   // Count the clk_axi_int rises after the synchronized release on the core
-  // side, and open the register port at the falling edge after the 16th. A
-  // port reset on clk_axi_int could only follow a release that falls on its
-  // rising edge one cycle late.
+  // side and raise the port request at the falling edge after the 15th. The
+  // port register below launches it at the 16th rise.
   always @(posedge clk_core) begin
     if (!axi_sync_n) begin
       axi_count <= 5'd0;
-    end else if (!axi_phase && axi_count != 5'd16) begin
+    end else if (!axi_phase && axi_count != 5'd15) begin
       axi_count <= axi_count + 5'd1;
     end
   end
 
   always @(posedge clk_core) begin
     if (axi_update) begin
-      axi_port_q <= axi_sync_n & (axi_count == 5'd16);
+      axi_port_q <= axi_sync_n & (axi_count == 5'd15);
     end
+  end
+
+  // Launch the port reset from the AXI domain, so that the port path starts
+  // on clk_axi_int. Its input changes only where clk_axi_int falls.
+  always @(posedge clk_axi) begin
+    axi_port_out_q <= axi_port_q;
   end
 
   // Bypass in test mode
   sg13g2_mux2_1 u_port_bypass (
-    .A0(axi_port_q),
+    .A0(axi_port_out_q),
     .A1(rst_axi_n),
     .S(test_mode),
     .X(axi_port_rst_n)

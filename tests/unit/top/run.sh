@@ -22,12 +22,19 @@ failed=0
 for test in "$@"; do
   echo "== $test: building"
   extra=""
+  options=""
+  start=""
+  seeds="7"
   # Engine-level benches take the slice model in place of the real slice
   case $test in
     tb_engine*|tb_reset*) extra="$here/slice_model.sv" ;;
   esac
+  # Start the power-up bench from random register values, several times
+  case $test in
+    tb_reset_power_up) options="--x-initial unique --x-assign unique"; start="+verilator+rand+reset+2"; seeds="1 2 3 4 5 6 7 8" ;;
+  esac
   mkdir -p "$build/$test"
-  if ! verilator --binary --timing --assert --timescale 1ns/1ps -j 4 \
+  if ! verilator --binary --timing --assert --timescale 1ns/1ps -j 4 $options \
       -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-TIMESCALEMOD \
       --top-module "$test" -Mdir "$build/$test/obj" \
       "$here/$test.sv" $extra $common > "$build/$test/build.log" 2>&1; then
@@ -35,16 +42,18 @@ for test in "$@"; do
     failed=$((failed + 1))
     continue
   fi
-  echo "== $test: running"
-  if "$build/$test/obj/V$test" +verilator+seed+7 > "$build/$test/run.log" 2>&1 \
-      && grep -q "^PASS" "$build/$test/run.log"; then
-    grep "^INFO\|^PASS" "$build/$test/run.log"
-    echo "== $test: PASS"
-  else
-    tail -20 "$build/$test/run.log"
-    echo "== $test: FAIL"
-    failed=$((failed + 1))
-  fi
+  for seed in $seeds; do
+    echo "== $test: running, seed $seed"
+    if "$build/$test/obj/V$test" +verilator+seed+$seed $start > "$build/$test/run.log" 2>&1 \
+        && grep -q "^PASS" "$build/$test/run.log"; then
+      grep "^INFO\|^PASS" "$build/$test/run.log"
+      echo "== $test: PASS"
+    else
+      tail -20 "$build/$test/run.log"
+      echo "== $test: FAIL"
+      failed=$((failed + 1))
+    fi
+  done
 done
 
 echo "== $failed test(s) failed"

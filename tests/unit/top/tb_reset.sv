@@ -80,13 +80,14 @@ module tb_reset;
   integer errors = 0;
 
   // No runt pulse on the divided clock: every high and low phase lasts at
-  // least one core period, and only the AXI reset pause is longer
+  // least one core period, and only a hold with both resets is longer
   realtime last_edge = 0;
   realtime min_high = 1000;
   realtime min_low = 1000;
   realtime max_low = 0;
   integer axi_edges = 0;
   integer long_lows = 0;
+  reg     hold_allowed = 1'b1;
   always @(clk_axi) begin
     if ($realtime > 100 && last_edge > 0) begin
       if (clk_axi === 1'b0 && $realtime - last_edge < min_high) begin
@@ -101,7 +102,7 @@ module tb_reset;
       if (clk_axi === 1'b1 && $realtime - last_edge > 9.0) begin
         long_lows = long_lows + 1;
       end
-      if ($realtime - last_edge < 8.3 || (clk_axi === 1'b0 && $realtime - last_edge > 8.4) || $realtime - last_edge > 25.1) begin
+      if ($realtime - last_edge < 8.3 || (clk_axi === 1'b0 && $realtime - last_edge > 8.4) || (!hold_allowed && $realtime - last_edge > 25.1)) begin
         $display("ERROR: clk_axi %s phase of %0.3f ns at %0t", clk_axi ? "low" : "high", $realtime - last_edge, $time);
         errors = errors + 1;
       end
@@ -117,14 +118,14 @@ module tb_reset;
   integer   race_checks = 0;
   always @(negedge clk_core) begin
     core_side = {dut.u_axi_regs.core_flag_n, dut.u_axi_regs.core_busy, dut.u_axi_regs.done_toggle,
-                 dut.u_axi_regs.abort_toggle, dut.u_axi_regs.clear_n, dut.u_axi_regs.port_rst_n};
+                 dut.u_axi_regs.abort_toggle, dut.u_axi_regs.clear_n, dut.u_reset_ctrl.axi_port_q};
   end
 
   always @(posedge dut.clk_axi_int) begin
     if ($realtime > 100) begin
       race_checks = race_checks + 1;
       if (core_side !== {dut.u_axi_regs.core_flag_n, dut.u_axi_regs.core_busy, dut.u_axi_regs.done_toggle,
-                         dut.u_axi_regs.abort_toggle, dut.u_axi_regs.clear_n, dut.u_axi_regs.port_rst_n}) begin
+                         dut.u_axi_regs.abort_toggle, dut.u_axi_regs.clear_n, dut.u_reset_ctrl.axi_port_q}) begin
         $display("ERROR: core-side input of the register file changed at a clk_axi_int rise at %0t", $time);
         errors = errors + 1;
       end
@@ -142,8 +143,9 @@ module tb_reset;
     flag_cycle = core_cycles;
   end
 
+  // A divider hold shortens the count, and the clear then waits for the clock
   always @(negedge dut.u_reset_ctrl.axi_clear_n) begin
-    if ($realtime > 100 && core_cycles - flag_cycle != 16) begin
+    if ($realtime > 100 && !hold_allowed && core_cycles - flag_cycle != 16) begin
       $display("ERROR: register clear %0d core cycles after the AXI flag", core_cycles - flag_cycle);
       errors = errors + 1;
     end
@@ -213,20 +215,37 @@ module tb_reset;
     end
   endtask
 
-  // Divided clock edges from the synchronized release until the port opens
+  // clk_axi rising edges at the ports from the release of rst_axi_n until the
+  // port opens, counted with the edge that launches axi_rst_n
   task automatic check_port_release(input string what);
     integer cycles;
     integer released;
-    wait (dut.u_reset_ctrl.axi_sync_n === 1'b1);
     released = axi_edges;
     wait (axi_rst_n === 1'b1);
     cycles = axi_edges - released;
-    $display("INFO: %s: axi_rst_n rose on clk_axi edge %0d after the synchronized release", what, cycles);
-    if (cycles != 16) begin
-      $display("ERROR: %s: expected 16 cycles", what);
+    $display("INFO: %s: axi_rst_n rose at clk_axi edge %0d after rst_axi_n rose", what, cycles);
+    if (cycles < 16 || cycles > 20) begin
+      $display("ERROR: %s: expected the 16th to 20th edge", what);
       errors = errors + 1;
     end
   endtask
+
+  // axi_rst_n changes only at a rising edge of clk_axi, which launches it
+  realtime last_rise = 0;
+  integer  port_changes = 0;
+  always @(posedge clk_axi) begin
+    last_rise = $realtime;
+  end
+
+  always @(axi_rst_n) begin
+    if ($realtime > 100) begin
+      port_changes = port_changes + 1;
+      if ($realtime != last_rise) begin
+        $display("ERROR: axi_rst_n changed at %0t, %0.3f ns after the last clk_axi rise", $time, $realtime - last_rise);
+        errors = errors + 1;
+      end
+    end
+  end
 
   task automatic check_acq_ready(input expected, input string what);
     if (acq_ready !== expected) begin
@@ -238,10 +257,12 @@ module tb_reset;
   integer edges;
 
   initial begin
-    // Power-up with every reset low
-    #200;
-    if (clk_axi !== 1'b0 || axi_rst_n !== 1'b0) begin
-      $display("ERROR: power-up: clk_axi %b axi_rst_n %b", clk_axi, axi_rst_n);
+    // Power-up with every reset low, the divider held
+    #100;
+    edges = axi_edges;
+    #100;
+    if (clk_axi !== 1'b0 || axi_edges != edges) begin
+      $display("ERROR: power-up: clk_axi %b with %0d edges in 100 ns", clk_axi, axi_edges - edges);
       errors = errors + 1;
     end
     check_acq_ready(1'b0, "power-up");
@@ -250,6 +271,7 @@ module tb_reset;
     rst_acq_n = 1'b1;
     rst_axi_n = 1'b1;
     check_port_release("power-up");
+    hold_allowed = 1'b0;
     #200;
     check_acq_ready(1'b1, "after power-up");
     axi_write(12'h000, 32'h0000_0040);
@@ -284,7 +306,7 @@ module tb_reset;
     check_acq_ready(1'b1, "after acquisition reset");
     expect_read(12'h000, 32'h0000_0040, "CTRL after acquisition reset");
 
-    // AXI reset alone, the divided clock pauses and runs on, no transfer taken
+    // AXI reset alone, the divided clock runs on, no transfer taken
     #3;
     long_lows = 0;
     rst_axi_n = 1'b0;
@@ -302,8 +324,8 @@ module tb_reset;
     araddr = 12'h014;
     #400;
     $display("INFO: AXI reset: %0d clk_axi edges in 400 ns, %0d long low phase of %0.3f ns", axi_edges - edges, long_lows, max_low);
-    if (axi_edges - edges < 20 || long_lows != 1 || max_low > 25.1) begin
-      $display("ERROR: clk_axi did not pause once and run on through the AXI reset");
+    if (axi_edges - edges < 20 || long_lows != 0) begin
+      $display("ERROR: clk_axi did not run on through the AXI reset");
       errors = errors + 1;
     end
     check_acq_ready(1'b1, "AXI reset");
@@ -320,8 +342,43 @@ module tb_reset;
     expect_read(12'h004, 32'h0000_1FFF, "SCALE after AXI reset");
     expect_read(12'h108, 32'h0000_0000, "STOLT[1] after AXI reset");
 
+    // Core and AXI resets together, the divider is held low until one ends
+    axi_write(12'h000, 32'h0000_0040);
+    #5;
+    long_lows = 0;
+    hold_allowed = 1'b1;
+    rst_core_n = 1'b0;
+    #40;
+    rst_axi_n = 1'b0;
+    #100;
+    edges = axi_edges;
+    #300;
+    if (clk_axi !== 1'b0 || axi_edges != edges) begin
+      $display("ERROR: clk_axi %b with %0d edges while both resets are asserted", clk_axi, axi_edges - edges);
+      errors = errors + 1;
+    end
+    rst_core_n = 1'b1;
+    #200;
+    $display("INFO: core and AXI reset: %0d clk_axi edges in 200 ns after the core reset ended, %0d long low phase", axi_edges - edges, long_lows);
+    if (axi_edges - edges < 10 || long_lows != 1) begin
+      $display("ERROR: clk_axi did not run on after the core reset ended");
+      errors = errors + 1;
+    end
+    if (axi_rst_n !== 1'b0) begin
+      $display("ERROR: axi_rst_n high during the AXI reset");
+      errors = errors + 1;
+    end
+    hold_allowed = 1'b0;
+    #3;
+    rst_axi_n = 1'b1;
+    check_port_release("core and AXI reset");
+    #100;
+    check_acq_ready(1'b1, "after core and AXI reset");
+    expect_read(12'h000, 32'h0000_0000, "CTRL after core and AXI reset");
+
     $display("INFO: clk_axi phases: high at least %0.3f ns, low at least %0.3f ns, longest low %0.3f ns", min_high, min_low, max_low);
     $display("INFO: %0d clk_axi_int rises with no core-side change of a register file input", race_checks);
+    $display("INFO: %0d changes of axi_rst_n, each at a clk_axi rise", port_changes);
     if (errors == 0) begin
       $display("PASS tb_reset");
     end else begin
