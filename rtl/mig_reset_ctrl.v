@@ -26,6 +26,9 @@ module mig_reset_ctrl (
   reg  [4:0] axi_count;
   reg        axi_port_q;
   reg        axi_port_out_q;
+  reg        axi_rise_q;
+  reg  [2:0] axi_inputs_q;
+  wire [2:0] axi_inputs;
 
   // Core reset, flag first and logic 16 cycles later
   mig_reset_sync u_core_sync (
@@ -138,5 +141,19 @@ module mig_reset_ctrl (
     .S(test_mode),
     .X(axi_port_rst_n)
   );
+
+  // Check that no core-side input of the AXI domain changes at a clk_axi_int rise
+  assign axi_inputs = {core_flag_axi_n, axi_clear_n, axi_port_q};
+
+  always @(posedge clk_core) begin
+    axi_rise_q <= ~axi_phase & divider_rst_n & ~test_mode;
+    axi_inputs_q <= axi_inputs;
+  end
+
+  always @(posedge clk_core) begin
+    if (axi_rise_q) begin
+      assert (axi_inputs === axi_inputs_q);
+    end
+  end
 
 endmodule

@@ -85,6 +85,8 @@ module mig_sequencer (
   reg         load_wait;
   reg         frame_done;
   reg         frame_abort;
+  reg         update_q;
+  reg  [2:0]  status_q;
 
   wire        abort_source = link_error | acq_down | axi_down;
   wire        abort_now = abort_source & ~aborted & ~loaded & (state != S_IDLE) & (state != S_QUIET);
@@ -104,6 +106,19 @@ module mig_sequencer (
       busy <= (state != S_IDLE) & (state != S_QUIET);
       done_toggle <= frame_done;
       abort_toggle <= frame_abort;
+    end
+  end
+
+  // Check that the status holds at every clk_axi_int rise, where the
+  // register file samples it
+  always @(posedge clk) begin
+    update_q <= axi_update;
+    status_q <= {busy, done_toggle, abort_toggle};
+  end
+
+  always @(posedge clk) begin
+    if (!update_q) begin
+      assert ({busy, done_toggle, abort_toggle} === status_q);
     end
   end
 
