@@ -23,6 +23,7 @@ module mig_reset_ctrl (
 
   wire       axi_sync_n;
   reg        axi_flag_q;
+  reg  [3:0] axi_reset_age;
   reg  [4:0] axi_count;
   reg        axi_port_q;
   reg        axi_port_out_q;
@@ -74,8 +75,14 @@ module mig_reset_ctrl (
     .rst_out_n(axi_sync_n)
   );
 
-  // Hold the divider only while the core and AXI resets are both asserted
-  assign divider_rst_n = core_flag_n | axi_sync_n;
+  // Hold the divider only while the core and AXI resets are both asserted.
+  // The hold waits four cycles into the AXI reset, so that the port reset
+  // register has taken the reset on a last clk_axi_int edge.
+  always @(posedge clk_core) begin
+    axi_reset_age <= {axi_reset_age[2:0], ~axi_sync_n};
+  end
+
+  assign divider_rst_n = core_flag_n | axi_sync_n | ~(&axi_reset_age);
 
   // Core-side signals that a clk_axi_int register samples change only where
   // clk_axi_int falls or is held. With a balanced tree the AXI flops take the

@@ -230,6 +230,21 @@ module tb_reset;
     end
   endtask
 
+  // axi_rst_n falls within six core cycles of rst_axi_n, with the clock held or
+  // not. Power-up is left out, because the held clock never loads the port
+  // register there and a four-state simulation shows it unknown.
+  realtime axi_reset_fall = 0;
+  always @(negedge rst_axi_n) begin
+    axi_reset_fall = $realtime;
+  end
+
+  always @(posedge clk_core) begin
+    if ($realtime > 600 && !rst_axi_n && $realtime - axi_reset_fall > 6.0 * 8.333 && axi_rst_n !== 1'b0) begin
+      $display("ERROR: axi_rst_n %b %0.3f ns after rst_axi_n fell", axi_rst_n, $realtime - axi_reset_fall);
+      errors = errors + 1;
+    end
+  end
+
   // axi_rst_n changes only at a rising edge of clk_axi, which launches it
   realtime last_rise = 0;
   integer  port_changes = 0;
