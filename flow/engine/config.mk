@@ -15,9 +15,11 @@ export SDC_FILE         = $(PROJECT_ROOT)/constraints/engine_func.sdc
 export ENGINE_SCAN_FREE = 1
 export NUM_CORES       ?= 4
 
-# slice abstract and corners
-export ENGINE_SLICE_VIEWS ?= $(PROJECT_ROOT)/build/engine/abstract
+# slice views and corners
+export ENGINE_SLICE_VIEWS ?= $(PROJECT_ROOT)/build/slice/views
+export ENGINE_SRAM = RM_IHPSG13_1P_512x64_c2_bm_bist
 export ADDITIONAL_LEFS = $(ENGINE_SLICE_VIEWS)/mig_slice.lef
+export ADDITIONAL_GDS  = $(PLATFORM_DIR)/gds/$(ENGINE_SRAM).gds $(ENGINE_SLICE_VIEWS)/mig_slice.gds
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                         $(ENGINE_SLICE_VIEWS)/mig_slice_slow.lib
@@ -73,3 +75,7 @@ export PLACE_DENSITY ?= 0.55
 export GPL_TIMING_DRIVEN ?= 1
 export GPL_ROUTABILITY_DRIVEN ?= 1
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(ENGINE_FLOW)/regions.tcl
+
+# Clock tree and routing settings stand in files of their own, so that a change
+# restarts the flow at the tree or at global routing.
+include $(ENGINE_FLOW)/tree.mk $(ENGINE_FLOW)/route.mk

@@ -2,7 +2,8 @@
 
 include $(PROJECT_ROOT)/tools/engine.mk
 
-.PHONY: engine-synth engine-abstract engine-floorplan engine-place engine-early engine-picture
+.PHONY: engine-synth engine-abstract engine-floorplan engine-place engine-early engine-placed-picture \
+        engine-cts engine-grt engine-route engine-layout-finish engine-gds engine-picture
 
 ENGINE_BUILD   ?= $(PROJECT_ROOT)/build/engine
 ENGINE_RTL     ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.v))
@@ -14,8 +15,12 @@ ENGINE_RESULTS  = $(ENGINE_BUILD)/results/ihp-sg13g2/engine/base
 ENGINE_LAYOUT   = $(call layout,$(ENGINE_CONFIG),$(ENGINE_BUILD),$(ENGINE_RESULTS),$(ENGINE_NETLIST),$(ENGINE_STAGES),$(1))
 ENGINE_EARLY   ?= signoff run signoff/engine.toml --early $(ENGINE_BUILD)/placed.def
 
-# slice abstract, from the slice's placed database
-export ENGINE_SLICE_VIEWS ?= $(ENGINE_BUILD)/abstract
+# slice views
+# The top reads the routed slice's hand-off views. Before the slice is routed,
+# make engine-abstract writes stand-in views from its placed database, and
+# ENGINE_SLICE_VIEWS=$(ENGINE_BUILD)/abstract on the command line selects them.
+export ENGINE_SLICE_VIEWS ?= $(SLICE_VIEWS)
+ENGINE_ABSTRACT  ?= $(ENGINE_BUILD)/abstract
 ENGINE_SLICE_DB  ?= $(SLICE_RESULTS)/3_place.odb
 ENGINE_SLICE_SDC ?= $(PROJECT_ROOT)/constraints/slice_func.sdc
 ENGINE_CORNER_slow = slow_1p08V_125C
@@ -23,9 +28,9 @@ ENGINE_CORNER_typ  = typ_1p20V_25C
 ENGINE_CORNER_fast = fast_1p32V_m40C
 ENGINE_SRAM_CORNER_fast = fast_1p32V_m55C
 
-engine-abstract: $(foreach corner,slow typ fast,$(ENGINE_SLICE_VIEWS)/mig_slice_$(corner).lib)
+engine-abstract: $(foreach corner,slow typ fast,$(ENGINE_ABSTRACT)/mig_slice_$(corner).lib)
 
-$(ENGINE_SLICE_VIEWS)/mig_slice_%.lib: $(ENGINE_SLICE_DB) $(ENGINE_SLICE_SDC) $(PROJECT_ROOT)/flow/engine/abstract.tcl
+$(ENGINE_ABSTRACT)/mig_slice_%.lib: $(ENGINE_SLICE_DB) $(ENGINE_SLICE_SDC) $(PROJECT_ROOT)/flow/engine/abstract.tcl
 	mkdir -p $(dir $@)
 	env ABSTRACT_CORNER=$* ABSTRACT_DIR=$(dir $@) ABSTRACT_DB=$(ENGINE_SLICE_DB) ABSTRACT_SDC=$(ENGINE_SLICE_SDC) \
 	    ABSTRACT_LIBS="$(PLATFORM_DIR)/lib/sg13g2_stdcell_$(ENGINE_CORNER_$*).lib \
@@ -34,7 +39,7 @@ $(ENGINE_SLICE_VIEWS)/mig_slice_%.lib: $(ENGINE_SLICE_DB) $(ENGINE_SLICE_SDC) $(
 	    $(PNR_EXE) -no_init -threads $(NUM_CORES) -exit $(PROJECT_ROOT)/flow/engine/abstract.tcl \
 	    2>&1 | tee $(dir $@)/abstract_$*.log
 
-$(ENGINE_SLICE_VIEWS)/mig_slice.lef: $(ENGINE_SLICE_VIEWS)/mig_slice_slow.lib
+$(ENGINE_ABSTRACT)/mig_slice.lef: $(ENGINE_ABSTRACT)/mig_slice_slow.lib
 
 # synthesis, with the slice as a black box timed by its slow view and the band's
 # units kept whole for their placement regions
@@ -69,6 +74,36 @@ $(ENGINE_BUILD)/placed.def: $(ENGINE_RESULTS)/3_place.odb
 engine-early: $(ENGINE_BUILD)/placed.def
 	$(ENGINE_EARLY)
 
-engine-picture: $(ENGINE_BUILD)/placed.def
+engine-placed-picture: $(ENGINE_BUILD)/placed.def
 	$(call picture,$<,$(ENGINE_BUILD)/placed.png,$(PLATFORM_DIR)/lef/sg13g2_tech.lef \
 	    $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(ENGINE_SLICE_VIEWS)/mig_slice.lef)
+
+engine-cts: $(ENGINE_INPUTS)
+	$(call ENGINE_LAYOUT,cts)
+
+# Global routing alone, to judge overflow and timing before the detailed route
+engine-grt: $(ENGINE_INPUTS)
+	$(call ENGINE_LAYOUT,grt)
+
+engine-route: $(ENGINE_INPUTS)
+	$(call ENGINE_LAYOUT,route)
+
+engine-layout-finish: $(ENGINE_INPUTS)
+	$(call ENGINE_LAYOUT,finish)
+
+# The sign-off configuration reads final.def and final.gds.
+$(ENGINE_BUILD)/final.def: $(ENGINE_RESULTS)/6_final.odb
+	$(call write_def,$<,$@)
+
+$(ENGINE_BUILD)/final.gds: $(ENGINE_RESULTS)/6_final.gds
+	cp $< $@
+
+engine-gds: engine-layout-finish
+	$(MAKE) --no-print-directory $(ENGINE_BUILD)/final.def $(ENGINE_BUILD)/final.gds
+
+# picture of the final layout, for the run records
+ENGINE_PICTURE ?= $(ENGINE_BUILD)/final.png
+
+engine-picture: $(ENGINE_BUILD)/final.def
+	$(call picture,$<,$(ENGINE_PICTURE),$(PLATFORM_DIR)/lef/sg13g2_tech.lef \
+	    $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PLATFORM_DIR)/lef/$(SLICE_SRAM).lef $(ENGINE_SLICE_VIEWS)/mig_slice.lef)

@@ -1,0 +1,19 @@
+# Clock tree settings
+
+# The SDC is read again once the tree stands, when SDC_FILE is no longer set.
+export ENGINE_SDC_FILE = $(SDC_FILE)
+export CTS_CLUSTER_SIZE = 8
+export CTS_MAX_SKEW    ?= 0.15
+export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) -max_skew $(CTS_MAX_SKEW) -repair_clock_nets
+export PRE_CTS_TCL  = $(ENGINE_FLOW)/tree_prepare.tcl
+export POST_CTS_TCL = $(ENGINE_FLOW)/tree_finish.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN ?= 0.1
+
+# The slice's timing views give its latest register. Its port registers sit near
+# the mean of its tree, which the slice's sign-off puts 0.15 ns earlier at the
+# slow corner.
+export CTS_SLICE_TRIM ?= 0.15
+
+# Length of each channel, from the band, that is kept free of cells
+export ENGINE_CHANNEL_MOUTH ?= 120

@@ -1,0 +1,337 @@
+# Slice balance, divided and test clocks, repair after the tree
+
+set block [ord::get_db_block]
+unset_dont_touch [get_cells $::engine_clock_cells]
+estimate_parasitics -placement
+
+proc ::engine_pin {iterm} {
+    return [string map {[ \\[ ] \\]} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+# Return the late arrival of a clock's rising edge at a pin at one corner, or
+# nothing where that clock does not reach the pin.
+proc ::engine_arrival {iterm clock corner} {
+    with_output_to_variable text { report_arrival -scene $corner -digits 4 [get_pins [::engine_pin $iterm]] }
+    if {[regexp "\\($clock \\^\\) r \[-\\d.\]+:(\[-\\d.\]+)" $text -> late]} {
+        return $late
+    }
+    return ""
+}
+
+proc ::engine_mean {iterms clock corner} {
+    set arrivals {}
+    foreach iterm $iterms {
+        set arrival [::engine_arrival $iterm $clock $corner]
+        if {$arrival ne ""} { lappend arrivals $arrival }
+    }
+    if {![llength $arrivals]} {
+        utl::error FLW 971 "No $clock arrival at any of [llength $iterms] pins."
+    }
+    return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+
+proc ::engine_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return ""
+}
+
+# Read the latest register arrival behind the slice clock pin from its timing
+# view, at the smallest input slew.
+proc ::engine_view_latency {corner} {
+    set file [open $::env(ENGINE_SLICE_VIEWS)/mig_slice_$corner.lib]
+    set text [read $file]
+    close $file
+    if {![regexp {pin\("clk_core"\).*?timing_type : max_clock_tree_path;\s*cell_rise\(\w+\) \{\s*values\("([^,"]+),} \
+            $text -> latency]} {
+        utl::error FLW 972 "No max_clock_tree_path on clk_core in the $corner view."
+    }
+    return $latency
+}
+
+# Return the upright nets of a clock's tree below a net, through buffers and
+# inverters, the clock pins of the registers on them, and the tree's cells.
+proc ::engine_tree {net} {
+    set nets {}
+    set registers {}
+    set cells {}
+    set queue [list $net 0]
+    while {[llength $queue]} {
+        set queue [lassign $queue net inverted]
+        if {!$inverted} { lappend nets $net }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match sg13g2_buf_* $master]} {
+                lappend queue [[$inst findITerm X] getNet] $inverted
+                lappend cells [$inst getName]
+            } elseif {[string match sg13g2_inv_* $master]} {
+                lappend queue [[$inst findITerm Y] getNet] [expr {!$inverted}]
+                lappend cells [$inst getName]
+            } elseif {[[$iterm getMTerm] getName] eq "CLK" && [$inst findITerm GCLK] eq "NULL"} {
+                lappend registers $iterm
+            }
+        }
+    }
+    return [list $nets $registers $cells]
+}
+
+proc ::engine_sample {pins {step 4}} {
+    set sample {}
+    for {set index 0} {$index < [llength $pins]} {incr index $step} { lappend sample [lindex $pins $index] }
+    return $sample
+}
+
+set slice_pins {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend slice_pins [$inst findITerm clk_core] }
+}
+set head [$block findInst $::engine_band_head]
+set root_net [[$head findITerm A] getNet]
+lassign [::engine_tree [[$head findITerm X] getNet]] band_nets band_registers
+set center_pins {}
+foreach iterm $band_registers {
+    if {[string match u_sequencer/* [[$iterm getInst] getName]] || [string match u_crossbar/* [[$iterm getInst] getName]]} {
+        lappend center_pins $iterm
+    }
+}
+set center_pins [::engine_sample $center_pins 8]
+
+# Hang a clock pin on a net, with repeaters about every 250 um along the way, and
+# return the pin that joins the net.
+proc ::engine_hang {iterm net} {
+    set driver [[::engine_driver $net] getInst]
+    lassign [$driver getLocation] x0 y0
+    lassign [[$iterm getInst] getLocation] x1 y1
+    $iterm connect $net
+    set count [expr {int((abs($x1 - $x0) + abs($y1 - $y0)) / [ord::microns_to_dbu 250])}]
+    set joint $iterm
+    for {set step $count} {$step >= 1} {incr step -1} {
+        set share [expr {double($step) / ($count + 1)}]
+        set location [list [ord::dbu_to_microns [expr {round($x0 + ($x1 - $x0) * $share)}]] \
+            [ord::dbu_to_microns [expr {round($y0 + ($y1 - $y0) * $share)}]]]
+        set name [get_full_name [insert_buffer -load_pins [get_pins [::engine_pin $joint]] -buffer_cell sg13g2_buf_4 \
+            -location $location -buffer_name clk_tap -net_name clk_tap]]
+        lappend ::engine_clock_cells $name
+        set joint [[[ord::get_db_block] findInst $name] findITerm A]
+    }
+    return $joint
+}
+
+# Hang the divider's registers, the clock gates and the test multiplexers' clk_core
+# inputs on the root net for now. Each tap lists the pin that joins the tree, the
+# pin hung, the clock and registers of its domain, and the delay from the pin to
+# the domain's tree. In test mode clk_core reaches a domain through its
+# multiplexer's A1, whose delay is taken from the functional input, since
+# test_mode is held at 0 here.
+set taps {}
+set divider [$block findInst $::engine_divider]
+set joint [::engine_hang [$divider findITerm CLK] $root_net]
+foreach name $::engine_divider_registers {
+    if {$name ne $::engine_divider} { [[$block findInst $name] findITerm CLK] connect [[$divider findITerm CLK] getNet] }
+}
+foreach name $::engine_test_muxes {
+    set mux [$block findInst $name]
+    lassign [::engine_tree [[$mux findITerm X] getNet]] nets registers
+    set clock [expr {[llength [[[$mux findITerm A0] getNet] getBTerms]] ? "clk_acq" : "clk_axi_int"}]
+    lappend taps [list [::engine_hang [$mux findITerm A1] $root_net] [$mux findITerm A1] $clock [::engine_sample $registers] $mux]
+    if {$clock eq "clk_axi_int"} {
+        lappend taps [list $joint [$divider findITerm CLK] $clock [::engine_sample $registers] ""]
+    }
+}
+foreach name $::engine_gates {
+    set gate [$block findInst $name]
+    lassign [::engine_tree [[$gate findITerm GCLK] getNet]] nets registers
+    lappend taps [list [::engine_hang [$gate findITerm CLK] $root_net] [$gate findITerm CLK] clk_core [::engine_sample $registers] ""]
+}
+estimate_parasitics -placement
+set select ""
+foreach tap $taps {
+    lassign $tap joint pin clock registers mux
+    if {$mux ne "" && $clock eq "clk_acq"} {
+        set select [expr {[::engine_arrival [$mux findITerm X] clk_acq slow] - [::engine_arrival [$mux findITerm A0] clk_acq slow]}]
+    }
+}
+set behinds {}
+foreach tap $taps {
+    lassign $tap joint pin clock registers mux
+    if {$mux eq ""} {
+        set behind [expr {[::engine_mean $registers $clock slow] - [::engine_arrival $pin clk_core slow]}]
+    } else {
+        set behind [expr {[::engine_mean $registers $clock slow] - [::engine_arrival [$mux findITerm X] $clock slow] + $select}]
+    }
+    lappend behinds $behind
+}
+
+# Return the nets of the band branch from the band head up to the root net.
+proc ::engine_branch_nets {head} {
+    set nets {}
+    set inst $head
+    while {1} {
+        set net [[$inst findITerm A] getNet]
+        lappend nets $net
+        set inst [[::engine_driver $net] getInst]
+        if {![string match clk_delay* [$inst getName]]} { return $nets }
+    }
+}
+
+# Balance the band against the slices by adding or removing buffers at the root
+# end of the band branch, then legalize and look again. The slice's port
+# registers sit near the mean of its tree, CTS_SLICE_TRIM ahead of its latest
+# register at the slow corner and less in proportion at the fast one. One
+# branch serves both corners, so the balance halves the miss between them.
+proc ::engine_balance {head slice_pins center_pins} {
+    set targets {}
+    foreach corner {slow fast} {
+        set view [::engine_view_latency $corner]
+        lappend targets [expr {$view * (1 - $::env(CTS_SLICE_TRIM) / [::engine_view_latency slow])}]
+    }
+    for {set pass 0} {$pass < 3} {incr pass} {
+        set stage 0.2
+        for {set round 0} {$round < 80} {incr round} {
+            set nets [::engine_branch_nets $head]
+            set root_net [lindex $nets end]
+            set count [expr {[llength $nets] - 1}]
+            set short 0.0
+            foreach corner {slow fast} target $targets {
+                set short [expr {$short + $target + [::engine_mean $slice_pins clk_core $corner] \
+                    - [::engine_mean $center_pins clk_core $corner]}]
+            }
+            if {$count} {
+                set upper [[::engine_driver [lindex $nets end-1]] getInst]
+                set stage 0.0
+                foreach corner {slow fast} {
+                    set stage [expr {$stage + ([::engine_arrival [$head findITerm A] clk_core $corner] \
+                        - [::engine_arrival [$upper findITerm A] clk_core $corner]) / $count}]
+                }
+            }
+            if {abs($short) < $stage / 2 || ($short < 0 && !$count)} break
+            if {$short > 0} {
+                set load [expr {$count ? "[$upper getName]/A" : "[$head getName]/A"}]
+                lassign [[[::engine_driver $root_net] getInst] getLocation] x y
+                set location [list [ord::dbu_to_microns [expr {$x - 30000 + ($count % 12) * 5000}]] \
+                    [ord::dbu_to_microns [expr {$y - 20000 - ($count / 12) * 4000}]]]
+                set name [get_full_name [insert_buffer -load_pins [get_pins $load] -buffer_cell sg13g2_buf_2 \
+                    -location $location -buffer_name clk_delay -net_name clk_delay]]
+                lappend ::engine_clock_cells $name
+            } else {
+                set net [[$upper findITerm X] getNet]
+                foreach iterm [$net getITerms] {
+                    if {[$iterm isInputSignal]} {
+                        $iterm disconnect
+                        $iterm connect $root_net
+                    }
+                }
+                set name [$upper getName]
+                set ::engine_clock_cells [lsearch -all -inline -not -exact $::engine_clock_cells $name]
+                odb::dbInst_destroy $upper
+                odb::dbNet_destroy $net
+            }
+            estimate_parasitics -placement
+        }
+        puts [format "tree: %d delay buffers ahead of the band head, %.3f ns a stage, %.3f ns short of the targets" \
+            $count [expr {$stage / 2}] [expr {$short / 2}]]
+        if {!$round && $pass} break
+        detailed_placement
+        estimate_parasitics -placement
+    }
+}
+::engine_balance $head $slice_pins $center_pins
+
+# Move each hung pin to the net of the band branch or of the band's tree near
+# its joint that brings its domain nearest to the center registers, then
+# balance once more. Nets of the tree with more than six loads are left alone,
+# since the kit's fanout limit binds clocks too.
+set center_slow [::engine_mean $center_pins clk_core slow]
+set reach [ord::microns_to_dbu 300]
+foreach tap $taps behind $behinds {
+    lassign $tap joint pin clock
+    set want [expr {$center_slow - $behind}]
+    set delay [expr {[::engine_arrival $pin clk_core slow] - [::engine_arrival [::engine_driver [$joint getNet]] clk_core slow]}]
+    lassign [[$joint getInst] getLocation] x y
+    set candidates [::engine_branch_nets $head]
+    foreach net $band_nets {
+        lassign [[[::engine_driver $net] getInst] getLocation] net_x net_y
+        if {[llength [$net getITerms]] <= 7 && abs($net_x - $x) + abs($net_y - $y) < $reach} {
+            lappend candidates $net
+        }
+    }
+    set best $root_net
+    set miss 1e9
+    foreach net $candidates {
+        set error [expr {abs([::engine_arrival [::engine_driver $net] clk_core slow] + $delay - $want)}]
+        if {$error < $miss} {
+            set best $net
+            set miss $error
+        }
+    }
+    $joint disconnect
+    $joint connect $best
+    estimate_parasitics -placement
+    puts [format "tree: %s on %s at %.3f ns, its %s registers %.3f ns behind it (slow)" [::engine_pin $pin] \
+        [$best getName] [::engine_arrival $pin clk_core slow] $clock $behind]
+}
+foreach name $::engine_divider_registers {
+    [[$block findInst $name] findITerm CLK] connect [[$divider findITerm CLK] getNet]
+}
+::engine_balance $head $slice_pins $center_pins
+
+# Report the balance at both corners.
+proc ::engine_report_balance {slice_pins center_pins} {
+    foreach corner {slow fast} {
+        set slice [::engine_mean $slice_pins clk_core $corner]
+        set center [::engine_mean $center_pins clk_core $corner]
+        puts [format "tree: %s slice pins %.3f ns, center registers %.3f ns, band behind slices %.3f ns, slice view %.3f ns" \
+            $corner $slice $center [expr {$center - $slice}] [::engine_view_latency $corner]]
+    }
+}
+::engine_report_balance $slice_pins $center_pins
+
+# Keep the hand-placed cells and the built trees through repair
+set_dont_touch [get_cells $::engine_clock_cells]
+set roots [list [[$block findBTerm clk_core] getNet] [[$block findBTerm clk_acq] getNet]]
+foreach name [concat $::engine_gates $::engine_test_muxes] {
+    set inst [$block findInst $name]
+    lappend roots [[$inst findITerm [expr {[$inst findITerm GCLK] ne "NULL" ? "GCLK" : "X"}]] getNet]
+}
+foreach net $roots {
+    set cells [lindex [::engine_tree $net] 2]
+    if {[llength $cells]} { set_dont_touch [get_cells $cells] }
+}
+
+# Read the constraints again so that the port budgets follow the tree.
+set ::clock_tree_built 1
+read_sdc $::env(ENGINE_SDC_FILE)
+set_propagated_clock [all_clocks]
+
+# scan_en is left free in the layout flow so that shift paths get hold repair.
+# Its paths into the acquisition domain exist only in shift mode, where clk_core
+# clocks that domain, so they are cut here.
+set_false_path -from [get_ports scan_en] -to [get_clocks clk_acq]
+estimate_parasitics -placement
+
+# Repair setup and hold at both corners, then legalize and balance once more,
+# since repair sizes the registers and legalizing moves the tree's cells.
+repair_timing_helper
+detailed_placement
+estimate_parasitics -placement
+unset_dont_touch [get_cells $::engine_clock_cells]
+::engine_balance $head $slice_pins $center_pins
+set_dont_touch [get_cells $::engine_clock_cells]
+check_placement -verbose
+::engine_report_balance $slice_pins $center_pins
+
+# Reports
+set reports $::env(REPORTS_DIR)
+report_worst_slack -max > $reports/4_slack.rpt
+report_tns >> $reports/4_slack.rpt
+report_worst_slack -min >> $reports/4_slack.rpt
+report_clock_latency >> $reports/4_slack.rpt
+report_checks -path_delay max -corner slow -group_path_count 10 -endpoint_path_count 1 \
+    -fields {fanout capacitance slew} > $reports/4_slow_paths.rpt
+report_checks -path_delay min -corner fast -group_path_count 10 -endpoint_path_count 1 > $reports/4_fast_hold_paths.rpt
+report_checks -path_delay min -corner slow -group_path_count 10 -endpoint_path_count 1 > $reports/4_slow_hold_paths.rpt
+source $::env(FLOW_SCRIPTS)/report_utilization.tcl
+puts "tree: reports in $reports"

@@ -1,0 +1,147 @@
+# Clock trunk, root and branches
+
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set center_x [ord::dbu_to_microns [expr {([$die xMin] + [$die xMax]) / 2}]]
+set center_y [ord::dbu_to_microns [expr {([$die yMin] + [$die yMax]) / 2}]]
+set core_net [[$block findBTerm clk_core] getNet]
+
+# Drop the band regions, which have served global placement. The cells of the
+# tree and of repair join no region, and the legalizer would otherwise put every
+# one of them outside the center region, in the channels.
+foreach group [$block getGroups] {
+    odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+    odb::dbRegion_destroy $region
+}
+
+# Keep the mouths of the channels between the slices free of cells. Repair and
+# legalizing would otherwise fill them from the crowded band center, and the
+# wires to those cells would crowd the band's edge there.
+set side $::env(ENGINE_SIDE)
+set width $::env(ENGINE_SLICE_WIDTH)
+set height $::env(ENGINE_SLICE_HEIGHT)
+set channel $::env(ENGINE_CHANNEL)
+set edge $::env(ENGINE_EDGE)
+set west [expr {floor(($side - 2 * $width - $channel) / 2 / 0.48) * 0.48}]
+set channel_x0 [ord::microns_to_dbu [expr {$west + $width}]]
+set channel_x1 [ord::microns_to_dbu [expr {$west + $width + $channel}]]
+set band_bottom [expr {$edge + $height}]
+set band_top [expr {$side - $edge - $height}]
+set mouth $::env(ENGINE_CHANNEL_MOUTH)
+foreach {y0 y1} [list [expr {$band_bottom - $mouth}] $band_bottom $band_top [expr {$band_top + $mouth}]] {
+    odb::dbBlockage_create $block $channel_x0 [ord::microns_to_dbu $y0] $channel_x1 [ord::microns_to_dbu $y1]
+}
+
+# Take the test multiplexers' clk_core inputs and the divider's registers off
+# clk_core, so that the tree builder gives the acquisition and register-port
+# domains trees of their own. They are hung on the finished tree
+# (tree_finish.tcl).
+set ::engine_test_muxes {}
+set ::engine_divider ""
+foreach iterm [$core_net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] ne "A1" || [$inst findITerm S] eq "NULL"} continue
+    lappend ::engine_test_muxes [$inst getName]
+}
+foreach name $::engine_test_muxes {
+    set mux [$block findInst $name]
+    foreach iterm [[[$mux findITerm A0] getNet] getITerms] {
+        if {[$iterm isOutputSignal] && [[$iterm getInst] findITerm CLK] ne "NULL"} {
+            set ::engine_divider [[$iterm getInst] getName]
+        }
+    }
+    [$mux findITerm A1] disconnect
+    puts "tree: $name A1 off clk_core until the tree is built"
+}
+if {[llength $::engine_test_muxes] != 2 || $::engine_divider eq ""} {
+    utl::error FLW 970 "Expected two test multiplexers and a divider, found $::engine_test_muxes and '$::engine_divider'."
+}
+
+# The divider's phase register goes with it, since the divider drives it.
+set prefix [string range $::engine_divider 0 [string last . $::engine_divider]]
+set ::engine_divider_registers {}
+foreach iterm [$core_net getITerms] {
+    set name [[$iterm getInst] getName]
+    if {[string first $prefix $name] == 0 && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend ::engine_divider_registers $name
+    }
+}
+foreach name $::engine_divider_registers {
+    [[$block findInst $name] findITerm CLK] disconnect
+    puts "tree: $name off clk_core until the tree is built"
+}
+
+# Take the clock gates off clk_core too. The tree builder balances a gated
+# branch only coarsely against the rest, so each gate is hung where its
+# registers meet the others.
+set ::engine_gates {}
+foreach iterm [$core_net getITerms] {
+    set inst [$iterm getInst]
+    if {[$inst findITerm GCLK] eq "NULL"} continue
+    lappend ::engine_gates [$inst getName]
+    $iterm disconnect
+    puts "tree: [$inst getName] off clk_core until the tree is built"
+}
+
+# Put the root at the die center and the trunk up the south channel
+set ::engine_clock_cells {}
+proc ::engine_buffer {args} {
+    set name [get_full_name [insert_buffer {*}$args]]
+    lappend ::engine_clock_cells $name
+    return $name
+}
+set root [::engine_buffer -net clk_core -buffer_cell sg13g2_buf_16 -location [list $center_x $center_y] \
+    -buffer_name clk_root -net_name clk_root]
+set load $root
+foreach share {0.75 0.5 0.25} {
+    set load [::engine_buffer -load_pins [get_pins $load/A] -buffer_cell sg13g2_buf_16 \
+        -location [list $center_x [expr {$center_y * $share}]] -buffer_name clk_trunk -net_name clk_trunk]
+}
+set ::engine_root_net [[[$block findInst $root] findITerm X] getNet]
+puts "tree: root $root at the die center on [$::engine_root_net getName], trunk of three buffers"
+
+# Drive each slice clock pin from a buffer beside it. The pins lie at the same
+# distance from the die center, so the four branches are equal.
+set ::engine_slice_buffers {}
+foreach iterm [$::engine_root_net getITerms] {
+    set inst [$iterm getInst]
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$iterm getBBox]
+    set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set y [expr {$y > $center_y ? $y - 8 : $y + 8}]
+    lappend ::engine_slice_buffers [::engine_buffer -load_pins [get_pins [$inst getName]/clk_core] \
+        -buffer_cell sg13g2_buf_8 -location [list $x $y] -buffer_name clk_slice -net_name clk_slice]
+}
+puts "tree: slice clock pins behind $::engine_slice_buffers"
+
+# Drive the rest of the band through one buffer at the center, on whose net the
+# tree is built
+set loads {}
+foreach iterm [$::engine_root_net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set name [[$iterm getInst] getName]
+    if {$name in $::engine_slice_buffers} continue
+    lappend loads [get_pins $name/[[$iterm getMTerm] getName]]
+}
+set head [::engine_buffer -load_pins $loads -buffer_cell sg13g2_buf_16 -location [list $center_x [expr {$center_y + 6}]] \
+    -buffer_name clk_band -net_name clk_band]
+set ::engine_band_head $head
+set band_net [[[$block findInst $head] findITerm X] getNet]
+puts "tree: [llength $loads] band sinks behind $head on [$band_net getName]"
+
+# Build trees on the band net, on each clock gate's output and on each test
+# multiplexer's output
+set nets [list [$band_net getName]]
+foreach name [concat $::engine_gates $::engine_test_muxes] {
+    set inst [$block findInst $name]
+    set output [expr {[$inst findITerm GCLK] ne "NULL" ? [$inst findITerm GCLK] : [$inst findITerm X]}]
+    lappend nets [[$output getNet] getName]
+}
+
+# Keep the hand-placed cells through the tree builder
+set_dont_touch [get_cells $::engine_clock_cells]
+set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) [list -clk_nets $nets]]
+puts "tree: trees on $nets"
