@@ -27,6 +27,8 @@ module mig_reset_ctrl (
   reg  [4:0] axi_count;
   reg        axi_port_q;
   reg        axi_port_out_q;
+  reg        divider_running_q;
+  wire       port_clear_n;
   reg        axi_rise_q;
   reg  [2:0] axi_inputs_q;
   wire [2:0] axi_inputs;
@@ -135,10 +137,28 @@ module mig_reset_ctrl (
     end
   end
 
+  // Clear the port register through a divider hold, when it sees no clock
+  // edge, so that axi_rst_n is low from power-up. The clear comes from a
+  // register, and from the pin in test mode so that scan controls it.
+  always @(posedge clk_core) begin
+    divider_running_q <= divider_rst_n;
+  end
+
+  sg13g2_mux2_1 u_port_clear_bypass (
+    .A0(divider_running_q),
+    .A1(rst_axi_n),
+    .S(test_mode),
+    .X(port_clear_n)
+  );
+
   // Launch the port reset from the AXI domain, so that the port path starts
   // on clk_axi_int. Its input changes only where clk_axi_int falls.
-  always @(posedge clk_axi) begin
-    axi_port_out_q <= axi_port_q;
+  always @(posedge clk_axi or negedge port_clear_n) begin
+    if (!port_clear_n) begin
+      axi_port_out_q <= 1'b0;
+    end else begin
+      axi_port_out_q <= axi_port_q;
+    end
   end
 
   // Bypass in test mode
