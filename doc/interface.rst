@@ -190,6 +190,11 @@ Reset              Effect
                    without a record; ``axi_rst_n`` rises at the 16th to 20th ``clk_axi`` edge after the reset ends
 =================  ==================================================================================
 
+``acq_ready`` falls a few cycles after ``rst_core_n`` or ``rst_acq_n``, once the
+synchronizers have passed the reset on. Beats accepted in between are lost with
+the rest of the FIFO, so send a frame's first beat only after ``acq_ready`` has
+fallen and risen again, or 400 ns after the reset ends.
+
 Every reset must be held low for at least 400 ns. No port accepts a transfer
 while the logic behind it is in reset: ``acq_ready``, ``img_valid``,
 ``axi_awready``, ``axi_wready`` and ``axi_arready`` are low.
