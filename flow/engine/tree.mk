@@ -17,3 +17,9 @@ export CTS_SLICE_TRIM ?= 0.15
 
 # Length of each channel, from the band, that is kept free of cells
 export ENGINE_CHANNEL_MOUTH ?= 120
+
+# The divider and its phase register hang this much later than the point that
+# balances the register-port domain against the center registers. In scan shift
+# they are core registers, which must stay within the port skew limit of the
+# core mean, and the forwarded clock, timed there as data, must not beat it.
+export CTS_DIVIDER_LAG ?= 0.6

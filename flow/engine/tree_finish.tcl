@@ -249,6 +249,9 @@ set reach [ord::microns_to_dbu 300]
 foreach tap $taps behind $behinds {
     lassign $tap joint pin clock
     set want [expr {$center_slow - $behind}]
+    if {$pin eq [$divider findITerm CLK]} {
+        set want [expr {$want + $::env(CTS_DIVIDER_LAG)}]
+    }
     set delay [expr {[::engine_arrival $pin clk_core slow] - [::engine_arrival [::engine_driver [$joint getNet]] clk_core slow]}]
     lassign [[$joint getInst] getLocation] x y
     set candidates [::engine_branch_nets $head]
@@ -288,6 +291,26 @@ proc ::engine_report_balance {slice_pins center_pins} {
     }
 }
 ::engine_report_balance $slice_pins $center_pins
+
+# Give each port that switches a buffer of its own and keep it through repair.
+# Repair in placement took the buffers off some register-port inputs.
+set ports 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL"} continue
+    set cells {}
+    foreach iterm [$net getITerms] { lappend cells [[[$iterm getInst] getMaster] getName] }
+    if {[llength $cells] == 1 && [regexp {^sg13g2_(buf|inv)_} [lindex $cells 0]]} {
+        set_dont_touch [get_cells [[[lindex [$net getITerms] 0] getInst] getName]]
+    } elseif {[llength $cells] && ![regexp {^sg13g2_tie} [lindex $cells 0]]} {
+        lassign [$bterm getFirstPinLocation] found x y
+        set inst [insert_buffer -net [get_nets [string map {[ \\[ ] \\]} [$net getName]]] -buffer_cell sg13g2_buf_2 \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name port -net_name port]
+        set_dont_touch $inst
+        incr ports
+    }
+}
+puts "tree: $ports ports given a buffer"
 
 # Keep the hand-placed cells and the built trees through repair
 set_dont_touch [get_cells $::engine_clock_cells]

@@ -1,0 +1,20 @@
+# Routed repair in both modes
+
+# Time scan shift beside the functional mode, so that the repair on extracted
+# wires also mends hold in shift, where clk_core clocks every domain through
+# the test multiplexers. The first named mode drops the constraints read so far,
+# so the functional ones are read again under a mode of their own.
+set ::clock_tree_built 1
+read_sdc -mode func $::env(RESULTS_DIR)/5_1_grt.sdc
+define_scene func_slow -mode func -liberty $::env(SLOW_LIB_FILES)
+define_scene func_fast -mode func -liberty $::env(FAST_LIB_FILES)
+read_sdc -mode shift $::env(ENGINE_SHIFT_SDC)
+define_scene shift_slow -mode shift -liberty $::env(SLOW_LIB_FILES)
+define_scene shift_fast -mode shift -liberty $::env(FAST_LIB_FILES)
+foreach mode {shift func} {
+    set_mode $mode
+    set_propagated_clock [all_clocks]
+}
+puts "routed: scan shift timed beside the functional mode"
+
+source $::env(ROUTED_REPAIR_TCL)
