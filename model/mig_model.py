@@ -308,7 +308,7 @@ class Engine:
                 for b in range(2):
                     lines = []
                     for index in np.nonzero(bank == b)[0]:
-                        lines.append("%016x" % packed[index] if known[s, index] else "x" * 16)
+                        lines.append("%016x" % (int(packed[index]) & 0xFFFFFFFFFFFFFFFF) if known[s, index] else "x" * 16)
                     with open(os.path.join(folder, "slice%d_%s%d.hex" % (s, name, b)), "w") as handle:
                         handle.write("\n".join(lines) + "\n")
 
@@ -398,7 +398,7 @@ def read_case(folder):
 
 
 def image_lines(image):
-    return ["%016x" % word for word in pack_words(image)]
+    return ["%016x" % (int(word) & 0xFFFFFFFFFFFFFFFF) for word in pack_words(image)]
 
 
 # Compare the fixed-point transforms with floating point
