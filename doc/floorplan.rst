@@ -359,33 +359,44 @@ inputs changed:
 ================================  ==============================================
 Command                           Result in ``build/engine/``
 ================================  ==============================================
-``make engine-abstract``          ``abstract/``: the slice's LEF and one Liberty
-                                  view per corner, from the slice's placed
-                                  database
 ``make engine-synth``             ``synth.v`` and its reports in ``synth/``
 ``make engine-floorplan``         ``results/.../2_floorplan.odb``: outline,
                                   slices, rows, power grid
 ``make engine-place``             ``results/.../3_place.odb``: band regions,
                                   pins, global and detailed placement
 ``make engine-early``             ``placed.def``, then the early sign-off run
-``make engine-picture``           ``placed.png``
+``make engine-placed-picture``    ``placed.png``
+``make engine-cts``               ``results/.../4_cts.odb``: clock trees,
+                                  timing repair
+``make engine-grt``               ``results/.../5_1_grt.odb``: slice pin diodes,
+                                  global route, antenna repair
+``make engine-route``             ``results/.../5_route.odb``: detailed route,
+                                  routed repair, fill cells
+``make engine-gds``               ``final.def`` and ``final.gds``, which the
+                                  sign-off configuration reads
+``make engine-picture``           ``final.png``, or the file that
+                                  ``ENGINE_PICTURE`` names
+``make engine-abstract``          ``abstract/``: stand-in slice views from the
+                                  slice's placed database
 ================================  ==============================================
 
-Synthesis keeps ``mig_slice`` as a black box, timed by the slow view of the
-abstract when it exists. The band's larger units (FIFO, distributor, image
+Synthesis keeps ``mig_slice`` as a black box, timed by the slice's slow view
+when it exists. The band's larger units (FIFO, distributor, image
 reader, crossbar, sequencer and register file) keep their module borders, so
 that every cell carries its unit's instance name and can be fenced.
 
-Slice abstract
-~~~~~~~~~~~~~~
+Slice views
+~~~~~~~~~~~
 
-The abstract is written from the slice's placed database with the slice's
-functional constraints, which set no driving cell on the clock port. Each
-corner's Liberty view is written in a session of its own with only that corner's
-libraries loaded, because a session with several corners gives every view the
-slow corner's clock-to-output times. The views have ideal clocks until the slice
-has a clock tree, so the top's tree must later allow for the slice's insertion
-delay.
+The top reads the routed slice's hand-off views, ``mig_slice.lef`` and one
+Liberty view per corner, from ``build/slice/views/`` (``make slice-views``). A new
+view restarts the top at the stage where its LEF and Liberty are first read, which
+is the flow's first stage after synthesis.
+
+Before the slice is routed, ``make engine-abstract`` writes stand-in views from the
+slice's placed database into ``build/engine/abstract/``, and you select them with
+``ENGINE_SLICE_VIEWS=build/engine/abstract`` on the make command line. These views
+have ideal clocks, so they serve placement only and not the clock tree.
 
 Outline
 ~~~~~~~
@@ -446,6 +457,12 @@ Each region is as long as its cells' area needs at 60% fill, so it follows the
 RTL. The other cells (reset control, clock cells, port buffers) are free, and
 soft blockages over every channel keep global placement out of them, so that
 the logic lands in the band and the channels stay for buffers.
+
+The regions are dropped once placement is done. The legalizer keeps every cell
+that belongs to no region out of all regions, so the clock tree's and repair's
+cells near the center would otherwise land in the channels, and global routing
+failed at the channel mouths. From the clock tree on, the first 120 um of each
+channel between the slices is a hard placement blockage instead.
 
 =============  =========================================  ===========  ============
 Region         Units                                      Anchor       Placed (um)
@@ -537,3 +554,100 @@ every TopMetal2 strap fed and only the top's own cells drawing current (17 mW at
 an input activity of 0.2, typical corner) gives 3.5 mV, or 0.29%. The slices'
 current through the straps is not in that figure, because their timing views
 carry no power.
+
+In the routed top each slice has 900 vias on each supply net between the top's
+TopMetal2 straps and its own TopMetal1 straps, and the band's straps add 681.
+
+Clock tree
+~~~~~~~~~~
+
+``clk_core`` enters at the middle of the south edge and runs up the south channel
+through three ``sg13g2_buf_16`` to the root, an ``sg13g2_buf_16`` at the die center.
+The root drives one ``sg13g2_buf_8`` beside each slice clock pin and the band
+branch. The four slice pins lie 67.7 um across and 157.5 um up or down from the
+center, so their branches are equal. The band branch is a chain of ``sg13g2_buf_2``
+delay buffers ahead of the band head, an ``sg13g2_buf_16`` on whose net the tree
+builder makes the band's tree.
+
+The slice's timing views carry its own tree as ``max_clock_tree_path`` on
+``clk_core``: 2.43 ns at the slow corner and 0.95 ns at the fast one, to its latest
+register. Its port registers sit near the mean of its tree, which its sign-off puts
+0.15 ns earlier at the slow corner (2.28 ns). The chain is lengthened or shortened
+until the center registers see the clock that much after the slice pins. One chain
+serves both corners, so it halves the miss between them, and it is balanced once
+more after timing repair, since repair sizes registers and legalizing moves the
+chain. The routed run gave:
+
+=======  ==========  ================  ============  =============
+Corner   Slice pins  Center registers  Band behind   Slice target
+=======  ==========  ================  ============  =============
+slow     0.93 ns     3.15 ns           2.22 ns       2.28 ns
+fast     0.49 ns     1.48 ns           0.98 ns       0.93 ns
+=======  ==========  ================  ============  =============
+
+The delay chain has 9 buffers of about 0.12 ns each at the slow corner. The times
+are the flow's own, with placement parasitics and both corners in one session.
+
+The tree builder would pull the acquisition and register-port domains into
+``clk_core``'s tree through the test multiplexers, and it balances a gated branch
+only coarsely. So, before the tree is built, the multiplexers' ``A1`` inputs, the
+divider's two registers and the crossbar's clock gate are taken off ``clk_core``.
+Trees are then built on the band net, on the gate's output and on each
+multiplexer's output. Afterwards each of these pins is hung, with a repeater about
+every 250 um, on the net of the band branch, or of the band's tree within 300 um,
+that brings its registers nearest to the center registers. In functional mode
+this places the register-port domain against the core, and in scan shift, where
+``clk_core`` reaches every flop through ``A1``, it places the acquisition and
+register-port flops against the core as well.
+
+========================  ==================  ============================
+Pin                       Hung at, slow       Its registers behind it
+========================  ==================  ============================
+crossbar clock gate       2.39 ns             0.90 ns
+divider registers         2.19 ns             1.63 ns (``clk_axi_int``)
+``u_axi_clock_mux`` A1    2.19 ns             1.12 ns (test mode)
+``u_acq_clock_mux`` A1    2.28 ns             0.98 ns (test mode)
+========================  ==================  ============================
+
+The divider hangs 0.6 ns later than the point that balances its domain
+(``CTS_DIVIDER_LAG``). Its two registers are core registers in scan shift, where
+an earlier clock put the phase register 1.66 ns from the core mean, over the port
+skew limit of 1.2 ns, and let the forwarded ``clk_axi``, timed there as data, beat
+the core mean. The register-port domain therefore sees the clock about 0.6 ns
+after the center registers. Because ``clk_axi`` leaves the same divider, its
+budgets move with the domain.
+
+==========================  ===========  ==========================================
+Setting                     Value        Reason
+==========================  ===========  ==========================================
+``CTS_CLUSTER_SIZE``        8            the kit's fanout limit of 8 binds clocks too
+``CTS_MAX_SKEW``            0.15 ns      as in the slice
+``HOLD_SLACK_MARGIN``       0.1 ns       hold at the slice ports and in shift
+``CTS_SLICE_TRIM``          0.15 ns      slice port registers ahead of its latest
+``CTS_DIVIDER_LAG``         0.6 ns       scan shift skew of the divider, above
+``ENGINE_CHANNEL_MOUTH``    120 um       channel length kept free of cells
+==========================  ===========  ==========================================
+
+Once the trees stand, the functional constraints are read again with the tree
+marked as built, every port that switches is given a buffer of its own, and the
+hand-placed clock cells and the built trees are kept out of repair. Setup and hold
+are then repaired at both corners. The layout flow leaves ``scan_en`` free, so it
+cuts the paths from ``scan_en`` into the acquisition domain, which exist only in
+shift mode.
+
+Routing
+~~~~~~~
+
+Signals route on Metal2 to TopMetal2, with the global router keeping back half of
+Metal2, 35% of Metal3 and 15% of the layers above. Before global routing an
+``sg13g2_antennanp`` is placed beside each slice input and beside each gate that a
+slice output drives, 1,945 in all, since the router cannot see how the slice's
+own gates join the top's wires. Global routing repairs antennas, and you judge a
+change there first: the routed top left 932 tracks over the router's reserve on
+792 gcell edges, and no edge without a free track.
+
+The detailed route repairs antennas again and then repairs timing and the limits
+on extracted wires, with scan shift timed beside the functional mode, so that
+hold between the domains in shift is repaired too. The rows are filled with
+``sg13g2_fill_*`` cells alone, and the GDS is the layout merged with the kit's SRAM
+GDS and the slice's GDS.
