@@ -66,10 +66,22 @@
   "data": [
    "tests/cases"
   ],
-  "seconds": 60,
+  "seconds": 40,
   "plusargs": [
-   "+test=workload"
-  ]
+   "+test=workload",
+   "+test=back_to_back",
+   "+test=frame16",
+   "+test=backpressure +seed=3 +img_ready_percent=40 +acq_gap_percent=30 +acq_phase_ns=11.7",
+   "+test=registers",
+   "+test=core_reset +seed=6",
+   "+test=acq_reset +seed=7",
+   "+test=axi_reset +seed=8",
+   "+test=reset_min +seed=9",
+   "+test=reset_sweep",
+   "+test=idle",
+   "+test=link_error"
+  ],
+  "timescale": "1ns/1ps"
  },
  "spec": "doc/specification.rst",
  "model": "model/mig_model.py",

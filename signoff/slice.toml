@@ -54,3 +54,9 @@ load_ff = 50.0
 what = "unread_input"
 names = ["test_mode", "xm_rsp_valid"]
 reason = "the slice has no test clock or reset bypass of its own, and the turn engine takes returned words by their fixed nine-cycle latency, so neither input is read"
+
+# full-load window of the workload run: three steady angle periods
+[power]
+workload = "test=workload"
+from_ns = "load_start_ns"
+to_ns = "load_end_ns"
