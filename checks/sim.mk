@@ -17,3 +17,11 @@ reset-check-routed:
 
 reset-bad-input:
 	bash $(PROJECT_ROOT)/tests/reset/bad_input.sh
+
+.PHONY: scan-check scan-bad-input
+
+scan-check:
+	bash $(PROJECT_ROOT)/checks/scan_shift.sh
+
+scan-bad-input:
+	bash $(PROJECT_ROOT)/tests/scan/bad_input.sh
