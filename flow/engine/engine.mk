@@ -3,7 +3,7 @@
 include $(PROJECT_ROOT)/tools/engine.mk
 
 .PHONY: engine-synth engine-abstract engine-floorplan engine-place engine-early engine-placed-picture \
-        engine-cts engine-grt engine-route engine-layout-finish engine-gds engine-picture
+        engine-cts engine-grt engine-route engine-layout-finish engine-gds engine-timing engine-picture
 
 ENGINE_BUILD   ?= $(PROJECT_ROOT)/build/engine
 ENGINE_RTL     ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.v))
@@ -100,6 +100,19 @@ $(ENGINE_BUILD)/final.gds: $(ENGINE_RESULTS)/6_final.gds
 
 engine-gds: engine-layout-finish
 	$(MAKE) --no-print-directory $(ENGINE_BUILD)/final.def $(ENGINE_BUILD)/final.gds
+
+# timing of the final layout, one corner a session
+ENGINE_TIMING_LIBS_slow = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ENGINE_SLICE_VIEWS)/mig_slice_slow.lib
+ENGINE_TIMING_LIBS_fast = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(ENGINE_SLICE_VIEWS)/mig_slice_fast.lib
+
+engine-timing: $(foreach corner,slow fast,$(ENGINE_BUILD)/timing/$(corner).rpt)
+
+$(ENGINE_BUILD)/timing/%.rpt: $(ENGINE_RESULTS)/6_final.odb $(ENGINE_SDC) $(PROJECT_ROOT)/flow/engine/corner_timing.tcl
+	mkdir -p $(dir $@)
+	set -o pipefail; env TIMING_CORNER=$* TIMING_DIR=$(dir $@) TIMING_DB=$< TIMING_SPEF=$(ENGINE_RESULTS)/6_final.spef \
+	    TIMING_SDC=$(ENGINE_SDC) TIMING_LIBS="$(ENGINE_TIMING_LIBS_$*)" \
+	    $(PNR_EXE) -no_init -threads $(NUM_CORES) -exit $(PROJECT_ROOT)/flow/engine/corner_timing.tcl \
+	    2>&1 | tee $(dir $@)/$*.log
 
 # picture of the final layout, for the run records
 ENGINE_PICTURE ?= $(ENGINE_BUILD)/final.png
