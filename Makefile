@@ -174,8 +174,9 @@ ci-lock:
 ci-function-slice:
 	signoff run signoff/slice.toml -j $(NUM_CORES) --only $(CI_FUNCTION) --out build/signoff/ci-slice
 
+# The planted faults stand in for the mutant check, whose mutated netlist does not build.
 ci-function-engine:
-	signoff run signoff/engine.toml -j $(NUM_CORES) --only $(CI_FUNCTION) --out build/signoff/ci-engine
+	signoff run signoff/engine.toml -j $(NUM_CORES) --only $(CI_FUNCTION),faults --out build/signoff/ci-engine
 
 ci-early-engine: engine-synth
 	signoff run signoff/engine.toml -j $(NUM_CORES) --early $(ENGINE_NETLIST)

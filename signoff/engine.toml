@@ -34,3 +34,21 @@ reason = "scan flops and chains are inserted after the floorplan and stitched af
 workload = "test=workload"
 from_ns = "load_start_ns"
 to_ns = "load_end_ns"
+
+# Planted faults that the bench must catch. They stand in for the mutant
+# check while its mutated netlist does not build.
+[[fault]]
+patch = "tests/faults/interp_reads_first.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/turn_partner.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/link_last_unchecked.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/irq_clear_ignored.patch"
+fails = "bench"
