@@ -1,6 +1,6 @@
 # Flat timing and remote read checks
 
-.PHONY: flat-timing flat-engine-extract
+.PHONY: flat-timing flat-remote-read flat-engine-extract
 
 FLAT_SCRIPTS = $(PROJECT_ROOT)/checks
 FLAT_BUILD  ?= $(PROJECT_ROOT)/build/checks
@@ -75,3 +75,7 @@ endef
 # flat timing across both levels
 flat-timing:
 	$(call flat_sessions,flat_timing.tcl,$(FLAT_MODES),$(FLAT_CORNERS),timing)
+
+# hop slacks of the remote read
+flat-remote-read:
+	$(call flat_sessions,remote_read_hops.tcl,func,$(FLAT_CORNERS),hops)
