@@ -1,6 +1,6 @@
 # Flat timing and remote read checks
 
-.PHONY: flat-timing flat-remote-read flat-engine-extract
+.PHONY: flat-timing flat-remote-read flat-port-skew flat-engine-extract
 
 FLAT_SCRIPTS = $(PROJECT_ROOT)/checks
 FLAT_BUILD  ?= $(PROJECT_ROOT)/build/checks
@@ -17,6 +17,11 @@ FLAT_SRAM_CORNER_fast = fast_1p32V_m55C
 FLAT_SRAM_LIBS ?= $(or $(PDK_ROOT),/opt/pdk)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 FLAT_LEFS       = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
                   $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+
+# sign-off's skew window for a design with macros, and the floorplan's own aim
+FLAT_SKEW_PCT ?= 3
+FLAT_SKEW_NS  ?= 0.5
+FLAT_SKEW_AIM ?= 0.3
 
 # layouts
 # Each level is read from the newest sign-off run that was made from its current
@@ -62,6 +67,7 @@ define flat_sessions
 	        FLAT_TOP_NETLIST=$$engine_run/layout/final.v FLAT_TOP_SPEF=$$engine_run/parasitics/$$name.spef \
 	        FLAT_SLICE_NETLIST=$$slice_run/layout/final.v FLAT_SLICE_SPEF=$$slice_run/parasitics/$$name.spef \
 	        FLAT_SDC=$(PROJECT_ROOT)/constraints/engine_$$mode.sdc \
+	        SKEW_WINDOW_PCT=$(FLAT_SKEW_PCT) SKEW_WINDOW_NS=$(FLAT_SKEW_NS) SKEW_AIM_NS=$(FLAT_SKEW_AIM) \
 	        $(PNR_EXE) -no_init -threads $(NUM_CORES) -exit $(FLAT_SCRIPTS)/$(1) > $$out/$(4).log 2>&1; \
 	    result=$$?; grep '^flat:' $$out/$(4).log; \
 	    if [ $$result -ne 0 ]; then \
@@ -79,3 +85,7 @@ flat-timing:
 # hop slacks of the remote read
 flat-remote-read:
 	$(call flat_sessions,remote_read_hops.tcl,func,$(FLAT_CORNERS),hops)
+
+# clock arrival at the port registers
+flat-port-skew:
+	$(call flat_sessions,port_skew.tcl,$(FLAT_MODES),$(FLAT_CORNERS),skew)
