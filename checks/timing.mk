@@ -1,6 +1,6 @@
 # Flat timing and remote read checks
 
-.PHONY: flat-timing flat-remote-read flat-port-skew flat-engine-extract
+.PHONY: flat-checks flat-timing flat-remote-read flat-port-skew flat-engine-extract remote-read-latency
 
 FLAT_SCRIPTS = $(PROJECT_ROOT)/checks
 FLAT_BUILD  ?= $(PROJECT_ROOT)/build/checks
@@ -89,3 +89,22 @@ flat-remote-read:
 # clock arrival at the port registers
 flat-port-skew:
 	$(call flat_sessions,port_skew.tcl,$(FLAT_MODES),$(FLAT_CORNERS),skew)
+
+# remote read latency in simulation
+ifndef SIM_RUN
+include $(PROJECT_ROOT)/tools/simulate.mk
+endif
+
+remote-read-latency:
+	env LATENCY_BUILD=$(FLAT_BUILD)/latency sh $(PROJECT_ROOT)/tests/latency/run.sh
+
+# Every check runs even after one fails.
+flat-checks:
+	@failed=0; \
+	for step in flat-timing flat-remote-read flat-port-skew remote-read-latency; do \
+	    echo "checks: $$step"; \
+	    if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$step; then echo "checks: $$step pass"; \
+	    else echo "checks: $$step FAIL"; failed=$$((failed + 1)); fi; \
+	done; \
+	echo "checks: $$failed failed"; \
+	test $$failed -eq 0
