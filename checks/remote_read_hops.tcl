@@ -14,7 +14,7 @@ proc registers {patterns} {
 proc bits {name first count} {
     set patterns {}
     for {set bit $first} {$bit < $first + $count} {incr bit} {
-        lappend patterns "u_crossbar/$name\\\[$bit\\\]*"
+        lappend patterns "u_crossbar/$name\[$bit\]*"
     }
     return $patterns
 }
@@ -24,11 +24,11 @@ for {set index 0} {$index < [llength $slices]} {incr index} {
     set station(generator,$index) [registers [list $slice/u_turn.read_* $slice/u_turn.array*]]
     set station(request_out,$index) [registers [list $slice/xm_req_*_q*]]
     set station(request_in,$index) [registers [list $slice/xs_req_*_q*]]
-    set station(bank,$index) [registers [list "$slice/g_bank\\\[*\\\].u_bank.mem_enable*" \
-        "$slice/g_bank\\\[*\\\].u_bank.read_enable*" "$slice/g_bank\\\[*\\\].u_bank.write_enable*" \
-        "$slice/g_bank\\\[*\\\].u_bank.addr_q*"]]
-    set station(sram,$index) [registers [list "$slice/g_bank\\\[*\\\].u_bank.u_sram"]]
-    set station(read_data,$index) [registers [list "$slice/g_bank\\\[*\\\].u_bank.rdata_q*"]]
+    set station(bank,$index) [registers [list "$slice/g_bank\[*\].u_bank.mem_enable*" \
+        "$slice/g_bank\[*\].u_bank.read_enable*" "$slice/g_bank\[*\].u_bank.write_enable*" \
+        "$slice/g_bank\[*\].u_bank.addr_q*"]]
+    set station(sram,$index) [registers [list "$slice/g_bank\[*\].u_bank.u_sram"]]
+    set station(read_data,$index) [registers [list "$slice/g_bank\[*\].u_bank.rdata_q*"]]
     set station(response_out,$index) [registers [list $slice/xs_rsp_*_q*]]
     set station(response_in,$index) [registers [list $slice/xm_rsp_*_q*]]
     set station(center_request,$index) [registers [concat [bits xs_req_valid $index 1] \
