@@ -145,6 +145,7 @@ slice-final-picture: $(SLICE_BUILD)/final.def
 	    $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PLATFORM_DIR)/lef/$(SLICE_SRAM).lef)
 
 -include flow/engine/engine.mk
+include checks/timing.mk
 
 # continuous integration
 # Every step runs even after one fails, so that a run shows all that is broken, and the
