@@ -25,3 +25,11 @@ scan-check:
 
 scan-bad-input:
 	bash $(PROJECT_ROOT)/tests/scan/bad_input.sh
+
+.PHONY: power-ratio power-bad-input
+
+power-ratio:
+	bash $(PROJECT_ROOT)/checks/power_ratio.sh
+
+power-bad-input:
+	bash $(PROJECT_ROOT)/checks/power_bad_input.sh
