@@ -15,6 +15,14 @@ foreach mode {shift func} {
     set_mode $mode
     set_propagated_clock [all_clocks]
 }
+
+# Read the shift constraints once more, now that shift has scenes of its own, so
+# that its port budgets count from the mean of the registers as shift clocks
+# them, test multiplexers included, as sign-off does.
+set_mode shift
+read_sdc -mode shift $::env(ENGINE_SHIFT_SDC)
+set_propagated_clock [all_clocks]
+set_mode func
 puts "routed: scan shift timed beside the functional mode"
 
 source $::env(ROUTED_REPAIR_TCL)
