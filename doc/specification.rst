@@ -434,11 +434,12 @@ other beat may carry either. A beat that breaks this rule aborts the frame.
 An aborted frame sets ``STATUS.ABORT`` and the abort interrupt and sends no
 image. A reset of the acquisition side alone and a reset of the AXI port alone
 also abort the frame, so that the next image holds exactly one frame's angles.
-These aborts apply only until the frame's last ``acq_last`` has been accepted;
-after that the tail and the image complete. An abort by an AXI reset is not
+These aborts apply only until the distributor has taken the frame's last
+``acq_last`` beat from the FIFO; after that the tail and the image complete. An abort by an AXI reset is not
 recorded, because the register file is being cleared. A core reset ends
 everything in the core at once, and an image in progress stops without
-``img_last``.
+``img_last``. Because the frame was running until ``img_last``, the register
+file records that abort in ``STATUS.ABORT``.
 
 Where the slices are in ``LOAD_TT`` at an abort, the sequencer sends ``ABORT``
 at least four cycles after the last load word it sent; otherwise it lets the
@@ -496,6 +497,10 @@ transfer while the logic behind it is in reset.
 
 The divider is held low only while the synchronized core and AXI resets are
 both asserted, as at power-up, and runs through a reset of either alone. The
+hold starts four core cycles after both are asserted, so that the register
+driving ``axi_rst_n`` takes the reset on a last ``clk_axi`` edge, and
+``clk_axi`` is low within 12 core cycles of the later reset's fall.
+``axi_rst_n`` falls within 12 core cycles of ``rst_axi_n`` falling. The
 hold is synchronous, so ``clk_axi`` never carries a runt pulse, and the
 divider leaves power-up in a known phase. Because ``clk_axi`` runs through an
 AXI reset, the register file is cleared on real clock edges and a master with
