@@ -7,7 +7,8 @@ simulator, asserts ``rst_core_n``, ``rst_acq_n`` and ``rst_axi_n`` together for
 for 3 us. The bench ``tests/reset/reset_tb.sv`` drives only the ports and
 samples every output four times a core cycle. It ran on the RTL, on the
 synthesized top with the synthesized slice, and on the routed top
-(``6_final.v``, md5 ``253cae82``) with the slice's hand-off netlist. You run it
+(``6_final.v``, md5 ``253cae82``, and again on the next route, ``23b8b4bd``)
+with the slice's hand-off netlist. Both routes give the same times. You run it
 with ``make reset-check`` and the faults with ``make reset-bad-input``.
 
 Every output but one is known before the resets are released, and the

@@ -3,7 +3,8 @@ Scan shift through every chain
 
 Run ``scan-shift-1`` shifts a pattern through all twenty scan chains of the
 routed engine in the simulator. The top is the routed netlist ``6_final.v``
-(md5 ``253cae82``) and each slice is the hand-off netlist
+(md5 ``253cae82``, and again on the next route, ``23b8b4bd``, with the same
+lengths) and each slice is the hand-off netlist
 ``build/slice/views/mig_slice.v``, so the sixteen slice chains run through the
 four copies. The bench ``tests/scan/scan_tb.sv`` holds ``test_mode`` and
 ``scan_en`` high and the resets released, and clocks ``clk_core`` at 40 ns. It
