@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Test case generator for the migration engine"""
 
+import linecache
 import math
 import os
 import sys
@@ -23,15 +24,31 @@ NOISE_RMS = 6.0
 REFLECTORS_A = [(-2.5, 1.2, 1.0), (0.0, 1.8, 0.8), (2.0, 2.4, 1.0), (-1.0, 3.0, 0.6), (3.0, 3.5, 0.7)]
 REFLECTORS_B = [(1.5, 1.0, 0.9), (-3.0, 1.6, 1.0), (0.5, 2.2, 0.5), (-0.5, 2.9, 1.0), (-2.0, 3.6, 0.8), (2.5, 3.9, 0.6)]
 
+# Front end of the saturating case: echoes clipped at the converter, an offset
+# and an interference tone on every element. The offset drives the accumulator
+# past the positive rail at kz = 0, and the tone, at a bin where the four angles'
+# phase factors line up, past the negative rail.
+FRONT_SATURATING = {
+    "peak": 32000,
+    "offset": 11000.0,
+    "tone_amplitude": 22000.0,
+    "tone_frequency": 19 * SAMPLE_RATE / 256,
+    "tone_phase": 0.4,
+    "scale": 0x0000,
+}
+
 CASES = [
     ("frame1", REFLECTORS_A, [0.0], 11,
-     "one angle at 0 degrees, five point reflectors"),
+     "one angle at 0 degrees, five point reflectors", None),
     ("frame4", REFLECTORS_A, [-9.0, -3.0, 3.0, 9.0], 12,
-     "four angles from -9 to 9 degrees, five point reflectors, the workload"),
+     "four angles from -9 to 9 degrees, five point reflectors, the workload", None),
     ("frame16", REFLECTORS_A, [-15.0 + 2.0 * n for n in range(16)], 13,
-     "sixteen angles from -15 to 15 degrees, five point reflectors"),
+     "sixteen angles from -15 to 15 degrees, five point reflectors", None),
     ("frame4b", REFLECTORS_B, [-12.0, -4.0, 5.0, 13.0], 14,
-     "four angles from -12 to 13 degrees, six other point reflectors, for back-to-back frames"),
+     "four angles from -12 to 13 degrees, six other point reflectors, for back-to-back frames", None),
+    ("frame4s", REFLECTORS_A, [-9.0, -3.0, 3.0, 9.0], 15,
+     "four angles from -9 to 9 degrees, five point reflectors clipped at full scale, an offset of 11000 "
+     "and a 2.97 MHz tone on every element, SCALE 0, saturating", FRONT_SATURATING),
 ]
 
 
@@ -70,13 +87,19 @@ def angle_parameters(angle_degrees, number):
     return coef_a, coef_b, phase0, phase_step
 
 
-def make_angles(reflectors, angle_list, seed):
+def make_angles(reflectors, angle_list, seed, front=None):
     rng = np.random.default_rng(seed)
     raw = [element_records(reflectors, angle, rng) for angle in angle_list]
-    gain = PEAK_SAMPLE / max(np.abs(r).max() for r in raw)
+    peak = front["peak"] if front else PEAK_SAMPLE
+    gain = peak / max(np.abs(r).max() for r in raw)
     angles = []
     for number, (record, angle) in enumerate(zip(raw, angle_list)):
-        noisy = record * gain + rng.normal(0.0, NOISE_RMS, size=record.shape)
+        signal = record * gain
+        if front:
+            times = np.arange(256) / SAMPLE_RATE
+            tone = front["tone_amplitude"] * np.cos(2 * np.pi * front["tone_frequency"] * times + front["tone_phase"])
+            signal = signal + tone[None, :] + front["offset"]
+        noisy = signal + rng.normal(0.0, NOISE_RMS, size=record.shape)
         samples = np.clip(np.floor(noisy + 0.5), -32768, 32767).astype(np.int64)
         angles.append((samples, angle_parameters(angle, number)))
     return angles
@@ -103,6 +126,45 @@ def choose_scale(accumulator):
             break
         best = scale
     return best
+
+
+# Count saturation events by place in the datapath, from the model's own sat
+# calls. The interpolator's three calls are told apart by the value they set.
+
+PLACES = ("forward", "split", "weights", "phase product", "accumulate", "inverse")
+
+
+class PlaceCounter:
+    def __init__(self):
+        self.counts = {}
+        self.model_sat = mig_model.sat
+
+    def sat(self, x):
+        caller = sys._getframe(1)
+        function = caller.f_code.co_name
+        if function == "dif_stage":
+            place = "inverse" if mig_model.SATURATION.step in ("kzinv", "xinv") else "forward"
+        elif function == "split":
+            place = "split"
+        else:
+            text = linecache.getline(caller.f_code.co_filename, caller.f_lineno).strip()
+            place = "weights" if text.startswith("value") else "phase product" if text.startswith("out") else "accumulate"
+        x = np.asarray(x)
+        high = self.counts.setdefault(place, [0, 0])
+        high[0] += int(np.count_nonzero(x > 32767))
+        high[1] += int(np.count_nonzero(x < -32768))
+        return self.model_sat(x)
+
+    def __enter__(self):
+        self.counts = {}
+        mig_model.sat = self.sat
+        return self
+
+    def __exit__(self, *details):
+        mig_model.sat = self.model_sat
+
+    def report(self):
+        return ", ".join("%s %d+ %d-" % (place, *self.counts.get(place, [0, 0])) for place in PLACES)
 
 
 def beat_lines(angles):
@@ -137,13 +199,17 @@ def main():
     root = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
     root = os.path.normpath(root)
     os.makedirs(root, exist_ok=True)
-    for name, reflectors, angle_list, seed, description in CASES:
+    for name, reflectors, angle_list, seed, description, front in CASES:
         start = time.time()
-        angles = make_angles(reflectors, angle_list, seed)
+        angles = make_angles(reflectors, angle_list, seed, front)
         stats = {}
-        mig_model.run_frame(angles, 0x1FFF, stats=stats)
-        scale = choose_scale(stats["accumulator"])
-        image = mig_model.run_frame(angles, scale, stats=stats)
+        if front:
+            scale = front["scale"]
+        else:
+            mig_model.run_frame(angles, 0x1FFF, stats=stats)
+            scale = choose_scale(stats["accumulator"])
+        with PlaceCounter() as places:
+            image = mig_model.run_frame(angles, scale, stats=stats)
         parts = image.reshape(-1)
         railed = int(np.count_nonzero((parts == 32767) | (parts == -32768)))
         peak = np.abs(image[..., 0] + 1j * image[..., 1]).max()
@@ -160,6 +226,7 @@ def main():
             handle.write("angles %d\nbeats %d\n# %s\n" % (len(angles), len(angles) * mig_model.BEATS_PER_ANGLE, description))
         print("%s: %d angles, SCALE 0x%04x, peak magnitude %.0f, %d parts at the rails, saturation %s, %.1f s"
               % (name, len(angles), scale, peak, railed, stats["saturation"] or "none", time.time() - start))
+        print("  saturation by place: %s" % places.report())
     return 0
 
 
