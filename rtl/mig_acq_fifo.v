@@ -9,6 +9,7 @@ module mig_acq_fifo (
   input  wire [127:0] acq_data,
   input  wire         acq_first,
   input  wire         acq_last,
+  input  wire         scan_en,
 
   input  wire         clk_core,
   input  wire         core_flag_n,
@@ -79,11 +80,24 @@ module mig_acq_fifo (
     end
   end
 
-  always @(posedge clk_acq) begin
-    if (push) begin
-      entries[write_bin[2:0]] <= {acq_first, acq_last, acq_data};
+  // Clock each entry only on its own write
+  genvar entry;
+  generate
+    for (entry = 0; entry < 8; entry = entry + 1) begin : g_entry
+      wire entry_clk;
+
+      mig_clock_gate u_clock_gate (
+        .clk(clk_acq),
+        .enable(push & (write_bin[2:0] == entry)),
+        .test_enable(scan_en),
+        .gated_clk(entry_clk)
+      );
+
+      always @(posedge entry_clk) begin
+        entries[entry] <= {acq_first, acq_last, acq_data};
+      end
     end
-  end
+  endgenerate
 
   // Read side
   mig_sync #(

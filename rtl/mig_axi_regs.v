@@ -4,6 +4,7 @@ module mig_axi_regs (
   input  wire        clk,
   input  wire        clear_n,
   input  wire        port_rst_n,
+  input  wire        scan_en,
 
   input  wire        axi_awvalid,
   output reg         axi_awready,
@@ -67,8 +68,26 @@ module mig_axi_regs (
   wire [1:0]  irq_set = {abort_event | reset_event, done_event};
   wire [1:0]  irq_clear = (write_fire && write_word == 10'h003 && axi_wstrb[0]) ? axi_wdata[1:0] : 2'b00;
   reg  [31:0] read_value;
+  wire        table_clk;
+  wire        access_clk;
   integer     n;
   integer     b;
+
+  // Clock the angle table only on its clear and its writes
+  mig_clock_gate u_table_gate (
+    .clk(clk),
+    .enable(~clear_n | write_table),
+    .test_enable(scan_en),
+    .gated_clk(table_clk)
+  );
+
+  // Clock the configuration and read data registers only on a clear or an access
+  mig_clock_gate u_access_gate (
+    .clk(clk),
+    .enable(~clear_n | write_fire | read_fire),
+    .test_enable(scan_en),
+    .gated_clk(access_clk)
+  );
 
   assign axi_wready = axi_awready;
   assign axi_bresp = 2'b00;
@@ -127,7 +146,7 @@ module mig_axi_regs (
     endcase
   end
 
-  always @(posedge clk) begin
+  always @(posedge access_clk) begin
     if (read_fire) begin
       axi_rdata <= read_value;
     end
@@ -136,7 +155,7 @@ module mig_axi_regs (
   // Configuration registers
   // The clear is synchronous, because the divided clock runs through the
   // whole AXI reset.
-  always @(posedge clk) begin
+  always @(posedge access_clk) begin
     if (!clear_n) begin
       ctrl <= 32'd0;
       scale_reg <= 32'h00001FFF;
@@ -154,7 +173,7 @@ module mig_axi_regs (
     end
   end
 
-  always @(posedge clk) begin
+  always @(posedge table_clk) begin
     if (!clear_n) begin
       for (n = 0; n < 16; n = n + 1) begin
         stolt[n] <= 32'd0;

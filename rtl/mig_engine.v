@@ -181,6 +181,7 @@ module mig_engine (
     .acq_data(acq_data),
     .acq_first(acq_first),
     .acq_last(acq_last),
+    .scan_en(scan_en),
     .clk_core(clk_core),
     .core_flag_n(core_flag_n),
     .core_rst_n(core_rst_n),
@@ -259,6 +260,7 @@ module mig_engine (
   mig_image_reader u_image_reader (
     .clk(clk_core),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .halt(~core_flag_n),
     .start(image_start),
     .done(image_done),
@@ -311,6 +313,7 @@ module mig_engine (
     .clk(clk_axi_domain),
     .clear_n(axi_clear_n),
     .port_rst_n(axi_rst_n),
+    .scan_en(scan_en),
     .axi_awvalid(axi_awvalid),
     .axi_awready(axi_awready),
     .axi_awaddr(axi_awaddr),

@@ -3,6 +3,7 @@
 module mig_image_reader (
   input  wire        clk,
   input  wire        rst_n,
+  input  wire        scan_en,
 
   input  wire        halt,
   input  wire        start,
@@ -37,6 +38,17 @@ module mig_image_reader (
   wire        filled = buffer_write != buffer_read;
   wire        advance = filled & (~img_valid | img_ready);
   wire        finish = img_valid & img_ready & img_last;
+  wire        output_clk;
+
+  // Clock the request and data registers only through a read-out.
+  // The enable is taken from the state alone, a superset of issue and advance,
+  // so that img_ready stays off the gate's enable path.
+  mig_clock_gate u_output_gate (
+    .clk(clk),
+    .enable(active | filled),
+    .test_enable(scan_en),
+    .gated_clk(output_clk)
+  );
 
   // Read requests, column layout of the accumulator
   always @(posedge clk or negedge rst_n) begin
@@ -61,7 +73,7 @@ module mig_image_reader (
     end
   end
 
-  always @(posedge clk) begin
+  always @(posedge output_clk) begin
     if (issue) begin
       rd_slice <= word[1:0];
       rd_bank <= {1'b1, column[0] ^ column[1] ^ word[2]};
@@ -87,11 +99,24 @@ module mig_image_reader (
   end
 
   // Return buffer, the last beat marked as it arrives
-  always @(posedge clk) begin
-    if (rsp_valid) begin
-      buffer[buffer_write[3:0]] <= {returned == 12'd4095, rsp_data};
+  // Clock each entry only on its own write
+  genvar entry;
+  generate
+    for (entry = 0; entry < 16; entry = entry + 1) begin : g_entry
+      wire entry_clk;
+
+      mig_clock_gate u_clock_gate (
+        .clk(clk),
+        .enable(rsp_valid & (buffer_write[3:0] == entry)),
+        .test_enable(scan_en),
+        .gated_clk(entry_clk)
+      );
+
+      always @(posedge entry_clk) begin
+        buffer[entry] <= {returned == 12'd4095, rsp_data};
+      end
     end
-  end
+  endgenerate
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -126,7 +151,7 @@ module mig_image_reader (
     end
   end
 
-  always @(posedge clk) begin
+  always @(posedge output_clk) begin
     if (advance) begin
       img_data <= buffer[buffer_read[3:0]][63:0];
     end

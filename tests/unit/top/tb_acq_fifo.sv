@@ -61,6 +61,7 @@ module tb_acq_fifo;
     .acq_data(acq_data),
     .acq_first(acq_first),
     .acq_last(acq_last),
+    .scan_en(1'b0),
     .clk_core(clk_core),
     .core_flag_n(core_flag_n),
     .core_rst_n(core_rst_n),

@@ -40,6 +40,7 @@ module tb_axi_regs;
     .clk(clk),
     .clear_n(clear_n),
     .port_rst_n(port_rst_n),
+    .scan_en(1'b0),
     .axi_awvalid(awvalid),
     .axi_awready(awready),
     .axi_awaddr(awaddr),

@@ -137,6 +137,9 @@ module tb_engine;
   endtask
 
   // Acquisition link, one angle of 2048 beats at random valid
+  // The link is driven 1 ns after the clk_acq rise. The FIFO entries sit behind
+  // clock gates, and in the simulator a gate's latch can take an enable input that
+  // the bench changes at the gate's own clock edge.
   task automatic send_angle(input integer angle, input integer first_frame, input integer bad_beat);
     integer b;
     integer e;
@@ -146,19 +149,19 @@ module tb_engine;
       w = 2 * (b % 32);
       @(posedge clk_acq);
       while ($urandom_range(9) == 0) begin
-        acq_valid <= 1'b0;
+        acq_valid <= #1 1'b0;
         @(posedge clk_acq);
       end
-      acq_valid <= 1'b1;
-      acq_first <= (first_frame != 0) && b == 0;
-      acq_last <= b == 2047 || b == bad_beat;
-      acq_data <= {16'hBEEF, angle[7:0], 2'b00, e[5:0], 22'd0, w[9:0] + 10'd1,
+      acq_valid <= #1 1'b1;
+      acq_first <= #1 (first_frame != 0) && b == 0;
+      acq_last <= #1 b == 2047 || b == bad_beat;
+      acq_data <= #1 {16'hBEEF, angle[7:0], 2'b00, e[5:0], 22'd0, w[9:0] + 10'd1,
                    16'hBEEF, angle[7:0], 2'b00, e[5:0], 22'd0, w[9:0]};
       @(posedge clk_acq);
       while (!acq_ready) begin
         @(posedge clk_acq);
       end
-      acq_valid <= 1'b0;
+      acq_valid <= #1 1'b0;
     end
   endtask
 
@@ -167,15 +170,15 @@ module tb_engine;
     integer b;
     for (b = 0; b < count; b = b + 1) begin
       @(posedge clk_acq);
-      acq_valid <= 1'b1;
-      acq_first <= with_first != 0 && b == 0;
-      acq_last <= 1'b0;
-      acq_data <= 128'd0;
+      acq_valid <= #1 1'b1;
+      acq_first <= #1 with_first != 0 && b == 0;
+      acq_last <= #1 1'b0;
+      acq_data <= #1 128'd0;
       @(posedge clk_acq);
       while (!acq_ready) begin
         @(posedge clk_acq);
       end
-      acq_valid <= 1'b0;
+      acq_valid <= #1 1'b0;
     end
   endtask
 
@@ -206,6 +209,187 @@ module tb_engine;
         $display("ERROR: core-side input of the register file changed at a clk_axi_int rise at %0t", $time);
         errors = errors + 1;
       end
+    end
+  end
+
+  // Ungated copies of the clock-gated register groups
+  // Each copy follows the group's own load rule on the free-running clock and
+  // is compared at the falling edge, so a gate enable that misses a load shows
+  // as a mismatch. Entries are compared once the copy has written them.
+  reg  [129:0] fifo_copy [0:7];
+  reg  [7:0]   fifo_known = 8'd0;
+  reg  [64:0]  buffer_copy [0:15];
+  reg  [15:0]  buffer_known = 16'd0;
+  reg  [1:0]   slice_copy;
+  reg  [1:0]   bank_copy;
+  reg  [8:0]   addr_copy;
+  reg          request_known = 1'b0;
+  reg  [63:0]  image_copy;
+  reg          image_known = 1'b0;
+  reg  [31:0]  stolt_copy [0:15];
+  reg  [31:0]  phase_copy [0:15];
+  reg  [31:0]  ctrl_copy;
+  reg  [31:0]  scale_copy;
+  reg  [1:0]   irq_enable_copy;
+  reg          config_known = 1'b0;
+  reg  [31:0]  rdata_copy;
+  reg          rdata_known = 1'b0;
+  integer      gate_checks = 0;
+  integer      gate_errors = 0;
+  integer      closed_cycles [0:3];
+  integer      core_cycles = 0;
+  integer      acq_cycles = 0;
+  integer      axi_cycles = 0;
+  wire [31:0]  strobe_mask = {{8{dut.u_axi_regs.axi_wstrb[3]}}, {8{dut.u_axi_regs.axi_wstrb[2]}},
+                              {8{dut.u_axi_regs.axi_wstrb[1]}}, {8{dut.u_axi_regs.axi_wstrb[0]}}};
+
+  initial begin
+    for (int g = 0; g < 4; g++) begin
+      closed_cycles[g] = 0;
+    end
+  end
+
+  task automatic gate_mismatch(input string group, input integer index);
+    if (gate_errors < 10) begin
+      $display("ERROR: gated %s %0d differs from its ungated copy at %0t", group, index, $time);
+    end
+    gate_errors = gate_errors + 1;
+  endtask
+
+  // Load the acquisition FIFO copy
+  always @(posedge dut.clk_acq_domain) begin
+    if (dut.u_acq_fifo.push) begin
+      fifo_copy[dut.u_acq_fifo.write_bin[2:0]] <= {dut.u_acq_fifo.acq_first, dut.u_acq_fifo.acq_last,
+                                                   dut.u_acq_fifo.acq_data};
+      fifo_known[dut.u_acq_fifo.write_bin[2:0]] <= 1'b1;
+    end
+  end
+
+  // Load the image reader copies
+  always @(posedge clk_core) begin
+    if (dut.u_image_reader.rsp_valid) begin
+      buffer_copy[dut.u_image_reader.buffer_write[3:0]] <= {dut.u_image_reader.returned == 12'd4095,
+                                                            dut.u_image_reader.rsp_data};
+      buffer_known[dut.u_image_reader.buffer_write[3:0]] <= 1'b1;
+    end
+    if (dut.u_image_reader.issue) begin
+      slice_copy <= dut.u_image_reader.word[1:0];
+      bank_copy <= {1'b1, dut.u_image_reader.column[0] ^ dut.u_image_reader.column[1] ^ dut.u_image_reader.word[2]};
+      addr_copy <= {dut.u_image_reader.column[5:2], dut.u_image_reader.word[5:2], dut.u_image_reader.column[1]};
+      request_known <= 1'b1;
+    end
+    if (dut.u_image_reader.advance) begin
+      image_copy <= buffer_copy[dut.u_image_reader.buffer_read[3:0]][63:0];
+      image_known <= 1'b1;
+    end
+  end
+
+  // Load the register file copies
+  always @(posedge dut.clk_axi_domain) begin
+    if (!dut.u_axi_regs.clear_n) begin
+      for (int n = 0; n < 16; n++) begin
+        stolt_copy[n] <= 32'd0;
+        phase_copy[n] <= 32'd0;
+      end
+      ctrl_copy <= 32'd0;
+      scale_copy <= 32'h00001FFF;
+      irq_enable_copy <= 2'b00;
+      config_known <= 1'b1;
+    end else if (dut.u_axi_regs.write_fire) begin
+      if (dut.u_axi_regs.write_table && dut.u_axi_regs.write_word[0]) begin
+        phase_copy[dut.u_axi_regs.write_entry] <= (phase_copy[dut.u_axi_regs.write_entry] & ~strobe_mask)
+                                                  | (dut.u_axi_regs.axi_wdata & strobe_mask);
+      end
+      if (dut.u_axi_regs.write_table && !dut.u_axi_regs.write_word[0]) begin
+        stolt_copy[dut.u_axi_regs.write_entry] <= (stolt_copy[dut.u_axi_regs.write_entry] & ~strobe_mask)
+                                                  | (dut.u_axi_regs.axi_wdata & strobe_mask);
+      end
+      if (dut.u_axi_regs.write_word == 10'h000) begin
+        ctrl_copy <= ((ctrl_copy & ~strobe_mask) | (dut.u_axi_regs.axi_wdata & strobe_mask)) & 32'h000000F1;
+      end
+      if (dut.u_axi_regs.write_word == 10'h001) begin
+        scale_copy <= ((scale_copy & ~strobe_mask) | (dut.u_axi_regs.axi_wdata & strobe_mask)) & 32'h00001FFF;
+      end
+      if (dut.u_axi_regs.write_word == 10'h004 && dut.u_axi_regs.axi_wstrb[0]) begin
+        irq_enable_copy <= dut.u_axi_regs.axi_wdata[1:0];
+      end
+    end
+    if (dut.u_axi_regs.read_fire) begin
+      rdata_copy <= dut.u_axi_regs.read_value;
+      rdata_known <= 1'b1;
+    end
+  end
+
+  // Compare the gated groups with their copies and count closed gates
+  always @(negedge dut.clk_acq_domain) begin
+    acq_cycles = acq_cycles + 1;
+    for (int n = 0; n < 8; n++) begin
+      if (fifo_known[n]) begin
+        gate_checks = gate_checks + 1;
+        if (dut.u_acq_fifo.entries[n] !== fifo_copy[n]) begin
+          gate_mismatch("FIFO entry", n);
+        end
+      end
+    end
+    if (dut.u_acq_fifo.g_entry[0].u_clock_gate.enable !== 1'b1) begin
+      closed_cycles[0] = closed_cycles[0] + 1;
+    end
+  end
+
+  always @(negedge clk_core) begin
+    core_cycles = core_cycles + 1;
+    for (int n = 0; n < 16; n++) begin
+      if (buffer_known[n]) begin
+        gate_checks = gate_checks + 1;
+        if (dut.u_image_reader.buffer[n] !== buffer_copy[n]) begin
+          gate_mismatch("image buffer entry", n);
+        end
+      end
+    end
+    if (request_known) begin
+      gate_checks = gate_checks + 1;
+      if ({dut.u_image_reader.rd_slice, dut.u_image_reader.rd_bank, dut.u_image_reader.rd_addr}
+          !== {slice_copy, bank_copy, addr_copy}) begin
+        gate_mismatch("image request register", 0);
+      end
+    end
+    if (image_known) begin
+      gate_checks = gate_checks + 1;
+      if (dut.u_image_reader.img_data !== image_copy) begin
+        gate_mismatch("image data register", 0);
+      end
+    end
+    if (dut.u_image_reader.u_output_gate.enable !== 1'b1) begin
+      closed_cycles[1] = closed_cycles[1] + 1;
+    end
+  end
+
+  always @(negedge dut.clk_axi_domain) begin
+    axi_cycles = axi_cycles + 1;
+    if (config_known) begin
+      for (int n = 0; n < 16; n++) begin
+        gate_checks = gate_checks + 1;
+        if (dut.u_axi_regs.stolt[n] !== stolt_copy[n] || dut.u_axi_regs.phase[n] !== phase_copy[n]) begin
+          gate_mismatch("angle entry", n);
+        end
+      end
+      gate_checks = gate_checks + 1;
+      if ({dut.u_axi_regs.ctrl, dut.u_axi_regs.scale_reg, dut.u_axi_regs.irq_enable}
+          !== {ctrl_copy, scale_copy, irq_enable_copy}) begin
+        gate_mismatch("configuration register", 0);
+      end
+    end
+    if (rdata_known) begin
+      gate_checks = gate_checks + 1;
+      if (dut.u_axi_regs.axi_rdata !== rdata_copy) begin
+        gate_mismatch("read data register", 0);
+      end
+    end
+    if (dut.u_axi_regs.u_table_gate.enable !== 1'b1) begin
+      closed_cycles[2] = closed_cycles[2] + 1;
+    end
+    if (dut.u_axi_regs.u_access_gate.enable !== 1'b1) begin
+      closed_cycles[3] = closed_cycles[3] + 1;
     end
   end
 
@@ -479,7 +663,7 @@ module tb_engine;
     join_any
     disable fork;
     @(posedge clk_acq);
-    acq_valid <= 1'b0;
+    acq_valid <= #1 1'b0;
     #100;
     expect_frame(1, 13'h1ABC);
     #400;
@@ -496,6 +680,15 @@ module tb_engine;
     $display("INFO: slice 0 took its first load word %0d cycles after LOAD_TT at least, ABORT %0d cycles after its last load word at least",
              dut.u_slice0.min_load_lead, dut.u_slice0.min_abort_lag);
     $display("INFO: %0d race checks at clk_axi_int rises", race_checks);
+    $display("INFO: %0d gated register comparisons, %0d mismatches", gate_checks, gate_errors);
+    $display("INFO: gates closed: FIFO entry 0 %0d of %0d acq cycles, image output %0d of %0d core cycles",
+             closed_cycles[0], acq_cycles, closed_cycles[1], core_cycles);
+    $display("INFO: gates closed: angle table %0d and register access %0d of %0d AXI cycles",
+             closed_cycles[2], closed_cycles[3], axi_cycles);
+    if (gate_errors != 0 || fifo_known != 8'hFF || buffer_known != 16'hFFFF || !image_known || !rdata_known) begin
+      $display("ERROR: gated registers differ from their ungated copies or were never compared");
+      errors = errors + 1;
+    end
     if (dut.u_slice0.min_load_lead < 4 || dut.u_slice0.aborts != 2 || dut.u_slice0.min_abort_lag < 4) begin
       $display("ERROR: slice command timing");
       errors = errors + 1;
