@@ -93,6 +93,7 @@ module mig_engine (
   wire         abort_toggle;
   wire         image_start;
   wire         image_done;
+  wire         irq_flag;
 
   wire         ctl_run;
   wire         ctl_valid;
@@ -331,7 +332,7 @@ module mig_engine (
     .axi_rready(axi_rready),
     .axi_rdata(axi_rdata),
     .axi_rresp(axi_rresp),
-    .axi_irq(axi_irq),
+    .axi_irq(irq_flag),
     .ctrl_enable(ctrl_enable),
     .ctrl_angles(ctrl_angles),
     .scale(scale),
@@ -343,6 +344,12 @@ module mig_engine (
     .done_toggle(done_toggle),
     .abort_toggle(abort_toggle)
   );
+
+  // Hold the interrupt low while the register port is in reset.
+  // Its flop sees no clk_axi_int edge while the divider is held through a joint
+  // reset, and the port reset register is cleared through the hold. Both are
+  // launched on clk_axi_int, so the pin keeps an ordinary clk_axi_int path.
+  assign axi_irq = irq_flag & axi_rst_n;
 
   // Slices
   mig_slice u_slice0 (
