@@ -52,3 +52,8 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/irq_clear_ignored.patch"
 fails = "bench"
+
+[[coverage.exclude]]
+module = "mig_interp"
+text = ["if (!value[18] && value[17:15] != 3'b000)", "else if (value[18] && value[17:15] != 3'b111)"]
+reason = "the weight is at most 65535/65536, so a + rnd((b - a) * frac, 16) lies between the two 16-bit source bins and the clamp of v never acts"

@@ -60,3 +60,8 @@ reason = "the slice has no test clock or reset bypass of its own, and the turn e
 workload = "test=workload"
 from_ns = "load_start_ns"
 to_ns = "load_end_ns"
+
+[[coverage.exclude]]
+module = "mig_interp"
+text = ["if (!value[18] && value[17:15] != 3'b000)", "else if (value[18] && value[17:15] != 3'b111)"]
+reason = "the weight is at most 65535/65536, so a + rnd((b - a) * frac, 16) lies between the two 16-bit source bins and the clamp of v never acts"
