@@ -9,16 +9,28 @@ set strip [ord::microns_to_dbu $::env(SCAN_STRIP_WIDTH)]
 set core_net [[$block findBTerm clk_core] getNet]
 set acq_net [[$block findBTerm clk_acq] getNet]
 
-# Name the domain of a flop by the cell that drives its clock pin. A test
-# multiplexer passes clk_core on A1 in test mode and its own clock on A0.
+# Name the domain of a flop by the test multiplexer ahead of its clock pin,
+# through clock gates and buffers. A test multiplexer passes clk_core on A1 in
+# test mode and its own clock on A0.
 proc ::scan_domain {inst core_net acq_net} {
     set net [[$inst findITerm CLK] getNet]
-    foreach iterm [$net getITerms] {
-        if {![$iterm isOutputSignal]} continue
-        set driver [$iterm getInst]
+    while {$net ne "NULL" && $net ne $core_net} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq ""} break
         set a1 [$driver findITerm A1]
-        if {$a1 eq "NULL" || [$a1 getNet] ne $core_net} continue
-        return [expr {[[$driver findITerm A0] getNet] eq $acq_net ? "acq" : "axi"}]
+        if {$a1 ne "NULL" && [$a1 getNet] eq $core_net} {
+            return [expr {[[$driver findITerm A0] getNet] eq $acq_net ? "acq" : "axi"}]
+        }
+        if {[$driver findITerm GCLK] ne "NULL"} {
+            set net [[$driver findITerm CLK] getNet]
+        } elseif {[string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+            set net [[$driver findITerm A] getNet]
+        } else {
+            break
+        }
     }
     return core
 }
@@ -44,6 +56,15 @@ proc ::scan_bad_tail {inst} {
     if {$net eq "NULL"} { return 0 }
     if {[llength [$net getBTerms]]} { return 1 }
     return [regexp {[./]meta(\[[0-9]+\])?(\$[^./]*)?$} [$inst getName]]
+}
+
+proc ::scan_drives_clock {inst} {
+    set net [[$inst findITerm Q] getNet]
+    if {$net eq "NULL"} { return 0 }
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] eq "A0" && [[$iterm getInst] findITerm S] ne "NULL"} { return 1 }
+    }
+    return 0
 }
 
 proc ::scan_output_net {inst} {
@@ -82,6 +103,20 @@ dict for {domain indices} $plan {
         }
         set tail [lindex $members $end]
         set members [concat [lreplace $members $end $end] [list $tail]]
+
+        # Follow a flop whose output is a clock by a register of its own unit.
+        # Hold repair cannot pad a clock net, and the divider hangs on the
+        # clock tree apart from the rest of the chain.
+        foreach inst $members {
+            if {![::scan_drives_clock $inst]} continue
+            set prefix [string range [$inst getName] 0 [string last . [$inst getName]]]
+            set mates [lsearch -all -inline -glob [lmap member $members { $member getName }] "$prefix*"]
+            set mate [lsearch -inline -not -exact $mates [$inst getName]]
+            if {$mate eq ""} continue
+            set mate [$block findInst $mate]
+            set members [lsearch -all -inline -not -exact $members $mate]
+            set members [linsert $members [expr {[lsearch -exact $members $inst] + 1}] $mate]
+        }
 
         # scan_in to the first flop
         set port_in [$block findBTerm "scan_in\[$index\]"]

@@ -242,19 +242,27 @@ proc ::engine_balance {head slice_pins center_pins} {
 
 # Move each hung pin to the net of the band branch or of the band's tree near
 # its joint that brings its domain nearest to the center registers, then
-# balance once more. Nets of the tree with more than six loads are left alone,
-# since the kit's fanout limit binds clocks too.
+# balance once more. Nets with more than six loads are left alone, since the
+# kit's fanout limit binds clocks too.
 set center_slow [::engine_mean $center_pins clk_core slow]
 set reach [ord::microns_to_dbu 300]
+# A clock gate aims at the mean of the band's registers.
+set band_slow [::engine_mean [::engine_sample $band_registers 8] clk_core slow]
 foreach tap $taps behind $behinds {
-    lassign $tap joint pin clock
+    lassign $tap joint pin clock registers mux
     set want [expr {$center_slow - $behind}]
+    if {$mux eq "" && $clock eq "clk_core"} {
+        set want [expr {$band_slow - $behind}]
+    }
     if {$pin eq [$divider findITerm CLK]} {
         set want [expr {$want + $::env(CTS_DIVIDER_LAG)}]
     }
     set delay [expr {[::engine_arrival $pin clk_core slow] - [::engine_arrival [::engine_driver [$joint getNet]] clk_core slow]}]
     lassign [[$joint getInst] getLocation] x y
-    set candidates [::engine_branch_nets $head]
+    set candidates {}
+    foreach net [::engine_branch_nets $head] {
+        if {[llength [$net getITerms]] <= 7 || $net eq [$joint getNet]} { lappend candidates $net }
+    }
     foreach net $band_nets {
         lassign [[[::engine_driver $net] getInst] getLocation] net_x net_y
         if {[llength [$net getITerms]] <= 7 && abs($net_x - $x) + abs($net_y - $y) < $reach} {
@@ -279,6 +287,62 @@ foreach tap $taps behind $behinds {
 foreach name $::engine_divider_registers {
     [[$block findInst $name] findITerm CLK] connect [[$divider findITerm CLK] getNet]
 }
+
+# Hang each clock gate of the acquisition and register-port domains on its
+# multiplexer's tree, on the net near it that brings its registers nearest to
+# the domain's other registers.
+foreach entry $::engine_domain_gates {
+    lassign $entry name mux_name
+    set gate [$block findInst $name]
+    set mux [$block findInst $mux_name]
+    set clock [expr {[llength [[[$mux findITerm A0] getNet] getBTerms]] ? "clk_acq" : "clk_axi_int"}]
+    set domain_net [[$mux findITerm X] getNet]
+    lassign [::engine_tree $domain_net] domain_nets domain_registers
+    set registers [lindex [::engine_tree [[$gate findITerm GCLK] getNet]] 1]
+    set joint [::engine_hang [$gate findITerm CLK] $domain_net]
+    estimate_parasitics -placement
+    set pin [$gate findITerm CLK]
+    set want [::engine_mean [::engine_sample $domain_registers 8] $clock slow]
+    set behind [expr {[::engine_mean [::engine_sample $registers] $clock slow] - [::engine_arrival $pin $clock slow]}]
+    set delay [expr {[::engine_arrival $pin $clock slow] - [::engine_arrival [::engine_driver [$joint getNet]] $clock slow]}]
+    lassign [[$joint getInst] getLocation] x y
+    set best [$joint getNet]
+    set miss 1e9
+    foreach net $domain_nets {
+        lassign [[[::engine_driver $net] getInst] getLocation] net_x net_y
+        if {$net ne [$joint getNet] && ([llength [$net getITerms]] > 7 || abs($net_x - $x) + abs($net_y - $y) > $reach)} continue
+        set arrival [::engine_arrival [::engine_driver $net] $clock slow]
+        if {$arrival eq ""} continue
+        set error [expr {abs($arrival + $delay + $behind - $want)}]
+        if {$error < $miss} {
+            set best $net
+            set miss $error
+        }
+    }
+    $joint disconnect
+    $joint connect $best
+    estimate_parasitics -placement
+    puts [format "tree: %s on %s, its registers %.3f ns from the %s mean (slow)" [::engine_pin $pin] [$best getName] \
+        [expr {[::engine_arrival $pin $clock slow] + $behind - $want}] $clock]
+}
+
+# Put every load of a multiplexer's net that now drives more than the kit's
+# fanout limit behind buffers of its own, a few gates to each, so that all its
+# branches gain the same delay.
+foreach name $::engine_test_muxes {
+    set net [[[$block findInst $name] findITerm X] getNet]
+    set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? [::engine_pin $iterm] : [continue]} }]
+    if {[llength $loads] <= 8} continue
+    set groups [expr {([llength $loads] + 3) / 4}]
+    for {set group 0} {$group < $groups} {incr group} {
+        set pins [lrange $loads [expr {$group * 4}] [expr {$group * 4 + 3}]]
+        set inst [get_full_name [insert_buffer -load_pins [get_pins $pins] -buffer_cell sg13g2_buf_8 \
+            -buffer_name clk_split -net_name clk_split]]
+        lappend ::engine_clock_cells $inst
+    }
+    puts "tree: loads of [$net getName] split behind $groups buffers"
+}
+estimate_parasitics -placement
 ::engine_balance $head $slice_pins $center_pins
 
 # Report the balance at both corners.
@@ -315,7 +379,7 @@ puts "tree: $ports ports given a buffer"
 # Keep the hand-placed cells and the built trees through repair
 set_dont_touch [get_cells $::engine_clock_cells]
 set roots [list [[$block findBTerm clk_core] getNet] [[$block findBTerm clk_acq] getNet]]
-foreach name [concat $::engine_gates $::engine_test_muxes] {
+foreach name [concat $::engine_gates [lmap entry $::engine_domain_gates { lindex $entry 0 }] $::engine_test_muxes] {
     set inst [$block findInst $name]
     lappend roots [[$inst findITerm [expr {[$inst findITerm GCLK] ne "NULL" ? "GCLK" : "X"}]] getNet]
 }

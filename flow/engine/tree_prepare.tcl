@@ -47,10 +47,21 @@ foreach iterm [$core_net getITerms] {
 }
 foreach name $::engine_test_muxes {
     set mux [$block findInst $name]
-    foreach iterm [[[$mux findITerm A0] getNet] getITerms] {
-        if {[$iterm isOutputSignal] && [[$iterm getInst] findITerm CLK] ne "NULL"} {
-            set ::engine_divider [[$iterm getInst] getName]
+
+    # find the register behind A0, through any buffers that placement added
+    set net [[$mux findITerm A0] getNet]
+    while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
         }
+        if {$driver eq ""} break
+        if {[$driver findITerm CLK] ne "NULL"} {
+            set ::engine_divider [$driver getName]
+            break
+        }
+        if {![string match sg13g2_buf_* [[$driver getMaster] getName]]} break
+        set net [[$driver findITerm A] getNet]
     }
     [$mux findITerm A1] disconnect
     puts "tree: $name A1 off clk_core until the tree is built"
@@ -132,10 +143,24 @@ set ::engine_band_head $head
 set band_net [[[$block findInst $head] findITerm X] getNet]
 puts "tree: [llength $loads] band sinks behind $head on [$band_net getName]"
 
+# Take the clock gates of the acquisition and register-port domains off their
+# multiplexers' nets as well, since the builder balanced their branches 0.75 ns
+# away from the rest of each domain.
+set ::engine_domain_gates {}
+foreach name $::engine_test_muxes {
+    foreach iterm [[[[$block findInst $name] findITerm X] getNet] getITerms] {
+        set inst [$iterm getInst]
+        if {[$inst findITerm GCLK] eq "NULL" || [[$iterm getMTerm] getName] ne "CLK"} continue
+        lappend ::engine_domain_gates [list [$inst getName] $name]
+        $iterm disconnect
+    }
+}
+puts "tree: [llength $::engine_domain_gates] clock gates off the test multiplexers' nets until the tree is built"
+
 # Build trees on the band net, on each clock gate's output and on each test
 # multiplexer's output
 set nets [list [$band_net getName]]
-foreach name [concat $::engine_gates $::engine_test_muxes] {
+foreach name [concat $::engine_gates [lmap entry $::engine_domain_gates { lindex $entry 0 }] $::engine_test_muxes] {
     set inst [$block findInst $name]
     set output [expr {[$inst findITerm GCLK] ne "NULL" ? [$inst findITerm GCLK] : [$inst findITerm X]}]
     lappend nets [[$output getNet] getName]
