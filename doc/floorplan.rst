@@ -499,9 +499,9 @@ with ``SCE`` on ``scan_en``, as in the slice. After the first global placement
 the top's flops are stitched into its own chains, 16 to 19, one clock domain to
 a chain, so that no chain crosses between clocks that are asynchronous in
 functional mode. A flop's domain is found from the cell that drives its clock
-pin: a test multiplexer whose ``A0`` comes from ``clk_acq`` means the
-acquisition domain, the other test multiplexer the register-port domain, and
-anything else the core. Within a domain the flops are ordered along a
+pin, through clock gates and buffers: a test multiplexer whose ``A0`` comes from
+``clk_acq`` means the acquisition domain, the other test multiplexer the
+register-port domain, and anything else the core. Within a domain the flops are ordered along a
 serpentine of 60 um strips and cut into runs of equal length, and no chain ends
 on a synchronizer's first stage or on a flop that drives a port.
 
@@ -509,9 +509,9 @@ on a synchronizer's first stage or on a flop that drives a port.
 Chain    Clock in function    Flops
 =======  ===================  =================
 16       ``clk_acq``          1,064
-17       ``clk_axi_int``      1,109
-18       ``clk_core``         1,130
-19       ``clk_core``         1,130
+17       ``clk_axi_int``      1,105
+18       ``clk_core``         1,134
+19       ``clk_core``         1,135
 =======  ===================  =================
 
 In functional mode the ports of each chain are timed against the chain's clock
@@ -581,33 +581,42 @@ chain. The routed run gave:
 =======  ==========  ================  ============  =============
 Corner   Slice pins  Center registers  Band behind   Slice target
 =======  ==========  ================  ============  =============
-slow     0.93 ns     3.15 ns           2.22 ns       2.28 ns
-fast     0.49 ns     1.48 ns           0.98 ns       0.93 ns
+slow     0.98 ns     3.13 ns           2.15 ns       2.28 ns
+fast     0.52 ns     1.42 ns           0.90 ns       0.93 ns
 =======  ==========  ================  ============  =============
 
-The delay chain has 9 buffers of about 0.12 ns each at the slow corner. The times
+The delay chain has 9 buffers of about 0.13 ns each at the slow corner. The times
 are the flow's own, with placement parasitics and both corners in one session.
 
 The tree builder would pull the acquisition and register-port domains into
 ``clk_core``'s tree through the test multiplexers, and it balances a gated branch
-only coarsely. So, before the tree is built, the multiplexers' ``A1`` inputs, the
-divider's two registers and the crossbar's clock gate are taken off ``clk_core``.
-Trees are then built on the band net, on the gate's output and on each
-multiplexer's output. Afterwards each of these pins is hung, with a repeater about
-every 250 um, on the net of the band branch, or of the band's tree within 300 um,
-that brings its registers nearest to the center registers. In functional mode
-this places the register-port domain against the core, and in scan shift, where
-``clk_core`` reaches every flop through ``A1``, it places the acquisition and
-register-port flops against the core as well.
+only coarsely (0.75 ns apart in the register-port domain). So, before the tree is
+built, the multiplexers' ``A1`` inputs, the divider's two registers and every clock
+gate are taken off their nets. Trees are then built on the band net, on each
+gate's output and on each multiplexer's output. Afterwards each pin on
+``clk_core`` is hung, with a repeater about every 250 um, on the net of the band
+branch, or of the band's tree within 300 um, that brings its registers nearest to
+the center registers (a clock gate: the mean of the band's registers). In
+functional mode this places the register-port domain against the core, and in
+scan shift, where ``clk_core`` reaches every flop through ``A1``, it places the
+acquisition and register-port flops against the core as well. The gates of the
+acquisition and register-port domains are hung on their multiplexer's tree in the
+same way, and where that leaves the multiplexer's net over the fanout limit, its
+loads go behind buffers of four each.
 
-========================  ==================  ============================
-Pin                       Hung at, slow       Its registers behind it
-========================  ==================  ============================
-crossbar clock gate       2.39 ns             0.90 ns
-divider registers         2.19 ns             1.63 ns (``clk_axi_int``)
-``u_axi_clock_mux`` A1    2.19 ns             1.12 ns (test mode)
-``u_acq_clock_mux`` A1    2.28 ns             0.98 ns (test mode)
-========================  ==================  ============================
+===========================  ==================  ============================
+Pin                          Hung at, slow       Its registers behind it
+===========================  ==================  ============================
+crossbar clock gate          2.65 ns             0.88 ns
+image reader's 17 gates      2.24 to 2.93 ns     0.61 to 0.76 ns
+divider registers            2.45 ns             1.41 ns (``clk_axi_int``)
+``u_axi_clock_mux`` A1       2.41 ns             0.88 ns (test mode)
+``u_acq_clock_mux`` A1       2.78 ns             0.55 ns (test mode)
+===========================  ==================  ============================
+
+The FIFO's eight entry gates and the register file's two gates hang on their
+multiplexer's net, the earliest point of their domain, and their registers still
+see the clock 0.27 to 0.62 ns after the domain's ungated registers.
 
 The divider hangs 0.6 ns later than the point that balances its domain
 (``CTS_DIVIDER_LAG``). Its two registers are core registers in scan shift, where
@@ -615,7 +624,9 @@ an earlier clock put the phase register 1.66 ns from the core mean, over the por
 skew limit of 1.2 ns, and let the forwarded ``clk_axi``, timed there as data, beat
 the core mean. The register-port domain therefore sees the clock about 0.6 ns
 after the center registers. Because ``clk_axi`` leaves the same divider, its
-budgets move with the domain.
+budgets move with the domain. In its scan chain the divider is followed by its
+phase register, because hold repair cannot pad the divider's output, which is a
+clock.
 
 ==========================  ===========  ==========================================
 Setting                     Value        Reason
@@ -641,10 +652,13 @@ Routing
 Signals route on Metal2 to TopMetal2, with the global router keeping back half of
 Metal2, 35% of Metal3 and 15% of the layers above. Before global routing an
 ``sg13g2_antennanp`` is placed beside each slice input and beside each gate that a
-slice output drives, 1,945 in all, since the router cannot see how the slice's
+slice output drives, 1,956 in all, since the router cannot see how the slice's
 own gates join the top's wires. Global routing repairs antennas, and you judge a
-change there first: the routed top left 932 tracks over the router's reserve on
-792 gcell edges, and no edge without a free track.
+change there first. Before the top's clock gates came in, the routed top left 932
+tracks over the router's reserve on 792 gcell edges and no edge without a free
+track. With them it leaves 1,201 tracks on 1,161 edges, 505 of these without a
+free track, around the image reader's west end (1786, 1397 um), and detailed
+routing still ends with no violation.
 
 The detailed route repairs antennas again and then repairs timing and the limits
 on extracted wires, with scan shift timed beside the functional mode, so that
