@@ -14,3 +14,4 @@ slice-place-5,mig_slice,9725bd5 (slice_id registered; SRAM halos as placement bl
 engine-place-8,mig_engine,work tree after f9361ce (top scan chains 16 to 19),2842.56 x 2842.56,detailed placement,1.306,0.00,0.129,0 tracks (6522 over the router's reserve; global route),not routed,24220,450757,34.6,89.4
 slice-route-1,mig_slice,work tree after 953a702,1386.24 x 1213.38,routed (sign-off),0.800,0.00,0.013,not kept (global route),0 (router and KLayout deck),30041,493791,47.1,66.3
 slice-route-2,mig_slice,13a110f,1386.24 x 1213.38,routed (sign-off),0.294,0.00,0.041,0 edges short of tracks (555 over the router's reserve; global route),0 (router and KLayout deck),30881,496601,47.3,66.5
+slice-route-52,mig_slice,7151582 with SLICE_WIDTH=1304.16 (trial outline at 52%),1304.16 x 1213.38,detailed route and GDS,0.63 (flow),0.00,0.10 (flow),no edge short of tracks (global route),0 (router),29995,493905,51.9,70.5
