@@ -155,7 +155,7 @@ include checks/sim.mk
 
 CI_STEPS = ci-lock ci-function-slice ci-function-engine slice-place slice-equivalence \
            slice-early ci-early-engine slice-floorplan-check
-CI_FUNCTION = lock,design,bench,mutants
+CI_FUNCTION = lock,design,bench,coverage,mutants
 
 ci:
 	@passed=0; failed=0; summary=; \
