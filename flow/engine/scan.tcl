@@ -58,11 +58,14 @@ proc ::scan_bad_tail {inst} {
     return [regexp {[./]meta(\[[0-9]+\])?(\$[^./]*)?$} [$inst getName]]
 }
 
-proc ::scan_drives_clock {inst} {
+# A flop drives a clock where its output is the functional input of a test
+# multiplexer, whose other input is clk_core.
+proc ::scan_drives_clock {inst core_net} {
     set net [[$inst findITerm Q] getNet]
     if {$net eq "NULL"} { return 0 }
     foreach iterm [$net getITerms] {
-        if {[[$iterm getMTerm] getName] eq "A0" && [[$iterm getInst] findITerm S] ne "NULL"} { return 1 }
+        set a1 [[$iterm getInst] findITerm A1]
+        if {[[$iterm getMTerm] getName] eq "A0" && $a1 ne "NULL" && [$a1 getNet] eq $core_net} { return 1 }
     }
     return 0
 }
@@ -108,7 +111,7 @@ dict for {domain indices} $plan {
         # Hold repair cannot pad a clock net, and the divider hangs on the
         # clock tree apart from the rest of the chain.
         foreach inst $members {
-            if {![::scan_drives_clock $inst]} continue
+            if {![::scan_drives_clock $inst $core_net]} continue
             set prefix [string range [$inst getName] 0 [string last . [$inst getName]]]
             set mates [lsearch -all -inline -glob [lmap member $members { $member getName }] "$prefix*"]
             set mate [lsearch -inline -not -exact $mates [$inst getName]]
