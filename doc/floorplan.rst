@@ -581,11 +581,11 @@ chain. The routed run gave:
 =======  ==========  ================  ============  =============
 Corner   Slice pins  Center registers  Band behind   Slice target
 =======  ==========  ================  ============  =============
-slow     0.98 ns     3.13 ns           2.15 ns       2.28 ns
-fast     0.52 ns     1.42 ns           0.90 ns       0.93 ns
+slow     0.99 ns     3.20 ns           2.21 ns       2.28 ns
+fast     0.53 ns     1.45 ns           0.93 ns       0.93 ns
 =======  ==========  ================  ============  =============
 
-The delay chain has 9 buffers of about 0.13 ns each at the slow corner. The times
+The delay chain has 10 buffers of about 0.12 ns each at the slow corner. The times
 are the flow's own, with placement parasitics and both corners in one session.
 
 The tree builder would pull the acquisition and register-port domains into
@@ -607,16 +607,16 @@ loads go behind buffers of four each.
 ===========================  ==================  ============================
 Pin                          Hung at, slow       Its registers behind it
 ===========================  ==================  ============================
-crossbar clock gate          2.65 ns             0.88 ns
-image reader's 17 gates      2.24 to 2.93 ns     0.61 to 0.76 ns
-divider registers            2.45 ns             1.41 ns (``clk_axi_int``)
-``u_axi_clock_mux`` A1       2.41 ns             0.88 ns (test mode)
-``u_acq_clock_mux`` A1       2.78 ns             0.55 ns (test mode)
+crossbar clock gate          2.76 ns             1.00 ns
+image reader's 17 gates      2.25 to 2.93 ns     0.57 to 0.73 ns
+divider registers            2.46 ns             1.34 ns (``clk_axi_int``)
+``u_axi_clock_mux`` A1       2.41 ns             0.84 ns (test mode)
+``u_acq_clock_mux`` A1       2.77 ns             0.55 ns (test mode)
 ===========================  ==================  ============================
 
 The FIFO's eight entry gates and the register file's two gates hang on their
 multiplexer's net, the earliest point of their domain, and their registers still
-see the clock 0.27 to 0.62 ns after the domain's ungated registers.
+see the clock 0.36 to 0.87 ns after the domain's ungated registers.
 
 The divider hangs 0.6 ns later than the point that balances its domain
 (``CTS_DIVIDER_LAG``). Its two registers are core registers in scan shift, where
@@ -652,12 +652,12 @@ Routing
 Signals route on Metal2 to TopMetal2, with the global router keeping back half of
 Metal2, 35% of Metal3 and 15% of the layers above. Before global routing an
 ``sg13g2_antennanp`` is placed beside each slice input and beside each gate that a
-slice output drives, 1,956 in all, since the router cannot see how the slice's
+slice output drives, 1,952 in all, since the router cannot see how the slice's
 own gates join the top's wires. Global routing repairs antennas, and you judge a
 change there first. Before the top's clock gates came in, the routed top left 932
 tracks over the router's reserve on 792 gcell edges and no edge without a free
-track. With them it leaves 1,201 tracks on 1,161 edges, 505 of these without a
-free track, around the image reader's west end (1786, 1397 um), and detailed
+track. With them it leaves 3,731 tracks on 3,210 edges, 1,685 of these without a
+free track, worst just east of the die center (1454, 1426 um), and detailed
 routing still ends with no violation.
 
 The detailed route repairs antennas again and then repairs timing and the limits
