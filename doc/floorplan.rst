@@ -374,6 +374,9 @@ Command                           Result in ``build/engine/``
                                   routed repair, fill cells
 ``make engine-gds``               ``final.def`` and ``final.gds``, which the
                                   sign-off configuration reads
+``make engine-timing``            ``timing/slow.rpt`` and ``fast.rpt``: the
+                                  register port and the core and register-port
+                                  domains, one corner a session
 ``make engine-picture``           ``final.png``, or the file that
                                   ``ENGINE_PICTURE`` names
 ``make engine-abstract``          ``abstract/``: stand-in slice views from the
