@@ -15,3 +15,6 @@ engine-place-8,mig_engine,work tree after f9361ce (top scan chains 16 to 19),284
 slice-route-1,mig_slice,work tree after 953a702,1386.24 x 1213.38,routed (sign-off),0.800,0.00,0.013,not kept (global route),0 (router and KLayout deck),30041,493791,47.1,66.3
 slice-route-2,mig_slice,13a110f,1386.24 x 1213.38,routed (sign-off),0.294,0.00,0.041,0 edges short of tracks (555 over the router's reserve; global route),0 (router and KLayout deck),30881,496601,47.3,66.5
 slice-route-52,mig_slice,7151582 with SLICE_WIDTH=1304.16 (trial outline at 52%),1304.16 x 1213.38,detailed route and GDS,0.63 (flow),0.00,0.10 (flow),no edge short of tracks (global route),0 (router),29995,493905,51.9,70.5
+engine-route-1,mig_engine,43c5364,2842.56 x 2842.56,routed (sign-off of slack electrical and clocks only),-1.567,-1.567,-0.149,0 edges short of tracks (511 over the router's reserve; global route),0 (router),not measured,not measured,not measured,not measured
+engine-route-2,mig_engine,cadf2c1,2842.56 x 2842.56,routed (sign-off),1.160,0.00,0.080,0 edges short of tracks (932 over the router's reserve; global route),0 (router and KLayout deck),27090,474495,36.4,89.7
+engine-route-3,mig_engine,8b21f0a,2842.56 x 2842.56,routed (sign-off),0.431,0.00,0.093,1685 edges short of tracks (3731 over the router's reserve; global route),0 (router and KLayout deck),25650,481509,36.9,89.8
