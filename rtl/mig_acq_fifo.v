@@ -161,9 +161,17 @@ module mig_acq_fifo (
 
   assign acq_down = ~acq_up_core;
 
+  // Simulation only: the checks below are judged once the reset has acted.
+  // The register starts at zero and is set while the reset is asserted;
+  // nothing else reads it, so synthesis removes it.
+  reg checks_on = 1'b0;
+  always @(posedge clk_acq) begin
+    if (!acq_clear_n) checks_on <= 1'b1;
+  end
+
   // Checks
   always @(posedge clk_acq) begin
-    if (acq_clear_n) begin
+    if (checks_on && acq_clear_n) begin
       assert (!(push && full));
     end
   end

@@ -224,9 +224,17 @@ module mig_axi_regs (
     end
   end
 
+  // Simulation only: the checks below are judged once the reset has acted.
+  // The register starts at zero and is set while the reset is asserted;
+  // nothing else reads it, so synthesis removes it.
+  reg checks_on = 1'b0;
+  always @(posedge clk) begin
+    if (!port_rst_n) checks_on <= 1'b1;
+  end
+
   // Checks
   always @(posedge clk) begin
-    if (port_rst_n) begin
+    if (checks_on && port_rst_n) begin
       assert (!(axi_arready && axi_rvalid));
       assert (!(axi_awready && axi_bvalid));
       assert (!(write_fire && !(axi_awvalid && axi_wvalid)));

@@ -38,12 +38,20 @@ module mig_bank_mux (
                    | ({64{turn_valid}} & turn_wdata)
                    | ({64{interp_valid}} & interp_wdata);
 
+  // Simulation only: the checks below are judged once the reset has acted.
+  // The register starts at zero and is set while the reset is asserted;
+  // nothing else reads it, so synthesis removes it.
+  reg checks_on = 1'b0;
+  always @(posedge clk) begin
+    if (!rst_n) checks_on <= 1'b1;
+  end
+
   // flag two sources on one bank in one cycle
   wire [2:0] source_count = {2'd0, engine_valid} + {2'd0, turn_valid}
                           + {2'd0, slave_valid} + {2'd0, interp_valid};
 
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (checks_on && rst_n) begin
       assert (source_count <= 3'd1);
     end
   end

@@ -155,9 +155,17 @@ module mig_crossbar (
     end
   endfunction
 
+  // Simulation only: the checks below are judged once the reset has acted.
+  // The register starts at zero and is set while the reset is asserted;
+  // nothing else reads it, so synthesis removes it.
+  reg checks_on = 1'b0;
+  always @(posedge clk) begin
+    if (!rst_n) checks_on <= 1'b1;
+  end
+
   // Checks
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (checks_on && rst_n) begin
       for (t = 0; t < 4; t = t + 1) begin
         assert ((({read_hit[t], write_hit[t]}) & ({read_hit[t], write_hit[t]} - 6'd1)) == 6'd0);
         assert (xs_rsp_valid[t] == (|record[t][5]));

@@ -157,9 +157,17 @@ module mig_image_reader (
     end
   end
 
+  // Simulation only: the checks below are judged once the reset has acted.
+  // The register starts at zero and is set while the reset is asserted;
+  // nothing else reads it, so synthesis removes it.
+  reg checks_on = 1'b0;
+  always @(posedge clk) begin
+    if (!rst_n) checks_on <= 1'b1;
+  end
+
   // Checks
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (checks_on && rst_n) begin
       assert (!(rsp_valid && buffer_write == {~buffer_read[4], buffer_read[3:0]}));
     end
   end

@@ -551,9 +551,17 @@ module mig_interp #(
   assign busy = running;
   assign done = running & ~pipe_active;
 
+  // Simulation only: the checks below are judged once the reset has acted.
+  // The register starts at zero and is set while the reset is asserted;
+  // nothing else reads it, so synthesis removes it.
+  reg checks_on = 1'b0;
+  always @(posedge clk) begin
+    if (!rst_n) checks_on <= 1'b1;
+  end
+
   // reads in even cycles, writes in odd ones
   always @(posedge clk) begin
-    if (rst_n & running) begin
+    if (checks_on & rst_n & running) begin
       assert (!(read_issue & write_back));
       assert (!(out_valid & out_kz[0] & word_valid & ~word_issue));
     end

@@ -169,6 +169,14 @@ module mig_reset_ctrl (
     .X(axi_port_rst_n)
   );
 
+  // Simulation only: the checks below are judged once the reset has acted.
+  // The register starts at zero and is set while the reset is asserted;
+  // nothing else reads it, so synthesis removes it.
+  reg checks_on = 1'b0;
+  always @(posedge clk_core) begin
+    if (!core_rst_n) checks_on <= 1'b1;
+  end
+
   // Check that no core-side input of the AXI domain changes at a clk_axi_int rise
   assign axi_inputs = {core_flag_axi_n, axi_clear_n, axi_port_q};
 
@@ -178,7 +186,7 @@ module mig_reset_ctrl (
   end
 
   always @(posedge clk_core) begin
-    if (axi_rise_q) begin
+    if (checks_on && core_rst_n && axi_rise_q) begin
       assert (axi_inputs === axi_inputs_q);
     end
   end

@@ -109,6 +109,14 @@ module mig_sequencer (
     end
   end
 
+  // Simulation only: the checks below are judged once the reset has acted.
+  // The register starts at zero and is set while the reset is asserted;
+  // nothing else reads it, so synthesis removes it.
+  reg checks_on = 1'b0;
+  always @(posedge clk) begin
+    if (!rst_n) checks_on <= 1'b1;
+  end
+
   // Check that the status holds at every clk_axi_int rise, where the
   // register file samples it
   always @(posedge clk) begin
@@ -117,7 +125,7 @@ module mig_sequencer (
   end
 
   always @(posedge clk) begin
-    if (!update_q) begin
+    if (checks_on && rst_n && !update_q) begin
       assert ({busy, done_toggle, abort_toggle} === status_q);
     end
   end

@@ -419,9 +419,17 @@ module mig_transform (
     end
   end
 
+  // Simulation only: the checks below are judged once the reset has acted.
+  // The register starts at zero and is set while the reset is asserted;
+  // nothing else reads it, so synthesis removes it.
+  reg checks_on = 1'b0;
+  always @(posedge clk) begin
+    if (!rst_n) checks_on <= 1'b1;
+  end
+
   // a beat every three cycles needs three entries at most
   always @(posedge clk) begin
-    if (rst_n && load_take && !half)
+    if (checks_on && rst_n && load_take && !half)
       assert (pairs_ready - {2'd0, pop} < 3'd3);
   end
 

@@ -119,9 +119,17 @@ module mig_turn (
   assign write_addr = {write_k, write_partner[1]};
   assign write_data = data_q;
 
+  // Simulation only: the checks below are judged once the reset has acted.
+  // The register starts at zero and is set while the reset is asserted;
+  // nothing else reads it, so synthesis removes it.
+  reg checks_on = 1'b0;
+  always @(posedge clk) begin
+    if (!rst_n) checks_on <= 1'b1;
+  end
+
   // every local write carries a returned word
   always @(posedge clk) begin
-    if (rst_n & write_valid) begin
+    if (checks_on & rst_n & write_valid) begin
       assert (response_valid_q);
     end
   end
