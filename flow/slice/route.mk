@@ -1,5 +1,12 @@
 # Routing settings
 
+# Repair keeps 15% of each capacitance limit and 10% of each slew limit in hand:
+# the slow corner's extraction at sign-off reads about 11% more than the flow's
+# estimates and extraction, and a delay cell ahead of an SRAM input came out
+# 1.6% over the SRAM's slew limit at the fast corner.
+export CAP_MARGIN  = 15
+export SLEW_MARGIN = 10
+
 # global route, with antenna repair, then reports
 export POST_GLOBAL_ROUTE_TCL = $(SLICE_FLOW)/global_routed.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
