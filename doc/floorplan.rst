@@ -40,59 +40,62 @@ The tools behind each step are listed in the tools folder's README.
 Outline
 ~~~~~~~
 
-The outline follows from the synthesized cell area at a standard-cell
-utilization of 52%, counted as the standard-cell area of the routed slice over
-the core less the four SRAM footprints. The derivation below rests on the RTL at
-the commit "Shorten the start and split-sum paths of the transform engine" and
-on the placed run ``slice-place-3`` of the run table.
+The outline is fixed at RTL freeze from a standard-cell utilization of 52%,
+counted as the standard-cell area of the routed slice over the core less the
+four SRAM footprints. The height is set by the SRAM column and kept; the width
+follows from the routed cell area of ``slice-route-2`` (RTL at 13a110f, the
+first slice routed and signed off whole), whose RTL differs from the frozen RTL
+only in simulation-only assertion guards that synthesis removes.
 
 ==============================================  ============
 Figure                                          Value
 ==============================================  ============
-Synthesized cells, SRAMs excluded               405,718 um2
-Scan twins for 4,049 flops (+14.52 um2 each)    +58,772 um2
-Cells with scan                                 464,490 um2
-Clock tree and repairs (+17.5%)                 +81,286 um2
-Expected routed cell area                       545,776 um2
-Free core needed at 52%                         1,049,570 um2
+Routed standard-cell area (``slice-route-2``)   496,601 um2
+Free core needed at 52%                         954,998 um2
 Four SRAM footprints (784.48 x 191.34 um)       600,410 um2
-Core area needed                                1,649,980 um2
+Core area needed                                1,555,408 um2
+Core height (321 x 3.78 less 2 x 7.56)          1198.26 um
+Core width needed                               1298.05 um
 ==============================================  ============
 
 The width is a multiple of 9.12 um, the least common multiple of the vertical
 track pitches (0.48 um on Metal2 and Metal4, 2.28 um on TopMetal1), and the
 height a multiple of 3.78 um, which is one row and nine horizontal track pitches
 of 0.42 um. Mirrored copies then keep every track on the top's grid. The core
-keeps 4.80 um (10 sites) to the die edge across and 7.56 um (two rows) up.
+keeps 4.80 um (10 sites) to the die edge across and 7.56 um (two rows) up. Of the
+two widths on the grid around the derived one, 143 x 9.12 um gives 52.2% on the
+area above and 144 x 9.12 um gives 51.8%; the outline takes the first.
 
 ==================  ======================================  ================
 Quantity            Value                                   Grid
 ==================  ======================================  ================
-Die                 1386.24 x 1213.38 um                    152 x 9.12, 321 x 3.78
-Core                1376.64 x 1198.26 um, 1,649,573 um2
-Free core           1,049,163 um2
-Expected            52.0% of the free core
+Die                 1304.16 x 1213.38 um                    143 x 9.12, 321 x 3.78
+Core                1294.56 x 1198.26 um, 1,551,221 um2
+Free core           950,811 um2
+Expected            52.2% of the free core
 ==================  ======================================  ================
 
 The column of SRAMs needs 4 x 191.34 + 2 x 100 + 20 = 985.36 um of the core's
 height, which leaves 212.9 um of rows below it, between the column and the pins.
-Recompute this table at RTL freeze from the synthesis report and the scan flop
-count, and change ``SLICE_WIDTH`` and ``SLICE_HEIGHT`` in the slice settings.
+An earlier outline, 1386.24 um wide, had been sized from the synthesized area
+with 17.5% allowed for the clock tree and repairs; the routed slice needed less
+and stood at 47.3% (``slice-route-2``).
 
-Placed utilization
-~~~~~~~~~~~~~~~~~~
+Utilization
+~~~~~~~~~~~
 
-``make slice-place`` writes both figures to ``reports/.../utilization.rpt``.
+``make slice-place`` and every later stage write both figures to
+``reports/.../utilization.rpt``.
 
 ======================  ==================  =====================
 Run                     Cells (area)        Utilization
 ======================  ==================  =====================
 ``slice-place-3``       30,213 (491,829)    46.9% of the free core, 66.2% of the core
-                                            with the SRAMs (the layout's figure)
+                                            with the SRAMs (the layout's figure),
+                                            placed, 1386.24 um outline
+``slice-route-2``       30,881 (496,601)    47.3%, 66.5%, routed, 1386.24 um outline
+``slice-route-7``       30,502 (497,706)    52.3%, 70.8%, routed, 1304.16 um outline
 ======================  ==================  =====================
-
-The placed figure is below 52% because the clock tree, hold repair and timing
-repair after the tree are still to come.
 
 SRAM column
 ~~~~~~~~~~~

@@ -34,7 +34,7 @@ export LIB_FILES      = $(SLOW_LIB_FILES)
 # 3.36 um (7 tracks across, 8 up), so that every slice corner falls on the tracks
 # of Metal1 to Metal5.
 SLICE_SIZE := $(shell awk '$$1 == "SIZE" { print $$2, $$4; exit }' $(ADDITIONAL_LEFS) 2>/dev/null)
-export ENGINE_SLICE_WIDTH  = $(or $(word 1,$(SLICE_SIZE)),1386.24)
+export ENGINE_SLICE_WIDTH  = $(or $(word 1,$(SLICE_SIZE)),1304.16)
 export ENGINE_SLICE_HEIGHT = $(or $(word 2,$(SLICE_SIZE)),1213.38)
 export ENGINE_BAND    = 300
 export ENGINE_CHANNEL = 50.40

@@ -33,8 +33,8 @@ export TYP_LIB_FILES  = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
                         $(SLICE_SRAM_LIBS)/$(SLICE_SRAM)_typ_1p20V_25C.lib
 export LIB_FILES      = $(SLOW_LIB_FILES)
 
-# outline: 152 x 9.12 um by 321 x 3.78 um, derived in the floorplan guide
-export SLICE_WIDTH  ?= 1386.24
+# outline: 143 x 9.12 um by 321 x 3.78 um, derived in the floorplan guide
+export SLICE_WIDTH  ?= 1304.16
 export SLICE_HEIGHT ?= 1213.38
 export SLICE_MARGIN_X = 4.80
 export SLICE_MARGIN_Y = 7.56
