@@ -94,6 +94,70 @@ proc ::slice_driving_register {net} {
     return ""
 }
 
+# The ctl_* port-in registers run on the clock pin's own tree, ahead of the root
+# gate, and the builder leaves them earlier than the port registers behind the
+# gate. Put delay buffers ahead of that ungated branch until its registers' mean
+# meets that of the root gate's tree (the port registers' spread counts against
+# sign-off's skew window).
+proc ::slice_registers {pins} {
+    set block [ord::get_db_block]
+    set registers {}
+    set queue {}
+    foreach pin $pins { lappend queue [$block findITerm $pin] }
+    while {[llength $queue]} {
+        set queue [lassign $queue iterm]
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
+            set output [expr {[$inst findITerm X] ne "NULL" ? [$inst findITerm X] : [$inst findITerm Y]}]
+            foreach load [[$output getNet] getITerms] {
+                if {[$load isInputSignal]} { lappend queue $load }
+            }
+        } elseif {[[$iterm getMTerm] getName] eq "CLK" && [$inst findITerm GCLK] eq "NULL"} {
+            lappend registers [::slice_pin_name $iterm]
+        } elseif {[$inst findITerm GCLK] ne "NULL"} {
+            foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+                if {[$load isInputSignal]} { lappend queue $load }
+            }
+        }
+    }
+    return $registers
+}
+proc ::slice_mean {pins} {
+    if {![llength $pins]} { utl::error FLW 954 "No registers to take a mean over." }
+    set total 0.0
+    foreach pin $pins { set total [expr {$total + [::slice_arrival $pin slow]}] }
+    return [expr {$total / [llength $pins]}]
+}
+set root_gate ""
+foreach inst [$block getInsts] {
+    if {[string match *u_root_gate* [$inst getName]] && [$inst findITerm GCLK] ne "NULL"} { set root_gate $inst }
+}
+if {$root_gate eq ""} { utl::error FLW 955 "No root clock gate found." }
+set ungated_pins {}
+foreach iterm [[[$root_gate findITerm CLK] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getInst] ne $root_gate} { lappend ungated_pins [::slice_pin_name $iterm] }
+}
+set ungated [::slice_registers $ungated_pins]
+set gated {}
+set step 0
+foreach pin [::slice_registers [list [::slice_pin_name [$root_gate findITerm CLK]]]] {
+    if {[incr step] % 4 == 0} { lappend gated $pin }
+}
+set head ""
+set count 0
+while {$count < 20} {
+    set late [expr {[::slice_mean $gated] - [::slice_mean $ungated]}]
+    if {$late < 0.06} break
+    set load [expr {$head ne "" ? [get_pins $head/A] : [get_pins $ungated_pins]}]
+    set head [get_full_name [insert_buffer -load_pins $load -buffer_cell sg13g2_buf_2 \
+        -buffer_name clk_port_delay -net_name clk_port_delay]]
+    incr count
+    estimate_parasitics -placement
+}
+puts [format "tree: %d delay buffers ahead of %d ungated registers, %.3f ns from the root gate's registers (slow)" \
+    $count [llength $ungated] [expr {[::slice_mean $gated] - [::slice_mean $ungated]}]]
+
 # Report the advance of each SRAM clock on the registers that drive its data pins.
 proc ::slice_report_advance {} {
     set block [ord::get_db_block]
