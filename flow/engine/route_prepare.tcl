@@ -21,7 +21,12 @@ proc ::engine_diode {block diode net x y} {
     set inst [odb::dbInst_create $block $diode "antenna_slice_[incr ::engine_diodes]"]
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
+    # The clock nets of the hand-built tree are kept out of repair: lift that
+    # for the connection alone.
+    set kept [$net isDoNotTouch]
+    $net setDoNotTouch 0
     [$inst findITerm A] connect $net
+    $net setDoNotTouch $kept
     set_dont_touch [get_cells [$inst getName]]
 }
 set ::engine_diodes 0

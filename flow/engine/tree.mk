@@ -23,3 +23,10 @@ export ENGINE_CHANNEL_MOUTH ?= 120
 # they are core registers, which must stay within the port skew limit of the
 # core mean, and the forwarded clock, timed there as data, must not beat it.
 export CTS_DIVIDER_LAG ?= 0.6
+# ... but never more than this ahead of the center registers, so that the
+# divider stays within sign-off's port skew window in scan shift (1.2 ns). The
+# shift mean lies above the center registers, since the acquisition and
+# register-port flops join it, and routed wires moved the divider 0.3 ns
+# earlier than the tree step's estimate: with 0.9 ns here it stood 1.37 ns
+# ahead of the shift mean at sign-off.
+export CTS_DIVIDER_LEAD ?= 0.6

@@ -141,11 +141,93 @@ foreach name $::engine_test_muxes {
         lappend taps [list $joint [$divider findITerm CLK] $clock [::engine_sample $registers] ""]
     }
 }
-foreach name $::engine_gates {
-    set gate [$block findInst $name]
-    lassign [::engine_tree [[$gate findITerm GCLK] getNet]] nets registers
-    lappend taps [list [::engine_hang [$gate findITerm CLK] $root_net] [$gate findITerm CLK] clk_core [::engine_sample $registers] ""]
+# Hang each clock gate of the acquisition and register-port domains on its
+# multiplexer's net, the earliest point of its domain. A gated branch runs
+# through the gate and a tree of its own, so its registers come later than the
+# ungated ones, which the builder hung straight below the multiplexer, and each
+# gate's tree has a depth of its own. Put delay buffers ahead of the ungated
+# branch and ahead of each gate until every group's mean meets the latest one.
+# This comes before the taps are measured, so that the multiplexers' clk_core
+# inputs and the divider are placed for the balanced domain.
+proc ::engine_group_balance {net clock gate_names} {
+    set block [ord::get_db_block]
+    set driver [[::engine_driver $net] getInst]
+    # each group: the pins that join the multiplexer's net, sampled registers, head buffer
+    set groups [list [list [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? [::engine_pin $iterm] : [continue]} }] \
+        [::engine_sample [lindex [::engine_tree $net] 1]] ""]]
+    foreach name $gate_names {
+        set gate [$block findInst $name]
+        set joint [::engine_hang [$gate findITerm CLK] $net]
+        lappend groups [list [list [::engine_pin $joint]] \
+            [::engine_sample [lindex [::engine_tree [[$gate findITerm GCLK] getNet]] 1]] ""]
+    }
+    estimate_parasitics -placement
+    lassign [$driver getLocation] x y
+    set count 0
+    while {$count < 120} {
+        set means [lmap group $groups { ::engine_mean [lindex $group 1] $clock slow }]
+        set latest [tcl::mathfunc::max {*}$means]
+        set index -1
+        set most 0.06
+        foreach mean $means position [lsearch -all $means *] {
+            if {$latest - $mean > $most} {
+                set most [expr {$latest - $mean}]
+                set index $position
+            }
+        }
+        if {$index < 0} break
+        lassign [lindex $groups $index] pins registers head
+        set load [expr {$head ne "" ? [get_pins $head/A] : [get_pins $pins]}]
+        set head [get_full_name [insert_buffer -load_pins $load -buffer_cell sg13g2_buf_2 \
+            -location [list [ord::dbu_to_microns [expr {$x + 6000 + ($count % 10) * 4000}]] \
+                [ord::dbu_to_microns [expr {$y + 4000 + ($count / 10) * 4000}]]] \
+            -buffer_name clk_domain_delay -net_name clk_domain_delay]]
+        lappend ::engine_clock_cells $head
+        lset groups $index 2 $head
+        incr count
+        estimate_parasitics -placement
+    }
+    set means [lmap group $groups { ::engine_mean [lindex $group 1] $clock slow }]
+    puts [format "tree: %s, %d gates on %s, %d delay buffers, group means %s ns (slow)" \
+        $clock [llength $gate_names] [$net getName] $count [join [lmap mean $means { format %.3f $mean }] " "]]
 }
+
+# Put every load of a net that now drives more than the kit's fanout limit
+# behind buffers of its own, a few to each, so that all its branches gain the
+# same delay.
+proc ::engine_split {net} {
+    set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? [::engine_pin $iterm] : [continue]} }]
+    if {[llength $loads] <= 8} return
+    set groups [expr {([llength $loads] + 3) / 4}]
+    for {set group 0} {$group < $groups} {incr group} {
+        set pins [lrange $loads [expr {$group * 4}] [expr {$group * 4 + 3}]]
+        set inst [get_full_name [insert_buffer -load_pins [get_pins $pins] -buffer_cell sg13g2_buf_8 \
+            -buffer_name clk_split -net_name clk_split]]
+        lappend ::engine_clock_cells $inst
+    }
+    estimate_parasitics -placement
+    puts "tree: loads of [$net getName] split behind $groups buffers"
+}
+
+foreach mux_name $::engine_test_muxes {
+    set names {}
+    foreach entry $::engine_domain_gates {
+        if {[lindex $entry 1] eq $mux_name} { lappend names [lindex $entry 0] }
+    }
+    set mux [$block findInst $mux_name]
+    set net [[$mux findITerm X] getNet]
+    set clock [expr {[llength [[[$mux findITerm A0] getNet] getBTerms]] ? "clk_acq" : "clk_axi_int"}]
+    if {[llength $names]} { ::engine_group_balance $net $clock $names }
+    ::engine_split $net
+}
+
+# The clock gates of the core domain go on the band head's net in the same way,
+# each balanced against the band's ungated tree. The band branch then moves them
+# all together with the center registers.
+set band_net [[[$block findInst $::engine_band_head] findITerm X] getNet]
+::engine_group_balance $band_net clk_core $::engine_gates
+::engine_split $band_net
+
 estimate_parasitics -placement
 set select ""
 foreach tap $taps {
@@ -208,26 +290,28 @@ proc ::engine_balance {head slice_pins center_pins} {
                 }
             }
             if {abs($short) < $stage / 2 || ($short < 0 && !$count)} break
+            # Buffers go in and out at the band head's end, so that the pins
+            # hung on the branch keep their arrivals.
             if {$short > 0} {
-                set load [expr {$count ? "[$upper getName]/A" : "[$head getName]/A"}]
                 lassign [[[::engine_driver $root_net] getInst] getLocation] x y
                 set location [list [ord::dbu_to_microns [expr {$x - 30000 + ($count % 12) * 5000}]] \
                     [ord::dbu_to_microns [expr {$y - 20000 - ($count / 12) * 4000}]]]
-                set name [get_full_name [insert_buffer -load_pins [get_pins $load] -buffer_cell sg13g2_buf_2 \
+                set name [get_full_name [insert_buffer -load_pins [get_pins [$head getName]/A] -buffer_cell sg13g2_buf_2 \
                     -location $location -buffer_name clk_delay -net_name clk_delay]]
                 lappend ::engine_clock_cells $name
             } else {
-                set net [[$upper findITerm X] getNet]
-                foreach iterm [$net getITerms] {
-                    if {[$iterm isInputSignal]} {
-                        $iterm disconnect
-                        $iterm connect $root_net
-                    }
+                # Move the head up one stage. The buffer that it leaves keeps
+                # any pins hung on its net, and goes when it has none.
+                set lower [[::engine_driver [lindex $nets 0]] getInst]
+                set net [[$lower findITerm X] getNet]
+                [$head findITerm A] disconnect
+                [$head findITerm A] connect [[$lower findITerm A] getNet]
+                if {[llength [$net getITerms]] == 1} {
+                    set name [$lower getName]
+                    set ::engine_clock_cells [lsearch -all -inline -not -exact $::engine_clock_cells $name]
+                    odb::dbInst_destroy $lower
+                    odb::dbNet_destroy $net
                 }
-                set name [$upper getName]
-                set ::engine_clock_cells [lsearch -all -inline -not -exact $::engine_clock_cells $name]
-                odb::dbInst_destroy $upper
-                odb::dbNet_destroy $net
             }
             estimate_parasitics -placement
         }
@@ -243,105 +327,96 @@ proc ::engine_balance {head slice_pins center_pins} {
 # Move each hung pin to the net of the band branch or of the band's tree near
 # its joint that brings its domain nearest to the center registers, then
 # balance once more. Nets with more than six loads are left alone, since the
-# kit's fanout limit binds clocks too.
-set center_slow [::engine_mean $center_pins clk_core slow]
+# kit's fanout limit binds clocks too. Each pin that is hung loads the branch and
+# moves the arrivals of the pins hung before it, so this is done twice.
+set joints [lmap tap $taps { lindex $tap 0 }]
+set root_fixed 0
+foreach iterm [$root_net getITerms] {
+    if {[$iterm isInputSignal] && [lsearch -exact $joints $iterm] < 0} { incr root_fixed }
+}
 set reach [ord::microns_to_dbu 300]
-# A clock gate aims at the mean of the band's registers.
-set band_slow [::engine_mean [::engine_sample $band_registers 8] clk_core slow]
-foreach tap $taps behind $behinds {
-    lassign $tap joint pin clock registers mux
-    set want [expr {$center_slow - $behind}]
-    if {$mux eq "" && $clock eq "clk_core"} {
-        set want [expr {$band_slow - $behind}]
+foreach pass {1 2} {
+    set center_slow [::engine_mean $center_pins clk_core slow]
+    # A clock gate aims at the mean of the band's registers.
+    set band_slow [::engine_mean [::engine_sample $band_registers 8] clk_core slow]
+    set root_taps 0
+    foreach joint $joints {
+        if {[$joint getNet] eq $root_net} { incr root_taps }
     }
-    if {$pin eq [$divider findITerm CLK]} {
-        set want [expr {$want + $::env(CTS_DIVIDER_LAG)}]
-    }
-    set delay [expr {[::engine_arrival $pin clk_core slow] - [::engine_arrival [::engine_driver [$joint getNet]] clk_core slow]}]
-    lassign [[$joint getInst] getLocation] x y
-    set candidates {}
-    foreach net [::engine_branch_nets $head] {
-        if {[llength [$net getITerms]] <= 7 || $net eq [$joint getNet]} { lappend candidates $net }
-    }
-    foreach net $band_nets {
-        lassign [[[::engine_driver $net] getInst] getLocation] net_x net_y
-        if {[llength [$net getITerms]] <= 7 && abs($net_x - $x) + abs($net_y - $y) < $reach} {
-            lappend candidates $net
+    foreach tap $taps behind $behinds {
+        lassign $tap joint pin clock registers mux
+        set want [expr {$center_slow - $behind}]
+        if {$mux eq "" && $clock eq "clk_core"} {
+            set want [expr {$band_slow - $behind}]
         }
-    }
-    set best $root_net
-    set miss 1e9
-    foreach net $candidates {
-        set error [expr {abs([::engine_arrival [::engine_driver $net] clk_core slow] + $delay - $want)}]
-        if {$error < $miss} {
-            set best $net
-            set miss $error
+        if {$pin eq [$divider findITerm CLK]} {
+            # In scan shift the divider is a core register: keep it within
+            # CTS_DIVIDER_LEAD of the center registers.
+            set want [expr {max($want + $::env(CTS_DIVIDER_LAG), $center_slow - $::env(CTS_DIVIDER_LEAD))}]
         }
+        if {[$joint getNet] eq $root_net} { incr root_taps -1 }
+        set delay [expr {[::engine_arrival $pin clk_core slow] - [::engine_arrival [::engine_driver [$joint getNet]] clk_core slow]}]
+        lassign [[$joint getInst] getLocation] x y
+        set candidates {}
+        foreach net [::engine_branch_nets $head] {
+            if {$net eq $root_net} {
+                # The root keeps the kit's fanout limit of 8 with the taps it
+                # takes, so that no repair splits it later behind a small buffer.
+                if {$root_fixed + $root_taps < 8} { lappend candidates $net }
+            } elseif {[llength [$net getITerms]] <= 7 || $net eq [$joint getNet]} {
+                lappend candidates $net
+            }
+        }
+        foreach net $band_nets {
+            lassign [[[::engine_driver $net] getInst] getLocation] net_x net_y
+            if {([llength [$net getITerms]] <= 7 || $net eq [$joint getNet]) && abs($net_x - $x) + abs($net_y - $y) < $reach} {
+                lappend candidates $net
+            }
+        }
+        if {[$joint getNet] ni $candidates && [$joint getNet] ne $root_net} { lappend candidates [$joint getNet] }
+        set best $root_net
+        set miss 1e9
+        # An early net costs less than a late one, since the last pass pads a
+        # pin that comes early with delay buffers.
+        foreach net $candidates {
+            set error [expr {[::engine_arrival [::engine_driver $net] clk_core slow] + $delay - $want}]
+            set error [expr {$error > 0 ? $error : -0.2 * $error}]
+            if {$error < $miss} {
+                set best $net
+                set miss $error
+            }
+        }
+        if {$best eq $root_net} { incr root_taps }
+        if {$best ne [$joint getNet]} {
+            $joint disconnect
+            $joint connect $best
+            estimate_parasitics -placement
+        }
+        # In the last pass, a pin that still comes early gets delay buffers
+        # ahead of its joint, since no net of the branch comes late enough.
+        set pads 0
+        if {$pass == 2} {
+            set head_pin $joint
+            while {$want - [::engine_arrival $pin clk_core slow] > 0.06 && $pads < 20} {
+                lassign [[$joint getInst] getLocation] x y
+                set name [get_full_name [insert_buffer -load_pins [get_pins [::engine_pin $head_pin]] \
+                    -buffer_cell sg13g2_buf_2 -location [list [ord::dbu_to_microns [expr {$x - 4000 * ($pads + 1)}]] \
+                    [ord::dbu_to_microns [expr {$y + 4000}]]] -buffer_name clk_tap_delay -net_name clk_tap_delay]]
+                lappend ::engine_clock_cells $name
+                set head_pin [[$block findInst $name] findITerm A]
+                incr pads
+                estimate_parasitics -placement
+            }
+        }
+        puts [format "tree: pass %d, %s on %s at %.3f ns (aim %.3f, %d delay buffers), its %s registers %.3f ns behind it (slow)" \
+            $pass [::engine_pin $pin] [$best getName] [::engine_arrival $pin clk_core slow] $want $pads $clock $behind]
     }
-    $joint disconnect
-    $joint connect $best
-    estimate_parasitics -placement
-    puts [format "tree: %s on %s at %.3f ns, its %s registers %.3f ns behind it (slow)" [::engine_pin $pin] \
-        [$best getName] [::engine_arrival $pin clk_core slow] $clock $behind]
-}
-foreach name $::engine_divider_registers {
-    [[$block findInst $name] findITerm CLK] connect [[$divider findITerm CLK] getNet]
+    foreach name $::engine_divider_registers {
+        [[$block findInst $name] findITerm CLK] connect [[$divider findITerm CLK] getNet]
+    }
+    if {$pass == 1} { ::engine_balance $head $slice_pins $center_pins }
 }
 
-# Hang each clock gate of the acquisition and register-port domains on its
-# multiplexer's tree, on the net near it that brings its registers nearest to
-# the domain's other registers.
-foreach entry $::engine_domain_gates {
-    lassign $entry name mux_name
-    set gate [$block findInst $name]
-    set mux [$block findInst $mux_name]
-    set clock [expr {[llength [[[$mux findITerm A0] getNet] getBTerms]] ? "clk_acq" : "clk_axi_int"}]
-    set domain_net [[$mux findITerm X] getNet]
-    lassign [::engine_tree $domain_net] domain_nets domain_registers
-    set registers [lindex [::engine_tree [[$gate findITerm GCLK] getNet]] 1]
-    set joint [::engine_hang [$gate findITerm CLK] $domain_net]
-    estimate_parasitics -placement
-    set pin [$gate findITerm CLK]
-    set want [::engine_mean [::engine_sample $domain_registers 8] $clock slow]
-    set behind [expr {[::engine_mean [::engine_sample $registers] $clock slow] - [::engine_arrival $pin $clock slow]}]
-    set delay [expr {[::engine_arrival $pin $clock slow] - [::engine_arrival [::engine_driver [$joint getNet]] $clock slow]}]
-    lassign [[$joint getInst] getLocation] x y
-    set best [$joint getNet]
-    set miss 1e9
-    foreach net $domain_nets {
-        lassign [[[::engine_driver $net] getInst] getLocation] net_x net_y
-        if {$net ne [$joint getNet] && ([llength [$net getITerms]] > 7 || abs($net_x - $x) + abs($net_y - $y) > $reach)} continue
-        set arrival [::engine_arrival [::engine_driver $net] $clock slow]
-        if {$arrival eq ""} continue
-        set error [expr {abs($arrival + $delay + $behind - $want)}]
-        if {$error < $miss} {
-            set best $net
-            set miss $error
-        }
-    }
-    $joint disconnect
-    $joint connect $best
-    estimate_parasitics -placement
-    puts [format "tree: %s on %s, its registers %.3f ns from the %s mean (slow)" [::engine_pin $pin] [$best getName] \
-        [expr {[::engine_arrival $pin $clock slow] + $behind - $want}] $clock]
-}
-
-# Put every load of a multiplexer's net that now drives more than the kit's
-# fanout limit behind buffers of its own, a few gates to each, so that all its
-# branches gain the same delay.
-foreach name $::engine_test_muxes {
-    set net [[[$block findInst $name] findITerm X] getNet]
-    set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? [::engine_pin $iterm] : [continue]} }]
-    if {[llength $loads] <= 8} continue
-    set groups [expr {([llength $loads] + 3) / 4}]
-    for {set group 0} {$group < $groups} {incr group} {
-        set pins [lrange $loads [expr {$group * 4}] [expr {$group * 4 + 3}]]
-        set inst [get_full_name [insert_buffer -load_pins [get_pins $pins] -buffer_cell sg13g2_buf_8 \
-            -buffer_name clk_split -net_name clk_split]]
-        lappend ::engine_clock_cells $inst
-    }
-    puts "tree: loads of [$net getName] split behind $groups buffers"
-}
 estimate_parasitics -placement
 ::engine_balance $head $slice_pins $center_pins
 
@@ -388,6 +463,30 @@ foreach net $roots {
     if {[llength $cells]} { set_dont_touch [get_cells $cells] }
 }
 
+# Keep the nets from the clock port to the slice pins, the band head and the
+# domain heads out of repair too, which would otherwise split a net over the
+# kit's fanout limit behind a small buffer and make the slices late. Each is
+# held to that limit here instead.
+proc ::engine_keep_nets {} {
+    set block [ord::get_db_block]
+    set kept {}
+    set nets [list [[$block findBTerm clk_core] getNet]]
+    foreach name $::engine_clock_cells {
+        lappend nets [[[$block findInst $name] findITerm X] getNet]
+    }
+    foreach net $nets {
+        set loads 0
+        foreach iterm [$net getITerms] { if {[$iterm isInputSignal]} { incr loads } }
+        if {$loads > 8} {
+            utl::error FLW 973 "Clock net [$net getName] drives $loads pins, over the kit's fanout limit of 8."
+        }
+        lappend kept [string map {[ \\[ ] \\]} [$net getName]]
+    }
+    set_dont_touch [get_nets $kept]
+    puts "tree: [llength $kept] nets of the hand-built tree kept out of repair"
+}
+::engine_keep_nets
+
 # Read the constraints again so that the port budgets follow the tree.
 set ::clock_tree_built 1
 read_sdc $::env(ENGINE_SDC_FILE)
@@ -408,6 +507,8 @@ unset_dont_touch [get_cells $::engine_clock_cells]
 ::engine_balance $head $slice_pins $center_pins
 set_dont_touch [get_cells $::engine_clock_cells]
 check_placement -verbose
+
+::engine_keep_nets
 ::engine_report_balance $slice_pins $center_pins
 
 # Reports
