@@ -6,7 +6,7 @@ FLAT_SCRIPTS = $(PROJECT_ROOT)/checks
 FLAT_BUILD  ?= $(PROJECT_ROOT)/build/checks
 FLAT_SLICES  = u_slice0 u_slice1 u_slice2 u_slice3
 FLAT_CORNERS = slow typ fast
-FLAT_MODES   = func shift
+FLAT_MODES   = func shift capture
 
 FLAT_CORNER_slow = slow_1p08V_125C
 FLAT_CORNER_typ  = typ_1p20V_25C
