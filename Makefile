@@ -68,7 +68,7 @@ slice-gds: slice-layout-finish
 
 # hand-off views for the engine
 SLICE_VIEWS        = $(SLICE_BUILD)/views
-SLICE_VIEW_SCRIPTS = $(PROJECT_ROOT)/flow/slice/views.tcl $(PROJECT_ROOT)/flow/slice/view_timing.tcl
+SLICE_VIEW_SCRIPTS = $(PROJECT_ROOT)/flow/scripts/views.tcl $(PROJECT_ROOT)/flow/scripts/view_timing.tcl
 SLICE_CORNER_slow  = slow_1p08V_125C
 SLICE_CORNER_typ   = typ_1p20V_25C
 SLICE_CORNER_fast  = fast_1p32V_m40C
@@ -84,7 +84,7 @@ slice-views: slice-gds
 $(SLICE_VIEWS)/mig_slice.lef: $(SLICE_RESULTS)/6_final.odb $(SLICE_VIEW_SCRIPTS)
 	mkdir -p $(dir $@)
 	set -o pipefail; env VIEWS_DIR=$(SLICE_VIEWS) VIEWS_DB=$< PLATFORM_DIR=$(PLATFORM_DIR) \
-	    $(PNR_EXE) -no_init -threads $(NUM_CORES) -exit $(PROJECT_ROOT)/flow/slice/views.tcl \
+	    $(PNR_EXE) -no_init -threads $(NUM_CORES) -exit $(PROJECT_ROOT)/flow/scripts/views.tcl \
 	    2>&1 | tee $(SLICE_VIEWS)/views.log
 
 $(SLICE_VIEWS)/mig_slice.v $(foreach corner,slow typ fast,$(SLICE_VIEWS)/mig_slice_$(corner).spef): $(SLICE_VIEWS)/mig_slice.lef
@@ -99,7 +99,7 @@ $(SLICE_VIEWS)/mig_slice_%.lib: $(SLICE_VIEWS)/mig_slice_%.spef $(SLICE_SDC) $(S
 	    VIEW_LIBS="$(PLATFORM_DIR)/lib/sg13g2_stdcell_$(SLICE_CORNER_$*).lib \
 	        $(SLICE_SRAM_LIBS)/$(SLICE_SRAM)_$(or $(SLICE_SRAM_CORNER_$*),$(SLICE_CORNER_$*)).lib" \
 	    PLATFORM_DIR=$(PLATFORM_DIR) \
-	    $(PNR_EXE) -no_init -threads $(NUM_CORES) -exit $(PROJECT_ROOT)/flow/slice/view_timing.tcl \
+	    $(PNR_EXE) -no_init -threads $(NUM_CORES) -exit $(PROJECT_ROOT)/flow/scripts/view_timing.tcl \
 	    2>&1 | tee $(SLICE_VIEWS)/view_$*.log
 
 $(SLICE_VIEWS)/mig_slice.sdc: $(SLICE_VIEWS)/mig_slice_slow.lib

@@ -3,7 +3,7 @@
 include $(PROJECT_ROOT)/tools/engine.mk
 
 .PHONY: engine-synth engine-abstract engine-floorplan engine-place engine-early engine-placed-picture \
-        engine-cts engine-grt engine-route engine-layout-finish engine-gds engine-timing engine-picture
+        engine-cts engine-grt engine-route engine-layout-finish engine-gds engine-views engine-timing engine-picture
 
 ENGINE_BUILD   ?= $(PROJECT_ROOT)/build/engine
 ENGINE_RTL     ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.v))
@@ -100,6 +100,40 @@ $(ENGINE_BUILD)/final.gds: $(ENGINE_RESULTS)/6_final.gds
 
 engine-gds: engine-layout-finish
 	$(MAKE) --no-print-directory $(ENGINE_BUILD)/final.def $(ENGINE_BUILD)/final.gds
+
+# hand-off views of the top: GDS, LEF, netlist, constraints, and a Liberty view
+# and a SPEF for each corner, written as the slice's are (one corner a session).
+# The view's constraints leave out the clock ports' driving cell, whose delay
+# would otherwise enter every arc.
+ENGINE_VIEWS      = $(ENGINE_BUILD)/views
+ENGINE_VIEW_FILES = mig_engine.lef mig_engine.v mig_engine.gds mig_engine.sdc \
+                    $(foreach corner,slow typ fast,mig_engine_$(corner).lib mig_engine_$(corner).spef)
+
+engine-views: engine-gds
+	$(MAKE) --no-print-directory $(addprefix $(ENGINE_VIEWS)/,$(ENGINE_VIEW_FILES))
+
+$(ENGINE_VIEWS)/mig_engine.lef: $(ENGINE_RESULTS)/6_final.odb $(SLICE_VIEW_SCRIPTS)
+	mkdir -p $(dir $@)
+	set -o pipefail; env VIEWS_NAME=mig_engine VIEWS_DIR=$(ENGINE_VIEWS) VIEWS_DB=$< PLATFORM_DIR=$(PLATFORM_DIR) \
+	    $(PNR_EXE) -no_init -threads $(NUM_CORES) -exit $(PROJECT_ROOT)/flow/scripts/views.tcl \
+	    2>&1 | tee $(ENGINE_VIEWS)/views.log
+
+$(ENGINE_VIEWS)/mig_engine.v $(foreach corner,slow typ fast,$(ENGINE_VIEWS)/mig_engine_$(corner).spef): $(ENGINE_VIEWS)/mig_engine.lef
+
+$(ENGINE_VIEWS)/mig_engine_%.lib: $(ENGINE_VIEWS)/mig_engine_%.spef $(ENGINE_SDC) $(SLICE_VIEW_SCRIPTS)
+	set -o pipefail; env VIEWS_NAME=mig_engine VIEW_CORNER=$* VIEWS_DIR=$(ENGINE_VIEWS) \
+	    VIEWS_DB=$(ENGINE_RESULTS)/6_final.odb VIEW_SDC=$(ENGINE_SDC) VIEW_SPEF=$< \
+	    VIEW_SDC_DROP='^set_driving_cell .*clk_core' \
+	    VIEW_LIBS="$(PLATFORM_DIR)/lib/sg13g2_stdcell_$(ENGINE_CORNER_$*).lib $(ENGINE_SLICE_VIEWS)/mig_slice_$*.lib" \
+	    PLATFORM_DIR=$(PLATFORM_DIR) \
+	    $(PNR_EXE) -no_init -threads $(NUM_CORES) -exit $(PROJECT_ROOT)/flow/scripts/view_timing.tcl \
+	    2>&1 | tee $(ENGINE_VIEWS)/view_$*.log
+
+$(ENGINE_VIEWS)/mig_engine.sdc: $(ENGINE_VIEWS)/mig_engine_slow.lib
+
+$(ENGINE_VIEWS)/mig_engine.gds: $(ENGINE_BUILD)/final.gds
+	mkdir -p $(dir $@)
+	cp $< $@
 
 # timing of the final layout, one corner a session
 ENGINE_TIMING_LIBS_slow = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ENGINE_SLICE_VIEWS)/mig_slice_slow.lib
