@@ -230,9 +230,13 @@ Setting                     Value        Reason
 ``SLICE_SRAM_CLOCK_REACH``  250 um       SRAM clock branch, below
 ==========================  ===========  ==========================================
 
-The tree of the routed slice has 878 buffers and inverters, 16 to 23 levels, a
-latency of 2.19 to 2.24 ns and a skew of 47 ps at the slow corner, as the
-builder reports it.
+The tree builder reports 782 buffers and inverters for the root gate's tree of
+``slice-route-7``, with a latency of 1.67 to 1.72 ns and a skew of 59 ps at the
+slow corner in its own estimate. The ``ctl_*`` port-in registers, on the clock
+pin's own branch ahead of the root gate, get delay buffers ahead of that branch
+until their mean meets the root gate tree's (three buffers, 0.043 ns apart),
+since the builder left them up to 0.56 ns early, over sign-off's port skew window
+(``slice-route-5``).
 
 Each SRAM's own clock gate ``u_sram_gate`` is taken off the tree before it is
 built, so that the builder does not balance the SRAM clock against the bank
@@ -246,21 +250,23 @@ register by the same amount. The write path loses it, which the SRAM's
 negative setup time on its data and address pins covers.
 
 The advance below is the mean clock latency of the 64 registers on ``A_DIN``
-less the latency at ``A_CLK``, after repair.
+less the latency at ``A_CLK``, after repair, in ``slice-route-7``.
 
-=====  =============  =============
-Bank   Advance, slow  Advance, fast
-=====  =============  =============
-W0     1.08 ns        0.44 ns
-W1     1.07 ns        0.44 ns
-A0     0.96 ns        0.40 ns
-A1     0.96 ns        0.40 ns
-=====  =============  =============
+=====  =============  =============  ==============================
+Bank   Advance, slow  Advance, fast  Inputs behind a delay cell
+=====  =============  =============  ==============================
+W0     1.16 ns        0.50 ns        0 of 73
+W1     1.15 ns        0.49 ns        0 of 73
+A0     0.58 ns        0.22 ns        3 of 73
+A1     0.60 ns        0.23 ns        4 of 73
+=====  =============  =============  ==============================
 
-No hold cell sits on an SRAM input, so the advance alone closes the hold. The
-worst SRAM input hold slack is 0.39 ns at the slow corner, against a library
-hold time of 1.01 ns, and 0.11 ns at the fast corner, against 0.39 ns, both on
-``A_DIN[61]`` of W1.
+The working banks' hold is closed by the advance alone. The accumulator banks'
+gates found no earlier net within reach on the narrower outline, and hold repair
+put delay cells on seven of their data and address inputs. The worst SRAM input
+hold slack, timed one corner a session on sign-off's parasitics, is +0.34 ns at
+the slow corner and +0.09 ns at the fast corner (A1); the working banks have
++0.52 and +0.17 ns.
 
 The accumulator banks' request registers stand farther from their SRAMs, so
 their gates find a later net within reach. Should a change of the RTL or the
@@ -411,27 +417,27 @@ The side is the larger of the stack of slices up the die and the pair across it,
 rounded up to 3.36 um, which is seven Metal2 pitches and eight Metal3 pitches.
 Every slice corner then falls on the top's tracks, and so do the mirrored
 copies' pins, since the slice's own size is a whole number of both pitches. The
-figures below are for the slice outline of 1386.24 x 1213.38 um; the settings
-derive them again from the abstract's size.
+figures below are for the frozen slice outline of 1304.16 x 1213.38 um; the
+settings derive them again from the abstract's size.
 
 =============================================  ====================================
 Quantity                                       Value (um)
 =============================================  ====================================
 Up: north channel, two slices, band, south     50.40 + 2 x 1213.38 + 300 + 50.40
 channel                                        = 2827.56
-Across: margin, two slices, channel, margin    9.60 + 2 x 1386.24 + 50.40 + 9.60
-                                               = 2842.08
-Side, rounded up to 846 x 3.36                 2842.56
-Band, what is left of the side up the die      2842.56 - 2 x 1213.38 - 2 x 50.40
-                                               = 315.00
+Across: margin, two slices, channel, margin    9.60 + 2 x 1304.16 + 50.40 + 9.60
+                                               = 2677.92
+Side, rounded up to 842 x 3.36                 2829.12
+Band, what is left of the side up the die      2829.12 - 2 x 1213.38 - 2 x 50.40
+                                               = 301.56
 Core                                           4.80 across and 3.78 up from the die
                                                edge
 =============================================  ====================================
 
-The slice came out wider than planned, so the pair across the die now sets the
-side. The margin beside the outer slice edges is the core's 4.80 um and a 4.80 um
-halo, and the band grows from the planned 300 um to 315 um. With the planned
-slice of 1295.04 x 1175.58 um, the stack up the die set the side instead.
+The stack up the die sets the side, and the pair across it is centered, with
+84.96 um from the west column to the die edge and 85.44 um from the east one
+(the west column snaps to the 0.48 um grid). With the earlier slice of
+1386.24 um the pair across set the side at 2842.56 um.
 
 Slices
 ~~~~~~
@@ -570,69 +576,98 @@ Clock tree
 ``clk_core`` enters at the middle of the south edge and runs up the south channel
 through three ``sg13g2_buf_16`` to the root, an ``sg13g2_buf_16`` at the die center.
 The root drives one ``sg13g2_buf_8`` beside each slice clock pin and the band
-branch. The four slice pins lie 67.7 um across and 157.5 um up or down from the
+branch. The four slice pins lie 67.2 to 67.7 um across and 151.1 um up or down from the
 center, so their branches are equal. The band branch is a chain of ``sg13g2_buf_2``
 delay buffers ahead of the band head, an ``sg13g2_buf_16`` on whose net the tree
 builder makes the band's tree.
 
 The slice's timing views carry its own tree as ``max_clock_tree_path`` on
-``clk_core``: 2.43 ns at the slow corner and 0.95 ns at the fast one, to its latest
-register. Its port registers sit near the mean of its tree, which its sign-off puts
-0.15 ns earlier at the slow corner (2.28 ns). The chain is lengthened or shortened
-until the center registers see the clock that much after the slice pins. One chain
-serves both corners, so it halves the miss between them, and it is balanced once
-more after timing repair, since repair sizes registers and legalizing moves the
-chain. The routed run gave:
+``clk_core``: 2.42 ns at the slow corner and 0.91 ns at the fast one, to its latest
+register (``slice-route-7``). Its port registers sit near the mean of its tree,
+about 0.15 ns earlier at the slow corner (``CTS_SLICE_TRIM``). The chain is
+lengthened or shortened at the band head's end, so that pins hung on it keep their
+arrivals, until the center registers see the clock that much after the slice
+pins. One chain serves both corners, so it halves the miss between them, and it is
+balanced once more after timing repair, since repair sizes registers and
+legalizing moves the chain. With the core's clock gates and their delay buffers
+behind the band head (below), the band needs no delay buffer ahead of it. The
+routed run ``engine-route-8`` gave:
 
 =======  ==========  ================  ============  =============
 Corner   Slice pins  Center registers  Band behind   Slice target
 =======  ==========  ================  ============  =============
-slow     0.99 ns     3.20 ns           2.21 ns       2.28 ns
-fast     0.53 ns     1.45 ns           0.93 ns       0.93 ns
+slow     0.96 ns     3.13 ns           2.17 ns       2.27 ns
+fast     0.51 ns     1.45 ns           0.95 ns       0.85 ns
 =======  ==========  ================  ============  =============
 
-The delay chain has 10 buffers of about 0.12 ns each at the slow corner. The times
-are the flow's own, with placement parasitics and both corners in one session.
+The times are the flow's own, with placement parasitics and both corners in one
+session. Flat timing on the routed layouts puts the slices' port registers at a
+mean of 2.93 to 2.98 ns and the center's at 3.17 ns at the slow corner, 0.24 ns
+apart (``engine-flat-3``).
 
 The tree builder would pull the acquisition and register-port domains into
 ``clk_core``'s tree through the test multiplexers, and it balances a gated branch
 only coarsely (0.75 ns apart in the register-port domain). So, before the tree is
 built, the multiplexers' ``A1`` inputs, the divider's two registers and every clock
 gate are taken off their nets. Trees are then built on the band net, on each
-gate's output and on each multiplexer's output. Afterwards each pin on
-``clk_core`` is hung, with a repeater about every 250 um, on the net of the band
-branch, or of the band's tree within 300 um, that brings its registers nearest to
-the center registers (a clock gate: the mean of the band's registers). In
-functional mode this places the register-port domain against the core, and in
-scan shift, where ``clk_core`` reaches every flop through ``A1``, it places the
-acquisition and register-port flops against the core as well. The gates of the
-acquisition and register-port domains are hung on their multiplexer's tree in the
-same way, and where that leaves the multiplexer's net over the fanout limit, its
-loads go behind buffers of four each.
+gate's output and on each multiplexer's output.
+
+Afterwards each clock gate is hung on its domain's earliest net: the band head's
+output for the 18 gates of the core domain (the image reader's 17 and the
+crossbar's), and the test multiplexer's output for the acquisition FIFO's eight
+entry gates and the register file's two. A gated branch runs through the gate and
+a tree of its own, so its registers come later than the ungated ones. Delay
+buffers (``sg13g2_buf_2``) then go ahead of each gate and ahead of the ungated
+branch, one at a time on the group that is earliest, until every group's mean
+meets the latest one or 120 buffers stand; where a net is then over the fanout
+limit, its loads go behind buffers of four each. The band branch then moves the
+core's gates together with the center registers.
+
+===================  =====  ================  ===============================
+Domain               Gates  Delay buffers     Group means, slow (flow)
+===================  =====  ================  ===============================
+``clk_core`` band    18     120 (the limit)   2.942 to 3.049 ns
+``clk_acq``          8      120 (the limit)   2.717 to 2.822 ns
+``clk_axi_int``      2      14                3.707 to 3.759 ns
+===================  =====  ================  ===============================
+
+The divider's registers and the multiplexers' ``A1`` inputs are hung on
+``clk_core`` with a repeater about every 250 um, and then moved to the net of the
+band branch, or of the band's tree within 300 um, that brings their registers
+nearest to the center registers. The root takes only as many of them as keep it
+at the fanout limit. Each pin hung loads the branch and moves the pins hung before
+it, so this is done twice, and in the second pass a pin that still comes early
+gets delay buffers ahead of it. In functional mode this places the register-port
+domain against the core, and in scan shift, where ``clk_core`` reaches every flop
+through ``A1``, it places the acquisition and register-port flops against the
+core as well.
 
 ===========================  ==================  ============================
 Pin                          Hung at, slow       Its registers behind it
 ===========================  ==================  ============================
-crossbar clock gate          2.76 ns             1.00 ns
-image reader's 17 gates      2.25 to 2.93 ns     0.57 to 0.73 ns
-divider registers            2.46 ns             1.34 ns (``clk_axi_int``)
-``u_axi_clock_mux`` A1       2.41 ns             0.84 ns (test mode)
-``u_acq_clock_mux`` A1       2.77 ns             0.55 ns (test mode)
+divider registers            2.57 ns (10 delay   2.25 ns (``clk_axi_int``)
+                             buffers)
+``u_axi_clock_mux`` A1       1.27 ns, the root   1.85 ns (test mode)
+``u_acq_clock_mux`` A1       1.46 ns, the root   2.71 ns (test mode)
 ===========================  ==================  ============================
 
-The FIFO's eight entry gates and the register file's two gates hang on their
-multiplexer's net, the earliest point of their domain, and their registers still
-see the clock 0.36 to 0.87 ns after the domain's ungated registers.
-
 The divider hangs 0.6 ns later than the point that balances its domain
-(``CTS_DIVIDER_LAG``). Its two registers are core registers in scan shift, where
-an earlier clock put the phase register 1.66 ns from the core mean, over the port
-skew limit of 1.2 ns, and let the forwarded ``clk_axi``, timed there as data, beat
-the core mean. The register-port domain therefore sees the clock about 0.6 ns
-after the center registers. Because ``clk_axi`` leaves the same divider, its
-budgets move with the domain. In its scan chain the divider is followed by its
-phase register, because hold repair cannot pad the divider's output, which is a
-clock.
+(``CTS_DIVIDER_LAG``), but never more than 0.6 ns ahead of the center registers
+(``CTS_DIVIDER_LEAD``). Its two registers are core registers in scan shift, whose
+port skew window is 1.2 ns about a mean that the acquisition and register-port
+flops pull later than the center registers; at 0.9 ns of lead the divider stood
+1.37 ns ahead of that mean at sign-off (``engine-route-7``). The register-port
+domain therefore sees the clock later than the center registers, 3.7 ns against
+3.1 ns at the slow corner in the flow. Because ``clk_axi`` leaves the same
+divider, its budgets move with the domain. In its scan chain the divider is
+followed by its phase register, because hold repair cannot pad the divider's
+output, which is a clock.
+
+Once the tree stands, every net of the hand-built tree, from the clock port to the
+slice pins, the band head and the gates, is set dont_touch, and the flow stops if
+one drives more than 8 pins. Timing repair had otherwise split the root net behind
+two ``sg13g2_buf_1`` cells, which put the slice pins about 1 ns late
+(``engine-route-3``).
 
 ==========================  ===========  ==========================================
 Setting                     Value        Reason
@@ -642,6 +677,7 @@ Setting                     Value        Reason
 ``HOLD_SLACK_MARGIN``       0.1 ns       hold at the slice ports and in shift
 ``CTS_SLICE_TRIM``          0.15 ns      slice port registers ahead of its latest
 ``CTS_DIVIDER_LAG``         0.6 ns       scan shift skew of the divider, above
+``CTS_DIVIDER_LEAD``        0.6 ns       the divider's lead on the center, above
 ``ENGINE_CHANNEL_MOUTH``    120 um       channel length kept free of cells
 ==========================  ===========  ==========================================
 
@@ -658,13 +694,14 @@ Routing
 Signals route on Metal2 to TopMetal2, with the global router keeping back half of
 Metal2, 35% of Metal3 and 15% of the layers above. Before global routing an
 ``sg13g2_antennanp`` is placed beside each slice input and beside each gate that a
-slice output drives, 1,952 in all, since the router cannot see how the slice's
+slice output drives, 1,959 in all, since the router cannot see how the slice's
 own gates join the top's wires. Global routing repairs antennas, and you judge a
 change there first. Before the top's clock gates came in, the routed top left 932
 tracks over the router's reserve on 792 gcell edges and no edge without a free
-track. With them it leaves 3,731 tracks on 3,210 edges, 1,685 of these without a
-free track, worst just east of the die center (1454, 1426 um), and detailed
-routing still ends with no violation.
+track. With them (``engine-route-3``) it left 3,731 tracks on 3,210 edges, 1,685
+of these without a free track. On the 52% slices (``engine-route-8``) it leaves
+6,881 tracks over the reserve on 4,163 edges, all with free tracks, and detailed
+routing ends with no violation.
 
 The detailed route repairs antennas again and then repairs timing and the limits
 on extracted wires, with scan shift timed beside the functional mode, so that

@@ -559,7 +559,13 @@ that the mirrored copies land on the top's tracks.
 
 The slice outline is fixed at RTL freeze from a standard-cell utilization of
 52%, which is the standard-cell area of the routed slice (no fill or decap)
-over the core area less the four SRAM footprints. Halos count as free area, so
+over the core area less the four SRAM footprints. The RTL is frozen at commit
+1108a8d ("Judge the RTL assertions only once the reset has acted"), and the
+outlines are fixed with it: the slice is 1304.16 x 1213.38 um, from a routed
+standard-cell area of 496,601 um2 at 52% (the slice routed on it at 52.3%), and
+the top is 2829.12 um square, set by two slices, the 300 um band and the two
+50.4 um channels up the die. After freeze an RTL change needs a reason from a
+report, a review or a failing test. Halos count as free area, so
 the figure does not move with the halo. The layout's own figure, which counts
 the SRAMs as used area, is reported beside it. The plain channels between the
 slices are 50 um wide, between the two slices of a row and along the north and

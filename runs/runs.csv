@@ -18,3 +18,13 @@ slice-route-52,mig_slice,7151582 with SLICE_WIDTH=1304.16 (trial outline at 52%)
 engine-route-1,mig_engine,43c5364,2842.56 x 2842.56,routed (sign-off of slack electrical and clocks only),-1.567,-1.567,-0.149,0 edges short of tracks (511 over the router's reserve; global route),0 (router),not measured,not measured,not measured,not measured
 engine-route-2,mig_engine,cadf2c1,2842.56 x 2842.56,routed (sign-off),1.160,0.00,0.080,0 edges short of tracks (932 over the router's reserve; global route),0 (router and KLayout deck),27090,474495,36.4,89.7
 engine-route-3,mig_engine,8b21f0a,2842.56 x 2842.56,routed (sign-off),0.431,0.00,0.093,1685 edges short of tracks (3731 over the router's reserve; global route),0 (router and KLayout deck),25650,481509,36.9,89.8
+slice-route-3,mig_slice,1108a8d (flow without repair margins),1304.16 x 1213.38,routed (sign-off),0.599,0.00,0.041,no edge short of tracks (global route),0 (router and KLayout deck),not kept,493910,51.9,not kept
+slice-route-4,mig_slice,1108a8d (capacitance margin 15%),1304.16 x 1213.38,routed (sign-off of slack electrical and clocks),met (figure not kept),0.00,not kept,no edge short of tracks (global route),0 (router),not kept,not kept,not kept,not kept
+slice-route-5,mig_slice,1108a8d (capacitance 15% and slew 10% margins),1304.16 x 1213.38,routed (sign-off of slack electrical and clocks),0.483,0.00,0.030,no edge short of tracks (global route),0 (router),not kept,not kept,not kept,not kept
+slice-route-6,mig_slice,1108a8d (port-in clock balance; routed repair with tightened capacitance limits),1304.16 x 1213.38,routed (sign-off of slack electrical and clocks),0.166,0.00,0.029,no edge short of tracks (global route),0 (router),not kept,not kept,not kept,not kept
+slice-route-7,mig_slice,1108a8d (flow at a7f6e64),1304.16 x 1213.38,routed (sign-off),0.624,0.00,0.029,0 edges short of tracks (2286 over the router's reserve; global route),0 (router and KLayout deck),30502,497706,52.3,70.8
+engine-route-4,mig_engine,1108a8d (tree of engine-route-3) on slice-route-3,2829.12 x 2829.12,routed (sign-off of slack electrical and clocks),0.821,0.00,0.099,not kept,0 (router),not kept,not kept,not kept,not kept
+engine-route-5,mig_engine,1108a8d (first gate balance in the test domains) on slice-route-3,2829.12 x 2829.12,routed (not signed off),0.69 (flow),0.00,not measured,not kept,0 (router),not kept,not kept,not kept,not kept
+engine-route-6,mig_engine,1108a8d (gates balanced one by one) on slice-route-5,2829.12 x 2829.12,routed (sign-off of slack electrical and clocks),1.264,0.00,0.054,not kept,0 (router),not kept,not kept,not kept,not kept
+engine-route-7,mig_engine,1108a8d (routed capacitance limits; divider lead 0.9 ns) on slice-route-6,2829.12 x 2829.12,routed (sign-off of slack electrical and clocks),0.320,0.00,0.076,not kept,0 (router),not kept,not kept,not kept,not kept
+engine-route-8,mig_engine,1108a8d (flow at cf0ae97) on slice-route-7,2829.12 x 2829.12,routed (sign-off),0.370,0.00,0.120,0 edges short of tracks (6881 over the router's reserve; global route),0 (router and KLayout deck),27112,485655,28.6,85.7
