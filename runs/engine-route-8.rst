@@ -42,6 +42,18 @@ bench,gatesim`` on the same layouts, and all pass:
     engine: PASS  gatesim      24 of 24 items passed (and the pending row, now removed)
     slice:  PASS  gatesim      24 of 24 items passed
 
+A second whole run of the top on the same layout, with that bench and the
+pending list cleared of what now passes (``signoff run signoff/engine.toml -j 8``,
+26 minutes), ends open on the two listed items alone:
+
+::
+
+    PASS  gatesim      24 of 24 items passed
+    PASS  record       21 of 21 items passed
+    OPEN  levels       0 of 1 items passed
+            fail mig_slice: build/signoff/slice/report.json says OPEN
+    SIGNOFF OPEN engine (not signed off): 30 passed; open: mutants, levels; not applicable: frozen, rebuilt
+
 =========================  =================================================
 Figure                     ``engine-route-8``
 =========================  =================================================

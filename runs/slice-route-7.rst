@@ -12,7 +12,10 @@ beside other runs). The flow itself takes about four minutes on six threads.
    :width: 320
 
 Every check passes except mutants, which stays open on a fault of the sign-off
-command (``signoff/pending``); the verdict is SIGNOFF OPEN.
+command (``signoff/pending``); the verdict is SIGNOFF OPEN. After the bench fix of
+``engine-route-8`` (``axi_rst_n`` judged only once an AXI reset has acted), the
+whole run was repeated on the same layout (``-j 10``) and ended the same way,
+with 28 checks passed and the record compared (``PASS record 20 of 20``).
 
 ::
 
