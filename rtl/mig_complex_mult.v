@@ -18,7 +18,7 @@ module mig_complex_mult (
   // mode[1] selects the split, mode[0] the rounding by 16 instead of 15
 
   // saturate to 16 bits
-  function [15:0] sat16;
+  function automatic [15:0] sat16;
     input signed [21:0] value;
     begin
       if (value > 22'sd32767)

@@ -42,9 +42,12 @@ module mig_crossbar (
   reg  [3:0] route [0:4];
   reg  [1:0] next_bank [0:3];
   reg  [8:0] next_addr [0:3];
-  integer    t;
-  integer    m;
-  integer    k;
+  reg  [3:0] next_req_valid;
+  reg  [3:0] next_req_write;
+  reg  [4:0] next_rsp_valid;
+  // one loop variable for each always block
+  integer    t_hit, m_hit, t_data, t_rec, k;
+  integer    t_route, m_route, m_data, t_check;
 
   mig_clock_gate u_clock_gate (
     .clk(clk_core),
@@ -55,17 +58,19 @@ module mig_crossbar (
 
   // Decode targets, masters 0 to 3 are slices and 4 the image reader
   always @(*) begin
-    for (t = 0; t < 4; t = t + 1) begin
-      for (m = 0; m < 4; m = m + 1) begin
-        read_hit[t][m] = xm_req_valid[m] & (xm_req_slice[2*m +: 2] == t[1:0]);
+    for (t_hit = 0; t_hit < 4; t_hit = t_hit + 1) begin
+      for (m_hit = 0; m_hit < 4; m_hit = m_hit + 1) begin
+        read_hit[t_hit][m_hit] = xm_req_valid[m_hit] & (xm_req_slice[2*m_hit +: 2] == t_hit[1:0]);
       end
-      read_hit[t][4] = img_req_valid & (img_req_slice == t[1:0]);
-      write_hit[t] = wr_valid & (wr_slice == t[1:0]);
-      next_bank[t] = (write_hit[t] ? wr_bank : 2'd0) | (read_hit[t][4] ? img_req_bank : 2'd0);
-      next_addr[t] = (write_hit[t] ? wr_addr : 9'd0) | (read_hit[t][4] ? img_req_addr : 9'd0);
-      for (m = 0; m < 4; m = m + 1) begin
-        next_bank[t] = next_bank[t] | (read_hit[t][m] ? xm_req_bank[2*m +: 2] : 2'd0);
-        next_addr[t] = next_addr[t] | (read_hit[t][m] ? xm_req_addr[9*m +: 9] : 9'd0);
+      read_hit[t_hit][4] = img_req_valid & (img_req_slice == t_hit[1:0]);
+      write_hit[t_hit] = wr_valid & (wr_slice == t_hit[1:0]);
+      next_bank[t_hit] = (write_hit[t_hit] ? wr_bank : 2'd0) | (read_hit[t_hit][4] ? img_req_bank : 2'd0);
+      next_addr[t_hit] = (write_hit[t_hit] ? wr_addr : 9'd0) | (read_hit[t_hit][4] ? img_req_addr : 9'd0);
+      next_req_valid[t_hit] = (|read_hit[t_hit]) | write_hit[t_hit];
+      next_req_write[t_hit] = write_hit[t_hit];
+      for (m_hit = 0; m_hit < 4; m_hit = m_hit + 1) begin
+        next_bank[t_hit] = next_bank[t_hit] | (read_hit[t_hit][m_hit] ? xm_req_bank[2*m_hit +: 2] : 2'd0);
+        next_addr[t_hit] = next_addr[t_hit] | (read_hit[t_hit][m_hit] ? xm_req_addr[9*m_hit +: 9] : 9'd0);
       end
     end
   end
@@ -76,19 +81,17 @@ module mig_crossbar (
       xs_req_valid <= 4'd0;
       xs_req_write <= 4'd0;
     end else begin
-      for (t = 0; t < 4; t = t + 1) begin
-        xs_req_valid[t] <= (|read_hit[t]) | write_hit[t];
-        xs_req_write[t] <= write_hit[t];
-      end
+      xs_req_valid <= next_req_valid;
+      xs_req_write <= next_req_write;
     end
   end
 
   always @(posedge clk) begin
-    for (t = 0; t < 4; t = t + 1) begin
-      xs_req_bank[2*t +: 2] <= next_bank[t];
-      xs_req_addr[9*t +: 9] <= next_addr[t];
-      if (write_hit[t]) begin
-        xs_req_data[64*t +: 64] <= wr_data;
+    for (t_data = 0; t_data < 4; t_data = t_data + 1) begin
+      xs_req_bank[2*t_data +: 2] <= next_bank[t_data];
+      xs_req_addr[9*t_data +: 9] <= next_addr[t_data];
+      if (write_hit[t_data]) begin
+        xs_req_data[64*t_data +: 64] <= wr_data;
       end
     end
   end
@@ -96,16 +99,16 @@ module mig_crossbar (
   // Record of the reading master until the response reaches the center
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (t = 0; t < 4; t = t + 1) begin
+      for (t_rec = 0; t_rec < 4; t_rec = t_rec + 1) begin
         for (k = 0; k < 6; k = k + 1) begin
-          record[t][k] <= 5'd0;
+          record[t_rec][k] <= 5'd0;
         end
       end
     end else begin
-      for (t = 0; t < 4; t = t + 1) begin
-        record[t][0] <= read_hit[t];
+      for (t_rec = 0; t_rec < 4; t_rec = t_rec + 1) begin
+        record[t_rec][0] <= read_hit[t_rec];
         for (k = 1; k < 6; k = k + 1) begin
-          record[t][k] <= record[t][k-1];
+          record[t_rec][k] <= record[t_rec][k-1];
         end
       end
     end
@@ -113,10 +116,11 @@ module mig_crossbar (
 
   // Center response registers, one per reading master
   always @(*) begin
-    for (m = 0; m < 5; m = m + 1) begin
-      for (t = 0; t < 4; t = t + 1) begin
-        route[m][t] = record[t][5][m] & xs_rsp_valid[t];
+    for (m_route = 0; m_route < 5; m_route = m_route + 1) begin
+      for (t_route = 0; t_route < 4; t_route = t_route + 1) begin
+        route[m_route][t_route] = record[t_route][5][m_route] & xs_rsp_valid[t_route];
       end
+      next_rsp_valid[m_route] = |route[m_route];
     end
   end
 
@@ -125,17 +129,15 @@ module mig_crossbar (
       xm_rsp_valid <= 4'd0;
       img_rsp_valid <= 1'b0;
     end else begin
-      for (m = 0; m < 4; m = m + 1) begin
-        xm_rsp_valid[m] <= |route[m];
-      end
-      img_rsp_valid <= |route[4];
+      xm_rsp_valid <= next_rsp_valid[3:0];
+      img_rsp_valid <= next_rsp_valid[4];
     end
   end
 
   always @(posedge clk) begin
-    for (m = 0; m < 4; m = m + 1) begin
-      if (|route[m]) begin
-        xm_rsp_data[64*m +: 64] <= select_response(route[m], xs_rsp_data);
+    for (m_data = 0; m_data < 4; m_data = m_data + 1) begin
+      if (|route[m_data]) begin
+        xm_rsp_data[64*m_data +: 64] <= select_response(route[m_data], xs_rsp_data);
       end
     end
     if (|route[4]) begin
@@ -143,7 +145,7 @@ module mig_crossbar (
     end
   end
 
-  function [63:0] select_response;
+  function automatic [63:0] select_response;
     input [3:0]   hit;
     input [255:0] data;
     integer       i;
@@ -166,9 +168,9 @@ module mig_crossbar (
   // Checks
   always @(posedge clk) begin
     if (checks_on && rst_n) begin
-      for (t = 0; t < 4; t = t + 1) begin
-        assert ((({read_hit[t], write_hit[t]}) & ({read_hit[t], write_hit[t]} - 6'd1)) == 6'd0);
-        assert (xs_rsp_valid[t] == (|record[t][5]));
+      for (t_check = 0; t_check < 4; t_check = t_check + 1) begin
+        assert ((({read_hit[t_check], write_hit[t_check]}) & ({read_hit[t_check], write_hit[t_check]} - 6'd1)) == 6'd0);
+        assert (xs_rsp_valid[t_check] == (|record[t_check][5]));
       end
     end
   end

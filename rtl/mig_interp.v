@@ -372,7 +372,7 @@ module mig_interp #(
   wire [18:0] re_value = re_sum[34:16];
   wire [18:0] im_value = im_sum[34:16];
 
-  function [15:0] clamp19;
+  function automatic [15:0] clamp19;
     input [18:0] value;
     begin
       if (!value[18] && value[17:15] != 3'b000)
@@ -506,7 +506,7 @@ module mig_interp #(
   end
 
   // add with saturation, part by part
-  function [15:0] add_sat;
+  function automatic [15:0] add_sat;
     input [15:0] x;
     input [15:0] y;
     reg   [16:0] sum;

@@ -50,7 +50,7 @@ module mig_transform (
 
   // Index functions
 
-  function [5:0] rev6;
+  function automatic [5:0] rev6;
     input [5:0] value;
     begin
       rev6 = {value[0], value[1], value[2], value[3], value[4], value[5]};
@@ -58,7 +58,7 @@ module mig_transform (
   endfunction
 
   // logical index of pair `pair` in a stage, a zero put in at the span bit
-  function [5:0] insert_zero;
+  function automatic [5:0] insert_zero;
     input [4:0] pair;
     input [2:0] stage;
     begin
@@ -74,7 +74,7 @@ module mig_transform (
   endfunction
 
   // pair index of the first or second pair of a group
-  function [4:0] pair_index;
+  function automatic [4:0] pair_index;
     input [1:0] kind_type;
     input [2:0] stage;
     input [4:0] group;
@@ -88,7 +88,7 @@ module mig_transform (
   endfunction
 
   // local word q of logical index `index` in line or column `line`
-  function [9:0] word_of;
+  function automatic [9:0] word_of;
     input [1:0] kind_type;
     input [3:0] line;
     input [5:0] index;
@@ -103,7 +103,7 @@ module mig_transform (
   endfunction
 
   // split groups as {first pair, second pair} of words
-  function [23:0] split_words;
+  function automatic [23:0] split_words;
     input [4:0] group;
     begin
       case (group)
@@ -219,6 +219,7 @@ module mig_transform (
   reg [5:0] issue_span;
   reg [23:0] issue_split;
   integer k;
+  integer slot;
 
   always @(*) begin
     issue_first_base = insert_zero(pair_index(active_type, stage, group, 1'b0), stage);
@@ -257,9 +258,11 @@ module mig_transform (
     issue_slot_valid = 4'd0;
     for (k = 0; k < 4; k = k + 1) begin
       issue_role_slot[2 * k +: 2] = {issue_second[k], issue_bank[k]};
-      if (issue_role_valid[k]) begin
-        issue_slot_addr[9 * {issue_second[k], issue_bank[k]} +: 9] = issue_word[10 * k + 1 +: 9];
-        issue_slot_valid[{issue_second[k], issue_bank[k]}] = 1'b1;
+      for (slot = 0; slot < 4; slot = slot + 1) begin
+        if (issue_role_valid[k] && ({issue_second[k], issue_bank[k]} == slot)) begin
+          issue_slot_addr[9 * slot +: 9] = issue_word[10 * k + 1 +: 9];
+          issue_slot_valid[slot] = 1'b1;
+        end
       end
     end
   end
