@@ -66,26 +66,38 @@ $(SLICE_BUILD)/final.gds: $(SLICE_RESULTS)/6_final.gds
 slice-gds: slice-layout-finish
 	$(MAKE) --no-print-directory $(SLICE_BUILD)/final.def $(SLICE_BUILD)/final.gds
 
-# hand-off views for the engine
+# hand-off views for the engine and for chip integration
 SLICE_VIEWS        = $(SLICE_BUILD)/views
-SLICE_VIEW_SCRIPTS = $(PROJECT_ROOT)/flow/scripts/views.tcl $(PROJECT_ROOT)/flow/scripts/view_timing.tcl
+SLICE_VIEW_LOGS    = $(SLICE_VIEWS)/logs
+VIEW_SCRIPTS       = $(PROJECT_ROOT)/flow/scripts
 SLICE_CORNER_slow  = slow_1p08V_125C
 SLICE_CORNER_typ   = typ_1p20V_25C
 SLICE_CORNER_fast  = fast_1p32V_m40C
 SLICE_SRAM_CORNER_fast = fast_1p32V_m55C
 SLICE_SRAM_LIBS   ?= $(or $(PDK_ROOT),/opt/pdk)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
-SLICE_VIEW_FILES   = mig_slice.lef mig_slice.v mig_slice.gds mig_slice.sdc \
-                     $(foreach corner,slow typ fast,mig_slice_$(corner).lib mig_slice_$(corner).spef)
+slice_view_libs    = $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(SLICE_CORNER_$(1)).lib \
+                     $(SLICE_SRAM_LIBS)/$(SLICE_SRAM)_$(or $(SLICE_SRAM_CORNER_$(1)),$(SLICE_CORNER_$(1))).lib
+view_source        = $(patsubst $(PROJECT_ROOT)/%,%,$(1))
+
+# The slice has no capture mode of its own. test_mode has no load in the slice, and
+# capture holds scan_en at 0 as func does, so the func constraints time the capture
+# paths with the same hold checks and a shorter period (8.333 ns against 40 ns).
+SLICE_MODES        = func shift
+SLICE_MODE_SDC_func  = $(SLICE_SDC)
+SLICE_MODE_SDC_shift = $(PROJECT_ROOT)/constraints/slice_shift.sdc
+SLICE_VIEW_FILES   = mig_slice.gds mig_slice.lef mig_slice.v \
+                     $(foreach corner,slow typ fast,mig_slice_$(corner).lib mig_slice_$(corner).spef) \
+                     $(foreach mode,$(SLICE_MODES),mig_slice_$(mode).sdc)
 
 slice-views: slice-gds
-	$(MAKE) --no-print-directory $(addprefix $(SLICE_VIEWS)/,$(SLICE_VIEW_FILES))
+	$(MAKE) --no-print-directory $(SLICE_VIEWS)/manifest.txt
 
 # LEF, netlist and one SPEF a corner, from one extraction
-$(SLICE_VIEWS)/mig_slice.lef: $(SLICE_RESULTS)/6_final.odb $(SLICE_VIEW_SCRIPTS)
-	mkdir -p $(dir $@)
+$(SLICE_VIEWS)/mig_slice.lef: $(SLICE_RESULTS)/6_final.odb $(VIEW_SCRIPTS)/views.tcl
+	mkdir -p $(SLICE_VIEW_LOGS)
 	set -o pipefail; env VIEWS_DIR=$(SLICE_VIEWS) VIEWS_DB=$< PLATFORM_DIR=$(PLATFORM_DIR) \
-	    $(PNR_EXE) -no_init -threads $(NUM_CORES) -exit $(PROJECT_ROOT)/flow/scripts/views.tcl \
-	    2>&1 | tee $(SLICE_VIEWS)/views.log
+	    $(PNR_EXE) -no_init -threads $(NUM_CORES) -exit $(VIEW_SCRIPTS)/views.tcl \
+	    2>&1 | tee $(SLICE_VIEW_LOGS)/views.log
 
 $(SLICE_VIEWS)/mig_slice.v $(foreach corner,slow typ fast,$(SLICE_VIEWS)/mig_slice_$(corner).spef): $(SLICE_VIEWS)/mig_slice.lef
 
@@ -93,20 +105,58 @@ $(SLICE_VIEWS)/mig_slice.v $(foreach corner,slow typ fast,$(SLICE_VIEWS)/mig_sli
 # alone, because with several corners loaded every view gets the slow clock to output.
 # SLICE_VIEW_SDC leaves the clock port without a driving cell, whose delay would
 # otherwise enter every arc.
-$(SLICE_VIEWS)/mig_slice_%.lib: $(SLICE_VIEWS)/mig_slice_%.spef $(SLICE_SDC) $(SLICE_VIEW_SCRIPTS)
+$(SLICE_VIEWS)/mig_slice_%.lib: $(SLICE_VIEWS)/mig_slice_%.spef $(SLICE_SDC) $(VIEW_SCRIPTS)/view_timing.tcl
+	mkdir -p $(SLICE_VIEW_LOGS)
 	set -o pipefail; env VIEW_CORNER=$* VIEWS_DIR=$(SLICE_VIEWS) VIEWS_DB=$(SLICE_RESULTS)/6_final.odb \
-	    VIEW_SDC=$(SLICE_SDC) VIEW_SPEF=$< SLICE_VIEW_SDC=1 \
-	    VIEW_LIBS="$(PLATFORM_DIR)/lib/sg13g2_stdcell_$(SLICE_CORNER_$*).lib \
-	        $(SLICE_SRAM_LIBS)/$(SLICE_SRAM)_$(or $(SLICE_SRAM_CORNER_$*),$(SLICE_CORNER_$*)).lib" \
+	    VIEW_SDC=$(SLICE_SDC) VIEW_SPEF=$< SLICE_VIEW_SDC=1 VIEW_LIBS="$(call slice_view_libs,$*)" \
 	    PLATFORM_DIR=$(PLATFORM_DIR) \
-	    $(PNR_EXE) -no_init -threads $(NUM_CORES) -exit $(PROJECT_ROOT)/flow/scripts/view_timing.tcl \
-	    2>&1 | tee $(SLICE_VIEWS)/view_$*.log
+	    $(PNR_EXE) -no_init -threads $(NUM_CORES) -exit $(VIEW_SCRIPTS)/view_timing.tcl \
+	    2>&1 | tee $(SLICE_VIEW_LOGS)/view_$*.log
 
-$(SLICE_VIEWS)/mig_slice.sdc: $(SLICE_VIEWS)/mig_slice_slow.lib
+# Each mode's constraints are written as sign-off reads them, clock driver included.
+# SLICE_SCAN_FREE is cleared so that func holds scan_en at 0 whatever the shell has set.
+$(SLICE_VIEWS)/mig_slice_%.sdc: $(SLICE_VIEWS)/mig_slice_slow.spef $(VIEW_SCRIPTS)/view_constraints.tcl
+	mkdir -p $(SLICE_VIEW_LOGS)
+	set -o pipefail; env -u SLICE_SCAN_FREE -u SLICE_VIEW_SDC VIEW_MODE=$* VIEWS_DIR=$(SLICE_VIEWS) \
+	    VIEWS_DB=$(SLICE_RESULTS)/6_final.odb VIEW_SDC=$(SLICE_MODE_SDC_$*) VIEW_SPEF=$< \
+	    VIEW_LIBS="$(call slice_view_libs,slow)" PLATFORM_DIR=$(PLATFORM_DIR) \
+	    $(PNR_EXE) -no_init -threads $(NUM_CORES) -exit $(VIEW_SCRIPTS)/view_constraints.tcl \
+	    2>&1 | tee $(SLICE_VIEW_LOGS)/constraints_$*.log
+
+$(SLICE_VIEWS)/mig_slice_func.sdc: $(SLICE_MODE_SDC_func)
+$(SLICE_VIEWS)/mig_slice_shift.sdc: $(SLICE_MODE_SDC_shift)
 
 $(SLICE_VIEWS)/mig_slice.gds: $(SLICE_BUILD)/final.gds
 	mkdir -p $(dir $@)
 	cp $< $@
+
+# list of the views for chip integration
+$(SLICE_VIEWS)/manifest.txt: $(addprefix $(SLICE_VIEWS)/,$(SLICE_VIEW_FILES))
+	{ echo "mig_slice hand-off views, from $(call view_source,$(SLICE_RESULTS)/6_final.odb)"; echo; \
+	  printf '%-20s  %-48s  %s\n' File Contents "Made from" \
+	    mig_slice.gds "layout with the SRAM GDS merged" "$(call view_source,$(SLICE_BUILD)/final.gds)" \
+	    mig_slice.lef "abstract, every used layer blocked over the die" 6_final.odb \
+	    mig_slice.v "netlist without fill cells" 6_final.odb \
+	    mig_slice_typ.spef "parasitics, nominal extraction rules" "6_final.odb, IHP_rcx_patterns.rules" \
+	    mig_slice_slow.spef "parasitics, capacitance x 1.12" mig_slice_typ.spef \
+	    mig_slice_fast.spef "parasitics, capacitance x 0.88" mig_slice_typ.spef \
+	    $(foreach corner,slow typ fast,mig_slice_$(corner).lib "timing view, $(SLICE_CORNER_$(corner)), no source latency" \
+	        "6_final.odb, mig_slice_$(corner).spef, $(call view_source,$(SLICE_SDC)) without the clock driver, $(notdir $(word 1,$(call slice_view_libs,$(corner)))), $(notdir $(word 2,$(call slice_view_libs,$(corner))))") \
+	    $(foreach mode,$(SLICE_MODES),mig_slice_$(mode).sdc "$(mode) constraints as read after the tree" \
+	        "$(call view_source,$(SLICE_MODE_SDC_$(mode))), slow corner"); \
+	  echo; echo "Scan capture is timed by mig_slice_func.sdc: test_mode has no load in the slice."; \
+	} > $@
+	@echo "views: wrote $@"
+
+# every hand-off view of both levels, the slice's first, since the top is built on them
+# The top must read the very slice views that go out with it, not the stand-ins.
+.PHONY: views
+
+views:
+	@test "$(abspath $(ENGINE_SLICE_VIEWS))" = "$(abspath $(SLICE_VIEWS))" || \
+	    { echo "views: FAIL, the top reads slice views from $(ENGINE_SLICE_VIEWS), not $(SLICE_VIEWS)"; exit 1; }
+	$(MAKE) --no-print-directory slice-views
+	$(MAKE) --no-print-directory engine-views
 
 $(SLICE_BUILD)/placed.def: $(SLICE_RESULTS)/3_place.odb
 	$(call write_def,$<,$@)

@@ -32,7 +32,7 @@ engine-abstract: $(foreach corner,slow typ fast,$(ENGINE_ABSTRACT)/mig_slice_$(c
 
 $(ENGINE_ABSTRACT)/mig_slice_%.lib: $(ENGINE_SLICE_DB) $(ENGINE_SLICE_SDC) $(PROJECT_ROOT)/flow/engine/abstract.tcl
 	mkdir -p $(dir $@)
-	env ABSTRACT_CORNER=$* ABSTRACT_DIR=$(dir $@) ABSTRACT_DB=$(ENGINE_SLICE_DB) ABSTRACT_SDC=$(ENGINE_SLICE_SDC) \
+	env ABSTRACT_CORNER=$* ABSTRACT_DIR=$(dir $@) ABSTRACT_DB=$(ENGINE_SLICE_DB) ABSTRACT_SDC=$(ENGINE_SLICE_SDC) SLICE_VIEW_SDC=1 \
 	    ABSTRACT_LIBS="$(PLATFORM_DIR)/lib/sg13g2_stdcell_$(ENGINE_CORNER_$*).lib \
 	        $(PLATFORM_DIR)/lib/$(SLICE_SRAM)_$(or $(ENGINE_SRAM_CORNER_$*),$(ENGINE_CORNER_$*)).lib" \
 	    PLATFORM_DIR=$(PLATFORM_DIR) \
@@ -101,39 +101,78 @@ $(ENGINE_BUILD)/final.gds: $(ENGINE_RESULTS)/6_final.gds
 engine-gds: engine-layout-finish
 	$(MAKE) --no-print-directory $(ENGINE_BUILD)/final.def $(ENGINE_BUILD)/final.gds
 
-# hand-off views of the top: GDS, LEF, netlist, constraints, and a Liberty view
-# and a SPEF for each corner, written as the slice's are (one corner a session).
-# The view's constraints leave out the clock ports' driving cell, whose delay
+# hand-off views of the top: GDS, LEF, netlist, a Liberty view and a SPEF for each
+# corner, written as the slice's are (one corner a session), and the constraints of
+# each mode. The Liberty views leave out the clock ports' driving cell, whose delay
 # would otherwise enter every arc.
 ENGINE_VIEWS      = $(ENGINE_BUILD)/views
-ENGINE_VIEW_FILES = mig_engine.lef mig_engine.v mig_engine.gds mig_engine.sdc \
-                    $(foreach corner,slow typ fast,mig_engine_$(corner).lib mig_engine_$(corner).spef)
+ENGINE_VIEW_LOGS  = $(ENGINE_VIEWS)/logs
+ENGINE_MODES      = func shift capture
+ENGINE_MODE_SDC_func    = $(ENGINE_SDC)
+ENGINE_MODE_SDC_shift   = $(PROJECT_ROOT)/constraints/engine_shift.sdc
+ENGINE_MODE_SDC_capture = $(PROJECT_ROOT)/constraints/engine_capture.sdc
+engine_view_libs  = $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(ENGINE_CORNER_$(1)).lib $(ENGINE_SLICE_VIEWS)/mig_slice_$(1).lib
+ENGINE_VIEW_FILES = mig_engine.gds mig_engine.lef mig_engine.v \
+                    $(foreach corner,slow typ fast,mig_engine_$(corner).lib mig_engine_$(corner).spef) \
+                    $(foreach mode,$(ENGINE_MODES),mig_engine_$(mode).sdc)
 
 engine-views: engine-gds
-	$(MAKE) --no-print-directory $(addprefix $(ENGINE_VIEWS)/,$(ENGINE_VIEW_FILES))
+	$(MAKE) --no-print-directory $(ENGINE_VIEWS)/manifest.txt
 
-$(ENGINE_VIEWS)/mig_engine.lef: $(ENGINE_RESULTS)/6_final.odb $(SLICE_VIEW_SCRIPTS)
-	mkdir -p $(dir $@)
+$(ENGINE_VIEWS)/mig_engine.lef: $(ENGINE_RESULTS)/6_final.odb $(VIEW_SCRIPTS)/views.tcl
+	mkdir -p $(ENGINE_VIEW_LOGS)
 	set -o pipefail; env VIEWS_NAME=mig_engine VIEWS_DIR=$(ENGINE_VIEWS) VIEWS_DB=$< PLATFORM_DIR=$(PLATFORM_DIR) \
-	    $(PNR_EXE) -no_init -threads $(NUM_CORES) -exit $(PROJECT_ROOT)/flow/scripts/views.tcl \
-	    2>&1 | tee $(ENGINE_VIEWS)/views.log
+	    $(PNR_EXE) -no_init -threads $(NUM_CORES) -exit $(VIEW_SCRIPTS)/views.tcl \
+	    2>&1 | tee $(ENGINE_VIEW_LOGS)/views.log
 
 $(ENGINE_VIEWS)/mig_engine.v $(foreach corner,slow typ fast,$(ENGINE_VIEWS)/mig_engine_$(corner).spef): $(ENGINE_VIEWS)/mig_engine.lef
 
-$(ENGINE_VIEWS)/mig_engine_%.lib: $(ENGINE_VIEWS)/mig_engine_%.spef $(ENGINE_SDC) $(SLICE_VIEW_SCRIPTS)
-	set -o pipefail; env VIEWS_NAME=mig_engine VIEW_CORNER=$* VIEWS_DIR=$(ENGINE_VIEWS) \
+$(ENGINE_VIEWS)/mig_engine_%.lib: $(ENGINE_VIEWS)/mig_engine_%.spef $(ENGINE_SLICE_VIEWS)/mig_slice_%.lib $(ENGINE_SDC) \
+    $(VIEW_SCRIPTS)/view_timing.tcl
+	mkdir -p $(ENGINE_VIEW_LOGS)
+	set -o pipefail; env VIEWS_NAME=mig_engine VIEW_CORNER=$* VIEWS_DIR=$(ENGINE_VIEWS) VIEW_WORK=$(ENGINE_VIEW_LOGS) \
 	    VIEWS_DB=$(ENGINE_RESULTS)/6_final.odb VIEW_SDC=$(ENGINE_SDC) VIEW_SPEF=$< \
-	    VIEW_SDC_DROP='^set_driving_cell .*clk_core' \
-	    VIEW_LIBS="$(PLATFORM_DIR)/lib/sg13g2_stdcell_$(ENGINE_CORNER_$*).lib $(ENGINE_SLICE_VIEWS)/mig_slice_$*.lib" \
+	    VIEW_SDC_DROP='^set_driving_cell .*clk_core' VIEW_LIBS="$(call engine_view_libs,$*)" \
 	    PLATFORM_DIR=$(PLATFORM_DIR) \
-	    $(PNR_EXE) -no_init -threads $(NUM_CORES) -exit $(PROJECT_ROOT)/flow/scripts/view_timing.tcl \
-	    2>&1 | tee $(ENGINE_VIEWS)/view_$*.log
+	    $(PNR_EXE) -no_init -threads $(NUM_CORES) -exit $(VIEW_SCRIPTS)/view_timing.tcl \
+	    2>&1 | tee $(ENGINE_VIEW_LOGS)/view_$*.log
 
-$(ENGINE_VIEWS)/mig_engine.sdc: $(ENGINE_VIEWS)/mig_engine_slow.lib
+# Each mode's constraints are written as sign-off reads them, clock drivers included.
+# ENGINE_SCAN_FREE is cleared so that func holds scan_en at 0 whatever the shell has set.
+$(ENGINE_VIEWS)/mig_engine_%.sdc: $(ENGINE_VIEWS)/mig_engine_slow.spef $(ENGINE_SLICE_VIEWS)/mig_slice_slow.lib \
+    $(VIEW_SCRIPTS)/view_constraints.tcl
+	mkdir -p $(ENGINE_VIEW_LOGS)
+	set -o pipefail; env -u ENGINE_SCAN_FREE VIEWS_NAME=mig_engine VIEW_MODE=$* VIEWS_DIR=$(ENGINE_VIEWS) \
+	    VIEWS_DB=$(ENGINE_RESULTS)/6_final.odb VIEW_SDC=$(ENGINE_MODE_SDC_$*) VIEW_SPEF=$< \
+	    VIEW_LIBS="$(call engine_view_libs,slow)" PLATFORM_DIR=$(PLATFORM_DIR) \
+	    $(PNR_EXE) -no_init -threads $(NUM_CORES) -exit $(VIEW_SCRIPTS)/view_constraints.tcl \
+	    2>&1 | tee $(ENGINE_VIEW_LOGS)/constraints_$*.log
+
+$(ENGINE_VIEWS)/mig_engine_func.sdc: $(ENGINE_MODE_SDC_func)
+$(ENGINE_VIEWS)/mig_engine_shift.sdc: $(ENGINE_MODE_SDC_shift)
+$(ENGINE_VIEWS)/mig_engine_capture.sdc: $(ENGINE_MODE_SDC_capture)
 
 $(ENGINE_VIEWS)/mig_engine.gds: $(ENGINE_BUILD)/final.gds
 	mkdir -p $(dir $@)
 	cp $< $@
+
+# list of the views for chip integration
+$(ENGINE_VIEWS)/manifest.txt: $(addprefix $(ENGINE_VIEWS)/,$(ENGINE_VIEW_FILES))
+	{ echo "mig_engine hand-off views, from $(call view_source,$(ENGINE_RESULTS)/6_final.odb)"; \
+	  echo "with the slice views in $(call view_source,$(ENGINE_SLICE_VIEWS))"; echo; \
+	  printf '%-22s  %-48s  %s\n' File Contents "Made from" \
+	    mig_engine.gds "layout with the slice and SRAM GDS merged" "$(call view_source,$(ENGINE_BUILD)/final.gds)" \
+	    mig_engine.lef "abstract, every used layer blocked over the die" 6_final.odb \
+	    mig_engine.v "netlist without fill cells, slices as cells" 6_final.odb \
+	    mig_engine_typ.spef "parasitics of the top, nominal extraction rules" "6_final.odb, IHP_rcx_patterns.rules" \
+	    mig_engine_slow.spef "parasitics of the top, capacitance x 1.12" mig_engine_typ.spef \
+	    mig_engine_fast.spef "parasitics of the top, capacitance x 0.88" mig_engine_typ.spef \
+	    $(foreach corner,slow typ fast,mig_engine_$(corner).lib "timing view, $(ENGINE_CORNER_$(corner)), no source latency" \
+	        "6_final.odb, mig_engine_$(corner).spef, $(call view_source,$(ENGINE_SDC)) without the clock drivers, $(notdir $(word 1,$(call engine_view_libs,$(corner)))), $(notdir $(word 2,$(call engine_view_libs,$(corner))))") \
+	    $(foreach mode,$(ENGINE_MODES),mig_engine_$(mode).sdc "$(mode) constraints as read after the tree" \
+	        "$(call view_source,$(ENGINE_MODE_SDC_$(mode))), slow corner"); \
+	} > $@
+	@echo "views: wrote $@"
 
 # timing of the final layout, one corner a session
 ENGINE_TIMING_LIBS_slow = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ENGINE_SLICE_VIEWS)/mig_slice_slow.lib

@@ -21,7 +21,9 @@ if {[info exists ::env(VIEW_SDC_DROP)]} {
     set lines [split [read $file] \n]
     close $file
     set kept [lsearch -all -inline -not -regexp $lines $::env(VIEW_SDC_DROP)]
-    set copy $out/${name}_view.sdc
+    set work [expr {[info exists ::env(VIEW_WORK)] ? $::env(VIEW_WORK) : $out}]
+    file mkdir $work
+    set copy $work/${name}_${corner}_view.sdc
     set file [open $copy w]
     puts $file [join $kept \n]
     close $file
@@ -33,12 +35,6 @@ if {[info exists ::env(VIEW_SDC_DROP)]} {
 set_propagated_clock [all_clocks]
 report_worst_slack -max
 report_worst_slack -min
-
-# constraints as read after the tree, once
-if {$corner eq "slow"} {
-    write_sdc $out/$name.sdc
-    puts "views: wrote $out/$name.sdc"
-}
 
 # Write the view without the source latency, which the top's tree supplies.
 set_clock_latency -source 0 [all_clocks]
