@@ -21,7 +21,7 @@ write_verilog -remove_cells $physical $out/layout/final.v
 puts "extract: wrote $out/layout/final.v"
 
 # parasitics
-# The kit's rules are nominal. The slow and fast files scale the capacitance by
+# The PDK's rules are nominal. The slow and fast files scale the capacitance by
 # 1.12 and 0.88, the spread that sign-off applies and the slice views use.
 extract_parasitics -ext_model_file $::env(EXTRACT_RULES)
 set nominal_file $out/parasitics/$::env(EXTRACT_CORNER_typ).spef

@@ -22,7 +22,7 @@ mkdir -p "$work"
 list=$work/files.f
 log=$work/sim.log
 
-# list the kit's cell and SRAM models
+# list the PDK's cell and SRAM models
 models=(
     "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v"
     "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v"

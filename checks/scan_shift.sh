@@ -36,7 +36,7 @@ python3 "$root/checks/scan_chains.py" --netlist "$work/mig_slice.v" --netlist "$
 longest=$(awk 'BEGIN { m = 0 } $2 > m { m = $2 } END { print m }' "$work/lengths.txt")
 cycles=$((longest + 64))
 
-# Give every flop's Q a delay of 50 ps in a copy of the kit's models, so that the result
+# Give every flop's Q a delay of 50 ps in a copy of the PDK's models, so that the result
 # does not hang on the simulator's order of zero-delay events behind the clock trees.
 awk '
     /^module / { flop = ($2 ~ /^sg13g2_s?df/) }

@@ -1,14 +1,11 @@
-# Engine, scan capture (the project's own timing check; the sign-off modes are
-# func and shift)
-#
-# Capture runs at the shift clock. test_mode holds every domain on clk_core
-# through the test multiplexers and bypasses the reset synchronizers, and
-# scan_en is low, so each flop takes its functional input and each clock gate
-# follows its functional enable. Paths between the acquisition, core and
-# register-port registers, which are crossings in func, are then paths of one
-# clock through different branches of the tree, and their hold is checked here.
+# Engine, scan capture
 
 # test clock
+# Capture is timed by the project's own flat check, since sign-off times only
+# func and shift. It runs at the shift clock with every domain on clk_core, so
+# the acquisition, core and register-port paths that are crossings in func
+# become paths of one clock through different tree branches, and their hold is
+# checked here.
 create_clock -name clk_core -period 40.0 [get_ports clk_core]
 set_clock_uncertainty -setup 0.25 [get_clocks clk_core]
 set_clock_uncertainty -hold 0.05 [get_clocks clk_core]
@@ -17,7 +14,8 @@ set_clock_uncertainty -hold 0.05 [get_clocks clk_core]
 # Hold test_mode high: clk_core reaches every flop through the test multiplexers,
 # and the reset inputs bypass their synchronizers.
 set_case_analysis 1 [get_ports test_mode]
-# Hold scan_en low: every flop takes its functional input.
+# Hold scan_en low: every flop takes its functional input and every clock gate
+# follows its functional enable.
 set_case_analysis 0 [get_ports scan_en]
 
 # on-chip variation

@@ -1,15 +1,13 @@
 Design review
 =============
 
-The architecture was reviewed before any design work by reviewers who had no
-part in it and were given only the requirements and the plan. A second set
-of cases came from a later reading of the plan and the requirements. Each row
-gives the failing case, its severity, what was done and the test or run that
-covers it. A case marked open is listed in ``signoff/pending`` or
-``tb/pending`` with its figure.
+The architecture was reviewed twice against the requirements before any
+design work, and the specification once more before its RTL was written. Each
+row gives the failing case, its severity, the fix and the test or run that
+covers it. A case that is still open says so in its row.
 
-First review of the plan
-------------------------
+First review of the architecture
+--------------------------------
 
 .. list-table::
    :header-rows: 1
@@ -83,7 +81,7 @@ First review of the plan
      - minor
      - The first angle of a frame writes the accumulator without reading it.
      - Bench run with two frames back to back, each checked against the model;
-       gate-level runs from random SRAM contents at sign-off.
+       the gate-level runs at sign-off.
    * - R7
      - Two butterflies, as first described (four points in two words), can't
        halve the element transform, whose words hold two bins of one element.
@@ -91,10 +89,11 @@ First review of the plan
      - With two butterflies a pass would read four words over two cycles and
        run two radix-2 stages on two radix-4 groups. Only one butterfly is
        built, because the cycle budget closes with it (Cycle budget).
-     - Cell count at first synthesis, recorded in the run table. The two-butterfly
-       variant is not built, so its count is open.
+     - Cell count after synthesis of the one-butterfly slice, about 25,600
+       (25,558 in ``slice-route-7``). The two-butterfly slice is not built,
+       and its figure of about 32,000 cells is an estimate, not a synthesis.
    * - R8
-     - The plan's 52% utilization never states the halo; with a 40 um halo the
+     - The 52% utilization target never states the halo; with a 40 um halo the
        same outline reads 63%, and the layout's own figure (cells and SRAMs
        over the core) reads 68%.
      - serious
@@ -114,8 +113,8 @@ First review of the plan
      - Sign-off hold at the slow and fast corners on the slice; the flat timing
        script.
 
-Second review of the plan
--------------------------
+Second review of the architecture
+---------------------------------
 
 .. list-table::
    :header-rows: 1
@@ -175,15 +174,16 @@ Second review of the plan
        core domains in capture is timed in neither mode.
      - serious
      - ``test_mode`` alone selects the test clocks and the reset bypasses.
-     - A capture timing run (``test_mode`` high, ``scan_en`` low) at both
-       corners. This run is not yet set up, so the case is open.
+     - The flat capture timing run (``test_mode`` high, ``scan_en`` low) at
+       the slow, typical and fast corners, ``engine-flat-3``.
 
 Review of the specification
 ---------------------------
 
-The specification changed the plan (the turn partner ``s ^ p``, the three-bit
-bank function, synchronized reset assertion, ``acq_first``, ``axi_rst_n``), so
-it was reviewed again in the same way before its RTL was written.
+The specification changed the architecture (the turn partner ``s ^ p``, the
+three-bit bank function, synchronized reset assertion, ``acq_first``,
+``axi_rst_n``), so it was reviewed again in the same way before its RTL was
+written.
 
 .. list-table::
    :header-rows: 1
@@ -222,7 +222,8 @@ it was reviewed again in the same way before its RTL was written.
      - serious
      - Floorplan and Clock tree sections added; the derived figures are in
        the floorplan guide.
-     - The floorplan check script on the placed slice and top.
+     - The floorplan check script on the placed slice, and the top flow's
+       grid check of the slice positions.
    * - T4
      - The pairing rule ``i ^ 1`` taken in the logical index of ``X_INV``
        puts all four reads of every group of stages 2 to 5 in one bank.

@@ -223,7 +223,7 @@ builder balances the branches behind the gates against the rest of the tree.
 ==========================  ===========  ==========================================
 Setting                     Value        Reason
 ==========================  ===========  ==========================================
-``CTS_CLUSTER_SIZE``        8            the kit's fanout limit of 8 binds clocks too
+``CTS_CLUSTER_SIZE``        8            the PDK's fanout limit of 8 binds clocks too
 ``CTS_BUF_DISTANCE``        100 um       the builder takes 151 um as its least
 ``CTS_MAX_SKEW``            0.15 ns      port registers within 300 ps of the mean
 ``HOLD_SLACK_MARGIN``       0.1 ns       hold into the SRAMs
@@ -286,7 +286,7 @@ of Metal2, 35% of Metal3 and 15% of the layers above. Global routing repairs
 the design and timing again on its own wire estimates, and antenna faults with
 jumpers and diodes. Judge a change at global routing first: the routed slice
 left 555 gcell edges over the router's reserve there and none without a free
-track, with setup met by 0.73 ns.
+track, with setup met by 0.73 ns (``slice-route-2``).
 
 The detailed route repairs antennas again and then repairs setup, hold, slew and
 capacitance once more on extracted wires, routing what changed. Detailed routes
@@ -295,12 +295,12 @@ from about 520 um to 1,170 um), and the slow corner at sign-off takes 12% more
 wire capacitance than the flow's extraction. The repair therefore keeps 0.4 ns
 of setup in hand. The rows are then filled with ``sg13g2_fill_*`` cells alone,
 because decap cells beside some cells break rule M1.b. The GDS is the layout
-merged with the kit's SRAM GDS.
+merged with the PDK's SRAM GDS.
 
-The SRAM Liberty views are the kit's own, in ``libs.ref/sg13g2_sram``. The
+The SRAM Liberty views are the PDK's own, in ``libs.ref/sg13g2_sram``. The
 flow platform's copies give the read data pins a capacitance limit of
 6.4e-14 pF, and repair then put a buffer on each of the 256 read-data nets. The
-kit's views give 0.064 pF and are otherwise the same.
+PDK's views give 0.064 pF and are otherwise the same.
 
 From the netlist to the views the flow takes about two minutes on eight threads.
 
@@ -328,7 +328,7 @@ Each timing view is written in a session of its own, with only that corner's
 libraries and parasitics, because with several corners loaded every view gets
 the slow corner's clock-to-output times. The constraints are read with
 ``SLICE_VIEW_SDC`` set, so that the clock port has no driving cell whose delay
-would enter every arc, and the views carry no source latency. The kit's
+would enter every arc, and the views carry no source latency. The PDK's
 extraction rules are nominal, so the slow and fast parasitics take 1.12 and 0.88
 times the extracted capacitance, the spread that sign-off uses.
 
@@ -672,7 +672,7 @@ two ``sg13g2_buf_1`` cells, which put the slice pins about 1 ns late
 ==========================  ===========  ==========================================
 Setting                     Value        Reason
 ==========================  ===========  ==========================================
-``CTS_CLUSTER_SIZE``        8            the kit's fanout limit of 8 binds clocks too
+``CTS_CLUSTER_SIZE``        8            the PDK's fanout limit of 8 binds clocks too
 ``CTS_MAX_SKEW``            0.15 ns      as in the slice
 ``HOLD_SLACK_MARGIN``       0.1 ns       hold at the slice ports and in shift
 ``CTS_SLICE_TRIM``          0.15 ns      slice port registers ahead of its latest
@@ -706,5 +706,5 @@ routing ends with no violation.
 The detailed route repairs antennas again and then repairs timing and the limits
 on extracted wires, with scan shift timed beside the functional mode, so that
 hold between the domains in shift is repaired too. The rows are filled with
-``sg13g2_fill_*`` cells alone, and the GDS is the layout merged with the kit's SRAM
+``sg13g2_fill_*`` cells alone, and the GDS is the layout merged with the PDK's SRAM
 GDS and the slice's GDS.

@@ -1,9 +1,13 @@
 Interface
 =========
 
-This page lists what you see at the ports and registers of ``mig_engine`` and
-``mig_slice``, with the outcome wherever two requests can meet on one address
-or resource. The function behind them is in the specification.
+``mig_engine`` takes acquisition beats on ``clk_acq``, sends the image on
+``clk_core`` and is programmed through an AXI4-Lite register port on the
+forwarded ``clk_axi``. Each of its four ``mig_slice`` copies is connected to
+the center band through ports of its own, all on ``clk_core``. The tables
+below give what you see at these ports and registers, and the outcome wherever
+two requests can meet on one address or resource. The function behind them is
+in the Plane-wave migration engine specification.
 
 Engine ports
 ------------
@@ -129,18 +133,18 @@ The register file is on ``clk_axi``. Addresses are byte addresses; only
 aligned 32-bit accesses are defined. Unmapped addresses read as zero and
 ignore writes. Every response is OKAY.
 
-=============  ===============  ====  =========  =================================================
-Offset         Name             Type  Reset      Fields
-=============  ===============  ====  =========  =================================================
-0x000          ``CTRL``         RW    0x00000000 ``[0]`` ENABLE, ``[7:4]`` ANGLES (angles per frame minus one)
-0x004          ``SCALE``        RW    0x00001FFF ``[6:0]`` KZ_INV stage scaling, ``[12:7]`` X_INV stage scaling
-0x008          ``STATUS``       RO    0x00000000 ``[0]`` BUSY, ``[1]`` ABORT (cleared with IRQ_STATUS[1]), ``[23:8]`` FRAMES done
-0x00C          ``IRQ_STATUS``   W1C   0x00000000 ``[0]`` frame done, ``[1]`` frame aborted
-0x010          ``IRQ_ENABLE``   RW    0x00000000 ``[1:0]``
-0x014          ``ID``           RO    0x4D494701 constant
-0x100 + 8n     ``STOLT[n]``     RW    0x00000000 ``[15:0]`` coef_a, ``[31:16]`` coef_b, for angle ``n`` = 0 to 15
-0x104 + 8n     ``PHASE[n]``     RW    0x00000000 ``[15:0]`` phase0, ``[31:16]`` phase_step
-=============  ===============  ====  =========  =================================================
+=============  ===============  ====  ==========  =================================================
+Offset         Name             Type  Reset       Fields
+=============  ===============  ====  ==========  =================================================
+0x000          ``CTRL``         RW    0x00000000  ``[0]`` ENABLE, ``[7:4]`` ANGLES (angles per frame minus one)
+0x004          ``SCALE``        RW    0x00001FFF  ``[6:0]`` KZ_INV stage scaling, ``[12:7]`` X_INV stage scaling
+0x008          ``STATUS``       RO    0x00000000  ``[0]`` BUSY, ``[1]`` ABORT (cleared with IRQ_STATUS[1]), ``[23:8]`` FRAMES done
+0x00C          ``IRQ_STATUS``   W1C   0x00000000  ``[0]`` frame done, ``[1]`` frame aborted
+0x010          ``IRQ_ENABLE``   RW    0x00000000  ``[1:0]``
+0x014          ``ID``           RO    0x4D494701  constant
+0x100 + 8n     ``STOLT[n]``     RW    0x00000000  ``[15:0]`` coef_a, ``[31:16]`` coef_b, for angle ``n`` = 0 to 15
+0x104 + 8n     ``PHASE[n]``     RW    0x00000000  ``[15:0]`` phase0, ``[31:16]`` phase_step
+=============  ===============  ====  ==========  =================================================
 
 Write strobes select bytes. ``STATUS.FRAMES`` counts done frames modulo
 65,536 and survives a core reset. A write is accepted when address and data

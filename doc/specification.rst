@@ -14,11 +14,10 @@ The design has two levels. The top level ``mig_engine`` holds four copies of
 the hardened slice ``mig_slice`` (``u_slice0`` to ``u_slice3``), the crossbar,
 the sequencer, the acquisition FIFO and distributor, the image reader and the
 AXI4-Lite register file. The process is IHP SG13G2, and every slice holds four
-``RM_IHPSG13_1P_512x64_c2_bm_bist`` SRAMs. The ports and registers are listed
-in the interface description; this document gives the function, the
-arithmetic, the schedule and the physical plan. The bit-exact reference model
-in ``model/`` follows this document, and where the two differ this document
-wins and the model is wrong.
+``RM_IHPSG13_1P_512x64_c2_bm_bist`` SRAMs. You will find the ports and
+registers in the Interface document. The bit-exact reference model in
+``model/`` follows this document, and where the two differ this document wins
+and the model is wrong.
 
 Number formats
 --------------
@@ -557,16 +556,22 @@ the die center, so each port path has the same length in all four placements.
 The slice outline is a multiple of the routing pitches in both directions, so
 that the mirrored copies land on the top's tracks.
 
+The slice is built with one butterfly, because the cycle budget closes with it.
+Its planned size is the measured count, about 25,600 cells after synthesis
+(25,558 in run ``slice-route-7``). A slice with two butterflies would be about
+32,000 cells. That figure is an estimate from the unit counts, not a synthesis,
+because the two-butterfly slice is not built.
+
 The slice outline is fixed at RTL freeze from a standard-cell utilization of
 52%, which is the standard-cell area of the routed slice (no fill or decap)
 over the core area less the four SRAM footprints. The RTL is frozen at commit
 1108a8d ("Judge the RTL assertions only once the reset has acted"), and the
 outlines are fixed with it: the slice is 1304.16 x 1213.38 um, from a routed
-standard-cell area of 496,601 um2 at 52% (the slice routed on it at 52.3%), and
-the top is 2829.12 um square, set by two slices, the 300 um band and the two
-50.4 um channels up the die. After freeze an RTL change needs a reason from a
-report, a review or a failing test. Halos count as free area, so
-the figure does not move with the halo. The layout's own figure, which counts
+standard-cell area of 496,601 um2 (``slice-route-2``) at 52% (the slice routed
+on it at 52.3% in ``slice-route-7``), and the top is 2829.12 um square, set by
+two slices, the 300 um band and the two 50.4 um channels up the die. After
+freeze an RTL change needs a reason from a report, a review or a failing test.
+Halos count as free area, so the figure does not move with the halo. The layout's own figure, which counts
 the SRAMs as used area, is reported beside it. The plain channels between the
 slices are 50 um wide, between the two slices of a row and along the north and
 south edges of the die. The derivation of the outlines and the port budgets,

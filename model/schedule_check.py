@@ -27,7 +27,7 @@ def low_bank(q):
 BANK_FUNCTIONS = {"spec": spec_bank, "q0": low_bank}
 
 
-# Build the groups of one stage from its pairs by the specification's rule
+# Build the groups of one stage from its pairs
 
 def stage_groups(pairs, address):
     """pairs: list of (index, partner index) in increasing index order.

@@ -1,5 +1,5 @@
 #!/bin/sh
-# Remote read latency bench, as designed and with one extra stage
+# Remote read latency bench
 
 set -u
 here=$(cd "$(dirname "$0")" && pwd)
@@ -9,7 +9,7 @@ kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
 rtl="$root/rtl"
 mkdir -p "$build"
 
-# list the bench, the RTL and the kit's models
+# list the bench, the RTL and the PDK's models
 list=$build/files.f
 printf '%s\n' "$here/tb_remote_read.sv" \
   "$rtl/mig_crossbar.v" "$rtl/mig_slice.v" "$rtl/mig_sram_bank.v" "$rtl/mig_clock_gate.v" \

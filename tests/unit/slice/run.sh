@@ -1,11 +1,13 @@
 #!/bin/sh
-# Build and run the slice unit testbenches in the simulator (Verilator).
-# ENGINE_FILES overrides the transform engine's sources.
+# Slice unit testbenches
+
 set -e
 
 ROOT=$(cd "$(dirname "$0")/../../.." && pwd)
 BUILD=${BUILD:-/var/cache/mig-build/slice/unit}
 KIT=$PDK_ROOT/ihp-sg13g2/libs.ref
+
+# Take the transform engine's sources from ENGINE_FILES when it is set
 ENGINE_FILES=${ENGINE_FILES:-"$ROOT/rtl/mig_transform.v $ROOT/rtl/mig_butterfly.v $ROOT/rtl/mig_complex_mult.v $ROOT/rtl/mig_twiddle_rom.v"}
 
 SLICE_FILES="$ROOT/rtl/mig_slice.v $ROOT/rtl/mig_sram_bank.v $ROOT/rtl/mig_clock_gate.v \

@@ -1,4 +1,4 @@
-// Four slices on a crossbar model, run through whole frames against the model's bank dumps
+// Four-slice frame bench
 
 `timescale 1ns/1ps
 

@@ -1,6 +1,5 @@
 #!/bin/sh
-# Build and run the top-level unit tests in the simulator
-#   run.sh [test ...]    default: every tb_*.sv here
+# Top-level unit tests
 
 set -u
 here=$(cd "$(dirname "$0")" && pwd)
@@ -14,6 +13,7 @@ common="$rtl/mig_sync.v $rtl/mig_reset_sync.v $rtl/mig_reset_delay.v $rtl/mig_re
   $rtl/mig_distributor.v $rtl/mig_sequencer.v $rtl/mig_image_reader.v $rtl/mig_crossbar.v
   $rtl/mig_axi_regs.v $rtl/mig_engine.v $cells/sg13g2_stdcell.v $cells/sg13g2_udp.v"
 
+# Take the tests named on the command line, or every tb_*.sv here
 if [ $# -eq 0 ]; then
   set -- $(cd "$here" && ls tb_*.sv | sed 's/\.sv$//')
 fi
