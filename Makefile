@@ -197,6 +197,7 @@ slice-final-picture: $(SLICE_BUILD)/final.def
 -include flow/engine/engine.mk
 include checks/timing.mk
 include checks/sim.mk
+include checks/signoff.mk
 
 # continuous integration
 # Every step runs even after one fails, so that a run shows all that is broken, and the
