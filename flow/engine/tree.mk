@@ -15,6 +15,9 @@ export HOLD_SLACK_MARGIN ?= 0.1
 # slow corner.
 export CTS_SLICE_TRIM ?= 0.15
 
+# Clock gates this close to one another share one feed from the domain's net
+export ENGINE_GATE_REACH ?= 150
+
 # Length of each channel, from the band, that is kept free of cells
 export ENGINE_CHANNEL_MOUTH ?= 120
 

@@ -141,55 +141,143 @@ foreach name $::engine_test_muxes {
         lappend taps [list $joint [$divider findITerm CLK] $clock [::engine_sample $registers] ""]
     }
 }
-# Hang each clock gate of the acquisition and register-port domains on its
-# multiplexer's net, the earliest point of its domain. A gated branch runs
-# through the gate and a tree of its own, so its registers come later than the
-# ungated ones, which the builder hung straight below the multiplexer, and each
-# gate's tree has a depth of its own. Put delay buffers ahead of the ungated
-# branch and ahead of each gate until every group's mean meets the latest one.
-# This comes before the taps are measured, so that the multiplexers' clk_core
-# inputs and the divider are placed for the balanced domain.
+
+# Put a delay buffer between pins and their driver
+proc ::engine_delay {pins location} {
+    lappend ::engine_clock_cells [get_full_name [insert_buffer -load_pins [get_pins $pins] -buffer_cell sg13g2_buf_2 \
+        -location $location -buffer_name clk_domain_delay -net_name clk_domain_delay]]
+}
+
+# Hang the clock gates of a domain on its earliest net and balance each gated
+# group against the ungated registers, which the builder hung straight below the
+# net. Three or more gates that stand together share one feed buffer, hung once
+# with its repeaters, and a feed with more than seven gates drives them through
+# buffers of six, grouped by the latency behind each gate. Delay buffers go in
+# top down (ahead of the ungated loads, of a feed, of a buffer of six, of a
+# gate), one at a time while the smallest shortfall below is over half a stage,
+# up to a fixed aim: the latest group mean once the gates are hung. This comes
+# before the taps are measured, so that the multiplexers' clk_core inputs and
+# the divider are placed for the balanced domain.
 proc ::engine_group_balance {net clock gate_names} {
     set block [ord::get_db_block]
     set driver [[::engine_driver $net] getInst]
-    # each group: the pins that join the multiplexer's net, sampled registers, head buffer
-    set groups [list [list [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? [::engine_pin $iterm] : [continue]} }] \
-        [::engine_sample [lindex [::engine_tree $net] 1]] ""]]
+    set reach [ord::microns_to_dbu $::env(ENGINE_GATE_REACH)]
+
+    # ungated loads and registers
+    set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? [::engine_pin $iterm] : [continue]} }]
+    set groups [list [::engine_sample [lindex [::engine_tree $net] 1]]]
+
+    # gather the gates that stand together
+    set clusters {}
     foreach name $gate_names {
         set gate [$block findInst $name]
-        set joint [::engine_hang [$gate findITerm CLK] $net]
-        lappend groups [list [list [::engine_pin $joint]] \
-            [::engine_sample [lindex [::engine_tree [[$gate findITerm GCLK] getNet]] 1]] ""]
+        lassign [$gate getLocation] x y
+        set index 0
+        foreach cluster $clusters {
+            lassign [lindex $cluster 0] seed_x seed_y
+            if {abs($x - $seed_x) + abs($y - $seed_y) < $reach} break
+            incr index
+        }
+        if {$index == [llength $clusters]} {
+            lappend clusters [list [list $x $y] {}]
+        }
+        lset clusters $index 1 [concat [lindex $clusters $index 1] [list $name]]
+    }
+
+    # Hang a feed at the middle of each cluster of three or more. A gate of a
+    # smaller cluster is hung alone, since a feed would only make it later.
+    set nodes {}
+    set gate_nodes {}
+    set feeds 0
+    foreach cluster $clusters {
+        set names [lindex $cluster 1]
+        if {[llength $names] < 3} {
+            foreach name $names { ::engine_hang [[$block findInst $name] findITerm CLK] $net }
+            continue
+        }
+        set sum_x 0.0
+        set sum_y 0.0
+        set pins {}
+        foreach name $names {
+            set gate [$block findInst $name]
+            lassign [$gate getLocation] x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+            [$gate findITerm CLK] connect $net
+            lappend pins [::engine_pin [$gate findITerm CLK]]
+        }
+        set middle [list [ord::dbu_to_microns [expr {round($sum_x / [llength $names])}]] \
+            [ord::dbu_to_microns [expr {round($sum_y / [llength $names])}]]]
+        set feed [get_full_name [insert_buffer -load_pins [get_pins $pins] -buffer_cell sg13g2_buf_8 \
+            -location $middle -buffer_name clk_gate_feed -net_name clk_gate_feed]]
+        lappend ::engine_clock_cells $feed
+        incr feeds
+        set feed_input [[$block findInst $feed] findITerm A]
+        $feed_input disconnect
+        ::engine_hang $feed_input $net
+        lappend nodes [list [::engine_pin $feed_input] $names $middle]
     }
     estimate_parasitics -placement
+
+    # measure each gate's own latency, then split the large feeds
+    set ranked {}
+    foreach name $gate_names {
+        set gate [$block findInst $name]
+        set sample [::engine_sample [lindex [::engine_tree [[$gate findITerm GCLK] getNet]] 1]]
+        lappend ranked [list [expr {[::engine_mean $sample $clock slow] - [::engine_arrival [$gate findITerm CLK] $clock slow]}] $name]
+        lappend groups $sample
+        lassign [$gate getLocation] x y
+        lappend gate_nodes [list [::engine_pin [$gate findITerm CLK]] [list $name] \
+            [list [ord::dbu_to_microns [expr {$x - 4000}]] [ord::dbu_to_microns [expr {$y + 4000}]]]]
+    }
+    set ranked [lmap entry [lsort -real -decreasing -index 0 $ranked] { lindex $entry 1 }]
+    set sub_nodes {}
+    foreach node $nodes {
+        lassign $node pin names middle
+        if {[llength $names] <= 7} continue
+        set names [lmap name $ranked { expr {$name in $names ? $name : [continue]} }]
+        for {set first 0} {$first < [llength $names]} {incr first 6} {
+            set part [lrange $names $first [expr {$first + 5}]]
+            set name [get_full_name [insert_buffer -load_pins [get_pins [lmap gate $part { ::engine_pin [[$block findInst $gate] findITerm CLK] }]] \
+                -buffer_cell sg13g2_buf_4 -location $middle -buffer_name clk_gate_feed -net_name clk_gate_feed]]
+            lappend ::engine_clock_cells $name
+            lappend sub_nodes [list [::engine_pin [[$block findInst $name] findITerm A]] $part $middle]
+        }
+    }
+    estimate_parasitics -placement
+
+    # pad top down to the latest group
     lassign [$driver getLocation] x y
+    set ungated [list [list $loads {} [list [ord::dbu_to_microns [expr {$x + 6000}]] [ord::dbu_to_microns [expr {$y + 4000}]]]]]
+    set means [lmap group $groups { ::engine_mean $group $clock slow }]
+    set aim [tcl::mathfunc::max {*}$means]
+    set spread [expr {$aim - [tcl::mathfunc::min {*}$means]}]
     set count 0
-    while {$count < 120} {
-        set means [lmap group $groups { ::engine_mean [lindex $group 1] $clock slow }]
-        set latest [tcl::mathfunc::max {*}$means]
-        set index -1
-        set most 0.06
-        foreach mean $means position [lsearch -all $means *] {
-            if {$latest - $mean > $most} {
-                set most [expr {$latest - $mean}]
-                set index $position
+    foreach level [list $ungated $nodes $sub_nodes $gate_nodes] {
+        foreach node $level {
+            lassign $node pins names location
+            set indices [lmap name $names { expr {[lsearch -exact $gate_names $name] + 1} }]
+            if {![llength $indices]} { set indices 0 }
+            set stage 0.1
+            set short [expr {$aim - [tcl::mathfunc::min {*}[lmap index $indices { ::engine_mean [lindex $groups $index] $clock slow }]]}]
+            set pad 0
+            while {$short > $stage / 2 && $count < 120} {
+                lassign $location px py
+                ::engine_delay $pins [list [expr {$px - 4 * $pad}] $py]
+                incr pad
+                incr count
+                estimate_parasitics -placement
+                set last $short
+                set short [expr {$aim - [tcl::mathfunc::min {*}[lmap index $indices { ::engine_mean [lindex $groups $index] $clock slow }]]}]
+                set stage [expr {max(0.03, $last - $short)}]
             }
         }
-        if {$index < 0} break
-        lassign [lindex $groups $index] pins registers head
-        set load [expr {$head ne "" ? [get_pins $head/A] : [get_pins $pins]}]
-        set head [get_full_name [insert_buffer -load_pins $load -buffer_cell sg13g2_buf_2 \
-            -location [list [ord::dbu_to_microns [expr {$x + 6000 + ($count % 10) * 4000}]] \
-                [ord::dbu_to_microns [expr {$y + 4000 + ($count / 10) * 4000}]]] \
-            -buffer_name clk_domain_delay -net_name clk_domain_delay]]
-        lappend ::engine_clock_cells $head
-        lset groups $index 2 $head
-        incr count
-        estimate_parasitics -placement
     }
-    set means [lmap group $groups { ::engine_mean [lindex $group 1] $clock slow }]
-    puts [format "tree: %s, %d gates on %s, %d delay buffers, group means %s ns (slow)" \
-        $clock [llength $gate_names] [$net getName] $count [join [lmap mean $means { format %.3f $mean }] " "]]
+    set means [lmap group $groups { ::engine_mean $group $clock slow }]
+    puts [format "tree: %s, %d gates in %d clusters on %s, %d delay buffers, aim %.3f ns, spread %.3f ns before and %.3f ns after, group means %s ns (slow)" \
+        $clock [llength $gate_names] $feeds [$net getName] $count $aim $spread \
+        [expr {[tcl::mathfunc::max {*}$means] - [tcl::mathfunc::min {*}$means]}] \
+        [join [lmap mean $means { format %.3f $mean }] " "]]
 }
 
 # Put every load of a net that now drives more than the kit's fanout limit
