@@ -1,14 +1,29 @@
 # Routing settings
 
-# Repair keeps 15% of each capacitance limit and 10% of each slew limit in hand:
-# the slow corner's extraction at sign-off reads about 11% more than the flow's
-# estimates and extraction, and a delay cell ahead of an SRAM input came out
-# 1.6% over the SRAM's slew limit at the fast corner.
-export CAP_MARGIN  = 15
+# Estimates and extraction take sign-off's wire values (flow/scripts/layer_rc.tcl,
+# with the top's own table, measured in run rc-correlation-1): per-layer
+# values fitted to sign-off's nominal extraction, scaled by 1.12 at the slow corner
+# and 0.88 at the fast one as sign-off scales them, and vias at the LEF's 20 ohm,
+# which the extraction of the repair on routed wires reads too. The platform's
+# setRC.tcl had vias at 2 ohm, no TopMetal1 or TopMetal2, and the same values at
+# both corners.
+export LAYER_PARASITICS_FILE = $(PROJECT_ROOT)/flow/scripts/layer_rc.tcl
+
+# The repair on extracted wires extracts one nominal model for both corners, and
+# the router cannot scale it by corner, so at the slow corner sign-off reads the
+# factor 1.12 over the two extractors' own spread: on the top's nets over 200 fF
+# of engine-route-8 (those that can near the 300 fF limit) up to 1.144 times the
+# flow's figure (1 - 1/1.144 = 12.6%). CAP_MARGIN keeps that in hand. SLEW_MARGIN
+# is kept as it was: its residual after the fix (slews pin by pin against
+# sign-off's) is not measured yet; at the fast corner the flow's nominal
+# extraction now reads more than sign-off's 0.88.
+export CAP_MARGIN  = 13
 export SLEW_MARGIN = 10
-# The repair on extracted wires holds the capacitance limits with that margin
-# too (tools/routed_repair.tcl): a register-port net to the north edge came out
-# at 301.5 fF against 300 at sign-off without it.
+# The repair on extracted wires acts only on limits that its own figures break,
+# so it holds the capacitance limits less CAP_MARGIN (tools/routed_repair.tcl):
+# without it, a net that the flow's nominal extraction puts at 269.9 fF is
+# 1.12 x 269.9 = 302 fF at sign-off's slow corner (a register-port net to the
+# north edge came out at 301.5 fF against 300).
 export ROUTED_CAP_LIMITS = 1
 
 export PRE_GLOBAL_ROUTE_TCL  = $(ENGINE_FLOW)/route_prepare.tcl

@@ -2,7 +2,7 @@
 
 # A new slice view restarts the top where its LEF and Liberty are first read.
 $(RESULTS_DIR)/1_synth.odb: $(SLOW_LIB_FILES) $(FAST_LIB_FILES)
-$(RESULTS_DIR)/2_1_floorplan.odb: $(DESIGN_CONFIG) $(MAKE_TRACKS) $(IO_CONSTRAINTS) $(ADDITIONAL_LEFS) \
+$(RESULTS_DIR)/2_1_floorplan.odb: $(DESIGN_CONFIG) $(MAKE_TRACKS) $(IO_CONSTRAINTS) $(ADDITIONAL_LEFS) $(LAYER_PARASITICS_FILE) \
     $(POST_FLOORPLAN_TCL) $(FLOW_SCRIPTS)/scan_swap.tcl
 $(RESULTS_DIR)/2_2_floorplan_macro.odb: $(MACRO_PLACEMENT_TCL)
 $(RESULTS_DIR)/2_4_floorplan_pdn.odb: $(PDN_TCL)

@@ -1,10 +1,24 @@
 # Routing settings
 
-# Repair keeps 15% of each capacitance limit and 10% of each slew limit in hand:
-# the slow corner's extraction at sign-off reads about 11% more than the flow's
-# estimates and extraction, and a delay cell ahead of an SRAM input came out
-# 1.6% over the SRAM's slew limit at the fast corner.
-export CAP_MARGIN  = 15
+# Estimates and extraction take sign-off's wire values (flow/scripts/layer_rc.tcl,
+# measured in run rc-correlation-1): per-layer values fitted to sign-off's
+# nominal extraction, scaled by 1.12 at the slow corner and 0.88 at the fast one as
+# sign-off scales them, and vias at the LEF's 20 ohm, which the extraction of the
+# repair on routed wires reads too. The platform's setRC.tcl had vias at 2 ohm, no
+# TopMetal1, and the same values at both corners.
+export LAYER_PARASITICS_FILE = $(PROJECT_ROOT)/flow/scripts/layer_rc.tcl
+
+# The repair on extracted wires (tools/routed_repair.tcl) extracts one nominal
+# model for both corners, and the router cannot scale it by corner, so its
+# capacitance at the slow corner stays short of sign-off's by the factor 1.12 over
+# the two extractors' own spread: on the nets over 50 fF of slice-route-7 (those
+# that can near the SRAM outputs' 64 fF limit) sign-off's slow corner reads up to
+# 1.149 times the flow's extraction (1 - 1/1.149 = 13.0%, run rc-correlation-1).
+# CAP_MARGIN keeps that in hand. SLEW_MARGIN is kept as it was: its residual
+# after the fix (slews pin by pin against sign-off's) is not measured yet; at the
+# fast corner the flow's nominal extraction now reads more than sign-off's 0.88,
+# and with the vias at 20 ohm the wire resistance agrees within 0.7%.
+export CAP_MARGIN  = 13
 export SLEW_MARGIN = 10
 
 # global route, with antenna repair, then reports
@@ -13,8 +27,9 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
 # Detailed routes can go far round the SRAM column where global routes crossed it,
-# so timing and limits are repaired once more on extracted wires.
-export POST_DETAIL_ROUTE_TCL = $(ROUTED_REPAIR_TCL)
+# so timing and limits are repaired once more on extracted wires, in scan shift too.
+export SLICE_SHIFT_SDC = $(PROJECT_ROOT)/constraints/slice_shift.sdc
+export POST_DETAIL_ROUTE_TCL = $(SLICE_FLOW)/routed.tcl
 
 # Decap cells beside some cells break rule M1.b of the kit's deck, so the rows are
 # filled with plain fill cells alone.
