@@ -1,0 +1,532 @@
+Integration notes
+=================
+
+``mig_engine`` is a hardened block of 2829.12 x 2829.12 um in IHP SG13G2 that
+forms a complex ultrasound image from a frame of plane-wave transmissions, with
+its core at 120 MHz. Four copies of the hardened slice ``mig_slice``
+(1304.16 x 1213.38 um, four 512x64 SRAMs each) fill its quadrants, and a band
+across the middle holds the crossbar, the sequencer, the acquisition FIFO and the
+AXI4-Lite register file. You connect it through three interfaces: the
+acquisition link on its own 40 MHz clock at the west edge, the image port on the
+core clock at the east edge, and the register port on a forwarded 60 MHz clock
+at the north edge. The core clock, the resets and the scan ports enter at the
+south edge. The function is given in the specification, and the ports,
+registers and reset effects in the interface description. This page gives what
+you need to place the block in a chip.
+
+The figures come from the routed layouts ``slice-route-7`` and
+``engine-route-8`` and from the checks run on them. Both levels pass every
+sign-off check except the mutant check, which the sign-off command cannot run on
+either netlist, and the top's level check, which waits for the slice's run to
+pass. Each table names the run behind its figures, so
+that you can find them again when the layouts are rebuilt.
+
+.. image:: ../runs/engine-route-8.png
+   :width: 320
+
+Outline and pins
+----------------
+
+The abstract blocks every layer from Metal1 to TopMetal2 over the whole die, so
+your wiring cannot cross the engine. All signal pins lie on the die edge.
+
+=============================  ====================================  ==================
+Quantity                       Value                                 Run
+=============================  ====================================  ==================
+Die                            2829.12 x 2829.12 um                  ``engine-route-8``
+Core                           4.80 um in from the die edge across,  ``engine-route-8``
+                               3.78 um up
+Signal routing                 Metal2 to TopMetal2                   ``engine-route-8``
+Slices, lower left (orient)    ``u_slice0`` 84.96, 1565.34 (R0),     ``engine-route-8``
+                               ``u_slice1`` 1439.52, 1565.34 (MY),
+                               ``u_slice2`` 84.96, 50.40 (MX),
+                               ``u_slice3`` 1439.52, 50.40 (R180)
+=============================  ====================================  ==================
+
+=====  ====================================================  ===============  =====================  ==================
+Edge   Pins                                                  Layers           Span (um)              Run
+=====  ====================================================  ===============  =====================  ==================
+west   ``clk_acq`` (y 1525.44), ``acq_*`` (132)               Metal3, Metal5   y 1278.48 to 1552.32   ``engine-route-8``
+east   ``img_*`` (67)                                         Metal3, Metal5   y 1283.52 to 1552.32   ``engine-route-8``
+north  ``clk_axi`` (x 1493.76), ``axi_*`` (108)               Metal2, Metal4   x 1334.40 to 1493.76   ``engine-route-8``
+south  ``clk_core`` (x 1414.56), ``rst_core_n``,             Metal2, Metal4   x 1334.40 to 1493.76   ``engine-route-8``
+       ``rst_acq_n``, ``rst_axi_n``, ``test_mode``,
+       ``scan_*`` (41)
+=====  ====================================================  ===============  =====================  ==================
+
+The three clock pins are on Metal3 (``clk_acq``) and Metal4 (``clk_core``,
+``clk_axi``). The west and east pins lie along the band, and the north and south
+pins over the 50.40 um channels between the slices. Pins keep at least two
+tracks apart.
+
+Power
+-----
+
+The engine has one supply, ``VDD`` (1.2 V typical, 1.08 V at the slow corner and
+1.32 V at the fast one), and ground, ``VSS``. The SRAMs' array and periphery
+supplies are joined to ``VDD`` inside the slice. The supply pins are the top's
+TopMetal2 straps, which run across the die from x = 4.80 um to 2824.32 um:
+
+=======  ======  ===========  =================================  ==================
+Net      Straps  Width (um)   Lower edges (um)                   Run
+=======  ======  ===========  =================================  ==================
+``VDD``  70      5.0          y = 31.28 + 40k, k = 0 to 69       ``engine-route-8``
+``VSS``  71      5.0          y = 11.28 + 40k, k = 0 to 70       ``engine-route-8``
+=======  ======  ===========  =================================  ==================
+
+``VDD`` and ``VSS`` alternate every 20 um. Your grid meets these straps on
+TopMetal2, the kit's top layer. Continue a strap of the same net in line with
+each one at the west and east edges, where the straps stop 4.80 um inside the die
+edge, or feed them from above. Inside, the straps reach the slices' TopMetal1
+straps (28 ``VDD`` and 29 ``VSS`` a slice, 2.2 um wide, alternating every
+22.8 um) and the band's own TopMetal1 straps.
+
+The static drop limit of 3% covers the engine from its pins inward and is shared
+between the levels:
+
+=======  =======  =====================  ======  ==================
+Level    Net      Worst static drop      Limit   Run
+=======  =======  =====================  ======  ==================
+slice    ``VDD``  0.047% (0.561 mV)      2%      ``slice-route-7``
+slice    ``VSS``  0.049% (0.593 mV)      2%      ``slice-route-7``
+top      ``VDD``  0.065% (0.779 mV)      1%      ``engine-route-8``
+top      ``VSS``  0.155% (1.86 mV)       1%      ``engine-route-8``
+=======  =======  =====================  ======  ==================
+
+These figures assume an ideal supply over the whole area of every supply pin.
+Neither sign-off configuration gives feed points (``[power]`` has no
+``sources``), so sign-off's ir check fed each net over all its pin shapes on the
+level's top supply layer. In the slice these are the 28 and 29 TopMetal1 straps,
+and in the top the 70 and 71 TopMetal2 straps, each held at 1.2 V or 0 V along
+its full length. The current was that of the full-load workload window at the
+typical corner, 35.5 mW a slice (``slice-route-7``) and 153.9 mW for the engine
+with its four slices (``engine-route-8``), where each slice draws its run's power
+as one instance. The drop in your own grid up to and along the straps is
+therefore in neither figure. A grid that feeds the straps only at their ends was
+not analyzed. To check yours, give its feed points to the ir check as sources.
+Both figures are estimates, because the power is typical only and the SRAMs draw
+their typical Liberty power at their abstract's supply pins.
+
+Clocks
+------
+
+=============  =====  ===========================  ==========================================
+Clock          Dir    Period                       Use
+=============  =====  ===========================  ==========================================
+``clk_core``   in     8.333 ns (120 MHz)           core, slices and image port, and the
+                                                   40 ns (25 MHz) scan clock in test mode
+``clk_acq``    in     25 ns (40 MHz)               acquisition link, asynchronous to
+                                                   ``clk_core``
+``clk_axi``    out    16.667 ns (60 MHz)           register port, ``clk_core`` divided by
+                                                   two and forwarded
+=============  =====  ===========================  ==========================================
+
+The constraints use 0.25 ns setup and 0.05 ns hold uncertainty on every clock,
+5% early and late derates on cells and wires, and an ``sg13g2_buf_8`` driving
+each clock input.
+
+``clk_axi`` leaves the divider through a buffer of its own and rises on every
+second rising edge of ``clk_core``. The master of the register port must take
+``clk_axi`` as its clock. Its rising edge reaches the pin this long after the
+``clk_core`` edge at the ``clk_core`` pin, early to late with the derates and the
+constraints' 10 fF load:
+
+======  ===============  ================
+Corner  ``clk_axi`` at   Run
+        its pin (ns)
+======  ===============  ================
+slow    4.19 to 4.63     ``engine-flat-3``
+typ     2.64 to 2.92     ``engine-flat-3``
+fast    1.79 to 1.98     ``engine-flat-3``
+======  ===============  ================
+
+The Liberty views carry this arc from ``clk_core`` to ``clk_axi``, so your timing
+can use your own load. Because the divider is held low while both the core and
+the AXI resets are asserted, ``clk_axi`` leaves power-up in a known phase.
+
+The tree inside the engine presents the following insertion delay at its clock
+pins. Each figure is the mean latency of the registers at the top's own ports,
+taken midway between early and late arrival, from the edge at the clock pin
+(``clk_axi_int``, the register-port domain, counts from ``clk_core``). The skew
+is the port register farthest from that mean, against sign-off's window.
+
+===============  =====  ======  ==============  ==================  ======  ==================
+Clock            Mode   Corner  Mean (ns)       Farthest (ns)       Window  Run
+===============  =====  ======  ==============  ==================  ======  ==================
+``clk_core``     func   slow    3.079           0.105               0.5     ``engine-route-8``
+``clk_core``     func   fast    1.275           0.038               0.5     ``engine-route-8``
+``clk_acq``      func   slow    3.029           0.101               0.75    ``engine-route-8``
+``clk_acq``      func   fast    1.238           0.038               0.75    ``engine-route-8``
+``clk_axi_int``  func   slow    4.693           0.160               0.5     ``engine-route-8``
+``clk_axi_int``  func   fast    1.924           0.032               0.5     ``engine-route-8``
+``clk_core``     shift  slow    3.232           0.862               1.2     ``engine-route-8``
+``clk_core``     shift  fast    1.341           0.345               1.2     ``engine-route-8``
+===============  =====  ======  ==============  ==================  ======  ==================
+
+Balance your tree so that the registers that talk to the engine see each edge
+at about these times after it reaches the pin. Over all 18,133 ``clk_core``
+registers of the flat engine, the slices' included, the latency spans 1.77 to
+3.26 ns at the slow corner and 0.73 to 1.36 ns at the fast corner
+(``engine-flat-3``). The Liberty views carry the tree as the minimum and maximum
+clock tree paths of each clock pin.
+
+Port budgets
+------------
+
+Engine ports
+~~~~~~~~~~~~
+
+Each budget is the time left outside the engine in the clock period. It counts
+from the clock edge as it reaches the engine's port registers on that clock
+(their mean arrival, given above), except at the register port, whose budgets
+count from ``clk_axi`` at its pin. An input's maximum is the latest time after
+that edge at which the input may settle at the pin, and its minimum the earliest
+at which it may change. An output's maximum is the time your side needs between
+the pin and its capturing edge, and its minimum the hold your side needs. Inputs
+are driven by ``sg13g2_buf_4`` in the constraints.
+
+==============  ==============================================  ===============  ============  ============  ======
+Interface       Ports                                           Clock            In, max/min   Out, max/min  Load
+                                                                                 (ns)          (ns)          (fF)
+==============  ==============================================  ===============  ============  ============  ======
+acquisition     ``acq_valid``, ``acq_data``, ``acq_first``,     ``clk_acq``      10.0 / 0.0    10.0 / 0.0    10
+                ``acq_last`` in, ``acq_ready`` out
+image           ``img_ready`` in, ``img_valid``, ``img_data``,  ``clk_core``     4.6 / 0.0     4.6 / 0.0     20
+                ``img_last`` out
+register        every ``axi_*`` port, ``axi_rst_n`` and         ``clk_axi`` at   8.3 / 0.0     8.3 / 0.0     10
+                ``axi_irq`` included                            its pin
+scan            ``scan_en``, chains 0 to 15, 18 and 19          ``clk_core``     1.667 / 0.0   1.667 / 0.0   10
+scan            chain 16                                        ``clk_acq``      5.0 / 0.0     5.0 / 0.0     10
+scan            chain 17                                        ``clk_axi_int``  3.334 / 0.0   3.334 / 0.0   10
+==============  ==============================================  ===============  ============  ============  ======
+
+The scan ports get 20% of their chain's clock period in functional mode, where
+``scan_en`` is held low. In scan shift every port gets 8.0 ns in and out, 20% of
+the 40 ns shift period on ``clk_core``. The reset inputs are asynchronous and must
+stay low for at least 400 ns. They are timed only into their synchronizers,
+within one core period and without a hold check. ``test_mode`` is static and
+held low in functional operation.
+
+Slice ports
+~~~~~~~~~~~
+
+Each slice port is registered at the slice edge and meets a register in the
+center band across one hop of the top's wiring. The slice's budgets count from
+the mean ``clk_core`` arrival at the slice's registers. One budget serves all four
+copies, because mirroring puts every copy's pin span at the same place relative
+to the die center (floorplan guide, Slice, Port budgets).
+
+===========  =================================================  ===========  ============
+Group        Ports                                              In, max/min  Out, max/min
+                                                                (ns)         (ns)
+===========  =================================================  ===========  ============
+crossbar     ``xm_rsp_*`` and ``xs_req_*`` in, ``xm_req_*``     5.0 / 0.1    5.0 / 0.0
+             and ``xs_rsp_*`` out
+sequencer    ``ctl_*`` in, ``ctl_done`` out                     5.0 / 0.1    5.0 / 0.0
+quadrant     ``slice_id``                                       5.0 / 0.1
+reset        ``rst_core_n``                                     2.5 / 0.1
+scan         ``scan_en``, ``scan_in``, ``scan_out``             1.667 / 0.0  1.667 / 0.0
+shift        every port, in scan shift                          8.0 / 0.0    8.0 / 0.0
+===========  =================================================  ===========  ============
+
+Inputs are driven by ``sg13g2_buf_4`` and outputs see 50 fF. In the slice's own
+sign-off its port registers lie within 0.263 ns of their mean of 2.247 ns at the
+slow corner (``slice-route-7``).
+
+The flat timing of the whole engine shows the budgets held in all four
+placements. The table gives the worst slack of every path that enters or leaves
+each copy through its signal pins, data and reset paths together.
+
+=======  ========  ============  ============  ============  ============  ================
+Mode     Copy      Setup, slow   Hold, slow    Setup, fast   Hold, fast    Run
+                   (ns)          (ns)          (ns)          (ns)
+=======  ========  ============  ============  ============  ============  ================
+func     u_slice0  0.447         0.609         4.374         0.201         ``engine-flat-3``
+func     u_slice1  0.973         0.640         4.546         ≥ 0.219       ``engine-flat-3``
+func     u_slice2  1.255         0.643         ≥ 4.660       ≥ 0.219       ``engine-flat-3``
+func     u_slice3  0.965         ≥ 0.651       4.531         ≥ 0.219       ``engine-flat-3``
+shift    u_slice0  24.812        0.609         28.802        0.201         ``engine-flat-3``
+shift    u_slice1  ≥ 24.819      0.640         ≥ 28.801      ≥ 0.219       ``engine-flat-3``
+shift    u_slice2  24.761        0.644         28.758        ≥ 0.219       ``engine-flat-3``
+shift    u_slice3  24.813        ≥ 0.651       28.793        ≥ 0.219       ``engine-flat-3``
+capture  u_slice0  24.812        0.609         28.802        0.201         ``engine-flat-3``
+capture  u_slice1  ≥ 24.819      0.640         ≥ 28.801      ≥ 0.219       ``engine-flat-3``
+capture  u_slice2  24.761        0.643         28.758        ≥ 0.219       ``engine-flat-3``
+capture  u_slice3  24.813        ≥ 0.651       28.793        ≥ 0.219       ``engine-flat-3``
+=======  ========  ============  ============  ============  ============  ================
+
+A figure marked ≥ is a bound, not a measurement. The flat timing reports list
+only the ten worst boundary paths of each kind, and that copy has none among
+them, so its worst slack is at least the tenth. In functional mode the hop
+reports of the same run give the crossbar ports alone at the fast corner, with
+hold slacks of 0.220, 0.265 and 0.257 ns for ``u_slice1`` to ``u_slice3``. The
+setup figures of every mode are led by the scan inputs and the resets, and the
+hold figures by the crossbar's request data into the slices.
+
+The clock reaches the port registers of every copy within the 0.5 ns window of
+the functional mode:
+
+=============  ======  ==========  ==========  ==========  ==========  ================
+Group          Orient  Mean, slow  Farthest,   Mean, fast  Farthest,   Run
+                       (ns)        slow (ns)   (ns)        fast (ns)
+=============  ======  ==========  ==========  ==========  ==========  ================
+``u_slice0``   R0      2.983       0.238       1.228       0.105       ``engine-flat-3``
+``u_slice1``   MY      2.979       0.243       1.224       0.109       ``engine-flat-3``
+``u_slice2``   MX      2.931       0.291       1.182       0.151       ``engine-flat-3``
+``u_slice3``   R180    2.931       0.291       1.182       0.151       ``engine-flat-3``
+center         none    3.166       0.169       1.306       0.055       ``engine-flat-3``
+=============  ======  ==========  ==========  ==========  ==========  ================
+
+The farthest figure is measured from the mean of all ``clk_core`` registers
+(3.049 ns slow, 1.269 ns fast). At the slow corner the slices' ``ctl_*`` port-in
+registers are the farthest in every copy.
+
+Resets
+------
+
+==============  ===============  ====================================================
+Reset           Synchronized on  Effect when asserted alone
+==============  ===============  ====================================================
+``rst_core_n``  ``clk_core``     Stops the core at once. A frame in progress is
+                                 lost, and an image in progress ends without
+                                 ``img_last``. The FIFO is cleared. The registers
+                                 keep their contents and ``STATUS.ABORT`` records
+                                 the abort. ``clk_axi`` keeps running.
+``rst_acq_n``   ``clk_acq``      Clears the FIFO. A frame whose last ``acq_last``
+                                 has not been accepted is aborted and
+                                 ``STATUS.ABORT`` is set.
+``rst_axi_n``   ``clk_core``     Returns every register to its reset value and pulls
+                                 ``axi_rst_n`` low. A frame whose last ``acq_last``
+                                 has not been accepted is aborted without a record.
+                                 ``clk_axi`` keeps running.
+==============  ===============  ====================================================
+
+The resets need no order. At power-up, assert all three together with
+``clk_core`` and ``clk_acq`` running, hold them low for at least 400 ns (16
+``clk_acq`` periods, which covers every synchronizer, the 16-cycle hold-off and
+the FIFO's pointer handshake), and release them in any order. Each reset is
+synchronized on its clock in assertion and in release, so it acts only while
+that clock runs. The full rules are in the specification (Clocks, resets and
+modes) and the interface description (Reset of one domain alone).
+
+No port accepts a transfer while the logic behind it is in reset. After a
+reset you may start each interface as follows:
+
+=================  ================================================  ============
+Interface          First transfer                                    Run
+=================  ================================================  ============
+acquisition link   After ``acq_ready`` has fallen and risen again,   specified
+                   or 400 ns after the reset ends.
+register port      After ``axi_rst_n`` rises, at the 16th to 20th    specified
+                   rising ``clk_axi`` edge after ``rst_axi_n``
+                   rises.
+register port      At power-up ``axi_rst_n`` rose 270.9 ns after     ``checks-8``
+                   the release.
+image port         The engine starts ``img_valid`` on its own, and   specified
+                   ``img_ready`` may be driven at any time.
+=================  ================================================  ============
+
+Reset the register-port master with ``axi_rst_n``. It is low while the AXI
+domain is in reset, falls within 12 core cycles of ``rst_axi_n`` falling and
+rises 16 ``clk_axi`` cycles after the synchronized release. Because ``clk_axi``
+runs through an AXI reset alone, and restarts before ``axi_rst_n`` rises after
+power-up, a master with a synchronous reset sees clock edges while its reset is
+low. From an unknown state, every control output is known at most 56.2 ns after
+the resets are asserted, at the RTL, synthesized and routed levels
+(``checks-8``).
+
+Scan and test
+-------------
+
+=========  =============  ===========  ===============================  =================
+Mode       ``test_mode``  ``scan_en``  Clocks                           Timed by
+=========  =============  ===========  ===============================  =================
+func       0              0            as in Clocks                     sign-off, flat
+shift      1              1            ``clk_core`` at 40 ns reaches    sign-off, flat
+                                       every flop
+capture    1              0            ``clk_core`` at 40 ns reaches    flat only
+                                       every flop
+=========  =============  ===========  ===============================  =================
+
+``test_mode`` alone selects the test clocks and the reset bypasses. With it high,
+``clk_core`` clocks every flop through the test multiplexers, ``clk_acq`` and the
+divider are shut out, ``clk_axi`` carries the divider register's output as data,
+and the reset pins reach the flops directly. Hold the three resets high during
+shift and capture unless a pattern means to reset. ``scan_en`` selects the scan
+path and holds every clock gate open. Tie ``test_mode`` and ``scan_en`` low in
+functional operation.
+
+The engine has 20 chains. Slice ``s`` carries its four chains on ``scan_in`` and
+``scan_out`` bits ``4s`` to ``4s + 3``, and the top's own chains are bits 16 to
+19, one clock domain to a chain:
+
+=======================  =============  ========================  ============
+Chains                   Length         Clock in functional mode  Run
+=======================  =============  ========================  ============
+``4s``, ``4s + 2``       990            ``clk_core``              ``checks-8``
+``4s + 1``, ``4s + 3``   991            ``clk_core``              ``checks-8``
+16                       1,064          ``clk_acq``               ``checks-8``
+17                       1,105          ``clk_axi_int``           ``checks-8``
+18, 19                   1,134, 1,135   ``clk_core``              ``checks-8``
+=======================  =============  ========================  ============
+
+Every flop is in a chain (3,962 in each slice, 4,438 in the top). A pattern
+shifted through all twenty chains of the routed netlists came out unchanged,
+and the traced lengths agree with the simulated ones (``checks-8``).
+
+Capture is not a sign-off mode, so it is timed only flat, with the capture
+constraints (``test_mode`` high, ``scan_en`` low, ``clk_core`` at 40 ns). Paths
+between the acquisition, core and register-port registers, which are crossings
+in functional mode, are then paths of one clock, and their hold is checked there.
+
+=======  ======  ============  ===========  ==================
+Mode     Corner  Setup (ns)    Hold (ns)    Run
+=======  ======  ============  ===========  ==================
+shift    slow    +19.905       +0.334       ``engine-route-8``
+shift    fast    +22.177       +0.120       ``engine-route-8``
+shift    slow    +19.596       +0.334       ``engine-flat-3``
+shift    fast    +22.048       +0.088       ``engine-flat-3``
+capture  slow    +19.596       +0.334       ``engine-flat-3``
+capture  fast    +22.048       +0.088       ``engine-flat-3``
+=======  ======  ============  ===========  ==================
+
+The ``engine-route-8`` rows are sign-off's, with the slices as Liberty views, and
+the ``engine-flat-3`` rows are the flat timing of both levels.
+
+Hand-off views
+--------------
+
+``make views`` writes the views of both levels from their final layouts. Corner
+``slow`` is ``slow_1p08V_125C``, ``typ`` is ``typ_1p20V_25C`` and ``fast`` is
+``fast_1p32V_m40C`` (the SRAMs' fast view is at -55 C).
+
+=========  ========================================  ==========================================
+View       Slice, in ``build/slice/views/``          Engine, in ``build/engine/views/``
+=========  ========================================  ==========================================
+GDS        ``mig_slice.gds``                         ``mig_engine.gds``
+LEF        ``mig_slice.lef``                         ``mig_engine.lef``
+netlist    ``mig_slice.v``                           ``mig_engine.v``
+Liberty    ``mig_slice_slow.lib``, ``_typ.lib``,     ``mig_engine_slow.lib``, ``_typ.lib``,
+           ``_fast.lib``                             ``_fast.lib``
+SPEF       ``mig_slice_slow.spef``, ``_typ.spef``,   ``mig_engine_slow.spef``, ``_typ.spef``,
+           ``_fast.spef``                            ``_fast.spef``
+SDC        ``mig_slice_func.sdc``,                   ``mig_engine_func.sdc``,
+           ``mig_slice_shift.sdc``                   ``mig_engine_shift.sdc``,
+                                                     ``mig_engine_capture.sdc``
+=========  ========================================  ==========================================
+
+Each view is made from the level's final layout:
+
+* The GDS is the final layout merged with the kit's SRAM GDS, and in the engine
+  with the slice's GDS as well.
+* The LEF is the abstract of the final layout, with every used layer blocked
+  over the die and the supply pins on the top supply layer (TopMetal1 in the
+  slice, TopMetal2 in the engine).
+* The netlist is the final netlist without fill cells. The engine's netlist
+  instantiates ``mig_slice`` four times.
+* The typical SPEF is one extraction of the final layout with the kit's nominal
+  rules. The slow and fast files take 1.12 and 0.88 times its capacitance, the
+  spread that sign-off uses, and keep its resistance.
+* Each Liberty view is a timing model of the final layout, written in a session
+  of its own with that corner's cell library, the SRAM view (slice) or the
+  slice's view of the same corner (engine), and that corner's SPEF. The
+  functional constraints are read after the clock tree, without the clock ports'
+  driving cell, and the model carries no source latency. The views therefore
+  model functional mode only.
+* Each SDC holds the level's constraints of one mode, as read after the clock
+  tree. The slice has no capture constraints of its own, because its capture
+  paths are timed in the engine's capture mode.
+
+The engine's Liberty view takes the slices through their own Liberty views, so
+paths inside the slices reach it only through the slices' arcs. Time shift and
+capture on the netlists and SPEF with the mode's SDC.
+
+The following figures rest on models that are not extracted silicon, and are
+estimates:
+
+* Power and static drop are typical only (``slice-route-7``, ``engine-route-8``,
+  ``power-ratio-3``). In sign-off's power and drop the SRAMs' power comes from the
+  kit's typical Liberty view, and their current is drawn at the supply pins of
+  their abstract. The idle ratio leaves the SRAMs out.
+* The slow and fast SPEF and Liberty views scale a nominal extraction instead of
+  extracting at the corner. The sign-off and flat figures on this page use
+  sign-off's own extraction at each corner.
+* The fast views and the flat timing at the fast corner pair the cells at -40 C
+  with the SRAMs at -55 C, the kit's only fast SRAM view.
+* The remote-read latency is simulated on the RTL with the kit's behavioral SRAM
+  model (``engine-flat-3``).
+
+All timing uses the kit's SRAM Liberty views at the slow, typical and fast
+corners, so no timing figure rests on a typical-only SRAM model.
+
+Acceptance figures
+------------------
+
+Remote read
+~~~~~~~~~~~
+
+A remote read takes exactly nine cycles from request to data, the farthest
+quadrant included (specification, Remote read). In simulation every one of the
+3,072 reads of one corner turn, over all twelve pairs of slices, took nine
+cycles, and so did the reads of ``u_slice0`` from the farthest quadrant,
+``u_slice3``. The same bench with one extra register on the response wires fails,
+as it must. The latency was simulated on the RTL only.
+
+=====================================================================  ========  =================
+Figure                                                                 Value     Run
+=====================================================================  ========  =================
+Request to data, every pair of slices                                  9 cycles  ``engine-flat-3``
+Request to data, farthest quadrant (``u_slice0`` from ``u_slice3``)    9 cycles  ``engine-flat-3``
+=====================================================================  ========  =================
+
+Every hop between the stations meets setup and hold at both corners. The table
+gives each hop's worst slack over the twelve pairs, timed flat on the routed
+layouts in functional mode. A hop ends at the functional inputs of its
+registers. The center request counts every ``xs_req_*`` register, load data
+included, and the SRAM hop every request pin, write enable included, so both
+figures bound a read from below.
+
+===  ===================================  ===========  ==========  ===========  ==========  ================
+Hop  From, to                             Setup, slow  Hold, slow  Setup, fast  Hold, fast  Run
+                                          (ns)         (ns)        (ns)         (ns)
+===  ===================================  ===========  ==========  ===========  ==========  ================
+1    address generator, master port-out   6.853        0.538       7.566        0.216       ``engine-flat-3``
+2    master port-out, center request      3.112        1.114       6.323        0.371       ``engine-flat-3``
+3    center request, target port-in       3.888        0.609       6.554        0.201       ``engine-flat-3``
+4    target port-in, bank request         2.652        1.023       6.136        0.363       ``engine-flat-3``
+5    bank request, SRAM                   5.538        0.645       7.085        0.188       ``engine-flat-3``
+6    SRAM, read-data register             1.093        4.805       5.455        1.690       ``engine-flat-3``
+7    read-data register, target port-out  4.282        1.137       6.725        0.446       ``engine-flat-3``
+8    target port-out, center response     1.839        1.255       5.761        0.385       ``engine-flat-3``
+9    center response, master port-in      4.716        0.640       6.827        0.225       ``engine-flat-3``
+===  ===================================  ===========  ==========  ===========  ==========  ================
+
+The tightest setup is the SRAM read into the read-data register, which carries
+the SRAM clock's advance, and the tightest hold is the bank request into the
+SRAM at the fast corner.
+
+Idle power
+~~~~~~~~~~
+
+The standard-cell power of the engine idle is 6.9% of its power at full load,
+against a limit of 15%.
+
+==================================  ===========  =================
+Figure                              Value        Run
+==================================  ===========  =================
+Full load, standard cells           121.4 mW     ``power-ratio-3``
+Idle, standard cells                8.4 mW       ``power-ratio-3``
+Idle against full load              6.9%         ``power-ratio-3``
+==================================  ===========  =================
+
+The activity comes from a zero-delay simulation of the routed top netlist with
+the slice's hand-off netlist in each quadrant, run by the testbench and recorded
+over each window. The full-load window is the ``workload`` test from 55,316 ns to
+593,341 ns, three steady angle periods, and the idle window is the ``idle`` test
+from 5,363 ns to 25,365 ns, 2,400 core cycles with the engine enabled and no
+frame to take. Power is reported at the typical corner
+(``typ_1p20V_25C``) with the top's routed parasitics and the slice's typical
+SPEF, and 99.0% of the pins are annotated. The SRAMs are left out of both
+figures, and glitches are not counted, so the ratio is an estimate. Idle power is
+led by the top's combinational cells (3.2 mW), the clock delay buffers that
+toggle with the free-running clock among them, and by its flops (2.2 mW).
