@@ -136,7 +136,7 @@ center line, since the width is a whole number of pitches.
 Pins
 ~~~~
 
-All 314 signal pins are on Metal4, on the south edge, between 490 um and 10 um
+All 314 signal pins are on Metal4, on the south edge, between 489 um and 38 um
 from the east end, at least three tracks (1.44 um) apart. Each bus keeps its bits
 together and in order. Mirroring puts this span at the corner that faces the die
 center in every quadrant.
@@ -451,15 +451,16 @@ south edges. The flow stops if a corner is off the 0.48 um grid across or the
 ==========  ===========  ======  ==================
 Instance    Quadrant     Orient  Lower left (um)
 ==========  ===========  ======  ==================
-u_slice0    north-west   R0      9.60, 1578.78
-u_slice1    north-east   MY      1446.24, 1578.78
-u_slice2    south-west   MX      9.60, 50.40
-u_slice3    south-east   R180    1446.24, 50.40
+u_slice0    north-west   R0      84.96, 1565.34
+u_slice1    north-east   MY      1439.52, 1565.34
+u_slice2    south-west   MX      84.96, 50.40
+u_slice3    south-east   R180    1439.52, 50.40
 ==========  ===========  ======  ==================
 
-The slice pins span 897 um to 1348 um of the slice's width, on Metal4 along its
-south edge. In the top they lie along both edges of the band, from 907 um to
-1358 um for the west slices and from 1484 um to 1935 um for the east slices.
+The slice pins span 815.52 um to 1266.24 um of the slice's width, on Metal4 along
+its south edge. In the top they lie along both edges of the band, from 900.48 um
+to 1351.20 um for the west slices and from 1477.44 um to 1928.16 um for the east
+slices (``engine-route-8``).
 
 Band regions
 ~~~~~~~~~~~~
@@ -491,11 +492,11 @@ Pins
 ==============  ===============================================  =====================
 Edge            Pins                                             Span (um)
 ==============  ===============================================  =====================
-west            ``clk_acq``, ``acq_*`` (133)                     the band, 1264 to 1579
-east            ``img_*`` (67)                                   the band, 1264 to 1579
-north           ``clk_axi``, ``axi_*`` (109), on Metal2 and      1341 to 1501, over the
+west            ``clk_acq``, ``acq_*`` (133)                     the band, 1278 to 1552
+east            ``img_*`` (67)                                   the band, 1284 to 1552
+north           ``clk_axi``, ``axi_*`` (109), on Metal2 and      1334 to 1494, over the
                 Metal4                                           channel
-south           ``clk_core`` at the middle (1421.28), resets,    1341 to 1501, under the
+south           ``clk_core`` at the middle (1414.56), resets,    1334 to 1494, under the
                 ``test_mode``, ``scan_*`` (46)                   channel
 ==============  ===============================================  =====================
 

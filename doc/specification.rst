@@ -586,11 +586,11 @@ slice and 1% in the top.
 ======================  ===========================  =========
 Pins                    Edge                         Layers
 ======================  ===========================  =========
-``acq_*``, ``clk_acq``  west                         Metal2, Metal4
-``img_*``               east                         Metal2, Metal4
-``axi_*``, ``clk_axi``  north, through the channel   Metal3, Metal5
-``clk_core``, resets    south, ``clk_core`` central  Metal3
-scan and test           south                        Metal3
+``acq_*``, ``clk_acq``  west                         Metal3, Metal5
+``img_*``               east                         Metal3, Metal5
+``axi_*``, ``clk_axi``  north, through the channel   Metal2, Metal4
+``clk_core``, resets    south, ``clk_core`` central  Metal2, Metal4
+scan and test           south                        Metal2, Metal4
 ======================  ===========================  =========
 
 Clock tree

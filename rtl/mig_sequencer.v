@@ -216,12 +216,15 @@ module mig_sequencer (
           end
         end
 
-        // Keep the load's done strobes across an ABORT, because a slice that
-        // has already finished its load may give no second strobe.
+        // Keep the load's done strobes across an ABORT, and collect them while
+        // it waits to be sent, because a slice that has already finished its
+        // load may give no second strobe.
         S_ISSUE: begin
           ctl_valid <= 1'b1;
           if (step != T_ABORT) begin
             done_seen <= 4'd0;
+          end else begin
+            done_seen <= done_all;
           end
           state <= S_WAIT;
           case (step)
@@ -309,6 +312,7 @@ module mig_sequencer (
 
         // Send ABORT once the load words have stopped for four cycles
         S_DRAIN: begin
+          done_seen <= done_all;
           if (load_word) begin
             count <= 5'd0;
           end else begin
