@@ -28,3 +28,5 @@ engine-route-5,mig_engine,1108a8d (first gate balance in the test domains) on sl
 engine-route-6,mig_engine,1108a8d (gates balanced one by one) on slice-route-5,2829.12 x 2829.12,routed (sign-off of slack electrical and clocks),1.264,0.00,0.054,not kept,0 (router),not kept,not kept,not kept,not kept
 engine-route-7,mig_engine,1108a8d (routed capacitance limits; divider lead 0.9 ns) on slice-route-6,2829.12 x 2829.12,routed (sign-off of slack electrical and clocks),0.320,0.00,0.076,not kept,0 (router),not kept,not kept,not kept,not kept
 engine-route-8,mig_engine,1108a8d (flow at cf0ae97) on slice-route-7,2829.12 x 2829.12,routed (sign-off),0.370,0.00,0.120,0 edges short of tracks (6881 over the router's reserve; global route),0 (router and KLayout deck),27112,485655,28.6,85.7
+slice-route-8,mig_slice,881f2aa (make signoff in a clean clone; run signoff-clean-1),1304.16 x 1213.38,routed (sign-off),0.320,0.00,0.066,overflow left to the router (5 edges short in the final report; global route),0 (router and KLayout deck),30872,509030,53.5,71.5
+engine-route-9,mig_engine,881f2aa (make signoff in a clean clone; run signoff-clean-1) on slice-route-8,2829.12 x 2829.12,routed (sign-off),0.277,0.00,0.102,overflow left to the router (global route),0 (router and KLayout deck),24015,456977,not computed,85.4
