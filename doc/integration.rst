@@ -14,14 +14,17 @@ south edge. The function is given in the specification, and the ports,
 registers and reset effects in the interface description. This page gives what
 you need to place the block in a chip.
 
-The figures come from the routed layouts ``slice-route-7`` and
-``engine-route-8`` and from the checks run on them. Both levels pass every
-sign-off check except the mutant check, which the sign-off command cannot run on
-either netlist, and the top's level check, which waits for the slice's run to
-pass. Each table names the run behind its figures, so
-that you can find them again when the layouts are rebuilt.
+The figures come from the routed layouts ``slice-route-8`` and
+``engine-route-9`` and from the checks run on them, all made by one sign-off
+run from a clean clone of commit 881f2aa (``signoff-clean-1``). The slice is
+signed off (``SIGNOFF PASS``), at the release bars as well. The top passes every
+sign-off check except the mutant check, where the testbench catches 25 of the 30
+mutants against a bar of 26 (``mutants-1``), and it is therefore not signed off.
+Its level check passes now that the slice's run passes. Each table names the run
+behind its figures, so that you can find them again when the layouts are
+rebuilt.
 
-.. image:: ../runs/engine-route-8.png
+.. image:: ../runs/engine-route-9.png
    :width: 320
 
 Outline and pins
@@ -33,11 +36,11 @@ your wiring cannot cross the engine. All signal pins lie on the die edge.
 =============================  ====================================  ==================
 Quantity                       Value                                 Run
 =============================  ====================================  ==================
-Die                            2829.12 x 2829.12 um                  ``engine-route-8``
-Core                           4.80 um in from the die edge across,  ``engine-route-8``
+Die                            2829.12 x 2829.12 um                  ``engine-route-9``
+Core                           4.80 um in from the die edge across,  ``engine-route-9``
                                3.78 um up
-Signal routing                 Metal2 to TopMetal2                   ``engine-route-8``
-Slices, lower left (orient)    ``u_slice0`` 84.96, 1565.34 (R0),     ``engine-route-8``
+Signal routing                 Metal2 to TopMetal2                   ``engine-route-9``
+Slices, lower left (orient)    ``u_slice0`` 84.96, 1565.34 (R0),     ``engine-route-9``
                                ``u_slice1`` 1439.52, 1565.34 (MY),
                                ``u_slice2`` 84.96, 50.40 (MX),
                                ``u_slice3`` 1439.52, 50.40 (R180)
@@ -46,10 +49,10 @@ Slices, lower left (orient)    ``u_slice0`` 84.96, 1565.34 (R0),     ``engine-ro
 =====  ====================================================  ===============  =====================  ==================
 Edge   Pins                                                  Layers           Span (um)              Run
 =====  ====================================================  ===============  =====================  ==================
-west   ``clk_acq`` (y 1525.44), ``acq_*`` (132)               Metal3, Metal5   y 1278.48 to 1552.32   ``engine-route-8``
-east   ``img_*`` (67)                                         Metal3, Metal5   y 1283.52 to 1552.32   ``engine-route-8``
-north  ``clk_axi`` (x 1493.76), ``axi_*`` (108)               Metal2, Metal4   x 1334.40 to 1493.76   ``engine-route-8``
-south  ``clk_core`` (x 1414.56), ``rst_core_n``,             Metal2, Metal4   x 1334.40 to 1493.76   ``engine-route-8``
+west   ``clk_acq`` (y 1518.72), ``acq_*`` (132)               Metal3, Metal5   y 1280.16 to 1548.96   ``engine-route-9``
+east   ``img_*`` (67)                                         Metal3, Metal5   y 1288.56 to 1554.00   ``engine-route-9``
+north  ``clk_axi`` (x 1441.92), ``axi_*`` (108)               Metal2, Metal4   x 1334.40 to 1493.76   ``engine-route-9``
+south  ``clk_core`` (x 1414.56), ``rst_core_n``,             Metal2, Metal4   x 1334.40 to 1493.76   ``engine-route-9``
        ``rst_acq_n``, ``rst_axi_n``, ``test_mode``,
        ``scan_*`` (41)
 =====  ====================================================  ===============  =====================  ==================
@@ -70,8 +73,8 @@ TopMetal2 straps, which run across the die from x = 4.80 um to 2824.32 um:
 =======  ======  ===========  =================================  ==================
 Net      Straps  Width (um)   Lower edges (um)                   Run
 =======  ======  ===========  =================================  ==================
-``VDD``  70      5.0          y = 31.28 + 40k, k = 0 to 69       ``engine-route-8``
-``VSS``  71      5.0          y = 11.28 + 40k, k = 0 to 70       ``engine-route-8``
+``VDD``  70      5.0          y = 31.28 + 40k, k = 0 to 69       ``engine-route-9``
+``VSS``  71      5.0          y = 11.28 + 40k, k = 0 to 70       ``engine-route-9``
 =======  ======  ===========  =================================  ==================
 
 ``VDD`` and ``VSS`` alternate every 20 um. Your grid meets these straps on
@@ -87,10 +90,10 @@ between the levels:
 =======  =======  =====================  ======  ==================
 Level    Net      Worst static drop      Limit   Run
 =======  =======  =====================  ======  ==================
-slice    ``VDD``  0.047% (0.561 mV)      2%      ``slice-route-7``
-slice    ``VSS``  0.049% (0.593 mV)      2%      ``slice-route-7``
-top      ``VDD``  0.065% (0.779 mV)      1%      ``engine-route-8``
-top      ``VSS``  0.155% (1.86 mV)       1%      ``engine-route-8``
+slice    ``VDD``  0.044% (0.530 mV)      2%      ``slice-route-8``
+slice    ``VSS``  0.050% (0.604 mV)      2%      ``slice-route-8``
+top      ``VDD``  0.057% (0.684 mV)      1%      ``engine-route-9``
+top      ``VSS``  0.098% (1.18 mV)       1%      ``engine-route-9``
 =======  =======  =====================  ======  ==================
 
 These figures assume an ideal supply over the whole area of every supply pin.
@@ -99,8 +102,8 @@ Neither sign-off configuration gives feed points (``[power]`` has no
 level's top supply layer. In the slice these are the 28 and 29 TopMetal1 straps,
 and in the top the 70 and 71 TopMetal2 straps, each held at 1.2 V or 0 V along
 its full length. The current was that of the full-load workload window at the
-typical corner, 35.5 mW a slice (``slice-route-7``) and 153.9 mW for the engine
-with its four slices (``engine-route-8``), where each slice draws its run's power
+typical corner, 37.5 mW a slice (``slice-route-8``) and 160.7 mW for the engine
+with its four slices (``engine-route-9``), where each slice draws its run's power
 as one instance. The drop in your own grid up to and along the straps is
 therefore in neither figure. A grid that feeds the straps only at their ends was
 not analyzed. To check yours, give its feed points to the ir check as sources.
@@ -131,14 +134,14 @@ second rising edge of ``clk_core``. The master of the register port must take
 ``clk_core`` edge at the ``clk_core`` pin, early to late with the derates and the
 constraints' 10 fF load:
 
-======  ===============  ================
+======  ===============  =================
 Corner  ``clk_axi`` at   Run
         its pin (ns)
-======  ===============  ================
-slow    4.19 to 4.63     ``engine-flat-3``
-typ     2.64 to 2.92     ``engine-flat-3``
-fast    1.79 to 1.98     ``engine-flat-3``
-======  ===============  ================
+======  ===============  =================
+slow    4.17 to 4.61     ``engine-flat-4``
+typ     2.59 to 2.87     ``engine-flat-4``
+fast    1.72 to 1.90     ``engine-flat-4``
+======  ===============  =================
 
 The Liberty views carry this arc from ``clk_core`` to ``clk_axi``, so your timing
 can use your own load. Because the divider is held low while both the core and
@@ -153,21 +156,21 @@ is the port register farthest from that mean, against sign-off's window.
 ===============  =====  ======  ==============  ==================  ======  ==================
 Clock            Mode   Corner  Mean (ns)       Farthest (ns)       Window  Run
 ===============  =====  ======  ==============  ==================  ======  ==================
-``clk_core``     func   slow    3.079           0.105               0.5     ``engine-route-8``
-``clk_core``     func   fast    1.275           0.038               0.5     ``engine-route-8``
-``clk_acq``      func   slow    3.029           0.101               0.75    ``engine-route-8``
-``clk_acq``      func   fast    1.238           0.038               0.75    ``engine-route-8``
-``clk_axi_int``  func   slow    4.693           0.160               0.5     ``engine-route-8``
-``clk_axi_int``  func   fast    1.924           0.032               0.5     ``engine-route-8``
-``clk_core``     shift  slow    3.232           0.862               1.2     ``engine-route-8``
-``clk_core``     shift  fast    1.341           0.345               1.2     ``engine-route-8``
+``clk_core``     func   slow    3.583           0.058               0.5     ``engine-route-9``
+``clk_core``     func   fast    1.471           0.049               0.5     ``engine-route-9``
+``clk_acq``      func   slow    1.993           0.149               0.75    ``engine-route-9``
+``clk_acq``      func   fast    0.803           0.049               0.75    ``engine-route-9``
+``clk_axi_int``  func   slow    5.173           0.032               0.5     ``engine-route-9``
+``clk_axi_int``  func   fast    2.097           0.025               0.5     ``engine-route-9``
+``clk_core``     shift  slow    3.604           0.711               1.2     ``engine-route-9``
+``clk_core``     shift  fast    1.471           0.286               1.2     ``engine-route-9``
 ===============  =====  ======  ==============  ==================  ======  ==================
 
 Balance your tree so that the registers that talk to the engine see each edge
 at about these times after it reaches the pin. Over all 18,133 ``clk_core``
-registers of the flat engine, the slices' included, the latency spans 1.77 to
-3.26 ns at the slow corner and 0.73 to 1.36 ns at the fast corner
-(``engine-flat-3``). The Liberty views carry the tree as the minimum and maximum
+registers of the flat engine, the slices' included, the latency spans 2.28 to
+3.84 ns at the slow corner and 0.96 to 1.59 ns at the fast corner
+(``engine-flat-4``). The Liberty views carry the tree as the minimum and maximum
 clock tree paths of each clock pin.
 
 Port budgets
@@ -230,56 +233,58 @@ shift        every port, in scan shift                          8.0 / 0.0    8.0
 ===========  =================================================  ===========  ============
 
 Inputs are driven by ``sg13g2_buf_4`` and outputs see 50 fF. In the slice's own
-sign-off its port registers lie within 0.263 ns of their mean of 2.247 ns at the
-slow corner (``slice-route-7``).
+sign-off its port registers lie within 0.167 ns of their mean of 2.921 ns at the
+slow corner (``slice-route-8``).
 
 The flat timing of the whole engine shows the budgets held in all four
 placements. The table gives the worst slack of every path that enters or leaves
 each copy through its signal pins, data and reset paths together.
 
-=======  ========  ============  ============  ============  ============  ================
+=======  ========  ============  ============  ============  ============  =================
 Mode     Copy      Setup, slow   Hold, slow    Setup, fast   Hold, fast    Run
                    (ns)          (ns)          (ns)          (ns)
-=======  ========  ============  ============  ============  ============  ================
-func     u_slice0  0.447         0.609         4.374         0.201         ``engine-flat-3``
-func     u_slice1  0.973         0.640         4.546         ≥ 0.219       ``engine-flat-3``
-func     u_slice2  1.255         0.643         ≥ 4.660       ≥ 0.219       ``engine-flat-3``
-func     u_slice3  0.965         ≥ 0.651       4.531         ≥ 0.219       ``engine-flat-3``
-shift    u_slice0  24.812        0.609         28.802        0.201         ``engine-flat-3``
-shift    u_slice1  ≥ 24.819      0.640         ≥ 28.801      ≥ 0.219       ``engine-flat-3``
-shift    u_slice2  24.761        0.644         28.758        ≥ 0.219       ``engine-flat-3``
-shift    u_slice3  24.813        ≥ 0.651       28.793        ≥ 0.219       ``engine-flat-3``
-capture  u_slice0  24.812        0.609         28.802        0.201         ``engine-flat-3``
-capture  u_slice1  ≥ 24.819      0.640         ≥ 28.801      ≥ 0.219       ``engine-flat-3``
-capture  u_slice2  24.761        0.643         28.758        ≥ 0.219       ``engine-flat-3``
-capture  u_slice3  24.813        ≥ 0.651       28.793        ≥ 0.219       ``engine-flat-3``
-=======  ========  ============  ============  ============  ============  ================
+=======  ========  ============  ============  ============  ============  =================
+func     u_slice0  0.444         0.629         4.194         0.195         ``engine-flat-4``
+func     u_slice1  0.859         0.609         4.418         ≥ 0.221       ``engine-flat-4``
+func     u_slice2  1.224         0.637         4.554         0.187         ``engine-flat-4``
+func     u_slice3  0.383         0.584         4.282         0.196         ``engine-flat-4``
+shift    u_slice0  24.136        0.629         28.577        0.195         ``engine-flat-4``
+shift    u_slice1  23.956        0.609         28.497        ≥ 0.221       ``engine-flat-4``
+shift    u_slice2  24.139        0.637         28.580        0.187         ``engine-flat-4``
+shift    u_slice3  ≥ 24.152      0.584         ≥ 28.585      0.196         ``engine-flat-4``
+capture  u_slice0  24.136        0.629         28.577        0.195         ``engine-flat-4``
+capture  u_slice1  23.956        0.609         28.497        ≥ 0.221       ``engine-flat-4``
+capture  u_slice2  24.139        0.637         28.580        0.187         ``engine-flat-4``
+capture  u_slice3  ≥ 24.152      0.584         ≥ 28.585      0.196         ``engine-flat-4``
+=======  ========  ============  ============  ============  ============  =================
 
 A figure marked ≥ is a bound, not a measurement. The flat timing reports list
 only the ten worst boundary paths of each kind, and that copy has none among
 them, so its worst slack is at least the tenth. In functional mode the hop
-reports of the same run give the crossbar ports alone at the fast corner, with
-hold slacks of 0.220, 0.265 and 0.257 ns for ``u_slice1`` to ``u_slice3``. The
-setup figures of every mode are led by the scan inputs and the resets, and the
-hold figures by the crossbar's request data into the slices.
+reports of the same run give the crossbar ports of ``u_slice1`` alone a hold
+slack of 0.228 ns at the fast corner. The setup figures of every mode are led by
+the scan inputs and the resets, and the hold figures by the sequencer's and the
+crossbar's data into the slices.
 
 The clock reaches the port registers of every copy within the 0.5 ns window of
 the functional mode:
 
-=============  ======  ==========  ==========  ==========  ==========  ================
+=============  ======  ==========  ==========  ==========  ==========  =================
 Group          Orient  Mean, slow  Farthest,   Mean, fast  Farthest,   Run
                        (ns)        slow (ns)   (ns)        fast (ns)
-=============  ======  ==========  ==========  ==========  ==========  ================
-``u_slice0``   R0      2.983       0.238       1.228       0.105       ``engine-flat-3``
-``u_slice1``   MY      2.979       0.243       1.224       0.109       ``engine-flat-3``
-``u_slice2``   MX      2.931       0.291       1.182       0.151       ``engine-flat-3``
-``u_slice3``   R180    2.931       0.291       1.182       0.151       ``engine-flat-3``
-center         none    3.166       0.169       1.306       0.055       ``engine-flat-3``
-=============  ======  ==========  ==========  ==========  ==========  ================
+=============  ======  ==========  ==========  ==========  ==========  =================
+``u_slice0``   R0      3.621       0.092       1.491       0.063       ``engine-flat-4``
+``u_slice1``   MY      3.621       0.091       1.491       0.062       ``engine-flat-4``
+``u_slice2``   MX      3.626       0.093       1.495       0.059       ``engine-flat-4``
+``u_slice3``   R180    3.625       0.093       1.495       0.059       ``engine-flat-4``
+center         none    3.610       0.070       1.488       0.095       ``engine-flat-4``
+=============  ======  ==========  ==========  ==========  ==========  =================
 
 The farthest figure is measured from the mean of all ``clk_core`` registers
-(3.049 ns slow, 1.269 ns fast). At the slow corner the slices' ``ctl_*`` port-in
-registers are the farthest in every copy.
+(3.619 ns slow, 1.527 ns fast). At the slow corner the farthest port registers
+are ``ctl_first_q`` in ``u_slice0`` and ``u_slice1`` and ``xm_rsp_data_q[42]`` in
+``u_slice2`` and ``u_slice3``. At the fast corner the sequencer's port
+registers in the center arrive up to 0.095 ns ahead of the mean.
 
 Resets
 ------
@@ -312,19 +317,19 @@ modes) and the interface description (Reset of one domain alone).
 No port accepts a transfer while the logic behind it is in reset. After a
 reset you may start each interface as follows:
 
-=================  ================================================  ============
+=================  ================================================  ===================
 Interface          First transfer                                    Run
-=================  ================================================  ============
+=================  ================================================  ===================
 acquisition link   After ``acq_ready`` has fallen and risen again,   specified
                    or 400 ns after the reset ends.
 register port      After ``axi_rst_n`` rises, at the 16th to 20th    specified
                    rising ``clk_axi`` edge after ``rst_axi_n``
                    rises.
-register port      At power-up ``axi_rst_n`` rose 270.9 ns after     ``checks-8``
+register port      At power-up ``axi_rst_n`` rose 270.9 ns after     ``signoff-clean-1``
                    the release.
 image port         The engine starts ``img_valid`` on its own, and   specified
                    ``img_ready`` may be driven at any time.
-=================  ================================================  ============
+=================  ================================================  ===================
 
 Reset the register-port master with ``axi_rst_n``. It is low while the AXI
 domain is in reset, falls within 12 core cycles of ``rst_axi_n`` falling and
@@ -333,7 +338,7 @@ runs through an AXI reset alone, and restarts before ``axi_rst_n`` rises after
 power-up, a master with a synchronous reset sees clock edges while its reset is
 low. From an unknown state, every control output is known at most 56.2 ns after
 the resets are asserted, at the RTL, synthesized and routed levels
-(``checks-8``).
+(``signoff-clean-1``).
 
 Scan and test
 -------------
@@ -360,19 +365,19 @@ The engine has 20 chains. Slice ``s`` carries its four chains on ``scan_in`` and
 ``scan_out`` bits ``4s`` to ``4s + 3``, and the top's own chains are bits 16 to
 19, one clock domain to a chain:
 
-=======================  =============  ========================  ============
+=======================  =============  ========================  ===================
 Chains                   Length         Clock in functional mode  Run
-=======================  =============  ========================  ============
-``4s``, ``4s + 2``       990            ``clk_core``              ``checks-8``
-``4s + 1``, ``4s + 3``   991            ``clk_core``              ``checks-8``
-16                       1,064          ``clk_acq``               ``checks-8``
-17                       1,105          ``clk_axi_int``           ``checks-8``
-18, 19                   1,134, 1,135   ``clk_core``              ``checks-8``
-=======================  =============  ========================  ============
+=======================  =============  ========================  ===================
+``4s``, ``4s + 2``       990            ``clk_core``              ``signoff-clean-1``
+``4s + 1``, ``4s + 3``   991            ``clk_core``              ``signoff-clean-1``
+16                       1,064          ``clk_acq``               ``signoff-clean-1``
+17                       1,105          ``clk_axi_int``           ``signoff-clean-1``
+18, 19                   1,134, 1,135   ``clk_core``              ``signoff-clean-1``
+=======================  =============  ========================  ===================
 
 Every flop is in a chain (3,962 in each slice, 4,438 in the top). A pattern
 shifted through all twenty chains of the routed netlists came out unchanged,
-and the traced lengths agree with the simulated ones (``checks-8``).
+and the traced lengths agree with the simulated ones (``signoff-clean-1``).
 
 Capture is not a sign-off mode, so it is timed only flat, with the capture
 constraints (``test_mode`` high, ``scan_en`` low, ``clk_core`` at 40 ns). Paths
@@ -382,16 +387,16 @@ in functional mode, are then paths of one clock, and their hold is checked there
 =======  ======  ============  ===========  ==================
 Mode     Corner  Setup (ns)    Hold (ns)    Run
 =======  ======  ============  ===========  ==================
-shift    slow    +19.905       +0.334       ``engine-route-8``
-shift    fast    +22.177       +0.120       ``engine-route-8``
-shift    slow    +19.596       +0.334       ``engine-flat-3``
-shift    fast    +22.048       +0.088       ``engine-flat-3``
-capture  slow    +19.596       +0.334       ``engine-flat-3``
-capture  fast    +22.048       +0.088       ``engine-flat-3``
+shift    slow    +20.322       +0.291       ``engine-route-9``
+shift    fast    +22.439       +0.102       ``engine-route-9``
+shift    slow    +19.960       +0.200       ``engine-flat-4``
+shift    fast    +22.287       +0.061       ``engine-flat-4``
+capture  slow    +19.960       +0.200       ``engine-flat-4``
+capture  fast    +22.287       +0.061       ``engine-flat-4``
 =======  ======  ============  ===========  ==================
 
-The ``engine-route-8`` rows are sign-off's, with the slices as Liberty views, and
-the ``engine-flat-3`` rows are the flat timing of both levels.
+The ``engine-route-9`` rows are sign-off's, with the slices as Liberty views, and
+the ``engine-flat-4`` rows are the flat timing of both levels.
 
 Hand-off views
 --------------
@@ -426,7 +431,8 @@ Each view is made from the level's final layout:
   instantiates ``mig_slice`` four times.
 * The typical SPEF is one extraction of the final layout with the kit's nominal
   rules. The slow and fast files take 1.12 and 0.88 times its capacitance, the
-  spread that sign-off uses, and keep its resistance.
+  spread that sign-off uses, and keep its resistance. The engine's files hold
+  the top's own nets only, so each slice copy takes the slice's SPEF.
 * Each Liberty view is a timing model of the final layout, written in a session
   of its own with that corner's cell library, the SRAM view (slice) or the
   slice's view of the same corner (engine), and that corner's SPEF. The
@@ -434,18 +440,21 @@ Each view is made from the level's final layout:
   driving cell, and the model carries no source latency. The views therefore
   model functional mode only.
 * Each SDC holds the level's constraints of one mode, as read after the clock
-  tree. The slice has no capture constraints of its own, because its capture
-  paths are timed in the engine's capture mode.
+  tree in the slow-corner session. The engine has func, shift and capture
+  files. The slice has func and shift files only, because ``test_mode`` has no
+  load inside the slice. Its capture mode is therefore its functional mode, and
+  ``mig_slice_func.sdc`` times it at the tighter functional period.
 
 The engine's Liberty view takes the slices through their own Liberty views, so
 paths inside the slices reach it only through the slices' arcs. Time shift and
-capture on the netlists and SPEF with the mode's SDC.
+capture on the netlists and SPEF with the mode's SDC, and the slice's capture
+paths with ``mig_slice_func.sdc``.
 
 The following figures rest on models that are not extracted silicon, and are
 estimates:
 
-* Power and static drop are typical only (``slice-route-7``, ``engine-route-8``,
-  ``power-ratio-3``). In sign-off's power and drop the SRAMs' power comes from the
+* Power and static drop are typical only (``slice-route-8``, ``engine-route-9``,
+  ``power-ratio-4``). In sign-off's power and drop the SRAMs' power comes from the
   kit's typical Liberty view, and their current is drawn at the supply pins of
   their abstract. The idle ratio leaves the SRAMs out.
 * The slow and fast SPEF and Liberty views scale a nominal extraction instead of
@@ -454,7 +463,7 @@ estimates:
 * The fast views and the flat timing at the fast corner pair the cells at -40 C
   with the SRAMs at -55 C, the kit's only fast SRAM view.
 * The remote-read latency is simulated on the RTL with the kit's behavioral SRAM
-  model (``engine-flat-3``).
+  model (``engine-flat-4``).
 
 All timing uses the kit's SRAM Liberty views at the slow, typical and fast
 corners, so no timing figure rests on a typical-only SRAM model.
@@ -475,8 +484,8 @@ as it must. The latency was simulated on the RTL only.
 =====================================================================  ========  =================
 Figure                                                                 Value     Run
 =====================================================================  ========  =================
-Request to data, every pair of slices                                  9 cycles  ``engine-flat-3``
-Request to data, farthest quadrant (``u_slice0`` from ``u_slice3``)    9 cycles  ``engine-flat-3``
+Request to data, every pair of slices                                  9 cycles  ``engine-flat-4``
+Request to data, farthest quadrant (``u_slice0`` from ``u_slice3``)    9 cycles  ``engine-flat-4``
 =====================================================================  ========  =================
 
 Every hop between the stations meets setup and hold at both corners. The table
@@ -486,20 +495,20 @@ registers. The center request counts every ``xs_req_*`` register, load data
 included, and the SRAM hop every request pin, write enable included, so both
 figures bound a read from below.
 
-===  ===================================  ===========  ==========  ===========  ==========  ================
+===  ===================================  ===========  ==========  ===========  ==========  =================
 Hop  From, to                             Setup, slow  Hold, slow  Setup, fast  Hold, fast  Run
                                           (ns)         (ns)        (ns)         (ns)
-===  ===================================  ===========  ==========  ===========  ==========  ================
-1    address generator, master port-out   6.853        0.538       7.566        0.216       ``engine-flat-3``
-2    master port-out, center request      3.112        1.114       6.323        0.371       ``engine-flat-3``
-3    center request, target port-in       3.888        0.609       6.554        0.201       ``engine-flat-3``
-4    target port-in, bank request         2.652        1.023       6.136        0.363       ``engine-flat-3``
-5    bank request, SRAM                   5.538        0.645       7.085        0.188       ``engine-flat-3``
-6    SRAM, read-data register             1.093        4.805       5.455        1.690       ``engine-flat-3``
-7    read-data register, target port-out  4.282        1.137       6.725        0.446       ``engine-flat-3``
-8    target port-out, center response     1.839        1.255       5.761        0.385       ``engine-flat-3``
-9    center response, master port-in      4.716        0.640       6.827        0.225       ``engine-flat-3``
-===  ===================================  ===========  ==========  ===========  ==========  ================
+===  ===================================  ===========  ==========  ===========  ==========  =================
+1    address generator, master port-out   6.209        0.519       7.366        0.215       ``engine-flat-4``
+2    master port-out, center request      3.305        1.243       6.400        0.417       ``engine-flat-4``
+3    center request, target port-in       4.850        0.584       6.899        0.225       ``engine-flat-4``
+4    target port-in, bank request         2.193        1.208       5.860        0.435       ``engine-flat-4``
+5    bank request, SRAM                   4.673        0.260       6.814        0.115       ``engine-flat-4``
+6    SRAM, read-data register             0.834        4.724       5.466        1.658       ``engine-flat-4``
+7    read-data register, target port-out  3.780        1.081       6.542        0.384       ``engine-flat-4``
+8    target port-out, center response     1.366        1.173       5.603        0.405       ``engine-flat-4``
+9    center response, master port-in      4.414        0.599       6.729        0.219       ``engine-flat-4``
+===  ===================================  ===========  ==========  ===========  ==========  =================
 
 The tightest setup is the SRAM read into the read-data register, which carries
 the SRAM clock's advance, and the tightest hold is the bank request into the
@@ -508,15 +517,15 @@ SRAM at the fast corner.
 Idle power
 ~~~~~~~~~~
 
-The standard-cell power of the engine idle is 6.9% of its power at full load,
+The standard-cell power of the engine idle is 6.1% of its power at full load,
 against a limit of 15%.
 
 ==================================  ===========  =================
 Figure                              Value        Run
 ==================================  ===========  =================
-Full load, standard cells           121.4 mW     ``power-ratio-3``
-Idle, standard cells                8.4 mW       ``power-ratio-3``
-Idle against full load              6.9%         ``power-ratio-3``
+Full load, standard cells           128.2 mW     ``power-ratio-4``
+Idle, standard cells                7.8 mW       ``power-ratio-4``
+Idle against full load              6.1%         ``power-ratio-4``
 ==================================  ===========  =================
 
 The activity comes from a zero-delay simulation of the routed top netlist with
@@ -528,5 +537,5 @@ frame to take. Power is reported at the typical corner
 (``typ_1p20V_25C``) with the top's routed parasitics and the slice's typical
 SPEF, and 99.0% of the pins are annotated. The SRAMs are left out of both
 figures, and glitches are not counted, so the ratio is an estimate. Idle power is
-led by the top's combinational cells (3.2 mW), the clock delay buffers that
-toggle with the free-running clock among them, and by its flops (2.2 mW).
+led by the top's flops (2.2 mW) and by its combinational cells (2.0 mW), among
+them the clock buffers that toggle with the free-running clock.
