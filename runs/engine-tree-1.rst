@@ -121,10 +121,11 @@ Open items
 * The acquisition groups spread 0.275 ns after balancing, against 0.105 ns
   before. A feed buffer overshot its aim, and the routed acquisition registers
   span 1.727 to 2.206 ns. Whether the FIFO's port registers stay within the
-  0.5 ns port-skew limit must be shown by the sign-off run.
-* Both builds read wire values from ``flow/scripts/layer_rc.tcl``, which
-  the working tree's uncommitted ``flow/engine/route.mk`` named while they ran,
-  so their routed figures cannot be compared one to one with those of
+  0.5 ns port-skew limit was left to the sign-off run. In ``signoff-clean-1``
+  port skew passed in every domain and mode, and the balance took 15, 12 and 14
+  delay buffers in the core, acquisition and register-port domains.
+* Both builds read wire values from ``flow/scripts/layer_rc.tcl``, a flow
+  change made at the same time (``rc-correlation-1``), so their routed figures cannot be compared one to one with those of
   ``engine-route-8``. The clock power and latency figures above were taken
   with the platform's ``setRC.tcl`` on both builds.
 * The build before the change was not routed. Its routed figures come from

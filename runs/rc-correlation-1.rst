@@ -155,7 +155,7 @@ Test at the slice
 -----------------
 
 ``make slice-route SLICE_BUILD=build/slice-rc NUM_CORES=4`` and ``slice-gds``, RTL
-of this session, ``CAP_MARGIN`` 12 (the value before the top's residual was
+of commit 651f8dc, ``CAP_MARGIN`` 12 (the value before the top's residual was
 measured; the file now says 13), ``SLEW_MARGIN`` 10. The first build stopped in
 the clock tree stage: with the new values the tree builder made a tree of 23
 to 29 levels (latency 2.38 to 2.46 ns against 1.67 to 1.72 ns), and

@@ -31,7 +31,7 @@ says PASS.
 What changed
 ------------
 
-The layouts come from the RTL of this session (functions automatic, slot
+The layouts come from the RTL changed after freeze (functions automatic, slot
 addresses at constant offsets, the sequencer's done strobes kept during an
 abort) and from three flow changes: the flow's wire values taken from
 sign-off's extraction with the capacitance margin at the measured residual
