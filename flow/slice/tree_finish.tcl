@@ -38,46 +38,6 @@ while {[llength $queue]} {
 }
 puts "tree: [llength $tree] nets in the tree of [$root getName]"
 
-# Hang each SRAM gate on the earliest net of that tree with a pin within reach, and
-# widen the reach where none has. An early SRAM clock eases the SRAM's long hold on
-# its inputs and lengthens its read path.
-proc ::slice_distance {net x y} {
-    set nearest 1e12
-    foreach iterm [$net getITerms] {
-        lassign [[$iterm getInst] getLocation] pin_x pin_y
-        set nearest [expr {min($nearest, abs($pin_x - $x) + abs($pin_y - $y))}]
-    }
-    return $nearest
-}
-
-foreach name $::slice_sram_gates {
-    set gate [$block findInst $name]
-    lassign [$gate getLocation] x y
-    set best ""
-    set best_arrival 1e9
-    for {set limit $reach} {$best eq "" && $limit < 4 * $reach} {set limit [expr {$limit * 3 / 2}]} {
-        foreach net $tree {
-            set driver ""
-            foreach iterm [$net getITerms] {
-                if {[$iterm isOutputSignal]} { set driver $iterm }
-            }
-            if {$driver eq "" || [::slice_distance $net $x $y] > $limit} continue
-            set arrival [::slice_arrival [::slice_pin_name $driver] slow]
-            if {$arrival < $best_arrival} {
-                set best $net
-                set best_arrival $arrival
-            }
-        }
-    }
-    if {$best eq ""} {
-        utl::error FLW 952 "No net of the clock tree within reach of $name."
-    }
-    puts [format "tree: %s on %s, %.3f ns at its driver (slow), %.0f um away" $name [$best getName] \
-        $best_arrival [ord::dbu_to_microns [::slice_distance $best $x $y]]]
-    [$gate findITerm CLK] connect $best
-}
-estimate_parasitics -placement
-
 # Return the register behind a net, through buffers and delay cells.
 proc ::slice_driving_register {net} {
     while {$net ne "NULL"} {
@@ -94,11 +54,7 @@ proc ::slice_driving_register {net} {
     return ""
 }
 
-# The ctl_* port-in registers run on the clock pin's own tree, ahead of the root
-# gate, and the builder leaves them earlier than the port registers behind the
-# gate. Put delay buffers ahead of that ungated branch until its registers' mean
-# meets that of the root gate's tree (the port registers' spread counts against
-# sign-off's skew window).
+# Return the clock pins of the registers behind some pins, through buffers and gates.
 proc ::slice_registers {pins} {
     set block [ord::get_db_block]
     set registers {}
@@ -129,6 +85,7 @@ proc ::slice_mean {pins} {
     foreach pin $pins { set total [expr {$total + [::slice_arrival $pin slow]}] }
     return [expr {$total / [llength $pins]}]
 }
+# root gate, its ungated branch and a sample of its registers
 set root_gate ""
 foreach inst [$block getInsts] {
     if {[string match *u_root_gate* [$inst getName]] && [$inst findITerm GCLK] ne "NULL"} { set root_gate $inst }
@@ -144,6 +101,91 @@ set step 0
 foreach pin [::slice_registers [list [::slice_pin_name [$root_gate findITerm CLK]]]] {
     if {[incr step] % 4 == 0} { lappend gated $pin }
 }
+
+# Hang each SRAM gate where its SRAM's clock comes earliest. An early SRAM clock
+# eases the SRAM's long hold on its inputs and lengthens its read path, the slice's
+# longest. The candidates are the earliest net of that tree within the reach and
+# within 1.5, 2.25 and 3.4 times the reach: a nearer net can be so late that the
+# SRAM clock lands after the registers that take its read data. Each candidate is
+# tried and the earliest SRAM clock kept among those whose wire delays the root
+# gate's registers by 20 ps at most (the root gate itself drives weakly), else the
+# one that delays them least.
+proc ::slice_distance {net x y} {
+    set nearest 1e12
+    foreach iterm [$net getITerms] {
+        lassign [[$iterm getInst] getLocation] pin_x pin_y
+        set nearest [expr {min($nearest, abs($pin_x - $x) + abs($pin_y - $y))}]
+    }
+    return $nearest
+}
+proc ::slice_sram_clock_pin {gate} {
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[[$iterm getMTerm] getName] eq "A_CLK"} { return [::slice_pin_name $iterm] }
+    }
+    utl::error FLW 956 "No SRAM clock pin behind [$gate getName]."
+}
+
+foreach name $::slice_sram_gates {
+    set gate [$block findInst $name]
+    lassign [$gate getLocation] x y
+    set candidates {}
+    for {set limit $reach} {$limit < 4 * $reach} {set limit [expr {$limit * 3 / 2}]} {
+        set best ""
+        set best_arrival 1e9
+        foreach net $tree {
+            set driver ""
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} { set driver $iterm }
+            }
+            if {$driver eq "" || [::slice_distance $net $x $y] > $limit} continue
+            set arrival [::slice_arrival [::slice_pin_name $driver] slow]
+            if {$arrival < $best_arrival} {
+                set best $net
+                set best_arrival $arrival
+            }
+        }
+        if {$best ne "" && $best ni $candidates} { lappend candidates $best }
+    }
+    if {![llength $candidates]} {
+        utl::error FLW 952 "No net of the clock tree within reach of $name."
+    }
+    set registers_before [::slice_mean $gated]
+    set chosen ""
+    set chosen_at 1e9
+    set fallback ""
+    set fallback_delay 1e9
+    foreach net $candidates {
+        set distance [ord::dbu_to_microns [::slice_distance $net $x $y]]
+        [$gate findITerm CLK] connect $net
+        estimate_parasitics -placement
+        set at [::slice_arrival [::slice_sram_clock_pin $gate] slow]
+        set delay [expr {[::slice_mean $gated] - $registers_before}]
+        puts [format "tree: %s tried on %s, %.0f um away: SRAM clock %.3f ns, registers %+.3f ns (slow)" \
+            $name [$net getName] $distance $at $delay]
+        if {$delay <= 0.02 && $at < $chosen_at - 0.005} {
+            set chosen $net
+            set chosen_at $at
+            set chosen_distance $distance
+        }
+        if {$delay < $fallback_delay} {
+            lassign [list $net $at $distance $delay] fallback fallback_at fallback_distance fallback_delay
+        }
+        [$gate findITerm CLK] disconnect
+    }
+    if {$chosen eq ""} {
+        lassign [list $fallback $fallback_at $fallback_distance] chosen chosen_at chosen_distance
+    }
+    puts [format "tree: %s on %s, %.0f um away, SRAM clock %.3f ns (slow)" $name [$chosen getName] \
+        $chosen_distance $chosen_at]
+    [$gate findITerm CLK] connect $chosen
+}
+estimate_parasitics -placement
+
+# The ctl_* port-in registers run on the clock pin's own tree, ahead of the root
+# gate, and the builder leaves them earlier than the port registers behind the
+# gate. Put delay buffers ahead of that ungated branch until its registers' mean
+# meets that of the root gate's tree (the port registers' spread counts against
+# sign-off's skew window).
 set head ""
 set count 0
 while {$count < 20} {
