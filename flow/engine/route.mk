@@ -13,12 +13,13 @@ export LAYER_PARASITICS_FILE = $(PROJECT_ROOT)/flow/scripts/layer_rc.tcl
 # the router cannot scale it by corner, so at the slow corner sign-off reads the
 # factor 1.12 over the two extractors' own spread: on the top's nets over 200 fF
 # of engine-route-8 (those that can near the 300 fF limit) up to 1.144 times the
-# flow's figure (1 - 1/1.144 = 12.6%). CAP_MARGIN keeps that in hand. SLEW_MARGIN
-# is kept as it was: its residual after the fix (slews pin by pin against
-# sign-off's) is not measured yet; at the fast corner the flow's nominal
-# extraction now reads more than sign-off's 0.88.
+# flow's figure (1 - 1/1.144 = 12.6%). CAP_MARGIN keeps that in hand. On the top's
+# pins whose slew at sign-off's slow corner is over half their limit, sign-off reads
+# up to 1.128 times the flow's slew (1 - 1/1.128 = 11.4%, run slew-correlation-1),
+# and SLEW_MARGIN keeps 12% in hand for that. At the fast corner the flow reads the
+# larger slew.
 export CAP_MARGIN  = 13
-export SLEW_MARGIN = 10
+export SLEW_MARGIN = 12
 # The repair on extracted wires acts only on limits that its own figures break,
 # so it holds the capacitance limits less CAP_MARGIN (tools/routed_repair.tcl):
 # without it, a net that the flow's nominal extraction puts at 269.9 fF is

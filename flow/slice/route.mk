@@ -14,12 +14,13 @@ export LAYER_PARASITICS_FILE = $(PROJECT_ROOT)/flow/scripts/layer_rc.tcl
 # the two extractors' own spread: on the nets over 50 fF of slice-route-7 (those
 # that can near the SRAM outputs' 64 fF limit) sign-off's slow corner reads up to
 # 1.149 times the flow's extraction (1 - 1/1.149 = 13.0%, run rc-correlation-1).
-# CAP_MARGIN keeps that in hand. SLEW_MARGIN is kept as it was: its residual
-# after the fix (slews pin by pin against sign-off's) is not measured yet; at the
-# fast corner the flow's nominal extraction now reads more than sign-off's 0.88,
-# and with the vias at 20 ohm the wire resistance agrees within 0.7%.
+# CAP_MARGIN keeps that in hand. Slews follow the capacitance: on the pins whose
+# slew at sign-off's slow corner is over half their limit, sign-off reads up to
+# 1.125 times the flow's slew (1 - 1/1.125 = 11.1%, run slew-correlation-1), and
+# SLEW_MARGIN keeps 12% in hand for that. At the fast corner the flow reads the
+# larger slew on every such pin.
 export CAP_MARGIN  = 13
-export SLEW_MARGIN = 10
+export SLEW_MARGIN = 12
 
 # global route, with antenna repair, then reports
 export POST_GLOBAL_ROUTE_TCL = $(SLICE_FLOW)/global_routed.tcl
