@@ -175,9 +175,22 @@ module mig_transform (
 
   // a pair completing in the boundary cycle is written from the input
   wire        head_bypass = (pairs == 3'd0);
-  wire [63:0] head_low = (head_bypass && !load_bank) ? load_data : entry_low[head];
-  wire [63:0] head_high = (head_bypass && load_bank) ? load_data : entry_high[head];
-  wire [8:0]  head_addr = entry_addr[head];
+  // The head counts 0, 1, 2 and wraps (the assertion below holds it there). The
+  // read is bounded, so that a head of 3 reads entry 2 in simulation and in the
+  // netlist alike rather than x in one and any value in the other.
+  reg [63:0] entry_low_head;
+  reg [63:0] entry_high_head;
+  reg [8:0]  entry_addr_head;
+  always @* begin
+    case (head)
+      2'd0:    begin entry_low_head = entry_low[0]; entry_high_head = entry_high[0]; entry_addr_head = entry_addr[0]; end
+      2'd1:    begin entry_low_head = entry_low[1]; entry_high_head = entry_high[1]; entry_addr_head = entry_addr[1]; end
+      default: begin entry_low_head = entry_low[2]; entry_high_head = entry_high[2]; entry_addr_head = entry_addr[2]; end
+    endcase
+  end
+  wire [63:0] head_low = (head_bypass && !load_bank) ? load_data : entry_low_head;
+  wire [63:0] head_high = (head_bypass && load_bank) ? load_data : entry_high_head;
+  wire [8:0]  head_addr = entry_addr_head;
 
   // Group decision
 
@@ -436,6 +449,14 @@ module mig_transform (
       assert (pairs_ready - {2'd0, pop} < 3'd3);
   end
 
+  // the load buffer's pointers stay within its three entries
+  always @(posedge clk) begin
+    if (checks_on && rst_n) begin
+      assert (head != 2'd3);
+      assert (tail != 2'd3);
+    end
+  end
+
   always @(posedge clk) begin
     if (load_take) begin
       if (!half)
@@ -540,8 +561,11 @@ module mig_transform (
   wire [2:0] op_slot_b = {role_slot1[2 * op_role_b +: 2], op_half_b};
   wire       op_valid = running && (kind1 == KIND_XFORM) && op_exists;
 
+  // Stage 7 is the split, which reads no scale bit; the mask is widened with a zero
+  // so that every value of stage1 reads a defined bit.
+  wire [7:0] scale_bits = {1'b0, scale_mask};
   wire [1:0] op_mode_next = (stage1 == STAGE_SPLIT) ? MODE_SPLIT :
-                            ((command_type == TYPE_KZ || command_type == TYPE_X) && !scale_mask[stage1]) ? MODE_MUL15 : MODE_MUL16;
+                            ((command_type == TYPE_KZ || command_type == TYPE_X) && !scale_bits[stage1]) ? MODE_MUL15 : MODE_MUL16;
 
   reg [31:0] operand_a;
   reg [31:0] operand_b;
