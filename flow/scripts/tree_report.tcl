@@ -1,16 +1,6 @@
-# Clock tree report: register latency, levels and the cells that set them
-#
-# Reads TREE_DB (a database after the tree stage or a routed one) with the slow
-# corner's libraries (TREE_LIBS) and the constraints (TREE_SDC, read with the tree
-# built), and either TREE_SPEF (a routed layout's parasitics) or placement
-# estimates. Writes to TREE_OUT:
-#   registers.tsv  each register clock pin: level, latency early and late (ns)
-#   cells.tsv      each cell of the tree: level, master, fanout, net length (um),
-#                  output arrival (ns)
-#   summary.txt    latency range and mean, levels, cells a level, the latest
-#                  register's path cell by cell, and the sinks behind each gate
-# TREE_CLOCK names the clock (clk_core by default).
+# Clock tree report
 
+# read the layout (TREE_DB), libraries, constraints and parasitics (TREE_SPEF, else estimates)
 foreach name {TREE_DB TREE_LIBS TREE_SDC TREE_OUT} {
     if {![info exists ::env($name)]} {
         puts "tree_report: FAIL, $name is not set"
@@ -124,19 +114,27 @@ while {[llength $queue]} {
     }
 }
 
-# registers
-set file [open $out/registers.tsv w]
-puts $file "pin\tlevel\tearly_ns\tlate_ns\tdriver"
-set lates {}
-set means {}
-set by_level {}
+# registers, with the SDC's derates and without them (the insertion delay)
+set timed {}
 foreach row $registers {
     lassign $row pin level parent
     set early [::tree_arrival $pin min]
     set late [::tree_arrival $pin max]
-    if {$late eq ""} continue
-    puts $file [join [list $pin $level $early $late $parent] \t]
+    if {$late ne ""} { lappend timed [list $pin $level $parent $early $late] }
+}
+unset_timing_derate
+set file [open $out/registers.tsv w]
+puts $file "pin\tlevel\tearly_ns\tlate_ns\tlatency_ns\tdriver"
+set lates {}
+set latencies {}
+set means {}
+set by_level {}
+foreach row $timed {
+    lassign $row pin level parent early late
+    set latency [::tree_arrival $pin max]
+    puts $file [join [list $pin $level $early $late $latency $parent] \t]
     lappend lates [list $late $pin $level $parent]
+    lappend latencies $latency
     lappend means [expr {($early + $late) / 2.0}]
     dict incr by_level $level
 }
@@ -164,8 +162,11 @@ set last [lindex $sorted end]
 set summary [open $out/summary.txt w]
 proc ::tree_say {channel text} { puts $channel $text; puts "tree_report: $text" }
 ::tree_say $summary "database $::env(TREE_DB), $parasitics, clock $clock_name"
-::tree_say $summary [format "registers %d, latency (late) %.3f to %.3f ns, mean of early and late %.3f ns" \
-    [llength $lates] [lindex $first 0] [lindex $last 0] [expr {[tcl::mathop::+ {*}$means] / [llength $means]}]]
+::tree_say $summary [format "registers %d, latency %.3f to %.3f ns, mean %.3f ns (no derate)" [llength $latencies] \
+    [tcl::mathfunc::min {*}$latencies] [tcl::mathfunc::max {*}$latencies] \
+    [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]]
+::tree_say $summary [format "late arrival %.3f to %.3f ns, mean of early and late %.3f ns (the SDC's derates)" \
+    [lindex $first 0] [lindex $last 0] [expr {[tcl::mathop::+ {*}$means] / [llength $means]}]]
 ::tree_say $summary [format "register levels %s" [join [lmap {level count} [lsort -integer -stride 2 -index 0 $by_level] {format "%d:%d" $level $count}] " "]]
 ::tree_say $summary [format "tree cells %d, by level %s" [llength $cells] \
     [join [lmap {level count} [lsort -integer -stride 2 -index 0 $cells_by_level] {format "%d:%d" $level $count}] " "]]
