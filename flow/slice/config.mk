@@ -46,6 +46,7 @@ export MAKE_TRACKS  = $(SLICE_FLOW)/tracks.tcl
 export FASTROUTE_TCL = $(SLICE_FLOW)/fastroute.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
+export CLOCK_ROUTING_LAYERS = Metal4-TopMetal1
 export POST_SYNTH_TCL     = $(FLOW_SCRIPTS)/check_constraints.tcl
 export POST_FLOORPLAN_TCL = $(SLICE_FLOW)/floorplan.tcl
 
