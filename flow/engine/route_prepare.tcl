@@ -2,7 +2,7 @@
 
 # Reserve more of the lower layers, which carry the cells' pins and the band's
 # crowding where the channels meet it.
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(CLOCK_ROUTING_LAYERS)
 set_global_routing_layer_adjustment Metal2 0.50
 set_global_routing_layer_adjustment Metal3 0.35
 set_global_routing_layer_adjustment Metal4 0.15

@@ -8,6 +8,9 @@ export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) -max_skew $(CTS_MAX_
 export PRE_CTS_TCL  = $(ENGINE_FLOW)/tree_prepare.tcl
 export POST_CTS_TCL = $(ENGINE_FLOW)/tree_finish.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+
+# Layers of the clock nets that reach no register, from the tree stage on
+export CLOCK_ROUTING_LAYERS = Metal4-TopMetal2
 export HOLD_SLACK_MARGIN ?= 0.1
 
 # The slice's timing views give its latest register. Its port registers sit near

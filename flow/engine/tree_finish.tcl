@@ -347,6 +347,31 @@ proc ::engine_branch_nets {head} {
     }
 }
 
+# Add one delay buffer ahead of each slice's clock buffer, or take one away.
+set ::engine_slice_delays 0
+proc ::engine_slice_delay {step} {
+    set block [ord::get_db_block]
+    foreach name $::engine_slice_buffers {
+        set buffer [$block findInst $name]
+        if {$step > 0} {
+            lassign [$buffer getLocation] x y
+            set location [list [ord::dbu_to_microns [expr {$x + 4000 * ($::engine_slice_delays + 1)}]] \
+                [ord::dbu_to_microns $y]]
+            lappend ::engine_clock_cells [get_full_name [insert_buffer -load_pins [get_pins $name/A] \
+                -buffer_cell sg13g2_buf_2 -location $location -buffer_name clk_slice_delay -net_name clk_slice_delay]]
+        } else {
+            set delay [[::engine_driver [[$buffer findITerm A] getNet]] getInst]
+            set net [[$delay findITerm X] getNet]
+            [$buffer findITerm A] disconnect
+            [$buffer findITerm A] connect [[$delay findITerm A] getNet]
+            set ::engine_clock_cells [lsearch -all -inline -not -exact $::engine_clock_cells [$delay getName]]
+            odb::dbInst_destroy $delay
+            odb::dbNet_destroy $net
+        }
+    }
+    incr ::engine_slice_delays $step
+}
+
 # Balance the band against the slices by adding or removing buffers at the root
 # end of the band branch, then legalize and look again. The slice's port
 # registers sit near the mean of its tree, CTS_SLICE_TRIM ahead of its latest
@@ -377,7 +402,23 @@ proc ::engine_balance {head slice_pins center_pins} {
                         - [::engine_arrival [$upper findITerm A] clk_core $corner]) / $count}]
                 }
             }
-            if {abs($short) < $stage / 2 || ($short < 0 && !$count)} break
+            if {!$count && $::engine_slice_delays} {
+                set stage 0.0
+                foreach corner {slow fast} {
+                    set stage [expr {$stage + ([::engine_mean $slice_pins clk_core $corner] \
+                        - [::engine_arrival [::engine_driver $root_net] clk_core $corner]) / ($::engine_slice_delays + 2)}]
+                }
+            }
+            if {abs($short) < $stage / 2} break
+            # Where the band comes late with no delay buffer ahead of it, the
+            # slices wait instead: the same number of delay buffers goes ahead
+            # of each slice's clock buffer.
+            if {($short < 0 && !$count) || ($short > 0 && $::engine_slice_delays)} {
+                if {$short < 0 && $::engine_slice_delays >= 20} break
+                ::engine_slice_delay [expr {$short < 0 ? 1 : -1}]
+                estimate_parasitics -placement
+                continue
+            }
             # Buffers go in and out at the band head's end, so that the pins
             # hung on the branch keep their arrivals.
             if {$short > 0} {
@@ -403,8 +444,8 @@ proc ::engine_balance {head slice_pins center_pins} {
             }
             estimate_parasitics -placement
         }
-        puts [format "tree: %d delay buffers ahead of the band head, %.3f ns a stage, %.3f ns short of the targets" \
-            $count [expr {$stage / 2}] [expr {$short / 2}]]
+        puts [format "tree: %d delay buffers ahead of the band head, %d ahead of each slice, %.3f ns a stage, %.3f ns short of the targets" \
+            $count $::engine_slice_delays [expr {$stage / 2}] [expr {$short / 2}]]
         if {!$round && $pass} break
         detailed_placement
         estimate_parasitics -placement

@@ -6,6 +6,10 @@ set center_x [ord::dbu_to_microns [expr {([$die xMin] + [$die xMax]) / 2}]]
 set center_y [ord::dbu_to_microns [expr {([$die yMin] + [$die yMax]) / 2}]]
 set core_net [[$block findBTerm clk_core] getNet]
 
+# Route the tree's trunks above the cells' pins, as the builder prices them.
+# Long trunks on Metal2 and Metal3 came out slower than the tree stage's estimate.
+set_routing_layers -clock $::env(CLOCK_ROUTING_LAYERS)
+
 # Drop the band regions, which have served global placement. The cells of the
 # tree and of repair join no region, and the legalizer would otherwise put every
 # one of them outside the center region, in the channels.
