@@ -4,7 +4,7 @@
 set -uo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 level=${1:-rtl}
-work=${RESET_WORK:-/var/cache/mig-build/simcheck/reset}/$level${RESET_TAG:+-$RESET_TAG}
+work=${RESET_WORK:-$root/build/simcheck/reset}/$level${RESET_TAG:+-$RESET_TAG}
 rtl_dir=${RESET_RTL_DIR:-$root/rtl}
 defines=${RESET_DEFINES:-}
 kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref

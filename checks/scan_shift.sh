@@ -3,7 +3,7 @@
 
 set -uo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
-work=${SCAN_WORK:-/var/cache/mig-build/simcheck/scan}${SCAN_TAG:+-$SCAN_TAG}
+work=${SCAN_WORK:-$root/build/simcheck/scan}${SCAN_TAG:+-$SCAN_TAG}
 top_netlist=${SCAN_TOP_NETLIST:-$root/build/engine/results/ihp-sg13g2/engine/base/6_final.v}
 slice_netlist=${SCAN_SLICE_NETLIST:-$root/build/slice/views/mig_slice.v}
 kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref

@@ -4,7 +4,7 @@
 set -euo pipefail
 root=$(cd "$(dirname "$0")/../.." && pwd)
 good=${1:-$root/build/slice/placed.def}
-work=${FPCHECK_DIR:-/var/cache/mig-build/fpcheck}
+work=${FPCHECK_DIR:-$root/build/fpcheck}
 mkdir -p "$work"
 bad=$work/placed_bad.def
 

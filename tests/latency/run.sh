@@ -4,7 +4,7 @@
 set -u
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../.." && pwd)
-build=${LATENCY_BUILD:-/var/cache/mig-build/checks/latency}
+build=${LATENCY_BUILD:-$root/build/checks/latency}
 kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
 rtl="$root/rtl"
 mkdir -p "$build"

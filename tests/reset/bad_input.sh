@@ -3,7 +3,7 @@
 
 set -uo pipefail
 root=$(cd "$(dirname "$0")/../.." && pwd)
-work=${RESET_WORK:-/var/cache/mig-build/simcheck/reset}
+work=${RESET_WORK:-$root/build/simcheck/reset}
 export RESET_WORK=$work
 failures=0
 

@@ -4,7 +4,7 @@
 set -e
 
 ROOT=$(cd "$(dirname "$0")/../../.." && pwd)
-BUILD=${BUILD:-/var/cache/mig-build/slice/unit}
+BUILD=${BUILD:-$ROOT/build/slice/unit}
 KIT=$PDK_ROOT/ihp-sg13g2/libs.ref
 
 # Take the transform engine's sources from ENGINE_FILES when it is set

@@ -353,8 +353,10 @@ module tb_slice_quad;
       $display("every clock gate held open through scan_en");
     if (!$value$plusargs("case=%s", case_dir))
       case_dir = "tests/cases/frame1";
-    if (!$value$plusargs("dump=%s", dump_dir))
-      dump_dir = "/var/cache/mig-build/slice/dump/frame1";
+    if (!$value$plusargs("dump=%s", dump_dir)) begin
+      $display("BENCH FAIL no model dump folder, give it with +dump=<folder>");
+      $fatal(1);
+    end
     $readmemh({case_dir, "/params.hex"}, params);
     $readmemh({case_dir, "/beats.hex"}, beats);
     angles = params[0][7:4] + 1;

@@ -4,7 +4,7 @@
 set -u
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
-build=${MIG_BUILD:-/var/cache/mig-build}/top
+build=${MIG_BUILD:-$root/build}/top
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 rtl="$root/rtl"
 

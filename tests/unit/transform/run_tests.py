@@ -16,7 +16,7 @@ sys.path.insert(0, os.path.join(ROOT, "model"))
 import mig_model as model  # noqa: E402
 import schedule_check as schedule  # noqa: E402
 
-BUILD = os.environ.get("TRANSFORM_BUILD", "/var/cache/mig-build/transform")
+BUILD = os.environ.get("TRANSFORM_BUILD", os.path.join(ROOT, "build", "transform"))
 SOURCES = ["rtl/mig_twiddle_rom.v", "rtl/mig_complex_mult.v", "rtl/mig_butterfly.v", "rtl/mig_transform.v",
            "tests/unit/transform/tb_mig_transform.sv"]
 
@@ -41,6 +41,7 @@ def build():
                "--assert", "-j", "4", "--top-module", "tb_mig_transform", "-Mdir", obj]
     command += [os.path.join(ROOT, source) for source in SOURCES]
     print("building the testbench in %s" % obj, flush=True)
+    os.makedirs(obj, exist_ok=True)
     result = subprocess.run(command, capture_output=True, text=True)
     if result.returncode != 0:
         print(result.stdout[-4000:])
