@@ -3,7 +3,7 @@
 
 set -uo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
-work=${POWER_WORK:-/var/cache/mig-build/simcheck/power}
+work=${POWER_WORK:-$root/build/simcheck/power}
 engine=${POWER_ENGINE_RESULTS:-$root/build/engine/results/ihp-sg13g2/engine/base}
 slice_views=${POWER_SLICE_VIEWS:-$root/build/slice/views}
 platform=${PLATFORM_DIR:-/opt/orfs/flow/platforms/ihp-sg13g2}
@@ -106,46 +106,8 @@ measure() {
 measure workload load_start_ns load_end_ns
 measure ${POWER_IDLE_TEST:-idle} ${POWER_IDLE_FROM:-idle_start_ns} ${POWER_IDLE_TO:-idle_end_ns}
 
-# Sum the standard cells of the top and the four slices. The SRAMs (macro) stay out.
-python3 - "$work/workload_power.log" "$work/${POWER_IDLE_TEST:-idle}_power.log" "$limit" <<'EOF'
-import sys
-
-def read(path):
-    sums = {}
-    for line in open(path):
-        fields = line.split()
-        if fields and fields[0] == "POWER":
-            owner, kind = fields[1], fields[2]
-            values = dict(zip(fields[3::2], map(float, fields[4::2])))
-            sums[(owner, kind)] = values
-    return sums
-
-full, idle, limit = read(sys.argv[1]), read(sys.argv[2]), float(sys.argv[3])
-kinds = ["sequential", "clock_gate", "combinational"]
-owners = ["top", "u_slice0", "u_slice1", "u_slice2", "u_slice3"]
-
-def total(sums, owner=None, kind=None, part="total"):
-    return sum(values[part] for (o, k), values in sums.items()
-               if k in kinds and (owner is None or o == owner) and (kind is None or k == kind))
-
-print("power_ratio: standard cells at the typical corner, mW")
-print(f"power_ratio: {'':24} {'full load':>10} {'idle':>10}")
-for owner in owners:
-    for kind in kinds:
-        print(f"power_ratio: {owner:9} {kind:14} {total(full, owner, kind):10.3f} {total(idle, owner, kind):10.3f}")
-for part in ["internal", "switching", "leakage"]:
-    print(f"power_ratio: all {part:20} {total(full, part=part):10.3f} {total(idle, part=part):10.3f}")
-full_total, idle_total = total(full), total(idle)
-ratio = idle_total / full_total
-print(f"power_ratio: {'total':24} {full_total:10.3f} {idle_total:10.3f}")
-ranked = sorted(((total(idle, o, k), o, k) for o in owners for k in kinds), reverse=True)
-print("power_ratio: idle power is led by " + ", ".join(
-    f"{owner} {kind} {value:.3f} mW ({100 * value / idle_total:.0f}%)" for value, owner, kind in ranked[:3]))
-print(f"FIGURE power_full_mw {full_total:.3f}")
-print(f"FIGURE power_idle_mw {idle_total:.3f}")
-print(f"FIGURE power_idle_ratio {ratio:.4f}")
-if ratio > limit:
-    print(f"power_ratio: FAIL, idle is {100 * ratio:.1f}% of full load, above {100 * limit:.0f}%")
-    sys.exit(1)
-print(f"power_ratio: pass, idle is {100 * ratio:.1f}% of full load, at most {100 * limit:.0f}%")
-EOF
+# Sum the standard cells of the top and the four slices, and split them by kind for
+# each level. The SRAMs stay out of the total.
+python3 "$root/checks/power_summary.py" "$work/workload_power.log" "$work/${POWER_IDLE_TEST:-idle}_power.log" \
+    --limit "$limit" --idle-test "${POWER_IDLE_TEST:-idle}" --out "$work" \
+    --source "Routed top $top_netlist, slice views $slice_views"

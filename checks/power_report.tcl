@@ -28,9 +28,21 @@ if {[info exists ::env(POWER_LIST_UNANNOTATED)]} { report_activity_annotation -r
 report_power -digits 4
 
 # Sum the leaf cells by owner and kind. Macros are the SRAMs, which stay out of the
-# standard-cell figure.
+# standard-cell figure. A second split moves every cell that drives the clock
+# network, registers apart, from combinational to the clock tree, and gives the
+# other buffers, inverters and delay cells as repair buffers within the logic. The
+# timer's clock network decides, because the tree cells keep the names that each
+# builder gave them.
 puts "power: summing instances"
 set sums [dict create]
+set kinds {sequential clock_gate combinational macro clock_tree clock_buffer logic repair_buffer}
+foreach owner [concat top $slices] {
+    foreach kind $kinds {
+        foreach part {internal switching leakage total cells} {
+            dict set sums "$owner,$kind,$part" 0.0
+        }
+    }
+}
 foreach inst [get_cells -hierarchical *] {
     set cell [get_property $inst ref_name]
     if {$cell eq "mig_slice"} continue
@@ -43,28 +55,47 @@ foreach inst [get_cells -hierarchical *] {
     if {$library_cell eq ""} continue
     if {[string match RM_IHPSG13_* $cell]} {
         set kind macro
+        set split {}
     } elseif {[regexp {^sg13g2_(s?df|dl[hl]|sdl)} $cell]} {
         set kind sequential
+        set split {}
     } elseif {[regexp {^sg13g2_(slgcp|lgcp)} $cell]} {
         set kind clock_gate
+        set split clock_tree
     } else {
         set kind combinational
+        set clock 0
+        set pins [$inst pin_iterator]
+        while {[$pins has_next]} {
+            set pin [$pins next]
+            if {[$pin is_driver] && [sta::is_clock $pin]} { set clock 1 }
+        }
+        $pins finish
+        if {$clock} {
+            set split {clock_tree clock_buffer}
+        } elseif {[regexp {^sg13g2_(buf|inv|dlygate)} $cell]} {
+            set split {logic repair_buffer}
+        } else {
+            set split logic
+        }
     }
     lassign [sta::instance_power $inst [sta::cmd_scene]] internal switching leakage total
-    foreach {part value} [list internal $internal switching $switching leakage $leakage total $total] {
-        set key "$owner,$kind,$part"
-        set sum [expr {[dict exists $sums $key] ? [dict get $sums $key] : 0.0}]
-        dict set sums $key [expr {$sum + $value}]
+    foreach key [concat $kind $split] {
+        foreach {part value} [list internal $internal switching $switching leakage $leakage total $total cells 1] {
+            dict set sums "$owner,$key,$part" [expr {[dict get $sums "$owner,$key,$part"] + $value}]
+        }
     }
 }
 
-# one line per owner and kind, in mW
+# One line per owner and kind in mW, also for a kind without cells
 foreach owner [concat top $slices] {
-    foreach kind {sequential clock_gate combinational macro} {
-        if {![dict exists $sums "$owner,$kind,total"]} continue
+    foreach kind $kinds {
         set line [format "POWER %-9s %-14s" $owner $kind]
         foreach part {internal switching leakage total} {
             append line [format " %s %.6f" $part [expr {[dict get $sums "$owner,$kind,$part"] * 1e3}]]
+        }
+        if {[lsearch {clock_tree clock_buffer logic repair_buffer} $kind] >= 0} {
+            append line [format " cells %d" [expr {int([dict get $sums "$owner,$kind,cells"])}]]
         }
         puts $line
     }
