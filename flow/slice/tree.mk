@@ -7,7 +7,7 @@ export SLICE_SDC_FILE = $(SDC_FILE)
 # alone: branches across the slice became chains of single-fanout buffers, 16 levels
 # behind the engine's clock gate, and every other branch was padded to match (18 to
 # 23 levels, 2.86 to 2.95 ns at the slow corner). Without it the builder sizes its own
-# wires and uses inverters too: 10 to 13 levels, about 1.5 ns (run tree-1).
+# wires and uses inverters too: 9 to 11 levels, about 1.5 ns (run slice-tree-1).
 export CTS_CLUSTER_SIZE = 8
 export CTS_MAX_SKEW    ?= 0.15
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size $(CTS_CLUSTER_SIZE) \
