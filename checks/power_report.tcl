@@ -37,7 +37,7 @@ puts "power: summing instances"
 set sums [dict create]
 set kinds {sequential clock_gate combinational macro clock_tree clock_buffer logic repair_buffer}
 foreach owner [concat top $slices] {
-    foreach kind $kinds {
+    foreach kind [concat $kinds enable_register] {
         foreach part {internal switching leakage total cells} {
             dict set sums "$owner,$kind,$part" 0.0
         }
@@ -59,6 +59,8 @@ foreach inst [get_cells -hierarchical *] {
     } elseif {[regexp {^sg13g2_(s?df|dl[hl]|sdl)} $cell]} {
         set kind sequential
         set split {}
+        # Synthesis names a register with an enable after its $_DFFE_ or $_SDFFE_ cell.
+        if {[regexp {\$_S?DFFE_} $name]} { set split enable_register }
     } elseif {[regexp {^sg13g2_(slgcp|lgcp)} $cell]} {
         set kind clock_gate
         set split clock_tree
@@ -99,4 +101,11 @@ foreach owner [concat top $slices] {
         }
         puts $line
     }
+}
+
+# The registers with an enable, apart, as a figure that no check judges
+foreach owner [concat top $slices] {
+    puts [format "REGISTERS %-9s enable cells %d total %.6f" $owner \
+        [expr {int([dict get $sums "$owner,enable_register,cells"])}] \
+        [expr {[dict get $sums "$owner,enable_register,total"] * 1e3}]]
 }

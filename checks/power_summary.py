@@ -17,6 +17,7 @@ ROWS = [
     ("clock gates", "clock_gate", 1),
     ("buffers, inverters, muxes", "clock_buffer", 1),
     ("registers", "sequential", 0),
+    ("with an enable", "enable_register", 1),
     ("combinational logic", "logic", 0),
     ("repair buffers", "repair_buffer", 1),
     ("standard cells", None, 0),
@@ -37,12 +38,17 @@ def read(path):
             owner, kind = fields[1], fields[2]
             values = dict(zip(fields[3::2], map(float, fields[4::2])))
             sums[(owner, kind)] = values
+        elif fields and fields[0] == "REGISTERS":
+            values = dict(zip(fields[3::2], map(float, fields[4::2])))
+            sums[(fields[1], "enable_register")] = values
 
     # every owner must have every kind, each with all its parts
     for owner in OWNERS:
         for kind in KINDS + ["macro"] + SPLIT:
             if (owner, kind) not in sums:
                 fail(f"{path} has no POWER line for {owner} {kind}")
+        if "total" not in sums.get((owner, "enable_register"), {}):
+            fail(f"{path} has no REGISTERS line for {owner}")
             needed = PARTS + (["cells"] if kind in SPLIT else [])
             missing = [part for part in needed if part not in sums[(owner, kind)]]
             if missing:
@@ -123,8 +129,9 @@ for load, test, sums in tests:
 text += ["", "The clock tree holds the clock gates and every other cell, registers apart, that drives",
          "the timer's clock network: buffers, inverters, delay buffers and the top's clock",
          "multiplexers. Registers are the flip-flops and latches, the internal power of their",
-         "clock pins included. Repair buffers are the buffers, inverters and delay cells off",
-         "the clock network. u_slice0 stands for one slice copy."]
+         "clock pins included, and those with an enable are given apart. Repair buffers are",
+         "the buffers, inverters and delay cells off the clock network. u_slice0 stands for",
+         "one slice copy."]
 for line in text:
     print(f"power_ratio: {line}" if line else "power_ratio:")
 if args.out:
