@@ -30,3 +30,5 @@ engine-route-7,mig_engine,1108a8d (routed capacitance limits; divider lead 0.9 n
 engine-route-8,mig_engine,1108a8d (flow at cf0ae97) on slice-route-7,2829.12 x 2829.12,routed (sign-off),0.370,0.00,0.120,0 edges short of tracks (6881 over the router's reserve; global route),0 (router and KLayout deck),27112,485655,28.6,85.7
 slice-route-8,mig_slice,881f2aa (make signoff in a clean clone; run signoff-clean-1),1304.16 x 1213.38,routed (sign-off),0.320,0.00,0.066,overflow left to the router (5 edges short in the final report; global route),0 (router and KLayout deck),30872,509030,53.5,71.5
 engine-route-9,mig_engine,881f2aa (make signoff in a clean clone; run signoff-clean-1) on slice-route-8,2829.12 x 2829.12,routed (sign-off),0.277,0.00,0.102,overflow left to the router (global route),0 (router and KLayout deck),24015,456977,not computed,85.4
+slice-route-9,mig_slice,f2f27da (make signoff in a clean clone; run signoff-clean-2),1304.16 x 1213.38,routed (sign-off),0.559,0.00,0.075,overflow left to the router (51 edges short; global route),0 (router and KLayout deck),30770,498067,52.4,70.8
+engine-route-10,mig_engine,f2f27da (make signoff in a clean clone; run signoff-clean-2) on slice-route-9,2829.12 x 2829.12,routed (sign-off),0.305,0.00,0.099,overflow left to the router (7116 edges short; global route),0 (router and KLayout deck),23454,460121,not computed,85.4
