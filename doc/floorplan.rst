@@ -224,49 +224,57 @@ builder balances the branches behind the gates against the rest of the tree.
 Setting                     Value        Reason
 ==========================  ===========  ==========================================
 ``CTS_CLUSTER_SIZE``        8            the PDK's fanout limit of 8 binds clocks too
-``CTS_BUF_DISTANCE``        100 um       the builder takes 151 um as its least
 ``CTS_MAX_SKEW``            0.15 ns      port registers within 300 ps of the mean
+``CLOCK_ROUTING_LAYERS``    Metal4 to    trunks routed where the builder prices them
+                            TopMetal1
 ``HOLD_SLACK_MARGIN``       0.1 ns       hold into the SRAMs
 ``SLICE_SRAM_CLOCK_REACH``  250 um       SRAM clock branch, below
 ==========================  ===========  ==========================================
 
-The tree builder reports 782 buffers and inverters for the root gate's tree of
-``slice-route-7``, with a latency of 1.67 to 1.72 ns and a skew of 59 ps at the
-slow corner in its own estimate. The ``ctl_*`` port-in registers, on the clock
+No distance between buffers is given. With one, the builder cut every clock
+wire at 151 um and used buffers alone, so the branches across the slice became
+chains of single buffers and the tree grew to 18 to 23 levels and 2.9 ns
+(``slice-tree-1``). The trunks, the clock nets that reach no register, are
+routed on Metal4 and above. On Metal2 and Metal3 they came out up to 0.3 ns
+slower than the tree stage's estimate.
+
+The tree builder reports 663 buffers and inverters for the root gate's tree of
+``slice-route-9``, 9 to 11 levels deep, with a latency of 1.52 to 1.58 ns and a
+skew of 57 ps at the slow corner in its own estimate. Routed and extracted, the
+registers' latency is 1.443 to 1.681 ns, with a mean of 1.526 ns, without
+derates (``tree_report.tcl``). The ``ctl_*`` port-in registers, on the clock
 pin's own branch ahead of the root gate, get delay buffers ahead of that branch
-until their mean meets the root gate tree's (three buffers, 0.043 ns apart),
-since the builder left them up to 0.56 ns early, over sign-off's port skew window
-(``slice-route-5``).
+until their mean meets the root gate tree's, since the builder can leave them
+early, over sign-off's port skew window (``slice-route-5``). In
+``slice-route-9`` they came within 0.030 ns without one.
 
 Each SRAM's own clock gate ``u_sram_gate`` is taken off the tree before it is
 built, so that the builder does not balance the SRAM clock against the bank
-registers. Once the tree stands, the gate is hung on the earliest net of the
-root gate's tree that carries the clock upright and has a pin within
-``SLICE_SRAM_CLOCK_REACH`` of the gate (the reach grows by half where no net
-lies within it). The SRAM then sees the clock earlier than the registers that
-drive its inputs. This advance pays for the SRAM's hold on ``A_DIN`` and
+registers. Once the tree stands, the gate tries the earliest net of the root
+gate's tree that carries the clock upright within ``SLICE_SRAM_CLOCK_REACH``,
+and within 1.5, 2.25 and 3.4 times that reach, and is hung where its SRAM sees
+the clock first. A net whose longer wire would delay the root gate's registers
+by over 20 ps is passed over, since the root gate drives weakly. The SRAM then
+sees the clock earlier than the registers that drive its inputs. This advance pays for the SRAM's hold on ``A_DIN`` and
 ``A_ADDR``, and it lengthens the read path from ``A_CLK`` to the read-data
 register by the same amount. The write path loses it, which the SRAM's
 negative setup time on its data and address pins covers.
 
 The advance below is the mean clock latency of the 64 registers on ``A_DIN``
-less the latency at ``A_CLK``, after repair, in ``slice-route-7``.
+less the latency at ``A_CLK``, after repair, in ``slice-route-9``.
 
-=====  =============  =============  ==============================
-Bank   Advance, slow  Advance, fast  Inputs behind a delay cell
-=====  =============  =============  ==============================
-W0     1.16 ns        0.50 ns        0 of 73
-W1     1.15 ns        0.49 ns        0 of 73
-A0     0.58 ns        0.22 ns        3 of 73
-A1     0.60 ns        0.23 ns        4 of 73
-=====  =============  =============  ==============================
+=====  =============  =============  ==========================================
+Bank   Advance, slow  Advance, fast  Net it hangs on, distance
+=====  =============  =============  ==========================================
+W0     0.81 ns        0.33 ns        ``clknet_leaf_0__00259_``, 60 um
+W1     0.82 ns        0.34 ns        ``clknet_leaf_0__00259_``, 61 um
+A0     0.51 ns        0.20 ns        ``clknet_3_0__f__00259_``, 61 um
+A1     0.49 ns        0.19 ns        ``clknet_3_0__f__00259_``, 19 um
+=====  =============  =============  ==========================================
 
-The working banks' hold is closed by the advance alone. The accumulator banks'
-gates found no earlier net within reach on the narrower outline, and hold repair
-put delay cells on seven of their data and address inputs. The worst SRAM input
-hold slack, timed one corner a session on sign-off's parasitics, is +0.34 ns at
-the slow corner and +0.09 ns at the fast corner (A1); the working banks have
-+0.52 and +0.17 ns.
+For the accumulator banks ``clknet_leaf_0__00259_`` lies 470 to 510 um away,
+and its wire would delay the root gate's registers by 0.04 ns, so they take the
+nearer branch.
 
 The accumulator banks' request registers stand farther from their SRAMs, so
 their gates find a later net within reach. Should a change of the RTL or the
@@ -585,28 +593,33 @@ delay buffers ahead of the band head, an ``sg13g2_buf_16`` on whose net the tree
 builder makes the band's tree.
 
 The slice's timing views carry its own tree as ``max_clock_tree_path`` on
-``clk_core``: 2.42 ns at the slow corner and 0.91 ns at the fast one, to its latest
-register (``slice-route-7``). Its port registers sit near the mean of its tree,
-about 0.15 ns earlier at the slow corner (``CTS_SLICE_TRIM``). The chain is
-lengthened or shortened at the band head's end, so that pins hung on it keep their
-arrivals, until the center registers see the clock that much after the slice
-pins. One chain serves both corners, so it halves the miss between them, and it is
-balanced once more after timing repair, since repair sizes registers and
-legalizing moves the chain. With the core's clock gates and their delay buffers
-behind the band head (below), the band needs no delay buffer ahead of it. The
-routed run ``engine-route-8`` gave:
+``clk_core``: 1.61 ns at the slow corner and 0.70 ns at the fast one, to its latest
+register (``slice-route-9``). Its port registers sit near the mean of its tree,
+about 0.15 ns earlier at the slow corner (``CTS_SLICE_TRIM``). The balance
+compares the center registers with the slice pins plus that time. Where the
+center comes early, the chain ahead of the band head is lengthened, at the band
+head's end so that pins hung on it keep their arrivals. Where the center comes
+late and the chain is empty, the same number of ``sg13g2_buf_2`` delay buffers
+goes ahead of each slice's ``sg13g2_buf_8`` instead. One setting serves both
+corners, so it halves the miss between them, and it is balanced once more after
+timing repair, since repair sizes registers and legalizing moves the chain. With
+the slice's shallow tree the band is the later branch, and the slices take four
+delay buffers each. The run ``engine-route-10`` gave, at the tree stage:
 
 =======  ==========  ================  ============  =============
 Corner   Slice pins  Center registers  Band behind   Slice target
 =======  ==========  ================  ============  =============
-slow     0.96 ns     3.13 ns           2.17 ns       2.27 ns
-fast     0.51 ns     1.45 ns           0.95 ns       0.85 ns
+slow     1.44 ns     2.98 ns           1.54 ns       1.46 ns
+fast     0.63 ns     1.22 ns           0.59 ns       0.64 ns
 =======  ==========  ================  ============  =============
 
 The times are the flow's own, with placement parasitics and both corners in one
 session. Flat timing on the routed layouts puts the slices' port registers at a
-mean of 2.93 to 2.98 ns and the center's at 3.17 ns at the slow corner, 0.24 ns
-apart (``engine-flat-3``).
+mean of 2.645 ns and the center's at 2.600 ns at the slow corner, and 1.114 and
+1.091 ns at the fast corner (``engine-flat-5``). The trunks are routed on Metal4
+to TopMetal2 (``CLOCK_ROUTING_LAYERS``), where the tree stage prices them. In a
+trial build whose trunks the router took lower, the slices' clock pins came
+0.2 ns earlier after routing than the tree stage foresaw (``slice-tree-1``).
 
 The tree builder would pull the acquisition and register-port domains into
 ``clk_core``'s tree through the test multiplexers, and it balances a gated branch
