@@ -1,6 +1,7 @@
 # Flat timing and remote read checks
 
-.PHONY: flat-checks flat-timing flat-remote-read flat-port-skew flat-engine-extract remote-read-latency
+.PHONY: flat-checks flat-timing flat-remote-read flat-port-skew flat-engine-extract remote-read-latency \
+        flat-copy-slack flat-clock-axi
 
 FLAT_SCRIPTS = $(PROJECT_ROOT)/checks
 FLAT_BUILD  ?= $(PROJECT_ROOT)/build/checks
@@ -85,6 +86,14 @@ flat-timing:
 # hop slacks of the remote read
 flat-remote-read:
 	$(call flat_sessions,remote_read_hops.tcl,func,$(FLAT_CORNERS),hops)
+
+# worst boundary slack of each slice copy, for the integration notes
+flat-copy-slack:
+	$(call flat_sessions,flat_copy_slack.tcl,$(FLAT_MODES),$(FLAT_CORNERS),copies)
+
+# the forwarded register-port clock at its pin, for the integration notes
+flat-clock-axi:
+	$(call flat_sessions,flat_clock_axi.tcl,func,$(FLAT_CORNERS),clock_axi)
 
 # clock arrival at the port registers
 flat-port-skew:
