@@ -500,15 +500,15 @@ Pins
 ==============  ===============================================  =====================
 Edge            Pins                                             Span (um)
 ==============  ===============================================  =====================
-west            ``clk_acq``, ``acq_*`` (133)                     the band, 1280 to 1549
-east            ``img_*`` (67)                                   the band, 1289 to 1554
+west            ``clk_acq``, ``acq_*`` (133)                     the band, 1279 to 1554
+east            ``img_*`` (67)                                   the band, 1287 to 1546
 north           ``clk_axi``, ``axi_*`` (109), on Metal2 and      1334 to 1494, over the
                 Metal4                                           channel
 south           ``clk_core`` at the middle (1414.56), resets,    1334 to 1494, under the
                 ``test_mode``, ``scan_*`` (46)                   channel
 ==============  ===============================================  =====================
 
-The spans are those of ``engine-route-9``.
+The spans are those of ``engine-route-10``.
 
 Pins on the west and east edges use Metal3 and Metal5, and all pins keep at least
 two tracks apart. ``clk_acq`` stays with the acquisition link and ``clk_axi`` with

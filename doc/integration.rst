@@ -14,17 +14,15 @@ south edge. The function is given in the specification, and the ports,
 registers and reset effects in the interface description. This page gives what
 you need to place the block in a chip.
 
-The figures come from the routed layouts ``slice-route-8`` and
-``engine-route-9`` and from the checks run on them, all made by one sign-off
-run from a clean clone of commit 881f2aa (``signoff-clean-1``). The slice is
-signed off (``SIGNOFF PASS``), at the release bars as well. The top passes every
-sign-off check except the mutant check, where the testbench catches 25 of the 30
-mutants against a bar of 26 (``mutants-1``), and it is therefore not signed off.
-Its level check passes now that the slice's run passes. Each table names the run
-behind its figures, so that you can find them again when the layouts are
-rebuilt.
+The figures come from the routed layouts ``slice-route-9`` and
+``engine-route-10`` and from the checks run on them, all made by one sign-off
+run from a clean clone of commit f2f27da (``signoff-clean-2``). Both levels are
+signed off (``SIGNOFF PASS``), at the release bars as well. The top's mutant
+check now passes, with 26 of the 30 mutants caught against a bar of 26, and its
+level check passes on the slice's run. Each table names the run behind its
+figures, so that you can find them again when the layouts are rebuilt.
 
-.. image:: ../runs/engine-route-9.png
+.. image:: ../runs/engine-route-10.png
    :width: 320
 
 Outline and pins
@@ -33,34 +31,36 @@ Outline and pins
 The abstract blocks every layer from Metal1 to TopMetal2 over the whole die, so
 your wiring cannot cross the engine. All signal pins lie on the die edge.
 
-=============================  ====================================  ==================
+=============================  ====================================  ===================
 Quantity                       Value                                 Run
-=============================  ====================================  ==================
-Die                            2829.12 x 2829.12 um                  ``engine-route-9``
-Core                           4.80 um in from the die edge across,  ``engine-route-9``
+=============================  ====================================  ===================
+Die                            2829.12 x 2829.12 um                  ``engine-route-10``
+Core                           4.80 um in from the die edge across,  ``engine-route-10``
                                3.78 um up
-Signal routing                 Metal2 to TopMetal2                   ``engine-route-9``
-Slices, lower left (orient)    ``u_slice0`` 84.96, 1565.34 (R0),     ``engine-route-9``
+Signal routing                 Metal2 to TopMetal2                   ``engine-route-10``
+Slices, lower left (orient)    ``u_slice0`` 84.96, 1565.34 (R0),     ``engine-route-10``
                                ``u_slice1`` 1439.52, 1565.34 (MY),
                                ``u_slice2`` 84.96, 50.40 (MX),
                                ``u_slice3`` 1439.52, 50.40 (R180)
-=============================  ====================================  ==================
+=============================  ====================================  ===================
 
-=====  ====================================================  ===============  =====================  ==================
+=====  ====================================================  ===============  =====================  ===================
 Edge   Pins                                                  Layers           Span (um)              Run
-=====  ====================================================  ===============  =====================  ==================
-west   ``clk_acq`` (y 1518.72), ``acq_*`` (132)               Metal3, Metal5   y 1280.16 to 1548.96   ``engine-route-9``
-east   ``img_*`` (67)                                         Metal3, Metal5   y 1288.56 to 1554.00   ``engine-route-9``
-north  ``clk_axi`` (x 1441.92), ``axi_*`` (108)               Metal2, Metal4   x 1334.40 to 1493.76   ``engine-route-9``
-south  ``clk_core`` (x 1414.56), ``rst_core_n``,             Metal2, Metal4   x 1334.40 to 1493.76   ``engine-route-9``
+=====  ====================================================  ===============  =====================  ===================
+west   ``clk_acq`` (y 1298.64), ``acq_*`` (132)               Metal3, Metal5   y 1279.32 to 1554.00   ``engine-route-10``
+east   ``img_*`` (67)                                         Metal3, Metal5   y 1286.88 to 1545.60   ``engine-route-10``
+north  ``clk_axi`` (x 1490.88), ``axi_*`` (108)               Metal2, Metal4   x 1334.40 to 1493.76   ``engine-route-10``
+south  ``clk_core`` (x 1414.56), ``rst_core_n``,             Metal2, Metal4   x 1334.40 to 1493.76   ``engine-route-10``
        ``rst_acq_n``, ``rst_axi_n``, ``test_mode``,
        ``scan_*`` (41)
-=====  ====================================================  ===============  =====================  ==================
+=====  ====================================================  ===============  =====================  ===================
 
-The three clock pins are on Metal3 (``clk_acq``) and Metal4 (``clk_core``,
-``clk_axi``). The west and east pins lie along the band, and the north and south
-pins over the 50.40 um channels between the slices. Pins keep at least two
-tracks apart.
+The three clock pins are on Metal5 (``clk_acq``), Metal4 (``clk_core``) and
+Metal2 (``clk_axi``). The west and east pins lie along the band, and the north
+and south pins over the 50.40 um channels between the slices. Pins keep at least
+two tracks apart. Only ``clk_core`` has a fixed place. The flow places every
+other pin within its edge's span, so a pin can move when the layout is rebuilt,
+as ``clk_acq`` and ``clk_axi`` did for this release.
 
 Power
 -----
@@ -70,12 +70,12 @@ The engine has one supply, ``VDD`` (1.2 V typical, 1.08 V at the slow corner and
 supplies are joined to ``VDD`` inside the slice. The supply pins are the top's
 TopMetal2 straps, which run across the die from x = 4.80 um to 2824.32 um:
 
-=======  ======  ===========  =================================  ==================
+=======  ======  ===========  =================================  ===================
 Net      Straps  Width (um)   Lower edges (um)                   Run
-=======  ======  ===========  =================================  ==================
-``VDD``  70      5.0          y = 31.28 + 40k, k = 0 to 69       ``engine-route-9``
-``VSS``  71      5.0          y = 11.28 + 40k, k = 0 to 70       ``engine-route-9``
-=======  ======  ===========  =================================  ==================
+=======  ======  ===========  =================================  ===================
+``VDD``  70      5.0          y = 31.28 + 40k, k = 0 to 69       ``engine-route-10``
+``VSS``  71      5.0          y = 11.28 + 40k, k = 0 to 70       ``engine-route-10``
+=======  ======  ===========  =================================  ===================
 
 ``VDD`` and ``VSS`` alternate every 20 um. Your grid meets these straps on
 TopMetal2, the kit's top layer. Continue a strap of the same net in line with
@@ -87,14 +87,14 @@ straps (28 ``VDD`` and 29 ``VSS`` a slice, 2.2 um wide, alternating every
 The static drop limit of 3% covers the engine from its pins inward and is shared
 between the levels:
 
-=======  =======  =====================  ======  ==================
+=======  =======  =====================  ======  ===================
 Level    Net      Worst static drop      Limit   Run
-=======  =======  =====================  ======  ==================
-slice    ``VDD``  0.044% (0.530 mV)      2%      ``slice-route-8``
-slice    ``VSS``  0.050% (0.604 mV)      2%      ``slice-route-8``
-top      ``VDD``  0.057% (0.684 mV)      1%      ``engine-route-9``
-top      ``VSS``  0.098% (1.18 mV)       1%      ``engine-route-9``
-=======  =======  =====================  ======  ==================
+=======  =======  =====================  ======  ===================
+slice    ``VDD``  0.043% (0.520 mV)      2%      ``slice-route-9``
+slice    ``VSS``  0.052% (0.625 mV)      2%      ``slice-route-9``
+top      ``VDD``  0.045% (0.535 mV)      1%      ``engine-route-10``
+top      ``VSS``  0.234% (2.80 mV)       1%      ``engine-route-10``
+=======  =======  =====================  ======  ===================
 
 These figures assume an ideal supply over the whole area of every supply pin.
 Neither sign-off configuration gives feed points (``[power]`` has no
@@ -102,8 +102,8 @@ Neither sign-off configuration gives feed points (``[power]`` has no
 level's top supply layer. In the slice these are the 28 and 29 TopMetal1 straps,
 and in the top the 70 and 71 TopMetal2 straps, each held at 1.2 V or 0 V along
 its full length. The current was that of the full-load workload window at the
-typical corner, 37.5 mW a slice (``slice-route-8``) and 160.7 mW for the engine
-with its four slices (``engine-route-9``), where each slice draws its run's power
+typical corner, 34.8 mW a slice (``slice-route-9``) and 150.5 mW for the engine
+with its four slices (``engine-route-10``), where each slice draws its run's power
 as one instance. The drop in your own grid up to and along the straps is
 therefore in neither figure. A grid that feeds the straps only at their ends was
 not analyzed. To check yours, give its feed points to the ir check as sources.
@@ -128,19 +128,19 @@ The constraints use 0.25 ns setup and 0.05 ns hold uncertainty on every clock,
 5% early and late derates on cells and wires, and an ``sg13g2_buf_8`` driving
 each clock input.
 
-``clk_axi`` leaves the divider through a buffer of its own and rises on every
+``clk_axi`` leaves the divider through buffers of its own and rises on every
 second rising edge of ``clk_core``. The master of the register port must take
 ``clk_axi`` as its clock. Its rising edge reaches the pin this long after the
 ``clk_core`` edge at the ``clk_core`` pin, early to late with the derates and the
-constraints' 10 fF load:
+constraints' 10 fF load (``make flat-clock-axi``):
 
 ======  ===============  =================
 Corner  ``clk_axi`` at   Run
         its pin (ns)
 ======  ===============  =================
-slow    4.17 to 4.61     ``engine-flat-4``
-typ     2.59 to 2.87     ``engine-flat-4``
-fast    1.72 to 1.90     ``engine-flat-4``
+slow    3.54 to 3.91     ``engine-flat-5``
+typ     2.27 to 2.51     ``engine-flat-5``
+fast    1.57 to 1.73     ``engine-flat-5``
 ======  ===============  =================
 
 The Liberty views carry this arc from ``clk_core`` to ``clk_axi``, so your timing
@@ -153,24 +153,24 @@ taken midway between early and late arrival, from the edge at the clock pin
 (``clk_axi_int``, the register-port domain, counts from ``clk_core``). The skew
 is the port register farthest from that mean, against sign-off's window.
 
-===============  =====  ======  ==============  ==================  ======  ==================
+===============  =====  ======  ==============  ==================  ======  ===================
 Clock            Mode   Corner  Mean (ns)       Farthest (ns)       Window  Run
-===============  =====  ======  ==============  ==================  ======  ==================
-``clk_core``     func   slow    3.583           0.058               0.5     ``engine-route-9``
-``clk_core``     func   fast    1.471           0.049               0.5     ``engine-route-9``
-``clk_acq``      func   slow    1.993           0.149               0.75    ``engine-route-9``
-``clk_acq``      func   fast    0.803           0.049               0.75    ``engine-route-9``
-``clk_axi_int``  func   slow    5.173           0.032               0.5     ``engine-route-9``
-``clk_axi_int``  func   fast    2.097           0.025               0.5     ``engine-route-9``
-``clk_core``     shift  slow    3.604           0.711               1.2     ``engine-route-9``
-``clk_core``     shift  fast    1.471           0.286               1.2     ``engine-route-9``
-===============  =====  ======  ==============  ==================  ======  ==================
+===============  =====  ======  ==============  ==================  ======  ===================
+``clk_core``     func   slow    2.649           0.065               0.5     ``engine-route-10``
+``clk_core``     func   fast    1.107           0.051               0.5     ``engine-route-10``
+``clk_acq``      func   slow    1.648           0.081               0.75    ``engine-route-10``
+``clk_acq``      func   fast    0.675           0.045               0.75    ``engine-route-10``
+``clk_axi_int``  func   slow    4.853           0.069               0.5     ``engine-route-10``
+``clk_axi_int``  func   fast    1.955           0.022               0.5     ``engine-route-10``
+``clk_core``     shift  slow    2.791           0.712               1.2     ``engine-route-10``
+``clk_core``     shift  fast    1.153           0.284               1.2     ``engine-route-10``
+===============  =====  ======  ==============  ==================  ======  ===================
 
 Balance your tree so that the registers that talk to the engine see each edge
 at about these times after it reaches the pin. Over all 18,133 ``clk_core``
-registers of the flat engine, the slices' included, the latency spans 2.28 to
-3.84 ns at the slow corner and 0.96 to 1.59 ns at the fast corner
-(``engine-flat-4``). The Liberty views carry the tree as the minimum and maximum
+registers of the flat engine, the slices' included, the latency spans 1.91 to
+2.84 ns at the slow corner and 0.82 to 1.21 ns at the fast corner
+(``engine-flat-5``). The Liberty views carry the tree as the minimum and maximum
 clock tree paths of each clock pin.
 
 Port budgets
@@ -233,8 +233,8 @@ shift        every port, in scan shift                          8.0 / 0.0    8.0
 ===========  =================================================  ===========  ============
 
 Inputs are driven by ``sg13g2_buf_4`` and outputs see 50 fF. In the slice's own
-sign-off its port registers lie within 0.167 ns of their mean of 2.921 ns at the
-slow corner (``slice-route-8``).
+sign-off its port registers lie within 0.132 ns of their mean of 1.489 ns at the
+slow corner (``slice-route-9``).
 
 The flat timing of the whole engine shows the budgets held in all four
 placements. The table gives the worst slack of every path that enters or leaves
@@ -244,27 +244,26 @@ each copy through its signal pins, data and reset paths together.
 Mode     Copy      Setup, slow   Hold, slow    Setup, fast   Hold, fast    Run
                    (ns)          (ns)          (ns)          (ns)
 =======  ========  ============  ============  ============  ============  =================
-func     u_slice0  0.444         0.629         4.194         0.195         ``engine-flat-4``
-func     u_slice1  0.859         0.609         4.418         ≥ 0.221       ``engine-flat-4``
-func     u_slice2  1.224         0.637         4.554         0.187         ``engine-flat-4``
-func     u_slice3  0.383         0.584         4.282         0.196         ``engine-flat-4``
-shift    u_slice0  24.136        0.629         28.577        0.195         ``engine-flat-4``
-shift    u_slice1  23.956        0.609         28.497        ≥ 0.221       ``engine-flat-4``
-shift    u_slice2  24.139        0.637         28.580        0.187         ``engine-flat-4``
-shift    u_slice3  ≥ 24.152      0.584         ≥ 28.585      0.196         ``engine-flat-4``
-capture  u_slice0  24.136        0.629         28.577        0.195         ``engine-flat-4``
-capture  u_slice1  23.956        0.609         28.497        ≥ 0.221       ``engine-flat-4``
-capture  u_slice2  24.139        0.637         28.580        0.187         ``engine-flat-4``
-capture  u_slice3  ≥ 24.152      0.584         ≥ 28.585      0.196         ``engine-flat-4``
+func     u_slice0  0.713         0.611         4.420         0.205         ``engine-flat-5``
+func     u_slice1  1.339         0.517         4.684         0.187         ``engine-flat-5``
+func     u_slice2  1.503         0.606         4.699         0.204         ``engine-flat-5``
+func     u_slice3  1.664         0.605         4.770         0.191         ``engine-flat-5``
+shift    u_slice0  24.943        0.612         29.030        0.205         ``engine-flat-5``
+shift    u_slice1  25.199        0.517         29.132        0.187         ``engine-flat-5``
+shift    u_slice2  24.533        0.606         28.820        0.204         ``engine-flat-5``
+shift    u_slice3  24.920        0.605         28.997        0.191         ``engine-flat-5``
+capture  u_slice0  24.943        0.611         29.030        0.205         ``engine-flat-5``
+capture  u_slice1  25.199        0.517         29.132        0.187         ``engine-flat-5``
+capture  u_slice2  24.533        0.606         28.820        0.204         ``engine-flat-5``
+capture  u_slice3  24.920        0.605         28.997        0.191         ``engine-flat-5``
 =======  ========  ============  ============  ============  ============  =================
 
-A figure marked ≥ is a bound, not a measurement. The flat timing reports list
-only the ten worst boundary paths of each kind, and that copy has none among
-them, so its worst slack is at least the tenth. In functional mode the hop
-reports of the same run give the crossbar ports of ``u_slice1`` alone a hold
-slack of 0.228 ns at the fast corner. The setup figures of every mode are led by
-the scan inputs and the resets, and the hold figures by the sequencer's and the
-crossbar's data into the slices.
+The flat timing reports list only the ten worst boundary paths of each kind, so
+each copy's worst slack was timed on its own pins in a session that reads the
+same netlists, parasitics and constraints (``make flat-copy-slack``). Where a copy appears in the reports,
+the two agree. The setup figures are led by the scan inputs and the resets in
+functional mode and by ``rst_core_n`` in shift and capture, and the hold figures
+by the sequencer's and the crossbar's data into the slices.
 
 The clock reaches the port registers of every copy within the 0.5 ns window of
 the functional mode:
@@ -273,18 +272,20 @@ the functional mode:
 Group          Orient  Mean, slow  Farthest,   Mean, fast  Farthest,   Run
                        (ns)        slow (ns)   (ns)        fast (ns)
 =============  ======  ==========  ==========  ==========  ==========  =================
-``u_slice0``   R0      3.621       0.092       1.491       0.063       ``engine-flat-4``
-``u_slice1``   MY      3.621       0.091       1.491       0.062       ``engine-flat-4``
-``u_slice2``   MX      3.626       0.093       1.495       0.059       ``engine-flat-4``
-``u_slice3``   R180    3.625       0.093       1.495       0.059       ``engine-flat-4``
-center         none    3.610       0.070       1.488       0.095       ``engine-flat-4``
+``u_slice0``   R0      2.645       0.053       1.114       0.039       ``engine-flat-5``
+``u_slice1``   MY      2.668       0.067       1.117       0.036       ``engine-flat-5``
+``u_slice2``   MX      2.629       0.069       1.106       0.047       ``engine-flat-5``
+``u_slice3``   R180    2.636       0.063       1.109       0.044       ``engine-flat-5``
+center         none    2.600       0.113       1.091       0.102       ``engine-flat-5``
 =============  ======  ==========  ==========  ==========  ==========  =================
 
 The farthest figure is measured from the mean of all ``clk_core`` registers
-(3.619 ns slow, 1.527 ns fast). At the slow corner the farthest port registers
-are ``ctl_first_q`` in ``u_slice0`` and ``u_slice1`` and ``xm_rsp_data_q[42]`` in
-``u_slice2`` and ``u_slice3``. At the fast corner the sequencer's port
-registers in the center arrive up to 0.095 ns ahead of the mean.
+(2.663 ns slow, 1.138 ns fast). In the slices the farthest port register is the
+earliest one, ``ctl_scale_q[3]``, in every copy and at both corners but one. In
+``u_slice1`` at the slow corner it is the latest one, ``xs_req_data_q[21]``. The
+center's port registers arrive ahead of the mean, by up to 0.113 ns at the slow
+corner (``u_crossbar/xs_req_data[14]``) and 0.102 ns at the fast corner
+(``u_sequencer/ctl_first``).
 
 Resets
 ------
@@ -325,7 +326,7 @@ acquisition link   After ``acq_ready`` has fallen and risen again,   specified
 register port      After ``axi_rst_n`` rises, at the 16th to 20th    specified
                    rising ``clk_axi`` edge after ``rst_axi_n``
                    rises.
-register port      At power-up ``axi_rst_n`` rose 270.9 ns after     ``signoff-clean-1``
+register port      At power-up ``axi_rst_n`` rose 270.9 ns after     ``signoff-clean-2``
                    the release.
 image port         The engine starts ``img_valid`` on its own, and   specified
                    ``img_ready`` may be driven at any time.
@@ -338,7 +339,7 @@ runs through an AXI reset alone, and restarts before ``axi_rst_n`` rises after
 power-up, a master with a synchronous reset sees clock edges while its reset is
 low. From an unknown state, every control output is known at most 56.2 ns after
 the resets are asserted, at the RTL, synthesized and routed levels
-(``signoff-clean-1``).
+(``signoff-clean-2``).
 
 Scan and test
 -------------
@@ -368,35 +369,35 @@ The engine has 20 chains. Slice ``s`` carries its four chains on ``scan_in`` and
 =======================  =============  ========================  ===================
 Chains                   Length         Clock in functional mode  Run
 =======================  =============  ========================  ===================
-``4s``, ``4s + 2``       990            ``clk_core``              ``signoff-clean-1``
-``4s + 1``, ``4s + 3``   991            ``clk_core``              ``signoff-clean-1``
-16                       1,064          ``clk_acq``               ``signoff-clean-1``
-17                       1,105          ``clk_axi_int``           ``signoff-clean-1``
-18, 19                   1,134, 1,135   ``clk_core``              ``signoff-clean-1``
+``4s``, ``4s + 2``       990            ``clk_core``              ``signoff-clean-2``
+``4s + 1``, ``4s + 3``   991            ``clk_core``              ``signoff-clean-2``
+16                       1,064          ``clk_acq``               ``signoff-clean-2``
+17                       1,105          ``clk_axi_int``           ``signoff-clean-2``
+18, 19                   1,134, 1,135   ``clk_core``              ``signoff-clean-2``
 =======================  =============  ========================  ===================
 
 Every flop is in a chain (3,962 in each slice, 4,438 in the top). A pattern
 shifted through all twenty chains of the routed netlists came out unchanged,
-and the traced lengths agree with the simulated ones (``signoff-clean-1``).
+and the traced lengths agree with the simulated ones (``signoff-clean-2``).
 
 Capture is not a sign-off mode, so it is timed only flat, with the capture
 constraints (``test_mode`` high, ``scan_en`` low, ``clk_core`` at 40 ns). Paths
 between the acquisition, core and register-port registers, which are crossings
 in functional mode, are then paths of one clock, and their hold is checked there.
 
-=======  ======  ============  ===========  ==================
+=======  ======  ============  ===========  ===================
 Mode     Corner  Setup (ns)    Hold (ns)    Run
-=======  ======  ============  ===========  ==================
-shift    slow    +20.322       +0.291       ``engine-route-9``
-shift    fast    +22.439       +0.102       ``engine-route-9``
-shift    slow    +19.960       +0.200       ``engine-flat-4``
-shift    fast    +22.287       +0.061       ``engine-flat-4``
-capture  slow    +19.960       +0.200       ``engine-flat-4``
-capture  fast    +22.287       +0.061       ``engine-flat-4``
-=======  ======  ============  ===========  ==================
+=======  ======  ============  ===========  ===================
+shift    slow    +21.031       +0.295       ``engine-route-10``
+shift    fast    +22.566       +0.099       ``engine-route-10``
+shift    slow    +20.761       +0.261       ``engine-flat-5``
+shift    fast    +22.451       +0.080       ``engine-flat-5``
+capture  slow    +20.761       +0.260       ``engine-flat-5``
+capture  fast    +22.451       +0.080       ``engine-flat-5``
+=======  ======  ============  ===========  ===================
 
-The ``engine-route-9`` rows are sign-off's, with the slices as Liberty views, and
-the ``engine-flat-4`` rows are the flat timing of both levels.
+The ``engine-route-10`` rows are sign-off's, with the slices as Liberty views,
+and the ``engine-flat-5`` rows are the flat timing of both levels.
 
 Hand-off views
 --------------
@@ -453,8 +454,8 @@ paths with ``mig_slice_func.sdc``.
 The following figures rest on models that are not extracted silicon, and are
 estimates:
 
-* Power and static drop are typical only (``slice-route-8``, ``engine-route-9``,
-  ``power-ratio-4``). In sign-off's power and drop the SRAMs' power comes from the
+* Power and static drop are typical only (``slice-route-9``, ``engine-route-10``,
+  ``power-ratio-5``). In sign-off's power and drop the SRAMs' power comes from the
   kit's typical Liberty view, and their current is drawn at the supply pins of
   their abstract. The idle ratio leaves the SRAMs out.
 * The slow and fast SPEF and Liberty views scale a nominal extraction instead of
@@ -463,7 +464,7 @@ estimates:
 * The fast views and the flat timing at the fast corner pair the cells at -40 C
   with the SRAMs at -55 C, the kit's only fast SRAM view.
 * The remote-read latency is simulated on the RTL with the kit's behavioral SRAM
-  model (``engine-flat-4``).
+  model (``engine-flat-5``).
 
 All timing uses the kit's SRAM Liberty views at the slow, typical and fast
 corners, so no timing figure rests on a typical-only SRAM model.
@@ -484,8 +485,8 @@ as it must. The latency was simulated on the RTL only.
 =====================================================================  ========  =================
 Figure                                                                 Value     Run
 =====================================================================  ========  =================
-Request to data, every pair of slices                                  9 cycles  ``engine-flat-4``
-Request to data, farthest quadrant (``u_slice0`` from ``u_slice3``)    9 cycles  ``engine-flat-4``
+Request to data, every pair of slices                                  9 cycles  ``engine-flat-5``
+Request to data, farthest quadrant (``u_slice0`` from ``u_slice3``)    9 cycles  ``engine-flat-5``
 =====================================================================  ========  =================
 
 Every hop between the stations meets setup and hold at both corners. The table
@@ -499,15 +500,15 @@ figures bound a read from below.
 Hop  From, to                             Setup, slow  Hold, slow  Setup, fast  Hold, fast  Run
                                           (ns)         (ns)        (ns)         (ns)
 ===  ===================================  ===========  ==========  ===========  ==========  =================
-1    address generator, master port-out   6.209        0.519       7.366        0.215       ``engine-flat-4``
-2    master port-out, center request      3.305        1.243       6.400        0.417       ``engine-flat-4``
-3    center request, target port-in       4.850        0.584       6.899        0.225       ``engine-flat-4``
-4    target port-in, bank request         2.193        1.208       5.860        0.435       ``engine-flat-4``
-5    bank request, SRAM                   4.673        0.260       6.814        0.115       ``engine-flat-4``
-6    SRAM, read-data register             0.834        4.724       5.466        1.658       ``engine-flat-4``
-7    read-data register, target port-out  3.780        1.081       6.542        0.384       ``engine-flat-4``
-8    target port-out, center response     1.366        1.173       5.603        0.405       ``engine-flat-4``
-9    center response, master port-in      4.414        0.599       6.729        0.219       ``engine-flat-4``
+1    address generator, master port-out   6.777        0.517       7.568        0.186       ``engine-flat-5``
+2    master port-out, center request      3.610        1.157       6.507        0.398       ``engine-flat-5``
+3    center request, target port-in       4.463        0.517       6.813        0.187       ``engine-flat-5``
+4    target port-in, bank request         2.219        1.159       5.858        0.407       ``engine-flat-5``
+5    bank request, SRAM                   5.530        0.391       7.039        0.110       ``engine-flat-5``
+6    SRAM, read-data register             1.279        5.274       5.599        1.850       ``engine-flat-5``
+7    read-data register, target port-out  4.063        1.226       6.669        0.436       ``engine-flat-5``
+8    target port-out, center response     2.508        1.418       6.079        0.471       ``engine-flat-5``
+9    center response, master port-in      5.253        0.592       7.032        0.215       ``engine-flat-5``
 ===  ===================================  ===========  ==========  ===========  ==========  =================
 
 The tightest setup is the SRAM read into the read-data register, which carries
@@ -517,15 +518,15 @@ SRAM at the fast corner.
 Idle power
 ~~~~~~~~~~
 
-The standard-cell power of the engine idle is 6.1% of its power at full load,
+The standard-cell power of the engine idle is 6.2% of its power at full load,
 against a limit of 15%.
 
 ==================================  ===========  =================
 Figure                              Value        Run
 ==================================  ===========  =================
-Full load, standard cells           128.2 mW     ``power-ratio-4``
-Idle, standard cells                7.8 mW       ``power-ratio-4``
-Idle against full load              6.1%         ``power-ratio-4``
+Full load, standard cells           118.0 mW     ``power-ratio-5``
+Idle, standard cells                7.3 mW       ``power-ratio-5``
+Idle against full load              6.2%         ``power-ratio-5``
 ==================================  ===========  =================
 
 The activity comes from a zero-delay simulation of the routed top netlist with
@@ -537,5 +538,6 @@ frame to take. Power is reported at the typical corner
 (``typ_1p20V_25C``) with the top's routed parasitics and the slice's typical
 SPEF, and 99.0% of the pins are annotated. The SRAMs are left out of both
 figures, and glitches are not counted, so the ratio is an estimate. Idle power is
-led by the top's flops (2.2 mW) and by its combinational cells (2.0 mW), among
-them the clock buffers that toggle with the free-running clock.
+led by the top's flops (2.2 mW) and by its combinational cells (2.1 mW). Of the
+latter, 2.0 mW are the buffers, inverters and multiplexers of the top's clock
+tree, which toggle with the free-running clock.

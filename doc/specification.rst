@@ -571,13 +571,16 @@ standard-cell area of 496,601 um2 (``slice-route-2``) at 52% (the slice routed
 on it at 52.3% in ``slice-route-7``), and the top is 2829.12 um square, set by
 two slices, the 300 um band and the two 50.4 um channels up the die. After
 freeze an RTL change needs a reason from a report, a review or a failing test.
-Two have been made. Commit 651f8dc declares every function automatic, gives
+Three have been made. Commit 651f8dc declares every function automatic, gives
 each crossbar block its own loop variable and writes the transform's slot
 addresses at constant offsets, because sign-off's read of the RTL tied a
 register bit to a constant and misread the slot write (``mutants-1``). Commit
 da16901 keeps the sequencer's done strobes while an abort waits to be sent,
-because a reset at the end of a load left the engine busy (``mutants-1``). The
-slice routed on the changed RTL at 53.5% in ``slice-route-8``.
+because a reset at the end of a load left the engine busy (``mutants-1``).
+Commit f4f2ab4 bounds the transform's reads of its load buffer by ``head`` and of
+``scale_mask`` by ``stage1``, because synthesis warned (SV-276) that they could
+pass the arrays' ends, where simulation gives x and the netlist any value. The
+slice routed on the changed RTL at 52.4% in ``slice-route-9``.
 Halos count as free area, so the figure does not move with the halo. The layout's own figure, which counts
 the SRAMs as used area, is reported beside it. The plain channels between the
 slices are 50 um wide, between the two slices of a row and along the north and
