@@ -14,8 +14,9 @@ export CLOCK_ROUTING_LAYERS = Metal4-TopMetal2
 export HOLD_SLACK_MARGIN ?= 0.1
 
 # The slice's timing views give its latest register. Its port registers sit near
-# the mean of its tree, which the slice's sign-off puts 0.15 ns earlier at the
-# slow corner.
+# the mean of its tree, 0.10 ns earlier at the slow corner in slice-route-9. With
+# 0.15 here they came within 0.045 ns of the center registers in flat timing at
+# both corners (engine-flat-5).
 export CTS_SLICE_TRIM ?= 0.15
 
 # Clock gates this close to one another share one feed from the domain's net
