@@ -18,14 +18,10 @@ Cause
 -----
 
 The slice's tree was built with ``-distance_between_buffers 100``
-(``CTS_BUF_DISTANCE``). The builder raised it to its least, 151.2 um, could not
-keep it, and kept to buffers alone::
-
-    [WARNING CTS-0916] -distance_between_buffers is taken as 151.2 um. Less would only make the tree deep.
-    [WARNING CTS-0945] -distance_between_buffers is not kept: rows lie too far apart, or the tree would be too large. Cells stand up to 260 um apart.
-    [INFO CTS-0934] Sign-off wants the ways from a clock to its registers alike, so the tree keeps to the families of sg13g2_buf_1.
-    [INFO CTS-0102]  Path depth 18 - 23
-    [INFO CTS-0901]  Latency 2863.2 - 2946.7 ps, skew 83.5 ps, largest slew at a register 84.5 ps, wire 91932 um
+(``CTS_BUF_DISTANCE``). The builder raised the distance to its least, 151.2 um,
+reported that it could not keep it, and kept to buffers alone. It built a tree
+of 18 to 23 levels with a latency of 2.86 to 2.95 ns and 84 ps of skew in its
+own estimate. The log lines are kept in ``tools/logs/slice-tree-1.txt``.
 
 The engine clock gate's 1,931 registers are spread over the whole slice. Behind
 the gate the tree ran 16 levels with one or two loads a level
@@ -37,7 +33,7 @@ the paths to the bank read-data gates ran through chains of ``sg13g2_buf_1``
 cells on nets of 3 to 13 um, and the interpolator's gate was hung at level 13.
 
 Two trials on the release's placement split the causes. Raising ``-max_skew``
-to 0.2 ns, as CTS-0911 suggested, changed nothing (18 to 23 levels,
+to 0.2 ns, as the builder's log suggested, changed nothing (18 to 23 levels,
 2.86 to 2.95 ns). Leaving out the distance gave 10 to 13 levels and 1.45 to
 1.53 ns, with inverters in the tree. The wire values of ``layer_rc.tcl`` made the
 difference larger than before: in ``rc-correlation-1`` the same option gave 10 to
