@@ -16,7 +16,8 @@ define synthesize
 	mkdir -p $(5)
 	set -o pipefail; env SYNTH_TOP=$(1) SYNTH_RTL="$(2)" SYNTH_SDC=$(3) SYNTH_MACROS="$(4)" SYNTH_OUT=$(5) SYNTH_RESETS="$(6)" \
 	    PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(NUM_CORES) \
-	    DONT_USE_CELLS="sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1" \
+	    SYNTH_GATE_CELL=$(CLOCK_GATE_CELL) SYNTH_GATE_MIN_BITS=$(CLOCK_GATE_MIN_BITS) \
+	    DONT_USE_CELLS="sg13g2_lgcp_1 sg13g2_sighold" \
 	    $(SYNTH_EXE) $(PROJECT_ROOT)/tools/synth.tcl 2>&1 | tee $(5)/synth.log
 endef
 

@@ -29,6 +29,13 @@ set_port_buffer sg13g2_buf_1
 set_register_policy keep
 set_keep_registers
 
+# Gate the clock of every register group that holds, one gate for each enable of at
+# least SYNTH_GATE_MIN_BITS bits. The gate's test enable is tied low here and joined
+# to scan_en by the scan swap at the floorplan.
+if {$::env(SYNTH_GATE_MIN_BITS) > 0} {
+    set_clock_gating -cells $::env(SYNTH_GATE_CELL) -min_bits $::env(SYNTH_GATE_MIN_BITS)
+}
+
 # design
 if {[info exists ::env(SYNTH_RESETS)] && $::env(SYNTH_RESETS) ne ""} {
     set_reset_inputs $::env(SYNTH_RESETS)
