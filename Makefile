@@ -3,6 +3,11 @@
 PROJECT_ROOT := $(abspath $(dir $(firstword $(MAKEFILE_LIST))))
 NUM_CORES ?= 4
 
+# Register groups that hold get a clock gate of their own in synthesis when they are
+# at least this wide (specification, clock gating).
+CLOCK_GATE_CELL     ?= sg13g2_slgcp_1
+CLOCK_GATE_MIN_BITS ?= 8
+
 include tools/flow.mk
 include tools/equivalence.mk
 
@@ -25,7 +30,7 @@ SIGNOFF_EARLY ?= signoff run signoff/slice.toml --early $(SLICE_BUILD)/placed.de
 
 slice-synth: $(SLICE_NETLIST)
 
-$(SLICE_NETLIST): $(SLICE_RTL) $(SLICE_SDC) tools/synth.tcl
+$(SLICE_NETLIST): $(SLICE_RTL) $(SLICE_SDC) tools/synth.tcl tools/flow.mk
 	$(call synthesize,mig_slice,$(SLICE_RTL),$(SLICE_SDC),$(SLICE_SRAM),$(dir $@),rst_core_n)
 
 # hand the netlist and constraints to the layout flow as its synthesis results

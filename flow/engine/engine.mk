@@ -8,6 +8,11 @@ include $(PROJECT_ROOT)/tools/engine.mk
 ENGINE_BUILD   ?= $(PROJECT_ROOT)/build/engine
 ENGINE_RTL     ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.v))
 ENGINE_SDC      = $(PROJECT_ROOT)/constraints/engine_func.sdc
+ENGINE_SYNTH_SDC = $(PROJECT_ROOT)/constraints/engine_synth.sdc
+
+# The reset controller's registers keep their enables and the free clock, so that
+# no reset or synchronizer stage waits on a clock gate.
+ENGINE_CLOCK_GATE_EXCEPT ?= u_reset_ctrl.*
 ENGINE_CONFIG   = $(PROJECT_ROOT)/flow/engine/config.mk
 ENGINE_STAGES   = $(PROJECT_ROOT)/flow/engine/stages.mk
 ENGINE_NETLIST  = $(ENGINE_BUILD)/synth/mig_engine.v
@@ -47,8 +52,8 @@ ENGINE_KEPT_MODULES ?= mig_acq_fifo mig_distributor mig_image_reader mig_crossba
 
 engine-synth: $(ENGINE_NETLIST)
 
-$(ENGINE_NETLIST): $(ENGINE_RTL) $(ENGINE_SDC) $(PROJECT_ROOT)/tools/engine.mk
-	$(call synthesize_engine,$(ENGINE_RTL),$(ENGINE_SDC),$(wildcard $(ENGINE_SLICE_VIEWS)/mig_slice_slow.lib),$(ENGINE_BUILD)/synth,$@)
+$(ENGINE_NETLIST): $(ENGINE_RTL) $(ENGINE_SDC) $(ENGINE_SYNTH_SDC) $(PROJECT_ROOT)/tools/engine.mk
+	$(call synthesize_engine,$(ENGINE_RTL),$(ENGINE_SDC) $(ENGINE_SYNTH_SDC),$(wildcard $(ENGINE_SLICE_VIEWS)/mig_slice_slow.lib),$(ENGINE_BUILD)/synth,$@)
 
 # hand the netlist and constraints to the layout flow as its synthesis results
 $(ENGINE_RESULTS)/1_2_yosys.v: $(ENGINE_NETLIST)

@@ -51,27 +51,30 @@ proc ::engine_view_latency {corner} {
 }
 
 # Return the upright nets of a clock's tree below a net, through buffers and
-# inverters, the clock pins of the registers on them, and the tree's cells.
-proc ::engine_tree {net} {
+# inverters, the clock pins of the registers on them, and the tree's cells. With
+# through set, registers behind clock gates count too.
+proc ::engine_tree {net {through 0}} {
     set nets {}
     set registers {}
     set cells {}
-    set queue [list $net 0]
+    set queue [list $net 0 0]
     while {[llength $queue]} {
-        set queue [lassign $queue net inverted]
-        if {!$inverted} { lappend nets $net }
+        set queue [lassign $queue net inverted gated]
+        if {!$inverted && !$gated} { lappend nets $net }
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} continue
             set inst [$iterm getInst]
             set master [[$inst getMaster] getName]
             if {[string match sg13g2_buf_* $master]} {
-                lappend queue [[$inst findITerm X] getNet] $inverted
-                lappend cells [$inst getName]
+                lappend queue [[$inst findITerm X] getNet] $inverted $gated
+                if {!$gated} { lappend cells [$inst getName] }
             } elseif {[string match sg13g2_inv_* $master]} {
-                lappend queue [[$inst findITerm Y] getNet] [expr {!$inverted}]
-                lappend cells [$inst getName]
+                lappend queue [[$inst findITerm Y] getNet] [expr {!$inverted}] $gated
+                if {!$gated} { lappend cells [$inst getName] }
             } elseif {[[$iterm getMTerm] getName] eq "CLK" && [$inst findITerm GCLK] eq "NULL"} {
                 lappend registers $iterm
+            } elseif {$through && [[$iterm getMTerm] getName] eq "CLK"} {
+                lappend queue [[$inst findITerm GCLK] getNet] $inverted 1
             }
         }
     }
@@ -90,7 +93,7 @@ foreach inst [$block getInsts] {
 }
 set head [$block findInst $::engine_band_head]
 set root_net [[$head findITerm A] getNet]
-lassign [::engine_tree [[$head findITerm X] getNet]] band_nets band_registers
+lassign [::engine_tree [[$head findITerm X] getNet] 1] band_nets band_registers
 set center_pins {}
 foreach iterm $band_registers {
     if {[string match u_sequencer/* [[$iterm getInst] getName]] || [string match u_crossbar/* [[$iterm getInst] getName]]} {
@@ -165,7 +168,7 @@ proc ::engine_group_balance {net clock gate_names} {
 
     # ungated loads and registers
     set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? [::engine_pin $iterm] : [continue]} }]
-    set groups [list [::engine_sample [lindex [::engine_tree $net] 1]]]
+    set groups [list [::engine_sample [lindex [::engine_tree $net 1] 1]]]
 
     # gather the gates that stand together
     set clusters {}
@@ -223,7 +226,7 @@ proc ::engine_group_balance {net clock gate_names} {
     set ranked {}
     foreach name $gate_names {
         set gate [$block findInst $name]
-        set sample [::engine_sample [lindex [::engine_tree [[$gate findITerm GCLK] getNet]] 1]]
+        set sample [::engine_sample [lindex [::engine_tree [[$gate findITerm GCLK] getNet] 1] 1]]
         lappend ranked [list [expr {[::engine_mean $sample $clock slow] - [::engine_arrival [$gate findITerm CLK] $clock slow]}] $name]
         lappend groups $sample
         lassign [$gate getLocation] x y

@@ -88,13 +88,25 @@ foreach name $::engine_divider_registers {
     puts "tree: $name off clk_core until the tree is built"
 }
 
-# Take the clock gates off clk_core too. The tree builder balances a gated
+# Take the unit clock gates off clk_core too. The tree builder balances a gated
 # branch only coarsely against the rest, so each gate is hung where its
-# registers meet the others.
+# registers meet the others. A register gate, whose output drives registers
+# alone, stays on the tree as one more sink.
+proc ::engine_register_gate {inst} {
+    if {[$inst findITerm GCLK] eq "NULL"} { return 0 }
+    foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+        set master [[$load getInst] getMaster]
+        if {![$load isInputSignal]} continue
+        if {[$master isBlock] || [[$load getInst] findITerm GCLK] ne "NULL" || [[$load getMTerm] getName] ne "CLK"} {
+            return 0
+        }
+    }
+    return 1
+}
 set ::engine_gates {}
 foreach iterm [$core_net getITerms] {
     set inst [$iterm getInst]
-    if {[$inst findITerm GCLK] eq "NULL"} continue
+    if {[$inst findITerm GCLK] eq "NULL" || [::engine_register_gate $inst]} continue
     lappend ::engine_gates [$inst getName]
     $iterm disconnect
     puts "tree: [$inst getName] off clk_core until the tree is built"
@@ -170,7 +182,19 @@ foreach name [concat $::engine_gates [lmap entry $::engine_domain_gates { lindex
     lappend nets [[$output getNet] getName]
 }
 
+# Give each register gate's output a tree of its own too. Left out of the list, a
+# gate drove its eight registers unbuffered, with slews up to 4.4 ns (slow), and
+# the band's tree went 23 levels deep to balance them.
+set register_gates 0
+foreach inst [$block getInsts] {
+    set net [[[$inst findITerm GCLK] getNet] getName]
+    if {![::engine_register_gate $inst] || $net in $nets} continue
+    lappend nets $net
+    incr register_gates
+}
+puts "tree: $register_gates register gates"
+
 # Keep the hand-placed cells through the tree builder
 set_dont_touch [get_cells $::engine_clock_cells]
 set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) [list -clk_nets $nets]]
-puts "tree: trees on $nets"
+puts "tree: trees on [llength $nets] nets, [lrange $nets 0 15] ..."

@@ -57,3 +57,71 @@ foreach inst $flops {
     $scan setDoNotTouch $dont_touch
 }
 puts "scan: [llength $flops] scan flops, SCE on scan_en"
+
+# Open every clock gate in shift. Synthesis ties the test enable of the gates that it
+# adds low, so join each gate's SCE to scan_en, then remove the tie cells and buffers
+# that are left driving nothing.
+proc scan_tied {net} {
+    while {$net ne "NULL"} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq ""} { return 0 }
+        set master [[$driver getMaster] getName]
+        if {[regexp {^sg13g2_tie(lo|hi)$} $master]} { return 1 }
+        if {![regexp {^sg13g2_(buf|inv)_} $master]} { return 0 }
+        set net [[$driver findITerm A] getNet]
+    }
+    return 0
+}
+set opened 0
+set candidates {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+    set sce [$inst findITerm SCE]
+    set net [$sce getNet]
+    if {$net eq $scan_en || ($net ne "NULL" && ![scan_tied $net])} continue
+    if {$net ne "NULL"} {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { lappend candidates [[$iterm getInst] getName] }
+        }
+    }
+    $sce disconnect
+    $sce connect $scan_en
+    incr opened
+}
+set removed 0
+while {[llength $candidates]} {
+    set candidates [lassign $candidates name]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} continue
+    if {![regexp {^sg13g2_(tielo|tiehi|buf_|inv_)} [[$inst getMaster] getName]]} continue
+    set loads 0
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$iterm isSpecial]} continue
+        if {[$iterm isOutputSignal]} {
+            incr loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+        } else {
+            lappend inputs $net
+        }
+    }
+    if {$loads} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$iterm isSpecial] && [$iterm isOutputSignal]} {
+            $iterm disconnect
+            odb::dbNet_destroy $net
+        }
+    }
+    odb::dbInst_destroy $inst
+    incr removed
+    foreach net $inputs {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { lappend candidates [[$iterm getInst] getName] }
+        }
+    }
+}
+puts "scan: SCE of $opened clock gates joined to scan_en, $removed tie cells and buffers removed"
