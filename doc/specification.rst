@@ -622,3 +622,85 @@ hold on ``A_DIN`` (1.0 to 1.2 ns) and ``A_ADDR`` (0.85 to 1.0 ns) at the slow
 corner, and about 0.45 ns at the fast corner, is closed by one hold delay cell
 per pin in the bank channels unless a larger advance closes it at both
 corners.
+
+Register clock gates
+--------------------
+
+Every register group that loads on one enable and is at least eight bits wide
+has its own clock gates in place of its hold multiplexers. Synthesis infers
+them from the enables as written, so the RTL, its register names and the
+testbench's mutants stay as they are. The gate is ``sg13g2_slgcp_1``, the cell
+that the clock gate wrapper holds, and each group gets one gate for every eight
+registers. Eight is the cell's fanout limit, so a gate drives its registers
+directly and no tree is built behind it. Synthesis splits a group evenly, so in
+the slice every gate drives four to eight registers (232 of the 313 drive
+eight).
+
+The least width follows from the clock load. A gate's clock pin is 5.0 fF and
+its latch switches every cycle, against 2.8 fF for a register's clock pin
+(typical Liberty). A full gate takes 22 fF of register clock pins off the
+running tree for 5 fF of its own, and adds one sink to the tree and one enable
+path with less time than the registers had. Groups under eight bits are the
+units' states, counts and flags. For these the gain is small or none, and they
+keep their multiplexers.
+
+================================  =======  ====================================
+Registers                         Bits     Gates
+================================  =======  ====================================
+slice, with an enable             2,422    313 gates for 2,374 bits
+top, with an enable               2,103    111 gates for 871 bits
+================================  =======  ====================================
+
+The registers that keep their multiplexers are these:
+
+===========================================  ======  ==============================================
+Registers                                    Bits    Reason
+===========================================  ======  ==============================================
+slice states, counts and flags               48      groups under eight bits
+top sequencer, distributor, image reader     106     groups under eight bits, or an enable that
+states, counts and flags                             synthesis finds late (19 bits)
+angle table, ``stolt`` and ``phase``         1,024   behind the table's own gate, which opens only
+                                                     on a clear or a table write
+register file configuration and read data    52      behind the access gate, which opens only on a
+                                                     clear or an access
+``frames`` and the AXI handshake flags       18      on ``clk_axi_int``, the divided clock, which
+                                                     synthesis gates nowhere
+FIFO entries (8 of 130 bits, ``clk_acq``)    1,040   each entry behind its own gate in the RTL,
+                                                     opened by its write, with no multiplexer
+FIFO pointers                                16      groups of four bits
+reset controller                             16      kept on the free clock, so that no reset or
+                                                     synchronizer stage waits on a gate
+===========================================  ======  ==============================================
+
+The gates' test enable is joined to ``scan_en`` when the scan flip-flops are
+put in at the floorplan, as for the unit gates. In shift every gate is open, so
+every register shifts on every clock. In capture (``test_mode`` high,
+``scan_en`` low) a gate follows its enable, so capture tests the enable logic
+as it tests the multiplexer before. ``test_mode`` alone opens no gate. A gate
+has no reset. While a reset is asserted its registers are held by their own
+clear, which needs no clock, and a register without a clear takes its first
+value through its gate as it took it through its multiplexer. The register
+gates sit behind the unit gates (root, transform, interpolator, turn engine and
+at the top the crossbar and image reader), so a closed unit gate stops them
+all.
+
+The tree builder places each gate as a sink of its unit's tree and balances its
+registers with the ungated ones, so the gate's clock pin comes about 0.25 ns
+(slow) ahead of its registers. Each enable path ends at the gate and loses that
+advance and the gate's setup time. These are the paths that ended at the
+multiplexers before, and the flow repairs them with the rest. The bank write
+data and address registers are behind register gates. Their clocks are
+balanced to the same latency as before, so the SRAM clock keeps its advance on
+them (0.72 ns at slow, 0.30 ns at fast in the first gated layout). The advance
+covers part of the SRAM's hold, and the hold repair closes the rest at both
+corners with delay cells at the SRAM inputs, as before. No port register of the slice is behind a register
+gate: the port-in and port-out registers load on every clock, so the port
+budgets and the latency that the slice's views give are unchanged in kind.
+
+The equivalence proof compares each gated register as a register with an
+enable, with ``scan_en`` held low, against the RTL. The gain is measured, not
+estimated: the power split gives the registers behind register gates and the
+gates themselves apart, at full load and at idle, with the workload's activity.
+A gate that is open in most cycles saves nothing and costs its own clock pin.
+The register gates sit behind the closed root gate at idle, so they lower
+full-load power and leave the slices' idle power as it was.
