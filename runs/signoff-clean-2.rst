@@ -2,7 +2,7 @@ Clean sign-off of both levels, release 1.1
 ==========================================
 
 Run ``signoff-clean-2`` is one ``make signoff NUM_CORES=8 SIGNOFF_ARGS=--record``
-in a fresh clone of commit f2f27da with an empty build folder (``/work/clean2``).
+in a fresh clone of commit f2f27da with an empty build folder of its own.
 It built every hand-off view of the slice and the top from the RTL, ran sign-off
 whole on the slice and then on the top, and ran the project's own checks. Its
 layouts are named ``slice-route-9`` and ``engine-route-10`` in the run table,

@@ -4,9 +4,9 @@ Slice clock tree depth
 Run ``slice-tree-1`` finds why the slice's clock tree of release 1.0 was 2.9 ns
 deep where the layout before it had 1.7 ns, fixes it in the tree scripts, and
 follows the change through routing and the top's balance. The layouts of
-release 1.0 were rebuilt from a clean clone of afcbb19 (``/work/r10``, eight
-threads) and reproduce its figures. The trials ran at the clock tree stage on
-that placement (``build/slice-dist``, ``build/slice-skew``, ``build/slice-both``,
+release 1.0 were rebuilt from a clean clone of afcbb19 (built in ``build/r10``,
+eight threads) and reproduce its figures. The trials ran at the clock tree stage
+on that placement (``build/slice-dist``, ``build/slice-skew``, ``build/slice-both``,
 ``build/slice-t4``) and on the placement of the bounded transform read
 (``build/slice-rtl2``, ``build/slice-rtl3``), with four threads each. The
 layouts that carried the fixes to GDS are ``build/slice-clk`` and
