@@ -227,7 +227,7 @@ ci-lock:
 ci-function-slice:
 	signoff run signoff/slice.toml -j $(NUM_CORES) --only $(CI_FUNCTION) --out build/signoff/ci-slice
 
-# The planted faults stand in for the mutant check, whose mutated netlist does not build.
+# The top also runs its planted faults, which stay fixed while the mutant draw follows the netlist.
 ci-function-engine:
 	signoff run signoff/engine.toml -j $(NUM_CORES) --only $(CI_FUNCTION),faults --out build/signoff/ci-engine
 

@@ -35,8 +35,8 @@ workload = "test=workload"
 from_ns = "load_start_ns"
 to_ns = "load_end_ns"
 
-# Planted faults that the bench must catch. They stand in for the mutant
-# check while its mutated netlist does not build.
+# Planted faults that the bench must catch. They run beside the mutant check
+# and, unlike its draw, stay the same from one netlist to the next.
 [[fault]]
 patch = "tests/faults/interp_reads_first.patch"
 fails = "bench"
