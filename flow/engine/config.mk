@@ -54,7 +54,12 @@ export MAX_ROUTING_LAYER = TopMetal2
 export MACRO_PLACE_HALO    = 4.80 3.78
 export MACRO_PLACEMENT_TCL = $(ENGINE_FLOW)/macros.tcl
 
-# pins by edge
+# pins by edge, as the plan gives them
+# The plan's pins are placed after the first global placement, which is skipped once
+# every pin is placed. That placement reads the pin regions of IO_CONSTRAINTS, which
+# are kept as release 1.1 had them so that its cells and scan chains are kept too.
+export PIN_PLAN = $(ENGINE_FLOW)/pin_plan.tsv
+export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/planned_pins.tcl
 export IO_PLACER_V = Metal2 Metal4
 export IO_PLACER_H = Metal3 Metal5
 export IO_CONSTRAINTS  = $(ENGINE_FLOW)/pins.tcl

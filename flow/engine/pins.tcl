@@ -1,4 +1,8 @@
-# Pin placement by edge
+# Pin regions for the first placement
+
+# The first global placement, whose order the scan chains follow, takes the pins from
+# these regions before the plan places them. Keep the regions as they are, or the
+# cells move from where release 1.1 has them.
 
 # Derive the band and the channels from the outline
 set side $::env(ENGINE_SIDE)
@@ -20,7 +24,16 @@ set_io_pin_constraint -region right:$band -pin_names [get_ports img_*]
 # Register port on the north edge, over the channel between the north slices
 set_io_pin_constraint -region top:$centre -pin_names [get_ports {clk_axi axi_*}]
 
-# Clock at the middle of the south edge, with the resets and scan beside it
-set clock_x [expr {round($middle / 0.48) * 0.48}]
-place_pin -pin_name clk_core -layer Metal4 -location [list $clock_x 0.5] -pin_size {0.42 1.0}
+# Clock at its planned place in the middle of the south edge, with the resets and scan beside it
+source $::env(FLOW_SCRIPTS)/pin_plan.tcl
+set clock {}
+foreach row [lindex [read_pin_plan $::env(PIN_PLAN)] 0] {
+    if {[dict get $row pin] eq "clk_core"} { set clock $row }
+}
+if {![llength $clock]} {
+    utl::error FLW 982 "$::env(PIN_PLAN) has no row for clk_core."
+}
+place_pin -pin_name clk_core -layer [dict get $clock layer] \
+    -location [list [dict get $clock x] [dict get $clock y]] \
+    -pin_size [list [dict get $clock width] [dict get $clock height]]
 set_io_pin_constraint -region bottom:$centre -pin_names [get_ports {rst_* test_mode scan_*}]

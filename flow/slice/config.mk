@@ -58,7 +58,12 @@ export MACRO_PLACEMENT_TCL = $(SLICE_FLOW)/macros.tcl
 export POST_MACRO_PLACE_TCL = $(FLOW_SCRIPTS)/check_macros.tcl
 export TAPCELL_TCL = $(SLICE_FLOW)/rows.tcl
 
-# pins on the south edge, toward the east end
+# pins on the south edge, toward the east end, as the plan gives them
+# The plan's pins are placed after the first global placement, which is skipped once
+# every pin is placed. That placement reads the pin regions of IO_CONSTRAINTS, which
+# are kept as release 1.1 had them so that its cells and scan chains are kept too.
+export PIN_PLAN = $(SLICE_FLOW)/pin_plan.tsv
+export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/planned_pins.tcl
 export IO_PLACER_V = Metal4
 export IO_PLACER_H = Metal3
 export SLICE_PIN_SPAN = 480

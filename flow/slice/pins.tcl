@@ -1,7 +1,8 @@
-# Pin placement
+# Pin regions for the first placement
 
-# Put every pin on the south edge, within the last SLICE_PIN_SPAN um before the east end,
-# where the slice meets the centre band. Buses stay together and in bit order.
+# The first global placement, whose order the scan chains follow, takes the pins from
+# these regions before the plan places them. Keep the regions as they are, or the
+# cells move from where release 1.1 has them.
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set east [expr {[ord::dbu_to_microns [$die xMax]] - 10}]
