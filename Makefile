@@ -173,17 +173,21 @@ slice-equivalence: slice-place
 
 SLICE_FLOORPLAN_CHECK = $(PROJECT_ROOT)/flow/scripts/check_floorplan.tcl
 SLICE_FLOORPLAN_TEST  = $(PROJECT_ROOT)/tests/floorplan/bad_input.sh
+SLICE_PIN_PLAN        = $(PROJECT_ROOT)/flow/slice/pin_plan.tsv
+PIN_PLAN_TEST         = $(PROJECT_ROOT)/tests/floorplan/pin_plan_bad_input.sh
 
-# Both parts run even when the first fails, and a missing file fails the target.
+# Every part runs even when one fails, and a missing file fails the target.
 slice-floorplan-check: $(SLICE_BUILD)/placed.def
-	@for file in $(SLICE_FLOORPLAN_CHECK) $(SLICE_FLOORPLAN_TEST); do \
+	@for file in $(SLICE_FLOORPLAN_CHECK) $(SLICE_FLOORPLAN_TEST) $(SLICE_PIN_PLAN) $(PIN_PLAN_TEST); do \
 	    test -f $$file || { echo "slice-floorplan-check: FAIL, $$file is missing"; exit 1; }; \
 	done
 	status=0; \
-	env DESIGN_CONFIG=$(SLICE_CONFIG) PLATFORM_DIR=$(PLATFORM_DIR) PLACED_DESIGN=$< \
+	env DESIGN_CONFIG=$(SLICE_CONFIG) PLATFORM_DIR=$(PLATFORM_DIR) PLACED_DESIGN=$< PIN_PLAN=$(SLICE_PIN_PLAN) \
 	    $(PNR_EXE) -no_init -exit -threads $(NUM_CORES) $(SLICE_FLOORPLAN_CHECK) || status=1; \
-	env FPCHECK_DIR=$(SLICE_BUILD)/floorplan_check PLATFORM_DIR=$(PLATFORM_DIR) \
+	env FPCHECK_DIR=$(SLICE_BUILD)/floorplan_check PLATFORM_DIR=$(PLATFORM_DIR) PIN_PLAN=$(SLICE_PIN_PLAN) \
 	    bash $(SLICE_FLOORPLAN_TEST) $< || status=1; \
+	env FPCHECK_DIR=$(SLICE_BUILD)/pin_plan_check DESIGN_CONFIG=$(SLICE_CONFIG) PLATFORM_DIR=$(PLATFORM_DIR) \
+	    PNR_EXE=$(PNR_EXE) bash $(PIN_PLAN_TEST) $(SLICE_FLOORPLAN_CHECK) $< $(SLICE_PIN_PLAN) || status=1; \
 	exit $$status
 
 slice-picture: $(SLICE_BUILD)/placed.def

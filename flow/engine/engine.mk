@@ -3,7 +3,7 @@
 include $(PROJECT_ROOT)/tools/engine.mk
 
 .PHONY: engine-synth engine-abstract engine-floorplan engine-place engine-early engine-placed-picture \
-        engine-cts engine-grt engine-route engine-layout-finish engine-gds engine-views engine-timing engine-picture
+        engine-floorplan-check engine-cts engine-grt engine-route engine-layout-finish engine-gds engine-views engine-timing engine-picture
 
 ENGINE_BUILD   ?= $(PROJECT_ROOT)/build/engine
 ENGINE_RTL     ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.v))
@@ -73,6 +73,21 @@ $(ENGINE_BUILD)/placed.def: $(ENGINE_RESULTS)/3_place.odb
 
 engine-early: $(ENGINE_BUILD)/placed.def
 	$(ENGINE_EARLY)
+
+# placed pins against the plan, then the same check on faulty copies of the plan
+ENGINE_PIN_PLAN  = $(PROJECT_ROOT)/flow/engine/pin_plan.tsv
+ENGINE_PIN_CHECK = $(PROJECT_ROOT)/flow/scripts/check_pins.tcl
+
+engine-floorplan-check: $(ENGINE_RESULTS)/3_place.odb
+	@for file in $(ENGINE_PIN_CHECK) $(ENGINE_PIN_PLAN) $(PIN_PLAN_TEST); do \
+	    test -f $$file || { echo "engine-floorplan-check: FAIL, $$file is missing"; exit 1; }; \
+	done
+	status=0; \
+	env PLACED_DESIGN=$< PIN_PLAN=$(ENGINE_PIN_PLAN) \
+	    $(PNR_EXE) -no_init -exit -threads $(NUM_CORES) $(ENGINE_PIN_CHECK) || status=1; \
+	env FPCHECK_DIR=$(ENGINE_BUILD)/pin_plan_check PNR_EXE=$(PNR_EXE) \
+	    bash $(PIN_PLAN_TEST) $(ENGINE_PIN_CHECK) $< $(ENGINE_PIN_PLAN) || status=1; \
+	exit $$status
 
 engine-placed-picture: $(ENGINE_BUILD)/placed.def
 	$(call picture,$<,$(ENGINE_BUILD)/placed.png,$(PLATFORM_DIR)/lef/sg13g2_tech.lef \

@@ -248,6 +248,13 @@ check "signal pins" [expr {$signal_pins > 0 && ![llength $misplaced]}] \
 check "supply pins" [expr {[dict keys $supply_layers] eq "TopMetal1"}] \
     "shapes by layer: $supply_layers"
 
+# Pins against the plan
+source [file join [file dirname [info script]] pin_plan.tcl]
+set plan [setting PIN_PLAN]
+lassign [pin_plan_faults $plan] planned plan_faults
+check "pin plan" [expr {$planned > 0 && $planned == $signal_pins && ![llength $plan_faults]}] \
+    "$planned of $signal_pins pins planned in [file tail $plan], [llength $plan_faults] not as planned [lrange $plan_faults 0 1]"
+
 # Outline against the tracks
 # Each routing layer's tracks across its preferred direction must divide the outline and
 # map onto themselves when the slice is mirrored.
