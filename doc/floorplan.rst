@@ -22,6 +22,9 @@ Command                           Result in ``build/slice/``
 ``make slice-place``              ``results/.../3_place.odb``: global and detailed
                                   placement with the scan chains stitched
 ``make slice-early``              ``placed.def``, then the early sign-off run
+``make slice-floorplan-check``    the floorplan check of ``placed.def``, pins
+                                  against the plan included, and the same check
+                                  on a turned SRAM and on faulty plans
 ``make slice-picture``            ``placed.png``
 ``make slice-cts``                ``results/.../4_cts.odb``: clock tree, SRAM
                                   clock branch, repair at both corners
@@ -136,10 +139,19 @@ center line, since the width is a whole number of pitches.
 Pins
 ~~~~
 
-All 314 signal pins are on Metal4, on the south edge, between 489 um and 38 um
-from the east end, at least three tracks (1.44 um) apart. Each bus keeps its bits
-together and in order. Mirroring puts this span at the corner that faces the die
-center in every quadrant.
+All 314 signal pins are on Metal4, on the south edge, between 488.64 um and
+10.56 um from the east end, at least three tracks (1.44 um) apart. Each bus keeps
+its bits together and in order. Mirroring puts this span at the corner that faces
+the die center in every quadrant.
+
+The slice's pin plan gives every pin's place, taken from release 1.1, and the
+flow places the pins from it just after the first global placement. That
+placement, whose order the scan chains follow, still takes the unplaced pins
+from the region that ``SLICE_PIN_SPAN`` sets, 480 um long and ending 10 um
+before the east end, so that the cells land where release 1.1 has them. With the
+plan the placed slice is the same as release 1.1's, cell for cell. The flow stops
+if a port has no row, a row names no port, or a row lies off its layer's tracks,
+within 10 um of a corner or closer than three tracks to another pin.
 
 Power grid
 ~~~~~~~~~~
@@ -382,6 +394,9 @@ Command                           Result in ``build/engine/``
 ``make engine-place``             ``results/.../3_place.odb``: band regions,
                                   pins, global and detailed placement
 ``make engine-early``             ``placed.def``, then the early sign-off run
+``make engine-floorplan-check``   the pins of ``results/.../3_place.odb``
+                                  against the plan, and the same check on
+                                  faulty plans
 ``make engine-placed-picture``    ``placed.png``
 ``make engine-cts``               ``results/.../4_cts.odb``: clock trees,
                                   timing repair
@@ -465,10 +480,10 @@ u_slice2    south-west   MX      84.96, 50.40
 u_slice3    south-east   R180    1439.52, 50.40
 ==========  ===========  ======  ==================
 
-The slice pins span 815.52 um to 1266.24 um of the slice's width, on Metal4 along
+The slice pins span 815.52 um to 1293.60 um of the slice's width, on Metal4 along
 its south edge. In the top they lie along both edges of the band, from 900.48 um
-to 1351.20 um for the west slices and from 1477.44 um to 1928.16 um for the east
-slices (``engine-route-8``).
+to 1378.56 um for the west slices and from 1450.08 um to 1928.16 um for the east
+slices.
 
 Band regions
 ~~~~~~~~~~~~
@@ -513,6 +528,12 @@ The spans are those of ``engine-route-10``.
 Pins on the west and east edges use Metal3 and Metal5, and all pins keep at least
 two tracks apart. ``clk_acq`` stays with the acquisition link and ``clk_axi`` with
 the register port, since each is the clock of its pins.
+
+The engine's pin plan gives every pin's place, taken from ``engine-route-10``,
+and the pins are placed from it as in the slice. The edge regions above only
+guide the first global placement, and ``clk_core`` is placed in the floorplan from
+its row of the plan, as release 1.1 placed it, so that the first placement and the
+scan chains stay as they were.
 
 Scan
 ~~~~

@@ -44,23 +44,128 @@ Slices, lower left (orient)    ``u_slice0`` 84.96, 1565.34 (R0),     ``engine-ro
                                ``u_slice3`` 1439.52, 50.40 (R180)
 =============================  ====================================  ===================
 
-=====  ====================================================  ===============  =====================  ===================
-Edge   Pins                                                  Layers           Span (um)              Run
-=====  ====================================================  ===============  =====================  ===================
-west   ``clk_acq`` (y 1298.64), ``acq_*`` (132)               Metal3, Metal5   y 1279.32 to 1554.00   ``engine-route-10``
-east   ``img_*`` (67)                                         Metal3, Metal5   y 1286.88 to 1545.60   ``engine-route-10``
-north  ``clk_axi`` (x 1490.88), ``axi_*`` (108)               Metal2, Metal4   x 1334.40 to 1493.76   ``engine-route-10``
-south  ``clk_core`` (x 1414.56), ``rst_core_n``,             Metal2, Metal4   x 1334.40 to 1493.76   ``engine-route-10``
-       ``rst_acq_n``, ``rst_axi_n``, ``test_mode``,
-       ``scan_*`` (41)
-=====  ====================================================  ===============  =====================  ===================
+Every signal pin has a fixed place, which the pin plan of its level gives
+(``flow/engine/pin_plan.tsv`` and ``flow/slice/pin_plan.tsv``). Each row names
+the pin's edge, layer, centre and size in um from the die's lower left corner.
+The layout flow places every pin from its plan and stops if a port has no row or
+a row names no port, and the floorplan check fails if a pin is not exactly where
+its row puts it. The plans take every place from release 1.1
+(``engine-route-10`` and ``slice-route-9``), so no pin moved when they were
+made. Pins are 0.2 um wide and 0.72 um deep, except ``clk_core`` of the engine,
+which is 0.42 um wide and 1.0 um deep, and they keep at least two tracks apart
+on their layer.
 
-The three clock pins are on Metal5 (``clk_acq``), Metal4 (``clk_core``) and
-Metal2 (``clk_axi``). The west and east pins lie along the band, and the north
-and south pins over the 50.40 um channels between the slices. Pins keep at least
-two tracks apart. Only ``clk_core`` has a fixed place. The flow places every
-other pin within its edge's span, so a pin can move when the layout is rebuilt,
-as ``clk_acq`` and ``clk_axi`` did for this release.
+=====  ==============================================  ===============  =====================
+Edge   Pins                                            Layers           Span of centres (um)
+=====  ==============================================  ===============  =====================
+west   ``clk_acq``, ``acq_*`` (133)                    Metal3, Metal5   y 1279.32 to 1554.00
+east   ``img_*`` (67)                                  Metal3, Metal5   y 1286.88 to 1545.60
+north  ``clk_axi``, ``axi_*`` (109)                    Metal2, Metal4   x 1334.40 to 1493.76
+south  ``clk_core``, resets, ``test_mode``,            Metal2, Metal4   x 1334.40 to 1493.76
+       ``scan_*`` (46)
+=====  ==============================================  ===============  =====================
+
+The west and east pins lie along the band, and the north and south pins over the
+50.40 um channels between the slices. The bits of a bus are not in bit order
+along the edge, because the pin placement of release 1.1 put each bit where its
+wiring inside the engine was shortest, so take each bit's place from the plan.
+The pins that are not bus bits are placed as follows:
+
+================  ======  =======  ==============  ===========================================
+Pin               Edge    Layer    Centre (um)     Reason for the place
+================  ======  =======  ==============  ===========================================
+``clk_core``      south   Metal4   x 1414.56       Middle of the south channel, under the
+                                                   trunk that runs up to the root at the die
+                                                   center.
+``clk_acq``       west    Metal5   y 1298.64       Within the ``acq_*`` span, which faces the
+                                                   acquisition FIFO's write side at the west
+                                                   end of the band. The ``clk_acq`` tree and
+                                                   its insertion delay (Clocks) were built
+                                                   from this place.
+``clk_axi``       north   Metal2   x 1490.88       East end of the ``axi_*`` span, beside
+                                                   ``axi_rst_n``. The arrival at the pin
+                                                   (Clocks) was measured here.
+``rst_core_n``    south   Metal4   x 1485.12       Beside ``rst_axi_n`` at the east end of
+                                                   the south span. The resets are
+                                                   asynchronous and timed only into their
+                                                   synchronizers, so their place within the
+                                                   span does not enter timing.
+``rst_axi_n``     south   Metal4   x 1484.16       As ``rst_core_n``.
+``rst_acq_n``     south   Metal2   x 1484.16       As ``rst_core_n``.
+``test_mode``     south   Metal2   x 1483.20       Static, beside the resets.
+``scan_en``       south   Metal2   x 1389.12       West of ``clk_core``.
+``acq_valid``     west    Metal3   y 1286.04
+``acq_ready``     west    Metal3   y 1287.72
+``acq_last``      west    Metal3   y 1384.32
+``acq_first``     west    Metal3   y 1391.88
+``img_valid``     east    Metal3   y 1368.36
+``img_last``      east    Metal3   y 1371.72
+``img_ready``     east    Metal5   y 1371.72
+``axi_rready``    north   Metal4   x 1399.68
+``axi_arready``   north   Metal4   x 1405.44
+``axi_arvalid``   north   Metal2   x 1407.36
+``axi_rvalid``    north   Metal2   x 1416.00
+``axi_bready``    north   Metal2   x 1417.92
+``axi_bvalid``    north   Metal2   x 1419.84
+``axi_irq``       north   Metal4   x 1421.76
+``axi_awready``   north   Metal4   x 1431.36
+``axi_awvalid``   north   Metal2   x 1464.00
+``axi_wvalid``    north   Metal2   x 1464.96
+``axi_wready``    north   Metal4   x 1477.44
+``axi_rst_n``     north   Metal2   x 1489.92
+================  ======  =======  ==============  ===========================================
+
+The slice's own pins matter only inside the engine, but they are fixed in the same
+way. All 314 lie on the slice's south edge on Metal4, at least 1.44 um (three
+tracks) apart, and each bus keeps its bits together in bit order.
+The table gives the north-west copy (R0). ``u_slice1`` (MY) puts a pin at
+1304.16 um less its x, ``u_slice2`` (MX) puts the south edge at the north, and
+``u_slice3`` (R180) does both.
+
+==========================  ======  ====  ========================  ==========
+Pins, west to east          Dir     Bits  Centres, first to last    Pitch (um)
+                                          bit, x (um)
+==========================  ======  ====  ========================  ==========
+``xs_req_data[63:0]``       in      64    815.52 to 906.24          1.44
+``xs_req_addr[8:0]``        in      9     907.68 to 919.20          1.44
+``xm_rsp_data[63:0]``       in      64    920.64 to 1011.36         1.44
+``xs_rsp_data[63:0]``       out     64    1012.80 to 1103.52        1.44
+``xm_req_addr[8:0]``        out     9     1104.96 to 1116.48        1.44
+``ctl_scale[6:0]``          in      7     1117.92 to 1126.56        1.44
+``ctl_coef_b[15:0]``        in      16    1128.00 to 1149.60        1.44
+``ctl_array``               in      1     1151.04
+``ctl_done``                out     1     1152.48
+``ctl_first``               in      1     1153.92
+``ctl_op[0:2]``             in      3     1155.36 to 1158.24        1.44
+``ctl_run``                 in      1     1159.68
+``ctl_valid``               in      1     1161.12
+``rst_core_n``              in      1     1162.56
+``scan_in[0:1]``            in      2     1164.00 to 1165.44        1.44
+``ctl_coef_a[15:0]``        in      16    1166.88 to 1188.48        1.44
+``scan_in[2:3]``            in      2     1189.92 to 1191.36        1.44
+``scan_out[0:2]``           out     3     1192.80 to 1195.68        1.44
+``slice_id[0:1]``           in      2     1197.12 to 1198.56        1.44
+``xm_req_bank[0:1]``        out     2     1200.00 to 1201.44        1.44
+``xm_req_slice[0:1]``       out     2     1202.88 to 1204.32        1.44
+``xm_req_valid``            out     1     1205.76
+``xs_req_bank[0:1]``        in      2     1207.20 to 1208.64        1.44
+``xs_req_valid``            in      1     1210.08
+``xs_req_write``            in      1     1211.52
+``xs_rsp_valid``            out     1     1212.96
+``scan_en``                 in      1     1214.40
+``clk_core``                in      1     1215.84
+``xm_rsp_valid``            in      1     1217.28
+``test_mode``               in      1     1218.72
+``ctl_phase_step[15:0]``    in      16    1225.92 to 1247.52        1.44
+``ctl_phase0[15:0]``        in      16    1248.96 to 1270.56        1.44
+``scan_out[3]``             out     1     1293.60
+==========================  ======  ====  ========================  ==========
+
+Every centre is 0.36 um above the slice's south edge. The slice's ``clk_core``
+stays at 1215.84 um because the top's root drives one buffer beside each slice
+clock pin, and the top's tree is balanced on that place in all four copies. The
+top drives ``rst_core_n`` from a register within one short hop of its pin
+(floorplan guide, Slice, Port budgets).
 
 Power
 -----
