@@ -137,8 +137,9 @@ def lay_out(edge, ports, pitch, track, spacing):
             position = low + slot * pitch * track
             if position > high:
                 return None
-            for layer in layers:
-                if names and not blocked(layer, position):
+            # skip a place where any of the group's layers is taken, so that bit pairs keep their layers
+            if not any(blocked(layer, position) for layer in layers):
+                for layer in layers[:len(names)]:
                     placed.append((names.pop(0), layer, position, group))
             slot += 1
     return placed
