@@ -140,18 +140,18 @@ Pins
 ~~~~
 
 All 314 signal pins are on Metal4, on the south edge, between 488.64 um and
-10.56 um from the east end, at least three tracks (1.44 um) apart. Each bus keeps
-its bits together and in order. Mirroring puts this span at the corner that faces
-the die center in every quadrant.
+33.60 um from the east end, at least three tracks (1.44 um) apart. Each bus keeps
+its bits together and in order, with bit 0 at the east end. Mirroring puts this
+span at the corner that faces the die center in every quadrant.
 
-The slice's pin plan gives every pin's place, taken from release 1.1, and the
-flow places the pins from it just after the first global placement. That
-placement, whose order the scan chains follow, still takes the unplaced pins
-from the region that ``SLICE_PIN_SPAN`` sets, 480 um long and ending 10 um
-before the east end, so that the cells land where release 1.1 has them. With the
-plan the placed slice is the same as release 1.1's, cell for cell. The flow stops
-if a port has no row, a row names no port, or a row lies off its layer's tracks,
-within 10 um of a corner or closer than three tracks to another pin.
+The slice's pin plan gives every pin's place. It is generated from the pin rules
+beside it, which keep every bus on its release 1.1 span, and the flow places the
+pins from it just after the first global placement. That placement, whose order
+the scan chains follow, still takes the unplaced pins from the region that
+``SLICE_PIN_SPAN`` sets, 480 um long and ending 10 um before the east end, so it
+does not depend on the plan. The flow stops if a port has no row, a row names no
+port, or a row lies off its layer's tracks, within 10 um of a corner or closer
+than three tracks to another pin.
 
 Power grid
 ~~~~~~~~~~
@@ -480,9 +480,9 @@ u_slice2    south-west   MX      84.96, 50.40
 u_slice3    south-east   R180    1439.52, 50.40
 ==========  ===========  ======  ==================
 
-The slice pins span 815.52 um to 1293.60 um of the slice's width, on Metal4 along
+The slice pins span 815.52 um to 1270.56 um of the slice's width, on Metal4 along
 its south edge. In the top they lie along both edges of the band, from 900.48 um
-to 1378.56 um for the west slices and from 1450.08 um to 1928.16 um for the east
+to 1355.52 um for the west slices and from 1473.12 um to 1928.16 um for the east
 slices.
 
 Band regions
@@ -523,17 +523,19 @@ south           ``clk_core`` at the middle (1414.56), resets,    1334 to 1494, u
                 ``test_mode``, ``scan_*`` (46)                   channel
 ==============  ===============================================  =====================
 
-The spans are those of ``engine-route-10``.
+The spans are those of ``engine-route-10``, and the plan keeps its pins within them.
 
 Pins on the west and east edges use Metal3 and Metal5, and all pins keep at least
 two tracks apart. ``clk_acq`` stays with the acquisition link and ``clk_axi`` with
 the register port, since each is the clock of its pins.
 
-The engine's pin plan gives every pin's place, taken from ``engine-route-10``,
-and the pins are placed from it as in the slice. The edge regions above only
-guide the first global placement, and ``clk_core`` is placed in the floorplan from
-its row of the plan, as release 1.1 placed it, so that the first placement and the
-scan chains stay as they were.
+The engine's pin plan gives every pin's place, generated from its pin rules,
+and the pins are placed from it as in the slice. Each edge's pins are spread over
+the span above in the order of the data flow, with every bus in bit order
+(Integration notes, Outline and pins). The edge regions above only guide the
+first global placement, and ``clk_core`` is placed in the floorplan from its row
+of the plan, at its release 1.1 place, so that the first placement and the scan
+chains do not depend on the rest of the plan.
 
 Scan
 ~~~~
