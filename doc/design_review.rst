@@ -2,7 +2,8 @@ Design review
 =============
 
 The architecture was reviewed twice against the requirements before any
-design work, and the specification once more before its RTL was written. Each
+design work, the specification once more before its RTL was written, and the
+plan of the register clock gates before the gated layouts were judged. Each
 row gives the failing case, its severity, the fix and the test or run that
 covers it. A case that is still open says so in its row.
 
@@ -274,3 +275,81 @@ written.
      - An AXI-reset abort is not recorded; ``BUSY`` stays set and no frame
        starts until the aborted step ends.
      - Bench AXI reset run.
+
+Review of the register clock gates
+----------------------------------
+
+The register clock gates of release 1.2 changed the clock architecture, so the
+specification's plan for them (Register clock gates) was reviewed against the
+requirements in the same way, before the gated layouts were judged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The plan said that the SRAM clock's advance on the gated bank
+       registers (0.72 ns at slow, 0.30 ns at fast) closes the SRAM's hold on
+       every input. It does not: at fast an address path needs 0.20 ns of its
+       own (0.45 ns hold less the 0.30 ns advance, plus 0.05 ns), and a path
+       sized at slow gives about 0.14 ns there.
+     - moderate
+     - The plan now says that the advance covers part of the hold and that
+       the hold repair closes the rest at both corners with delay cells at
+       the SRAM inputs, as before.
+     - Sign-off hold at the fast and slow corners of the release run.
+   * - G2
+     - The idle-to-full ratio was not stated for the gated design. At idle
+       every register gate of a slice sits behind the closed root gate, so
+       the gates lower full-load power alone and raise the ratio.
+     - moderate
+     - Full-load and idle power are measured on the gated layouts with the
+       workload's activity, and the power split gives the gated registers and
+       the gates apart.
+     - ``make power-ratio`` of the release run.
+   * - G3
+     - The exceptions rested on what synthesis decided, not on a stated rule.
+       By the width rule alone the angle table (16 entries of four 16-bit
+       fields) would take 128 gates, and a pointer pair or the reset
+       controller could form a group of eight.
+     - moderate
+     - The plan lists every exception with its reason. The reset controller is
+       excluded from gating by name, and the registers on ``clk_axi_int`` and
+       the FIFO entries are behind gates of the RTL that open only on an
+       access or a write. The power split counts the registers behind a
+       register gate at each level, so a change in synthesis shows in it.
+     - Synthesis log of the release run, power split.
+   * - G4
+     - The acquisition FIFO's entries (eight of 130 bits on ``clk_acq``) were
+       missing from the register counts.
+     - moderate
+     - Listed: each entry is behind its own gate of the RTL, opened by its
+       write, and has no multiplexer.
+     - Specification, Register clock gates.
+   * - G5
+     - The plan did not say how the equivalence proof treats the gates that
+       synthesis adds, which have no instance in the RTL.
+     - moderate
+     - The proof compares each gated register as a register with an enable,
+       with ``scan_en`` held low, and passes with the job that served before.
+     - ``make slice-equivalence`` on the gated slice, sign-off's equivalence
+       checks.
+   * - G6
+     - A group of nine bits split eight and one gives a gate that costs more
+       clock load than it saves.
+     - minor
+     - None needed: synthesis splits groups evenly, and in the gated slice
+       every gate drives four to eight registers.
+     - Netlist of the gated slice (run ``gating-1``).
+   * - G7
+     - A gate that is open in nearly every cycle of its unit (bank address
+       registers during the transform) only adds its clock pin.
+     - minor
+     - Not changed. Groups are chosen by width, and the measured split shows
+       the net gain at the workload's activity.
+     - Power split of the release run.

@@ -27,6 +27,12 @@ export SLEW_MARGIN = 12
 # north edge came out at 301.5 fF against 300).
 export ROUTED_CAP_LIMITS = 1
 
+# Setup kept in hand by the repair on extracted wires. The register port's inputs
+# cross the north channel on long wires with hold delay cells, and sign-off read
+# them 0.39 ns below the flow in the first gated layout (+0.518 against +0.125 ns,
+# run gating-1), so the top keeps as much in hand as the slice.
+export ROUTED_SETUP_MARGIN = 0.6
+
 export PRE_GLOBAL_ROUTE_TCL  = $(ENGINE_FLOW)/route_prepare.tcl
 export POST_GLOBAL_ROUTE_TCL = $(ENGINE_FLOW)/global_routed.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5

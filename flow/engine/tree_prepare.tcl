@@ -187,8 +187,9 @@ foreach name [concat $::engine_gates [lmap entry $::engine_domain_gates { lindex
 # the band's tree went 23 levels deep to balance them.
 set register_gates 0
 foreach inst [$block getInsts] {
+    if {![::engine_register_gate $inst]} continue
     set net [[[$inst findITerm GCLK] getNet] getName]
-    if {![::engine_register_gate $inst] || $net in $nets} continue
+    if {$net in $nets} continue
     lappend nets $net
     incr register_gates
 }

@@ -25,7 +25,7 @@ export SLEW_MARGIN = 12
 # Setup kept in hand by the repair on extracted wires. With register-level clock
 # gates, the bank write data registers lost their enable multiplexers beside them,
 # and a small gate in the datapath drove the 100 fF wire to the bank channel: the
-# flow read +0.432 ns and sign-off +0.299 ns with 0.4 in hand (run slice-gating-1).
+# flow read +0.432 ns and sign-off +0.299 ns with 0.4 in hand (run gating-1).
 export ROUTED_SETUP_MARGIN = 0.6
 
 # global route, with antenna repair, then reports
