@@ -36,13 +36,124 @@ report_power -digits 4
 puts "power: summing instances"
 set sums [dict create]
 set kinds {sequential clock_gate combinational macro clock_tree clock_buffer logic repair_buffer}
+set groups {enable_register gated_register mux_register register_gate unit_gate}
 foreach owner [concat top $slices] {
-    foreach kind [concat $kinds enable_register] {
+    foreach kind [concat $kinds $groups] {
         foreach part {internal switching leakage total cells} {
             dict set sums "$owner,$kind,$part" 0.0
         }
     }
 }
+
+# cell kinds by library name
+proc is_register {cell} { regexp {^sg13g2_(s?df|dl[hl]|sdl)} $cell }
+proc is_clock_gate {cell} { regexp {^sg13g2_(slgcp|lgcp)} $cell }
+proc is_repeater {cell} { regexp {^sg13g2_(buf|inv|dlygate)} $cell }
+
+# Look a pin up on the instance itself, since names with brackets would be read as
+# patterns by get_pins.
+proc find_pin {inst port} {
+    set pin [$inst find_pin $port]
+    expr {$pin eq "NULL" ? "" : $pin}
+}
+
+proc clock_pin {inst} {
+    foreach port {CLK GATE GATE_N} {
+        set pin [find_pin $inst $port]
+        if {$pin ne ""} { return $pin }
+    }
+    return ""
+}
+
+# Follow a clock pin back through buffers and inverters to the cell that drives it.
+# Give the first clock gate, or nothing where the trace ends at a port, a
+# multiplexer or any other cell. The answer is kept for every repeater on the way.
+proc first_gate {pin} {
+    global gate_of
+    set passed {}
+    set gate ""
+    while {1} {
+        set net [$pin net]
+        if {$net eq "NULL" || $net eq ""} break
+        set drivers [sta::net_driver_pins $net]
+        if {[llength $drivers] != 1} break
+        set driver [lindex $drivers 0]
+        set inst [$driver instance]
+        if {$inst eq "NULL" || $inst eq "" || [$driver is_top_level_port]} break
+        set name [get_full_name $inst]
+        if {[info exists gate_of($name)]} {
+            set gate $gate_of($name)
+            break
+        }
+        set cell [get_property $inst ref_name]
+        if {[is_clock_gate $cell]} {
+            set gate $name
+            break
+        }
+        if {![is_repeater $cell]} break
+        lappend passed $name
+        set pin [find_pin $inst A]
+        if {$pin eq ""} break
+    }
+    foreach name $passed { set gate_of($name) $gate }
+    return $gate
+}
+
+# Count the cells that a clock gate's output reaches through buffers and inverters,
+# as registers and as anything else (gates, SRAM clocks, multiplexers, ports).
+proc gate_loads {inst} {
+    set registers 0
+    set others 0
+    set pins [find_pin $inst GCLK]
+    while {[llength $pins] > 0} {
+        set pin [lindex $pins 0]
+        set pins [lrange $pins 1 end]
+        set net [$pin net]
+        if {$net eq "NULL"} continue
+        foreach load [sta::net_load_pins $net] {
+            if {[$load is_top_level_port]} {
+                incr others
+                continue
+            }
+            set load_inst [$load instance]
+            set cell [get_property $load_inst ref_name]
+            if {[is_register $cell]} {
+                incr registers
+            } elseif {[is_repeater $cell]} {
+                lappend pins {*}[find_pin $load_inst X] {*}[find_pin $load_inst Y]
+            } else {
+                incr others
+            }
+        }
+    }
+    return [list $registers $others]
+}
+
+# A clock gate written in the RTL is the cell u_cell of a mig_clock_gate instance
+# named *_gate, and counts as a unit gate wherever it sits. Some of these, such as
+# the read data gates of each bank and the top's FIFO entry gates, drive a single
+# register group and look like inferred gates by position. Any other clock gate is
+# a register-level gate when its output reaches registers alone, through buffers
+# and inverters, and a unit gate when it also reaches a gate, an SRAM or a port.
+proc is_register_gate {inst} {
+    if {[regexp {_gate[./]u_cell$} [get_full_name $inst]]} { return 0 }
+    lassign [gate_loads $inst] registers others
+    expr {$registers > 0 && $others == 0}
+}
+
+set register_gates {}
+set unit_gates 0
+foreach inst [get_cells -hierarchical -quiet *] {
+    if {[is_clock_gate [get_property $inst ref_name]]} {
+        if {[is_register_gate $inst]} {
+            dict set register_gates [get_full_name $inst] 1
+        } else {
+            incr unit_gates
+        }
+    }
+}
+puts "power: [dict size $register_gates] register-level gates and $unit_gates unit gates"
+
 foreach inst [get_cells -hierarchical *] {
     set cell [get_property $inst ref_name]
     if {$cell eq "mig_slice"} continue
@@ -56,14 +167,21 @@ foreach inst [get_cells -hierarchical *] {
     if {[string match RM_IHPSG13_* $cell]} {
         set kind macro
         set split {}
-    } elseif {[regexp {^sg13g2_(s?df|dl[hl]|sdl)} $cell]} {
+    } elseif {[is_register $cell]} {
         set kind sequential
         set split {}
-        # Synthesis names a register with an enable after its $_DFFE_ or $_SDFFE_ cell.
-        if {[regexp {\$_S?DFFE_} $name]} { set split enable_register }
-    } elseif {[regexp {^sg13g2_(slgcp|lgcp)} $cell]} {
+
+        # Synthesis names a register with an enable after its $_DFFE_ or $_SDFFE_
+        # cell, and keeps that name when a clock gate takes the enable's place.
+        set enable [regexp {\$_S?DFFE_} $name]
+        set pin [clock_pin $inst]
+        set gated [expr {$pin ne "" && [dict exists $register_gates [first_gate $pin]]}]
+        if {$enable} { lappend split enable_register }
+        if {$gated} { lappend split gated_register }
+        if {$enable && !$gated} { lappend split mux_register }
+    } elseif {[is_clock_gate $cell]} {
         set kind clock_gate
-        set split clock_tree
+        set split [list clock_tree [expr {[dict exists $register_gates $name] ? "register_gate" : "unit_gate"}]]
     } else {
         set kind combinational
         set clock 0
@@ -75,7 +193,7 @@ foreach inst [get_cells -hierarchical *] {
         $pins finish
         if {$clock} {
             set split {clock_tree clock_buffer}
-        } elseif {[regexp {^sg13g2_(buf|inv|dlygate)} $cell]} {
+        } elseif {[is_repeater $cell]} {
             set split {logic repair_buffer}
         } else {
             set split logic
@@ -96,16 +214,23 @@ foreach owner [concat top $slices] {
         foreach part {internal switching leakage total} {
             append line [format " %s %.6f" $part [expr {[dict get $sums "$owner,$kind,$part"] * 1e3}]]
         }
-        if {[lsearch {clock_tree clock_buffer logic repair_buffer} $kind] >= 0} {
-            append line [format " cells %d" [expr {int([dict get $sums "$owner,$kind,cells"])}]]
-        }
+        append line [format " cells %d" [expr {int([dict get $sums "$owner,$kind,cells"])}]]
         puts $line
     }
 }
 
-# The registers with an enable, apart, as a figure that no check judges
+# Register groups and clock gates apart. The registers with an enable are those that
+# synthesis named so, gated or not, and those that no register-level gate covers keep
+# their enable multiplexer.
 foreach owner [concat top $slices] {
-    puts [format "REGISTERS %-9s enable cells %d total %.6f" $owner \
-        [expr {int([dict get $sums "$owner,enable_register,cells"])}] \
-        [expr {[dict get $sums "$owner,enable_register,total"] * 1e3}]]
+    foreach {label group} {enable enable_register gated gated_register mux mux_register} {
+        puts [format "REGISTERS %-9s %-6s cells %d total %.6f" $owner $label \
+            [expr {int([dict get $sums "$owner,$group,cells"])}] \
+            [expr {[dict get $sums "$owner,$group,total"] * 1e3}]]
+    }
+    foreach {label group} {register register_gate unit unit_gate} {
+        puts [format "GATES %-9s %-8s cells %d total %.6f" $owner $label \
+            [expr {int([dict get $sums "$owner,$group,cells"])}] \
+            [expr {[dict get $sums "$owner,$group,total"] * 1e3}]]
+    }
 }
