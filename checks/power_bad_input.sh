@@ -21,28 +21,47 @@ else
     failures=$((failures + 1))
 fi
 
-# Drop the split kinds from that run's power report, as a report from before the
-# split would give them. The summary must refuse it.
+# Run the summary on a faulty copy of that run's power report. It must fail with the
+# given message and print no figure.
 report=$work/workload_power.log
-old_report=$work/report_without_split.log
-if [ -s "$report" ] && grep -q '^POWER .* clock_tree ' "$report"; then
-    grep -vE '^POWER +[a-z_0-9]+ +(clock_tree|clock_buffer|logic|repair_buffer) ' "$report" > "$old_report"
-    echo "power_bad_input: power report without the split kinds, $(grep -c '^POWER ' "$old_report") of $(grep -c '^POWER ' "$report") lines kept"
-    status=0
-    python3 "$root/checks/power_summary.py" "$old_report" "$old_report" --limit 0.15 > "$work/summary_without_split.log" 2>&1 \
-        || status=$?
-    grep '^power_ratio: FAIL' "$work/summary_without_split.log"
-    if [ $status -ne 0 ] && grep -q '^power_ratio: FAIL, .* has no POWER line for top clock_tree' "$work/summary_without_split.log" \
-        && ! grep -q '^FIGURE' "$work/summary_without_split.log"; then
-        echo "power_bad_input: pass, the summary fails on a report without the split (exit $status)"
+summary_must_fail() {
+    local name=$1 expected=$2 log=$work/summary_$1.log status=0
+    python3 "$root/checks/power_summary.py" "$work/report_$name.log" "$work/report_$name.log" --limit 0.15 \
+        > "$log" 2>&1 || status=$?
+    grep '^power_ratio: FAIL' "$log"
+    if [ $status -ne 0 ] && grep -q "^power_ratio: FAIL, .*$expected" "$log" && ! grep -q '^FIGURE' "$log"; then
+        echo "power_bad_input: pass, the summary fails on the report $name (exit $status)"
     else
-        echo "power_bad_input: FAIL, the summary gave exit $status on a report without the split"
+        echo "power_bad_input: FAIL, the summary gave exit $status on the report $name"
         failures=$((failures + 1))
     fi
+}
+
+if [ -s "$report" ] && grep -q '^POWER .* clock_tree ' "$report" && grep -q '^GATES ' "$report"; then
+    # drop the split kinds, as a report from before the split would give them
+    grep -vE '^POWER +[a-z_0-9]+ +(clock_tree|clock_buffer|logic|repair_buffer) ' "$report" > "$work/report_without_split.log"
+    echo "power_bad_input: power report without the split kinds, $(grep -c '^POWER ' "$work/report_without_split.log") of $(grep -c '^POWER ' "$report") lines kept"
+    summary_must_fail without_split 'has no POWER line for top clock_tree'
+
+    # drop the gate lines, as a report from before the gate split would give them
+    grep -v '^GATES ' "$report" > "$work/report_without_gates.log"
+    echo "power_bad_input: power report without the GATES lines, $(grep -c '^GATES ' "$report") lines dropped"
+    summary_must_fail without_gates 'has no GATES line for top register'
+
+    # give the top's gated registers a power that is not a number
+    sed -E 's/^(REGISTERS +top +gated +cells +[0-9]+ +total +)[^ ]+/\1-nan/' "$report" > "$work/report_nan.log"
+    echo "power_bad_input: $(grep -E '^REGISTERS +top +gated ' "$work/report_nan.log")"
+    summary_must_fail nan 'cannot be read at total -nan'
+
+    # cut the last GATES line short after its count, as a run stopped while writing would
+    last=$(grep -n '^GATES ' "$report" | tail -n 1 | cut -d: -f1)
+    sed -E "${last}s/ +total +[^ ]+\$//" "$report" > "$work/report_cut.log"
+    echo "power_bad_input: $(sed -n "${last}p" "$work/report_cut.log")"
+    summary_must_fail cut 'gives no total for u_slice3 unit gates'
 else
-    echo "power_bad_input: FAIL, $report holds no split to drop, so the second fault cannot be made"
-    failures=$((failures + 1))
+    echo "power_bad_input: FAIL, $report holds no split or GATES lines, so the report faults cannot be made"
+    failures=$((failures + 4))
 fi
 
-echo "power_bad_input: $((2 - failures)) passed, $failures failed"
+echo "power_bad_input: $((5 - failures)) passed, $failures failed"
 [ $failures -eq 0 ]
