@@ -130,11 +130,11 @@ proc gate_loads {inst} {
 }
 
 # A clock gate written in the RTL is the cell u_cell of a mig_clock_gate instance
-# named *_gate, and counts as a unit gate wherever it sits. Some of these, such as
-# the read data gates of each bank and the top's FIFO entry gates, drive a single
-# register group and look like inferred gates by position. Any other clock gate is
-# a register-level gate when its output reaches registers alone, through buffers
-# and inverters, and a unit gate when it also reaches a gate, an SRAM or a port.
+# named *_gate, and counts as a unit gate wherever it sits. Every gate of the top
+# and the read data gates of each bank clock registers alone, as an inferred gate
+# does, so position cannot tell them apart. Any other clock gate is a
+# register-level gate when its output reaches registers alone, through buffers and
+# inverters, and a unit gate when it also reaches a gate, an SRAM or a port.
 proc is_register_gate {inst} {
     if {[regexp {_gate[./]u_cell$} [get_full_name $inst]]} { return 0 }
     lassign [gate_loads $inst] registers others
