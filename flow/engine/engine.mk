@@ -3,7 +3,8 @@
 include $(PROJECT_ROOT)/tools/engine.mk
 
 .PHONY: engine-synth engine-abstract engine-floorplan engine-place engine-early engine-placed-picture \
-        engine-cts engine-grt engine-route engine-layout-finish engine-gds engine-views engine-timing engine-picture
+        engine-cts engine-grt engine-route engine-layout-finish engine-gds engine-views engine-timing engine-picture \
+        engine-utilization
 
 ENGINE_BUILD   ?= $(PROJECT_ROOT)/build/engine
 ENGINE_RTL     ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.v))
@@ -186,6 +187,14 @@ $(ENGINE_BUILD)/timing/%.rpt: $(ENGINE_RESULTS)/6_final.odb $(ENGINE_SDC) $(PROJ
 	    TIMING_SDC=$(ENGINE_SDC) TIMING_LIBS="$(ENGINE_TIMING_LIBS_$*)" \
 	    $(PNR_EXE) -no_init -threads $(NUM_CORES) -exit $(PROJECT_ROOT)/flow/engine/corner_timing.tcl \
 	    2>&1 | tee $(dir $@)/$*.log
+
+# band utilization of the final layout, as the flow's stages report it
+ENGINE_UTILIZATION_DB ?= $(ENGINE_RESULTS)/6_final.odb
+
+engine-utilization: $(ENGINE_UTILIZATION_DB) $(VIEW_SCRIPTS)/report_utilization.tcl
+	printf 'read_db %s\nsource %s\n' $< $(VIEW_SCRIPTS)/report_utilization.tcl > $(ENGINE_BUILD)/utilization.tcl
+	set -o pipefail; env REPORTS_DIR=$(ENGINE_BUILD) $(PNR_EXE) -no_init -exit $(ENGINE_BUILD)/utilization.tcl \
+	    2>&1 | tee $(ENGINE_BUILD)/utilization.log
 
 # picture of the final layout, for the run records
 ENGINE_PICTURE ?= $(ENGINE_BUILD)/final.png

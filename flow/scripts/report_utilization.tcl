@@ -29,6 +29,47 @@ set lines [list \
     [format "core %.0f um2, SRAMs %.0f um2, free %.0f um2" $core_area $macro_area $free] \
     [format "utilization %.1f%% of the free core, %.1f%% with the SRAMs" \
         [expr {100 * $cell_area / $free}] [expr {100 * ($cell_area + $macro_area) / $core_area}]]]
+
+# Band of the top
+# The band is the core's width between the top of the south slices and the foot
+# of the north slices, where regions.tcl fences the logic. The channels are the
+# rest of the core that no slice covers: the strip between the two slice columns
+# and the strips between the slices and the core edge. Cells placed there (clock
+# trunk, port and repair buffers) are counted apart.
+set south {}
+set north {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "mig_slice"} continue
+    set box [$inst getBBox]
+    if {[$box yMin] < ([$core yMin] + [$core yMax]) / 2} {
+        lappend south [$box yMax]
+    } else {
+        lappend north [$box yMin]
+    }
+}
+if {[llength $south] && [llength $north]} {
+    set band_bottom [tcl::mathfunc::max {*}$south]
+    set band_top [tcl::mathfunc::min {*}$north]
+    set band_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [expr {$band_top - $band_bottom}]]}]
+    set channel_area [expr {$free - $band_area}]
+    set band_cells 0
+    set band_cell_area 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master isFiller] || [string match *decap* [$master getName]]} continue
+        set box [$inst getBBox]
+        if {[$box yMin] >= $band_bottom && [$box yMax] <= $band_top} {
+            incr band_cells
+            set band_cell_area [expr {$band_cell_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+        }
+    }
+    lappend lines \
+        [format "band y %.2f to %.2f um, %.0f um2; channels %.0f um2" [ord::dbu_to_microns $band_bottom] \
+            [ord::dbu_to_microns $band_top] $band_area $channel_area] \
+        [format "band cells %d, %.0f um2; channel cells %d, %.0f um2" $band_cells $band_cell_area \
+            [expr {$cells - $band_cells}] [expr {$cell_area - $band_cell_area}]] \
+        [format "band utilization %.1f%%" [expr {100 * $band_cell_area / $band_area}]]
+}
 puts "utilization: [join $lines "\nutilization: "]"
 
 # write the report beside the flow's own
