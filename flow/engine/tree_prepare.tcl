@@ -52,7 +52,8 @@ foreach iterm [$core_net getITerms] {
 foreach name $::engine_test_muxes {
     set mux [$block findInst $name]
 
-    # find the register behind A0, through any buffers that placement added
+    # find the register behind A0, through any buffers or inverter pairs that
+    # placement added
     set net [[$mux findITerm A0] getNet]
     while {$net ne "NULL" && ![llength [$net getBTerms]]} {
         set driver ""
@@ -64,7 +65,7 @@ foreach name $::engine_test_muxes {
             set ::engine_divider [$driver getName]
             break
         }
-        if {![string match sg13g2_buf_* [[$driver getMaster] getName]]} break
+        if {![regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName]]} break
         set net [[$driver findITerm A] getNet]
     }
     [$mux findITerm A1] disconnect
