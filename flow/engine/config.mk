@@ -53,6 +53,7 @@ export MAX_ROUTING_LAYER = TopMetal2
 # slices
 export MACRO_PLACE_HALO    = 4.80 3.78
 export MACRO_PLACEMENT_TCL = $(ENGINE_FLOW)/macros.tcl
+export TAPCELL_TCL         = $(ENGINE_FLOW)/tapcell.tcl
 
 # pins by edge
 export IO_PLACER_V = Metal2 Metal4
