@@ -59,7 +59,9 @@ export TAPCELL_TCL         = $(ENGINE_FLOW)/tapcell.tcl
 export IO_PLACER_V = Metal2 Metal4
 export IO_PLACER_H = Metal3 Metal5
 export IO_CONSTRAINTS  = $(ENGINE_FLOW)/pins.tcl
-export PLACE_PINS_ARGS = -min_distance 2 -min_distance_in_tracks
+# One track apart, so that the 109 north pins fit over the channel on Metal2 and
+# Metal4
+export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
 
 # power grid
 export PDN_TCL = $(ENGINE_FLOW)/pdn.tcl

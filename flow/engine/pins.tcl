@@ -10,12 +10,12 @@ set west [expr {floor(($side - 2 * $width - $channel) / 2 / 0.48) * 0.48}]
 set band [format {%.2f-%.2f} [expr {$edge + $height}] [expr {$side - $edge - $height}]]
 set middle [expr {$west + $width + $channel / 2}]
 
-# Hold the north and south pins over the channel, widened by the slice halo on
-# each side so that they fit at two tracks apart on Metal2 and Metal4. A pin
-# over a slice has no way down but the channel, and the global router took the
-# straight way across the slice, where it has no vertical track.
+# Hold the north and south pins over the channel, a slice halo clear of each
+# slice. From a pin over a slice, or over the slice's edge, the global router's
+# first routes and its bounded reroutes cross the slice, where no vertical track
+# is free.
 set halo [lindex $::env(MACRO_PLACE_HALO) 0]
-set centre [format {%.2f-%.2f} [expr {$middle - $channel / 2 - $halo}] [expr {$middle + $channel / 2 + $halo}]]
+set centre [format {%.2f-%.2f} [expr {$middle - $channel / 2 + $halo}] [expr {$middle + $channel / 2 - $halo}]]
 
 # Acquisition link on the west edge, along the band
 set_io_pin_constraint -region left:$band -pin_names [get_ports {clk_acq acq_*}]

@@ -68,4 +68,14 @@ foreach {y0 y1} [list [$core yMin] [expr {round($band_bottom * $dbu)}] [expr {ro
     set blockage [odb::dbBlockage_create $block [$core xMin] $y0 [$core xMax] $y1]
     $blockage setSoft
 }
-puts "regions: channels outside the band kept free of logic"
+
+# Keep every cell out of the strips between the slices and the core edge. A cell
+# there reaches the band only round a slice, and the global router first lays
+# its wires straight across the slice, where no vertical track is free.
+set channel_x0 [expr {round(($west + $width) * $dbu)}]
+set channel_x1 [expr {round(($west + $width + $channel) * $dbu)}]
+foreach {y0 y1} [list [$core yMin] [expr {round($band_bottom * $dbu)}] [expr {round($band_top * $dbu)}] [$core yMax]] {
+    odb::dbBlockage_create $block [$core xMin] $y0 $channel_x0 $y1
+    odb::dbBlockage_create $block $channel_x1 $y0 [$core xMax] $y1
+}
+puts "regions: channels outside the band kept free of logic, strips beside the slices free of cells"
