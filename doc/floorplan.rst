@@ -477,7 +477,11 @@ The band's units are held in exclusive regions that span the band's height.
 Each region is as long as its cells' area needs at 60% fill, so it follows the
 RTL. The other cells (reset control, clock cells, port buffers) are free, and
 soft blockages over every channel keep global placement out of them, so that
-the logic lands in the band and the channels stay for buffers.
+the logic lands in the band and the channels stay for buffers. The strips
+between the slices and the core edge are hard blockages, because a cell there
+reaches the band only round a slice, and the global router first lays such a
+wire straight across the slice, where no vertical track is free
+(``engine-route-11``).
 
 The regions are dropped once placement is done. The legalizer keeps every cell
 that belongs to no region out of all regions, so the clock tree's and repair's
@@ -502,17 +506,21 @@ Edge            Pins                                             Span (um)
 ==============  ===============================================  =====================
 west            ``clk_acq``, ``acq_*`` (133)                     the band, 1279 to 1554
 east            ``img_*`` (67)                                   the band, 1287 to 1546
-north           ``clk_axi``, ``axi_*`` (109), on Metal2 and      1334 to 1494, over the
-                Metal4                                           channel
-south           ``clk_core`` at the middle (1414.56), resets,    1334 to 1494, under the
-                ``test_mode``, ``scan_*`` (46)                   channel
+north           ``clk_axi``, ``axi_*`` (109), on Metal2 and      1393.92 to 1434.72,
+                Metal4                                           over the channel
+south           ``clk_core`` at the middle (1414.56), resets,    1393.92 to 1434.72,
+                ``test_mode``, ``scan_*`` (46)                   under the channel
 ==============  ===============================================  =====================
 
-The spans are those of ``engine-route-10``.
+The west and east spans are those of ``engine-route-10``. The north and south
+spans are the channel less a slice halo (4.80 um) on each side, as the flow
+sets them. A pin over a slice, or over its edge, gave the global router a net
+that it laid across the slice and could not move back into the channel.
 
-Pins on the west and east edges use Metal3 and Metal5, and all pins keep at least
-two tracks apart. ``clk_acq`` stays with the acquisition link and ``clk_axi`` with
-the register port, since each is the clock of its pins.
+Pins on the west and east edges use Metal3 and Metal5. All pins keep at least
+one track apart, so that the north pins fit over the channel. ``clk_acq`` stays
+with the acquisition link and ``clk_axi`` with the register port, since each is
+the clock of its pins.
 
 Scan
 ~~~~
@@ -580,6 +588,12 @@ carry no power.
 
 In the routed top each slice has 900 vias on each supply net between the top's
 TopMetal2 straps and its own TopMetal1 straps, and the band's straps add 681.
+
+The band's TopMetal1 straps stop short of the row that would start 2.52 um above
+a south slice, so that row's ``VSS`` rail would have no via up along the slices
+and would be fed along Metal1 from the straps in the channel and at the core
+edges, as the grid stage warns. The rows are
+therefore cut a slice halo (3.78 um) clear of the slices above and below.
 
 Clock tree
 ~~~~~~~~~~
@@ -717,7 +731,13 @@ tracks over the router's reserve on 792 gcell edges and no edge without a free
 track. With them (``engine-route-3``) it left 3,731 tracks on 3,210 edges, 1,685
 of these without a free track. On the 52% slices (``engine-route-8``) it leaves
 6,881 tracks over the reserve on 4,163 edges, all with free tracks, and detailed
-routing ends with no violation.
+routing ends with no violation. In release 1.1 the rounds on the tracks stalled
+near 10,000 edges short of tracks, most of them inside the slices, on pin and
+port-buffer nets laid across a slice. With the pins over the channel and the
+strips beside the slices blocked (``engine-route-11``) they end at 77, all on
+seven register-port nets that dip into the north-east slice at the channel
+mouth, and the last round leaves 145. The router still takes the upper layers
+off their tracks for these and for the band's own crowding.
 
 The detailed route repairs antennas again and then repairs timing and the limits
 on extracted wires, with scan shift timed beside the functional mode, so that
