@@ -11,9 +11,9 @@ set band [format {%.2f-%.2f} [expr {$edge + $height}] [expr {$side - $edge - $he
 set middle [expr {$west + $width + $channel / 2}]
 
 # Hold the north and south pins over the channel, a slice halo clear of each
-# slice. From a pin over a slice, or over the slice's edge, the global router's
-# first routes and its bounded reroutes cross the slice, where no vertical track
-# is free.
+# slice. The global router laid the net of a pin over a slice, or over its edge,
+# straight across the slice, where no vertical track is free, and did not move
+# it back into the channel.
 set halo [lindex $::env(MACRO_PLACE_HALO) 0]
 set centre [format {%.2f-%.2f} [expr {$middle - $channel / 2 + $halo}] [expr {$middle + $channel / 2 - $halo}]]
 
