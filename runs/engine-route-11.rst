@@ -117,7 +117,7 @@ whose files point at ``build/engine-release`` (the main build folder's final
 layout) and ``build/engine``):
 
 ==================  ====================================  ===================================
-Worst static drop   Main build folder's top            This run
+Worst static drop   Main build folder's top               This run
 ==================  ====================================  ===================================
 ``VSS``             0.247% (2.96 mV), slice-input diode   0.039% (0.466 mV), clock trunk
                     at (1299.6, 1266.3) um                buffer at (1420.6, 1062.6) um
@@ -127,5 +127,30 @@ Worst static drop   Main build folder's top            This run
 The main build folder's figure is close to release 1.1's sign-off (0.234% at
 a slice-input diode on the same row, at (912, 1266) um).
 
-Not checked: the full sign-off of the new layout, its DRC deck (no fill cells
-lie in the blocked strips now) and the flat timing with the slices.
+Sign-off timing
+---------------
+
+Sign-off's ``slack``, ``electrical`` and ``clocks`` checks were run alone on this
+layout and on the release flow (0f6502d) rebuilt from the same copies to GDS in
+``build/engine-base``. The rebuild passes all three, and this layout fails two:
+
+==========================================  ====================  =====================
+Check (sign-off)                            Release flow rebuilt  This run
+==========================================  ====================  =====================
+Setup, func at slow (ns)                    +0.358                -0.071
+Hold (ns)                                   +0.102                +0.102
+Clock slew at typical, worst (ps)           within 150            259 at 2 pins
+Electrical                                  pass                  pass
+==========================================  ====================  =====================
+
+The setup miss is ``scan_in[2]`` into ``u_slice0/scan_in[2]``, which runs from the
+south pins to the north-west slice through a chain of ``sg13g2_buf_1`` with
+slews up to 1.4 ns. The slew is at the clock pins of the divider's two
+registers, which share one clock net: placement put ``u_clock_divider.divided``
+at x = 809 um, 1,232 um from ``axi_phase`` (in the rebuild the two stand 18 um
+apart). Both are placement outcomes that the new pins and blocked strips
+brought, and neither has been mended, so this flow is not ready for a release
+until they are.
+
+Not checked: the rest of sign-off on the new layout, its DRC deck (no fill
+cells lie in the blocked strips now) and the flat timing with the slices.

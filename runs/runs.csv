@@ -32,4 +32,4 @@ slice-route-8,mig_slice,881f2aa (make signoff in a clean clone; run signoff-clea
 engine-route-9,mig_engine,881f2aa (make signoff in a clean clone; run signoff-clean-1) on slice-route-8,2829.12 x 2829.12,routed (sign-off),0.277,0.00,0.102,overflow left to the router (global route),0 (router and KLayout deck),24015,456977,not computed,85.4
 slice-route-9,mig_slice,f2f27da (make signoff in a clean clone; run signoff-clean-2),1304.16 x 1213.38,routed (sign-off),0.559,0.00,0.075,overflow left to the router (51 edges short; global route),0 (router and KLayout deck),30770,498067,52.4,70.8
 engine-route-10,mig_engine,f2f27da (make signoff in a clean clone; run signoff-clean-2) on slice-route-9,2829.12 x 2829.12,routed (sign-off),0.305,0.00,0.099,overflow left to the router (7116 edges short; global route),0 (router and KLayout deck),23454,460121,not computed,85.4
-engine-route-11,mig_engine,netlist and slice views of the main build folder (before f4f2ab4) with the flow at 0438e1d,2829.12 x 2829.12,routed (flow; sign-off of ir only),0.405 (flow),0.00,0.102 (flow),145 edges short in the last round and 77 when the rounds on the tracks end (global route),0 (router),23800,457987,53.6 (band),85.4
+engine-route-11,mig_engine,netlist and slice views of the main build folder (before f4f2ab4) with the flow at 0438e1d,2829.12 x 2829.12,routed (sign-off of ir slack electrical and clocks only),-0.071,-0.071,0.102,145 edges short in the last round and 77 when the rounds on the tracks end (global route),0 (router),23800,457987,53.6 (band),85.4
