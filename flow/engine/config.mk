@@ -53,6 +53,7 @@ export MAX_ROUTING_LAYER = TopMetal2
 # slices
 export MACRO_PLACE_HALO    = 4.80 3.78
 export MACRO_PLACEMENT_TCL = $(ENGINE_FLOW)/macros.tcl
+export TAPCELL_TCL         = $(ENGINE_FLOW)/tapcell.tcl
 
 # pins by edge, as the plan gives them
 # The plan's pins are placed after the first global placement, which is skipped once
@@ -63,7 +64,9 @@ export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/planned_pins.tcl
 export IO_PLACER_V = Metal2 Metal4
 export IO_PLACER_H = Metal3 Metal5
 export IO_CONSTRAINTS  = $(ENGINE_FLOW)/pins.tcl
-export PLACE_PINS_ARGS = -min_distance 2 -min_distance_in_tracks
+# One track apart, so that the 109 north pins fit over the channel on Metal2 and
+# Metal4
+export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
 
 # power grid
 export PDN_TCL = $(ENGINE_FLOW)/pdn.tcl

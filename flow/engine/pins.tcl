@@ -13,7 +13,13 @@ set edge $::env(ENGINE_EDGE)
 set west [expr {floor(($side - 2 * $width - $channel) / 2 / 0.48) * 0.48}]
 set band [format {%.2f-%.2f} [expr {$edge + $height}] [expr {$side - $edge - $height}]]
 set middle [expr {$west + $width + $channel / 2}]
-set centre [format {%.2f-%.2f} [expr {$middle - 80}] [expr {$middle + 80}]]
+
+# Hold the north and south pins over the channel, a slice halo clear of each
+# slice. The global router laid the net of a pin over a slice, or over its edge,
+# straight across the slice, where no vertical track is free, and did not move
+# it back into the channel.
+set halo [lindex $::env(MACRO_PLACE_HALO) 0]
+set centre [format {%.2f-%.2f} [expr {$middle - $channel / 2 + $halo}] [expr {$middle + $channel / 2 - $halo}]]
 
 # Acquisition link on the west edge, along the band
 set_io_pin_constraint -region left:$band -pin_names [get_ports {clk_acq acq_*}]
