@@ -4,7 +4,7 @@
 # again (laypnr's repair_routed_timing). Setup keeps ROUTED_SETUP_MARGIN in hand
 # (0.4 ns unless the level sets it), because the 12% more wire capacitance that
 # sign-off gives the slow corner cost up to 0.32 ns on the long paths across the
-# SRAM column.
+# SRAM column. Hold keeps ROUTED_HOLD_MARGIN (0.05 ns unless the level sets it).
 set_dont_use $::env(DONT_USE_CELLS)
 
 # Sign-off's slow corner reads about 11% more capacitance on a net than this
@@ -27,7 +27,8 @@ if {[info exists ::env(ROUTED_CAP_LIMITS)] && $::env(ROUTED_CAP_LIMITS)} {
 # Capacitance and slew keep CAP_MARGIN and SLEW_MARGIN percent in hand, since the
 # slow corner's extraction at sign-off reads about 11% more than the flow's.
 set setup_margin [expr {[info exists ::env(ROUTED_SETUP_MARGIN)] ? $::env(ROUTED_SETUP_MARGIN) : 0.4}]
-repair_routed_timing -setup_margin $setup_margin -hold_margin 0.05 \
+set hold_margin [expr {[info exists ::env(ROUTED_HOLD_MARGIN)] ? $::env(ROUTED_HOLD_MARGIN) : 0.05}]
+repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
     -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules] \
     -design_args [list -cap_margin $::env(CAP_MARGIN) -slew_margin $::env(SLEW_MARGIN)]
 report_worst_slack -max
