@@ -33,6 +33,12 @@ export ROUTED_CAP_LIMITS = 1
 # run gating-1), so the top keeps as much in hand as the slice.
 export ROUTED_SETUP_MARGIN = 0.6
 
+# Hold kept in hand by the same repair. In scan shift, the acquisition FIFO's
+# synchronizer first stages take a flop of the core clock straight through their
+# D pin, and sign-off read +0.023 ns at the fast corner where the repair had
+# kept 0.05 (run gating-1).
+export ROUTED_HOLD_MARGIN = 0.1
+
 export PRE_GLOBAL_ROUTE_TCL  = $(ENGINE_FLOW)/route_prepare.tcl
 export POST_GLOBAL_ROUTE_TCL = $(ENGINE_FLOW)/global_routed.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5

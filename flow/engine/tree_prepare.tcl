@@ -89,6 +89,20 @@ foreach name $::engine_divider_registers {
     puts "tree: $name off clk_core until the tree is built"
 }
 
+# Move the phase register beside the divider, since the two share one clock net
+# that no tree buffers. With the strips beside the slices blocked, placement once
+# put them 1,232 um apart, and the net broke the clock slew limit.
+lassign [[$block findInst $::engine_divider] getLocation] divider_x divider_y
+foreach name $::engine_divider_registers {
+    if {$name eq $::engine_divider} continue
+    set inst [$block findInst $name]
+    lassign [$inst getLocation] x y
+    if {abs($x - $divider_x) + abs($y - $divider_y) > [ord::microns_to_dbu 50]} {
+        $inst setLocation [expr {$divider_x + [ord::microns_to_dbu 10]}] $divider_y
+        puts "tree: $name moved beside the divider"
+    }
+}
+
 # Take the unit clock gates off clk_core too. The tree builder balances a gated
 # branch only coarsely against the rest, so each gate is hung where its
 # registers meet the others. A register gate, whose output drives registers
