@@ -50,6 +50,12 @@ export MAKE_TRACKS   = $(ENGINE_FLOW)/tracks.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal2
 
+# cells
+# Keep the smallest buffer out of the top's repairs. It drove the register port's
+# 1,300 um channel wires in chains of up to four, with slews of 1.6 ns at sign-off's
+# slow corner, where the flow read those paths 0.4 ns better (run gating-1).
+export DONT_USE_CELLS += sg13g2_buf_1
+
 # slices
 export MACRO_PLACE_HALO    = 4.80 3.78
 export MACRO_PLACEMENT_TCL = $(ENGINE_FLOW)/macros.tcl
