@@ -102,12 +102,15 @@ What failed or went unchecked
   ``slice-g2`` by ``flow/scripts/tree_report.tcl`` with the flow's SPEF, above
   the 1.8 ns that release 1.1 met. The register gates add their own delay and
   that of the small tree behind them, and the tree is balanced to the latest
-  branch. Three trials on the placement of ``slice-g2`` missed: trees built on
+  branch. Four trials on the placement of ``slice-g2`` missed: trees built on
   the unit gates alone left the subtrees unbalanced (each tree was built by
   itself, 1.87 ns at the bank registers before routing) with slews of 0.87 ns
   behind the register gates; copies of the clock gates changed nothing (the
   same tree to the picosecond); a tree of buffers alone gave 1.61 to 1.93 ns
-  and moved the SRAM clock's advance to 0.94 ns. None was kept.
+  and moved the SRAM clock's advance to 0.94 ns; sink clusters of at most
+  100 um, against the 600 um leaf nets seen along the SRAM column, made the
+  tree later (1.80 to 1.94 ns before routing, against 1.78 to 1.90). None was
+  kept.
 * The top's setup at slow is +0.208 ns on ``engine-g4``, short of +0.25. The
   worst paths are the register port's inputs, which cross the north channel on
   wires of about 1,300 um buffered by the smallest buffers, and which the flow
