@@ -15,6 +15,10 @@ import sys
 
 EDGES = ("west", "south", "east", "north")
 LOW_END = {"west": "south", "east": "south", "south": "west", "north": "west"}
+
+# least space between pin shapes on one layer, Metal2 to Metal5 (kit rules
+# M2.b to M5.b), in hundredths of a micron
+MIN_SPACE = 21
 HIGH_END = {"west": "north", "east": "north", "south": "east", "north": "east"}
 
 
@@ -108,6 +112,12 @@ def bit_names(name, bits, ascending):
     return ["%s[%d]" % (name, bit) for bit in order]
 
 
+def along(edge, group):
+    """Return a pin's width along its edge, in hundredths of a micron."""
+    size = group.get("size", edge["size"])
+    return size[0] if edge["edge"] in ("south", "north") else size[1]
+
+
 def lay_out(edge, ports, pitch, track, spacing):
     """Return (pin, layer, position, group) for one edge at a pitch in tracks, or None if it overflows."""
     low, high = edge["span"]
@@ -120,8 +130,17 @@ def lay_out(edge, ports, pitch, track, spacing):
         if "at" in group:
             placed.append((group["name"], group["layers"][0], group["at"], group))
 
+    # A fixed pin wider than the edge's pins frees its neighbours' tracks until the
+    # metal between them meets the kit's spacing.
     def blocked(layer, position):
-        return any(layer == other and abs(position - at) < reach for _, other, at, _ in placed)
+        for _, other, at, group in placed:
+            if layer != other:
+                continue
+            if abs(position - at) < reach:
+                return True
+            if abs(position - at) - (along(edge, group) + along(edge, {})) / 2 < MIN_SPACE:
+                return True
+        return False
 
     # fill the positions from the low end, group by group
     slot = 0
@@ -212,6 +231,10 @@ def main():
             for first, second in zip(run, run[1:]):
                 if second[1] - first[1] < spacing * track:
                     raise SystemExit("%s and %s are closer than %d tracks" % (first[3], second[3], spacing))
+                widths = [row[8][0] if side in ("south", "north") else row[8][1] for row in (first, second)]
+                if second[1] - first[1] - sum(widths) / 2 < MIN_SPACE:
+                    raise SystemExit("%s and %s on %s are closer than the kit's %s um spacing" % (
+                        first[3], second[3], layer, microns(MIN_SPACE)))
 
     lines = [
         "# " + rules["title"],
