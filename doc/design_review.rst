@@ -302,7 +302,8 @@ requirements in the same way, before the gated layouts were judged.
      - The plan now says that the advance covers part of the hold and that
        the hold repair closes the rest at both corners with delay cells at
        the SRAM inputs, as before.
-     - Sign-off hold at the fast and slow corners of the release run.
+     - Sign-off hold at the fast and slow corners of ``signoff-clean-3``
+       (+0.078 ns at fast, at bank 3's ``A_DIN[4]``).
    * - G2
      - The idle-to-full ratio was not stated for the gated design. At idle
        every register gate of a slice sits behind the closed root gate, so
@@ -311,7 +312,7 @@ requirements in the same way, before the gated layouts were judged.
      - Full-load and idle power are measured on the gated layouts with the
        workload's activity, and the power split gives the gated registers and
        the gates apart.
-     - ``make power-ratio`` of the release run.
+     - ``power-ratio-6``: 89.8 mW at full load, 5.3 mW at idle (6.0%).
    * - G3
      - The exceptions rested on what synthesis decided, not on a stated rule.
        By the width rule alone the angle table (16 entries of four 16-bit
@@ -323,7 +324,7 @@ requirements in the same way, before the gated layouts were judged.
        the FIFO entries are behind gates of the RTL that open only on an
        access or a write. The power split counts the registers behind a
        register gate at each level, so a change in synthesis shows in it.
-     - Synthesis log of the release run, power split.
+     - Synthesis log and power split of ``signoff-clean-3``.
    * - G4
      - The acquisition FIFO's entries (eight of 130 bits on ``clk_acq``) were
        missing from the register counts.
@@ -352,4 +353,4 @@ requirements in the same way, before the gated layouts were judged.
      - minor
      - Not changed. Groups are chosen by width, and the measured split shows
        the net gain at the workload's activity.
-     - Power split of the release run.
+     - Power split of ``power-ratio-6``.

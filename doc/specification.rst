@@ -557,9 +557,11 @@ The slice outline is a multiple of the routing pitches in both directions, so
 that the mirrored copies land on the top's tracks.
 
 The slice is built with one butterfly, because the cycle budget closes with it.
-Its planned size is the measured count, about 25,600 cells after synthesis
-(25,558 in run ``slice-route-7``). A slice with two butterflies would be about
-32,000 cells. That figure is an estimate from the unit counts, not a synthesis,
+Its planned size was the measured count, about 25,600 cells after synthesis
+(25,558 in run ``slice-route-7``). The register clock gates replace most enable
+multiplexers, and the gated slice has 21,444 cells after synthesis
+(``slice-route-10``). A slice with two butterflies would be about 32,000 cells
+before gating. That figure is an estimate from the unit counts, not a synthesis,
 because the two-butterfly slice is not built.
 
 The slice outline is fixed at RTL freeze from a standard-cell utilization of
@@ -580,7 +582,8 @@ because a reset at the end of a load left the engine busy (``mutants-1``).
 Commit f4f2ab4 bounds the transform's reads of its load buffer by ``head`` and of
 ``scale_mask`` by ``stage1``, because synthesis warned (SV-276) that they could
 pass the arrays' ends, where simulation gives x and the netlist any value. The
-slice routed on the changed RTL at 52.4% in ``slice-route-9``.
+slice routed on the changed RTL at 52.4% in ``slice-route-9``, and with the
+register clock gates, which change no RTL, at 49.8% in ``slice-route-10``.
 Halos count as free area, so the figure does not move with the halo. The layout's own figure, which counts
 the SRAMs as used area, is reported beside it. The plain channels between the
 slices are 50 um wide, between the two slices of a row and along the north and

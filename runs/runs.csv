@@ -33,3 +33,5 @@ engine-route-9,mig_engine,881f2aa (make signoff in a clean clone; run signoff-cl
 slice-route-9,mig_slice,f2f27da (make signoff in a clean clone; run signoff-clean-2),1304.16 x 1213.38,routed (sign-off),0.559,0.00,0.075,overflow left to the router (51 edges short; global route),0 (router and KLayout deck),30770,498067,52.4,70.8
 engine-route-10,mig_engine,f2f27da (make signoff in a clean clone; run signoff-clean-2) on slice-route-9,2829.12 x 2829.12,routed (sign-off),0.305,0.00,0.099,overflow left to the router (7116 edges short; global route),0 (router and KLayout deck),23454,460121,not computed,85.4
 engine-route-11,mig_engine,netlist and slice views of the main build folder (before f4f2ab4) with the flow at 0438e1d,2829.12 x 2829.12,routed (sign-off of ir slack electrical and clocks only),-0.071,-0.071,0.102,145 edges short in the last round and 77 when the rounds on the tracks end (global route),0 (router),23800,457987,53.6 (band),85.4
+slice-route-10,mig_slice,9cbe6ae (make signoff in a clean clone; run signoff-clean-3),1304.16 x 1213.38,routed (sign-off),0.681,0.00,0.078,0 edges short of tracks at the end (4 when the rounds on the tracks end; global route),0 (router and KLayout deck),27156,473339,49.8,69.2
+engine-route-12,mig_engine,9cbe6ae (make signoff in a clean clone; run signoff-clean-3) on slice-route-10,2829.12 x 2829.12,routed (sign-off),0.461,0.00,0.095,0 edges short of tracks at the end (367 when the rounds on the tracks end; global route),0 (router and KLayout deck),22978,454511,53.1 (band),85.3
