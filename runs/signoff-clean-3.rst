@@ -47,8 +47,8 @@ Figure (sign-off)                  ``slice-route-9``   ``slice-route-10``
 =================================  ==================  ==================
 Setup, func at slow                +0.559 ns           +0.681 ns
 Hold, func and shift at fast       +0.075 ns           +0.078 ns
-Clock latency at slow, routed,     1.443 to 1.681 ns   1.672 to 1.993 ns,
-no derate (``tree_report.tcl``)                        mean 1.798 ns
+Clock latency at slow, routed      1.443 to 1.681 ns   1.672 to 1.993 ns,
+                                                       mean 1.798 ns
 Tree levels, cells                 9 to 11, 675        11 to 14, 1,411
 Register clock gates               0                   313
 Cells after synthesis              25,569              21,444
@@ -58,8 +58,8 @@ Utilization with the SRAMs         70.8%               69.2%
 Static drop                        0.052%              0.042% (0.50 mV)
 Power (sign-off, workload)         34.8 mW             29.0 mW
 Clock power (sign-off)             5.11 mW             5.02 mW
-Global route, edges short of       51                  0 (4 when the rounds
-tracks                                                 on the tracks end)
+Global route, edges short          51                  0 (4 when the rounds
+                                                       on the tracks end)
 DRC, LVS                           0, pass             0, pass
 Coverage, lines and branches       98.5%, 98.6%        98.5%, 98.6%
 Mutants, all and control           29 of 30, 18 of 20  29 of 30, 18 of 20
@@ -82,27 +82,27 @@ is missed and stays listed in ``signoff/pending``.
 Top
 ---
 
-=================================  ==================  ===================
-Figure (sign-off)                  ``engine-route-10``  ``engine-route-12``
-=================================  ==================  ===================
-Setup, func at slow                +0.305 ns           +0.461 ns
-Hold, func and shift at fast       +0.099 ns           +0.095 ns
-Delay buffers ahead of each        4                   0
-slice
-Register clock gates               0                   111
-Cells after synthesis              15,436              13,960
-Cell area                          460,121 um2         454,511 um2
-Band utilization                   not computed        53.1%
-Static drop                        0.234% (2.8 mV,     0.043% (0.52 mV,
-                                   ``VSS``)            ``VDD``)
-Power with the slices (sign-off)   150.5 mW            123.4 mW
-Clock power of the top (sign-off)  3.65 mW             2.98 mW
-Global route, edges short of       7,116               0 (367 when the rounds
-tracks                                                 on the tracks end)
-DRC, LVS                           0, pass             0, pass
-Coverage, lines and branches       98.5%, 98.5%        98.5%, 98.5%
-Mutants, all and control           26 of 30, 17 of 20  26 of 30, 17 of 20
-=================================  ==================  ===================
+=================================  ====================  ====================
+Figure (sign-off)                  ``engine-route-10``   ``engine-route-12``
+=================================  ====================  ====================
+Setup, func at slow                +0.305 ns             +0.461 ns
+Hold, func and shift at fast       +0.099 ns             +0.095 ns
+Delay buffers ahead of a slice     4                     0
+Register clock gates               0                     111
+Cells after synthesis              15,436                13,960
+Cell area                          460,121 um2           454,511 um2
+Band utilization                   not computed          53.1%
+Static drop                        0.234% (2.8 mV,       0.043% (0.52 mV,
+                                   ``VSS``)              ``VDD``)
+Power with the slices (sign-off)   150.5 mW              123.4 mW
+Clock power of the top (sign-off)  3.65 mW               2.98 mW
+Global route, edges short          7,116                 0 (367 when the
+                                                         rounds on the
+                                                         tracks end)
+DRC, LVS                           0, pass               0, pass
+Coverage, lines and branches       98.5%, 98.5%          98.5%, 98.5%
+Mutants, all and control           26 of 30, 17 of 20    26 of 30, 17 of 20
+=================================  ====================  ====================
 
 The worst setup path of the top is the register port's read, ``axi_araddr[3]``
 into ``u_axi_regs/axi_rdata[22]``. The thinnest hold is the scan path from the
