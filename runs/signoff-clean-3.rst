@@ -170,20 +170,37 @@ The flat hold of +0.078 ns is the slice's own SRAM data hold, which flat timing
 reads as the slice's sign-off does. The slices' port registers sit within
 0.136 ns of their copy's mean at slow and 0.046 ns at fast.
 
+Release bars
+------------
+
+``signoff run CONFIG --release`` was run at both levels on the layouts of this
+run, in the same clone, each in an output folder of its own
+(``build/signoff/slice-release`` and ``build/signoff/engine-release``), with
+the clone's pending file as committed at 9cbe6ae. The release bars apply the
+same checks, count no extra bench and fail every open item of the command.
+The project's own row for the slice's clock latency is not one of them.
+
+::
+
+    SIGNOFF PASS slice: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS engine: 32 passed; not applicable: frozen, rebuilt
+
+Both levels pass at the release bars, the record check included, which found
+every figure of the runs in ``runs/signoff.csv``.
+
 What was not run
 ----------------
 
-The release bars of the sign-off command were run beside this run, on its
-layouts, each in an output folder of its own (``build/signoff/slice-release``
-and ``build/signoff/engine-release`` in the clone). The flat checks pick the
-newest sign-off run of each level's layout, and read the slice's parasitics
-from the release run, which was made from the same ``final.def`` (the digest
-is checked). They were run once more with the slice's own sign-off run named
-(``make flat-checks FLAT_SLICE_RUN=build/signoff/slice
-FLAT_ENGINE_RUN=build/signoff/engine FLAT_BUILD=build/checks-b``) and gave
-every figure above to the picosecond.
+The flat checks pick the newest sign-off run of each level's layout, and read
+the slice's parasitics from the slice's release run, started beside them and
+made from the same ``final.def`` (the digest is checked). They were run once
+more with the slice's own sign-off run named (``make flat-checks
+FLAT_SLICE_RUN=build/signoff/slice FLAT_ENGINE_RUN=build/signoff/engine
+FLAT_BUILD=build/checks-b``). Every setup and hold slack of the flat timing
+came out the same to the picosecond, and the hop, port skew and remote-read
+checks passed again.
 
 The equivalence check of the slice rests 258 of its 13,107 compare points on
-20,000 random cycles instead of a proof, as in every earlier release, and it
+20,000 random cycles instead of a proof, as in ``slice-route-2``, and it
 compares with ``scan_en`` and ``test_mode`` low. The image outputs' hold was
 not read in a session of its own as in ``signoff-clean-2``.
