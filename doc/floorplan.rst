@@ -98,7 +98,15 @@ Run                     Cells (area)        Utilization
                                             placed, 1386.24 um outline
 ``slice-route-2``       30,881 (496,601)    47.3%, 66.5%, routed, 1386.24 um outline
 ``slice-route-7``       30,502 (497,706)    52.3%, 70.8%, routed, 1304.16 um outline
+``slice-route-10``      27,156 (473,339)    49.8%, 69.2%, routed, 1304.16 um outline,
+                                            register clock gates
 ======================  ==================  =====================
+
+The ``slice-route-10`` row gives sign-off's cell count and area of the final
+layout, and the share of the free core is worked out from that area. The register
+clock gates replace the hold multiplexers of the wide register groups, so
+synthesis gives 21,444 cells against 25,569 in release 1.1 (``slice-route-9``),
+and the routed slice stays below the 52% that the outline was sized for.
 
 SRAM column
 ~~~~~~~~~~~
@@ -220,17 +228,21 @@ Right after the floorplan every flop is replaced by its scan twin
 the flops are ordered along a serpentine of 60 um strips and cut into four chains
 of equal length, ``scan_in[i]`` to ``scan_out[i]``. A chain never ends on a
 flop that drives a port or on a synchronizer's first stage (``SCAN_SYNC_PATTERN``).
-Repair then buffers ``scan_en`` and the chain wires. The clock gates' test
-enables are on ``scan_en`` in the RTL.
+Repair then buffers ``scan_en`` and the chain wires. The unit gates' test
+enables are on ``scan_en`` in the RTL. Synthesis ties the register gates' test
+enables low, so the scan swap joins them to ``scan_en`` and removes the tie
+cells left without loads.
 
 Clock tree
 ~~~~~~~~~~
 
 ``clk_core`` reaches the ``ctl_*`` port-in registers and the root clock gate
 ``u_root_gate``. The tree is built on the root gate's output, whose sinks are
-the registers, the unit gates (``u_engine_gate``, ``u_interp_gate``,
-``u_turn_gate``) and each bank's read-data gate ``u_rdata_gate``. The tree
-builder balances the branches behind the gates against the rest of the tree.
+the registers, the 313 register clock gates that synthesis inferred
+(specification, Register clock gates), the unit gates (``u_engine_gate``,
+``u_interp_gate``, ``u_turn_gate``) and each bank's read-data gate
+``u_rdata_gate``. The tree builder balances the branches behind the gates against
+the rest of the tree.
 
 ==========================  ===========  ==========================================
 Setting                     Value        Reason
@@ -250,15 +262,19 @@ chains of single buffers and the tree grew to 18 to 23 levels and 2.9 ns
 routed on Metal4 and above. On Metal2 and Metal3 they came out up to 0.3 ns
 slower than the tree stage's estimate.
 
-The tree builder reports 663 buffers and inverters for the root gate's tree of
-``slice-route-9``, 9 to 11 levels deep, with a latency of 1.52 to 1.58 ns and a
-skew of 57 ps at the slow corner in its own estimate. Routed and extracted, the
-registers' latency is 1.443 to 1.681 ns, with a mean of 1.526 ns, without
-derates (``tree_report.tcl``). The ``ctl_*`` port-in registers, on the clock
+The tree builder reports 1,086 buffers and inverters for the tree of
+``slice-route-10``, 10 to 13 levels deep, with a latency of 1.78 to 1.90 ns and a
+skew of 125 ps at the slow corner in its own estimate. Routed and extracted with
+the slow SPEF of the hand-off views, the registers' latency is 1.672 to
+1.993 ns, with a mean of 1.798 ns, without derates (``tree_report.tcl``). The
+register gates add their own delay and that of the small tree behind each of
+them, and the tree is balanced to its latest branch, so the latency misses the
+release target of 1.8 ns, which the ungated slice of release 1.1 met (1.443 to
+1.681 ns, ``slice-route-9``). The ``ctl_*`` port-in registers, on the clock
 pin's own branch ahead of the root gate, get delay buffers ahead of that branch
 until their mean meets the root gate tree's, since the builder can leave them
 early, over sign-off's port skew window (``slice-route-5``). In
-``slice-route-9`` they came within 0.030 ns without one.
+``slice-route-10`` they came within 0.057 ns without one (tree stage log).
 
 Each SRAM's own clock gate ``u_sram_gate`` is taken off the tree before it is
 built, so that the builder does not balance the SRAM clock against the bank
@@ -273,20 +289,21 @@ register by the same amount. The write path loses it, which the SRAM's
 negative setup time on its data and address pins covers.
 
 The advance below is the mean clock latency of the 64 registers on ``A_DIN``
-less the latency at ``A_CLK``, after repair, in ``slice-route-9``.
+less the latency at ``A_CLK``, after repair, in the tree stage log of
+``slice-route-10``.
 
 =====  =============  =============  ==========================================
 Bank   Advance, slow  Advance, fast  Net it hangs on, distance
 =====  =============  =============  ==========================================
-W0     0.81 ns        0.33 ns        ``clknet_leaf_0__00259_``, 60 um
-W1     0.82 ns        0.34 ns        ``clknet_leaf_0__00259_``, 61 um
-A0     0.51 ns        0.20 ns        ``clknet_3_0__f__00259_``, 61 um
-A1     0.49 ns        0.19 ns        ``clknet_3_0__f__00259_``, 19 um
+W0     1.12 ns        0.47 ns        ``clknet_2_0_0__00259_``, 247 um
+W1     1.14 ns        0.47 ns        ``clknet_2_0_0__00259_``, 61 um
+A0     0.87 ns        0.36 ns        ``clknet_3_1_0__00259_``, 89 um
+A1     0.87 ns        0.36 ns        ``clknet_3_1_0__00259_``, 31 um
 =====  =============  =============  ==========================================
 
-For the accumulator banks ``clknet_leaf_0__00259_`` lies 470 to 510 um away,
-and its wire would delay the root gate's registers by 0.04 ns, so they take the
-nearer branch.
+For the accumulator banks ``clknet_2_0_0__00259_`` lies 452 to 511 um away,
+and its wire would delay the root gate's registers by 0.03 to 0.04 ns, so they
+take the nearer branch.
 
 The accumulator banks' request registers stand farther from their SRAMs, so
 their gates find a later net within reach. Should a change of the RTL or the
@@ -527,10 +544,11 @@ south           ``clk_core`` at the middle (1414.56), resets,    1393.92 to 1434
                 ``test_mode``, ``scan_*`` (46)                   under the channel
 ==============  ===============================================  =====================
 
-The west and east spans are those of ``engine-route-10``. The north and south
-spans are the channel less a slice halo (4.80 um) on each side, as the flow
-sets them. A pin over a slice, or over its edge, gave the global router a net
-that it laid across the slice and could not move back into the channel.
+The west and east spans are those of the release 1.1 layout ``engine-route-10``.
+The north and south spans are the channel less a slice halo (4.80 um) on each
+side, as the flow sets them. A pin over a slice, or over its edge, gave the global
+router a net that it laid across the slice and could not move back into the
+channel.
 
 Pins on the west and east edges use Metal3 and Metal5. All pins keep at least
 one track apart, so that the north pins fit over the channel. ``clk_acq`` stays
@@ -630,8 +648,8 @@ delay buffers ahead of the band head, an ``sg13g2_buf_16`` on whose net the tree
 builder makes the band's tree.
 
 The slice's timing views carry its own tree as ``max_clock_tree_path`` on
-``clk_core``: 1.61 ns at the slow corner and 0.70 ns at the fast one, to its latest
-register (``slice-route-9``). Its port registers sit near the mean of its tree,
+``clk_core``: 1.90 ns at the slow corner and 0.79 ns at the fast one, to its latest
+register (``slice-route-10``). Its port registers sit near the mean of its tree,
 about 0.15 ns earlier at the slow corner (``CTS_SLICE_TRIM``). The balance
 compares the center registers with the slice pins plus that time. Where the
 center comes early, the chain ahead of the band head is lengthened, at the band
@@ -639,49 +657,57 @@ head's end so that pins hung on it keep their arrivals. Where the center comes
 late and the chain is empty, the same number of ``sg13g2_buf_2`` delay buffers
 goes ahead of each slice's ``sg13g2_buf_8`` instead. One setting serves both
 corners, so it halves the miss between them, and it is balanced once more after
-timing repair, since repair sizes registers and legalizing moves the chain. With
-the slice's shallow tree the band is the later branch, and the slices take four
-delay buffers each. The run ``engine-route-10`` gave, at the tree stage:
+timing repair, since repair sizes registers and legalizing moves the chain. The
+gated slice's tree is the later branch, so the band head takes two delay buffers
+and the slices none. The run ``engine-route-12`` gave, in its tree stage log after
+repair:
 
 =======  ==========  ================  ============  =============
 Corner   Slice pins  Center registers  Band behind   Slice target
 =======  ==========  ================  ============  =============
-slow     1.44 ns     2.98 ns           1.54 ns       1.46 ns
-fast     0.63 ns     1.22 ns           0.59 ns       0.64 ns
+slow     1.018 ns    2.738 ns          1.720 ns      1.753 ns
+fast     0.455 ns    1.120 ns          0.665 ns      0.725 ns
 =======  ==========  ================  ============  =============
 
 The times are the flow's own, with placement parasitics and both corners in one
-session. Flat timing on the routed layouts puts the slices' port registers at a
-mean of 2.645 ns and the center's at 2.600 ns at the slow corner, and 1.114 and
-1.091 ns at the fast corner (``engine-flat-5``). The trunks are routed on Metal4
-to TopMetal2 (``CLOCK_ROUTING_LAYERS``), where the tree stage prices them. In a
-trial build whose trunks the router took lower, the slices' clock pins came
-0.2 ns earlier after routing than the tree stage foresaw (``slice-tree-1``).
+session. The slice target is the view's time less ``CTS_SLICE_TRIM``, scaled down
+in proportion at the fast corner. Flat timing on the routed layouts puts the
+slices' port registers at means of 2.597 to 2.610 ns and the center's at
+2.578 ns at the slow corner, and 1.084 to 1.097 and 1.079 ns at the fast corner
+(``engine-flat-6``). The trunks are routed on Metal4 to TopMetal2
+(``CLOCK_ROUTING_LAYERS``), where the tree stage prices them. In a trial build
+whose trunks the router took lower, the slices' clock pins came 0.2 ns earlier
+after routing than the tree stage foresaw (``slice-tree-1``).
 
 The tree builder would pull the acquisition and register-port domains into
 ``clk_core``'s tree through the test multiplexers, and it balances a gated branch
 only coarsely (0.75 ns apart in the register-port domain). So, before the tree is
-built, the multiplexers' ``A1`` inputs, the divider's two registers and every clock
-gate are taken off their nets. Trees are then built on the band net, on each
-gate's output and on each multiplexer's output.
+built, the multiplexers' ``A1`` inputs, the divider's two registers and every
+clock gate but the register gates (below) are taken off their nets. Trees are then
+built on the band net, on each gate's output and on each multiplexer's output.
 
-Afterwards each clock gate is hung on its domain's earliest net: the band head's
-output for the 18 gates of the core domain (the image reader's 17 and the
+A gate whose output drives registers alone stays on the tree as one more sink,
+and a tree of its own is built on its output. These are the 111 register gates
+that synthesis inferred and the image reader's 16 entry gates. Afterwards each
+other clock gate is hung on its domain's earliest net: the band head's output for
+the two gates of the core domain (the image reader's output gate and the
 crossbar's), and the test multiplexer's output for the acquisition FIFO's eight
-entry gates and the register file's two. A gated branch runs through the gate and
-a tree of its own, so its registers come later than the ungated ones. Delay
-buffers (``sg13g2_buf_2``) then go ahead of each gate and ahead of the ungated
-branch, one at a time on the group that is earliest, until every group's mean
-meets the latest one or 120 buffers stand; where a net is then over the fanout
+entry gates and the register file's two. Three or more gates that stand together
+share one feed buffer. A gated branch runs through the gate and a tree of its own,
+so its registers come later than the ungated ones. Delay buffers
+(``sg13g2_buf_2``) then go ahead of the ungated branch, of each feed and of each
+gate, one at a time while the earliest group below falls short of the latest
+group's mean, up to 120 buffers in a domain. Where a net is then over the fanout
 limit, its loads go behind buffers of four each. The band branch then moves the
-core's gates together with the center registers.
+core's gates together with the center registers. The tree stage log of
+``engine-route-12`` gives:
 
 ===================  =====  ================  ===============================
 Domain               Gates  Delay buffers     Group means, slow (flow)
 ===================  =====  ================  ===============================
-``clk_core`` band    18     120 (the limit)   2.942 to 3.049 ns
-``clk_acq``          8      120 (the limit)   2.717 to 2.822 ns
-``clk_axi_int``      2      14                3.707 to 3.759 ns
+``clk_core`` band    2      3                 2.493 to 2.745 ns
+``clk_acq``          8      10                1.883 to 2.072 ns
+``clk_axi_int``      2      15                3.798 to 3.831 ns
 ===================  =====  ================  ===============================
 
 The divider's registers and the multiplexers' ``A1`` inputs are hung on
@@ -695,13 +721,15 @@ domain against the core, and in scan shift, where ``clk_core`` reaches every flo
 through ``A1``, it places the acquisition and register-port flops against the
 core as well.
 
+In the second pass of ``engine-route-12`` the tree stage log gives:
+
 ===========================  ==================  ============================
 Pin                          Hung at, slow       Its registers behind it
 ===========================  ==================  ============================
-divider registers            2.57 ns (10 delay   2.25 ns (``clk_axi_int``)
+divider registers            2.15 ns (4 delay    2.50 ns (``clk_axi_int``)
                              buffers)
-``u_axi_clock_mux`` A1       1.27 ns, the root   1.85 ns (test mode)
-``u_acq_clock_mux`` A1       1.46 ns, the root   2.71 ns (test mode)
+``u_axi_clock_mux`` A1       1.27 ns, the root   2.08 ns (test mode)
+``u_acq_clock_mux`` A1       1.29 ns, the root   1.76 ns (test mode)
 ===========================  ==================  ============================
 
 The divider hangs 0.6 ns later than the point that balances its domain
@@ -710,11 +738,11 @@ The divider hangs 0.6 ns later than the point that balances its domain
 port skew window is 1.2 ns about a mean that the acquisition and register-port
 flops pull later than the center registers; at 0.9 ns of lead the divider stood
 1.37 ns ahead of that mean at sign-off (``engine-route-7``). The register-port
-domain therefore sees the clock later than the center registers, 3.7 ns against
-3.1 ns at the slow corner in the flow. Because ``clk_axi`` leaves the same
-divider, its budgets move with the domain. In its scan chain the divider is
-followed by its phase register, because hold repair cannot pad the divider's
-output, which is a clock.
+domain therefore sees the clock later than the center registers, 3.8 ns against
+2.7 ns at the slow corner in the flow (``engine-route-12``). Because ``clk_axi``
+leaves the same divider, its budgets move with the domain. In its scan chain the
+divider is followed by its phase register, because hold repair cannot pad the
+divider's output, which is a clock.
 
 Once the tree stands, every net of the hand-built tree, from the clock port to the
 slice pins, the band head and the gates, is set dont_touch, and the flow stops if
@@ -747,20 +775,20 @@ Routing
 Signals route on Metal2 to TopMetal2, with the global router keeping back half of
 Metal2, 35% of Metal3 and 15% of the layers above. Before global routing an
 ``sg13g2_antennanp`` is placed beside each slice input and beside each gate that a
-slice output drives, 1,959 in all, since the router cannot see how the slice's
-own gates join the top's wires. Global routing repairs antennas, and you judge a
-change there first. Before the top's clock gates came in, the routed top left 932
-tracks over the router's reserve on 792 gcell edges and no edge without a free
-track. With them (``engine-route-3``) it left 3,731 tracks on 3,210 edges, 1,685
-of these without a free track. On the 52% slices (``engine-route-8``) it leaves
-6,881 tracks over the reserve on 4,163 edges, all with free tracks, and detailed
-routing ends with no violation. In release 1.1 the rounds on the tracks stalled
-near 10,000 edges short of tracks, most of them inside the slices, on pin and
-port-buffer nets laid across a slice. With the pins over the channel and the
-strips beside the slices blocked (``engine-route-11``) they end at 77, all on
-seven register-port nets that dip into the north-east slice at the channel
-mouth, and the last round leaves 145. The router still takes the upper layers
-off their tracks for these and for the band's own crowding.
+slice output drives (1,973 in ``engine-route-12``), since the router cannot see
+how the slice's own gates join the top's wires. Global routing repairs antennas,
+and you judge a change there first. Before the top's clock gates came in, the
+routed top left 932 tracks over the router's reserve on 792 gcell edges and no
+edge without a free track. With them (``engine-route-3``) it left 3,731 tracks on
+3,210 edges, 1,685 of these without a free track. On the 52% slices
+(``engine-route-8``) it leaves 6,881 tracks over the reserve on 4,163 edges, all
+with free tracks, and detailed routing ends with no violation. In release 1.1 the
+rounds on the tracks stalled near 10,000 edges short of tracks, most of them
+inside the slices, on pin and port-buffer nets laid across a slice. With the pins
+over the channel and the strips beside the slices blocked (``engine-route-11``)
+they end at 77, all on seven register-port nets that dip into the north-east slice
+at the channel mouth, and the last round leaves 145. The router still takes the
+upper layers off their tracks for these and for the band's own crowding.
 
 The detailed route repairs antennas again and then repairs timing and the limits
 on extracted wires, with scan shift timed beside the functional mode, so that
