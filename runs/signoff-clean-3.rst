@@ -104,6 +104,11 @@ Coverage, lines and branches       98.5%, 98.5%          98.5%, 98.5%
 Mutants, all and control           26 of 30, 17 of 20    26 of 30, 17 of 20
 =================================  ====================  ====================
 
+The top's ``clk_core`` port registers now spread further about their mean:
+the farthest, ``u_image_reader/done``, is 0.443 ns early at slow against
+sign-off's window of 0.5 ns (0.065 ns in release 1.1). It passes, with little
+to spare (Integration notes, Clocks).
+
 The worst setup path of the top is the register port's read, ``axi_araddr[3]``
 into ``u_axi_regs/axi_rdata[22]``. The thinnest hold is the scan path from the
 reset controller's ``axi_count[1]`` into a crossbar record register at the fast
@@ -114,9 +119,11 @@ The band utilization is that of ``make engine-utilization`` on the run's final
 database (451,729 um2 of cells over 850,254 um2 of band). The global route
 figures come from the top's ``5_1_grt.log``. Both levels first route on the
 tracks and then route the upper layers off them. The slice ends the rounds on
-the tracks with 4 edges short, the top with 367, and the router's final count
+the tracks with 4 edges short and the top with 367. The top's last round off
+the tracks that prints a count shows 544, and the router's final count then
 leaves no edge without a free track at either level (856 edges of the slice
-and 4,742 of the top use its reserve). Every entry of the top's congestion
+and 4,742 of the top use its reserve). Either way the top stays under the 676
+edges of release 1.0. Every entry of the top's congestion
 report lies in the band, on horizontal edges, and none inside a slice.
 
 Power
