@@ -195,6 +195,13 @@ The project's own row for the slice's clock latency is not one of them.
 Both levels pass at the release bars, the record check included, which found
 every figure of the runs in ``runs/signoff.csv``.
 
+Earlier releases
+----------------
+
+``make views NUM_CORES=4`` rebuilt every hand-off view of both levels, GDS
+included, in fresh clones of 0f6502d (release 1.1) and afcbb19 (release 1.0)
+with the tools of this run, with no error. Their sign-off was not run again.
+
 What was not run
 ----------------
 
