@@ -207,6 +207,7 @@ slice-final-picture: $(SLICE_BUILD)/final.def
 include checks/timing.mk
 include checks/sim.mk
 include checks/signoff.mk
+include eco/eco1.mk
 
 # continuous integration
 # Every step runs even after one fails, so that a run shows all that is broken, and the

@@ -138,10 +138,11 @@ Offset         Name             Type  Reset       Fields
 =============  ===============  ====  ==========  =================================================
 0x000          ``CTRL``         RW    0x00000000  ``[0]`` ENABLE, ``[7:4]`` ANGLES (angles per frame minus one)
 0x004          ``SCALE``        RW    0x00001FFF  ``[6:0]`` KZ_INV stage scaling, ``[12:7]`` X_INV stage scaling
-0x008          ``STATUS``       RO    0x00000000  ``[0]`` BUSY, ``[1]`` ABORT (cleared with IRQ_STATUS[1]), ``[23:8]`` FRAMES done
-0x00C          ``IRQ_STATUS``   W1C   0x00000000  ``[0]`` frame done, ``[1]`` frame aborted
-0x010          ``IRQ_ENABLE``   RW    0x00000000  ``[1:0]``
-0x014          ``ID``           RO    0x4D494701  constant
+0x008          ``STATUS``       RO    0x00000000  ``[0]`` BUSY, ``[1]`` ABORT (cleared with IRQ_STATUS[1]), ``[23:8]`` FRAMES done,
+                                                  ``[27:24]`` ANGLES_TAKEN
+0x00C          ``IRQ_STATUS``   W1C   0x00000000  ``[0]`` frame done, ``[1]`` frame aborted, ``[2]`` angle taken
+0x010          ``IRQ_ENABLE``   RW    0x00000000  ``[2:0]``, one enable for each ``IRQ_STATUS`` bit
+0x014          ``ID``           RO    0x4D494702  constant
 0x100 + 8n     ``STOLT[n]``     RW    0x00000000  ``[15:0]`` coef_a, ``[31:16]`` coef_b, for angle ``n`` = 0 to 15
 0x104 + 8n     ``PHASE[n]``     RW    0x00000000  ``[15:0]`` phase0, ``[31:16]`` phase_step
 =============  ===============  ====  ==========  =================================================
@@ -152,6 +153,35 @@ are both valid and no write response is pending. A read is accepted only while
 no read response is pending, so ``axi_arready`` is low while ``axi_rvalid`` is
 high. The acquisition FIFO holds eight beats.
 
+Angle events
+~~~~~~~~~~~~
+
+The core takes a beat from the acquisition FIFO when the distributor accepts
+it for a running frame and passes it to the slices. A beat that breaks the
+link rule aborts the frame and is not taken, and beats that are dropped while
+no frame runs are not taken either.
+
+``IRQ_STATUS[2]`` (angle taken) is set when the core takes a beat that carries
+``acq_last``. By then every record of that angle has entered the core, and its
+FIFO entries are free. The bit is set on the second or third ``clk_axi``
+rising edge after the ``clk_core`` edge that takes the beat, and ``axi_irq``
+rises on the same edge when ``IRQ_ENABLE[2]`` is set. Every angle of a frame
+sets the bit once, the last angle included, and an angle whose last beat is
+never taken sets nothing.
+
+``STATUS.ANGLES_TAKEN`` counts the angles of the current frame whose
+``acq_last`` beat has been taken. It returns to zero when the core takes the
+first beat of a frame (the beat with ``acq_first``), counts up by one at each
+``IRQ_STATUS[2]`` event, and then holds until the next frame's first beat is
+taken, so it still reads the count after a frame is done or aborted. It
+changes on the same ``clk_axi`` edge as ``IRQ_STATUS[2]``. The field is four
+bits wide and counts modulo 16, so a frame of 16 angles reads 0 once all of
+them are taken. Use ``IRQ_STATUS[0]`` or ``STATUS.BUSY`` to tell that case
+from a frame with no angle taken.
+
+``ID`` reads 0x4D494702 in this revision of the engine, against 0x4D494701 in
+the one without angle events.
+
 Where requests meet
 -------------------
 
@@ -159,7 +189,16 @@ Where requests meet
 Case                                                   Outcome
 =====================================================  ==========================================================
 AXI read and write of one register accepted together   the read returns the value before the write
-Write to ``IRQ_STATUS`` in the cycle an event sets it  the event wins; the bit stays set
+Write to ``IRQ_STATUS`` in the cycle an event sets it  the event wins; the bit stays set, for every bit
+                                                       ``[2:0]``, and the written 1 clears nothing
+Angle taken in either phase of ``clk_axi``             the event reaches ``IRQ_STATUS[2]`` exactly once,
+                                                       whichever of the two ``clk_core`` cycles of a
+                                                       ``clk_axi`` period takes the beat
+Last angle of a frame taken                            ``IRQ_STATUS[2]`` is set for it some time before
+                                                       ``IRQ_STATUS[0]``, which waits for ``img_last``
+Frame aborted in mid-angle                             that angle sets no ``IRQ_STATUS[2]``;
+                                                       ``ANGLES_TAKEN`` holds the number of angles taken
+                                                       before the abort until the next frame's first beat
 AXI write to ``CTRL`` or ``SCALE`` during a frame      takes effect at the next frame start
 AXI write to an angle entry during a frame             takes effect at that entry's next angle start; an angle
                                                        that starts in the cycle of the write samples the old
@@ -173,7 +212,8 @@ FIFO empty                                             the distributor waits; th
 Image back-pressure                                    the image reader stops issuing reads while its 16-entry
                                                        buffer could overflow; no beat is lost or repeated
 Beat with ``acq_first`` while a frame runs             the running frame is aborted, and that beat starts the next
-                                                       frame once the engine is idle
+                                                       frame once the engine is idle; ``ANGLES_TAKEN`` holds
+                                                       until that beat is taken, then returns to zero
 =====================================================  ==========================================================
 
 Reset of one domain alone
@@ -185,13 +225,18 @@ Reset              Effect
 ``rst_core_n``     the core stops at once: a frame in progress is lost and an image in progress ends
                    without ``img_last``; both FIFO pointers are cleared and ``acq_ready`` is low until
                    both FIFO sides are out of reset; the register file keeps its contents and sets
-                   ``STATUS.ABORT`` if a frame was running; ``clk_axi`` keeps running
+                   ``STATUS.ABORT`` if a frame was running; ``clk_axi`` keeps running.
+                   ``IRQ_STATUS[2]``, ``IRQ_ENABLE[2]`` and ``ANGLES_TAKEN`` keep their values; an
+                   angle taken in the last few core cycles before the reset may not be counted
 ``rst_acq_n``      both FIFO pointers are cleared; a frame whose last ``acq_last`` has not been
                    accepted is aborted and ``STATUS.ABORT`` is set; the core drops beats until one
-                   carries ``acq_first``
+                   carries ``acq_first``. ``IRQ_STATUS[2]``, ``IRQ_ENABLE[2]`` and ``ANGLES_TAKEN``
+                   keep their values, so ``ANGLES_TAKEN`` gives the angles taken before the abort
 ``rst_axi_n``      every register returns to its reset value; ``clk_axi`` keeps running (it stops low
                    only while the core is reset too); a frame whose last ``acq_last`` has not been accepted is aborted
-                   without a record; ``axi_rst_n`` rises at the 16th to 20th ``clk_axi`` edge after the reset ends
+                   without a record; ``axi_rst_n`` rises at the 16th to 20th ``clk_axi`` edge after the reset ends.
+                   ``IRQ_STATUS[2]``, ``IRQ_ENABLE[2]`` and ``ANGLES_TAKEN`` read 0 afterwards, and the
+                   aborted frame adds no angle event
 =================  ==================================================================================
 
 ``acq_ready`` falls a few cycles after ``rst_core_n`` or ``rst_acq_n``, once the

@@ -445,6 +445,26 @@ at least four cycles after the last load word it sent; otherwise it lets the
 running step finish. ``STATUS.BUSY`` stays set, and no frame starts, until
 that step has ended.
 
+Each time the distributor takes an angle's ``acq_last`` beat, and each time it
+takes a frame's first beat, the register file gets an event: the angle-taken
+interrupt and the ``STATUS.ANGLES_TAKEN`` count of the Interface document. The
+firmware uses the interrupt to fire the next transmission only once the
+previous angle has left the acquisition FIFO, so the FIFO never holds two
+angles.
+
+The events cross to the register file as the frame done and abort events do.
+The sequencer flips a toggle register on the ``clk_core`` edge that takes the
+beat, and copies it into a second register only in the aligned phase
+(``axi_update``), so that the copy never changes on a ``clk_axi_int`` rise. The
+register file compares the copy with its own last sample on every
+``clk_axi_int`` rise. A toggle that flips in either ``clk_core`` cycle of a
+``clk_axi`` period therefore gives exactly one event, two or three ``clk_axi``
+rises after the beat. Two such events are at least 2,048 beats apart, so one
+toggle never flips twice between two samples. The register file ignores the
+events while the core's reset flag is raised and in the first cycle after its
+own clear, as it does for the frame events, so a reset of either domain gives
+no false event.
+
 The sequencer keeps to three rules towards the slices. It raises ``ctl_run``
 at least four cycles before the first command of a frame and lowers it no
 sooner than four cycles after the last ``ctl_done``. It issues ``LOAD_TT`` at
