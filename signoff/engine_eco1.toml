@@ -1,0 +1,83 @@
+# ECO 1 on the routed release 1.2 top: the angle-taken interrupt and the
+# port-register skew fix, with the same limits as the frozen base
+include = "signoff/engine.limits.toml"
+design = "designs/engine_eco1.json"
+name = "engine_eco1"
+
+[files]
+synth = "build/eco1/synth/mig_engine.v"
+def = "build/eco1/engine/final.def"
+gds = "build/eco1/engine/final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "mig_slice"
+lef = "build/slice/views/mig_slice.lef"
+gds = "build/slice/final.gds"
+lib = { slow = "build/slice/views/mig_slice_slow.lib", typical = "build/slice/views/mig_slice_typ.lib", fast = "build/slice/views/mig_slice_fast.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/engine_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/engine_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted after the floorplan and stitched after a first placement"
+
+# full-load window of the workload run: three steady angle periods
+[power]
+workload = "test=workload"
+from_ns = "load_start_ns"
+to_ns = "load_end_ns"
+
+[[coverage.exclude]]
+module = "mig_interp"
+text = ["if (!value[18] && value[17:15] != 3'b000)", "else if (value[18] && value[17:15] != 3'b111)"]
+reason = "the weight is at most 65535/65536, so a + rnd((b - a) * frac, 16) lies between the two 16-bit source bins and the clamp of v never acts"
+
+# clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_acq_fifo.read_gray", "u_acq_fifo.write_gray"]
+reason = "Gray-coded FIFO pointers, one bit changes at each step"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_acq_fifo.core_block", "u_reset_ctrl.u_acq_sync.u_sync.stable"]
+reason = "reset flags between the core and acquisition sides, held for many cycles of either clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_acq_fifo.entries"]
+reason = "FIFO words, read only at a slot that the synchronized write pointer has passed"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_core_n", "rst_acq_n", "rst_axi_n"]
+reason = "asynchronous reset pins, each synchronized on its own clock in assertion and release"
+
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["rst_core_n", "rst_acq_n", "rst_axi_n"]
+reason = "test mode bypasses the reset synchronizers so that the pins control every flop during scan"
+
+# register port
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp*", "axi_rresp*"]
+reason = "every register access is answered OKAY"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]"]
+reason = "only aligned 32-bit accesses are defined, so the byte offset is not decoded"
