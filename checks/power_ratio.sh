@@ -9,6 +9,8 @@ slice_views=${POWER_SLICE_VIEWS:-$root/build/slice/views}
 platform=${PLATFORM_DIR:-/opt/orfs/flow/platforms/ihp-sg13g2}
 kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
 limit=${POWER_IDLE_LIMIT:-0.15}
+full_limit=${POWER_FULL_LIMIT_MW:-}
+bench=${POWER_BENCH:-$root/tb/mig_engine_tb.sv}
 min_annotated=95
 
 fail() {
@@ -20,9 +22,9 @@ fail() {
 if [ -z "${SIM_RUN:-}" ]; then
     fail "no simulator command (run through make with checks/sim.mk)"
 fi
-top_netlist=$engine/6_final.v
-top_spef=$engine/6_final.spef
-for file in "$top_netlist" "$top_spef" "$slice_views/mig_slice.v" "$slice_views/mig_slice_typ.spef" \
+top_netlist=${POWER_TOP_NETLIST:-$engine/6_final.v}
+top_spef=${POWER_TOP_SPEF:-$engine/6_final.spef}
+for file in "$top_netlist" "$top_spef" "$slice_views/mig_slice.v" "$slice_views/mig_slice_typ.spef" "$bench" \
             "$platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib" \
             "$platform/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib"; do
     [ -f "$file" ] || fail "$file is missing"
@@ -30,6 +32,7 @@ done
 mkdir -p "$work"
 echo "power_ratio: routed top $top_netlist ($(date -r "$top_netlist" '+%F %T'))"
 echo "power_ratio: slice views $slice_views ($(date -r "$slice_views/mig_slice.v" '+%F %T'))"
+echo "power_ratio: bench $bench"
 
 # Rename the top's flattened names, whose '/' read_saif cannot take, in copies of the
 # netlist and SPEF. The simulation runs on the renamed copy, so its activity matches.
@@ -44,7 +47,7 @@ echo "power_ratio: top names renamed, $after distinct names kept"
 printf '%s\n' "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v" "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v" \
     "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
     "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v" \
-    "$work/mig_slice.v" "$work/mig_engine.v" "$root/tb/mig_engine_tb.sv" > "$work/files.f"
+    "$work/mig_slice.v" "$work/mig_engine.v" "$bench" > "$work/files.f"
 
 # run one bench test on the netlists and give the power of its window
 measure() {
@@ -109,5 +112,5 @@ measure ${POWER_IDLE_TEST:-idle} ${POWER_IDLE_FROM:-idle_start_ns} ${POWER_IDLE_
 # Sum the standard cells of the top and the four slices, and split them by kind for
 # each level. The SRAMs stay out of the total.
 python3 "$root/checks/power_summary.py" "$work/workload_power.log" "$work/${POWER_IDLE_TEST:-idle}_power.log" \
-    --limit "$limit" --idle-test "${POWER_IDLE_TEST:-idle}" --out "$work" \
+    --limit "$limit" ${full_limit:+--full-limit "$full_limit"} --idle-test "${POWER_IDLE_TEST:-idle}" --out "$work" \
     --source "Routed top $top_netlist, slice views $slice_views"

@@ -132,6 +132,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("full")
 parser.add_argument("idle")
 parser.add_argument("--limit", type=float, required=True)
+parser.add_argument("--full-limit", type=float, help="highest full-load power in mW")
 parser.add_argument("--idle-test", default="idle")
 parser.add_argument("--source", default="")
 parser.add_argument("--out", help="folder for power_split.tsv and power_split.txt")
@@ -202,7 +203,16 @@ if args.out:
 print(f"FIGURE power_full_mw {full_total:.3f}")
 print(f"FIGURE power_idle_mw {idle_total:.3f}")
 print(f"FIGURE power_idle_ratio {ratio:.4f}")
+failed = False
+if args.full_limit is not None:
+    if full_total > args.full_limit:
+        print(f"power_ratio: FAIL, full load takes {full_total:.3f} mW, above {args.full_limit:g} mW")
+        failed = True
+    else:
+        print(f"power_ratio: full load takes {full_total:.3f} mW, at most {args.full_limit:g} mW")
 if ratio > args.limit:
     print(f"power_ratio: FAIL, idle is {100 * ratio:.1f}% of full load, above {100 * args.limit:.0f}%")
+    sys.exit(1)
+if failed:
     sys.exit(1)
 print(f"power_ratio: pass, idle is {100 * ratio:.1f}% of full load, at most {100 * args.limit:.0f}%")

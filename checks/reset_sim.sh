@@ -6,6 +6,7 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 level=${1:-rtl}
 work=${RESET_WORK:-$root/build/simcheck/reset}/$level${RESET_TAG:+-$RESET_TAG}
 rtl_dir=${RESET_RTL_DIR:-$root/rtl}
+design_json=${RESET_DESIGN:-$root/designs/engine.json}
 defines=${RESET_DEFINES:-}
 kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
 
@@ -34,9 +35,10 @@ models=(
 gate_options=
 case $level in
     rtl)
+        [ -f "$design_json" ] || fail "$design_json is missing"
         design=()
         for file in $(python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" \
-                          "$root/designs/engine.json"); do
+                          "$design_json"); do
             design+=("$rtl_dir/$(basename "$file")")
         done
         ;;

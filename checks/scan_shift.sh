@@ -68,4 +68,4 @@ if [ $status -ne 0 ]; then
     echo "scan_shift: FAIL"
     exit 1
 fi
-echo "scan_shift: pass, 20 chains"
+echo "scan_shift: pass, $(wc -l < "$work/lengths.txt") chains"

@@ -104,8 +104,10 @@ ifndef SIM_RUN
 include $(PROJECT_ROOT)/tools/simulate.mk
 endif
 
+FLAT_RTL_DIR ?= $(PROJECT_ROOT)/rtl
+
 remote-read-latency:
-	env LATENCY_BUILD=$(FLAT_BUILD)/latency sh $(PROJECT_ROOT)/tests/latency/run.sh
+	env LATENCY_BUILD=$(FLAT_BUILD)/latency LATENCY_RTL_DIR=$(FLAT_RTL_DIR) sh $(PROJECT_ROOT)/tests/latency/run.sh
 
 # Every check runs even after one fails.
 flat-checks:

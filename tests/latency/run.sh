@@ -6,7 +6,7 @@ here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../.." && pwd)
 build=${LATENCY_BUILD:-$root/build/checks/latency}
 kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
-rtl="$root/rtl"
+rtl=${LATENCY_RTL_DIR:-$root/rtl}
 mkdir -p "$build"
 
 # list the bench, the RTL and the PDK's models
