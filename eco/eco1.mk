@@ -31,3 +31,13 @@ $(ECO1_TB_DIR)/patched: $(PROJECT_ROOT)/tb/mig_engine_tb.sv $(wildcard $(ECO1_TB
 	touch $@
 
 eco1-sources: eco1-rtl eco1-bench
+
+# synthesis of the patched RTL, with the same settings as the release 1.2 top
+ECO1_NETLIST = $(ECO1_BUILD)/synth/mig_engine.v
+
+.PHONY: eco1-synth
+
+eco1-synth: $(ECO1_NETLIST)
+
+$(ECO1_NETLIST): $(ECO1_RTL_DIR)/patched $(ENGINE_SDC) $(ENGINE_SYNTH_SDC) $(PROJECT_ROOT)/tools/engine.mk
+	$(call synthesize_engine,$(sort $(wildcard $(ECO1_RTL_DIR)/*.v)),$(ENGINE_SDC) $(ENGINE_SYNTH_SDC),$(wildcard $(ENGINE_SLICE_VIEWS)/mig_slice_slow.lib),$(ECO1_BUILD)/synth,$@)
