@@ -81,3 +81,24 @@ reason = "every register access is answered OKAY"
 what = "unread_input"
 names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]"]
 reason = "only aligned 32-bit accesses are defined, so the byte offset is not decoded"
+
+# Planted faults, as for the frozen base, on the patched RTL copy
+[[fault]]
+patch = "eco/faults/interp_reads_first.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/turn_partner.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/link_last_unchecked.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/irq_clear_ignored.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/angle_clear_wins.patch"
+fails = "bench"
