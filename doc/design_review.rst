@@ -354,3 +354,125 @@ requirements in the same way, before the gated layouts were judged.
      - Not changed. Groups are chosen by width, and the measured split shows
        the net gain at the workload's activity.
      - Power split of ``power-ratio-6``.
+
+Review of ECO 1
+---------------
+
+The angle-taken interrupt and the angle count of ECO 1 changed the register
+file's interface and its crossing from the core, so the changed specification
+and interface were reviewed against the requirements alone, with concrete
+cases: the phase of the half-rate capture, each reset alone, W1C against the
+event and an abort in mid-angle. The reviewer also worked through the cases
+below and found no fault in them: one event in either phase, one core period
+of setup from the copy to the register file, a reset of the AXI port alone in
+mid-frame, both resets together, a link error in an angle, a beat with
+``acq_first`` in a frame, two frames back to back, the count modulo 16, and
+the firmware's use of the interrupt in normal frames.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The interface said that the bit is set on the second or third
+       ``clk_axi`` rise after the take. Walked through the described
+       mechanism, a beat taken on a ``clk_axi_int`` rise is seen on the first
+       rise after it and one taken between rises on the second.
+     - high
+     - Both documents now give the first or second rise, two or three core
+       cycles, and say which core edges load the copy.
+     - Bench: the ``frame16`` run alternates the phase of the ``acq_last``
+       acceptance and checks one event per angle; every run bounds the rise
+       of ``axi_irq`` from the accepted beat.
+   * - E2
+     - The take is inside the core, so no bench can check the latency from
+       it at the ports.
+     - medium
+     - The interface ties the take to the first load word and gives the
+       port-level figure seen in the bench with the FIFO empty.
+     - Bench: the monitor of every run fails when ``axi_irq`` rises fewer
+       than two ``clk_axi`` edges after the ``acq_last`` beat is accepted, or
+       later than three edges after the eighth following beat.
+   * - E3
+     - A frame of 16 angles reads ``ANGLES_TAKEN`` 0 at its end, as before
+       its first angle, and the advice to tell them apart by
+       ``IRQ_STATUS[0]`` or ``STATUS.BUSY`` fails in the frame's tail.
+     - medium
+     - The field stays four bits, as specified. The interface drops the
+       advice and says that firmware running 16 angles counts the events.
+     - Bench: ``frame16`` checks the count through 16 and 0 at the end.
+   * - E4
+     - When the next frame's first beat waits in the FIFO, ``ANGLES_TAKEN``
+       returns to zero a few cycles after the frame ends, before a handler
+       can read it.
+     - medium
+     - The interface states that the count holds only until the next frame
+       starts.
+     - Not tested; the bench reads the count only where nothing follows.
+   * - E5
+     - A first beat taken just before ``rst_core_n`` can lose its clear, and
+       the count keeps the previous frame's value; the window was not given.
+     - medium
+     - The reset table gives the window (four core cycles before to three
+       after the reset falls) and both outcomes.
+     - Bench: ``core_reset`` checks the kept fields. The window itself is
+       not swept.
+   * - E6
+     - The reset rows said "accepted" for the last ``acq_last``, while the
+       specification aborts a frame until the distributor has taken it. A
+       beat accepted but not yet taken when ``rst_acq_n`` falls is lost.
+     - medium
+     - The rows say "taken by the core".
+     - Bench: ``acq_reset`` steps eight resets around the end of the first
+       load.
+   * - E7
+     - "The written 1 clears nothing" could mean that the whole write is
+       void.
+     - medium
+     - Each bit is decided alone; the row says so.
+     - Bench: ``registers`` clears bits 1:0 and bit 2 apart; ``frame16``
+       lands W1C writes before, on and after the event's edge.
+   * - E8
+     - A read that meets an event on one edge was not in the table.
+     - medium
+     - New row: the read returns the value before the event.
+     - Not tested on the exact edge.
+   * - E9
+     - If the register file stopped loading its sample while it ignores
+       events, a core reset after an odd number of events would give a false
+       event when the flag falls.
+     - medium
+     - The specification says that the sample loads on every rise, events
+       ignored or not.
+     - Bench: ``core_reset`` checks that ``axi_irq`` stays low after the
+       reset.
+   * - E10
+     - One toggle for both events would make a frame's first beat count as
+       an angle, and the events are 2,047 beats apart, not 2,048.
+     - medium
+     - Two toggles, one for each event; the figure is 2,047.
+     - Bench: ``back_to_back`` checks the counts 1, then 0 to 4.
+   * - E11
+     - ``axi_irq`` could rise during ``rst_axi_n`` before the register file
+       is cleared.
+     - low
+     - None needed: the top holds ``axi_irq`` low while ``axi_rst_n`` is low.
+       The reset row now says so.
+     - Bench: ``axi_reset``.
+   * - E12
+     - "Frame aborted in mid-angle" was ambiguous for an abort after the
+       angle's ``acq_last`` was taken.
+     - low
+     - The row names an abort before the angle's ``acq_last`` is taken.
+     - Bench: ``link_error`` with an early ``acq_last`` in angle 1.
+   * - E13
+     - "The FIFO never holds two angles" fails after an abort.
+     - low
+     - The claim is limited to frames that end normally, and the
+       specification says why firing on the abort interrupt is safe.
+     - By reasoning only.

@@ -163,21 +163,27 @@ no frame runs are not taken either.
 
 ``IRQ_STATUS[2]`` (angle taken) is set when the core takes a beat that carries
 ``acq_last``. By then every record of that angle has entered the core, and its
-FIFO entries are free. The bit is set on the second or third ``clk_axi``
-rising edge after the ``clk_core`` edge that takes the beat, and ``axi_irq``
-rises on the same edge when ``IRQ_ENABLE[2]`` is set. Every angle of a frame
-sets the bit once, the last angle included, and an angle whose last beat is
+FIFO entries are free. The core takes a beat on the ``clk_core`` edge that
+registers its first load word for the slices. The bit is set on the first or
+second ``clk_axi`` rising edge after that edge (two or three core cycles
+later), and ``axi_irq`` rises on the same edge when ``IRQ_ENABLE[2]`` is set.
+Seen at the ports, the FIFO's crossing comes on top: with the FIFO empty,
+``axi_irq`` rose three to four ``clk_axi`` edges after the ``acq_last`` beat
+was accepted at ``acq_ready`` in the testbench. Every angle of a frame sets
+the bit once, the last angle included. An angle whose ``acq_last`` beat is
 never taken sets nothing.
 
 ``STATUS.ANGLES_TAKEN`` counts the angles of the current frame whose
 ``acq_last`` beat has been taken. It returns to zero when the core takes the
 first beat of a frame (the beat with ``acq_first``), counts up by one at each
 ``IRQ_STATUS[2]`` event, and then holds until the next frame's first beat is
-taken, so it still reads the count after a frame is done or aborted. It
-changes on the same ``clk_axi`` edge as ``IRQ_STATUS[2]``. The field is four
+taken, so it still reads the count after a frame is done or aborted, until
+the next frame starts. Where the next frame's first beat already waits in the
+FIFO, that is a few core cycles after the engine becomes idle. The clear and
+the count change with the same latency as ``IRQ_STATUS[2]``. The field is four
 bits wide and counts modulo 16, so a frame of 16 angles reads 0 once all of
-them are taken. Use ``IRQ_STATUS[0]`` or ``STATUS.BUSY`` to tell that case
-from a frame with no angle taken.
+them are taken, as before its first angle. Firmware that runs frames of 16
+angles must count the ``IRQ_STATUS[2]`` events to tell the two apart.
 
 ``ID`` reads 0x4D494702 in this revision of the engine, against 0x4D494701 in
 the one without angle events.
@@ -189,16 +195,18 @@ Where requests meet
 Case                                                   Outcome
 =====================================================  ==========================================================
 AXI read and write of one register accepted together   the read returns the value before the write
-Write to ``IRQ_STATUS`` in the cycle an event sets it  the event wins; the bit stays set, for every bit
-                                                       ``[2:0]``, and the written 1 clears nothing
+Write to ``IRQ_STATUS`` in the cycle an event sets it  each bit is decided alone: a bit whose event comes on the
+                                                       edge that accepts the write stays set, and the other bits
+                                                       written with 1 are cleared
+Read of ``IRQ_STATUS`` or ``STATUS`` on an event edge  the read returns the value before the event
 Angle taken in either phase of ``clk_axi``             the event reaches ``IRQ_STATUS[2]`` exactly once,
                                                        whichever of the two ``clk_core`` cycles of a
                                                        ``clk_axi`` period takes the beat
 Last angle of a frame taken                            ``IRQ_STATUS[2]`` is set for it some time before
                                                        ``IRQ_STATUS[0]``, which waits for ``img_last``
-Frame aborted in mid-angle                             that angle sets no ``IRQ_STATUS[2]``;
-                                                       ``ANGLES_TAKEN`` holds the number of angles taken
-                                                       before the abort until the next frame's first beat
+Frame aborted before an angle's ``acq_last`` is taken  that angle sets no ``IRQ_STATUS[2]``; ``ANGLES_TAKEN``
+                                                       holds the number of angles taken before the abort
+                                                       until the next frame's first beat is taken
 AXI write to ``CTRL`` or ``SCALE`` during a frame      takes effect at the next frame start
 AXI write to an angle entry during a frame             takes effect at that entry's next angle start; an angle
                                                        that starts in the cycle of the write samples the old
@@ -226,17 +234,19 @@ Reset              Effect
                    without ``img_last``; both FIFO pointers are cleared and ``acq_ready`` is low until
                    both FIFO sides are out of reset; the register file keeps its contents and sets
                    ``STATUS.ABORT`` if a frame was running; ``clk_axi`` keeps running.
-                   ``IRQ_STATUS[2]``, ``IRQ_ENABLE[2]`` and ``ANGLES_TAKEN`` keep their values; an
-                   angle taken in the last few core cycles before the reset may not be counted
+                   ``IRQ_STATUS[2]``, ``IRQ_ENABLE[2]`` and ``ANGLES_TAKEN`` keep their values. An
+                   ``acq_last`` or first beat taken from four core cycles before to three after
+                   ``rst_core_n`` falls may be lost, so ``ANGLES_TAKEN`` can miss that angle or keep
+                   the previous frame's count; earlier events are counted once
 ``rst_acq_n``      both FIFO pointers are cleared; a frame whose last ``acq_last`` has not been
-                   accepted is aborted and ``STATUS.ABORT`` is set; the core drops beats until one
+                   taken by the core is aborted and ``STATUS.ABORT`` is set; the core drops beats until one
                    carries ``acq_first``. ``IRQ_STATUS[2]``, ``IRQ_ENABLE[2]`` and ``ANGLES_TAKEN``
                    keep their values, so ``ANGLES_TAKEN`` gives the angles taken before the abort
 ``rst_axi_n``      every register returns to its reset value; ``clk_axi`` keeps running (it stops low
-                   only while the core is reset too); a frame whose last ``acq_last`` has not been accepted is aborted
+                   only while the core is reset too); a frame whose last ``acq_last`` has not been taken is aborted
                    without a record; ``axi_rst_n`` rises at the 16th to 20th ``clk_axi`` edge after the reset ends.
                    ``IRQ_STATUS[2]``, ``IRQ_ENABLE[2]`` and ``ANGLES_TAKEN`` read 0 afterwards, and the
-                   aborted frame adds no angle event
+                   aborted frame adds no angle event; ``axi_irq`` is held low while ``axi_rst_n`` is low
 =================  ==================================================================================
 
 ``acq_ready`` falls a few cycles after ``rst_core_n`` or ``rst_acq_n``, once the

@@ -445,25 +445,32 @@ at least four cycles after the last load word it sent; otherwise it lets the
 running step finish. ``STATUS.BUSY`` stays set, and no frame starts, until
 that step has ended.
 
-Each time the distributor takes an angle's ``acq_last`` beat, and each time it
-takes a frame's first beat, the register file gets an event: the angle-taken
-interrupt and the ``STATUS.ANGLES_TAKEN`` count of the Interface document. The
-firmware uses the interrupt to fire the next transmission only once the
-previous angle has left the acquisition FIFO, so the FIFO never holds two
-angles.
+Each time the distributor takes an angle's ``acq_last`` beat, the register
+file gets an angle event: the angle-taken interrupt and one more in the
+``STATUS.ANGLES_TAKEN`` count of the Interface document. Each time it takes a
+frame's first beat, the register file gets a frame event, which only clears
+the count. The firmware uses the interrupt to fire the next transmission only
+once the previous angle has left the acquisition FIFO, so that in a frame
+that ends normally the FIFO never holds two angles. After an abort the
+remaining beats of the angle are dropped until a beat carries ``acq_first``,
+so firing on the abort interrupt is safe too.
 
-The events cross to the register file as the frame done and abort events do.
-The sequencer flips a toggle register on the ``clk_core`` edge that takes the
-beat, and copies it into a second register only in the aligned phase
-(``axi_update``), so that the copy never changes on a ``clk_axi_int`` rise. The
-register file compares the copy with its own last sample on every
-``clk_axi_int`` rise. A toggle that flips in either ``clk_core`` cycle of a
-``clk_axi`` period therefore gives exactly one event, two or three ``clk_axi``
-rises after the beat. Two such events are at least 2,048 beats apart, so one
-toggle never flips twice between two samples. The register file ignores the
-events while the core's reset flag is raised and in the first cycle after its
-own clear, as it does for the frame events, so a reset of either domain gives
-no false event.
+Both events cross to the register file as the frame done and abort events do,
+each on a toggle of its own. The sequencer flips the toggle register on the
+``clk_core`` edge that takes the beat, and copies it into a second register
+only on the core edges that are not ``clk_axi_int`` rises (``axi_update`` is
+high in the cycle before them). The register file loads its own sample of
+the copy on every ``clk_axi_int`` rise, and an event is a sample that differs
+from the copy. A beat taken on a ``clk_axi_int`` rise is copied on the next
+core edge and seen on the following rise, and a beat taken between rises is
+copied two edges later and seen one edge after that, so every event gives
+exactly one set, two or three core cycles after the take. Two events of one
+kind are at least 2,047 beats apart (a frame's first beat and its first
+``acq_last``), so a toggle never flips twice between two samples. While the
+core's reset flag is raised, and in the first cycle after its own clear, the
+register file ignores the difference but still loads the sample, as for the
+frame events. A reset of either domain therefore gives no false event, and an
+event whose copy arrives while the flag is raised is lost.
 
 The sequencer keeps to three rules towards the slices. It raises ``ctl_run``
 at least four cycles before the first command of a frame and lowers it no

@@ -3,6 +3,9 @@
 set work $::env(ECO_WORK)
 file mkdir $work
 read_db $::env(ECO_START_DB)
+foreach liberty $::env(ECO_LIBS) {
+    read_liberty $liberty
+}
 set block [ord::get_db_block]
 puts "eco: read $::env(ECO_START_DB)"
 

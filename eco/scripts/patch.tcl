@@ -149,7 +149,7 @@ proc logic_function {master} {
 
 # Truth tables over at most ECO_SUPPORT inputs are compared exactly: each input
 # takes the pattern of one bit of the row number.
-set support_limit [expr {[info exists ::env(ECO_SUPPORT)] ? $::env(ECO_SUPPORT) : 12}]
+set support_limit [expr {[info exists ::env(ECO_SUPPORT)] ? $::env(ECO_SUPPORT) : 16}]
 proc row_pattern {count bit} {
     global row_patterns
     if {[info exists row_patterns($count,$bit)]} { return $row_patterns($count,$bit) }
