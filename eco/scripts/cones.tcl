@@ -82,7 +82,7 @@ foreach line [split [read [open $::env(CONES_TARGETS)]] "\n"] {
                 lappend others [list $common $other_key]
             }
         }
-        set others [lrange [lmap entry [lsort -integer -decreasing -index 0 $others] { lindex $entry 1 }] 0 15]
+        set others [lrange [lmap entry [lsort -integer -decreasing -index 0 $others] { lindex $entry 1 }] 0 63]
         set driver [driver_of $net]
         set tied [expr {$driver ne "" && [regexp {^sg13g2_tie} [[[$driver getInst] getMaster] getName]]}]
         if {$pin eq "CLK" || ($pin eq "RESET_B" && !$tied && [llength $others])} {

@@ -94,6 +94,18 @@ foreach register $eco_registers {
 }
 puts "patch: [llength $added_registers] registers added, [llength $changed_registers] changed"
 
+# Take an input port's signal after its port buffer, so that no new gate
+# meets the port directly.
+proc port_buffered {net} {
+    foreach sink [$net getITerms] {
+        if {[$sink isInputSignal] && [is_buffer [$sink getInst]]} {
+            set output [[$sink getInst] findITerm X]
+            if {[$output getNet] ne "NULL"} { return [$output getNet] }
+        }
+    }
+    return $net
+}
+
 # Map each net of the cones to a net of the old database: the edges by the
 # register, block or port that drives them.
 set mapped [dict create]
@@ -117,7 +129,7 @@ foreach {name ref} $eco_nets {
         port {
             set net [[$block findBTerm $owner] getNet]
             if {$net eq "NULL"} { utl::error ECO 203 "Port $owner has no net in the start database." }
-            dict set mapped $name $net
+            dict set mapped $name [port_buffered $net]
         }
     }
 }
@@ -295,7 +307,7 @@ while {[llength $region]} {
     if {[dict exists $seen $net]} continue
     dict set seen $net 1
     set support [old_support $net]
-    if {[llength $support] <= $support_limit && ![string match net:* [lindex $support 0]]} {
+    if {[llength $support] <= $support_limit && ![string match net:* [lindex $support 0]] && ![llength [$net getBTerms]]} {
         array unset memo
         set key [list $support [old_value $net $support memo]]
         if {![dict exists $old_index $key]} { dict set old_index $key $net }
@@ -372,7 +384,9 @@ proc sibling_net {siblings pin} {
     foreach key [dict get $siblings $pin] {
         if {![dict exists $old_registers $key]} continue
         set net [[[dict get $old_registers $key] findITerm $pin] getNet]
-        if {$net ne "NULL"} { return [list $key $net] }
+        if {$net eq "NULL"} continue
+        if {$pin eq "CLK" && [llength [$net getITerms]] > 8} continue
+        return [list $key $net]
     }
     return {}
 }
