@@ -13,7 +13,7 @@ signoff-engine:
 	signoff run signoff/engine.toml -j $(NUM_CORES) $(SIGNOFF_ARGS)
 
 # ECO 1 is built on the routed release 1.2 top and signed off after it.
-signoff-engine-eco1:
+signoff-engine-eco1: eco1-sources
 	signoff run signoff/engine_eco1.toml -j $(NUM_CORES) $(SIGNOFF_ARGS)
 
 SIGNOFF_STEPS = signoff-slice signoff-engine scan-check reset-check flat-checks \
