@@ -1,0 +1,94 @@
+ECO 1 on the routed release 1.2 top (eco1-route-1)
+==================================================
+
+ECO 1 adds the angle-taken interrupt, ``IRQ_ENABLE[2]`` and the
+``ANGLES_TAKEN`` count to the register file, and moves the image reader's
+``done`` register nearer the mean of the top's ``clk_core`` port registers.
+It was made with ``make eco1-views`` in a working clone on the release 1.2
+build of ``signoff-clean-3`` (slice ``slice-route-10``, top
+``engine-route-12``), from the committed scripts of 6301844 and bb5ebf5. The
+slice was not touched: its GDS, LEF, Liberty and netlist are release 1.2's, and
+the top reads them from ``build/slice/views``.
+
+Patch
+-----
+
+Synthesis of the patched RTL gave 13,991 cells against 13,964, and twelve more
+flip-flops (4,450). The changed registers are listed in ``eco/registers.txt``:
+twelve new ones, ``axi_irq`` and read-data bits 0, 1, 2 and 24 to 27. Their
+fan-in cones in the new netlist hold 633 cells. Each cone net whose truth
+table over at most 16 inputs equals that of a net of the routed top was
+joined to that net (131 nets), synthesis buffers were passed through, and the
+rest was copied:
+
+=====================================  =====  ============================================
+Class                                  Cells  Reason
+=====================================  =====  ============================================
+cone cells copied                      227    logic of the new registers and of the
+                                              changed read data and interrupt
+registers added                        12     new scan flops, spliced into chains 17 and 18
+clock delay cell                       1      ``sg13g2_dlygate4sd2_1`` on ``done``'s clock
+start cells removed                    163    drove only the replaced cones
+start cells moved                      0      start cells locked in every legalization
+start cells resized                    0      every start cell held in the repair
+=====================================  =====  ============================================
+
+The first patch copied the cones whole (599 cells, 252 removed) and left 2,961
+router violations in a 60 um square of the register file's read mux, where
+the copies had no room. Matching by truth table cut the copy to 227 cells, and
+the route then ended with 0 violations and 0 antenna faults.
+
+The copies were placed at the centre of their connections and legalized with
+every start cell locked. Extracted timing after the route read -4.74 ns setup
+and -1.17 ns hold: one ``nor4_1`` copy drove a long net (4.08 ns slew). The
+repair stage holds every start cell and sizes and buffers only the ECO's
+cells, then routes again. It reached +0.53 ns setup and +0.14 ns hold in its own
+extraction. The repair shifted two start cells by one site (``_09666_`` and
+``max_cap12292``); the stage puts such cells back before legalizing, and
+fails if any start cell then differs.
+
+Skew fix
+--------
+
+``done`` hangs on a leaf of the band's own tree, at the level where the
+register clock gates of release 1.2 take their clock. Most ``clk_core``
+registers are now behind a gate and its tree, 0.4 to 0.6 ns later, so the mean
+moved later and ``done`` stayed behind (``eco/skew_fix.rst``). One
+``sg13g2_dlygate4sd2_1`` on its clock pin moves it from 0.443 to 0.165 ns early
+at slow in the fix's own timing; the larger delay gate would break hold from
+``img_last`` at fast. Nine other image-reader registers on the same leaves
+(``img_last``, ``img_valid`` and the buffer read pointer) stay about 0.44 ns
+early and inside the 0.5 ns window.
+
+Sign-off
+--------
+
+``signoff run signoff/engine_eco1.toml`` (``build/signoff/engine_eco1``) passed
+these checks: lock, design, size, structure, placement, equiv, grid, bench,
+crossings, macros, parasitics, antenna, electrical, corners, slack, frozen,
+coverage, constrained, clocks, exceptions, sdc, routing, power, ir and rtl.
+Lines from the frozen check::
+
+    PASS  frozen       6 of 6 items passed
+    note: placement: frozen.except allows 163 changes
+    note: clock_tree: frozen.except allows 14 changes
+
+The scan shift simulation passed through all 20 chains of the routed ECO
+netlist (chain 17 1,113 and chain 18 1,138 long, 1,105 and 1,134 before).
+
+=====================================  ==================  ==================
+Figure                                 Release 1.2         ECO 1
+=====================================  ==================  ==================
+Top setup, func, slow                  +0.461 ns           +0.894 ns
+Top cells after synthesis              13,964              13,991
+Top flip-flops                         4,438               4,450
+Router violations, antenna faults      0, 0                0, 0
+Frozen placement, cells moved          n/a                 0
+=====================================  ==================  ==================
+
+Not run or not finished when this record was written: the remaining groups
+of this sign-off run (DRC, LVS, gate-level simulation, mutants and the planted
+faults), the release bars, the flat checks across both levels, the remote
+read and the port-skew check of the flat script, and one clean ``make signoff
+--record`` from a fresh clone, which is what release 1.3 needs to be signed
+off. The reset and power-ratio checks of the ECO top were started with it.
