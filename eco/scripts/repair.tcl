@@ -37,7 +37,7 @@ proc extract_and_report {label} {
 extract_and_report "before the repair"
 
 # Hold every cell of the start database, so that only the ECO's cells are
-# sized and only their nets get buffers.
+# sized.
 set own [dict create]
 foreach line [split [string trim [read [open $::env(ECO_LISTS)]]] "\n"] {
     lassign [split $line \t] kind name
@@ -52,7 +52,25 @@ foreach inst [$block getInsts] {
     dict set start_places $name [$inst getLocation]
     $inst setDoNotTouch 1
 }
-puts "repair: [dict size $start_places] start cells held, [dict size $own] cells of the ECO free"
+# Hold every net whose cells are all start cells too, so that the repair
+# buffers no path of the start database: its own slack stands as signed off.
+set held_nets 0
+set ::eco_held_nets {}
+set free_nets 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set ours 0
+    foreach iterm [$net getITerms] {
+        set name [[$iterm getInst] getName]
+        if {[dict exists $own $name] || [string match clk_skew_delay* $name]} { set ours 1; break }
+    }
+    if {$ours} { incr free_nets; continue }
+    if {[$net isDoNotTouch]} continue
+    $net setDoNotTouch 1
+    lappend ::eco_held_nets [$net getName]
+    incr held_nets
+}
+puts "repair: [dict size $start_places] start cells and $held_nets start nets held, [dict size $own] cells of the ECO and their $free_nets nets free"
 
 # Repair on the routed layout, with the fill out and the router in step.
 set status_before [dict create]
@@ -108,6 +126,7 @@ foreach inst [$block getInsts] {
     set name [$inst getName]
     $inst setDoNotTouch [expr {[dict exists $held_before $name] ? [dict get $held_before $name] : 0}]
 }
+foreach name $::eco_held_nets { [$block findNet $name] setDoNotTouch 0 }
 extract_and_report "after the repair"
 write_db $work/5_repair.odb
 puts "repair: wrote $work/5_repair.odb"
