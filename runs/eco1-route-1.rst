@@ -111,3 +111,16 @@ Gate-level simulation and mutants passed in the same run (26 of 30 and 17 of
 LVS and the planted faults of this run, so the run has no verdict yet. Not
 run: the release bars, and one clean ``make signoff --record`` from a fresh
 clone, which is what release 1.3 needs to be signed off.
+
+Later
+-----
+
+DRC, LVS and the planted faults were run afterwards on the same working build
+(``signoff run --only drc,lvs,faults``): DRC 0, LVS match, faults 5 of 5
+caught. The clean run ``signoff-clean-4`` rebuilt this layout byte for byte
+from commit ffcc86d and signed it off. Reading its new cells then showed that
+the repair stage had also buffered release 1.2 paths (976 hold and 354 setup
+buffers in its log), since it held the start cells but not their nets. The
+release 1.3 layout is ``eco1-route-2``, with the start nets held. The 0.13 ns
+given above for ``done`` set its new arrival against release 1.2's mean; against
+this layout's own mean of 2.687 ns it was 0.159 ns early.

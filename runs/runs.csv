@@ -35,4 +35,5 @@ engine-route-10,mig_engine,f2f27da (make signoff in a clean clone; run signoff-c
 engine-route-11,mig_engine,netlist and slice views of the main build folder (before f4f2ab4) with the flow at 0438e1d,2829.12 x 2829.12,routed (sign-off of ir slack electrical and clocks only),-0.071,-0.071,0.102,145 edges short in the last round and 77 when the rounds on the tracks end (global route),0 (router),23800,457987,53.6 (band),85.4
 slice-route-10,mig_slice,9cbe6ae (make signoff in a clean clone; run signoff-clean-3),1304.16 x 1213.38,routed (sign-off),0.681,0.00,0.078,0 edges short of tracks at the end (4 when the rounds on the tracks end; global route),0 (router and KLayout deck),27156,473339,49.8,69.2
 engine-route-12,mig_engine,9cbe6ae (make signoff in a clean clone; run signoff-clean-3) on slice-route-10,2829.12 x 2829.12,routed (sign-off),0.461,0.00,0.095,0 edges short of tracks at the end (367 when the rounds on the tracks end; global route),0 (router and KLayout deck),22978,454511,53.1 (band),85.3
-eco1-route-1,mig_engine,release 1.2 top of signoff-clean-3 with ECO 1 of bb5ebf5 (make eco1-views in a working clone),2829.12 x 2829.12,routed (sign-off; DRC LVS gatesim mutants faults unfinished),0.894,0.00,n/a (run unfinished),0 edges short (incremental global route),0 (router),13991,n/a,n/a,n/a
+eco1-route-1,mig_engine,release 1.2 top of signoff-clean-3 with ECO 1 of bb5ebf5 (make eco1-views in a working clone; rebuilt byte for byte in signoff-clean-4 at ffcc86d),2829.12 x 2829.12,routed (sign-off in signoff-clean-4; repair also buffered start paths),0.894,0.00,0.104,0 edges short (incremental global route),0 (router and KLayout deck),24425,467736,not measured,85.5
+eco1-route-2,mig_engine,c382fb4 (make signoff in a clean clone; run signoff-clean-5) on engine-route-12,2829.12 x 2829.12,routed (sign-off),0.490,0.00,0.094,0 edges short (incremental global route),0 (router and KLayout deck),23367,459168,not measured,85.4

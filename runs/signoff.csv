@@ -18,6 +18,25 @@ engine,setup_slack_ns,0.460632
 engine,synth_cells,13960
 engine,timed_endpoints,20679
 engine,wire_length_um,2.65744e+06
+engine_eco1,bench_angle_cycles,21519
+engine_eco1,bench_frame_tail_cycles,33649
+engine_eco1,bench_idle_end_ns,25348
+engine_eco1,bench_idle_start_ns,5346
+engine_eco1,bench_load_end_ns,593516
+engine_eco1,bench_load_start_ns,55491
+engine_eco1,cell_area_um2,459168
+engine_eco1,core_area_um2,7.95071e+06
+engine_eco1,die_area_um2,8.00392e+06
+engine_eco1,excepted_endpoints,422
+engine_eco1,exceptions,11
+engine_eco1,hold_slack_ns,0.093838
+engine_eco1,max_delays_ns,8.333
+engine_eco1,period_ns,8.333
+engine_eco1,power_mw,123.502
+engine_eco1,setup_slack_ns,0.48983
+engine_eco1,synth_cells,13987
+engine_eco1,timed_endpoints,20731
+engine_eco1,wire_length_um,2.71789e+06
 slice,bench_angle_cycles,21519
 slice,bench_frame_tail_cycles,33649
 slice,bench_idle_end_ns,25348
