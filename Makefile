@@ -207,15 +207,13 @@ slice-final-picture: $(SLICE_BUILD)/final.def
 include checks/timing.mk
 include checks/sim.mk
 include checks/signoff.mk
-include eco/eco1.mk
-include checks/eco1.mk
 
 # continuous integration
 # Every step runs even after one fails, so that a run shows all that is broken, and the
 # run fails at the end if any step did.
-.PHONY: ci ci-lock ci-function-slice ci-function-engine ci-function-eco1 ci-early-engine
+.PHONY: ci ci-lock ci-function-slice ci-function-engine ci-early-engine
 
-CI_STEPS = ci-lock ci-function-slice ci-function-engine ci-function-eco1 slice-place slice-equivalence \
+CI_STEPS = ci-lock ci-function-slice ci-function-engine slice-place slice-equivalence \
            slice-early ci-early-engine slice-floorplan-check
 CI_FUNCTION = lock,design,bench,coverage,mutants
 
@@ -241,12 +239,6 @@ ci-function-slice:
 # The top also runs its planted faults, which stay fixed while the mutant draw follows the netlist.
 ci-function-engine:
 	signoff run signoff/engine.toml -j $(NUM_CORES) --only $(CI_FUNCTION),faults --out build/signoff/ci-engine
-
-# ECO 1 reads patched copies of the RTL and bench, made first. Its mutants and
-# faults run in make signoff, since the draw and the planted faults of the
-# frozen base already run above.
-ci-function-eco1: eco1-sources
-	signoff run signoff/engine_eco1.toml -j $(NUM_CORES) --only lock,design,bench --out build/signoff/ci-eco1
 
 ci-early-engine: engine-synth
 	signoff run signoff/engine.toml -j $(NUM_CORES) --early $(ENGINE_NETLIST)

@@ -1,6 +1,6 @@
 # Whole sign-off of both levels and the project's own checks
 
-.PHONY: signoff signoff-slice signoff-engine signoff-engine-eco1
+.PHONY: signoff signoff-slice signoff-engine
 
 # extra options of the sign-off runs, such as --record or --release
 SIGNOFF_ARGS ?=
@@ -12,12 +12,8 @@ signoff-slice:
 signoff-engine:
 	signoff run signoff/engine.toml -j $(NUM_CORES) $(SIGNOFF_ARGS)
 
-# ECO 1 is built on the routed release 1.2 top and signed off after it.
-signoff-engine-eco1: eco1-sources
-	signoff run signoff/engine_eco1.toml -j $(NUM_CORES) $(SIGNOFF_ARGS)
-
 SIGNOFF_STEPS = signoff-slice signoff-engine scan-check reset-check flat-checks \
-                slice-floorplan-check power-ratio eco1-views signoff-engine-eco1 eco1-checks
+                slice-floorplan-check power-ratio
 
 # Build every view first and stop if that fails; then run every step even after
 # one fails, and fail at the end if any did.

@@ -35,16 +35,19 @@ module mig_axi_regs (
   input  wire        core_flag_n,
   input  wire        core_busy,
   input  wire        done_toggle,
-  input  wire        abort_toggle
+  input  wire        abort_toggle,
+  input  wire        angle_toggle,
+  input  wire        begin_toggle
 );
 
-  localparam [31:0] ID_VALUE = 32'h4D494701;
+  localparam [31:0] ID_VALUE = 32'h4D494702;
 
   reg  [31:0] ctrl;
   reg  [31:0] scale_reg;
-  reg  [1:0]  irq_status;
-  reg  [1:0]  irq_enable;
+  reg  [2:0]  irq_status;
+  reg  [2:0]  irq_enable;
   reg  [15:0] frames;
+  reg  [3:0]  angles_taken;
   reg  [31:0] stolt [0:15];
   reg  [31:0] phase [0:15];
 
@@ -53,6 +56,8 @@ module mig_axi_regs (
   reg         busy_seen;
   reg         done_seen;
   reg         abort_seen;
+  reg         angle_seen;
+  reg         begin_seen;
 
   wire        write_fire = axi_awready & axi_awvalid & axi_wvalid;
   wire        read_fire = axi_arready & axi_arvalid;
@@ -65,8 +70,10 @@ module mig_axi_regs (
   wire        done_event = settled & core_flag_n & (done_toggle != done_seen);
   wire        abort_event = settled & core_flag_n & (abort_toggle != abort_seen);
   wire        reset_event = settled & core_up & ~core_flag_n & busy_seen;
-  wire [1:0]  irq_set = {abort_event | reset_event, done_event};
-  wire [1:0]  irq_clear = (write_fire && write_word == 10'h003 && axi_wstrb[0]) ? axi_wdata[1:0] : 2'b00;
+  wire        angle_event = settled & core_flag_n & (angle_toggle != angle_seen);
+  wire        begin_event = settled & core_flag_n & (begin_toggle != begin_seen);
+  wire [2:0]  irq_set = {angle_event, abort_event | reset_event, done_event};
+  wire [2:0]  irq_clear = (write_fire && write_word == 10'h003 && axi_wstrb[0]) ? axi_wdata[2:0] : 3'b000;
   reg  [31:0] read_value;
   wire        table_clk;
   wire        access_clk;
@@ -134,9 +141,9 @@ module mig_axi_regs (
     case (read_word)
       10'h000: read_value = {24'd0, ctrl[7:4], 3'd0, ctrl[0]};
       10'h001: read_value = {19'd0, scale_reg[12:0]};
-      10'h002: read_value = {8'd0, frames, 6'd0, irq_status[1], busy_seen};
-      10'h003: read_value = {30'd0, irq_status};
-      10'h004: read_value = {30'd0, irq_enable};
+      10'h002: read_value = {4'd0, angles_taken, frames, 6'd0, irq_status[1], busy_seen};
+      10'h003: read_value = {29'd0, irq_status};
+      10'h004: read_value = {29'd0, irq_enable};
       10'h005: read_value = ID_VALUE;
       default: begin
         if (read_word[9:5] == 5'b00010) begin
@@ -159,7 +166,7 @@ module mig_axi_regs (
     if (!clear_n) begin
       ctrl <= 32'd0;
       scale_reg <= 32'h00001FFF;
-      irq_enable <= 2'b00;
+      irq_enable <= 3'b000;
     end else if (write_fire) begin
       if (write_word == 10'h000) begin
         ctrl <= ((ctrl & ~strobe_mask) | (axi_wdata & strobe_mask)) & 32'h000000F1;
@@ -168,7 +175,7 @@ module mig_axi_regs (
         scale_reg <= ((scale_reg & ~strobe_mask) | (axi_wdata & strobe_mask)) & 32'h00001FFF;
       end
       if (write_word == 10'h004 && axi_wstrb[0]) begin
-        irq_enable <= axi_wdata[1:0];
+        irq_enable <= axi_wdata[2:0];
       end
     end
   end
@@ -200,19 +207,23 @@ module mig_axi_regs (
       busy_seen <= 1'b0;
       done_seen <= 1'b0;
       abort_seen <= 1'b0;
+      angle_seen <= 1'b0;
+      begin_seen <= 1'b0;
     end else begin
       settled <= 1'b1;
       core_up <= core_flag_n;
       busy_seen <= core_busy & core_flag_n;
       done_seen <= done_toggle;
       abort_seen <= abort_toggle;
+      angle_seen <= angle_toggle;
+      begin_seen <= begin_toggle;
     end
   end
 
   // Status, interrupt and frame count, an event wins over a clear
   always @(posedge clk) begin
     if (!clear_n) begin
-      irq_status <= 2'b00;
+      irq_status <= 3'b000;
       frames <= 16'd0;
       axi_irq <= 1'b0;
     end else begin
@@ -221,6 +232,17 @@ module mig_axi_regs (
         frames <= frames + 16'd1;
       end
       axi_irq <= |(((irq_status & ~irq_clear) | irq_set) & irq_enable);
+    end
+  end
+
+  // Angles taken in the current frame, counted modulo 16
+  always @(posedge clk) begin
+    if (!clear_n) begin
+      angles_taken <= 4'd0;
+    end else if (begin_event) begin
+      angles_taken <= 4'd0;
+    end else if (angle_event) begin
+      angles_taken <= angles_taken + 4'd1;
     end
   end
 

@@ -19,6 +19,7 @@ module mig_distributor (
   output reg          frame_request,
   output reg          link_error,
   output wire         angle_end,
+  output wire         frame_begin,
 
   output reg          wr_valid,
   output reg  [1:0]   wr_slice,
@@ -43,6 +44,7 @@ module mig_distributor (
   wire accept = take & ~bad_marks;
 
   assign angle_end = accept & expect_last;
+  assign frame_begin = accept & expect_first;
 
   // Beat handling and link check
   always @(*) begin

@@ -83,6 +83,9 @@ module mig_engine (
   wire         frame_request;
   wire         link_error;
   wire         angle_end;
+  wire         frame_begin;
+  wire         angle_toggle;
+  wire         begin_toggle;
   wire         engine_idle;
   wire         start_block;
   wire         load_start;
@@ -211,6 +214,7 @@ module mig_engine (
     .frame_request(frame_request),
     .link_error(link_error),
     .angle_end(angle_end),
+    .frame_begin(frame_begin),
     .wr_valid(wr_valid),
     .wr_slice(wr_slice),
     .wr_bank(wr_bank),
@@ -231,6 +235,7 @@ module mig_engine (
     .frame_request(frame_request),
     .link_error(link_error),
     .angle_end(angle_end),
+    .frame_begin(frame_begin),
     .load_word(wr_valid),
     .acq_down(acq_down),
     .axi_down(~axi_flag_n),
@@ -254,7 +259,9 @@ module mig_engine (
     .image_done(image_done),
     .busy(busy),
     .done_toggle(done_toggle),
-    .abort_toggle(abort_toggle)
+    .abort_toggle(abort_toggle),
+    .angle_toggle(angle_toggle),
+    .begin_toggle(begin_toggle)
   );
 
   // Image reader
@@ -342,7 +349,9 @@ module mig_engine (
     .core_flag_n(core_flag_axi_n),
     .core_busy(busy),
     .done_toggle(done_toggle),
-    .abort_toggle(abort_toggle)
+    .abort_toggle(abort_toggle),
+    .angle_toggle(angle_toggle),
+    .begin_toggle(begin_toggle)
   );
 
   // Hold the interrupt low while the register port is in reset.

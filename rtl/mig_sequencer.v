@@ -15,6 +15,7 @@ module mig_sequencer (
   input  wire        frame_request,
   input  wire        link_error,
   input  wire        angle_end,
+  input  wire        frame_begin,
   input  wire        load_word,
   input  wire        acq_down,
   input  wire        axi_down,
@@ -41,7 +42,9 @@ module mig_sequencer (
 
   output reg         busy,
   output reg         done_toggle,
-  output reg         abort_toggle
+  output reg         abort_toggle,
+  output reg         angle_toggle,
+  output reg         begin_toggle
 );
 
   localparam [2:0] OP_ABORT  = 3'd0;
@@ -86,7 +89,9 @@ module mig_sequencer (
   reg         frame_done;
   reg         frame_abort;
   reg         update_q;
-  reg  [2:0]  status_q;
+  reg  [4:0]  status_q;
+  reg         angle_flip;
+  reg         begin_flip;
 
   wire        abort_source = link_error | acq_down | axi_down;
   wire        abort_now = abort_source & ~aborted & ~loaded & (state != S_IDLE) & (state != S_QUIET);
@@ -106,6 +111,25 @@ module mig_sequencer (
       busy <= (state != S_IDLE) & (state != S_QUIET);
       done_toggle <= frame_done;
       abort_toggle <= frame_abort;
+      angle_toggle <= angle_flip;
+      begin_toggle <= begin_flip;
+    end
+  end
+
+  // Beat events towards the register file: a frame's first beat and each
+  // angle's last beat taken from the FIFO. A flip holds the event until the
+  // aligned phase passes it on, so the register file sees it exactly once.
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      angle_flip <= 1'b0;
+      begin_flip <= 1'b0;
+    end else begin
+      if (angle_end) begin
+        angle_flip <= ~angle_flip;
+      end
+      if (frame_begin) begin
+        begin_flip <= ~begin_flip;
+      end
     end
   end
 
@@ -121,12 +145,12 @@ module mig_sequencer (
   // register file samples it
   always @(posedge clk) begin
     update_q <= axi_update;
-    status_q <= {busy, done_toggle, abort_toggle};
+    status_q <= {busy, done_toggle, abort_toggle, angle_toggle, begin_toggle};
   end
 
   always @(posedge clk) begin
     if (checks_on && rst_n && !update_q) begin
-      assert ({busy, done_toggle, abort_toggle} === status_q);
+      assert ({busy, done_toggle, abort_toggle, angle_toggle, begin_toggle} === status_q);
     end
   end
 

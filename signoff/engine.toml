@@ -53,6 +53,10 @@ fails = "bench"
 patch = "tests/faults/irq_clear_ignored.patch"
 fails = "bench"
 
+[[fault]]
+patch = "tests/faults/angle_clear_wins.patch"
+fails = "bench"
+
 [[coverage.exclude]]
 module = "mig_interp"
 text = ["if (!value[18] && value[17:15] != 3'b000)", "else if (value[18] && value[17:15] != 3'b111)"]

@@ -1,4 +1,4 @@
-# ECO 1 on the routed release 1.2 top: patch, place, route
+# Functional ECO on a routed top: patch, place, route
 
 set work $::env(ECO_WORK)
 file mkdir $work
@@ -31,7 +31,7 @@ foreach inst [$block getInsts] {
 # Take the fill out, so that new cells find room.
 remove_fillers
 
-# Route with the layers and adjustments of the release 1.2 top.
+# Route with the layers and adjustments of the start database's flow.
 set_routing_layers -signal Metal2-TopMetal2 -clock Metal4-TopMetal2
 set_global_routing_layer_adjustment Metal2 0.50
 set_global_routing_layer_adjustment Metal3 0.35
@@ -40,11 +40,10 @@ foreach layer {Metal4 Metal5 TopMetal1 TopMetal2} {
 }
 global_route -start_incremental
 
-# Patch the netlist and mend the port register skew.
+# Patch the netlist, then run the change's own edits
 source [file join [file dirname [info script]] patch.tcl]
-set skew_fix [file join [file dirname [info script]] .. skew_fix.tcl]
-if {[file exists $skew_fix]} {
-    source $skew_fix
+if {[info exists ::env(ECO_EXTRA_TCL)] && $::env(ECO_EXTRA_TCL) ne ""} {
+    source $::env(ECO_EXTRA_TCL)
 }
 
 # Legalize the new cells with every start cell locked in its place.

@@ -1,7 +1,8 @@
-# Netlist patch of ECO 1 on the routed top
+# Netlist patch of a functional ECO on a routed top
 
 source $::env(ECO_CONES)
 set out $::env(ECO_LISTS)
+set prefix [expr {[info exists ::env(ECO_NAME)] ? $::env(ECO_NAME) : "eco"}]
 set block [ord::get_db_block]
 set db [ord::get_db]
 puts "patch: start [llength [$block getInsts]] cells, cones of [llength $eco_registers] registers with [llength $eco_cells] cells"
@@ -87,7 +88,7 @@ foreach register $eco_registers {
     }
     set twin [$db findMaster [dict get $twins $master]]
     set inst [odb::dbInst_create $block $twin $name]
-    set net [odb::dbNet_create $block "${key}_eco1"]
+    set net [odb::dbNet_create $block "${key}_$prefix"]
     [$inst findITerm Q] connect $net
     dict set new_nets "reg:$key" $net
     lappend added_registers $register
@@ -360,7 +361,7 @@ proc map_net {net} {
     }
     set unit [file dirname $name]
     set base [file tail $name]
-    set copy_name [expr {$unit eq "." ? "eco1$base" : "$unit/eco1$base"}]
+    set copy_name [expr {$unit eq "." ? "$::prefix$base" : "$unit/$::prefix$base"}]
     set inst [odb::dbInst_create $block $cell_master $copy_name]
     foreach {input_pin input} $inputs { [$inst findITerm $input_pin] connect $input }
     set output [odb::dbNet_create $block "[regsub -all {\.} $copy_name /]_$pin"]

@@ -1,4 +1,4 @@
-# ECO 1 repair on extracted wires: the ECO's own cells only
+# ECO repair on extracted wires: the ECO's own cells only
 
 set work $::env(ECO_WORK)
 read_db $::env(ECO_DB)
@@ -38,6 +38,14 @@ extract_and_report "before the repair"
 
 # Hold every cell of the start database, so that only the ECO's cells are
 # sized.
+# Cells that the change's own edits added by name (ECO_OWN_PATTERNS) count as its own
+proc ::eco_own_extra {name} {
+    if {![info exists ::env(ECO_OWN_PATTERNS)]} { return 0 }
+    foreach pattern $::env(ECO_OWN_PATTERNS) {
+        if {[string match $pattern $name]} { return 1 }
+    }
+    return 0
+}
 set own [dict create]
 foreach line [split [string trim [read [open $::env(ECO_LISTS)]]] "\n"] {
     lassign [split $line \t] kind name
@@ -48,7 +56,7 @@ set start_places [dict create]
 foreach inst [$block getInsts] {
     set name [$inst getName]
     dict set held_before $name [$inst isDoNotTouch]
-    if {[dict exists $own $name] || [string match clk_skew_delay* $name] || [[$inst getMaster] isFiller]} continue
+    if {[dict exists $own $name] || [::eco_own_extra $name] || [[$inst getMaster] isFiller]} continue
     dict set start_places $name [$inst getLocation]
     $inst setDoNotTouch 1
 }
@@ -62,7 +70,7 @@ foreach net [$block getNets] {
     set ours 0
     foreach iterm [$net getITerms] {
         set name [[$iterm getInst] getName]
-        if {[dict exists $own $name] || [string match clk_skew_delay* $name]} { set ours 1; break }
+        if {[dict exists $own $name] || [::eco_own_extra $name]} { set ours 1; break }
     }
     if {$ours} { incr free_nets; continue }
     if {[$net isDoNotTouch]} continue
