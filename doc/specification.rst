@@ -643,6 +643,29 @@ slice's timing views give, so that the center registers and the slice port
 registers see the same clock within the skew limit, under 5% OCV at both
 corners.
 
+Most of the top's ``clk_core`` registers sit behind a register gate, whose own
+tree adds 0.4 to 0.6 ns (slow) below the leaves of the band's tree, so the mean
+clock latency of the top's registers lies that much after the leaves. The port
+skew limit is measured against that mean. The ungated registers on port paths,
+which are the image reader's ``img_valid``, ``img_last``, ``done``, ``active``,
+``advanced`` and ``buffer_read``, would hang on the band's leaves and come early
+by the same amount. The tree therefore gives them a branch of their own
+(``clk_port_branch``). Before the tree is built the flow finds every ungated
+``clk_core`` register that a data input reaches or that reaches a data output,
+outside the clock, reset, scan and test ports, and puts it behind the branch,
+split west to east into leaves of at most eight registers. Once the unit gates
+hang on the band net, the branch joins it and takes delay buffers ahead of it
+until its registers reach the mean latency of the band's registers at the slow
+corner. A new port register on an ungated clock joins the branch with no change
+to the scripts.
+
+The tree of each clock gate group is padded in two passes. The first pads from
+the top down to the latest group mean, and the second pads the ungated
+registers and every gate once more to the latest group, because a delay buffer
+shared by several gates can carry one of them past the first aim. A delay ahead
+of several tree buffers is an ``sg13g2_buf_8``, because an ``sg13g2_buf_2``
+there added 0.9 ns in one step on the band net.
+
 Inside the slice a root clock gate, opened by ``ctl_run`` or by any busy
 unit, drives everything but the ``ctl_*`` port-in registers. Further gates
 cover the transform engine, the interpolator, the turn engine and each SRAM.

@@ -35,5 +35,7 @@ export CTS_DIVIDER_LAG ?= 0.6
 # shift mean lies above the center registers, since the acquisition and
 # register-port flops join it, and routed wires moved the divider 0.3 ns
 # earlier than the tree step's estimate: with 0.9 ns here it stood 1.37 ns
-# ahead of the shift mean at sign-off.
-export CTS_DIVIDER_LEAD ?= 0.6
+# ahead of the shift mean at sign-off. With 0.6, and the acquisition domain
+# padded to its latest gate group, the forwarded clock's hold in shift fell to
+# 0.025 ns at the fast corner (skew-2); 0.4 gave 0.156 ns (skew-3).
+export CTS_DIVIDER_LEAD ?= 0.4

@@ -146,8 +146,11 @@ foreach name $::engine_test_muxes {
 }
 
 # Put a delay buffer between pins and their driver
+# A delay ahead of several tree buffers is a strong buffer, since a small one
+# there took 0.9 ns a stage on the band net.
 proc ::engine_delay {pins location} {
-    lappend ::engine_clock_cells [get_full_name [insert_buffer -load_pins [get_pins $pins] -buffer_cell sg13g2_buf_2 \
+    set cell [expr {[llength $pins] > 1 ? "sg13g2_buf_8" : "sg13g2_buf_2"}]
+    lappend ::engine_clock_cells [get_full_name [insert_buffer -load_pins [get_pins $pins] -buffer_cell $cell \
         -location $location -buffer_name clk_domain_delay -net_name clk_domain_delay]]
 }
 
@@ -256,7 +259,13 @@ proc ::engine_group_balance {net clock gate_names} {
     set aim [tcl::mathfunc::max {*}$means]
     set spread [expr {$aim - [tcl::mathfunc::min {*}$means]}]
     set count 0
-    foreach level [list $ungated $nodes $sub_nodes $gate_nodes] {
+    # The ungated registers and the gates are padded a second time to the latest
+    # group, since a pad shared by several gates can carry one of them past the
+    # first aim.
+    foreach {level final} [list $ungated 0 $nodes 0 $sub_nodes 0 $gate_nodes 0 [concat $ungated $gate_nodes] 1] {
+        if {$final} {
+            set aim [tcl::mathfunc::max {*}[lmap group $groups { ::engine_mean $group $clock slow }]]
+        }
         foreach node $level {
             lassign $node pins names location
             set indices [lmap name $names { expr {[lsearch -exact $gate_names $name] + 1} }]
@@ -317,6 +326,28 @@ foreach mux_name $::engine_test_muxes {
 # all together with the center registers.
 set band_net [[[$block findInst $::engine_band_head] findITerm X] getNet]
 ::engine_group_balance $band_net clk_core $::engine_gates
+
+# Hang the port branch on the band net and delay it to the mean of the band's
+# registers, gated ones included, as the port skew check takes it.
+set branch [$block findInst $::engine_port_branch]
+set branch_joint [::engine_hang [$branch findITerm A] $band_net]
+estimate_parasitics -placement
+set branch_pins [lindex [::engine_tree [[$branch findITerm X] getNet]] 1]
+lassign [$branch getLocation] x y
+set pads 0
+set short [expr {[::engine_mean [::engine_sample [lindex [::engine_tree $band_net 1] 1] 4] clk_core slow] \
+    - [::engine_mean $branch_pins clk_core slow]}]
+set before $short
+while {$short > 0.05 && $pads < 20} {
+    ::engine_delay [::engine_pin $branch_joint] [list [ord::dbu_to_microns [expr {$x - 4000 * ($pads + 1)}]] \
+        [ord::dbu_to_microns [expr {$y - 4000}]]]
+    incr pads
+    estimate_parasitics -placement
+    set short [expr {[::engine_mean [::engine_sample [lindex [::engine_tree $band_net 1] 1] 4] clk_core slow] \
+        - [::engine_mean $branch_pins clk_core slow]}]
+}
+puts [format "tree: port branch, %d registers, %.3f ns ahead of the band mean before and %.3f ns after %d delay buffers (slow)" \
+    [llength $branch_pins] $before $short $pads]
 ::engine_split $band_net
 
 estimate_parasitics -placement
@@ -585,7 +616,8 @@ puts "tree: $ports ports given a buffer"
 
 # Keep the hand-placed cells and the built trees through repair
 set_dont_touch [get_cells $::engine_clock_cells]
-set roots [list [[$block findBTerm clk_core] getNet] [[$block findBTerm clk_acq] getNet]]
+set roots [list [[$block findBTerm clk_core] getNet] [[$block findBTerm clk_acq] getNet] \
+    [[[$block findInst $::engine_port_branch] findITerm X] getNet]]
 foreach name [concat $::engine_gates [lmap entry $::engine_domain_gates { lindex $entry 0 }] $::engine_test_muxes] {
     set inst [$block findInst $name]
     lappend roots [[$inst findITerm [expr {[$inst findITerm GCLK] ne "NULL" ? "GCLK" : "X"}]] getNet]

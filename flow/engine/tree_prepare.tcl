@@ -6,6 +6,10 @@ set center_x [ord::dbu_to_microns [expr {([$die xMin] + [$die xMax]) / 2}]]
 set center_y [ord::dbu_to_microns [expr {([$die yMin] + [$die yMax]) / 2}]]
 set core_net [[$block findBTerm clk_core] getNet]
 
+proc ::engine_pin_name {iterm} {
+    return [string map {[ \\[ ] \\]} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
 # Route the tree's trunks above the cells' pins, as the builder prices them.
 # Long trunks on Metal2 and Metal3 came out slower than the tree stage's estimate.
 set_routing_layers -clock $::env(CLOCK_ROUTING_LAYERS)
@@ -174,6 +178,109 @@ set ::engine_band_head $head
 set band_net [[[$block findInst $head] findITerm X] getNet]
 puts "tree: [llength $loads] band sinks behind $head on [$band_net getName]"
 
+# Put the ungated clk_core registers on port paths behind a branch of their own,
+# taken off the band net until the tree is built. On the band's leaves they came
+# 0.44 ns ahead of the mean, which the register gates' own trees set, so the
+# branch is delayed to that mean once the gates hang (tree_finish.tcl).
+proc ::engine_sequential {inst} {
+    expr {[$inst findITerm CLK] ne "NULL" || [[$inst getMaster] isBlock]}
+}
+proc ::engine_port_registers {block} {
+    set registers [dict create]
+
+    # walk forward from the data inputs to register D pins
+    set queue {}
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} continue
+        if {[regexp {^(clk_|rst_|scan_|test_mode)} [$bterm getName]]} continue
+        lappend queue [$bterm getNet]
+    }
+    set seen [dict create]
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        if {[dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[::engine_sequential $inst]} {
+                if {[[$iterm getMTerm] getName] eq "D"} { dict set registers [$inst getName] 1 }
+                continue
+            }
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend queue [$output getNet] }
+            }
+        }
+    }
+
+    # walk back from the data outputs to register Q pins
+    set queue {}
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} continue
+        if {[regexp {^(clk_|scan_)} [$bterm getName]]} continue
+        lappend queue [$bterm getNet]
+    }
+    set seen [dict create]
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        if {[dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            if {[::engine_sequential $inst]} {
+                dict set registers [$inst getName] 1
+                continue
+            }
+            foreach input [$inst getITerms] {
+                if {[$input isInputSignal] && [$input getNet] ne "NULL"} { lappend queue [$input getNet] }
+            }
+        }
+    }
+    return [dict keys $registers]
+}
+proc ::engine_middle {iterms} {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $iterms {
+        lassign [[$iterm getInst] getLocation] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    return [list [ord::dbu_to_microns [expr {round($sum_x / [llength $iterms])}]] \
+        [ord::dbu_to_microns [expr {round($sum_y / [llength $iterms])}]]]
+}
+set port_clock_pins {}
+foreach name [lsort [::engine_port_registers $block]] {
+    set inst [$block findInst $name]
+    if {[$inst findITerm GCLK] ne "NULL" || [[$inst getMaster] isBlock]} continue
+    set clock_pin [$inst findITerm CLK]
+    if {[$clock_pin getNet] ne $band_net} continue
+    lappend port_clock_pins [list [lindex [$inst getLocation] 0] $clock_pin]
+    puts "tree: port register $name"
+}
+if {![llength $port_clock_pins]} {
+    utl::error FLW 974 "No ungated port register on [$band_net getName]."
+}
+set port_clock_pins [lmap entry [lsort -integer -index 0 $port_clock_pins] { lindex $entry 1 }]
+set ::engine_port_branch [::engine_buffer -load_pins [get_pins [lmap iterm $port_clock_pins { ::engine_pin_name $iterm }]] \
+    -buffer_cell sg13g2_buf_8 -location [::engine_middle $port_clock_pins] \
+    -buffer_name clk_port_branch -net_name clk_port_branch]
+[[$block findInst $::engine_port_branch] findITerm A] disconnect
+
+# Split the branch west to east into leaves within the kit's fanout limit, since
+# the tree builder leaves a net of ten registers or fewer unbuffered.
+set leaves [expr {([llength $port_clock_pins] + 7) / 8}]
+set size [expr {([llength $port_clock_pins] + $leaves - 1) / $leaves}]
+if {$leaves > 1} {
+    for {set first 0} {$first < [llength $port_clock_pins]} {incr first $size} {
+        set group [lrange $port_clock_pins $first [expr {$first + $size - 1}]]
+        ::engine_buffer -load_pins [get_pins [lmap iterm $group { ::engine_pin_name $iterm }]] -buffer_cell sg13g2_buf_4 \
+            -location [::engine_middle $group] -buffer_name clk_port_leaf -net_name clk_port_leaf
+    }
+}
+puts "tree: [llength $port_clock_pins] ungated port registers behind $::engine_port_branch in $leaves leaves, off [$band_net getName] until the tree is built"
+
 # Take the clock gates of the acquisition and register-port domains off their
 # multiplexers' nets as well, since the builder balanced their branches 0.75 ns
 # away from the rest of each domain.
@@ -188,9 +295,9 @@ foreach name $::engine_test_muxes {
 }
 puts "tree: [llength $::engine_domain_gates] clock gates off the test multiplexers' nets until the tree is built"
 
-# Build trees on the band net, on each clock gate's output and on each test
-# multiplexer's output
-set nets [list [$band_net getName]]
+# Build trees on the band net, the port branch, each clock gate's output and each
+# test multiplexer's output
+set nets [list [$band_net getName] [[[[$block findInst $::engine_port_branch] findITerm X] getNet] getName]]
 foreach name [concat $::engine_gates [lmap entry $::engine_domain_gates { lindex $entry 0 }] $::engine_test_muxes] {
     set inst [$block findInst $name]
     set output [expr {[$inst findITerm GCLK] ne "NULL" ? [$inst findITerm GCLK] : [$inst findITerm X]}]
