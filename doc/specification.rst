@@ -734,3 +734,139 @@ gates themselves apart, at full load and at idle, with the workload's activity.
 A gate that is open in most cycles saves nothing and costs its own clock pin.
 The register gates sit behind the closed root gate at idle, so they lower
 full-load power and leave the slices' idle power as it was.
+
+Spare cells
+-----------
+
+Both levels carry clusters of spare cells, so that a later logic change can be
+made in the metal layers alone. Such a change can neither add nor move a cell,
+fill included, so every gate and flip-flop that it needs, and every buffer and
+hold delay cell that its timing repair needs, must already stand near the logic
+that it touches.
+
+Cluster mix
+~~~~~~~~~~~
+
+Each level's cluster follows the gates that its synthesized netlist uses most
+(``build/slice/synth/mig_slice.v`` and ``build/engine/synth/mig_engine.v`` at
+the commit that added the spares). The spare flip-flop is the design's scan
+flip-flop with reset, the scan twin of the netlist's ``sg13g2_dfrbpq_1``.
+
+=========================  ==============  ==============  =====  =====
+Cell                       Slice netlist   Top netlist     Slice  Top
+=========================  ==============  ==============  =====  =====
+``sg13g2_sdfrbpq_1``       3,962 flops     4,450 flops     1      1
+``sg13g2_a22oi_1``         2,978           3,759           1      1
+``sg13g2_o21ai_1``         2,261           218             1      1
+``sg13g2_nand2_1``         1,690           872             1      1
+``sg13g2_nor2_1``          1,226           435             1      1
+``sg13g2_xnor2_1``         1,133           40              1
+``sg13g2_nand4_1``         85              490                    1
+``sg13g2_mux2_1``          4               11              1      1
+``sg13g2_inv_1``           2,111           1,578           1      1
+``sg13g2_inv_4``           2               2               1      1
+``sg13g2_buf_2``           573             873             1      1
+``sg13g2_buf_4``           53              4               1      1
+``sg13g2_dlygate4sd3_1``   hold repair                     1
+``sg13g2_dlygate4sd1_1``                   hold repair            1
+``sg13g2_tielo``                                           3      4
+Cells                                                      15     16
+Area                                                       208.7  210.5 um2
+=========================  ==============  ==============  =====  =====
+
+The AND-OR-invert and OR-AND-invert gates are the netlists' own most used
+kinds. The multiplexer and the strong inverter and buffer are rare in the
+netlists, but a change often needs a select, and a new long wire needs a
+strong driver. The repairs of the routed layouts use ``sg13g2_buf_4`` and
+``sg13g2_inv_4`` widely (255 and 323 in the slice of ``signoff-clean-5``). Of
+the hold delay cells in those layouts, ``sg13g2_dlygate4sd3_1`` is the most
+used in the slice (88 of 156) and ``sg13g2_dlygate4sd1_1`` at the top (287 of
+428), and each level's cluster takes its own.
+
+Every input of a spare cell is tied low through a tie cell of its own cluster,
+with at most eight inputs to a tie cell, which is the library's fanout limit.
+Every output is left open. The gates, the tie cells and the tie nets are
+dont_touch, so that repair neither sizes, removes nor buffers them. The spare
+flip-flops are left free, because the tree builder stops on a dont_touch
+flip-flop.
+
+Spare flip-flops
+~~~~~~~~~~~~~~~~
+
+A spare flip-flop's clock pin is on ``clk_core``, so the tree builder takes it
+as a sink and a change finds it clocked and balanced with the core registers.
+Its reset pin is on the reset that clears most registers on ``clk_core``:
+``rst_core_n`` in the slice, and at the top the core reset from the reset
+controller's bypass multiplexer (``u_reset_ctrl.u_core_delay.u_bypass``). It
+hangs on the leaf of that reset's tree nearest its cluster. ``D``, ``SCD`` and
+``SCE`` are tied low, so the flip-flop holds 0 in every mode. In the slice the
+spare flip-flops lie ahead of the root clock gate, like the ``ctl_*``
+port-in registers, and are clocked at idle too.
+
+The spare flip-flops are on no scan chain. A spare with its data inputs tied
+low would only lengthen a chain and test nothing of the design's logic. The
+chains are stitched and balanced before the spares exist, and their lengths are
+those of the integration notes, which the scan checks hold. A register that a
+change builds from a spare flip-flop is therefore not scanned unless the change
+also links it into the nearest chain, which it can do in metal, since ``SCD``
+and ``SCE`` are tied like any other input.
+
+Count and placement
+~~~~~~~~~~~~~~~~~~~
+
+Every register must lie within 150 um of a spare flip-flop. The distance is the
+Manhattan distance from the register's origin to the nearest spare
+flip-flop's origin in the level's placed database (``3_place.odb``). The
+clusters are planned for 130 um, which leaves 20 um for the moves of
+legalization and of later repair.
+
+The cells within 130 um of a point cover a square of 2 x 130\ :sup:`2` =
+33,800 um2 turned by 45 degrees, so the slice's free core of about 950,000 um2
+would need at least 28 clusters. The two SRAM channels, whose placeable height
+is 80 um, and the strip of about 200 um under the SRAM column cost more, and
+the cover of the slice's placement needs 55 clusters. The top's band is 300 um
+high, so each cluster covers about 110 um of its length, and the cover of the
+band's registers needs 46. The count adds some clusters where most registers
+share the fewest clusters, so that the clusters follow the registers:
+
+=====  =========  ========  =====  ===========  ===================
+Level  Registers  Clusters  Cells  Spare area   Registers a cluster
+=====  =========  ========  =====  ===========  ===================
+Slice  3,962      60        900    12,519 um2   66
+Top    4,450      50        800    10,524 um2   89
+=====  =========  ========  =====  ===========  ===================
+
+The spare area must be 1% to 3% of the level's other standard cells, taken
+from the placed database with the macros, taps and fill left out. At the
+placements of run ``spares-1`` that is 2.78% of 450,232 um2 in the slice and
+2.60% of 404,468 um2 at the top.
+
+The clusters are put in after the first global placement, after scan
+stitching (``flow/scripts/spares.tcl``, with the ``SPARE_*`` settings in each
+level's ``config.mk``). The script lays candidate sites on a 20 um grid where a
+cluster fits on the rows clear of macros, halos and placement blockages. At
+the top this keeps them in the band, out of the channels, which hold no
+register and whose mouths are blocked from the clock tree on. The first
+clusters at the top go to the register means of the register file, the
+sequencer and the crossbar, whose center registers are the remote read's
+stations in the band between the slices' port corners. Then the site that
+reaches the most registers still unreached is taken until every register is
+reached, and the remaining clusters go where the registers within reach have
+the fewest clusters. Each cluster stands in three rows with its flip-flop at
+the site, and the detailed placement legalizes it. At the top a cluster that
+falls in a band region joins that region, so that the legalizer keeps it there.
+
+Using the spares
+~~~~~~~~~~~~~~~~
+
+A spare is free while all its inputs are on its cluster's tie cells. A change
+takes for each new cell the free spare of that kind nearest the pins that it
+joins, measured from the spare's origin to the mean of those pins, and for its
+repair the nearest free buffers, inverters and delay cells. To use a spare, you
+cut each input's connection to the tie cell and wire the input and the output
+in metal. The tie cells stay, since no cell can be removed. A used spare
+flip-flop keeps its clock and reset.
+
+The floorplan check of each level holds the count, the mix, the ties, the
+open outputs, dont_touch, the flip-flops' clock and reset, the 150 um rule and
+the area share on the placed database.
