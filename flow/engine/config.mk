@@ -90,6 +90,22 @@ export GPL_TIMING_DRIVEN ?= 1
 export GPL_ROUTABILITY_DRIVEN ?= 1
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(ENGINE_FLOW)/regions.tcl
 
+# spare cells, put in after global placement (specification, Spare cells)
+# The first clusters go to the register file, the sequencer and the crossbar.
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/spares.tcl
+export SPARE_PREFIX   = spare
+export SPARE_CLUSTERS = 50
+export SPARE_MIX      = sg13g2_sdfrbpq_1 1 sg13g2_a22oi_1 1 sg13g2_o21ai_1 1 sg13g2_nand2_1 1 \
+                        sg13g2_nor2_1 1 sg13g2_nand4_1 1 sg13g2_mux2_1 1 sg13g2_inv_1 1 sg13g2_inv_4 1 \
+                        sg13g2_buf_2 1 sg13g2_buf_4 1 sg13g2_dlygate4sd1_1 1
+export SPARE_TIE_CELL   = sg13g2_tielo
+export SPARE_TIE_FANOUT = 8
+export SPARE_CLOCK_PORT = clk_core
+export SPARE_REACH      = 150
+export SPARE_MARGIN     = 20
+export SPARE_SITE_PITCH = 20
+export SPARE_ANCHORS    = u_axi_regs u_sequencer u_crossbar
+
 # Clock tree and routing settings stand in files of their own, so that a change
 # restarts the flow at the tree or at global routing.
 include $(ENGINE_FLOW)/tree.mk $(ENGINE_FLOW)/route.mk

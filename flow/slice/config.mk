@@ -78,8 +78,21 @@ export POST_PDN_TCL = $(FLOW_SCRIPTS)/check_supplies.tcl
 export PLACE_DENSITY ?= 0.62
 export GPL_TIMING_DRIVEN ?= 1
 export GPL_ROUTABILITY_DRIVEN ?= 1
-export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/check_setup.tcl
+export POST_GLOBAL_PLACE_TCL = $(SLICE_FLOW)/global_placed.tcl
 export POST_DETAIL_PLACE_TCL = $(SLICE_FLOW)/placed.tcl
+
+# spare cells, put in after global placement (specification, Spare cells)
+export SPARE_PREFIX   = spare
+export SPARE_CLUSTERS = 60
+export SPARE_MIX      = sg13g2_sdfrbpq_1 1 sg13g2_a22oi_1 1 sg13g2_o21ai_1 1 sg13g2_nand2_1 1 \
+                        sg13g2_nor2_1 1 sg13g2_xnor2_1 1 sg13g2_mux2_1 1 sg13g2_inv_1 1 sg13g2_inv_4 1 \
+                        sg13g2_buf_2 1 sg13g2_buf_4 1 sg13g2_dlygate4sd3_1 1
+export SPARE_TIE_CELL   = sg13g2_tielo
+export SPARE_TIE_FANOUT = 8
+export SPARE_CLOCK_PORT = clk_core
+export SPARE_REACH      = 150
+export SPARE_MARGIN     = 20
+export SPARE_SITE_PITCH = 20
 
 # scan chains, stitched after the first global placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
