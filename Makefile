@@ -180,10 +180,14 @@ SLICE_FLOORPLAN_CHECK = $(PROJECT_ROOT)/flow/scripts/check_floorplan.tcl
 SLICE_FLOORPLAN_TEST  = $(PROJECT_ROOT)/tests/floorplan/bad_input.sh
 SLICE_PIN_PLAN        = $(PROJECT_ROOT)/flow/slice/pin_plan.tsv
 PIN_PLAN_TEST         = $(PROJECT_ROOT)/tests/floorplan/pin_plan_bad_input.sh
+SPARE_CHECK           = $(PROJECT_ROOT)/flow/scripts/check_spares.tcl
+SPARE_TEST            = $(PROJECT_ROOT)/tests/floorplan/spares_bad_input.sh
 
-# Every part runs even when one fails, and a missing file fails the target.
-slice-floorplan-check: $(SLICE_BUILD)/placed.def
-	@for file in $(SLICE_FLOORPLAN_CHECK) $(SLICE_FLOORPLAN_TEST) $(SLICE_PIN_PLAN) $(PIN_PLAN_TEST); do \
+# Every part runs even when one fails, and a missing file fails the target. The
+# spare check reads the database, which holds the cells' dont_touch marks.
+slice-floorplan-check: $(SLICE_BUILD)/placed.def $(SLICE_RESULTS)/3_place.odb
+	@for file in $(SLICE_FLOORPLAN_CHECK) $(SLICE_FLOORPLAN_TEST) $(SLICE_PIN_PLAN) $(PIN_PLAN_TEST) \
+	    $(SPARE_CHECK) $(SPARE_TEST); do \
 	    test -f $$file || { echo "slice-floorplan-check: FAIL, $$file is missing"; exit 1; }; \
 	done
 	status=0; \
@@ -193,6 +197,10 @@ slice-floorplan-check: $(SLICE_BUILD)/placed.def
 	    bash $(SLICE_FLOORPLAN_TEST) $< || status=1; \
 	env FPCHECK_DIR=$(SLICE_BUILD)/pin_plan_check DESIGN_CONFIG=$(SLICE_CONFIG) PLATFORM_DIR=$(PLATFORM_DIR) \
 	    PNR_EXE=$(PNR_EXE) bash $(PIN_PLAN_TEST) $(SLICE_FLOORPLAN_CHECK) $< $(SLICE_PIN_PLAN) || status=1; \
+	env DESIGN_CONFIG=$(SLICE_CONFIG) PLACED_DESIGN=$(SLICE_RESULTS)/3_place.odb \
+	    $(PNR_EXE) -no_init -exit -threads $(NUM_CORES) $(SPARE_CHECK) || status=1; \
+	env FPCHECK_DIR=$(SLICE_BUILD)/spare_check DESIGN_CONFIG=$(SLICE_CONFIG) PNR_EXE=$(PNR_EXE) \
+	    bash $(SPARE_TEST) $(SPARE_CHECK) $(SLICE_RESULTS)/3_place.odb || status=1; \
 	exit $$status
 
 slice-picture: $(SLICE_BUILD)/placed.def

@@ -80,12 +80,13 @@ $(ENGINE_BUILD)/placed.def: $(ENGINE_RESULTS)/3_place.odb
 engine-early: $(ENGINE_BUILD)/placed.def
 	$(ENGINE_EARLY)
 
-# placed pins against the plan, then the same check on faulty copies of the plan
+# placed pins against the plan, then the same check on faulty copies of the plan,
+# then the spare cells, on the placement as built and on faulty copies
 ENGINE_PIN_PLAN  = $(PROJECT_ROOT)/flow/engine/pin_plan.tsv
 ENGINE_PIN_CHECK = $(PROJECT_ROOT)/flow/scripts/check_pins.tcl
 
 engine-floorplan-check: $(ENGINE_RESULTS)/3_place.odb
-	@for file in $(ENGINE_PIN_CHECK) $(ENGINE_PIN_PLAN) $(PIN_PLAN_TEST); do \
+	@for file in $(ENGINE_PIN_CHECK) $(ENGINE_PIN_PLAN) $(PIN_PLAN_TEST) $(SPARE_CHECK) $(SPARE_TEST); do \
 	    test -f $$file || { echo "engine-floorplan-check: FAIL, $$file is missing"; exit 1; }; \
 	done
 	status=0; \
@@ -93,6 +94,10 @@ engine-floorplan-check: $(ENGINE_RESULTS)/3_place.odb
 	    $(PNR_EXE) -no_init -exit -threads $(NUM_CORES) $(ENGINE_PIN_CHECK) || status=1; \
 	env FPCHECK_DIR=$(ENGINE_BUILD)/pin_plan_check PNR_EXE=$(PNR_EXE) \
 	    bash $(PIN_PLAN_TEST) $(ENGINE_PIN_CHECK) $< $(ENGINE_PIN_PLAN) || status=1; \
+	env DESIGN_CONFIG=$(ENGINE_CONFIG) PLACED_DESIGN=$< \
+	    $(PNR_EXE) -no_init -exit -threads $(NUM_CORES) $(SPARE_CHECK) || status=1; \
+	env FPCHECK_DIR=$(ENGINE_BUILD)/spare_check DESIGN_CONFIG=$(ENGINE_CONFIG) PNR_EXE=$(PNR_EXE) \
+	    bash $(SPARE_TEST) $(SPARE_CHECK) $< || status=1; \
 	exit $$status
 
 engine-placed-picture: $(ENGINE_BUILD)/placed.def

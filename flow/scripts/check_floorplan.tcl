@@ -366,12 +366,19 @@ proc reach {net} {
     list $pins $ports
 }
 
+# Spare flops stay off the chains (specification, Spare cells).
 set chain_count [setting SCAN_CHAINS]
+set spare_prefix [setting SPARE_PREFIX]
 set scan_flops {}
 set flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {![sequential $master]} continue
+    if {$spare_prefix ne "" && [string match "${spare_prefix}_*" [$inst getName]]} {
+        incr spare_flops
+        continue
+    }
     incr flops
     if {[$master findMTerm SCD] ne "NULL"} { dict set scan_flops $inst 0 }
 }
@@ -430,7 +437,7 @@ set balanced [expr {[llength $lengths] && [tcl::mathfunc::max {*}$lengths] - [tc
 check "scan chains" [expr {$chain_count == 4 && [llength $lengths] == 4 && ![llength $breaks] && $balanced}] \
     "SCAN_CHAINS $chain_count, [llength $ports_in] scan_in ports, lengths [join $lengths /] [lrange $breaks 0 1]"
 check "scan coverage" [expr {$flops > 0 && $stitched == $flops}] \
-    "$stitched of $flops flops on a chain ([dict size $scan_flops] scan flops)"
+    "$stitched of $flops flops on a chain ([dict size $scan_flops] scan flops), $spare_flops spare flops off the chains"
 check "scan tails" [expr {[llength $lengths] == 4 && ![llength $sync_tails]}] \
     "[dict size $sync_first] synchronizer first stages ($sync_pattern), none at a chain end [join $sync_tails ", "]"
 
@@ -447,6 +454,7 @@ set gates 0
 set gates_missing 0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] findMTerm SCE] eq "NULL"} continue
+    if {$spare_prefix ne "" && [string match "${spare_prefix}_*" [$inst getName]]} continue
     if {[dict exists $scan_flops $inst]} {
         if {![dict exists $enabled $inst]} { incr missing }
     } else {

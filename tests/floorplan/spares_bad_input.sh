@@ -1,0 +1,120 @@
+#!/usr/bin/env bash
+# Spare cell check on faulty placements
+#
+# Usage: spares_bad_input.sh CHECK LAYOUT
+# CHECK is the spare check script and LAYOUT the placed database, read with the
+# settings of DESIGN_CONFIG. The check runs on the layout as built, with the last
+# spare cluster removed, and with one register moved beyond every spare flop's reach.
+
+set -euo pipefail
+check=$1
+layout=$2
+work=${FPCHECK_DIR:-$(dirname "$layout")/spare_check}
+runner=${PNR_EXE:-openroad}
+prefix=$(sed -n 's/^export SPARE_PREFIX *= *//p' "$DESIGN_CONFIG")
+mkdir -p "$work"
+if [ -z "$prefix" ]; then
+    echo "spares_bad_input: FAIL, $DESIGN_CONFIG sets no SPARE_PREFIX"
+    exit 1
+fi
+
+run_check() {
+    local status=0
+    "$runner" -no_init -exit -threads 4 "$1" > "$2" 2>&1 || status=$?
+    grep '^spares: \|^bad_input: ' "$2" || true
+    return $status
+}
+
+# check the layout as built, which must pass
+printf 'read_db %s\nsource %s\n' "$layout" "$check" > "$work/good.tcl"
+echo "spares_bad_input: checking $layout"
+status=0
+run_check "$work/good.tcl" "$work/good.log" || status=$?
+if [ $status -ne 0 ] || ! grep -q '^spares: every check passes' "$work/good.log"; then
+    echo "spares_bad_input: FAIL, $layout does not pass, so the faults below prove nothing"
+    exit 1
+fi
+
+# remove the cells of the last cluster
+cat > "$work/removed.tcl" <<EOF
+read_db $layout
+set block [ord::get_db_block]
+set last -1
+foreach inst [\$block getInsts] {
+    if {[regexp {^${prefix}_c(\d+)_} [\$inst getName] -> number]} {
+        set last [expr {max(\$last, [scan \$number %d])}]
+    }
+}
+set removed 0
+foreach inst [\$block getInsts] {
+    if {[regexp {^${prefix}_c(\d+)_} [\$inst getName] -> number] && [scan \$number %d] == \$last} {
+        foreach iterm [\$inst getITerms] {
+            if {[\$iterm getNet] ne "NULL"} { [\$iterm getNet] setDoNotTouch 0 }
+        }
+        \$inst setDoNotTouch 0
+        odb::dbInst_destroy \$inst
+        incr removed
+    }
+}
+puts "bad_input: removed \$removed cells of cluster \$last"
+source $check
+EOF
+echo "spares_bad_input: checking $layout with the last cluster removed"
+status=0
+run_check "$work/removed.tcl" "$work/removed.log" || status=$?
+if [ $status -ne 0 ] && grep -q '^spares: FAIL clusters' "$work/removed.log" \
+    && grep -q '^bad_input: removed [1-9]' "$work/removed.log"; then
+    echo "spares_bad_input: pass, the check fails on the removed cluster (exit $status)"
+else
+    echo "spares_bad_input: FAIL, the check did not catch the removed cluster (exit $status)"
+    exit 1
+fi
+
+# move one register to the point of the die farthest from every spare flop
+cat > "$work/far.tcl" <<EOF
+read_db $layout
+set block [ord::get_db_block]
+set prefix $prefix
+set flops {}
+set register ""
+foreach inst [\$block getInsts] {
+    set master [\$inst getMaster]
+    if {[\$master findMTerm CLK] eq "NULL" || [\$master findMTerm Q] eq "NULL"} continue
+    if {[string match "\${prefix}_*" [\$inst getName]]} {
+        lappend flops [\$inst getLocation]
+    } elseif {\$register eq ""} {
+        set register \$inst
+    }
+}
+set die [\$block getDieArea]
+set step [ord::microns_to_dbu 20]
+set best_distance -1
+for {set x [\$die xMin]} {\$x < [\$die xMax]} {incr x \$step} {
+    for {set y [\$die yMin]} {\$y < [\$die yMax]} {incr y \$step} {
+        set nearest -1
+        foreach flop \$flops {
+            lassign \$flop fx fy
+            set distance [expr {abs(\$x - \$fx) + abs(\$y - \$fy)}]
+            if {\$nearest < 0 || \$distance < \$nearest} { set nearest \$distance }
+        }
+        if {\$nearest > \$best_distance} {
+            set best_distance \$nearest
+            set best [list \$x \$y]
+        }
+    }
+}
+\$register setLocation {*}\$best
+puts "bad_input: moved [\$register getName] to [lmap value \$best { ord::dbu_to_microns \$value }],\
+ [ord::dbu_to_microns \$best_distance] um from the nearest spare flop"
+source $check
+EOF
+echo "spares_bad_input: checking $layout with one register moved beyond reach"
+status=0
+run_check "$work/far.tcl" "$work/far.log" || status=$?
+if [ $status -ne 0 ] && grep -q '^spares: FAIL reach' "$work/far.log" \
+    && grep -q '^bad_input: moved ' "$work/far.log"; then
+    echo "spares_bad_input: pass, the check fails on the far register (exit $status)"
+else
+    echo "spares_bad_input: FAIL, the check did not catch the far register (exit $status)"
+    exit 1
+fi
