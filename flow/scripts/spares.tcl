@@ -4,7 +4,6 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set prefix $::env(SPARE_PREFIX)
 set cluster_count $::env(SPARE_CLUSTERS)
-set reach [ord::microns_to_dbu $::env(SPARE_REACH)]
 set plan_reach [ord::microns_to_dbu [expr {$::env(SPARE_REACH) - $::env(SPARE_MARGIN)}]]
 set pitch [ord::microns_to_dbu $::env(SPARE_SITE_PITCH)]
 
@@ -95,6 +94,7 @@ proc spare_constant {net} {
     return 0
 }
 
+# Collect the registers, and the reset roots of those on the core clock
 set registers {}
 set reset_roots {}
 set reset_of {}
@@ -205,7 +205,6 @@ foreach inst $registers {
     dict lappend buckets [list [expr {$x / $plan_reach}] [expr {$y / $plan_reach}]] [expr {[llength $points] - 1}]
 }
 set ::spare_near {}
-set index 0
 foreach site $sites {
     lassign $site sx sy
     set bx [expr {$sx / $plan_reach}]
@@ -222,7 +221,6 @@ foreach site $sites {
         }
     }
     lappend ::spare_near $list
-    incr index
 }
 
 # Choose the sites. Anchors come first, one cluster at the site nearest the
@@ -237,6 +235,7 @@ proc spare_take {site} {
         lset ::spare_covers $point [expr {[lindex $::spare_covers $point] + 1}]
     }
 }
+# Anchor the first clusters
 foreach unit [expr {[info exists ::env(SPARE_ANCHORS)] ? $::env(SPARE_ANCHORS) : ""}] {
     set sum_x 0.0
     set sum_y 0.0
@@ -270,6 +269,7 @@ foreach unit [expr {[info exists ::env(SPARE_ANCHORS)] ? $::env(SPARE_ANCHORS) :
         [ord::dbu_to_microns [lindex $sites $best 0]] [ord::dbu_to_microns [lindex $sites $best 1]]]
 }
 
+# Cover every register
 while 1 {
     set best -1
     set best_gain 0
@@ -299,6 +299,7 @@ if {$cover_count > $cluster_count} {
     utl::error FLW 946 "The registers need $cover_count clusters, more than SPARE_CLUSTERS ($cluster_count)."
 }
 
+# Share out the remaining clusters
 while {[llength $::spare_chosen] < $cluster_count} {
     set best -1
     set best_share 0.0
@@ -339,8 +340,8 @@ proc spare_group {x y} {
     return ""
 }
 
-# Create, connect and place each cluster. Its cells stand in three rows centred on
-# the site, flops in the middle row, and the detailed placement legalizes them.
+# Create, connect and place each cluster. Its cells stand in three rows, the flops
+# in the middle one from the site on, and the detailed placement legalizes them.
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set created {}
 set number 0
