@@ -805,8 +805,8 @@ port-in registers, and are clocked at idle too.
 
 The spare flip-flops are on no scan chain. A spare with its data inputs tied
 low would only lengthen a chain and test nothing of the design's logic. The
-chains are stitched and balanced before the spares exist, and their lengths are
-those of the integration notes, which the scan checks hold. A register that a
+chains are stitched and balanced before the spares exist, and the scan checks
+hold their lengths as they are. A register that a
 change builds from a spare flip-flop is therefore not scanned unless the change
 also links it into the nearest chain, which it can do in metal, since ``SCD``
 and ``SCE`` are tied like any other input.

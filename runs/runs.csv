@@ -37,3 +37,5 @@ slice-route-10,mig_slice,9cbe6ae (make signoff in a clean clone; run signoff-cle
 engine-route-12,mig_engine,9cbe6ae (make signoff in a clean clone; run signoff-clean-3) on slice-route-10,2829.12 x 2829.12,routed (sign-off),0.461,0.00,0.095,0 edges short of tracks at the end (367 when the rounds on the tracks end; global route),0 (router and KLayout deck),22978,454511,53.1 (band),85.3
 eco1-route-1,mig_engine,release 1.2 top of signoff-clean-3 with ECO 1 of bb5ebf5 (make eco1-views in a working clone; rebuilt byte for byte in signoff-clean-4 at ffcc86d),2829.12 x 2829.12,routed (sign-off in signoff-clean-4; repair also buffered start paths),0.894,0.00,0.104,0 edges short (incremental global route),0 (router and KLayout deck),24425,467736,not measured,85.5
 eco1-route-2,mig_engine,c382fb4 (make signoff in a clean clone; run signoff-clean-5) on engine-route-12,2829.12 x 2829.12,routed (sign-off),0.490,0.00,0.094,0 edges short (incremental global route),0 (router and KLayout deck),23367,459168,not measured,85.4
+spares-1-slice,mig_slice,c1a5db4 (spares; working build),1304.16 x 1213.38,detailed placement,0.76,0.00,-0.68,not measured,not routed,26170,462752,48.7,68.5
+spares-1-engine,mig_engine,c1a5db4 (spares; working build) on the slice views of signoff-clean-5,2829.12 x 2829.12,detailed placement,-5.05,-4566.23,not measured,not measured,not routed,18533,414991,48.6 (band),84.8
