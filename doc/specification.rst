@@ -644,20 +644,25 @@ registers see the same clock within the skew limit, under 5% OCV at both
 corners.
 
 Most of the top's ``clk_core`` registers sit behind a register gate, whose own
-tree adds 0.4 to 0.6 ns (slow) below the leaves of the band's tree, so the mean
-clock latency of the top's registers lies that much after the leaves. The port
-skew limit is measured against that mean. The ungated registers on port paths,
-which are the image reader's ``img_valid``, ``img_last``, ``done``, ``active``,
+tree adds 0.4 to 0.6 ns (slow) below the leaves of the band's tree. The port
+skew limit is measured against the mean clock latency of the top's
+``clk_core`` registers, with clock gates and the slices left out, so that mean
+lies that much after the leaves. The ungated registers on port paths, which are
+the image reader's ``img_valid``, ``img_last``, ``done``, ``active``,
 ``advanced`` and ``buffer_read``, would hang on the band's leaves and come early
 by the same amount. The tree therefore gives them a branch of their own
 (``clk_port_branch``). Before the tree is built the flow finds every ungated
-``clk_core`` register that a data input reaches or that reaches a data output,
-outside the clock, reset, scan and test ports, and puts it behind the branch,
-split west to east into leaves of at most eight registers. Once the unit gates
-hang on the band net, the branch joins it and takes delay buffers ahead of it
-until its registers reach the mean latency of the band's registers at the slow
-corner. A new port register on an ungated clock joins the branch with no change
-to the scripts.
+``clk_core`` register that a data input reaches (the clock, reset, scan and
+test inputs left out) or that reaches an output other than the forwarded
+clock, and puts it behind the branch, split west to east into leaves of at most
+eight registers. Once the unit gates hang on the band net, the branch joins it
+and takes delay buffers ahead of it until its registers reach, at the slow
+corner, the mean of the registers below the band head. Those are the top's
+``clk_core`` registers but for the divider's two, so their mean is the one that
+the port skew check takes. A new port register on an ungated clock joins the
+branch when the layout is rebuilt. A port register that a metal-only change
+builds from a spare flip-flop stays on the spare's leaf, about 0.45 ns ahead of
+the mean at slow, which is within the 0.5 ns window.
 
 The tree of each clock gate group is padded in two passes. The first pads from
 the top down to the latest group mean, and the second pads the ungated

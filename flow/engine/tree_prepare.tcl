@@ -217,7 +217,7 @@ proc ::engine_port_registers {block} {
     set queue {}
     foreach bterm [$block getBTerms] {
         if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} continue
-        if {[regexp {^(clk_|scan_)} [$bterm getName]]} continue
+        if {[string match clk_* [$bterm getName]]} continue
         lappend queue [$bterm getNet]
     }
     set seen [dict create]
