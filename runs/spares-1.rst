@@ -12,9 +12,11 @@ The commands were ``make slice-place``, then ``make -k slice-floorplan-check
 slice-equivalence slice-early``, and ``make engine-synth`` and ``make
 engine-place`` with the views' LEF and Liberty files passed to make with
 ``-o``, so that it did not try to rebuild the slice, then ``make
-engine-floorplan-check``. To see how the tree builder takes the spare flops,
-``make slice-cts`` and ``make engine-cts`` followed, and the slice went on to
-``make slice-gds`` and a sign-off run of some checks on it.
+engine-floorplan-check``. To see how the tree builder and the later stages take
+the spares, both levels went on to ``make slice-gds`` and ``make engine-gds``,
+and sign-off ran some of its checks on each. After commit 02cb753, which only
+tidies the script, both placements were run again and gave the same clusters,
+and both floorplan checks passed again.
 
 =====================================  ======================  ======================
 Figure                                 Slice                   Top
@@ -64,15 +66,17 @@ Placed utilization                 47.3%            48.7%            47.1% (band
 Worst setup, placed, slow          +0.77 ns         +0.76 ns         -4.93 ns         -5.05 ns
 Worst setup, tree stage            +1.03 ns         +0.84 ns         not compared     not compared
 Sinks of the tree's root net       3,962            4,022            224              278
-Routed utilization                 49.4%            51.0%            not routed       not routed
-Setup, sign-off, slow              +0.681 ns        +0.587 ns        not routed       not routed
-Hold, sign-off, fast               +0.078 ns        +0.079 ns        not routed       not routed
+Routed utilization                 49.4%            51.0%            52.8% (band)     54.6% (band)
+Setup, sign-off, slow              +0.681 ns        +0.587 ns        +0.461 ns        +0.454 ns
+Hold, sign-off, fast               +0.078 ns        +0.079 ns        +0.095 ns        +0.094 ns
 =================================  ===============  ===============  ===============  ===============
 
 The top's negative placed setup is that of the release too, which meets
 timing once its tree is built. The slice's sign-off setup is 0.094 ns lower
 than the release's, because the tree and the routes changed around the new
-sinks, and every sign-off check that was run passes. Neither the structure
+sinks. The top's is 0.007 ns lower, on RTL that also holds ECO 1, and its tree
+took one delay buffer ahead of the band head where the release took two. Every
+sign-off check that was run passes at both levels. Neither the structure
 check nor the equivalence with the synthesized netlist needed an entry for the
 spares, whose outputs are open and whose registers reach no output. The spare flops join the tree as sinks on
 ``clk_core`` (4,022 in the slice) and behind the band head at the top (278 band
@@ -96,6 +100,9 @@ Check                                  Result
 Sign-off of the routed slice,          PASS on all seven (SIGNOFF PARTIAL): setup +0.587 ns,
 ``--only equiv,rtl,structure,``        hold +0.079 ns, cell area 488,030 um2; ``rtl`` rests 260
 ``placement,slack,electrical,clocks``  of 13,107 compare points on random cycles
+Sign-off of the routed top,            PASS on all six (SIGNOFF PARTIAL): setup +0.454 ns,
+``--only equiv,structure,placement,``  hold +0.094 ns, cell area 470,780 um2, timed on the
+``slack,electrical,clocks``            release slice views
 =====================================  ===========================================================
 
 The spare check failed once on each bad input, at both levels. At the top it
@@ -114,8 +121,8 @@ and none in the channels.
 The rows ``spares-1-slice`` and ``spares-1-engine`` of ``runs/runs.csv`` hold
 the placed figures.
 
-Not run: the top's tree repair, routing and views, any run of the top on slice
-views with spares, ``make views``, the slice's views, the whole sign-off of
-either level, CI, ``scan-check``, ``reset-check``, ``flat-checks`` and
-``power-ratio``. The power of the spare flops, which in the slice are clocked
+Not run: the views of either level, any run of the top on slice views with
+spares, ``make views``, the whole sign-off of either level (DRC, LVS, antenna,
+drop, power, the bench on the netlists and the level check among them), CI,
+``scan-check``, ``reset-check``, ``flat-checks`` and ``power-ratio``. The power of the spare flops, which in the slice are clocked
 ahead of the root gate and so at idle too, is not measured.
