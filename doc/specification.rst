@@ -806,10 +806,10 @@ port-in registers, and are clocked at idle too.
 The spare flip-flops are on no scan chain. A spare with its data inputs tied
 low would only lengthen a chain and test nothing of the design's logic. The
 chains are stitched and balanced before the spares exist, and the scan checks
-hold their lengths as they are. A register that a
-change builds from a spare flip-flop is therefore not scanned unless the change
-also links it into the nearest chain, which it can do in metal, since ``SCD``
-and ``SCE`` are tied like any other input.
+hold their lengths as they are. A register that a change builds from a spare
+flip-flop is therefore not scanned unless the change also links it into the
+nearest chain, which it can do in metal, since ``SCD`` and ``SCE`` are tied
+like any other input.
 
 Count and placement
 ~~~~~~~~~~~~~~~~~~~
@@ -818,16 +818,19 @@ Every register must lie within 150 um of a spare flip-flop. The distance is the
 Manhattan distance from the register's origin to the nearest spare
 flip-flop's origin in the level's placed database (``3_place.odb``). The
 clusters are planned for 130 um, which leaves 20 um for the moves of
-legalization and of later repair.
+legalization. In run ``spares-1`` legalization moved spare flip-flops by up to
+25 um, and the farthest register was 142.0 um from a spare flip-flop in the
+slice and 140.0 um at the top.
 
 The cells within 130 um of a point cover a square of 2 x 130\ :sup:`2` =
 33,800 um2 turned by 45 degrees, so the slice's free core of about 950,000 um2
-would need at least 28 clusters. The two SRAM channels, whose placeable height
+would need at least 29 clusters. The two SRAM channels, whose placeable height
 is 80 um, and the strip of about 200 um under the SRAM column cost more, and
 the cover of the slice's placement needs 55 clusters. The top's band is 300 um
-high, so each cluster covers about 110 um of its length, and the cover of the
-band's registers needs 46. The count adds some clusters where most registers
-share the fewest clusters, so that the clusters follow the registers:
+high, so it needs two rows of clusters, each of which covers about 110 um of
+the band's length, and the cover of the band's registers needs 46. The
+remaining clusters go where most registers share the fewest clusters, so that
+the clusters follow the registers:
 
 =====  =========  ========  =====  ===========  ===================
 Level  Registers  Clusters  Cells  Spare area   Registers a cluster
