@@ -476,3 +476,208 @@ the firmware's use of the interrupt in normal frames.
      - The claim is limited to frames that end normally, and the
        specification says why firing on the abort interrupt is safe.
      - By reasoning only.
+
+Review of release 1.4
+---------------------
+
+Release 1.4 adds clusters of spare cells at both levels and gives the top's
+ungated port registers a clock branch of their own (specification, Spare cells
+and Clock tree). Both change the clock and test plans, so these sections were
+reviewed against the requirements alone, with concrete cases: a metal-only
+change in the register file that adds one register and three gates, the clock,
+reset and hold of a used spare flip-flop, the tie-offs, the 150 um rule, the
+scan chains and the port branch. Cell figures come from the PDK's Liberty views
+(typical, slow and fast) and its LEF. Clock latencies come from the Clock tree
+sections of the specification and the floorplan guide and from the latency
+table of the integration notes. The layout scripts, the RTL and the run records
+were not read, and nothing was run.
+
+The following cases showed no fault. A tie cell drives at most eight inputs,
+which is the Liberty fanout limit, and the 24 and 26 tied inputs of the two
+mixes give their three and four tie cells. Open outputs and the short tie nets
+inside a cluster raise no DRC, LVS or antenna issue, because every tie net
+carries the tie cell's diffusion. A tied spare flip-flop holds 0 in shift and
+in capture, and in test mode its reset pin is reached directly. The cluster
+areas (208.6 and 210.4 um2 from the typical Liberty) give shares of 2.78% and
+2.60%, which stay within 1% to 3% on the larger routed areas too. A used top
+spare in a ``clk_core`` change sees the clock about 0.21 ns ahead of the mean at
+the fast corner, and its cluster's own delay cell closes the hold that this
+costs. The port branch's registers gain hold towards the band's other ungated
+registers. Paths into them from the band's leaves lose about 0.21 ns at the
+fast corner, which ordinary hold repair closes. ``img_ready`` keeps its hold
+margin, because its budget counts from the mean that the branch's registers
+now meet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A register-file change adds a one-bit configuration register at a new
+       offset, with a multiplexer, an address decode gate and a read-data gate,
+       and takes the spare flip-flop of a cluster in the center region. The
+       plan keeps its clock and reset, so the new register runs on
+       ``clk_core`` at 120 MHz instead of ``clk_axi_int`` and is cleared by the
+       core reset. A core reset then clears it although the register file
+       keeps its contents, and an AXI reset leaves it as it was although every
+       register returns to its reset value (Interface, Reset of one domain
+       alone). Sign-off's equivalence check, which compares each register's
+       clock and reset, fails on the change. Hold fails as well. The spare sits
+       on a band leaf at about 0.89 ns at the fast corner (the 1.096 ns mean
+       less the 0.207 ns early register), and the read-data register at
+       1.734 ns. With 0.17 ns from clock to ``Q`` and 0.07 ns in the
+       ``sg13g2_a22oi_1``, the path is about 0.6 ns short, which takes four to
+       seven ``sg13g2_dlygate4sd1_1`` (0.08 to 0.15 ns each) from as many
+       clusters. The 1,064 ``clk_acq`` registers at the west end are in the
+       same position, so the 150 um rule counts 2,169 of the top's 4,450
+       registers as served by spares that they cannot use.
+     - serious
+     - Each top cluster carries a spare flip-flop for every clock domain among
+       the registers within its reach. Clusters in the center region add one
+       on ``clk_axi_int`` with the register file's reset, and clusters in the
+       acquisition region one on ``clk_acq`` with the acquisition reset. Each
+       is hung on its own domain's tree, so that the tree builder balances it,
+       and costs 63.5 um2. The 150 um rule is measured from each register to
+       the nearest spare of its own clock and reset.
+     - open
+   * - R2
+     - The register of R1 is either left off every chain or linked into the
+       nearest chain. Left off, it is a functional register outside scan,
+       against full scan. Linked, its nearest chain in the center region can
+       be 18 or 19 (``clk_core``) rather than 17, which breaks the top's
+       rule of one clock domain to a chain. Any link also makes its chain one
+       flop longer (chain 17 from 1,105 to 1,106), and the scan checks, which
+       hold the stitched lengths, then fail. The two new links run from a
+       flop's ``Q`` to the next ``SCD`` with no logic between, and the plan
+       does not ask for their shift hold.
+     - moderate
+     - A change that uses a spare flip-flop links it in metal into a chain of
+       its own clock domain, between two neighbouring flops of that chain. It
+       cuts one ``Q`` to ``SCD`` link and joins ``SCE`` to the nearest
+       ``scan_en`` net. The scan checks take each chain's length as the
+       stitched length plus the flops that the change records, and the shift
+       hold of both new links is checked at the fast corner.
+     - open
+   * - R3
+     - A slice spare flip-flop lies ahead of the root clock gate, where only
+       the ``ctl_*`` port-in branch is padded until its mean meets the root
+       gate tree's (floorplan guide, Clock tree). A spare elsewhere in the
+       slice hangs beside the root gate's own clock pin and sees the clock
+       before the registers by the root gate tree's latency (1.672 to 1.993 ns
+       at the slow corner, up to 0.79 ns at the fast one). Used as a pipeline
+       register that feeds a bank register through one ``sg13g2_a22oi_1``, it
+       is about 0.4 ns short of hold at the fast corner and takes two
+       ``sg13g2_dlygate4sd3_1`` (0.24 to 0.32 ns each) from two clusters.
+       Paths into it lose about 1.7 ns of setup at the slow corner. A change
+       finds it balanced with the core registers only if the spares hang on
+       the padded ``ctl_*`` branch, which the plan does not say.
+     - moderate
+     - The slice's spare flip-flops are sinks of the root gate's tree, balanced
+       with the registers and stopped at idle like them. Only the clusters
+       next to the ``ctl_*`` registers keep a spare on the padded ``ctl_*``
+       branch, for a change that must run at idle. Once the tree is built, each
+       spare's latency is compared with the registers' spread at both corners.
+     - open
+   * - R4
+     - The slice's spare flip-flops are clocked at idle. With 21.5 fJ of
+       internal energy a cycle while ``Q`` holds and a 2.94 fF clock pin
+       (typical Liberty), a spare takes about 3.1 uW at 120 MHz, or 0.19 mW for
+       the 60 of a slice. The ungated tree that reaches 60 clusters across the
+       slice adds about 5 to 8 mm of clock wire at 0.145 fF/um, or 0.12 to
+       0.2 mW, and its buffers about 0.05 mW. With the top's 50 spares this is
+       about 1.6 to 2.0 mW for the engine at idle and at full load, an estimate.
+       Against the measured 5.3 mW at idle and 89.8 mW at full load, idle
+       power rises by 30% to 37% and the idle-to-full ratio from 6.0% to about
+       7.5% to 8.0%. The 15% target still holds, but the plan neither states
+       the cost nor asks for the ratio to be measured again, and a unit that
+       waits on battery pays it for cells that do nothing.
+     - minor
+     - The fix of R3 stops the slice's spares at idle, which leaves about
+       0.15 mW from the top's. Full-load and idle power are measured again on
+       the layouts with spares, and the note gives both figures.
+     - open
+   * - R5
+     - A metal change that adds a port register, for example one that retimes
+       ``img_valid``, takes a spare flip-flop in the image region. The spare
+       hangs on a band leaf, 0.4 to 0.6 ns ahead of the mean at the slow
+       corner, which is the offset that ``clk_port_branch`` was built to
+       remove (0.440 ns for the farthest port register of the ECO 1 top,
+       against a 0.5 ns window). That a new port register joins the branch
+       with no change to the scripts holds for a rebuild only. The branch's
+       leaves hold up to eight registers, the fanout limit, so a metal change
+       cannot hang the spare on a leaf either.
+     - moderate
+     - The clusters within reach of the image reader hang their spare
+       flip-flop on a leaf of ``clk_port_branch``, where an unused spare sits
+       at the mean and costs nothing. These spares count among the eight
+       registers of a leaf. The specification says that a metal change builds
+       a port register only from such a spare.
+     - open
+   * - R6
+     - The branch leaves out the scan ports, but in functional mode the ports
+       of chains 18 and 19 are timed on ``clk_core`` with budgets of 1.667 ns
+       (integration notes, Port budgets). The first and last flops of those
+       chains are therefore registers on port paths for sign-off's clock
+       check. A chain that starts or ends on an ungated register leaves it on a
+       band leaf, 0.4 to 0.6 ns ahead of the mean at the slow corner, which at
+       the far end is over the 0.5 ns window. The branch also aims at the mean
+       of the band's registers, while the specification measures the limit
+       against the mean of the top's registers and the integration notes give
+       the window about the mean of the registers at the top's own ports.
+       These means differ whenever the share of ungated registers differs
+       between the sets.
+     - minor
+     - The branch takes every ungated ``clk_core`` register on a port path
+       that is timed in any mode, the scan ports of chains 18 and 19
+       included, or scan stitching starts and ends those chains on gated
+       flops. The specification names one mean, the one that sign-off's clock
+       check uses, and the branch aims at it.
+     - open
+   * - R7
+     - Three figures of the count are wrong. A free core of about 950,000 um2
+       over 33,800 um2 a cluster is 28.1, so at least 29 clusters are needed,
+       not 28. One cluster in the middle of the band reaches 130 um up and
+       down, less than half of the band's 294 um of rows between the slice
+       halos, so the figure of about 110 um a cluster holds only for two rows
+       of clusters that each cover half the band (2 x (130 - 73.5) = 113 um).
+       The floorplan guide's band regions place the image region up to
+       2838 um, past the core's east edge at 2824.32 um on the 2829.12 um die.
+       That is the figure of the earlier 2842.56 um outline, so the east end of
+       the band that the last clusters must reach is misstated.
+     - minor
+     - The specification gives 29 and says that the band is covered in two
+       rows of clusters. The band regions table gives the placed ends on the
+       current outline.
+     - open
+   * - R8
+     - The 150 um rule and its 20 um margin are checked on the placed database
+       only, while a metal change is made on the routed one. The band's units
+       stay in their regions, but the reset controller's registers and the
+       divider's are free cells, which only the soft blockages of global
+       placement keep out of the channels. From the clock tree on, the first
+       120 um of each channel between the slices is a hard blockage. A
+       register that placement leaves in a channel mouth then moves by up to
+       120 um, six times the margin, and no check sees it.
+     - minor
+     - The floorplan check's reach test also runs on each level's routed
+       database and fails there as on the placed one. It also fails on any
+       register that stands in a channel.
+     - open
+   * - R9
+     - A tie cell feeds up to eight inputs, and the router lays such a net as a
+       tree that can pass through one input pin on its way to the next.
+       Cutting the connection of that input by hand, as the plan describes,
+       leaves the inputs beyond it floating. LVS of the changed layout then
+       shows the tie net split, and the floating gates can draw current
+       between the rails.
+     - minor
+     - A change does not cut tie wires by hand. It moves the input to its new
+       net in the database and lets the router route the new net and the rest
+       of the tie net again. LVS of the changed layout then shows every spare
+       input on a tie cell or a driver.
+     - open
