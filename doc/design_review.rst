@@ -637,7 +637,15 @@ now meet.
        included, or scan stitching starts and ends those chains on gated
        flops. The specification names one mean, the one that sign-off's clock
        check uses, and the branch aims at it.
-     - open
+     - Fixed in the tree script: the walk back now starts at every output but
+       the forwarded clock, ``scan_out`` included. The scan inputs reach only
+       ``SCD`` pins, which functional mode holds out by ``scan_en``. Chains 18
+       and 19 end on gated image-reader flops, so the branch keeps its ten
+       registers. The specification names the mean of the top's ``clk_core``
+       registers, clock gates and slices left out, which the registers below
+       the band head give but for the divider's two. Sign-off's figure is
+       0.143 ns at slow (``engine-skew-1``, run ``skew-3``), and the clean
+       sign-off run repeats it.
    * - R7
      - Three figures of the count are wrong. A free core of about 950,000 um2
        over 33,800 um2 a cluster is 28.1, so at least 29 clusters are needed,
