@@ -100,7 +100,9 @@ export SPARE_MIX      = sg13g2_sdfrbpq_1 1 sg13g2_a22oi_1 1 sg13g2_o21ai_1 1 sg1
                         sg13g2_buf_2 1 sg13g2_buf_4 1 sg13g2_dlygate4sd1_1 1
 export SPARE_TIE_CELL   = sg13g2_tielo
 export SPARE_TIE_FANOUT = 8
-export SPARE_CLOCK_PORT = clk_core
+export SPARE_TIE_HIGH   = sg13g2_tiehi
+export SPARE_GATE_CELL   = sg13g2_slgcp_1
+export SPARE_GATE_FANOUT = 8
 export SPARE_REACH      = 150
 export SPARE_MARGIN     = 20
 export SPARE_SITE_PITCH = 20

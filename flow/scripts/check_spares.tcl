@@ -1,4 +1,4 @@
-# Placed spare cell check
+# Spare cell check
 
 # Load the placed database unless a block is already open
 if {[ord::get_db_block] eq "NULL"} {
@@ -35,11 +35,17 @@ set planned [setting SPARE_CLUSTERS]
 set reach [ord::microns_to_dbu [setting SPARE_REACH]]
 set tie_fanout [setting SPARE_TIE_FANOUT]
 set tie_name [setting SPARE_TIE_CELL]
+set high_name [setting SPARE_TIE_HIGH]
+set gate_fanout [setting SPARE_GATE_FANOUT]
+set gate_host [expr {[info exists ::env(SPARE_GATE_HOST)] || [dict exists $settings SPARE_GATE_HOST] ? [setting SPARE_GATE_HOST] : ""}]
 set mix {}
-foreach {name count} [setting SPARE_MIX] { dict set mix $name $count }
-dict for {name count} $mix {
+foreach {name count} [setting SPARE_MIX] {
     set master [$db findMaster $name]
-    if {$master ne "NULL" && [$master findMTerm CLK] ne "NULL"} { set flop_name $name }
+    if {$master ne "NULL" && [$master findMTerm CLK] ne "NULL"} {
+        set flop_name $name
+    } else {
+        dict set mix $name $count
+    }
 }
 if {![info exists flop_name]} {
     utl::error FLW 951 "SPARE_MIX names no flip-flop."
@@ -49,19 +55,16 @@ if {![info exists flop_name]} {
 proc tied_inputs {master} {
     lmap mterm [$master getMTerms] {
         if {[$mterm getSigType] ne "SIGNAL" || [$mterm getIoType] ne "INPUT"} continue
-        if {[$mterm getName] in {CLK RESET_B}} continue
+        if {[$mterm getName] in {CLK RESET_B GATE}} continue
         $mterm getName
     }
 }
-set tied_pins 0
-dict for {name count} $mix {
-    incr tied_pins [expr {$count * [llength [tied_inputs [$db findMaster $name]]]}]
-}
-dict set mix $tie_name [expr {($tied_pins + $tie_fanout - 1) / $tie_fanout}]
 
-# Return the net that feeds a net through buffers and clock gates, as spares.tcl does
-proc source_net {net} {
-    for {set depth 0} {$depth < 40 && $net ne "NULL"} {incr depth} {
+# Return the net that feeds a net through buffers and clock gates, and through
+# inverters too if asked, as spares.tcl does. With gates unset, the walk stops
+# at a clock gate's output.
+proc source_net {net {inverters 0} {gates 1}} {
+    for {set depth 0} {$depth < 60 && $net ne "NULL"} {incr depth} {
         set driver ""
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
@@ -69,16 +72,33 @@ proc source_net {net} {
         if {$driver eq ""} { return $net }
         set master [$driver getMaster]
         if {[$master findMTerm GCLK] ne "NULL"} {
+            if {!$gates} { return $net }
             set net [[$driver findITerm CLK] getNet]
             continue
         }
         set inputs [lmap mterm [$master getMTerms] {
             if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} { $mterm getName } else continue
         }]
-        if {[llength $inputs] != 1 || [$master findMTerm X] eq "NULL"} { return $net }
+        set follow [expr {[$master findMTerm X] ne "NULL" || ($inverters && [$master findMTerm Y] ne "NULL")}]
+        if {[llength $inputs] != 1 || !$follow} { return $net }
         set net [[$driver findITerm [lindex $inputs 0]] getNet]
     }
     return $net
+}
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return ""
+}
+
+# Name a clock domain by its port, else by the cell that drives its root
+proc domain_of {net} {
+    set root [source_net $net 1]
+    if {[llength [$root getBTerms]]} { return [[lindex [$root getBTerms] 0] getName] }
+    set driver [driver_of $root]
+    return [expr {$driver eq "" ? [$root getName] : [$driver getName]}]
 }
 
 # Return whether a tie cell drives a net
@@ -117,30 +137,61 @@ foreach inst [$block getInsts] {
     if {[$master findMTerm CLK] ne "NULL" && [$master findMTerm Q] ne "NULL"} { lappend registers $inst }
 }
 
-# Count and mix
+# Count and mix: the gates, one or more flops, a tie-high cell where a gate
+# stands, and enough tie-low cells for the tied inputs
 set complete 0
 set wrong {}
+set gate_count 0
 dict for {number cells} $clusters {
     set kinds {}
-    foreach inst $cells { dict incr kinds [[$inst getMaster] getName] }
-    set same [expr {[dict size $kinds] == [dict size $mix]}]
-    dict for {name count} $mix {
-        if {![dict exists $kinds $name] || [dict get $kinds $name] != $count} { set same 0 }
+    set tied 0
+    set gates 0
+    foreach inst $cells {
+        set master [$inst getMaster]
+        if {[$master findMTerm GCLK] ne "NULL"} { incr gates }
+        if {[$master getName] ni [list $tie_name $high_name]} { incr tied [llength [tied_inputs $master]] }
+        dict incr kinds [$master getName]
+    }
+    incr gate_count $gates
+    set want [dict merge $mix [dict create $tie_name [expr {($tied + $tie_fanout - 1) / $tie_fanout}]]]
+    if {$gates} { dict set want $high_name 1 }
+    set same [expr {[dict exists $kinds $flop_name] && [dict get $kinds $flop_name] >= 1}]
+    dict for {name count} $kinds {
+        if {$name eq $flop_name || [[$db findMaster $name] findMTerm GCLK] ne "NULL"} continue
+        if {![dict exists $want $name] || [dict get $want $name] != $count} { set same 0 }
+    }
+    dict for {name count} $want {
+        if {![dict exists $kinds $name]} { set same 0 }
     }
     if {$same} { incr complete } else { lappend wrong [format c%02d $number] }
 }
 check clusters [expr {$complete == $planned && [dict size $clusters] == $planned && ![llength $strays]}] \
     "$complete complete clusters of SPARE_CLUSTERS $planned, [dict size $clusters] found, [llength $strays] stray cells [lrange $strays 0 2]"
 check mix [expr {[dict size $clusters] && ![llength $wrong]}] \
-    "[llength $wrong] clusters off the mix [lrange $wrong 0 4]; each [join [lmap {name count} $mix { list $count [regsub {^[^_]+_} $name {}] }] {, }]"
+    "[llength $wrong] clusters off the mix [lrange $wrong 0 4]; each [join [lmap {name count} $mix { list $count [regsub {^[^_]+_} $name {}] }] {, }], a flop for each domain, $gate_count gates"
 
-# Ties, open outputs and dont_touch
+# Return the spare gate whose enable a flop's output drives, through buffers
+proc enabled_gate {net} {
+    set queue [list $net]
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[[$iterm getMTerm] getName] eq "GATE" && [string match "${::prefix}_*" [$inst getName]]} { return $inst }
+            if {[regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} { lappend queue [[$inst findITerm X] getNet] }
+        }
+    }
+    return ""
+}
+
+# Ties, open outputs and dont_touch. A flop's output may only drive the
+# enable of a spare gate.
 set untied {}
 set driven {}
 set touch {}
-set clocks 0
-set resets {}
-set reset_roots {}
+set flops {}
+set spare_gates {}
 dict for {number cells} $clusters {
     set own_ties {}
     foreach inst $cells {
@@ -153,72 +204,159 @@ dict for {number cells} $clusters {
     foreach inst $cells {
         set master [$inst getMaster]
         set flop [expr {[$master getName] eq $flop_name}]
-        if {$flop == [$inst isDoNotTouch]} { lappend touch [$inst getName] }
+        set gate [expr {[$master findMTerm GCLK] ne "NULL"}]
+        if {($flop || $gate) == [$inst isDoNotTouch]} { lappend touch [$inst getName] }
+        if {$flop} { lappend flops $inst }
+        if {$gate} { lappend spare_gates $inst }
         if {[$master getName] eq $tie_name} continue
-        foreach input [tied_inputs $master] {
-            set net [[$inst findITerm $input] getNet]
-            if {$net eq "NULL" || ![dict exists $own_ties $net]} { lappend untied [$inst getName]/$input }
+        if {[$master getName] ne $high_name} {
+            foreach input [tied_inputs $master] {
+                set net [[$inst findITerm $input] getNet]
+                if {$net eq "NULL" || ![dict exists $own_ties $net]} { lappend untied [$inst getName]/$input }
+            }
         }
         foreach iterm [$inst getITerms] {
-            if {[$iterm getSigType] eq "SIGNAL" && [$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-                lappend driven [$inst getName]
-            }
-        }
-        if {$flop} {
-            set clock_net [[$inst findITerm CLK] getNet]
-            if {$clock_net ne "NULL" && [llength [[source_net $clock_net] getBTerms]]
-                && [[lindex [[source_net $clock_net] getBTerms] 0] getName] eq [setting SPARE_CLOCK_PORT]} {
-                incr clocks
-            }
-            set reset_net [[$inst findITerm RESET_B] getNet]
-            dict set resets $inst [expr {$reset_net eq "NULL" ? "" : [[source_net $reset_net] getName]}]
+            if {$gate || [$iterm getSigType] ne "SIGNAL" || ![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+            if {$flop && [enabled_gate [$iterm getNet]] ne ""} continue
+            lappend driven [$inst getName]
         }
     }
 }
 check ties [expr {[dict size $clusters] && ![llength $untied] && ![llength $driven]}] \
     "[llength $untied] inputs off their cluster's tie cells [lrange $untied 0 2], [llength $driven] outputs connected [lrange $driven 0 2]"
 check "dont_touch" [expr {[dict size $clusters] && ![llength $touch]}] \
-    "gates and ties dont_touch, flops free: [llength $touch] otherwise [lrange $touch 0 2]"
+    "gates and ties dont_touch, flops and clock gates free: [llength $touch] otherwise [lrange $touch 0 2]"
 
-# Spare flops on the core clock and the reset of the registers there
+# Registers by clock domain, and each domain's reset: the one that clears most
+# of its registers
+set register_domains {}
+set domain_resets {}
 foreach inst $registers {
-    set clock_net [[$inst findITerm CLK] getNet]
+    set domain [domain_of [[$inst findITerm CLK] getNet]]
+    lappend register_domains $domain
     set reset [$inst findITerm RESET_B]
-    if {$clock_net eq "NULL" || $reset eq "NULL" || [$reset getNet] eq "NULL"} continue
-    set clock_root [source_net $clock_net]
-    if {![llength [$clock_root getBTerms]] || [[lindex [$clock_root getBTerms] 0] getName] ne [setting SPARE_CLOCK_PORT]} continue
+    if {$reset eq "NULL" || [$reset getNet] eq "NULL"} continue
     set root [source_net [$reset getNet]]
     if {[constant $root]} continue
-    dict incr reset_roots [$root getName]
+    dict incr reset_roots [list $domain [$root getName]]
 }
-set reset_name [expr {[dict size $reset_roots] ? [lindex [lsort -stride 2 -index 1 -integer -decreasing $reset_roots] 0] : "none"}]
-set flop_count [dict size $resets]
-set off_reset [llength [lmap {inst root} $resets { if {$root ne $reset_name} { set inst } else continue }]]
-check "flop nets" [expr {$flop_count > 0 && $clocks == $flop_count && !$off_reset}] \
-    "$clocks of $flop_count spare flops on [setting SPARE_CLOCK_PORT], $off_reset off the reset from $reset_name"
+set domains [lsort -unique $register_domains]
+foreach domain $domains {
+    set best none
+    set best_count 0
+    dict for {key count} $reset_roots {
+        if {[lindex $key 0] eq $domain && $count > $best_count} {
+            set best [lindex $key 1]
+            set best_count $count
+        }
+    }
+    dict set domain_resets $domain $best
+}
 
-# Reach: Manhattan distance from each register's origin to the nearest spare flop's origin
-set flops [lmap {inst root} $resets { $inst getLocation }]
-set farthest -1
-set farthest_name ""
+# Spare flops behind spare gates, on their domain's reset
+set off_gate {}
+set off_reset {}
+set off_domain {}
+set behind {}
+set flop_domains {}
+foreach inst $flops {
+    set clock [[$inst findITerm CLK] getNet]
+    set gate [expr {$clock eq "NULL" ? "" : [driver_of [source_net $clock 1 0]]}]
+    if {$gate eq "" || $gate ni $spare_gates} {
+        lappend off_gate [$inst getName]
+        lappend flop_domains ""
+        continue
+    }
+    dict incr behind $gate
+    set domain [domain_of $clock]
+    lappend flop_domains $domain
+    if {$domain ni $domains} { lappend off_domain [$inst getName] }
+    set reset [$inst findITerm RESET_B]
+    set root [expr {[$reset getNet] eq "NULL" ? "" : [[source_net [$reset getNet]] getName]}]
+    if {$domain ni $domains || $root ne [dict get $domain_resets $domain]} { lappend off_reset [$inst getName] }
+}
+check "flop nets" [expr {[llength $flops] && ![llength $off_gate] && ![llength $off_domain] && ![llength $off_reset]}] \
+    "[llength $flops] spare flops, [llength $off_gate] not behind a spare gate [lrange $off_gate 0 2],\
+ [llength $off_domain] off every register domain, [llength $off_reset] off their domain's reset [lrange $off_reset 0 2]"
+
+# Spare gates: SPARE_GATE_FANOUT flops at most and nothing else behind each, on
+# the host gate's output where SPARE_GATE_HOST names one, else ahead of every
+# other clock gate
+set crowded {}
+set misplaced {}
+set open_gates {}
+foreach gate $spare_gates {
+    set loads 0
+    set queue [list [[$gate findITerm GCLK] getNet]]
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        if {$net eq "NULL"} continue
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal]} { lappend queue [$output getNet] }
+                }
+            } elseif {$inst in $flops} {
+                incr loads
+            } else {
+                incr loads 1000
+            }
+        }
+    }
+    if {$loads < 1 || $loads > $gate_fanout} { lappend crowded "[$gate getName] $loads" }
+    set enable [[$gate findITerm GATE] getNet]
+    set keeper [expr {$enable eq "NULL" ? "" : [driver_of [source_net $enable]]}]
+    if {$keeper eq "" || $keeper ni $flops || [driver_of [source_net [[$keeper findITerm CLK] getNet] 1 0]] ne $gate} {
+        lappend open_gates [$gate getName]
+    }
+    set clock [[$gate findITerm CLK] getNet]
+    set upper [expr {$clock eq "NULL" ? "" : [driver_of [source_net $clock 1 0]]}]
+    set hosted [expr {$upper ne "" && [$upper findITerm GCLK] ne "NULL"}]
+    if {$gate_host ne "" ? !($hosted && [string match $gate_host [$upper getName]]) : $hosted} {
+        lappend misplaced [$gate getName]
+    }
+}
+check gates [expr {[llength $spare_gates] && ![llength $crowded] && ![llength $misplaced] && ![llength $open_gates]}] \
+    "[llength $spare_gates] spare gates for [llength $flops] spare flops, [llength $crowded] with none or over $gate_fanout\
+ or other loads [lrange $crowded 0 1], [llength $misplaced] off [expr {$gate_host ne "" ? $gate_host : "their domain's root"}] [lrange $misplaced 0 2],\
+ [llength $open_gates] with an enable not from one of their own flops [lrange $open_gates 0 2]"
+
+# Reach in each domain: Manhattan distance from each register's origin to the
+# nearest origin of a spare flop of its own domain
 set beyond 0
-foreach inst $registers {
-    lassign [$inst getLocation] x y
-    set nearest -1
-    foreach flop $flops {
-        lassign $flop fx fy
-        set distance [expr {abs($x - $fx) + abs($y - $fy)}]
-        if {$nearest < 0 || $distance < $nearest} { set nearest $distance }
+set figures {}
+foreach domain $domains {
+    set locations {}
+    foreach inst $flops flop_domain $flop_domains {
+        if {$flop_domain eq $domain} { lappend locations [$inst getLocation] }
     }
-    if {$nearest < 0 || $nearest > $reach} { incr beyond }
-    if {$nearest > $farthest} {
-        set farthest $nearest
-        set farthest_name [$inst getName]
+    set farthest -1
+    set farthest_name ""
+    set members 0
+    foreach inst $registers register_domain $register_domains {
+        if {$register_domain ne $domain} continue
+        incr members
+        lassign [$inst getLocation] x y
+        set nearest -1
+        foreach location $locations {
+            lassign $location fx fy
+            set distance [expr {abs($x - $fx) + abs($y - $fy)}]
+            if {$nearest < 0 || $distance < $nearest} { set nearest $distance }
+        }
+        if {$nearest < 0 || $nearest > $reach} { incr beyond }
+        if {$nearest < 0} { set nearest 1e9 }
+        if {$nearest > $farthest} {
+            set farthest $nearest
+            set farthest_name [$inst getName]
+        }
     }
+    lappend figures [format "%s %d registers, %d spare flops, farthest %s at %.1f um" $domain $members \
+        [llength $locations] $farthest_name [um $farthest]]
 }
 check reach [expr {[llength $registers] && [llength $flops] && !$beyond}] \
-    [format "%d registers, %d beyond %s um of a spare flop; farthest %s at %.1f um" \
-        [llength $registers] $beyond [setting SPARE_REACH] $farthest_name [um $farthest]]
+    "[llength $registers] registers, $beyond beyond [setting SPARE_REACH] um of a spare flop of their domain; [join $figures {; }]"
 
 # Area against the level's other standard cells
 set share [expr {$cell_area > 0 ? 100 * $spare_area / $cell_area : 0}]

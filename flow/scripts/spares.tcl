@@ -8,6 +8,8 @@ set plan_reach [ord::microns_to_dbu [expr {$::env(SPARE_REACH) - $::env(SPARE_MA
 set pitch [ord::microns_to_dbu $::env(SPARE_SITE_PITCH)]
 
 # Read the cluster mix
+# The flop's count is per clock domain: a cluster takes one for each domain
+# among the registers within its reach.
 set mix {}
 set flop_master ""
 foreach {name count} $::env(SPARE_MIX) {
@@ -15,32 +17,38 @@ foreach {name count} $::env(SPARE_MIX) {
     if {$master eq "NULL"} {
         utl::error FLW 940 "Spare cell $name is not in the libraries."
     }
+    if {[$master findMTerm CLK] ne "NULL"} {
+        set flop_master $master
+        continue
+    }
     dict set mix $master $count
-    if {[$master findMTerm CLK] ne "NULL"} { set flop_master $master }
 }
 set tie_master [$db findMaster $::env(SPARE_TIE_CELL)]
-if {$flop_master eq "" || $tie_master eq "NULL"} {
-    utl::error FLW 941 "SPARE_MIX needs a flip-flop and SPARE_TIE_CELL a tie cell."
+set high_master [$db findMaster $::env(SPARE_TIE_HIGH)]
+set gate_master [$db findMaster $::env(SPARE_GATE_CELL)]
+if {$flop_master eq "" || $tie_master eq "NULL" || $high_master eq "NULL" || $gate_master eq "NULL"} {
+    utl::error FLW 941 "SPARE_MIX needs a flip-flop, and SPARE_TIE_CELL, SPARE_TIE_HIGH and SPARE_GATE_CELL cells."
 }
 set tie_pin [lindex [lmap mterm [$tie_master getMTerms] {
     if {[$mterm getSigType] eq "SIGNAL"} { $mterm getName } else continue
 }] 0]
 set tie_fanout $::env(SPARE_TIE_FANOUT)
+set gate_fanout $::env(SPARE_GATE_FANOUT)
 
 # Return the signal inputs of a master that a spare cell ties off. A flop keeps
-# its clock and reset.
+# its clock and reset, and a spare gate its clock and enable.
 proc spare_tied_inputs {master} {
     lmap mterm [$master getMTerms] {
         if {[$mterm getSigType] ne "SIGNAL" || [$mterm getIoType] ne "INPUT"} continue
-        if {[$mterm getName] in {CLK RESET_B}} continue
+        if {[$mterm getName] in {CLK RESET_B GATE}} continue
         $mterm getName
     }
 }
 
-# Size one cluster
-set tied_pins 0
-set cluster_area 0
-set cluster_cells 0
+# Size one cluster with one flop and no gate
+set tied_pins [llength [spare_tied_inputs $flop_master]]
+set cluster_area [expr {[$flop_master getWidth] * [$flop_master getHeight]}]
+set cluster_cells 1
 dict for {master count} $mix {
     incr tied_pins [expr {$count * [llength [spare_tied_inputs $master]]}]
     incr cluster_cells $count
@@ -53,15 +61,9 @@ set cluster_um2 [expr {$cluster_area / pow([$block getDbUnitsPerMicron], 2)}]
 puts [format "spares: %d clusters of %d cells, %.1f um2 each, %d tie cells for %d inputs" \
     $cluster_count $cluster_cells $cluster_um2 $ties $tied_pins]
 
-# Find the core clock, and the reset that clears most registers on it
-set clock_port [$block findBTerm $::env(SPARE_CLOCK_PORT)]
-if {$clock_port eq "NULL" || [$clock_port getNet] eq "NULL"} {
-    utl::error FLW 942 "No clock port $::env(SPARE_CLOCK_PORT)."
-}
-set clock_net [$clock_port getNet]
-
-# Return the net that feeds a net through buffers and clock gates.
-proc spare_source {net} {
+# Return the net that feeds a net through buffers and clock gates, and through
+# inverters too if asked: a clock's root needs them, a reset's must not.
+proc spare_source {net {inverters 0}} {
     for {set depth 0} {$depth < 40 && $net ne "NULL"} {incr depth} {
         set driver ""
         foreach iterm [$net getITerms] {
@@ -76,7 +78,8 @@ proc spare_source {net} {
         set inputs [lmap mterm [$master getMTerms] {
             if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} { $mterm getName } else continue
         }]
-        if {[llength $inputs] != 1 || [$master findMTerm X] eq "NULL"} { return $net }
+        set follow [expr {[$master findMTerm X] ne "NULL" || ($inverters && [$master findMTerm Y] ne "NULL")}]
+        if {[llength $inputs] != 1 || !$follow} { return $net }
         set net [[$driver findITerm [lindex $inputs 0]] getNet]
     }
     return $net
@@ -94,44 +97,73 @@ proc spare_constant {net} {
     return 0
 }
 
-# Collect the registers, and the reset roots of those on the core clock
+# Name a clock domain by its port, else by the cell that drives its root.
+proc spare_domain_name {net} {
+    if {[llength [$net getBTerms]]} { return [[lindex [$net getBTerms] 0] getName] }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [[$iterm getInst] getName] }
+    }
+    return [$net getName]
+}
+
+# Collect the registers with their clock domains, and count each domain's
+# reset roots
 set registers {}
+set register_domains {}
+set domain_roots {}
 set reset_roots {}
 set reset_of {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master findMTerm CLK] eq "NULL" || [$master findMTerm Q] eq "NULL"} continue
     if {[string match "${prefix}_*" [$inst getName]]} continue
+    set clock_root [spare_source [[$inst findITerm CLK] getNet] 1]
+    set domain [spare_domain_name $clock_root]
     lappend registers $inst
+    lappend register_domains $domain
+    dict set domain_roots $domain $clock_root
     set reset [$inst findITerm RESET_B]
     if {$reset eq "NULL" || [$reset getNet] eq "NULL"} continue
-    if {[spare_source [[$inst findITerm CLK] getNet]] ne $clock_net} continue
     set root [spare_source [$reset getNet]]
     if {[spare_constant $root]} continue
-    dict incr reset_roots [$root getName]
-    dict set reset_of $inst [list $root [$reset getNet]]
+    dict incr reset_roots [list $domain [$root getName]]
+    dict set reset_of $inst [list $domain [$root getName] [$reset getNet]]
 }
-if {![dict size $reset_roots]} {
-    utl::error FLW 943 "No register with a reset on $::env(SPARE_CLOCK_PORT)."
-}
-set reset_name [lindex [lsort -stride 2 -index 1 -integer -decreasing $reset_roots] 0]
-set reset_root [$block findNet $reset_name]
-set ::spare_reset_taps {}
-dict for {inst pair} $reset_of {
-    lassign $pair root net
-    if {$root ne $reset_root} continue
-    lassign [$inst getLocation] x y
-    lappend ::spare_reset_taps [list $x $y $net]
-}
-puts "spares: [llength $registers] registers, spare flops on [$clock_net getName] and the reset from $reset_name\
- ([dict get $reset_roots $reset_name] registers on [$clock_net getName])"
 
-# Return the reset net of the register nearest a point, so that each spare flop
-# hangs on a leaf of the reset tree.
-proc spare_reset_net {x y} {
+# Take as each domain's reset the one that clears most of its registers
+set domains [lsort [dict keys $domain_roots]]
+set domain_resets {}
+foreach domain $domains {
+    set best ""
+    set best_count 0
+    dict for {key count} $reset_roots {
+        if {[lindex $key 0] eq $domain && $count > $best_count} {
+            set best [lindex $key 1]
+            set best_count $count
+        }
+    }
+    if {$best eq ""} {
+        utl::error FLW 943 "No register with a reset in clock domain $domain."
+    }
+    dict set domain_resets $domain $best
+    puts "spares: domain $domain, [llength [lsearch -all -exact $register_domains $domain]] registers,\
+ reset from $best ($best_count registers)"
+}
+set ::spare_reset_taps {}
+dict for {inst entry} $reset_of {
+    lassign $entry domain root net
+    if {$root ne [dict get $domain_resets $domain]} continue
+    lassign [$inst getLocation] x y
+    dict lappend ::spare_reset_taps $domain [list $x $y $net]
+}
+puts "spares: [llength $registers] registers in [llength $domains] clock domains"
+
+# Return the reset net of the domain's register nearest a point, so that each
+# spare flop hangs on a leaf of its domain's reset tree.
+proc spare_reset_net {domain x y} {
     set best ""
     set best_distance -1
-    foreach tap $::spare_reset_taps {
+    foreach tap [dict get $::spare_reset_taps $domain] {
         lassign $tap tx ty net
         set distance [expr {abs($tx - $x) + abs($ty - $y)}]
         if {$best_distance < 0 || $distance < $best_distance} {
@@ -140,6 +172,23 @@ proc spare_reset_net {x y} {
         }
     }
     return $best
+}
+
+# Find the net that each domain's spare gates hang on: the domain's root, or
+# the output of the clock gate that SPARE_GATE_HOST names
+set gate_hosts $domain_roots
+if {[info exists ::env(SPARE_GATE_HOST)] && $::env(SPARE_GATE_HOST) ne ""} {
+    set found 0
+    foreach inst [$block getInsts] {
+        if {![string match $::env(SPARE_GATE_HOST) [$inst getName]] || [$inst findITerm GCLK] eq "NULL"} continue
+        set domain [spare_domain_name [spare_source [[$inst findITerm CLK] getNet] 1]]
+        dict set gate_hosts $domain [[$inst findITerm GCLK] getNet]
+        puts "spares: spare gates of $domain on [[[$inst findITerm GCLK] getNet] getName], behind [$inst getName]"
+        incr found
+    }
+    if {!$found} {
+        utl::error FLW 948 "SPARE_GATE_HOST $::env(SPARE_GATE_HOST) names no clock gate."
+    }
 }
 
 # Lay candidate sites on a grid over the rows. A site needs room for a cluster
@@ -340,12 +389,119 @@ proc spare_group {x y} {
     return ""
 }
 
-# Create, connect and place each cluster. Its cells stand in three rows, the flops
-# in the middle one from the site on, and the detailed placement legalizes them.
+# Give each cluster one spare flop for every clock domain among the registers
+# within its reach, or for the nearest register's domain where it reaches none
+set cluster_domains {}
+foreach site_index $::spare_chosen {
+    set found {}
+    foreach point [lindex $::spare_near $site_index] {
+        dict set found [lindex $register_domains $point] 1
+    }
+    if {![dict size $found]} {
+        lassign [lindex $sites $site_index] sx sy
+        set nearest -1
+        foreach point $points domain $register_domains {
+            lassign $point x y
+            set distance [expr {abs($x - $sx) + abs($y - $sy)}]
+            if {$nearest < 0 || $distance < $nearest} {
+                set nearest $distance
+                set found [dict create $domain 1]
+            }
+        }
+    }
+    lappend cluster_domains [lsort [dict keys $found]]
+}
+
+# Group the spare flops of each domain behind spare clock gates, at most
+# SPARE_GATE_FANOUT to a gate. Each group starts from the free cluster farthest
+# from the domain's other free clusters and takes the ones nearest to it, and
+# its gate stands in the member cluster nearest the group's mean.
+set gate_groups {}
+foreach domain $domains {
+    set free {}
+    set number 0
+    foreach found $cluster_domains {
+        if {$domain in $found} { lappend free $number }
+        incr number
+    }
+    set count [expr {([llength $free] + $gate_fanout - 1) / $gate_fanout}]
+    while {[llength $free]} {
+        set size [expr {([llength $free] + $count - 1) / $count}]
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach number $free {
+            lassign [lindex $sites [lindex $::spare_chosen $number]] x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+        }
+        set mean_x [expr {$sum_x / [llength $free]}]
+        set mean_y [expr {$sum_y / [llength $free]}]
+        set seed [lindex $free 0]
+        set seed_distance -1
+        foreach number $free {
+            lassign [lindex $sites [lindex $::spare_chosen $number]] x y
+            set distance [expr {abs($x - $mean_x) + abs($y - $mean_y)}]
+            if {$distance > $seed_distance} {
+                set seed $number
+                set seed_distance $distance
+            }
+        }
+        lassign [lindex $sites [lindex $::spare_chosen $seed]] seed_x seed_y
+        set ranked [lmap number $free {
+            lassign [lindex $sites [lindex $::spare_chosen $number]] x y
+            list [expr {abs($x - $seed_x) + abs($y - $seed_y)}] $number
+        }]
+        set members [lmap entry [lrange [lsort -integer -index 0 $ranked] 0 [expr {$size - 1}]] { lindex $entry 1 }]
+        set free [lmap number $free { expr {$number in $members ? [continue] : $number} }]
+        incr count -1
+
+        # host the gate in the member nearest the group's mean
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach number $members {
+            lassign [lindex $sites [lindex $::spare_chosen $number]] x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+        }
+        set mean_x [expr {$sum_x / [llength $members]}]
+        set mean_y [expr {$sum_y / [llength $members]}]
+        set host ""
+        set host_distance -1
+        foreach number $members {
+            lassign [lindex $sites [lindex $::spare_chosen $number]] x y
+            set distance [expr {abs($x - $mean_x) + abs($y - $mean_y)}]
+            if {$host_distance < 0 || $distance < $host_distance} {
+                set host $number
+                set host_distance $distance
+            }
+        }
+        lappend gate_groups [list $domain $host $members]
+    }
+}
+
+# Create the gated clock nets
+set gate_nets {}
+set flop_nets {}
+set group_index 0
+foreach group $gate_groups {
+    lassign $group domain host members
+    set net [odb::dbNet_create $block [format "%s_gclk_%02d" $prefix $group_index]]
+    lappend gate_nets $net
+    foreach number $members { dict set flop_nets [list $number $domain] $net }
+    incr group_index
+}
+
+# Create, connect and place each cluster. Its cells stand in three rows, the
+# flops and any spare gate in the middle one about the site, and the detailed
+# placement legalizes them.
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+regsub {^[^_]+_} [$flop_master getName] {} flop_kind
+regsub {^[^_]+_} [$gate_master getName] {} gate_kind
+regsub {^[^_]+_} [$tie_master getName] {} tie_kind
+regsub {^[^_]+_} [$high_master getName] {} high_kind
 set created {}
 set number 0
-foreach site_index $::spare_chosen {
+foreach site_index $::spare_chosen found $cluster_domains {
     lassign [lindex $sites $site_index] site_x site_y
     set name [format "%s_c%02d" $prefix $number]
     set group [spare_group $site_x $site_y]
@@ -358,15 +514,37 @@ foreach site_index $::spare_chosen {
             lappend cells [odb::dbInst_create $block $master ${name}_${kind}_$copy]
         }
     }
+    set flops {}
+    foreach domain $found {
+        set flop [odb::dbInst_create $block $flop_master ${name}_${flop_kind}_[llength $flops]]
+        lappend flops [list $flop $domain]
+        lappend cells $flop
+    }
+    set gates {}
+    set group_index 0
+    foreach entry $gate_groups {
+        if {[lindex $entry 1] == $number} {
+            set gate [odb::dbInst_create $block $gate_master ${name}_${gate_kind}_[llength $gates]]
+            lappend gates [list $gate [lindex $entry 0] [lindex $gate_nets $group_index]]
+            lappend cells $gate
+        }
+        incr group_index
+    }
+    set tied_pins 0
+    foreach inst $cells { incr tied_pins [llength [spare_tied_inputs [$inst getMaster]]] }
     set tie_cells {}
-    regsub {^[^_]+_} [$tie_master getName] {} tie_kind
-    for {set copy 0} {$copy < $ties} {incr copy} {
+    for {set copy 0} {$copy < ($tied_pins + $tie_fanout - 1) / $tie_fanout} {incr copy} {
         lappend tie_cells [odb::dbInst_create $block $tie_master ${name}_${tie_kind}_$copy]
+    }
+    # A change that uses a flop of a gate ties the gate's enable high from here.
+    if {[llength $gates]} {
+        lappend tie_cells [odb::dbInst_create $block $high_master ${name}_${high_kind}_0]
     }
 
     # tie the inputs, at most SPARE_TIE_FANOUT to a tie cell
     set tie_nets {}
     foreach tie $tie_cells {
+        if {[$tie getMaster] ne $tie_master} continue
         set net [odb::dbNet_create $block [$tie getName]_net]
         [$tie findITerm $tie_pin] connect $net
         lappend tie_nets $net
@@ -377,21 +555,37 @@ foreach site_index $::spare_chosen {
             [$inst findITerm $input] connect [lindex $tie_nets [expr {$pin / $tie_fanout}]]
             incr pin
         }
-        if {[$inst getMaster] eq $flop_master} {
-            [$inst findITerm CLK] connect $clock_net
-            [$inst findITerm RESET_B] connect [spare_reset_net $site_x $site_y]
-        } else {
+        if {[$inst getMaster] ne $flop_master && [$inst getMaster] ne $gate_master} {
             $inst setDoNotTouch 1
+        }
+    }
+    foreach entry $flops {
+        lassign $entry flop domain
+        [$flop findITerm CLK] connect [dict get $flop_nets [list $number $domain]]
+        [$flop findITerm RESET_B] connect [spare_reset_net $domain $site_x $site_y]
+    }
+    # Drive each gate's enable from its own flop of the cluster. That flop is
+    # cleared by the reset and then holds 0, so the gate stays shut. Tied to a
+    # tie cell, the enable would be a constant that stops the clock in timing,
+    # and the spare flops would count as unclocked registers.
+    foreach entry $gates {
+        lassign $entry gate domain net
+        [$gate findITerm CLK] connect [dict get $gate_hosts $domain]
+        [$gate findITerm GCLK] connect $net
+        set enable [odb::dbNet_create $block [$gate getName]_enable]
+        [$gate findITerm GATE] connect $enable
+        foreach flop_entry $flops {
+            if {[lindex $flop_entry 1] eq $domain} { [[lindex $flop_entry 0] findITerm Q] connect $enable }
         }
     }
     foreach tie $tie_cells { $tie setDoNotTouch 1 }
     foreach net $tie_nets { $net setDoNotTouch 1 }
 
-    # place them in rows around the site, the flops from the site on
+    # place them in rows around the site, flops and gates in the middle row
     set rows [list {} {} {}]
     set widths {0 0 0}
     foreach inst [concat $cells $tie_cells] {
-        if {[$inst getMaster] eq $flop_master} {
+        if {[$inst getMaster] eq $flop_master || [$inst getMaster] eq $gate_master} {
             set row 1
         } else {
             set row [expr {[lindex $widths 0] <= [lindex $widths 2] ? 0 : 2}]
@@ -399,11 +593,9 @@ foreach site_index $::spare_chosen {
         lset rows $row [concat [lindex $rows $row] [list $inst]]
         lset widths $row [expr {[lindex $widths $row] + [[$inst getMaster] getWidth]}]
     }
-    set site_x [expr {[$core xMin] + ($site_x - [$core xMin]) / $site_width * $site_width}]
     set base_y [expr {[$core yMin] + (($site_y - [$core yMin]) / $row_height - 1) * $row_height}]
-    set middle [expr {$site_x + [lindex $widths 1] / 2}]
     foreach row {0 1 2} {
-        set x [expr {$row == 1 ? $site_x : $middle - [lindex $widths $row] / 2}]
+        set x [expr {$site_x - [lindex $widths $row] / 2}]
         set x [expr {[$core xMin] + ($x - [$core xMin]) / $site_width * $site_width}]
         set y [expr {$base_y + $row * $row_height}]
         foreach inst [lindex $rows $row] {
@@ -428,35 +620,44 @@ foreach inst [$block getInsts] {
         || [regexp {decap|fill|tap} [$master getName]] || [string match "${prefix}_*" [$inst getName]]} continue
     set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
 }
-set cell_um2 [expr {$cell_area / pow([$block getDbUnitsPerMicron], 2)}]
+set spare_area 0.0
 set kinds {}
 foreach inst $created {
-    dict incr kinds [[$inst getMaster] getName]
+    set master [$inst getMaster]
+    dict incr kinds [$master getName]
+    set spare_area [expr {$spare_area + double([$master getWidth]) * [$master getHeight]}]
 }
 dict for {kind count} $kinds {
     puts [format "spares: %-22s %5d" $kind $count]
 }
+set dbu2 [expr {pow([$block getDbUnitsPerMicron], 2)}]
 puts [format "spares: %.0f um2 of spares, %.2f%% of %.0f um2 of other standard cells" \
-    [expr {$number * $cluster_um2}] [expr {100 * $number * $cluster_um2 / $cell_um2}] $cell_um2]
+    [expr {$spare_area / $dbu2}] [expr {100 * $spare_area / $cell_area}] [expr {$cell_area / $dbu2}]]
 
-# farthest register from a spare flop, origin to origin
-set flops [lmap inst $created {
-    if {[$inst getMaster] eq $flop_master} { $inst getLocation } else continue
-}]
-set farthest 0
-set farthest_name ""
-foreach inst $registers {
-    lassign [$inst getLocation] x y
-    set nearest -1
-    foreach flop $flops {
-        lassign $flop fx fy
-        set distance [expr {abs($x - $fx) + abs($y - $fy)}]
-        if {$nearest < 0 || $distance < $nearest} { set nearest $distance }
+# farthest register from a spare flop of its own domain, origin to origin
+foreach domain $domains {
+    set flops [lmap inst $created {
+        if {[$inst getMaster] ne $flop_master} continue
+        if {[spare_domain_name [spare_source [[$inst findITerm CLK] getNet] 1]] ne $domain} continue
+        $inst getLocation
+    }]
+    set gates [llength [lmap entry $gate_groups { expr {[lindex $entry 0] eq $domain ? 1 : [continue]} }]]
+    set farthest 0
+    set farthest_name ""
+    foreach inst $registers register_domain $register_domains {
+        if {$register_domain ne $domain} continue
+        lassign [$inst getLocation] x y
+        set nearest -1
+        foreach flop $flops {
+            lassign $flop fx fy
+            set distance [expr {abs($x - $fx) + abs($y - $fy)}]
+            if {$nearest < 0 || $distance < $nearest} { set nearest $distance }
+        }
+        if {$nearest > $farthest} {
+            set farthest $nearest
+            set farthest_name [$inst getName]
+        }
     }
-    if {$nearest > $farthest} {
-        set farthest $nearest
-        set farthest_name [$inst getName]
-    }
+    puts [format "spares: %s, %d spare flops behind %d spare gates, farthest register %s %.1f um from one (limit %s um)" \
+        $domain [llength $flops] $gates $farthest_name [ord::dbu_to_microns $farthest] $::env(SPARE_REACH)]
 }
-puts [format "spares: farthest register %s, %.1f um from a spare flop (limit %s um)" \
-    $farthest_name [ord::dbu_to_microns $farthest] $::env(SPARE_REACH)]

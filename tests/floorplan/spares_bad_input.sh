@@ -4,7 +4,10 @@
 # Usage: spares_bad_input.sh CHECK LAYOUT
 # CHECK is the spare check script and LAYOUT the placed database, read with the
 # settings of DESIGN_CONFIG. The check runs on the layout as built, with the last
-# spare cluster removed, and with one register moved beyond every spare flop's reach.
+# spare cluster removed, with one register moved beyond every spare flop's reach,
+# with one spare flop taken from behind its gate, and, where the level has more
+# than one clock domain, with one register moved onto a spare flop of another
+# domain, far from every spare flop of its own.
 
 set -euo pipefail
 check=$1
@@ -116,5 +119,111 @@ if [ $status -ne 0 ] && grep -q '^spares: FAIL reach' "$work/far.log" \
     echo "spares_bad_input: pass, the check fails on the far register (exit $status)"
 else
     echo "spares_bad_input: FAIL, the check did not catch the far register (exit $status)"
+    exit 1
+fi
+
+# clock one spare flop ahead of its gate
+cat > "$work/ungated.tcl" <<EOF
+read_db $layout
+set block [ord::get_db_block]
+foreach inst [\$block getInsts] {
+    if {![string match "${prefix}_*" [\$inst getName]] || [\$inst findITerm GCLK] eq "NULL"} continue
+    set clock [[\$inst findITerm CLK] getNet]
+    foreach iterm [[[\$inst findITerm GCLK] getNet] getITerms] {
+        if {[[\$iterm getMTerm] getName] ne "CLK"} continue
+        \$iterm disconnect
+        \$iterm connect \$clock
+        puts "bad_input: [[\$iterm getInst] getName] clocked from [\$clock getName], ahead of [\$inst getName]"
+        break
+    }
+    break
+}
+source $check
+EOF
+echo "spares_bad_input: checking $layout with one spare flop ahead of its gate"
+status=0
+run_check "$work/ungated.tcl" "$work/ungated.log" || status=$?
+if [ $status -ne 0 ] && grep -q '^spares: FAIL flop nets' "$work/ungated.log" \
+    && grep -q '^bad_input: .* clocked from ' "$work/ungated.log"; then
+    echo "spares_bad_input: pass, the check fails on the ungated spare flop (exit $status)"
+else
+    echo "spares_bad_input: FAIL, the check did not catch the ungated spare flop (exit $status)"
+    exit 1
+fi
+
+# move a register onto the spare flop of another domain that lies farthest from
+# every spare flop of its own
+cat > "$work/domain.tcl" <<EOF
+read_db $layout
+set block [ord::get_db_block]
+proc root {net} {
+    for {set depth 0} {\$depth < 60} {incr depth} {
+        set driver ""
+        foreach iterm [\$net getITerms] {
+            if {[\$iterm isOutputSignal]} { set driver [\$iterm getInst] }
+        }
+        if {\$driver eq ""} { return \$net }
+        if {[\$driver findITerm GCLK] ne "NULL"} {
+            set net [[\$driver findITerm CLK] getNet]
+        } elseif {[regexp {^sg13g2_(buf|inv)_} [[\$driver getMaster] getName]]} {
+            set net [[\$driver findITerm A] getNet]
+        } else {
+            return \$net
+        }
+    }
+    return \$net
+}
+set flops {}
+set registers {}
+foreach inst [\$block getInsts] {
+    set master [\$inst getMaster]
+    if {[\$master findMTerm CLK] eq "NULL" || [\$master findMTerm Q] eq "NULL"} continue
+    set domain [[root [[\$inst findITerm CLK] getNet]] getName]
+    if {[string match "${prefix}_*" [\$inst getName]]} {
+        dict lappend flops \$domain [\$inst getLocation]
+    } elseif {![dict exists \$registers \$domain]} {
+        dict set registers \$domain \$inst
+    }
+}
+set best_distance -1
+dict for {domain register} \$registers {
+    if {![dict exists \$flops \$domain]} continue
+    dict for {other locations} \$flops {
+        if {\$other eq \$domain} continue
+        foreach location \$locations {
+            lassign \$location x y
+            set nearest -1
+            foreach own [dict get \$flops \$domain] {
+                lassign \$own fx fy
+                set distance [expr {abs(\$x - \$fx) + abs(\$y - \$fy)}]
+                if {\$nearest < 0 || \$distance < \$nearest} { set nearest \$distance }
+            }
+            if {\$nearest > \$best_distance} {
+                set best_distance \$nearest
+                set best [list \$register \$location]
+            }
+        }
+    }
+}
+if {\$best_distance < 0} {
+    puts "bad_input: one clock domain"
+    exit 0
+}
+lassign \$best register location
+\$register setLocation {*}\$location
+puts "bad_input: moved [\$register getName] onto a spare flop of another domain,\
+ [ord::dbu_to_microns \$best_distance] um from the nearest spare flop of its own"
+source $check
+EOF
+echo "spares_bad_input: checking $layout with one register among the spare flops of another domain"
+status=0
+run_check "$work/domain.tcl" "$work/domain.log" || status=$?
+if grep -q '^bad_input: one clock domain' "$work/domain.log"; then
+    echo "spares_bad_input: one clock domain, so no register can stand among another domain's spares"
+elif [ $status -ne 0 ] && grep -q '^spares: FAIL reach' "$work/domain.log" \
+    && grep -q '^bad_input: moved .* onto a spare flop of another domain' "$work/domain.log"; then
+    echo "spares_bad_input: pass, the check fails on the register far from its own domain's spares (exit $status)"
+else
+    echo "spares_bad_input: FAIL, the check did not catch the register far from its own domain's spares (exit $status)"
     exit 1
 fi
