@@ -11,7 +11,7 @@ CLOCK_GATE_MIN_BITS ?= 8
 include tools/flow.mk
 include tools/equivalence.mk
 
-.PHONY: slice-synth slice-floorplan slice-place slice-early slice-picture slice-equivalence slice-floorplan-check \
+.PHONY: slice-synth slice-floorplan slice-place slice-early slice-picture slice-equivalence slice-floorplan-check slice-spares-routed \
         slice-cts slice-grt slice-route slice-layout-finish slice-gds slice-views slice-final-picture
 
 # slice
@@ -201,6 +201,22 @@ slice-floorplan-check: $(SLICE_BUILD)/placed.def $(SLICE_RESULTS)/3_place.odb
 	    $(PNR_EXE) -no_init -exit -threads $(NUM_CORES) $(SPARE_CHECK) || status=1; \
 	env FPCHECK_DIR=$(SLICE_BUILD)/spare_check DESIGN_CONFIG=$(SLICE_CONFIG) PNR_EXE=$(PNR_EXE) \
 	    bash $(SPARE_TEST) $(SPARE_CHECK) $(SLICE_RESULTS)/3_place.odb || status=1; \
+	exit $$status
+
+# spare flops' clock latency at slow and fast against the registers, and the
+# spare check on the routed database
+SPARE_LATENCY = $(PROJECT_ROOT)/flow/scripts/spare_latency.tcl
+
+slice-spares-routed: $(SLICE_VIEWS)/manifest.txt
+	@mkdir -p $(SLICE_BUILD)/spares_routed
+	@status=0; \
+	$(foreach corner,slow fast,env VIEW_CORNER=$(corner) SPARE_PREFIX=$$(sed -n 's/^export SPARE_PREFIX *= *//p' $(SLICE_CONFIG)) \
+	    VIEWS_DB=$(SLICE_RESULTS)/6_final.odb VIEW_SDC=$(SLICE_SDC) VIEW_SPEF=$(SLICE_VIEWS)/mig_slice_$(corner).spef \
+	    VIEW_LIBS="$(call slice_view_libs,$(corner))" $(PNR_EXE) -no_init -exit -threads $(NUM_CORES) $(SPARE_LATENCY) \
+	    > $(SLICE_BUILD)/spares_routed/latency_$(corner).log 2>&1 || status=1; \
+	    grep '^latency: \|ERROR' $(SLICE_BUILD)/spares_routed/latency_$(corner).log;) \
+	env DESIGN_CONFIG=$(SLICE_CONFIG) PLACED_DESIGN=$(SLICE_RESULTS)/6_final.odb \
+	    $(PNR_EXE) -no_init -exit -threads $(NUM_CORES) $(SPARE_CHECK) || status=1; \
 	exit $$status
 
 slice-picture: $(SLICE_BUILD)/placed.def

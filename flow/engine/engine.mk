@@ -4,7 +4,7 @@ include $(PROJECT_ROOT)/tools/engine.mk
 
 .PHONY: engine-synth engine-abstract engine-floorplan engine-place engine-early engine-placed-picture \
         engine-floorplan-check engine-cts engine-grt engine-route engine-layout-finish engine-gds engine-views \
-        engine-timing engine-picture engine-utilization
+        engine-timing engine-picture engine-utilization engine-spares-routed
 
 ENGINE_BUILD   ?= $(PROJECT_ROOT)/build/engine
 ENGINE_RTL     ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.v))
@@ -98,6 +98,18 @@ engine-floorplan-check: $(ENGINE_RESULTS)/3_place.odb
 	    $(PNR_EXE) -no_init -exit -threads $(NUM_CORES) $(SPARE_CHECK) || status=1; \
 	env FPCHECK_DIR=$(ENGINE_BUILD)/spare_check DESIGN_CONFIG=$(ENGINE_CONFIG) PNR_EXE=$(PNR_EXE) \
 	    bash $(SPARE_TEST) $(SPARE_CHECK) $< || status=1; \
+	exit $$status
+
+engine-spares-routed: $(ENGINE_VIEWS)/manifest.txt
+	@mkdir -p $(ENGINE_BUILD)/spares_routed
+	@status=0; \
+	$(foreach corner,slow fast,env VIEW_CORNER=$(corner) SPARE_PREFIX=$$(sed -n 's/^export SPARE_PREFIX *= *//p' $(ENGINE_CONFIG)) \
+	    VIEWS_DB=$(ENGINE_RESULTS)/6_final.odb VIEW_SDC=$(ENGINE_SDC) VIEW_SPEF=$(ENGINE_VIEWS)/mig_engine_$(corner).spef \
+	    VIEW_LIBS="$(call engine_view_libs,$(corner))" $(PNR_EXE) -no_init -exit -threads $(NUM_CORES) $(SPARE_LATENCY) \
+	    > $(ENGINE_BUILD)/spares_routed/latency_$(corner).log 2>&1 || status=1; \
+	    grep '^latency: \|ERROR' $(ENGINE_BUILD)/spares_routed/latency_$(corner).log;) \
+	env DESIGN_CONFIG=$(ENGINE_CONFIG) PLACED_DESIGN=$(ENGINE_RESULTS)/6_final.odb \
+	    $(PNR_EXE) -no_init -exit -threads $(NUM_CORES) $(SPARE_CHECK) || status=1; \
 	exit $$status
 
 engine-placed-picture: $(ENGINE_BUILD)/placed.def
