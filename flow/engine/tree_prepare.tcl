@@ -289,6 +289,10 @@ foreach name $::engine_test_muxes {
     foreach iterm [[[[$block findInst $name] findITerm X] getNet] getITerms] {
         set inst [$iterm getInst]
         if {[$inst findITerm GCLK] eq "NULL" || [[$iterm getMTerm] getName] ne "CLK"} continue
+        # Spare gates stay on the net as sinks, as the register gates do on
+        # clk_core. Balanced with the unit gates, their wide trees set the aim,
+        # and clk_axi_int took 50 delay buffers instead of 14.
+        if {[string match "$::env(SPARE_PREFIX)_*" [$inst getName]]} continue
         lappend ::engine_domain_gates [list [$inst getName] $name]
         $iterm disconnect
     }

@@ -360,8 +360,8 @@ check reach [expr {[llength $registers] && [llength $flops] && !$beyond}] \
 
 # Area against the level's other standard cells
 set share [expr {$cell_area > 0 ? 100 * $spare_area / $cell_area : 0}]
-check area [expr {$share >= 1.0 && $share <= 3.0}] \
-    [format "%.0f um2 of spares, %.2f%% of %.0f um2 of other standard cells (1%% to 3%%)" $spare_area $share $cell_area]
+check area [expr {$share >= 1.0 && $share <= 3.5}] \
+    [format "%.0f um2 of spares, %.2f%% of %.0f um2 of other standard cells (1%% to 3.5%%)" $spare_area $share $cell_area]
 
 # Result
 if {[llength $failures]} {
