@@ -100,18 +100,6 @@ engine-floorplan-check: $(ENGINE_RESULTS)/3_place.odb
 	    bash $(SPARE_TEST) $(SPARE_CHECK) $< || status=1; \
 	exit $$status
 
-engine-spares-routed: $(ENGINE_VIEWS)/manifest.txt
-	@mkdir -p $(ENGINE_BUILD)/spares_routed
-	@status=0; \
-	$(foreach corner,slow fast,env VIEW_CORNER=$(corner) SPARE_PREFIX=$$(sed -n 's/^export SPARE_PREFIX *= *//p' $(ENGINE_CONFIG)) \
-	    VIEWS_DB=$(ENGINE_RESULTS)/6_final.odb VIEW_SDC=$(ENGINE_SDC) VIEW_SPEF=$(ENGINE_VIEWS)/mig_engine_$(corner).spef \
-	    VIEW_LIBS="$(call engine_view_libs,$(corner))" $(PNR_EXE) -no_init -exit -threads $(NUM_CORES) $(SPARE_LATENCY) \
-	    > $(ENGINE_BUILD)/spares_routed/latency_$(corner).log 2>&1 || status=1; \
-	    grep '^latency: \|ERROR' $(ENGINE_BUILD)/spares_routed/latency_$(corner).log;) \
-	env DESIGN_CONFIG=$(ENGINE_CONFIG) PLACED_DESIGN=$(ENGINE_RESULTS)/6_final.odb \
-	    $(PNR_EXE) -no_init -exit -threads $(NUM_CORES) $(SPARE_CHECK) || status=1; \
-	exit $$status
-
 engine-placed-picture: $(ENGINE_BUILD)/placed.def
 	$(call picture,$<,$(ENGINE_BUILD)/placed.png,$(PLATFORM_DIR)/lef/sg13g2_tech.lef \
 	    $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(ENGINE_SLICE_VIEWS)/mig_slice.lef)
@@ -239,3 +227,17 @@ ENGINE_PICTURE ?= $(ENGINE_BUILD)/final.png
 engine-picture: $(ENGINE_BUILD)/final.def
 	$(call picture,$<,$(ENGINE_PICTURE),$(PLATFORM_DIR)/lef/sg13g2_tech.lef \
 	    $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PLATFORM_DIR)/lef/$(SLICE_SRAM).lef $(ENGINE_SLICE_VIEWS)/mig_slice.lef)
+
+# spare flops' clock latency at slow and fast against the registers, and the
+# spare check on the routed database
+engine-spares-routed: $(ENGINE_VIEWS)/manifest.txt
+	@mkdir -p $(ENGINE_BUILD)/spares_routed
+	@status=0; \
+	$(foreach corner,slow fast,env VIEW_CORNER=$(corner) SPARE_PREFIX=$$(sed -n 's/^export SPARE_PREFIX *= *//p' $(ENGINE_CONFIG)) \
+	    VIEWS_DB=$(ENGINE_RESULTS)/6_final.odb VIEW_SDC=$(ENGINE_SDC) VIEW_SPEF=$(ENGINE_VIEWS)/mig_engine_$(corner).spef \
+	    VIEW_LIBS="$(call engine_view_libs,$(corner))" $(PNR_EXE) -no_init -exit -threads $(NUM_CORES) $(SPARE_LATENCY) \
+	    > $(ENGINE_BUILD)/spares_routed/latency_$(corner).log 2>&1 || status=1; \
+	    grep '^latency: \|ERROR' $(ENGINE_BUILD)/spares_routed/latency_$(corner).log;) \
+	env DESIGN_CONFIG=$(ENGINE_CONFIG) PLACED_DESIGN=$(ENGINE_RESULTS)/6_final.odb \
+	    $(PNR_EXE) -no_init -exit -threads $(NUM_CORES) $(SPARE_CHECK) || status=1; \
+	exit $$status
