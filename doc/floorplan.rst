@@ -521,13 +521,16 @@ cells near the center would otherwise land in the channels, and global routing
 failed at the channel mouths. From the clock tree on, the first 120 um of each
 channel between the slices is a hard placement blockage instead.
 
+The regions' ends below are those of the placed database of run
+``spares-2``, on the 2829.12 um outline, whose core ends at 2824.32 um.
+
 =============  =========================================  ===========  ============
 Region         Units                                      Anchor       Placed (um)
 =============  =========================================  ===========  ============
-acquisition    ``u_acq_fifo``, ``u_distributor``          west end     4.8 to 544
-center         ``u_crossbar``, ``u_sequencer``,           die center   969 to 1873
+acquisition    ``u_acq_fifo``, ``u_distributor``          west end     4.8 to 552
+center         ``u_crossbar``, ``u_sequencer``,           die center   857 to 1972
                ``u_axi_regs``
-image          ``u_image_reader``                         east end     2320 to 2838
+image          ``u_image_reader``                         east end     2300 to 2824
 =============  =========================================  ===========  ============
 
 Pins

@@ -661,8 +661,7 @@ corner, the mean of the registers below the band head. Those are the top's
 ``clk_core`` registers but for the divider's two, so their mean is the one that
 the port skew check takes. A new port register on an ungated clock joins the
 branch when the layout is rebuilt. A port register that a metal-only change
-builds from a spare flip-flop stays on the spare's leaf, about 0.45 ns ahead of
-the mean at slow, which is within the 0.5 ns window.
+builds from a spare flip-flop stays on its spare gate's tree (Spare cells).
 
 The tree of each clock gate group is padded in two passes. The first pads from
 the top down to the latest group mean, and the second pads the ungated
@@ -783,7 +782,7 @@ flip-flop with reset, the scan twin of the netlist's ``sg13g2_dfrbpq_1``.
 =========================  ==============  ==============  =====  =====
 Cell                       Slice netlist   Top netlist     Slice  Top
 =========================  ==============  ==============  =====  =====
-``sg13g2_sdfrbpq_1``       3,962 flops     4,450 flops     1      1
+``sg13g2_sdfrbpq_1``       3,962 flops     4,450 flops     1      1 to 3
 ``sg13g2_a22oi_1``         2,978           3,759           1      1
 ``sg13g2_o21ai_1``         2,261           218             1      1
 ``sg13g2_nand2_1``         1,690           872             1      1
@@ -797,10 +796,15 @@ Cell                       Slice netlist   Top netlist     Slice  Top
 ``sg13g2_buf_4``           53              4               1      1
 ``sg13g2_dlygate4sd3_1``   hold repair                     1
 ``sg13g2_dlygate4sd1_1``                   hold repair            1
-``sg13g2_tielo``                                           3      4
-Cells                                                      15     16
-Area                                                       208.7  210.5 um2
+``sg13g2_tielo``                                           3, 4   4
+``sg13g2_slgcp_1``         spare gates                     0, 1   0 to 2
+``sg13g2_tiehi``           gate clusters                   0, 1   0, 1
 =========================  ==============  ==============  =====  =====
+
+A cluster takes one spare flip-flop for each clock domain among the registers
+within its planned reach, so every slice cluster has one and a top cluster one
+to three. The clusters that hold a spare clock gate (see below) also hold one
+more tie-low cell where the inputs need it, and one tie-high cell.
 
 The AND-OR-invert and OR-AND-invert gates are the netlists' own most used
 kinds. The multiplexer and the strong inverter and buffer are rare in the
@@ -813,42 +817,146 @@ used in the slice (88 of 156) and ``sg13g2_dlygate4sd1_1`` at the top (287 of
 
 Every input of a spare cell is tied low through a tie cell of its own cluster,
 with at most eight inputs to a tie cell, which is the library's fanout limit.
-Every output is left open. The gates, the tie cells and the tie nets are
-dont_touch, so that repair neither sizes, removes nor buffers them. The spare
-flip-flops are left free, because the tree builder stops on a dont_touch
-flip-flop.
+The exceptions are the flip-flops' clock and reset and the spare gates' clock
+and enable. Every output is left open, except a spare gate's output and the
+one flip-flop output that holds a gate's enable. The other gates, the tie
+cells and the tie nets are dont_touch, so that repair neither sizes, removes
+nor buffers them. The spare flip-flops and spare gates are left free, because
+the tree builder stops on a dont_touch cell.
 
-Spare flip-flops
-~~~~~~~~~~~~~~~~
+Clock domains and resets
+~~~~~~~~~~~~~~~~~~~~~~~~
 
-A spare flip-flop's clock pin is on ``clk_core``, so the tree builder takes it
-as a sink and a change finds it clocked and balanced with the core registers.
-Its reset pin is on the reset that clears most registers on ``clk_core``:
-``rst_core_n`` in the slice, and at the top the core reset from the reset
-controller's bypass multiplexer (``u_reset_ctrl.u_core_delay.u_bypass``). It
-hangs on the leaf of that reset's tree nearest its cluster. ``D``, ``SCD`` and
-``SCE`` are tied low, so the flip-flop holds 0 in every mode. In the slice the
-spare flip-flops lie ahead of the root clock gate, like the ``ctl_*``
-port-in registers, and are clocked at idle too.
+A register's clock domain is found by tracing its clock pin up through
+buffers, inverters and clock gates to a clock port or to the cell that makes
+the clock (at the top, the test clock multiplexers after the acquisition clock
+port and after the divider). A domain's reset is the reset root that clears
+most of its registers with an asynchronous clear, traced up through buffers.
+A spare flip-flop hangs on the leaf of that reset's tree nearest its cluster.
+``D``, ``SCD`` and ``SCE`` are tied low, so the flip-flop holds 0 in every
+mode.
+
+=====  ==========================  =========  ==============================================
+Level  Domain (root)               Registers  Reset of the spare flip-flops
+=====  ==========================  =========  ==============================================
+Slice  ``clk_core``                3,962      ``rst_core_n``
+Top    ``clk_core``                2,273      core reset, ``u_reset_ctrl.u_core_delay.u_bypass``
+Top    ``clk_acq``                 1,064      acquisition reset,
+       (``u_acq_clock_mux``)                  ``u_reset_ctrl.u_acq_delay.u_bypass``
+Top    ``clk_axi_int``             1,113      register-port reset, ``u_reset_ctrl.u_port_bypass``
+       (``u_axi_clock_mux``)
+=====  ==========================  =========  ==============================================
+
+The register file's registers clear synchronously from the register-port
+reset, and only four registers of ``clk_axi_int`` have an asynchronous clear on
+it. A register that a change builds from a ``clk_axi_int`` spare therefore
+clears asynchronously from the same reset. Its value after reset is the same,
+but the equivalence check compares the kind of clear, so such a change must
+either drive the spare's ``D`` through the register file's synchronous clear
+or be compared with the clear kind as an exception.
+
+Spare clock gates
+~~~~~~~~~~~~~~~~~
+
+The spare flip-flops of one domain are grouped, up to eight to a group, from
+clusters that lie close together, and each group is clocked through one spare
+clock gate (``sg13g2_slgcp_1``, the design's clock gate cell). Below a closed
+gate nothing toggles, so an unused spare costs the gate's clock pin alone. The
+gate stands in the group's cluster nearest the group's mean. Its test enable
+``SCE`` is tied low through that cluster's tie cells. Its enable ``GATE`` is
+driven by that cluster's own spare flip-flop of the group, which the reset
+clears and which then holds 0, so the gate never opens after a reset.
+
+The enable is not tied to a tie cell, because timing takes a tie cell's output
+as a constant, and a gate with a constant low enable passes no clock. The
+spare flip-flops would then be unclocked registers: the setup check after
+global placement stopped the slice's flow on "60 unclocked register/latch
+pins", and sign-off's constraint checks take them the same way. With the
+enable on a flip-flop, timing sees the clock at every spare, the tree builder
+balances them, and their latency can be reported.
+
+Groups of eight keep each gate's output within the kit's fanout limit, and the
+tree builder gives each gate's output a tree of its own in both levels. Where
+the gates hang:
+
+* In the slice, on the root gate's output (``SPARE_GATE_HOST``), so the spares
+  stop at idle with the registers. The gates are sinks of the root gate's tree,
+  balanced with the registers. A spare that must run while the root gate is
+  closed, as the ``ctl_*`` port-in registers do, is not provided. Such a
+  change moves the group's gate clock pin to the ``ctl_*`` branch and must
+  check its hold.
+* At the top, on each domain's root: ``clk_core`` gates on the clock port's
+  net, where the tree preparation keeps a gate that drives registers alone as
+  a sink of the band's tree, and ``clk_acq`` and ``clk_axi_int`` gates on their
+  multiplexer's output. The tree preparation leaves the spare gates of those
+  two domains on that net as sinks too, instead of hanging and padding them
+  with the unit gates. Padded, their wide trees set the domain's aim, and
+  ``clk_axi_int`` took 50 delay buffers where it takes 13 without them.
+
+=====  ====================  ===========  ===========  ==========================
+Level  Domain                Spare flops  Spare gates  Farthest register from a
+                                                       spare flop of its domain
+=====  ====================  ===========  ===========  ==========================
+Slice  ``clk_core``          60           8            147.2 um
+Top    ``clk_core``          50           7            138.0 um
+Top    ``clk_acq``           12           2            138.1 um (141.3 um routed)
+Top    ``clk_axi_int``       21           3            144.8 um
+=====  ====================  ===========  ===========  ==========================
+
+The spare flip-flops' clock latency, at the routed layouts of run
+``spares-2`` (``make slice-spares-routed`` and ``make engine-spares-routed``,
+which time every spare with its gate as built):
+
+=====  ===============  ======================  ======================  ======================  ======================
+Level  Clock            Registers, slow (ns)    Spare flops, slow (ns)  Registers, fast (ns)    Spare flops, fast (ns)
+=====  ===============  ======================  ======================  ======================  ======================
+Slice  ``clk_core``     1.756 (1.647 to 2.009)  1.844 (1.753 to 1.935)  0.742 (0.693 to 0.848)  0.778 (0.724 to 0.833)
+Top    ``clk_core``     2.807 (2.103 to 3.029)  2.810 (2.750 to 2.900)  1.185 (0.866 to 1.276)  1.190 (1.168 to 1.236)
+Top    ``clk_acq``      2.348 (2.140 to 2.396)  2.640 (2.631 to 2.650)  0.944 (0.847 to 0.974)  1.066 (1.060 to 1.074)
+Top    ``clk_axi_int``  4.679 (4.536 to 4.722)  5.089 (5.009 to 5.226)  1.894 (1.860 to 1.920)  2.098 (2.063 to 2.153)
+=====  ===============  ======================  ======================  ======================  ======================
+
+Each figure is a mean, with the earliest and latest in parentheses. The slice's
+spares and the top's ``clk_core`` spares lie within their registers' spread,
+0.088 ns and 0.003 ns after the mean at the slow corner. The top's
+``clk_acq`` and ``clk_axi_int`` spares come 0.29 and 0.41 ns after their
+registers' mean at slow (0.12 and 0.20 ns at fast), later than any register of
+their domain, because each spare gate is balanced as a sink of the domain's
+net and its own tree comes on top of that. A path into such a
+spare therefore has that much less hold margin at the fast corner, and a
+change closes it with the cluster's delay cell.
+
+Scan
+~~~~
 
 The spare flip-flops are on no scan chain. A spare with its data inputs tied
 low would only lengthen a chain and test nothing of the design's logic. The
-chains are stitched and balanced before the spares exist, and the scan checks
-hold their lengths as they are. A register that a change builds from a spare
-flip-flop is therefore not scanned unless the change also links it into the
-nearest chain, which it can do in metal, since ``SCD`` and ``SCE`` are tied
-like any other input.
+chains are stitched and balanced before the spares exist, and the floorplan
+check holds their balance on the placed database as built.
+
+A change that uses a spare flip-flop links it into a chain of its own clock
+domain, between two neighbouring flops of that chain: at the top chain 16 for
+``clk_acq``, 17 for ``clk_axi_int`` and 18 or 19 for ``clk_core``, and in the
+slice any of its four chains. It cuts one ``Q`` to ``SCD`` link, joins the
+spare's ``SCD`` to the first flop's ``Q`` and its ``Q`` to the second flop's
+``SCD``, and moves its ``SCE`` from the tie cell to the nearest ``scan_en``
+net. It also moves the gate's ``SCE`` to ``scan_en``, so that the gate is open
+in shift like every other gate. The scan check traces the chains in the
+changed netlist, so the chain is then one flop longer, and the change's run
+record lists the new lengths. The shift hold of both new links, which run from
+a ``Q`` to the next ``SCD`` with no logic between, is checked at the fast
+corner in shift mode, and any shortfall is closed with a spare delay cell.
 
 Count and placement
 ~~~~~~~~~~~~~~~~~~~
 
-Every register must lie within 150 um of a spare flip-flop. The distance is the
-Manhattan distance from the register's origin to the nearest spare
-flip-flop's origin in the level's placed database (``3_place.odb``). The
-clusters are planned for 130 um, which leaves 20 um for the moves of
-legalization. In run ``spares-1`` legalization moved spare flip-flops by up to
-25 um, and the farthest register was 142.0 um from a spare flip-flop in the
-slice and 140.0 um at the top.
+Every register must lie within 150 um of a spare flip-flop of its own clock
+domain. The distance is the Manhattan distance from the register's origin to
+the nearest such spare flip-flop's origin, in the level's placed database
+(``3_place.odb``) and again in the routed one (``6_final.odb``). The clusters
+are planned for 130 um, which leaves 20 um for the moves of legalization and of
+the cells that the tree stage moves out of the channel mouths. In run
+``spares-1`` legalization moved spare flip-flops by up to 25 um.
 
 The cells within 130 um of a point cover a square of 2 x 130\ :sup:`2` =
 33,800 um2 turned by 45 degrees, so the slice's free core of about 950,000 um2
@@ -856,21 +964,25 @@ would need at least 29 clusters. The two SRAM channels, whose placeable height
 is 80 um, and the strip of about 200 um under the SRAM column cost more, and
 the cover of the slice's placement needs 55 clusters. The top's band is 300 um
 high, so it needs two rows of clusters, each of which covers about 110 um of
-the band's length, and the cover of the band's registers needs 46. The
+the band's length, and the cover of the band's registers needs 48. The
 remaining clusters go where most registers share the fewest clusters, so that
-the clusters follow the registers:
+the clusters follow the registers. A cluster takes a spare flip-flop for every
+domain among the registers within its planned reach, so the rule holds in each
+domain wherever it holds for the registers as a whole.
 
 =====  =========  ========  =====  ===========  ===================
 Level  Registers  Clusters  Cells  Spare area   Registers a cluster
 =====  =========  ========  =====  ===========  ===================
-Slice  3,962      60        900    12,519 um2   66
-Top    4,450      50        800    10,524 um2   89
+Slice  3,962      60        924    12,882 um2   66
+Top    4,450      50        855    13,062 um2   89
 =====  =========  ========  =====  ===========  ===================
 
-The spare area must be 1% to 3% of the level's other standard cells, taken
-from the placed database with the macros, taps and fill left out. At the
-placements of run ``spares-1`` that is 2.78% of 450,232 um2 in the slice and
-2.60% of 404,468 um2 at the top.
+The spare area must be 1% to 3.5% of the level's other standard cells, taken
+from the placed database with the macros, taps and fill left out. The bound
+was 3% before the top took a spare flip-flop for each domain and both levels
+took their gates, which add 2,538 um2 at the top. At the placements of run
+``spares-2`` the spares are 2.86% of 450,223 um2 in the slice and 3.25% of
+402,160 um2 at the top, and on the routed databases 2.71% and 2.95%.
 
 The clusters are put in after the first global placement, after scan
 stitching (``flow/scripts/spares.tcl``, with the ``SPARE_*`` settings in each
@@ -883,21 +995,47 @@ sequencer and the crossbar, whose center registers are the remote read's
 stations in the band between the slices' port corners. Then the site that
 reaches the most registers still unreached is taken until every register is
 reached, and the remaining clusters go where the registers within reach have
-the fewest clusters. Each cluster stands in three rows with its flip-flop at
-the site, and the detailed placement legalizes it. At the top a cluster that
-falls in a band region joins that region, so that the legalizer keeps it there.
+the fewest clusters. Each cluster stands in three rows with its flip-flops and
+any gate about the site in the middle row, and the detailed placement
+legalizes it. At the top a cluster that falls in a band region joins that
+region, so that the legalizer keeps it there.
 
 Using the spares
 ~~~~~~~~~~~~~~~~
 
-A spare is free while all its inputs are on its cluster's tie cells. A change
-takes for each new cell the free spare of that kind nearest the pins that it
-joins, measured from the spare's origin to the mean of those pins, and for its
-repair the nearest free buffers, inverters and delay cells. To use a spare, you
-cut each input's connection to the tie cell and wire the input and the output
-in metal. The tie cells stay, since no cell can be removed. A used spare
-flip-flop keeps its clock and reset.
+A spare is free while all its inputs are on its cluster's tie cells, and a
+spare flip-flop while its gate is shut. A change takes for each new cell the
+free spare of that kind nearest the pins that it joins, measured from the
+spare's origin to the mean of those pins, and for its repair the nearest free
+buffers, inverters and delay cells. A new register takes a spare flip-flop of
+its own clock domain, which keeps its clock and reset.
 
-The floorplan check of each level holds the count, the mix, the ties, the
-open outputs, dont_touch, the flip-flops' clock and reset, the 150 um rule and
-the area share on the placed database.
+To use a spare flip-flop, you also open its gate: move the gate's ``GATE`` from
+the flip-flop that holds it to the tie-high cell of the gate's cluster, or to
+the new register's enable. The other spares behind that gate then run too,
+with their data tied, which costs their clock pins. The flip-flop that held
+the enable is free again once its ``Q`` is cut from ``GATE``.
+
+You never cut a tie wire by hand. A tie net feeds up to eight inputs, and its
+route can pass through one input on its way to the next, so a hand cut can
+leave the inputs beyond it floating. Instead you move each input to its new net
+in the database and let the router route the new net and what is left of the
+tie net again. LVS of the changed layout then shows every spare input on a tie
+cell or a driver. The tie cells stay, since no cell can be removed.
+
+A port register that a change builds from a spare stays on its spare gate's
+tree. It does not join ``clk_port_branch``, which a metal-only change cannot
+rebuild. In run ``spares-2`` the top's ``clk_core`` spares lie from 0.06 ns
+before to 0.09 ns after the mean of the top's ``clk_core`` registers at the
+slow corner, within the 0.5 ns window and the 0.25 ns that the branch aims at.
+The spare gates' trees are built afresh with each layout, so this is promised
+for no other build, and such a change must check the port skew of its new
+register.
+
+The floorplan check of each level holds the count, the mix, the ties, the open
+outputs, dont_touch, the flip-flops' gates, clock domains and resets, the
+gates' fanout and where they hang, the 150 um rule in each domain and the area
+share on the placed database. ``make slice-spares-routed`` and ``make
+engine-spares-routed`` run the same check on the routed database and report
+the spare flip-flops' latency. Neither check looks for registers that stand in
+the channel mouths.
