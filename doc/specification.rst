@@ -1025,9 +1025,10 @@ cell or a driver. The tie cells stay, since no cell can be removed.
 
 A port register that a change builds from a spare stays on its spare gate's
 tree. It does not join ``clk_port_branch``, which a metal-only change cannot
-rebuild. In run ``spares-2`` the top's ``clk_core`` spares lie from 0.06 ns
-before to 0.09 ns after the mean of the top's ``clk_core`` registers at the
-slow corner, within the 0.5 ns window and the 0.25 ns that the branch aims at.
+rebuild. In run ``spares-2`` the top's ``clk_core`` spares lie 0.09 to
+0.24 ns after the mean that sign-off's port skew check takes (2.665 ns at the
+slow corner), within the 0.5 ns window and just within the 0.25 ns that the
+branch aims at.
 The spare gates' trees are built afresh with each layout, so this is promised
 for no other build, and such a change must check the port skew of its new
 register.
