@@ -544,7 +544,12 @@ now meet.
        is hung on its own domain's tree, so that the tree builder balances it,
        and costs 63.5 um2. The 150 um rule is measured from each register to
        the nearest spare of its own clock and reset.
-     - open
+     - Run ``spares-2``: ``engine-floorplan-check`` and ``engine-spares-routed``
+       (spare check items ``flop nets`` and ``reach`` in each domain, placed and
+       routed), and its bad input that puts a ``clk_acq`` register among the
+       other domains' spares (``tests/floorplan/spares_bad_input.sh``).
+       The ``clk_axi_int`` spares clear asynchronously, the register file
+       synchronously (specification, Clock domains and resets).
    * - R2
      - The register of R1 is either left off every chain or linked into the
        nearest chain. Left off, it is a functional register outside scan,
@@ -562,7 +567,10 @@ now meet.
        ``scan_en`` net. The scan checks take each chain's length as the
        stitched length plus the flops that the change records, and the shift
        hold of both new links is checked at the fast corner.
-     - open
+     - Specification, Spare cells, Scan. ``scan-check`` of run ``spares-2``
+       traces the chains in the netlist, so a linked spare shows in the
+       lengths. No change has linked a spare, so neither the link nor its
+       shift hold has been exercised.
    * - R3
      - A slice spare flip-flop lies ahead of the root clock gate, where only
        the ``ctl_*`` port-in branch is padded until its mean meets the root
@@ -582,7 +590,10 @@ now meet.
        next to the ``ctl_*`` registers keep a spare on the padded ``ctl_*``
        branch, for a change that must run at idle. Once the tree is built, each
        spare's latency is compared with the registers' spread at both corners.
-     - open
+     - Run ``spares-2``: ``slice-floorplan-check`` (spare gates on the root
+       gate's output) and ``slice-spares-routed`` (spare latency at slow and
+       fast against the registers). No spare stays on the ``ctl_*`` branch
+       (specification, Spare clock gates).
    * - R4
      - The slice's spare flip-flops are clocked at idle. With 21.5 fJ of
        internal energy a cycle while ``Q`` holds and a 2.94 fF clock pin
@@ -600,7 +611,9 @@ now meet.
      - The fix of R3 stops the slice's spares at idle, which leaves about
        0.15 mW from the top's. Full-load and idle power are measured again on
        the layouts with spares, and the note gives both figures.
-     - open
+     - Run ``spares-2``: ``power-ratio`` on the routed layouts with gated
+       spares at both levels, 90.454 mW at full load and 5.578 mW (6.2%) at
+       idle.
    * - R5
      - A metal change that adds a port register, for example one that retimes
        ``img_valid``, takes a spare flip-flop in the image region. The spare
@@ -617,7 +630,9 @@ now meet.
        at the mean and costs nothing. These spares count among the eight
        registers of a leaf. The specification says that a metal change builds
        a port register only from such a spare.
-     - open
+     - Specification, Using the spares, and the ``clk_core`` latency of
+       ``engine-spares-routed`` in run ``spares-2``. The spares stay off
+       ``clk_port_branch``.
    * - R6
      - The branch leaves out the scan ports, but in functional mode the ports
        of chains 18 and 19 are timed on ``clk_core`` with budgets of 1.667 ns
@@ -653,7 +668,9 @@ now meet.
      - The specification gives 29 and says that the band is covered in two
        rows of clusters. The band regions table gives the placed ends on the
        current outline.
-     - open
+     - Specification, Count and placement (29 clusters, two rows), and the
+       floorplan guide's band regions from the placed database of run
+       ``spares-2``.
    * - R8
      - The 150 um rule and its 20 um margin are checked on the placed database
        only, while a metal change is made on the routed one. The band's units
@@ -667,7 +684,9 @@ now meet.
      - The floorplan check's reach test also runs on each level's routed
        database and fails there as on the placed one. It also fails on any
        register that stands in a channel.
-     - open
+     - ``slice-spares-routed`` and ``engine-spares-routed`` run the spare
+       check on ``6_final.odb`` (run ``spares-2``). Registers in a channel
+       mouth are not checked.
    * - R9
      - A tie cell feeds up to eight inputs, and the router lays such a net as a
        tree that can pass through one input pin on its way to the next.
@@ -680,4 +699,5 @@ now meet.
        net in the database and lets the router route the new net and the rest
        of the tie net again. LVS of the changed layout then shows every spare
        input on a tie cell or a driver.
-     - open
+     - Specification, Using the spares. No changed layout has been through
+       LVS.

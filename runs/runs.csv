@@ -39,3 +39,5 @@ eco1-route-1,mig_engine,release 1.2 top of signoff-clean-3 with ECO 1 of bb5ebf5
 eco1-route-2,mig_engine,c382fb4 (make signoff in a clean clone; run signoff-clean-5) on engine-route-12,2829.12 x 2829.12,routed (sign-off),0.490,0.00,0.094,0 edges short (incremental global route),0 (router and KLayout deck),23367,459168,not measured,85.4
 spares-1-slice,mig_slice,c1a5db4 (spares; working build),1304.16 x 1213.38,detailed placement,0.76,0.00,-0.68,not measured,not routed,26170,462752,48.7,68.5
 spares-1-engine,mig_engine,c1a5db4 (spares; working build) on the slice views of signoff-clean-5,2829.12 x 2829.12,detailed placement,-5.05,-4566.23,not measured,not measured,not routed,18533,414991,48.6 (band),84.8
+spares-2-slice,mig_slice,404f89e (gated spares; working build),1304.16 x 1213.38,routed (sign-off parasitics slack clocks electrical structure),1.016,0.00,0.061,not measured,0 (router),not measured,487714 (spare check on 6_final.odb),not measured,not measured
+spares-2-engine,mig_engine,094ce80 (gated spares; working build) on spares-2-slice,2829.12 x 2829.12,routed (sign-off parasitics slack clocks electrical structure),0.460,0.00,0.058,not measured,0 (router),not measured,456051 (spare check on 6_final.odb),not measured,not measured
