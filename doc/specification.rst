@@ -869,9 +869,9 @@ clears and which then holds 0, so the gate never opens after a reset.
 
 The enable is not tied to a tie cell, because timing takes a tie cell's output
 as a constant, and a gate with a constant low enable passes no clock. The
-spare flip-flops would then be unclocked registers: the setup check after
-global placement stopped the slice's flow on "60 unclocked register/latch
-pins", and sign-off's constraint checks take them the same way. With the
+spare flip-flops would then be unclocked registers. The setup check after
+global placement stopped the slice's flow on the 60 spares, and sign-off's
+constraint checks take unclocked registers the same way. With the
 enable on a flip-flop, timing sees the clock at every spare, the tree builder
 balances them, and their latency can be reported.
 

@@ -24,14 +24,10 @@ routed database, with the latency report (08e022e).
 
 The gate's enable is driven by one of its own spare flip-flops, not by a tie
 cell as first planned. With the enable on a tie-low cell, the setup check
-after the slice's global placement stopped the flow::
-
-   Warning: There are 60 unclocked register/latch pins.
-     spare_c00_sdfrbpq_1_0/CLK
-   [ERROR FLW-0920] check_setup found constraint gaps.
-
-Timing takes the tie cell's output as a constant, and a gate with a constant
-low enable passes no clock. The flip-flop that holds the enable is cleared by
+after the slice's global placement stopped the flow (FLW-0920), because it
+found all 60 spare flip-flops unclocked (``tools/logs/spares-2.txt``). Timing
+takes the tie cell's output as a constant, and a gate with a constant low
+enable passes no clock. The flip-flop that holds the enable is cleared by
 the reset and then holds 0.
 
 The first top layout hung the ``clk_acq`` and ``clk_axi_int`` spare gates with
