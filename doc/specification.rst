@@ -869,15 +869,17 @@ clears and which then holds 0, so the gate never opens after a reset.
 
 The enable is not tied to a tie cell, because timing takes a tie cell's output
 as a constant, and a gate with a constant low enable passes no clock. The
-spare flip-flops would then be unclocked registers. The setup check after
-global placement stopped the slice's flow on the 60 spares, and sign-off's
-constraint checks take unclocked registers the same way. With the
-enable on a flip-flop, timing sees the clock at every spare, the tree builder
-balances them, and their latency can be reported.
+spare flip-flops would then be unclocked registers, on which the setup check
+after global placement stopped the slice's flow. With the enable on a
+flip-flop, timing sees the clock at every spare, the tree builder balances
+them, and their latency can be reported.
 
-Groups of eight keep each gate's output within the kit's fanout limit, and the
-tree builder gives each gate's output a tree of its own in both levels. Where
-the gates hang:
+Groups of eight keep each gate's output within the kit's fanout limit. The
+tree builder takes the flops behind a gate as sinks in the slice, and at the
+top it builds a tree on each gate's output, as on every gate that drives
+registers alone. Eight gates in the slice and twelve at the top add their own
+clock pins in place of 60 and 83 flop clock pins on the free-running tree.
+Where the gates hang:
 
 * In the slice, on the root gate's output (``SPARE_GATE_HOST``), so the spares
   stop at idle with the registers. The gates are sinks of the root gate's tree,
