@@ -877,8 +877,8 @@ them, and their latency can be reported.
 Groups of eight keep each gate's output within the kit's fanout limit. The
 tree builder takes the flops behind a gate as sinks in the slice, and at the
 top it builds a tree on each gate's output, as on every gate that drives
-registers alone. Eight gates in the slice and twelve at the top add their own
-clock pins in place of 60 and 83 flop clock pins on the free-running tree.
+registers alone. The running tree then reaches eight gate clock pins in the
+slice and twelve at the top instead of the spare flops' 60 and 83.
 Where the gates hang:
 
 * In the slice, on the root gate's output (``SPARE_GATE_HOST``), so the spares
