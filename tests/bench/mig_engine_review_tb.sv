@@ -307,7 +307,7 @@ module mig_engine_review_tb;
 
   always @(posedge clk_acq) begin : source
     bit taken;
-    // phase of this edge: 0 when the core edge just before it raised clk_axi
+    // Phase 0 when the core edge just before this one raised clk_axi
     edge_phase = ($realtime - axi_rise_time) < period_ns ? 0 : 1;
     taken = acq_valid && acq_ready === 1'b1;
     if (taken) begin
@@ -453,7 +453,6 @@ module mig_engine_review_tb;
   // Take one angle of a new frame, then end the frame with a core reset once its event has been
   // seen, which leaves ANGLES_TAKEN at 1. With a shift given, STATUS is read back to back from that
   // clk_axi edge after the first beat until the count reads 0, and the reads are kept.
-  longint poll_edges [$];
   realtime poll_times [$];
   int poll_counts [$];
 
@@ -469,7 +468,6 @@ module mig_engine_review_tb;
       do @(negedge clk_axi); while (axi_edge < first_accept_edge + 1 + shift - read_lead);
       for (int read = 0; read < 40; read++) begin
         axi_read(REG_STATUS, status);
-        poll_edges.push_back(read_accept_edge - first_accept_edge);
         poll_times.push_back(read_accept_time - first_accept_time);
         poll_counts.push_back(angles_taken(status));
         if (angles_taken(status) == 0) break;
@@ -481,7 +479,7 @@ module mig_engine_review_tb;
     expect_angles(1, {what, ", after the core reset"});
   endtask
 
-  // E4: read the count while the next frame's first beat waits in the FIFO
+  // Count while the next frame's first beat waits in the FIFO (E4)
   task automatic test_next_frame();
     logic [31:0] status;
     int count;
@@ -547,14 +545,14 @@ module mig_engine_review_tb;
     if (cleared_cycle - image_last_cycle > CLEAR_AFTER_DONE_CYCLES)
       fail($sformatf("ANGLES_TAKEN first read 0 %0d core cycles after img_last, bound %0d", cleared_cycle - image_last_cycle,
                      CLEAR_AFTER_DONE_CYCLES));
-    passed($sformatf("after frame A was done, %0d reads gave 2 (the last %0d core cycles after img_last), then 0 from %0d core cycles after img_last, then 1",
-                     held_after_done, held_cycle - image_last_cycle, cleared_cycle - image_last_cycle));
+    passed($sformatf("of %0d reads after frame A was done, %0d gave 2 (the last %0d core cycles after img_last), then 0 from %0d core cycles after img_last, then 1",
+                     reads_after_done, held_after_done, held_cycle - image_last_cycle, cleared_cycle - image_last_cycle));
     axi_read(REG_IRQ_STATUS, status);
     if (status[0] !== 1'b1) fail($sformatf("IRQ_STATUS %08h: frame A's done bit not set", status));
     passed("IRQ_STATUS[0] set for frame A");
   endtask
 
-  // E5: sweep the fall of rst_core_n across the take of a first beat
+  // Fall of rst_core_n swept across the take of a first beat (E5)
   // The clear is first timed without a reset. Four frames read STATUS back to back from shifted
   // edges, which gives the clk_axi edge that clears the count. The take is two or three core cycles
   // before that edge, and the specification's window around the fall then decides which offsets must
@@ -634,7 +632,7 @@ module mig_engine_review_tb;
                      must_cases, kept_open, cleared_open));
   endtask
 
-  // E8: read STATUS or IRQ_STATUS on the clk_axi edge that sets IRQ_STATUS[2], and one edge either side
+  // Reads of STATUS or IRQ_STATUS on the clk_axi edge that sets IRQ_STATUS[2], and one edge either side (E8)
   int covered [string];
 
   task automatic event_edge_frame(input int phase, input logic [11:0] address, input int target, input bit calibrate,
