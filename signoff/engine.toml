@@ -35,6 +35,13 @@ workload = "test=workload"
 from_ns = "load_start_ns"
 to_ns = "load_end_ns"
 
+# Second bench of the top: the angle count while the next frame waits, the core
+# reset's fall swept across the count's clear, and reads on the angle event's edge
+[[extra_bench]]
+top = "mig_engine_review_tb"
+files = ["tests/bench/mig_engine_review_tb.sv"]
+plusargs = ["+test=next_frame", "+test=clear_window", "+test=event_edge"]
+
 # Planted faults that the bench must catch. They run beside the mutant check
 # and, unlike its draw, stay the same from one netlist to the next.
 [[fault]]
@@ -55,6 +62,18 @@ fails = "bench"
 
 [[fault]]
 patch = "tests/faults/angle_clear_wins.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/count_cleared_while_waiting.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/clear_in_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/edge_read_after_event.patch"
 fails = "bench"
 
 [[coverage.exclude]]
