@@ -64,17 +64,22 @@ fails = "bench"
 patch = "tests/faults/angle_clear_wins.patch"
 fails = "bench"
 
+# The fault check's bench item runs only the design's own bench, so these
+# faults are judged by the review bench's own script instead.
 [[fault]]
 patch = "tests/faults/count_cleared_while_waiting.patch"
-fails = "bench"
+command = "sh tests/bench/run.sh next_frame"
+says = "BENCH FAIL"
 
 [[fault]]
 patch = "tests/faults/clear_in_reset.patch"
-fails = "bench"
+command = "sh tests/bench/run.sh clear_window"
+says = "BENCH FAIL"
 
 [[fault]]
 patch = "tests/faults/edge_read_after_event.patch"
-fails = "bench"
+command = "sh tests/bench/run.sh event_edge"
+says = "BENCH FAIL"
 
 [[coverage.exclude]]
 module = "mig_interp"
