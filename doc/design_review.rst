@@ -413,15 +413,21 @@ the firmware's use of the interrupt in normal frames.
      - medium
      - The interface states that the count holds only until the next frame
        starts.
-     - Not tested; the bench reads the count only where nothing follows.
+     - Review bench, ``test=next_frame``: every read of ``STATUS`` while
+       the next frame's first beat waits in the FIFO and the frame is not yet
+       done gives the frame's count, and the count then reads 0 and 1 in
+       turn. Fault ``count_cleared_while_waiting``.
    * - E5
      - A first beat taken just before ``rst_core_n`` can lose its clear, and
        the count keeps the previous frame's value; the window was not given.
      - medium
      - The reset table gives the window (four core cycles before to three
        after the reset falls) and both outcomes.
-     - Bench: ``core_reset`` checks the kept fields. The window itself is
-       not swept.
+     - Bench: ``core_reset`` checks the kept fields. Review bench,
+       ``test=clear_window``: the fall of ``rst_core_n`` is stepped by one
+       core cycle across the first beat's take, and every offset outside the
+       window must keep or clear the count as the table says. Fault
+       ``clear_in_reset``.
    * - E6
      - The reset rows said "accepted" for the last ``acq_last``, while the
        specification aborts a frame until the distributor has taken it. A
@@ -441,7 +447,10 @@ the firmware's use of the interrupt in normal frames.
      - A read that meets an event on one edge was not in the table.
      - medium
      - New row: the read returns the value before the event.
-     - Not tested on the exact edge.
+     - Review bench, ``test=event_edge``: reads of ``STATUS`` and
+       ``IRQ_STATUS`` accepted one edge before, on and one edge after the
+       edge that raises ``axi_irq`` in one phase of ``clk_axi``, and on that
+       edge in the other. Fault ``edge_read_after_event``.
    * - E9
      - If the register file stopped loading its sample while it ignores
        events, a core reset after an odd number of events would give a false
