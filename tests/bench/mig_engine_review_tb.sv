@@ -166,6 +166,9 @@ module mig_engine_review_tb;
   end
 
   // Event edge monitor
+  // The monitors start once the power-on reset has acted, because a netlist starts from random
+  // register values.
+  bit monitors_armed = 1'b0;
   // axi_irq rises on the clk_axi edge that sets IRQ_STATUS[2] while only IRQ_ENABLE[2] is set, so
   // its rise marks the event edge. It is sampled on the falling edge, after the rise has settled.
   logic irq_seen = 1'b0;
@@ -173,7 +176,7 @@ module mig_engine_review_tb;
   int irq_rises = 0;
 
   always @(negedge clk_axi) begin
-    if (axi_irq === 1'b1 && !irq_seen) begin
+    if (monitors_armed && axi_irq === 1'b1 && !irq_seen) begin
       irq_rise_edge = axi_edge;
       irq_rises++;
     end
@@ -374,11 +377,15 @@ module mig_engine_review_tb;
   endtask
 
   // Image sink, always ready
+  // Beats count only once the power-on reset has acted, and a core reset ends an image without
+  // img_last.
   int image_beats = 0;
   longint image_last_cycle = -1;
 
   always @(posedge clk_core) begin
-    if (img_valid === 1'b1 && img_ready === 1'b1) begin
+    if (!monitors_armed || rst_core_n !== 1'b1) begin
+      image_beats = 0;
+    end else if (img_valid === 1'b1 && img_ready === 1'b1) begin
       image_beats++;
       if (img_last === 1'b1) begin
         image_last_cycle = core_cycle;
@@ -400,6 +407,7 @@ module mig_engine_review_tb;
     rst_axi_n = 1'b1;
     wait (axi_rst_n === 1'b1);
     repeat (4) @(posedge clk_axi);
+    monitors_armed = 1'b1;
     note("power-on reset done");
   endtask
 
