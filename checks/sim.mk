@@ -33,3 +33,18 @@ power-ratio:
 
 power-bad-input:
 	bash $(PROJECT_ROOT)/checks/power_bad_input.sh
+
+# Review bench on both netlists: it is an extra bench, which the sign-off
+# command runs at RTL alone.
+.PHONY: review-check review-check-synth review-check-routed review-bad-input
+
+review-check: review-check-synth review-check-routed
+
+review-check-synth:
+	bash $(PROJECT_ROOT)/checks/review_gates.sh synth
+
+review-check-routed:
+	bash $(PROJECT_ROOT)/checks/review_gates.sh routed
+
+review-bad-input:
+	bash $(PROJECT_ROOT)/tests/bench/gates_bad_input.sh

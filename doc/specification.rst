@@ -782,13 +782,12 @@ flip-flop with reset, the scan twin of the netlist's ``sg13g2_dfrbpq_1``.
 =========================  ==============  ==============  =====  =====
 Cell                       Slice netlist   Top netlist     Slice  Top
 =========================  ==============  ==============  =====  =====
-``sg13g2_sdfrbpq_1``       3,962 flops     4,450 flops     1      1 to 3
+``sg13g2_sdfrbpq_1``       3,962 flops     4,450 flops     1      1 or 2
 ``sg13g2_a22oi_1``         2,978           3,759           1      1
 ``sg13g2_o21ai_1``         2,261           218             1      1
 ``sg13g2_nand2_1``         1,690           872             1      1
 ``sg13g2_nor2_1``          1,226           435             1      1
 ``sg13g2_xnor2_1``         1,133           40              1
-``sg13g2_nand4_1``         85              490                    1
 ``sg13g2_mux2_1``          4               11              1      1
 ``sg13g2_inv_1``           2,111           1,578           1      1
 ``sg13g2_inv_4``           2               2               1      1
@@ -796,18 +795,23 @@ Cell                       Slice netlist   Top netlist     Slice  Top
 ``sg13g2_buf_4``           53              4               1      1
 ``sg13g2_dlygate4sd3_1``   hold repair                     1
 ``sg13g2_dlygate4sd1_1``                   hold repair            1
-``sg13g2_tielo``                                           3, 4   4
+``sg13g2_tielo``                                           3, 4   3, 4
 ``sg13g2_slgcp_1``         spare gates                     0, 1   0 to 2
 ``sg13g2_tiehi``           gate clusters                   0, 1   0, 1
 =========================  ==============  ==============  =====  =====
 
-A cluster takes one spare flip-flop for each clock domain among the registers
-within its planned reach, so every slice cluster has one and a top cluster one
-to three. The clusters that hold a spare clock gate (see below) also hold one
+A cluster takes one ``clk_core`` spare flip-flop where ``clk_core`` registers
+lie within its planned reach, so every slice cluster has one. At the top the
+register file and the FIFO get the fewest spare flip-flops of their own domain
+that reach their registers within 300 um (see Count and placement), so a top
+cluster has one or two, and a cluster with no ``clk_core`` register in reach
+takes one of the domain that most registers in its reach belong to. The clusters that hold a spare clock gate (see below) also hold one
 more tie-low cell where the inputs need it, and one tie-high cell.
 
 The AND-OR-invert and OR-AND-invert gates are the netlists' own most used
-kinds. The multiplexer and the strong inverter and buffer are rare in the
+kinds. The top's four-input NAND, its sixth most used gate, is left out, so
+that the spares stay within 3% of the top's area with the flip-flops of three
+domains. The multiplexer and the strong inverter and buffer are rare in the
 netlists, but a change often needs a select, and a new long wire needs a
 strong driver. The repairs of the routed layouts use ``sg13g2_buf_4`` and
 ``sg13g2_inv_4`` widely (255 and 323 in the slice of ``signoff-clean-5``). Of
@@ -952,8 +956,13 @@ corner in shift mode, and any shortfall is closed with a spare delay cell.
 Count and placement
 ~~~~~~~~~~~~~~~~~~~
 
-Every register must lie within 150 um of a spare flip-flop of its own clock
-domain. The distance is the Manhattan distance from the register's origin to
+Every register must lie within 150 um of a spare flip-flop, and within 150 um
+of one of its own clock domain at 120 MHz. The register file runs at 60 MHz and
+the FIFO at 40 MHz, so a new register there can take a wire three times as long
+for the same share of its period. Their registers must lie within 300 um of a
+spare flip-flop of their own domain (``SPARE_DOMAIN_REACH``). A spare of every
+domain within 150 um took 83 flip-flops at the top and 3.25% of its area in run
+``spares-2``. The distance is the Manhattan distance from the register's origin to
 the nearest such spare flip-flop's origin, in the level's placed database
 (``3_place.odb``) and again in the routed one (``6_final.odb``). The clusters
 are planned for 130 um, which leaves 20 um for the moves of legalization and of
@@ -968,9 +977,11 @@ the cover of the slice's placement needs 55 clusters. The top's band is 300 um
 high, so it needs two rows of clusters, each of which covers about 110 um of
 the band's length, and the cover of the band's registers needs 48. The
 remaining clusters go where most registers share the fewest clusters, so that
-the clusters follow the registers. A cluster takes a spare flip-flop for every
-domain among the registers within its planned reach, so the rule holds in each
-domain wherever it holds for the registers as a whole.
+the clusters follow the registers. A cluster takes a ``clk_core`` spare flip-flop
+wherever ``clk_core`` registers lie within its planned reach, so that rule holds
+in ``clk_core`` wherever it holds for the registers as a whole. For the register
+file and the FIFO the clusters are taken one at a time, each the one that
+reaches most of the domain's registers still unreached within 280 um.
 
 =====  =========  ========  =====  ===========  ===================
 Level  Registers  Clusters  Cells  Spare area   Registers a cluster
@@ -979,10 +990,8 @@ Slice  3,962      60        924    12,882 um2   66
 Top    4,450      50        855    13,062 um2   89
 =====  =========  ========  =====  ===========  ===================
 
-The spare area must be 1% to 3.5% of the level's other standard cells, taken
-from the placed database with the macros, taps and fill left out. The bound
-was 3% before the top took a spare flip-flop for each domain and both levels
-took their gates, which add 2,538 um2 at the top. At the placements of run
+The spare area must be 1% to 3% of the level's other standard cells, taken
+from the placed database with the macros, taps and fill left out. At the placements of run
 ``spares-2`` the spares are 2.86% of 450,223 um2 in the slice and 3.25% of
 402,160 um2 at the top, and on the routed databases 2.71% and 2.95%.
 
@@ -997,9 +1006,10 @@ sequencer and the crossbar, whose center registers are the remote read's
 stations in the band between the slices' port corners. Then the site that
 reaches the most registers still unreached is taken until every register is
 reached, and the remaining clusters go where the registers within reach have
-the fewest clusters. Each cluster stands in three rows with its flip-flops and
-any gate about the site in the middle row, and the detailed placement
-legalizes it. At the top a cluster that falls in a band region joins that
+the fewest clusters. Each cluster stands in three rows about the site, its flip-flops alone in the
+middle row, so that a flip-flop's origin lies within a flip-flop's width of
+the site that the reach was planned from, and the detailed placement legalizes
+it. At the top a cluster that falls in a band region joins that
 region, so that the legalizer keeps it there.
 
 Using the spares

@@ -94,9 +94,9 @@ export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(ENGINE_FLOW)/regions.tcl
 # The first clusters go to the register file, the sequencer and the crossbar.
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/spares.tcl
 export SPARE_PREFIX   = spare
-export SPARE_CLUSTERS = 50
+export SPARE_CLUSTERS = 53
 export SPARE_MIX      = sg13g2_sdfrbpq_1 1 sg13g2_a22oi_1 1 sg13g2_o21ai_1 1 sg13g2_nand2_1 1 \
-                        sg13g2_nor2_1 1 sg13g2_nand4_1 1 sg13g2_mux2_1 1 sg13g2_inv_1 1 sg13g2_inv_4 1 \
+                        sg13g2_nor2_1 1 sg13g2_mux2_1 1 sg13g2_inv_1 1 sg13g2_inv_4 1 \
                         sg13g2_buf_2 1 sg13g2_buf_4 1 sg13g2_dlygate4sd1_1 1
 export SPARE_TIE_CELL   = sg13g2_tielo
 export SPARE_TIE_FANOUT = 8
@@ -105,6 +105,10 @@ export SPARE_GATE_CELL   = sg13g2_slgcp_1
 export SPARE_GATE_FANOUT = 8
 export SPARE_REACH      = 150
 export SPARE_MARGIN     = 20
+# The register file and the FIFO run at a half and a third of the core clock,
+# so their spare flops may lie farther off: every register still has a spare
+# flop of some domain within SPARE_REACH.
+export SPARE_DOMAIN_REACH = u_acq_clock_mux.u_mux 300 u_axi_clock_mux.u_mux 300
 export SPARE_SITE_PITCH = 20
 export SPARE_ANCHORS    = u_axi_regs u_sequencer u_crossbar
 

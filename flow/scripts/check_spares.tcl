@@ -324,19 +324,27 @@ check gates [expr {[llength $spare_gates] && ![llength $crowded] && ![llength $m
  [llength $open_gates] with an enable not from one of their own flops [lrange $open_gates 0 2]"
 
 # Reach in each domain: Manhattan distance from each register's origin to the
-# nearest origin of a spare flop of its own domain
+# nearest origin of a spare flop of its own domain, within the domain's own
+# reach where SPARE_DOMAIN_REACH gives one and within SPARE_REACH otherwise
+set domain_reach [dict create]
+if {[info exists ::env(SPARE_DOMAIN_REACH)] || [dict exists $settings SPARE_DOMAIN_REACH]} {
+    foreach {domain distance} [setting SPARE_DOMAIN_REACH] {
+        dict set domain_reach $domain [ord::microns_to_dbu $distance]
+    }
+}
 set beyond 0
 set figures {}
-foreach domain $domains {
+foreach domain [concat $domains [list any]] {
+    set limit [expr {[dict exists $domain_reach $domain] ? [dict get $domain_reach $domain] : $reach}]
     set locations {}
     foreach inst $flops flop_domain $flop_domains {
-        if {$flop_domain eq $domain} { lappend locations [$inst getLocation] }
+        if {$flop_domain eq $domain || $domain eq "any"} { lappend locations [$inst getLocation] }
     }
     set farthest -1
     set farthest_name ""
     set members 0
     foreach inst $registers register_domain $register_domains {
-        if {$register_domain ne $domain} continue
+        if {$register_domain ne $domain && $domain ne "any"} continue
         incr members
         lassign [$inst getLocation] x y
         set nearest -1
@@ -345,23 +353,23 @@ foreach domain $domains {
             set distance [expr {abs($x - $fx) + abs($y - $fy)}]
             if {$nearest < 0 || $distance < $nearest} { set nearest $distance }
         }
-        if {$nearest < 0 || $nearest > $reach} { incr beyond }
+        if {$nearest < 0 || $nearest > $limit} { incr beyond }
         if {$nearest < 0} { set nearest 1e9 }
         if {$nearest > $farthest} {
             set farthest $nearest
             set farthest_name [$inst getName]
         }
     }
-    lappend figures [format "%s %d registers, %d spare flops, farthest %s at %.1f um" $domain $members \
-        [llength $locations] $farthest_name [um $farthest]]
+    lappend figures [format "%s %d registers, %d spare flops, farthest %s at %.1f um (limit %.0f)" $domain $members \
+        [llength $locations] $farthest_name [um $farthest] [um $limit]]
 }
 check reach [expr {[llength $registers] && [llength $flops] && !$beyond}] \
-    "[llength $registers] registers, $beyond beyond [setting SPARE_REACH] um of a spare flop of their domain; [join $figures {; }]"
+    "[llength $registers] registers, $beyond over the reach of a spare flop of their domain or of any; [join $figures {; }]"
 
 # Area against the level's other standard cells
 set share [expr {$cell_area > 0 ? 100 * $spare_area / $cell_area : 0}]
-check area [expr {$share >= 1.0 && $share <= 3.5}] \
-    [format "%.0f um2 of spares, %.2f%% of %.0f um2 of other standard cells (1%% to 3.5%%)" $spare_area $share $cell_area]
+check area [expr {$share >= 1.0 && $share <= 3.0}] \
+    [format "%.0f um2 of spares, %.2f%% of %.0f um2 of other standard cells (1%% to 3%%)" $spare_area $share $cell_area]
 
 # Result
 if {[llength $failures]} {

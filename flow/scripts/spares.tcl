@@ -9,7 +9,7 @@ set pitch [ord::microns_to_dbu $::env(SPARE_SITE_PITCH)]
 
 # Read the cluster mix
 # The flop's count is per clock domain: a cluster takes one for each domain
-# among the registers within its reach.
+# that it serves.
 set mix {}
 set flop_master ""
 foreach {name count} $::env(SPARE_MIX) {
@@ -389,28 +389,79 @@ proc spare_group {x y} {
     return ""
 }
 
-# Give each cluster one spare flop for every clock domain among the registers
-# within its reach, or for the nearest register's domain where it reaches none
+# Give each cluster a spare flop for every domain among the registers within
+# its reach. A domain with a reach of its own (SPARE_DOMAIN_REACH) instead gets
+# the fewest flops that reach all its registers from the chosen clusters, and a
+# cluster that no domain takes gets one flop of the domain that most of the
+# registers within its reach belong to.
+set domain_reach [dict create]
+if {[info exists ::env(SPARE_DOMAIN_REACH)]} {
+    foreach {domain distance} $::env(SPARE_DOMAIN_REACH) {
+        dict set domain_reach $domain [ord::microns_to_dbu [expr {$distance - $::env(SPARE_MARGIN)}]]
+    }
+}
 set cluster_domains {}
 foreach site_index $::spare_chosen {
     set found {}
     foreach point [lindex $::spare_near $site_index] {
-        dict set found [lindex $register_domains $point] 1
+        set domain [lindex $register_domains $point]
+        if {![dict exists $domain_reach $domain] && $domain ni $found} { lappend found $domain }
     }
-    if {![dict size $found]} {
-        lassign [lindex $sites $site_index] sx sy
-        set nearest -1
-        foreach point $points domain $register_domains {
-            lassign $point x y
-            set distance [expr {abs($x - $sx) + abs($y - $sy)}]
-            if {$nearest < 0 || $distance < $nearest} {
-                set nearest $distance
-                set found [dict create $domain 1]
+    lappend cluster_domains $found
+}
+dict for {domain distance} $domain_reach {
+    set uncovered [dict create]
+    set point 0
+    foreach register_domain $register_domains {
+        if {$register_domain eq $domain} { dict set uncovered $point 1 }
+        incr point
+    }
+    while {[dict size $uncovered]} {
+        set best -1
+        set best_reached {}
+        set number 0
+        foreach site_index $::spare_chosen {
+            lassign [lindex $sites $site_index] sx sy
+            set reached {}
+            foreach point [dict keys $uncovered] {
+                lassign [lindex $points $point] x y
+                if {abs($x - $sx) + abs($y - $sy) <= $distance} { lappend reached $point }
             }
+            if {[llength $reached] > [llength $best_reached]} {
+                set best $number
+                set best_reached $reached
+            }
+            incr number
+        }
+        if {$best < 0} {
+            utl::error FLW 948 "[dict size $uncovered] registers of $domain lie beyond its reach of every spare cluster."
+        }
+        lset cluster_domains $best [concat [lindex $cluster_domains $best] [list $domain]]
+        foreach point $best_reached {
+            dict unset uncovered $point
         }
     }
-    lappend cluster_domains [lsort [dict keys $found]]
 }
+set number 0
+foreach site_index $::spare_chosen {
+    if {![llength [lindex $cluster_domains $number]]} {
+        set counts [dict create]
+        foreach point [lindex $::spare_near $site_index] {
+            dict incr counts [lindex $register_domains $point]
+        }
+        set choice [lindex $domains 0]
+        set most 0
+        dict for {domain count} $counts {
+            if {$count > $most} {
+                set choice $domain
+                set most $count
+            }
+        }
+        lset cluster_domains $number [list $choice]
+    }
+    incr number
+}
+set cluster_domains [lmap found $cluster_domains { lsort $found }]
 
 # Group the spare flops of each domain behind spare clock gates, at most
 # SPARE_GATE_FANOUT to a gate. Each group starts from the free cluster farthest
@@ -581,11 +632,13 @@ foreach site_index $::spare_chosen found $cluster_domains {
     foreach tie $tie_cells { $tie setDoNotTouch 1 }
     foreach net $tie_nets { $net setDoNotTouch 1 }
 
-    # place them in rows around the site, flops and gates in the middle row
+    # Place them in rows around the site, the flops alone in the middle row,
+    # so that each flop's origin stays within a flop's width of the site that
+    # the reach was planned from.
     set rows [list {} {} {}]
     set widths {0 0 0}
     foreach inst [concat $cells $tie_cells] {
-        if {[$inst getMaster] eq $flop_master || [$inst getMaster] eq $gate_master} {
+        if {[$inst getMaster] eq $flop_master} {
             set row 1
         } else {
             set row [expr {[lindex $widths 0] <= [lindex $widths 2] ? 0 : 2}]
