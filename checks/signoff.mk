@@ -13,7 +13,8 @@ signoff-engine:
 	signoff run signoff/engine.toml -j $(NUM_CORES) $(SIGNOFF_ARGS)
 
 SIGNOFF_STEPS = signoff-slice signoff-engine scan-check reset-check flat-checks \
-                slice-floorplan-check engine-floorplan-check power-ratio
+                slice-floorplan-check engine-floorplan-check slice-spares-routed engine-spares-routed \
+                power-ratio review-check review-bad-input
 
 # Build every view first and stop if that fails; then run every step even after
 # one fails, and fail at the end if any did.

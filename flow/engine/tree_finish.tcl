@@ -260,8 +260,8 @@ proc ::engine_group_balance {net clock gate_names} {
     set spread [expr {$aim - [tcl::mathfunc::min {*}$means]}]
     set count 0
     # The ungated registers and the gates are padded a second time to the latest
-    # group, since a pad shared by several gates can carry one of them past the
-    # first aim.
+    # group, and to a finer tolerance, since a pad shared by several gates can
+    # carry one of them past the first aim.
     foreach {level final} [list $ungated 0 $nodes 0 $sub_nodes 0 $gate_nodes 0 [concat $ungated $gate_nodes] 1] {
         if {$final} {
             set aim [tcl::mathfunc::max {*}[lmap group $groups { ::engine_mean $group $clock slow }]]
@@ -270,7 +270,7 @@ proc ::engine_group_balance {net clock gate_names} {
             lassign $node pins names location
             set indices [lmap name $names { expr {[lsearch -exact $gate_names $name] + 1} }]
             if {![llength $indices]} { set indices 0 }
-            set stage 0.1
+            set stage [expr {$final ? 0.06 : 0.1}]
             set short [expr {$aim - [tcl::mathfunc::min {*}[lmap index $indices { ::engine_mean [lindex $groups $index] $clock slow }]]}]
             set pad 0
             while {$short > $stage / 2 && $count < 120} {
