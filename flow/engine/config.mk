@@ -110,6 +110,7 @@ export SPARE_MARGIN     = 20
 # flop of some domain within SPARE_REACH.
 export SPARE_DOMAIN_REACH = u_acq_clock_mux.u_mux 300 u_axi_clock_mux.u_mux 300
 export SPARE_SITE_PITCH = 20
+export SPARE_FLOPS_ALONE = 1
 export SPARE_ANCHORS    = u_axi_regs u_sequencer u_crossbar
 
 # Clock tree and routing settings stand in files of their own, so that a change

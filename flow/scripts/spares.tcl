@@ -632,13 +632,15 @@ foreach site_index $::spare_chosen found $cluster_domains {
     foreach tie $tie_cells { $tie setDoNotTouch 1 }
     foreach net $tie_nets { $net setDoNotTouch 1 }
 
-    # Place them in rows around the site, the flops alone in the middle row,
-    # so that each flop's origin stays within a flop's width of the site that
-    # the reach was planned from.
+    # Place them in rows around the site, the flops and gates in the middle
+    # row. With SPARE_FLOPS_ALONE the flops stand alone there, so that each
+    # flop's origin stays within a flop's width of the site that the reach was
+    # planned from, where a cluster holds the flops of several domains.
     set rows [list {} {} {}]
     set widths {0 0 0}
+    set alone [expr {[info exists ::env(SPARE_FLOPS_ALONE)] && $::env(SPARE_FLOPS_ALONE)}]
     foreach inst [concat $cells $tie_cells] {
-        if {[$inst getMaster] eq $flop_master} {
+        if {[$inst getMaster] eq $flop_master || (!$alone && [$inst getMaster] eq $gate_master)} {
             set row 1
         } else {
             set row [expr {[lindex $widths 0] <= [lindex $widths 2] ? 0 : 2}]
