@@ -553,11 +553,17 @@ now meet.
        is hung on its own domain's tree, so that the tree builder balances it,
        and costs 63.5 um2. The 150 um rule is measured from each register to
        the nearest spare of its own clock and reset.
-     - Run ``spares-2``: ``engine-floorplan-check`` and ``engine-spares-routed``
-       (spare check items ``flop nets`` and ``reach`` in each domain, placed and
-       routed), and its bad input that puts a ``clk_acq`` register among the
-       other domains' spares (``tests/floorplan/spares_bad_input.sh``).
-       The ``clk_axi_int`` spares clear asynchronously, the register file
+     - Each top cluster takes a ``clk_core`` spare flip-flop where ``clk_core``
+       registers lie within its reach, and the register file and the FIFO
+       take the fewest spare flip-flops of their own domain and reset that
+       reach their registers within 300 um, since they run at 60 and 40 MHz
+       and a spare of each domain within 150 um took 3.25% of the top's area
+       (``spares-2``, ``spares-3``). Covered by ``engine-floorplan-check``
+       and ``engine-spares-routed`` in run ``signoff-clean-6`` (spare check
+       items ``flop nets`` and ``reach`` in each domain, placed and routed)
+       and by the bad input that puts a ``clk_acq`` register among the other
+       domains' spares (``tests/floorplan/spares_bad_input.sh``). The
+       ``clk_axi_int`` spares clear asynchronously and the register file
        synchronously (specification, Clock domains and resets).
    * - R2
      - The register of R1 is either left off every chain or linked into the
@@ -620,9 +626,9 @@ now meet.
      - The fix of R3 stops the slice's spares at idle, which leaves about
        0.15 mW from the top's. Full-load and idle power are measured again on
        the layouts with spares, and the note gives both figures.
-     - Run ``spares-2``: ``power-ratio`` on the routed layouts with gated
-       spares at both levels, 90.454 mW at full load and 5.578 mW (6.2%) at
-       idle.
+     - ``power-ratio`` in run ``signoff-clean-6``: 90.54 mW at full load and 5.57 mW (6.1%) at idle, against 89.96 mW and 6.1% in release 1.3. The spare
+       gates and flip-flops draw about 0.015 mW a slice at full load
+       (``spares-3``).
    * - R5
      - A metal change that adds a port register, for example one that retimes
        ``img_valid``, takes a spare flip-flop in the image region. The spare

@@ -257,3 +257,19 @@ fallen and risen again, or 400 ns after the reset ends.
 Every reset must be held low for at least 400 ns. No port accepts a transfer
 while the logic behind it is in reset: ``acq_ready``, ``img_valid``,
 ``axi_awready``, ``axi_wready`` and ``axi_arready`` are low.
+
+Revisions
+---------
+
+==========  ==============  ===============================================
+Release     ``ID``          Change at this interface
+==========  ==============  ===============================================
+1.0 to 1.2  0x4D494701      the ports, commands and registers above, without
+                            angle events
+1.3         0x4D494702      angle events (``IRQ_STATUS[2]``, ``IRQ_ENABLE[2]``,
+                            ``STATUS.ANGLES_TAKEN``), made as ECO 1 on the
+                            release 1.2 layout
+1.4         0x4D494702      none: ECO 1 taken into the RTL, spare cells added
+                            and the top's clock tree rebuilt
+==========  ==============  ===============================================
+

@@ -611,6 +611,10 @@ Commit f4f2ab4 bounds the transform's reads of its load buffer by ``head`` and o
 pass the arrays' ends, where simulation gives x and the netlist any value. The
 slice routed on the changed RTL at 52.4% in ``slice-route-9``, and with the
 register clock gates, which change no RTL, at 49.8% in ``slice-route-10``.
+Release 1.4 takes ECO 1 of release 1.3 into the RTL (commit 87bb94f): the
+angle-taken interrupt and the angle count of the register file and the
+sequencer (Interface, Angle events), with ``ID`` 0x4D494702. Its reason is the
+released ECO, whose patch it applies unchanged.
 Halos count as free area, so the figure does not move with the halo. The layout's own figure, which counts
 the SRAMs as used area, is reported beside it. The plain channels between the
 slices are 50 um wide, between the two slices of a row and along the north and
@@ -904,29 +908,29 @@ Level  Domain                Spare flops  Spare gates  Farthest register from a
                                                        spare flop of its domain
 =====  ====================  ===========  ===========  ==========================
 Slice  ``clk_core``          60           8            147.2 um
-Top    ``clk_core``          50           7            138.0 um
-Top    ``clk_acq``           12           2            138.1 um (141.3 um routed)
-Top    ``clk_axi_int``       21           3            144.8 um
+Top    ``clk_core``          53           7            135.7 um
+Top    ``clk_acq``           4            1            282.6 um (limit 300 um)
+Top    ``clk_axi_int``       6            1            276.7 um (limit 300 um)
 =====  ====================  ===========  ===========  ==========================
 
 The spare flip-flops' clock latency, at the routed layouts of run
-``spares-2`` (``make slice-spares-routed`` and ``make engine-spares-routed``,
-which time every spare with its gate as built):
+``signoff-clean-6`` (``make slice-spares-routed`` and ``make
+engine-spares-routed``, which time every spare with its gate as built):
 
 =====  ===============  ======================  ======================  ======================  ======================
 Level  Clock            Registers, slow (ns)    Spare flops, slow (ns)  Registers, fast (ns)    Spare flops, fast (ns)
 =====  ===============  ======================  ======================  ======================  ======================
 Slice  ``clk_core``     1.756 (1.647 to 2.009)  1.844 (1.753 to 1.935)  0.742 (0.693 to 0.848)  0.778 (0.724 to 0.833)
-Top    ``clk_core``     2.807 (2.103 to 3.029)  2.810 (2.750 to 2.900)  1.185 (0.866 to 1.276)  1.190 (1.168 to 1.236)
-Top    ``clk_acq``      2.348 (2.140 to 2.396)  2.640 (2.631 to 2.650)  0.944 (0.847 to 0.974)  1.066 (1.060 to 1.074)
-Top    ``clk_axi_int``  4.679 (4.536 to 4.722)  5.089 (5.009 to 5.226)  1.894 (1.860 to 1.920)  2.098 (2.063 to 2.153)
+Top    ``clk_core``     2.904 (2.189 to 3.153)  2.857 (2.817 to 2.987)  1.230 (0.917 to 1.345)  1.197 (1.161 to 1.252)
+Top    ``clk_acq``      2.274 (2.238 to 2.313)  2.756 (2.754 to 2.758)  0.918 (0.880 to 0.941)  1.122 (1.121 to 1.126)
+Top    ``clk_axi_int``  5.045 (4.811 to 5.082)  5.453 (5.446 to 5.464)  2.032 (1.992 to 2.044)  2.264 (2.257 to 2.273)
 =====  ===============  ======================  ======================  ======================  ======================
 
 Each figure is a mean, with the earliest and latest in parentheses. The slice's
 spares and the top's ``clk_core`` spares lie within their registers' spread,
-0.088 ns and 0.003 ns after the mean at the slow corner. The top's
-``clk_acq`` and ``clk_axi_int`` spares come 0.29 and 0.41 ns after their
-registers' mean at slow (0.12 and 0.20 ns at fast), later than any register of
+0.088 ns after and 0.047 ns before the mean at the slow corner. The top's
+``clk_acq`` and ``clk_axi_int`` spares come 0.48 and 0.41 ns after their
+registers' mean at slow (0.20 and 0.23 ns at fast), later than any register of
 their domain, because each spare gate is balanced as a sink of the domain's
 net and its own tree comes on top of that. A path into such a
 spare therefore has that much less hold margin at the fast corner, and a
@@ -975,7 +979,7 @@ would need at least 29 clusters. The two SRAM channels, whose placeable height
 is 80 um, and the strip of about 200 um under the SRAM column cost more, and
 the cover of the slice's placement needs 55 clusters. The top's band is 300 um
 high, so it needs two rows of clusters, each of which covers about 110 um of
-the band's length, and the cover of the band's registers needs 48. The
+the band's length, and the cover of the band's registers needs 46, and the top takes 53. The
 remaining clusters go where most registers share the fewest clusters, so that
 the clusters follow the registers. A cluster takes a ``clk_core`` spare flip-flop
 wherever ``clk_core`` registers lie within its planned reach, so that rule holds
@@ -987,13 +991,14 @@ reaches most of the domain's registers still unreached within 280 um.
 Level  Registers  Clusters  Cells  Spare area   Registers a cluster
 =====  =========  ========  =====  ===========  ===================
 Slice  3,962      60        924    12,882 um2   66
-Top    4,450      50        855    13,062 um2   89
+Top    4,450      53        780    11,244 um2   84
 =====  =========  ========  =====  ===========  ===================
 
 The spare area must be 1% to 3% of the level's other standard cells, taken
-from the placed database with the macros, taps and fill left out. At the placements of run
-``spares-2`` the spares are 2.86% of 450,223 um2 in the slice and 3.25% of
-402,160 um2 at the top, and on the routed databases 2.71% and 2.95%.
+from the placed database with the macros, taps and fill left out. At the
+placements of run ``signoff-clean-6`` the spares are 2.86% of 450,223 um2 in
+the slice and 2.80% of 402,044 um2 at the top, and on the routed databases
+2.71% of the slice's 474,832 um2.
 
 The clusters are put in after the first global placement, after scan
 stitching (``flow/scripts/spares.tcl``, with the ``SPARE_*`` settings in each
@@ -1037,17 +1042,17 @@ cell or a driver. The tie cells stay, since no cell can be removed.
 
 A port register that a change builds from a spare stays on its spare gate's
 tree. It does not join ``clk_port_branch``, which a metal-only change cannot
-rebuild. In run ``spares-2`` the top's ``clk_core`` spares lie 0.09 to
-0.24 ns after the mean that sign-off's port skew check takes (2.665 ns at the
-slow corner), within the 0.5 ns window and just within the 0.25 ns that the
-branch aims at.
+rebuild. In run ``signoff-clean-6`` the top's ``clk_core`` spares lie 0.09 to
+0.26 ns after the mean that sign-off's port skew check takes (2.728 ns at the
+slow corner), within the 0.5 ns window but not always within the 0.25 ns that
+the branch aims at.
 The spare gates' trees are built afresh with each layout, so this is promised
 for no other build, and such a change must check the port skew of its new
 register.
 
 The floorplan check of each level holds the count, the mix, the ties, the open
 outputs, dont_touch, the flip-flops' gates, clock domains and resets, the
-gates' fanout and where they hang, the 150 um rule in each domain and the area
+gates' fanout and where they hang, the reach in each domain and the area
 share on the placed database. ``make slice-spares-routed`` and ``make
 engine-spares-routed`` run the same check on the routed database and report
 the spare flip-flops' latency. Neither check looks for registers that stand in

@@ -53,7 +53,7 @@ Skew fix
 ``done`` hangs on a leaf of the band's own tree, at the level where the
 register clock gates of release 1.2 take their clock. Most ``clk_core``
 registers are now behind a gate and its tree, 0.4 to 0.6 ns later, so the mean
-moved later and ``done`` stayed behind (``eco/skew_fix.rst``). One
+moved later and ``done`` stayed behind (``eco1-skew-fix``). One
 ``sg13g2_dlygate4sd2_1`` on its clock pin moves it from 0.443 to 0.165 ns early
 at slow in the fix's own timing; the larger delay gate would break hold from
 ``img_last`` at fast. Nine other image-reader registers on the same leaves

@@ -92,7 +92,7 @@ Port-register skew: cause and fix
 ``done`` hangs on a leaf of the band's own tree, at the level where the
 register clock gates of release 1.2 take their clock. Most ``clk_core``
 registers are now behind a gate and its small tree, 0.4 to 0.6 ns later, so
-the mean moved later and ``done`` stayed behind (``eco/skew_fix.rst``). The
+the mean moved later and ``done`` stayed behind (``eco1-skew-fix``). The
 fix puts one ``sg13g2_dlygate4sd2_1`` between its tap and its clock pin; the
 next larger delay cell would break hold from ``img_last`` at fast.
 
@@ -147,7 +147,7 @@ Not rerun
 
 * The slice was not rebuilt for the ECO; its views are release 1.2's, rebuilt
   unchanged in the same run.
-* The skew-fix trials of ``eco/skew_fix.rst`` (four delay cells) were run once
+* The skew-fix trials of ``eco1-skew-fix`` (four delay cells) were run once
   on a copy of the database and not repeated on this layout; only the chosen
   cell is in it.
 * The ECO's top band utilization (``make engine-utilization``) was not

@@ -70,18 +70,19 @@ brought it to 0.156 ns in ``skew-3`` and the shift port skew below release
 Results
 -------
 
-===========================================  ===========  ==========  ==========  ==========  ==========
-Figure (sign-off, top)                       Release 1.3  ``base-1``  ``skew-1``  ``skew-2``  ``skew-3``
-===========================================  ===========  ==========  ==========  ==========  ==========
-Port skew ``clk_core``, func, slow           0.440        0.460       0.144       0.146       0.143
-Port skew ``clk_core``, func, typ and fast   0.292 0.207  0.286 0.187 0.091 0.070 0.095 0.074 0.094 0.073
-Port skew ``clk_acq``, func, slow            0.123        0.131       0.132       0.067       0.064
-Port skew ``clk_axi_int``, func, slow        0.048        0.031       0.036       0.023       0.050
-Port skew ``clk_core``, shift, slow          0.838        0.883       0.952       0.976       0.759
-Setup, func, slow                            +0.490       +0.725      +0.383      +1.012      +0.395
-Hold, func and shift, fast                   +0.094       +0.093      +0.098      +0.093      +0.099
-Output hold ``clk_axi``, shift, fast         over 0.148   +0.185      +0.160      +0.025      over 0.156
-===========================================  ===========  ==========  ==========  ==========  ==========
+=========================================  ===========  ==========  ==========  ==========  ==========
+Figure (sign-off, top)                     Release 1.3  ``base-1``  ``skew-1``  ``skew-2``  ``skew-3``
+=========================================  ===========  ==========  ==========  ==========  ==========
+Port skew ``clk_core``, func, slow         0.440        0.460       0.144       0.146       0.143
+Port skew ``clk_core``, func, typ          0.292        0.286       0.091       0.095       0.094
+Port skew ``clk_core``, func, fast         0.207        0.187       0.070       0.074       0.073
+Port skew ``clk_acq``, func, slow          0.123        0.131       0.132       0.067       0.064
+Port skew ``clk_axi_int``, func, slow      0.048        0.031       0.036       0.023       0.050
+Port skew ``clk_core``, shift, slow        0.838        0.883       0.952       0.976       0.759
+Setup, func, slow                          +0.490       +0.725      +0.383      +1.012      +0.395
+Hold, func and shift, fast                 +0.094       +0.093      +0.098      +0.093      +0.099
+Output hold ``clk_axi``, shift, fast       over 0.148   +0.185      +0.160      +0.025      over 0.156
+=========================================  ===========  ==========  ==========  ==========  ==========
 
 The worst setup path in ``skew-1`` and ``skew-3`` is an AXI input
 (``axi_wdata[1]``, ``axi_awaddr[2]``) into ``axi_irq``, whose input is padded

@@ -41,3 +41,7 @@ spares-1-slice,mig_slice,c1a5db4 (spares; working build),1304.16 x 1213.38,detai
 spares-1-engine,mig_engine,c1a5db4 (spares; working build) on the slice views of signoff-clean-5,2829.12 x 2829.12,detailed placement,-5.05,-4566.23,not measured,not measured,not routed,18533,414991,48.6 (band),84.8
 spares-2-slice,mig_slice,404f89e (gated spares; working build),1304.16 x 1213.38,routed (sign-off parasitics slack clocks electrical structure),1.016,0.00,0.061,not measured,0 (router),not measured,487714 (spare check on 6_final.odb),not measured,not measured
 spares-2-engine,mig_engine,094ce80 (gated spares; working build) on spares-2-slice,2829.12 x 2829.12,routed (sign-off parasitics slack clocks electrical structure),0.460,0.00,0.058,not measured,0 (router),not measured,456051 (spare check on 6_final.odb),not measured,not measured
+skew-3,mig_engine,db45576 (working build r14) on the slice views of signoff-clean-5,2829.12 x 2829.12,routed (sign-off slack and clocks only),0.395,0.00,0.099,not read,not run,not read,not read,not measured,not measured
+r14b,mig_engine,097264c (working build r14b; slice and top as signoff-clean-6),2829.12 x 2829.12,routed (sign-off slack and clocks only),0.750,0.00,0.097,not read,not run,not read,not read,not measured,not measured
+slice-route-11,mig_slice,097264c (make signoff in a clean clone; run signoff-clean-6),1304.16 x 1213.38,routed (sign-off),1.016,0.00,0.061,0 edges short of tracks at the end (global route),0 (router and KLayout deck),28185,487747,48.7 (placed; floorplan check),70.1
+engine-route-13,mig_engine,097264c (make signoff in a clean clone; run signoff-clean-6) on slice-route-11,2829.12 x 2829.12,routed (sign-off),0.750,0.00,0.097,0 edges short of tracks at the end (global route),0 (router and KLayout deck),23501,471624,not measured,85.5

@@ -3,21 +3,21 @@ engine,bench_angle_cycles,21519
 engine,bench_frame_tail_cycles,33649
 engine,bench_idle_end_ns,25348
 engine,bench_idle_start_ns,5346
-engine,bench_load_end_ns,593316
-engine,bench_load_start_ns,55291
-engine,cell_area_um2,454511
+engine,bench_load_end_ns,593516
+engine,bench_load_start_ns,55491
+engine,cell_area_um2,471624
 engine,core_area_um2,7.95071e+06
 engine,die_area_um2,8.00392e+06
-engine,excepted_endpoints,418
+engine,excepted_endpoints,422
 engine,exceptions,11
-engine,hold_slack_ns,0.094779
+engine,hold_slack_ns,0.096766
 engine,max_delays_ns,8.333
 engine,period_ns,8.333
-engine,power_mw,123.356
-engine,setup_slack_ns,0.460632
-engine,synth_cells,13960
-engine,timed_endpoints,20679
-engine,wire_length_um,2.65744e+06
+engine,power_mw,124.211
+engine,setup_slack_ns,0.749527
+engine,synth_cells,13957
+engine,timed_endpoints,20875
+engine,wire_length_um,2.43414e+06
 engine_eco1,bench_angle_cycles,21519
 engine_eco1,bench_frame_tail_cycles,33649
 engine_eco1,bench_idle_end_ns,25348
@@ -41,17 +41,17 @@ slice,bench_angle_cycles,21519
 slice,bench_frame_tail_cycles,33649
 slice,bench_idle_end_ns,25348
 slice,bench_idle_start_ns,5346
-slice,bench_load_end_ns,593316
-slice,bench_load_start_ns,55291
-slice,cell_area_um2,473339
+slice,bench_load_end_ns,593516
+slice,bench_load_start_ns,55491
+slice,cell_area_um2,487747
 slice,core_area_um2,1.55122e+06
 slice,die_area_um2,1.58244e+06
 slice,excepted_endpoints,0
 slice,exceptions,4
-slice,hold_slack_ns,0.077854
+slice,hold_slack_ns,0.061475
 slice,period_ns,8.333
-slice,power_mw,28.9826
-slice,setup_slack_ns,0.681408
+slice,power_mw,29.0769
+slice,setup_slack_ns,1.01634
 slice,synth_cells,21444
-slice,timed_endpoints,17672
-slice,wire_length_um,1.936e+06
+slice,timed_endpoints,17808
+slice,wire_length_um,1.95534e+06
