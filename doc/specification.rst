@@ -672,8 +672,8 @@ the top down to the latest group mean, to within half a stage of 0.1 ns, and
 the second pads the ungated registers and every gate once more to the latest
 group, to within 0.03 ns, because a delay buffer shared by several gates can
 carry one of them past the first aim. The second pass makes the acquisition
-domain later, which costs flat hold on its data inputs in scan shift (Design
-review and the run record ``engine-flat-7``). A delay ahead
+domain later, which costs flat hold on its data inputs in scan shift (run
+record ``engine-flat-7``). A delay ahead
 of several tree buffers is an ``sg13g2_buf_8``, because an ``sg13g2_buf_2``
 there added 0.9 ns in one step on the band net.
 
