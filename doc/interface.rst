@@ -139,10 +139,10 @@ Offset         Name             Type  Reset       Fields
 0x000          ``CTRL``         RW    0x00000000  ``[0]`` ENABLE, ``[7:4]`` ANGLES (angles per frame minus one)
 0x004          ``SCALE``        RW    0x00001FFF  ``[6:0]`` KZ_INV stage scaling, ``[12:7]`` X_INV stage scaling
 0x008          ``STATUS``       RO    0x00000000  ``[0]`` BUSY, ``[1]`` ABORT (cleared with IRQ_STATUS[1]), ``[23:8]`` FRAMES done,
-                                                  ``[27:24]`` ANGLES_TAKEN
+                                                  ``[28:24]`` ANGLES_TAKEN
 0x00C          ``IRQ_STATUS``   W1C   0x00000000  ``[0]`` frame done, ``[1]`` frame aborted, ``[2]`` angle taken
 0x010          ``IRQ_ENABLE``   RW    0x00000000  ``[2:0]``, one enable for each ``IRQ_STATUS`` bit
-0x014          ``ID``           RO    0x4D494702  constant
+0x014          ``ID``           RO    0x4D494703  constant
 0x100 + 8n     ``STOLT[n]``     RW    0x00000000  ``[15:0]`` coef_a, ``[31:16]`` coef_b, for angle ``n`` = 0 to 15
 0x104 + 8n     ``PHASE[n]``     RW    0x00000000  ``[15:0]`` phase0, ``[31:16]`` phase_step
 =============  ===============  ====  ==========  =================================================
@@ -180,13 +180,17 @@ first beat of a frame (the beat with ``acq_first``), counts up by one at each
 taken, so it still reads the count after a frame is done or aborted, until
 the next frame starts. Where the next frame's first beat already waits in the
 FIFO, that is a few core cycles after the engine becomes idle. The clear and
-the count change with the same latency as ``IRQ_STATUS[2]``. The field is four
-bits wide and counts modulo 16, so a frame of 16 angles reads 0 once all of
-them are taken, as before its first angle. Firmware that runs frames of 16
-angles must count the ``IRQ_STATUS[2]`` events to tell the two apart.
+the count change with the same latency as ``IRQ_STATUS[2]``. The field is five
+bits wide and reads 0 to 16 in a frame, so a frame of 16 angles reads 16 once
+all of them are taken. Bits ``[31:29]`` read 0.
 
-``ID`` reads 0x4D494702 in this revision of the engine, against 0x4D494701 in
-the one without angle events.
+A frame has at most 16 angles, so the count never wraps within a frame. Only
+a first beat lost to ``rst_core_n`` (see Reset of one domain alone) lets the
+angles of two frames add up in one count. The field then counts on modulo 32:
+the 17th to 31st angles read 17 to 31, and the 32nd reads 0.
+
+``ID`` reads 0x4D494703 in this revision of the engine. Revisions lists the
+earlier values.
 
 Where requests meet
 -------------------
@@ -271,5 +275,8 @@ Release     ``ID``          Change at this interface
                             release 1.2 layout
 1.4         0x4D494702      none: ECO 1 taken into the RTL, spare cells added
                             and the top's clock tree rebuilt
+1.5         0x4D494703      ``STATUS.ANGLES_TAKEN`` widened to ``[28:24]``, 0 to
+                            16, made as the metal-only ECO 2 on the release
+                            1.4 layout
 ==========  ==============  ===============================================
 
