@@ -1083,3 +1083,41 @@ share on the placed database. ``make slice-spares-routed`` and ``make
 engine-spares-routed`` run the same check on the routed database and report
 the spare flip-flops' latency. Neither check looks for registers that stand in
 the channel mouths.
+
+Checking a change
+~~~~~~~~~~~~~~~~~
+
+Two checks compare a metal-only change with the release that it was made on.
+The mask check (``checks/mask_list.py BASE.gds ECO.gds``) compares the two GDS
+files cell by cell, without flattening the chip. Every cell other than the top
+must be identical, and in the top cell only Metal1 to Metal4 and Via1 to Via3,
+of any datatype, may change. The router writes each via as an instance of a
+via cell, so an added, removed or moved via counts on every layer of its cell
+(a moved Via2 instance shows on Metal2, Via2 and Metal3). The check prints a
+line for each changed layer with the kit's layer name, its number and
+datatype, and the count of shapes found in one file only, then all changed
+layers in one line. It takes about 20 s on the release 1.4 top.
+
+The spare check (``eco/scripts/check_spares_eco.tcl``) reads both routed
+databases, named in ``BASE_DB`` and ``ECO_DB``, with the level's settings from
+``DESIGN_CONFIG``. A spare whose nets differ from the base is used, and the
+check lists it with its cluster, kind, place and nets. The distance that it
+gives for a used spare is the Manhattan distance from the spare's origin to the
+mean origin of the other cells on the nets that the change gave it. It fails
+on any of these:
+
+=================  ==============================================================
+Item               Fails when
+=================  ==============================================================
+``cells``          a cell was added, removed, resized, moved or turned
+``used inputs``    an input of a used spare has no net, or a net with no driver
+``floating``       an input of any cell has no net, or a net with no driver
+``tie fanout``     a tie cell drives more than ``SPARE_TIE_FANOUT`` inputs
+``unused spares``  a net of an unused spare has another driver than in the base
+``flop clocks``    a used spare flip-flop is clocked through another spare gate,
+                   or from another domain or reset, than in the base
+=================  ==============================================================
+
+Each check has a test that writes faulty copies of the release into
+``build/eco2`` and expects the failure (``tests/eco/mask_bad_input.sh`` and
+``tests/eco/spares_bad_input.sh``).
