@@ -49,6 +49,15 @@ top.shapes(layout.layer(30, 0)).insert(db.Box(0, 0, 2000, 200))
 layout.write(f"{work}/metal3.gds")
 print("bad_input: metal3.gds has one Metal3 rectangle more in", top.name)
 
+# place a new via cell, a copy of a Via2 cell, in the top cell
+layout, top = load()
+source = layout.cell("VIA_Via2_YX")
+via = layout.create_cell("VIA_Via2_new")
+via.copy_shapes(source)
+top.insert(db.CellInstArray(via.cell_index(), db.Trans(0, 0)))
+layout.write(f"{work}/new_via.gds")
+print("bad_input: new_via.gds places a new cell", via.name, "with the shapes of", source.name, "in", top.name)
+
 # add a Metal5 rectangle in the top cell
 layout, top = load()
 top.shapes(layout.layer(67, 0)).insert(db.Box(0, 0, 2000, 200))
@@ -78,6 +87,7 @@ PY
 # Compare the layout with itself, the copies and a missing file
 expect same 0 '^mask_list: changed layers: none$' "base against itself" "$base"
 expect metal3 0 '^mask_list: changed layers: Metal3$' "one Metal3 rectangle added in the top cell"
+expect new_via 0 '^mask_list: changed layers: Metal2 Via2 Metal3$' "a new via cell placed in the top cell"
 expect metal5 1 '^mask_list: changed layers: .*Metal5' "one Metal5 rectangle added in the top cell"
 expect via4_moved 1 '^mask_list: changed layers: .*Via4' "one Via4 instance moved"
 expect cell_changed 1 '^mask_list: changed cell sg13g2_inv_1' "one Metal1 rectangle added to a standard cell"
