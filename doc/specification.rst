@@ -1101,7 +1101,9 @@ layers in one line. It takes about 20 s on the release 1.4 top.
 The spare check (``eco/scripts/check_spares_eco.tcl``) reads both routed
 databases, named in ``BASE_DB`` and ``ECO_DB``, with the level's settings from
 ``DESIGN_CONFIG``. A spare whose nets differ from the base is used, and the
-check lists it with its cluster, kind, place and nets. The distance that it
+check lists it with its cluster, kind, place and nets. A spare whose only change
+is an output left open, such as the flip-flop that held a gate's enable, is free
+again and listed apart. The distance that it
 gives for a used spare is the Manhattan distance from the spare's origin to the
 mean origin of the other cells on the nets that the change gave it. It fails
 on any of these:
@@ -1115,9 +1117,167 @@ Item               Fails when
 ``tie fanout``     a tie cell drives more than ``SPARE_TIE_FANOUT`` inputs
 ``unused spares``  a net of an unused spare has another driver than in the base
 ``flop clocks``    a used spare flip-flop is clocked through another spare gate,
-                   or from another domain or reset, than in the base
+                   or from another domain, than in the base, or is cleared from
+                   another reset than in the base while its ``RESET_B`` is not on
+                   a tie-high cell (a register with a synchronous clear)
 =================  ==============================================================
 
 Each check has a test that writes faulty copies of the release into
 ``build/eco2`` and expects the failure (``tests/eco/mask_bad_input.sh`` and
 ``tests/eco/spares_bad_input.sh``).
+
+Metal-only ECO 2
+----------------
+
+Release 1.5 is the routed release 1.4 top changed in Metal1 to Metal4 and Via1
+to Via3 alone, so that only seven masks change. It widens
+``STATUS.ANGLES_TAKEN`` to five bits and gives ``ID`` the value 0x4D494703
+(Interface, Registers and Angle events). The RTL change is ``eco/rtl.patch``,
+which ``make`` applies to a copy of ``rtl/`` in ``build/eco2/rtl``. The slice,
+``rtl/``, ``tb/``, the constraints and the flow scripts stay as release 1.4 has
+them, so ``make`` still rebuilds release 1.4's databases and sign-off.
+
+Logic from spares
+~~~~~~~~~~~~~~~~~
+
+The four low bits of the count stay as they are, a register that synthesis
+holds with a multiplexer. The new bit 4 is a spare flip-flop of ``clk_axi_int``
+behind that domain's spare gate, which the bit's own enable opens. The count
+changes in three cases, and bit 4 changes only in the cycles below, so those
+make its enable:
+
+=========================================  ====================  =============
+Cycle                                      Low bits next         Bit 4 next
+=========================================  ====================  =============
+register-port clear (``clear_n`` low)      0                     0
+frame event                                0                     0
+angle event with the low bits at 15        0                     inverted
+angle event otherwise                      count plus one        held
+none of these                              held                  held
+=========================================  ====================  =============
+
+The gate's ``GATE`` takes ``~(step & ~full | hold)``, where ``step`` is the
+netlist's own signal for an angle event without a clear or frame event,
+``hold`` its signal for a cycle with none of the three, and ``full`` the low
+bits at 15. The flip-flop's ``D`` takes ``step & ~bit4``, which is 0 in a clear
+or frame event cycle and inverts the bit on the 16th and 32nd angle. The read
+path takes bit 4 into ``axi_rdata[28]`` through a multiplexer that selects it
+when ``STATUS`` is read, and drives ``axi_rdata[0]`` high through a second
+multiplexer when ``ID`` is read. The names are the release netlist's, found by
+simulating it against each function, and the equivalence check proves the
+whole.
+
+=====================  ===========================================  ==========================
+Spare                  Function                                     Joins
+=====================  ===========================================  ==========================
+``sg13g2_sdfrbpq_1``   bit 4 (``u_axi_regs/angles_taken[4]``)        its gate's clock tree
+``sg13g2_inv_1``       low three bits all ones                      ``u_axi_regs/_02162_``
+``sg13g2_nand2_1``     ``~full``                                    that and bit 3
+``sg13g2_a22oi_1``     the gate's enable                            ``step``, ``hold``
+``sg13g2_nor2_1``      bit 4's next value                           ``~step``, bit 4
+``sg13g2_nand2_1``     ``STATUS`` read, inverted                    word 2 decode, read strobe
+``sg13g2_mux2_1``      ``axi_rdata[28]`` next value                 its old ``D`` net, bit 4
+``sg13g2_nand2_1``     ``ID`` read, inverted                        word 5 decode, read strobe
+``sg13g2_mux2_1``      ``axi_rdata[0]`` next value                  its old ``D`` net, a tie-high
+``sg13g2_slgcp_1``     bit 4's clock gate                           the enable, ``scan_en``
+``sg13g2_tiehi``       bit 4's ``RESET_B``                          the gate cluster's own
+=====================  ===========================================  ==========================
+
+The patch stage takes each spare as the rules of Using the spares give: the
+free spare of its kind nearest the mean of the origins of the cells that it
+joins, in the order of the table, so that a spare already taken counts for the
+next. Of several nets of the release that carry one signal (a buffered copy,
+or a hold-repaired one), it takes one without wire on a held layer if there is
+one, then the one with a cell nearest the register that the path feeds. The
+stage prints every choice with its distance, and ``spares.tsv`` keeps them.
+
+Two exceptions are allowed, and each is printed:
+
+* The flip-flop nearest the count, ``spare_c00_sdfrbpq_1_1``, is left out
+  (``ECO2_SKIP``). Its ``RESET_B`` sits under the register-port reset's Metal2
+  wire, which runs on from the driver over that pin up to the Metal5 trunk.
+  With the via taken off, no tie-high wire can reach the pin unless that reset
+  net is routed again, and its trunk lies on Metal5. The next nearest,
+  ``spare_c01_sdfrbpq_1_1``, ends a branch of the same reset net, which the
+  trim removes on Metal1 to Metal3 alone.
+* A spare whose pin the router finds shut in by other nets' held wire
+  (DRT-0073) is passed over, and the patch runs again with the next nearest.
+  The make rule tries up to eight times and lists each spare so passed over.
+
+Clear, gate and scan
+~~~~~~~~~~~~~~~~~~~~
+
+The register file clears synchronously, and its registers have ``RESET_B`` on
+tie-high cells. The spare flip-flop would clear asynchronously from the
+register-port reset, so its ``RESET_B`` moves to the tie-high cell of the
+gate's cluster (``spare_c00_tiehi_0``, which drove nothing), and the clear
+reaches it through ``D``, because ``step`` is low while ``clear_n`` is low. The
+gate opens in every ``clear_n`` cycle, so the clear acts within the register
+file's clear window, as for the other bits. The value after each reset is
+the same as with an asynchronous clear, and the equivalence check compares
+the same kind of clear as the RTL's.
+
+The gate's ``GATE`` moves from the flip-flop that held it, whose ``Q`` is then
+left open and which is free again, to the enable above. The five other spare
+flip-flops behind the gate run in the cycles that it is open, with ``D`` tied
+low, and hold 0. The gate's ``SCE`` moves from its tie cell to the nearest net
+of the ``scan_en`` tree with room under the fanout limit, so that the gate is
+open in shift like every other.
+
+The flip-flop joins the ``clk_axi_int`` chain between the two neighbouring
+flops of that domain whose link it lengthens least: it takes the first flop's
+``Q`` on ``SCD``, and the second flop's ``SCD`` takes bit 4. Its ``SCE`` moves to
+the nearest ``scan_en`` net with room. The chain is then one flop longer, and
+the shift hold of both new links is checked at the fast corner in shift mode.
+
+Every input that the change uses is moved off its tie net, and the tie nets
+that lose inputs are routed again. No tie cell drives more than eight inputs,
+and every input of every cell is on a driven net, which the spare check tests.
+
+Held masks
+~~~~~~~~~~
+
+The router also moves neighbouring wires, and it routes a net with wire above
+its top layer anew, so the change's wiring is drawn in sessions that hold
+every other net's wire as fixed special wire. The nets that the change touches
+fall into three kinds:
+
+* New nets, and nets with no wire on a held layer whose pins changed (the tie
+  nets that lose inputs, the nets that gain a spare input, the old ``D`` nets of
+  ``axi_rdata[28]`` and ``axi_rdata[0]``, and the scan link): their wire is
+  removed, and they are routed again with Metal4 as the top layer.
+* Nets that gain an input and have wire on a held layer, such as ``hold`` and
+  ``~step``, whose trunks run on Metal5: they keep their wire, and the router
+  adds the branches. Via4 and Metal5 are blocked for 100 um around them,
+  except 1 um around their own Via4s and Metal5 wires, so that no branch can
+  reach a held layer. The session then compares every shape of theirs on the
+  held layers with the start.
+* A net that loses a pin and has wire on a held layer (the register-port reset,
+  which leaves bit 4's ``RESET_B``): the via onto the pin is removed, then every
+  wire and via that leads nowhere once it is gone, none of them on a held
+  layer.
+
+The first pass routes the second kind, the next the first kind, each with the
+other held. The routes are spliced back into the patched DEF, and the database
+is read from it. ``check_wiring`` must then find no open, dead end or loop. A net
+that would need Metal5, because no route on Metal2 to Metal4 reaches its pins,
+stops the stage with the router's error, and the plan must change.
+
+Stages
+~~~~~~
+
+``make eco2-views`` runs, on ``build/engine/results/.../6_final.odb``:
+
+============  ===============================================  ===================
+Stage         Work                                             Output
+============  ===============================================  ===================
+patch         spares connected, ties cut, scan linked          ``1_patch.odb``, ``.def``
+trim          wire of lost pins removed                        ``1_trim.def``
+route         two passes with every other wire held            ``2_route.def``
+finish        database read, wiring and antennas checked       ``3_eco.odb``
+report        the flow's final report and GDS merge            ``6_final.*``
+views         hand-off views as for release 1.4                ``views/``
+============  ===============================================  ===================
+
+The scripts are ``eco/scripts/eco2_*.tcl`` and ``eco2_def.py``, and the rules
+are in ``eco/eco2_layout.mk``.

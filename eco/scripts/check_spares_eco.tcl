@@ -191,7 +191,10 @@ check cells [expr {![llength $removed] && ![llength $added] && ![llength $resize
  [llength $resized] with another master[some $resized 2], [llength $moved] moved or turned[some $moved 2]"
 
 # Sort the spares into used ones, whose nets differ from the base, and the rest
+# A spare whose only change is an output left open, such as the flop that held
+# a spare gate's enable, is free again.
 set used {}
+set freed {}
 set unchanged {}
 set base_spares [dict get $base spares]
 set eco_spares [dict get $eco spares]
@@ -199,9 +202,17 @@ dict for {name spare} $eco_spares {
     if {![dict exists $base_spares $name]} continue
     set base_nets [dict map {pin value} [dict get $base_spares $name pins] { lindex $value 0 }]
     set eco_nets [dict map {pin value} [dict get $spare pins] { lindex $value 0 }]
-    if {$base_nets ne $eco_nets} { lappend used $name } else { lappend unchanged $name }
+    if {$base_nets eq $eco_nets} {
+        lappend unchanged $name
+        continue
+    }
+    set opened 1
+    dict for {pin net} $eco_nets {
+        if {$net ne [dict get $base_nets $pin] && !($pin in {Q Y X GCLK L_HI L_LO} && $net eq "-")} { set opened 0 }
+    }
+    if {$opened} { lappend freed $name } else { lappend used $name }
 }
-puts "spares_eco: [dict size $eco_spares] spare cells, [llength $used] used"
+puts "spares_eco: [dict size $eco_spares] spare cells, [llength $used] used, [llength $freed] free again with an output opened[some $freed 3]"
 
 # Report each used spare. The distance is the Manhattan distance from its origin
 # to the mean origin of the other cells on the nets that the change gave it.
@@ -297,8 +308,16 @@ foreach name $used {
     incr flop_count
     set eco_clock [dict get $eco_spares $name clock]
     lassign $eco_clock gate domain reset
-    if {$eco_clock ne $base_clock || $gate eq "-" || ![is_spare $gate] || [[$block findInst $gate] findITerm GCLK] eq "NULL"} {
+    lassign $base_clock base_gate base_domain base_reset
+    # A register that clears synchronously, as the register file's do, has
+    # its asynchronous clear on a tie-high cell instead of the domain's reset.
+    set reset_net [$block findNet $reset]
+    set tied_high [expr {$reset_net ne "NULL" && [driver_of $reset_net] ne "" && [[[driver_of $reset_net] getMaster] getName] eq "sg13g2_tiehi"}]
+    if {$gate ne $base_gate || $domain ne $base_domain || ($reset ne $base_reset && !$tied_high) \
+        || $gate eq "-" || ![is_spare $gate] || [[$block findInst $gate] findITerm GCLK] eq "NULL"} {
         lappend astray "$name gate, domain, reset [join $base_clock /]>[join $eco_clock /]"
+    } else {
+        puts "spares_eco: flop $name on gate $gate, domain $domain, [expr {$tied_high ? "clear synchronous, RESET_B on the tie-high net $reset" : "reset $reset"}]"
     }
 }
 check "flop clocks" [expr {![llength $astray]}] \
