@@ -19,9 +19,14 @@ ECO2_SKIP       = spare_c00_sdfrbpq_1_1
 # spare whose pin the router found shut in by held wire.
 ECO2_TRIES ?= 8
 
+# New wire keeps this far (um) from held clock wire, about one track, so that
+# it adds no coupling to the clock trees.
+ECO2_CLOCK_CLEARANCE ?= 0.5
+
 .PHONY: eco2-layout eco2-final eco2-views eco2-picture
 
-ECO2_ENV = ECO_WORK=$(ECO2_LAYOUT) ECO_HELD_LAYERS="$(ECO2_HELD)" ECO_LEFS="$(ECO2_LEFS)"
+ECO2_ENV = ECO_WORK=$(ECO2_LAYOUT) ECO_HELD_LAYERS="$(ECO2_HELD)" ECO_LEFS="$(ECO2_LEFS)" \
+           ECO_CLOCK_CLEARANCE=$(ECO2_CLOCK_CLEARANCE)
 
 # Patch from spares, trim the wire that lost pins, then route the touched nets
 # in two passes with every other wire held, and splice the routes back.

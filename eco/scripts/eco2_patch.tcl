@@ -123,14 +123,15 @@ proc take_spare {master anchors} {
     return $best
 }
 
-# The cell on a net nearest a given cell, the spares of the change left out;
-# a new branch of that net starts there.
+# The cell on a net nearest a given cell, the spares that the change has not
+# taken left out; a new branch of that net starts there.
 proc net_anchor {net target} {
     lassign [origin $target] x y
+    set taken [lmap row $::used { lindex $row 0 }]
     set best ""
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        if {[string match "${::prefix}_*" [$inst getName]]} continue
+        if {[string match "${::prefix}_*" [$inst getName]] && [$inst getName] ni $taken} continue
         lassign [origin $inst] pin_x pin_y
         set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
         if {$best eq "" || $distance < $best_distance} {
@@ -333,7 +334,7 @@ join_pin $status_nand A $status_word
 join_pin $status_nand B $status_fire
 join_pin $status_nand Y $status_select_n
 set status_data [new_net u_axi_regs/eco2_status_28]
-set status_mux [take_spare sg13g2_mux2_1 [list $status_bit $flop $status_nand]]
+set status_mux [take_spare sg13g2_mux2_1 [list $status_bit $status_nand [net_anchor $status_old $status_bit] [net_anchor $bit4 $status_bit]]]
 join_pin $status_mux A0 $bit4
 join_pin $status_mux A1 $status_old
 join_pin $status_mux S $status_select_n
@@ -362,7 +363,7 @@ join_pin $id_nand A $id_word
 join_pin $id_nand B $id_fire
 join_pin $id_nand Y $id_select_n
 set id_data [new_net u_axi_regs/eco2_id_0]
-set id_mux [take_spare sg13g2_mux2_1 [list $id_bit $id_nand]]
+set id_mux [take_spare sg13g2_mux2_1 [list $id_bit $id_nand [net_anchor $id_old $id_bit]]]
 regexp "^(${prefix}_c\\d+)_" [$id_mux getName] -> id_cluster
 # Take the one from the tie-high cell nearest the multiplexer with room for a load.
 set best ""

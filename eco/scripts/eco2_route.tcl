@@ -67,10 +67,12 @@ dict for {name route} $touched {
 
 # Hold every other net: its wire becomes fixed special wire, which the router
 # neither moves nor routes.
+set clock_shapes {}
 proc hold_wire {net} {
     set wire [$net getWire]
     if {$wire eq "NULL"} { return 0 }
     set shapes [wire_shapes $net]
+    if {[$net getSigType] eq "CLOCK"} { lappend ::clock_shapes {*}$shapes }
     odb::dbWire_destroy $wire
     set swire [odb::dbSWire_create $net FIXED]
     foreach shape $shapes {
@@ -106,10 +108,11 @@ dict for {name route} $touched {
 }
 global_route -end_incremental
 
-# Block Via4 and Metal5 around the branches, but where the nets' own Via4s
-# and Metal5 wires stand, so that no new wire can reach a held layer. Each
-# blockage clears those shapes by 1 um.
-if {$pass eq "kept"} {
+# For the nets that keep their wire, block Via4 and Metal5 around the
+# branches, but where their own Via4s and Metal5 wires stand, so that no new
+# wire can reach a held layer. Each blockage clears those shapes by 1 um.
+set blockages {}
+if {1} {
     set x_min ""
     foreach net $routed {
         foreach iterm [$net getITerms] {
@@ -130,7 +133,6 @@ if {$pass eq "kept"} {
     set x_max [expr {$x_max + $margin}]
     set y_max [expr {$y_max + $margin}]
     set holes [dict create Via4 {} Metal5 {}]
-    set blockages {}
     set file [open $work/held.tsv]
     while {[gets $file line] >= 0} {
         lassign [split $line \t] name layer x1 y1 x2 y2
@@ -139,7 +141,22 @@ if {$pass eq "kept"} {
         }
     }
     close $file
-    foreach layer {Via4 Metal5} {
+    # Keep the wire of new nets a track off the held clock wires on Metal2 to
+    # Metal4, so that it adds no coupling to a clock tree's latency. The nets
+    # that keep their wire are left out, as the blockage would move them.
+    set clearance [ord::microns_to_dbu $::env(ECO_CLOCK_CLEARANCE)]
+    set kept_clear 0
+    foreach shape [expr {$pass eq "kept" ? {} : $clock_shapes}] {
+        lassign $shape layer x1 y1 x2 y2
+        if {$layer ni {Metal2 Metal3 Metal4}} continue
+        if {$x2 < $x_min || $x1 > $x_max || $y2 < $y_min || $y1 > $y_max} continue
+        lappend blockages [odb::dbObstruction_create $block [$tech findLayer $layer] \
+            [expr {$x1 - $clearance}] [expr {$y1 - $clearance}] [expr {$x2 + $clearance}] [expr {$y2 + $clearance}]]
+        incr kept_clear
+    }
+    puts "route: $kept_clear clock wire shapes kept [ord::dbu_to_microns $clearance] um clear of new wire"
+
+    foreach layer [expr {$pass eq "kept" ? {Via4 Metal5} : {}}] {
         set layer_holes [dict get $holes $layer]
         set edges [list $y_min $y_max]
         foreach hole $layer_holes {
@@ -193,10 +210,8 @@ check_wiring -verbose
 
 # The blockages overlap the held wire of other nets, which the router counts
 # as violations; take them out and count again.
-if {$pass eq "kept"} {
-    foreach blockage $blockages { odb::dbObstruction_destroy $blockage }
-    detailed_route -check_only -output_drc $work/route_${pass}_check.rpt
-}
+foreach blockage $blockages { odb::dbObstruction_destroy $blockage }
+detailed_route -check_only -output_drc $work/route_${pass}_check.rpt
 
 # The held-layer wire of every net that kept it must stand as it was, and
 # no other touched net may reach a held layer.
