@@ -184,10 +184,11 @@ the count change with the same latency as ``IRQ_STATUS[2]``. The field is five
 bits wide and reads 0 to 16 in a frame, so a frame of 16 angles reads 16 once
 all of them are taken. Bits ``[31:29]`` read 0.
 
-A frame has at most 16 angles, so the count never wraps within a frame. Only
-a first beat lost to ``rst_core_n`` (see Reset of one domain alone) lets the
-angles of two frames add up in one count. The field then counts on modulo 32:
-the 17th to 31st angles read 17 to 31, and the 32nd reads 0.
+A frame has at most 16 angles, so the count never passes 16. A first beat lost
+to ``rst_core_n`` (see Reset of one domain alone) loses its frame too, and no
+angle is counted until the next first beat clears the count, so no port
+sequence takes it past 16. Were that rule broken, the field would count on
+modulo 32, the 17th to 31st angles reading 17 to 31 and the 32nd 0.
 
 ``ID`` reads 0x4D494703 in this revision of the engine. Revisions lists the
 earlier values.

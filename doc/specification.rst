@@ -881,11 +881,11 @@ Top    ``clk_axi_int``             1,113      register-port reset, ``u_reset_ctr
 
 The register file's registers clear synchronously from the register-port
 reset, and only four registers of ``clk_axi_int`` have an asynchronous clear on
-it. A register that a change builds from a ``clk_axi_int`` spare therefore
-clears asynchronously from the same reset. Its value after reset is the same,
-but the equivalence check compares the kind of clear, so such a change must
-either drive the spare's ``D`` through the register file's synchronous clear
-or be compared with the clear kind as an exception.
+it. A register that a change builds from a ``clk_axi_int`` spare would
+therefore clear asynchronously from the same reset. Its value after reset is
+the same, but the equivalence check compares the kind of clear, so such a
+change moves the spare's ``RESET_B`` to a tie-high cell and drives its ``D``
+through the register file's synchronous clear, as ECO 2 does (Metal-only ECO 2).
 
 Spare clock gates
 ~~~~~~~~~~~~~~~~~
@@ -910,7 +910,7 @@ Groups of eight keep each gate's output within the kit's fanout limit. The
 tree builder takes the flops behind a gate as sinks in the slice, and at the
 top it builds a tree on each gate's output, as on every gate that drives
 registers alone. The running tree then reaches eight gate clock pins in the
-slice and twelve at the top instead of the spare flops' 60 and 83.
+slice and nine at the top instead of the spare flops' 60 and 63.
 Where the gates hang:
 
 * In the slice, on the root gate's output (``SPARE_GATE_HOST``), so the spares
@@ -951,10 +951,12 @@ Top    ``clk_axi_int``  5.253 (5.136 to 5.285)  5.128 (5.123 to 5.137)  2.102 (2
 =====  ===============  ======================  ======================  ======================  ======================
 
 Each figure is a mean, with the earliest and latest in parentheses, from run
-``signoff-clean-7``. Every level's and domain's spares lie within their
-registers' spread: 0.088 ns after the mean in the slice and 0.006 ns after,
-0.026 ns before and 0.124 ns before it in the top's ``clk_core``, ``clk_acq``
-and ``clk_axi_int`` at the slow corner. Since the top's trees are built from the
+``signoff-clean-7``. The spares lie 0.088 ns after the mean in the slice and
+0.006 ns after, 0.026 ns before and 0.125 ns before it in the top's
+``clk_core``, ``clk_acq`` and ``clk_axi_int`` at the slow corner. Every
+level's and domain's spares lie within their registers' spread, except that
+the earliest ``clk_axi_int`` spare comes 0.013 ns before that domain's earliest
+register at the slow corner and 0.005 ns before it at the fast one. Since the top's trees are built from the
 registers up, each spare gate's tree stands when its domain's tree is built,
 and the builder balances the gate by it. In ``signoff-clean-6``, built in one
 run, the ``clk_acq`` and ``clk_axi_int`` spares came 0.48 and 0.41 ns after
@@ -1051,7 +1053,9 @@ spare flip-flop while its gate is shut. A change takes for each new cell the
 free spare of that kind nearest the pins that it joins, measured from the
 spare's origin to the mean of those pins, and for its repair the nearest free
 buffers, inverters and delay cells. A new register takes a spare flip-flop of
-its own clock domain, which keeps its clock and reset.
+its own clock domain, which keeps its clock. It keeps its reset too, unless
+its register clears synchronously, as the register file's do: its ``RESET_B``
+then goes to a tie-high cell.
 
 To use a spare flip-flop, you also open its gate: move the gate's ``GATE`` from
 the flip-flop that holds it to the tie-high cell of the gate's cluster, or to
@@ -1173,7 +1177,7 @@ Spare                  Function                                     Joins
 ``sg13g2_sdfrbpq_1``   bit 4 (``u_axi_regs/angles_taken[4]``)        its gate's clock tree
 ``sg13g2_inv_1``       low three bits all ones                      ``u_axi_regs/_02162_``
 ``sg13g2_nand2_1``     ``~full``                                    that and bit 3
-``sg13g2_a22oi_1``     the gate's enable                            ``step``, ``hold``
+``sg13g2_a22oi_1``     the gate's enable                            ``step``, ``~full``, ``hold`` on both B inputs
 ``sg13g2_nor2_1``      bit 4's next value                           ``~step``, bit 4
 ``sg13g2_nand2_1``     ``STATUS`` read, inverted                    word 2 decode, read strobe
 ``sg13g2_mux2_1``      ``axi_rdata[28]`` next value                 its old ``D`` net, bit 4
@@ -1184,9 +1188,14 @@ Spare                  Function                                     Joins
 =====================  ===========================================  ==========================
 
 The patch stage takes each spare as the rules of Using the spares give: the
-free spare of its kind nearest the mean of the origins of the cells that it
-joins, in the order of the table, so that a spare already taken counts for the
-next. Of several nets of the release that carry one signal (a buffered copy,
+free spare of its kind nearest the mean of the pins that it joins, in the
+order of the table. Each net that it joins counts by its cell nearest the
+register that the new logic feeds (bit 4, ``axi_rdata[28]`` or
+``axi_rdata[0]``), where a new branch of that net would start, and a spare
+already taken counts as such a cell. For bit 4's flip-flop the pins are the
+four bits of the count. The spare check reports its own, coarser figure, the
+mean over every cell on the spare's new nets, which is larger for a long net,
+so it reports the choice and does not judge it. Of several nets of the release that carry one signal (a buffered copy,
 or a hold-repaired one), it takes one without wire on a held layer if there is
 one, then the one with a cell nearest the register that the path feeds. The
 stage prints every choice with its distance, and ``spares.tsv`` keeps them.
@@ -1218,11 +1227,21 @@ the same as with an asynchronous clear, and the equivalence check compares
 the same kind of clear as the RTL's.
 
 The gate's ``GATE`` moves from the flip-flop that held it, whose ``Q`` is then
-left open and which is free again, to the enable above. The five other spare
-flip-flops behind the gate run in the cycles that it is open, with ``D`` tied
-low, and hold 0. The gate's ``SCE`` moves from its tie cell to the nearest net
+left open, to the enable above. The five other spare flip-flops behind the
+gate run in the cycles that it is open, with ``D`` tied low, and hold 0. They
+are spent for any register that needs its own enable: a later change that
+opened the gate in other cycles would load bit 4 with ``step & ~bit4`` and
+clear it, unless it also gave bit 4 a path that holds it. The gate's ``SCE`` moves from its tie cell to the nearest net
 of the ``scan_en`` tree with room under the fanout limit, so that the gate is
 open in shift like every other.
+
+The paths that the change makes are timed at their pins by ``make
+eco2-paths``, at the slow corner for setup (at least 0.25 ns) and at the fast
+one for hold in both modes (at least 0.05 ns), with sign-off's own parasitics
+and constraints. Bit 4's data and the gate's enable come partly from the
+sequencer's ``clk_core`` copy registers, whose clock arrives about 1 ns before
+the spare's at the fast corner, so that check covers their hold too. A
+shortfall would be closed with the nearest spare delay cell.
 
 The flip-flop joins the ``clk_axi_int`` chain between the two neighbouring
 flops of that domain whose link it lengthens least: it takes the first flop's
@@ -1248,10 +1267,12 @@ fall into three kinds:
   removed, and they are routed again with Metal4 as the top layer.
 * Nets that gain an input and have wire on a held layer, such as ``hold`` and
   ``~step``, whose trunks run on Metal5: they keep their wire, and the router
-  adds the branches. Via4 and Metal5 are blocked for 100 um around them,
-  except 1 um around their own Via4s and Metal5 wires, so that no branch can
-  reach a held layer. The session then compares every shape of theirs on the
-  held layers with the start.
+  adds the branches. Via4 is blocked for 100 um around their pins, except
+  within 1 um of their own Via4s, and Metal5 likewise except within 1 um of
+  their own Metal5 wires, so that no branch can reach a held layer. A new Via4
+  could only stand within 1 um of one of theirs, where the cut spacing rule
+  forbids it. The session then compares every shape of theirs on the held
+  layers with the start and stops if one differs.
 * A net that loses a pin and has wire on a held layer (the register-port reset,
   which leaves bit 4's ``RESET_B``): the via onto the pin is removed, then every
   wire and via that leads nowhere once it is gone, none of them on a held

@@ -569,6 +569,13 @@ close $pin_file
 close $held_file
 puts "patch: $kept touched nets keep their wire on held layers"
 
+# pins whose paths the change made, for the timing check
+set file [open $work/paths.txt w]
+foreach {inst pin} [list $flop D $flop SCD $second SCD $gate GATE $status_bit D $id_bit D] {
+    puts $file "[$inst getName]/$pin"
+}
+close $file
+
 # used spares
 set file [open $work/spares.tsv w]
 puts $file "spare\tcell\tdistance_um\tmean_x_um\tmean_y_um"
