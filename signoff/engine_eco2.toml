@@ -1,0 +1,153 @@
+# ECO 2 on the routed release 1.4 top: STATUS.ANGLES_TAKEN five bits wide and
+# ID 0x4D494703, made in metal on spare cells, with the same limits as the base
+include = "signoff/engine.limits.toml"
+design = "designs/engine_eco2.json"
+name = "engine_eco2"
+
+[files]
+synth = "build/eco2/synth/mig_engine.v"
+def = "build/eco2/engine/final.def"
+gds = "build/eco2/engine/final.gds"
+
+# The ECO rewires spare cells that release 1.4 placed, in Metal1 to Metal4 and
+# Via1 to Via3 alone. Every cell, pin and clock tree cell stays as it was.
+[frozen]
+start = "build/engine/final.def"
+keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "a metal-only ECO: the base layers and the layers from Via4 up keep release 1.4's masks, so only the masks of Metal1 to Metal4 and Via1 to Via3 are made again"
+
+# no cell added, removed, resized or moved
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "mig_slice"
+lef = "build/slice/views/mig_slice.lef"
+gds = "build/slice/final.gds"
+lib = { slow = "build/slice/views/mig_slice_slow.lib", typical = "build/slice/views/mig_slice_typ.lib", fast = "build/slice/views/mig_slice_fast.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/engine_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/engine_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted after the floorplan and stitched after a first placement"
+
+# full-load window of the workload run: three steady angle periods
+[power]
+workload = "test=workload"
+from_ns = "load_start_ns"
+to_ns = "load_end_ns"
+
+# Second bench of the top, from the patched copy of the review bench. Its runs
+# are those of release 1.4 until the patch adds its own.
+[[extra_bench]]
+top = "mig_engine_review_tb"
+files = ["build/eco2/bench/mig_engine_review_tb.sv"]
+plusargs = ["+test=next_frame", "+test=clear_window", "+test=event_edge"]
+
+# Planted faults on the patched RTL copy, which the benches must catch
+[[fault]]
+patch = "eco/faults/interp_reads_first.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/turn_partner.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/link_last_unchecked.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/irq_clear_ignored.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/angle_clear_wins.patch"
+fails = "bench"
+
+# The fault check's bench item runs the design's own bench alone, so these are
+# judged by the patched review bench's script, which reads the patched RTL.
+[[fault]]
+patch = "eco/faults/count_cleared_while_waiting.patch"
+command = "sh build/eco2/bench/run.sh next_frame"
+says = "BENCH FAIL"
+
+[[fault]]
+patch = "eco/faults/clear_in_reset.patch"
+command = "sh build/eco2/bench/run.sh clear_window"
+says = "BENCH FAIL"
+
+[[fault]]
+patch = "eco/faults/edge_read_after_event.patch"
+command = "sh build/eco2/bench/run.sh event_edge"
+says = "BENCH FAIL"
+
+[[coverage.exclude]]
+module = "mig_interp"
+text = ["if (!value[18] && value[17:15] != 3'b000)", "else if (value[18] && value[17:15] != 3'b111)"]
+reason = "the weight is at most 65535/65536, so a + rnd((b - a) * frac, 16) lies between the two 16-bit source bins and the clamp of v never acts"
+
+# clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_acq_fifo.read_gray", "u_acq_fifo.write_gray"]
+reason = "Gray-coded FIFO pointers, one bit changes at each step"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_acq_fifo.core_block", "u_reset_ctrl.u_acq_sync.u_sync.stable"]
+reason = "reset flags between the core and acquisition sides, held for many cycles of either clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_acq_fifo.entries"]
+reason = "FIFO words, read only at a slot that the synchronized write pointer has passed"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_core_n", "rst_acq_n", "rst_axi_n"]
+reason = "asynchronous reset pins, each synchronized on its own clock in assertion and release"
+
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["rst_core_n", "rst_acq_n", "rst_axi_n"]
+reason = "test mode bypasses the reset synchronizers so that the pins control every flop during scan"
+
+# register port
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp*", "axi_rresp*"]
+reason = "every register access is answered OKAY"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]"]
+reason = "only aligned 32-bit accesses are defined, so the byte offset is not decoded"
