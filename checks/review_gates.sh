@@ -6,7 +6,7 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 level=${1:-synth}
 work=${REVIEW_WORK:-$root/build/simcheck/review}/$level
 kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
-bench=$root/tests/bench/mig_engine_review_tb.sv
+bench=${REVIEW_BENCH:-$root/tests/bench/mig_engine_review_tb.sv}
 tests=${REVIEW_TESTS:-next_frame clear_window event_edge}
 starts=${REVIEW_STARTS:-unknown}
 
