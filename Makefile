@@ -232,6 +232,7 @@ include checks/timing.mk
 include checks/sim.mk
 include checks/signoff.mk
 include eco/eco2.mk
+include checks/eco2.mk
 
 # continuous integration
 # Every step runs even after one fails, so that a run shows all that is broken, and the

@@ -1,6 +1,6 @@
 # Whole sign-off of both levels and the project's own checks
 
-.PHONY: signoff signoff-slice signoff-engine
+.PHONY: signoff signoff-slice signoff-engine signoff-engine-eco2
 
 # extra options of the sign-off runs, such as --record or --release
 SIGNOFF_ARGS ?=
@@ -12,9 +12,14 @@ signoff-slice:
 signoff-engine:
 	signoff run signoff/engine.toml -j $(NUM_CORES) $(SIGNOFF_ARGS)
 
+# ECO 2 is built on the routed release 1.4 top and signed off after it, mutants
+# and planted faults included.
+signoff-engine-eco2: eco2-sources eco2-synth
+	signoff run signoff/engine_eco2.toml -j $(NUM_CORES) $(SIGNOFF_ARGS)
+
 SIGNOFF_STEPS = signoff-slice signoff-engine scan-check reset-check flat-checks \
                 slice-floorplan-check engine-floorplan-check slice-spares-routed engine-spares-routed \
-                power-ratio review-check review-bad-input
+                power-ratio review-check review-bad-input eco2-views signoff-engine-eco2 eco2-checks
 
 # Build every view first and stop if that fails; then run every step even after
 # one fails, and fail at the end if any did.
