@@ -4,8 +4,6 @@
         eco2-reset-check-routed eco2-flat-checks eco2-power-ratio eco2-review-check eco2-review-check-synth \
         eco2-review-check-routed eco2-spare-check eco2-mask-list
 
-ECO2_ENGINE   = $(ECO2_BUILD)/engine
-ECO2_RESULTS  = $(ECO2_ENGINE)/results/ihp-sg13g2/engine/base
 ECO2_DESIGN   = $(PROJECT_ROOT)/designs/engine_eco2.json
 ECO2_CHECKS   = $(ECO2_BUILD)/checks
 ECO2_SIMCHECK = $(ECO2_BUILD)/simcheck

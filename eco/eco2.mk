@@ -59,5 +59,9 @@ eco2-synth: $(ECO2_NETLIST)
 $(ECO2_NETLIST): $(ECO2_RTL_DIR)/patched $(ENGINE_SDC) $(ENGINE_SYNTH_SDC) $(PROJECT_ROOT)/tools/engine.mk
 	$(call synthesize_engine,$(ECO2_RTL),$(ENGINE_SDC) $(ENGINE_SYNTH_SDC),$(wildcard $(ENGINE_SLICE_VIEWS)/mig_slice_slow.lib),$(ECO2_BUILD)/synth,$@)
 
-# layout stages on the routed release 1.4 top, ending in eco2-views
+# Layout stages on the routed release 1.4 top, ending in eco2-views. They leave
+# the routed top in ECO2_ENGINE as the release top's stages do in ENGINE_BUILD.
+ECO2_ENGINE  = $(ECO2_BUILD)/engine
+ECO2_RESULTS = $(ECO2_ENGINE)/results/ihp-sg13g2/engine/base
+
 -include $(PROJECT_ROOT)/eco/eco2_layout.mk
