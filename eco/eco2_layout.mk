@@ -87,3 +87,32 @@ eco2-views: eco2-final
 
 eco2-picture: eco2-final
 	$(MAKE) --no-print-directory ENGINE_BUILD=$(ECO2_ENGINE) ENGINE_PICTURE=$(ECO2_ENGINE)/final.png engine-picture
+
+# Setup at the slow corner and hold at the fast one, in both modes, at every
+# pin whose path the change made, with the parasitics of the ECO's sign-off
+# run.
+ECO2_PATH_RUN ?= $(shell python3 $(PROJECT_ROOT)/checks/select_run.py $(PROJECT_ROOT) \
+                     $(patsubst $(PROJECT_ROOT)/%,%,$(ECO2_ENGINE)/final.def) $(wildcard $(PROJECT_ROOT)/build/signoff/engine*))
+ECO2_PATH_CASES = slow:func fast:func fast:shift
+
+.PHONY: eco2-paths
+
+eco2-paths:
+	@run="$(ECO2_PATH_RUN)"; \
+	if [ -z "$$run" ]; then echo "$@: FAIL, no sign-off run of the ECO top"; exit 1; fi; \
+	test -s $(ECO2_LAYOUT)/paths.txt || { echo "$@: FAIL, $(ECO2_LAYOUT)/paths.txt is missing"; exit 1; }; \
+	echo "$@: parasitics and constraints from the sign-off run $$run"; \
+	status=0; \
+	for case in $(ECO2_PATH_CASES); do \
+	    corner=$${case%%:*}; mode=$${case##*:}; \
+	    case $$corner in slow) name=$(SLICE_CORNER_slow);; fast) name=$(SLICE_CORNER_fast);; esac; \
+	    env PATHS_CORNER=$$corner PATHS_MODE=$$mode \
+	        PATHS_LIBS="$(PLATFORM_DIR)/lib/sg13g2_stdcell_$$name.lib $(ENGINE_SLICE_VIEWS)/mig_slice_$$corner.lib" \
+	        PATHS_DB=$(ECO2_RESULTS)/6_final.odb PATHS_SDC=$(PROJECT_ROOT)/constraints/engine_$$mode.sdc \
+	        PATHS_SPEF=$$run/parasitics/$$name.spef PATHS_PINS="$$(cat $(ECO2_LAYOUT)/paths.txt)" \
+	        PATHS_SETUP=0.25 PATHS_HOLD=0.05 \
+	        $(PNR_EXE) -no_init -exit -threads $(NUM_CORES) $(ECO2_SCRIPTS)/eco2_paths.tcl > $(ECO2_LAYOUT)/paths_$${corner}_$${mode}.log 2>&1 \
+	        || status=1; \
+	    grep '^paths: \|ERROR' $(ECO2_LAYOUT)/paths_$${corner}_$${mode}.log; \
+	done; \
+	exit $$status

@@ -4,11 +4,12 @@ set corner $::env(PATHS_CORNER)
 set mode $::env(PATHS_MODE)
 foreach liberty $::env(PATHS_LIBS) { read_liberty $liberty }
 read_db $::env(PATHS_DB)
-# Sign-off's own constraints of the corner and mode, with its port budgets
-# resolved
+# The mode's constraints, with the tree built, read after the parasitics so
+# that the port budgets follow the extracted clock arrivals
+read_spef $::env(PATHS_SPEF)
+set ::clock_tree_built 1
 read_sdc $::env(PATHS_SDC)
 set_propagated_clock [all_clocks]
-read_spef $::env(PATHS_SPEF)
 puts "paths: $mode at $corner, parasitics $::env(PATHS_SPEF)"
 
 # Find the changed pins from the patch's list of used spares and the pins it
