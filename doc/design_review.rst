@@ -724,3 +724,103 @@ now meet.
        input on a tie cell or a driver.
      - Specification, Using the spares. No changed layout has been through
        LVS.
+
+Review of the ECO 2 plan
+------------------------
+
+The plan of ECO 2 (specification, Spare cells and Metal-only ECO 2, and the
+interface's register and reset sections) was reviewed against the requirements
+alone, and the reviewer worked each case through it cycle by cycle. The cases
+that the plan handled as written are not listed: a read of ``STATUS`` on the
+16th angle's edge returns 15 and the next read 16, ``rst_core_n`` and
+``rst_acq_n`` keep a count of 16, ``rst_axi_n`` clears bit 4 through ``D``
+while ``clear_n`` is low, the gate's enable meets its set-up and hold against
+the gate's early clock, no hand cut touches a tie net, and an idle engine
+keeps the gate shut.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - Bit 4's data and the gate's enable come partly from the sequencer's
+       ``clk_core`` copy registers, whose clock arrives about 1 ns before the
+       spare's at the fast corner. The rule that picks among copies of a
+       signal looks at held layers and distance, not hold, and the plan named
+       no hold check of the changed pins.
+     - major
+     - ``make eco2-paths`` times every changed pin (bit 4's ``D`` and ``SCD``,
+       the next flop's ``SCD``, the gate's ``GATE`` and the two read
+       registers' ``D``), setup at slow and hold at fast in both modes, and
+       fails under 0.25 or 0.05 ns. A shortfall takes the nearest spare delay
+       cell.
+     - ``make eco2-paths``, run record ``eco2-route-1``
+   * - E2
+     - The blockage that keeps branches off Metal5 left 1 um around the nets'
+       own Metal5 wires along their whole length, so as written a new Via4
+       under a trunk could be placed and the stage would stop although a
+       route below Metal5 existed.
+     - major
+     - Via4 is left open only within 1 um of the nets' own Via4s, and Metal5
+       only within 1 um of their Metal5 wires, as the route stage does; the
+       plan's text said otherwise. The stage compares every held-layer shape
+       of those nets with the start and stops on a difference.
+     - ``eco/scripts/eco2_route.tcl``, ``make eco2-mask-list``
+   * - E3
+     - The plan named no bench patch and no sign-off configuration of its
+       own, so the release 1.4 bench, which expects ``ID`` 0x4D494702 and a
+       16-angle frame reading 0, would fail on the ECO netlist.
+     - major
+     - ``eco/tb.patch`` and ``eco/review_tb.patch`` patch copies of both
+       benches, and ``signoff/engine_eco2.toml`` signs off the ECO top with the
+       same limits and a ``[frozen]`` table.
+     - ``signoff run signoff/engine_eco2.toml`` in CI and in ``make signoff``
+   * - E4
+     - The a22oi has four inputs and the table named two. With ``B2`` left on
+       its tie cell the gate opens in every idle cycle, and a count of 16
+       reads 0 one cycle later.
+     - minor
+     - ``hold`` drives both ``B1`` and ``B2``, and the table says so.
+     - Equivalence check of the ECO top; bench ``frame16`` on both netlists
+   * - E5
+     - The distance to the nearest spare was defined three ways, and the
+       spare check's figure could not confirm the patch's choice.
+     - minor
+     - One measure for the choice, the cell of each joined net nearest the
+       register fed; the check's coarser figure is reported as such.
+     - Specification, Metal-only ECO 2
+   * - E6
+     - The spare rules said a new register keeps its reset, and the
+       ``clk_axi_int`` note offered only a ``D``-side clear or an exception,
+       while the ECO moves ``RESET_B`` to a tie-high cell.
+     - minor
+     - Both paragraphs describe the tie-high method for a register that
+       clears synchronously.
+     - ``make eco2-spare-check`` (item ``flop clocks``)
+   * - E7
+     - The interface described a count of 17 to 31 that no port can reach,
+       because a first beat lost to ``rst_core_n`` loses its frame too.
+     - minor
+     - The interface says that no port sequence takes the count past 16 and
+       gives modulo 32 only as the logic's property.
+     - Bench ``core_reset`` (resets at a count of 16)
+   * - E8
+     - The five other spare flops behind the opened gate are clocked in bit
+       4's enable cycles, so a later change that opened the gate in other
+       cycles would clear bit 4.
+     - minor
+     - The plan records them as spent for registers with their own enable.
+     - Specification, Metal-only ECO 2; integration notes
+   * - E9
+     - The plan's spare figures disagreed with its own tables (twelve gates
+       and 83 flops at the top, a ``clk_axi_int`` spare said to lie within its
+       registers' spread).
+     - minor
+     - Corrected to nine gates and 63 flops, and the ``clk_axi_int`` spares
+       are said to come up to 0.013 ns before that domain's earliest register.
+     - Specification, Spare clock gates
