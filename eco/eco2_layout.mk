@@ -76,17 +76,17 @@ $(ECO2_RESULTS)/6_final.odb: $(ECO2_RESULTS)/6_1_fill.odb
 	$(call layout,$(ENGINE_CONFIG),$(ECO2_ENGINE),$(ECO2_RESULTS),$(ENGINE_NETLIST),$(ENGINE_STAGES),do-6_final.sdc do-6_report do-gds)
 
 eco2-final: $(ECO2_RESULTS)/6_final.odb
-	$(MAKE) --no-print-directory ENGINE_BUILD=$(ECO2_ENGINE) $(ECO2_ENGINE)/final.def $(ECO2_ENGINE)/final.gds
+	$(MAKE) --no-print-directory ENGINE_BUILD=$(ECO2_ENGINE) ECO2_START=$(ECO2_START) $(ECO2_ENGINE)/final.def $(ECO2_ENGINE)/final.gds
 	cp $(ECO2_RESULTS)/6_final.odb $(ECO2_ENGINE)/final.odb
 	cp $(ECO2_RESULTS)/6_final.v $(ECO2_ENGINE)/final.v
 	cp $(ECO2_RESULTS)/6_final.sdc $(ECO2_ENGINE)/final.sdc
 
 # hand-off views of the ECO top, written as the release 1.4 top's
 eco2-views: eco2-final
-	$(MAKE) --no-print-directory ENGINE_BUILD=$(ECO2_ENGINE) $(ECO2_ENGINE)/views/manifest.txt
+	$(MAKE) --no-print-directory ENGINE_BUILD=$(ECO2_ENGINE) ECO2_START=$(ECO2_START) $(ECO2_ENGINE)/views/manifest.txt
 
 eco2-picture: eco2-final
-	$(MAKE) --no-print-directory ENGINE_BUILD=$(ECO2_ENGINE) ENGINE_PICTURE=$(ECO2_ENGINE)/final.png engine-picture
+	$(MAKE) --no-print-directory ENGINE_BUILD=$(ECO2_ENGINE) ECO2_START=$(ECO2_START) ENGINE_PICTURE=$(ECO2_ENGINE)/final.png engine-picture
 
 # Setup at the slow corner and hold at the fast one, in both modes, at every
 # pin whose path the change made, with the parasitics of the ECO's sign-off
@@ -116,3 +116,11 @@ eco2-paths:
 	    grep '^paths: \|ERROR' $(ECO2_LAYOUT)/paths_$${corner}_$${mode}.log; \
 	done; \
 	exit $$status
+
+# the register file's region, with the wire that the change added in red
+ECO2_REGION ?= 1020 1390 1560 1600
+
+.PHONY: eco2-region-picture
+
+eco2-region-picture: $(ECO2_ENGINE)/final.gds
+	$(PYTHON_EXE) $(ECO2_SCRIPTS)/eco2_picture.py $(ENGINE_BUILD)/final.gds $< $(ECO2_ENGINE)/region.png $(ECO2_REGION)
