@@ -21,6 +21,7 @@ ECO2_BASE_GDS      = $(ENGINE_BUILD)/final.gds
 ECO2_POWER_FULL_MW    ?= 91
 ECO2_POWER_IDLE_RATIO ?= 0.15
 
+# tests of the review bench
 ECO2_REVIEW_TESTS ?= next_frame clear_window event_edge
 
 # $(call eco2_need,target,files)
@@ -44,9 +45,12 @@ eco2-scan-check:
 	    --netlist $(ECO2_BASE_NETLIST) --block mig_slice --top mig_engine \
 	    --out $(ECO2_SIMCHECK)/scan-base/lengths.txt > $(ECO2_SIMCHECK)/scan-base/trace.log || status=1; \
 	if [ -s $(ECO2_SIMCHECK)/scan/lengths.txt ] && [ -s $(ECO2_SIMCHECK)/scan-base/lengths.txt ]; then \
-	    echo "$@: chain  ECO 2  release 1.4"; \
-	    awk 'NR == FNR { base[$$1] = $$2; next } \
-	        { printf "$@: %5d  %5d  %11s", $$1, $$2, ($$1 in base) ? base[$$1] : "none"; \
+	    echo "$@: chain  clock  ECO 2  release 1.4"; \
+	    awk -v domains="$$(sed -n 's/^export ENGINE_SCAN_CHAINS *= *//p' $(ENGINE_CONFIG))" \
+	        'BEGIN { count = split(domains, field, " "); for (i = 1; i < count; i += 2) domain[field[i]] = field[i + 1] } \
+	        NR == FNR { base[$$1] = $$2; next } \
+	        { printf "$@: %5d  %-5s  %5d  %11s", $$1, ($$1 in domain) ? domain[$$1] : "slice", $$2, \
+	              ($$1 in base) ? base[$$1] : "none"; \
 	          if ($$1 in base && $$2 != base[$$1]) printf "  %+d", $$2 - base[$$1]; print "" }' \
 	        $(ECO2_SIMCHECK)/scan-base/lengths.txt $(ECO2_SIMCHECK)/scan/lengths.txt; \
 	else \
