@@ -95,17 +95,17 @@ fails = "bench"
 # judged by the patched review bench's script, which reads the patched RTL.
 [[fault]]
 patch = "eco/faults/count_cleared_while_waiting.patch"
-command = "sh build/eco2/bench/run.sh next_frame"
+command = "env REVIEW_DESIGN=designs/engine_eco2.json REVIEW_BUILD=build/eco2/review sh build/eco2/bench/run.sh next_frame"
 says = "BENCH FAIL"
 
 [[fault]]
 patch = "eco/faults/clear_in_reset.patch"
-command = "sh build/eco2/bench/run.sh clear_window"
+command = "env REVIEW_DESIGN=designs/engine_eco2.json REVIEW_BUILD=build/eco2/review sh build/eco2/bench/run.sh clear_window"
 says = "BENCH FAIL"
 
 [[fault]]
 patch = "eco/faults/edge_read_after_event.patch"
-command = "sh build/eco2/bench/run.sh event_edge"
+command = "env REVIEW_DESIGN=designs/engine_eco2.json REVIEW_BUILD=build/eco2/review sh build/eco2/bench/run.sh event_edge"
 says = "BENCH FAIL"
 
 [[coverage.exclude]]
