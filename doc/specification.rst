@@ -1184,7 +1184,7 @@ Spare                  Function                                     Joins
 ``sg13g2_nand2_1``     ``ID`` read, inverted                        word 5 decode, read strobe
 ``sg13g2_mux2_1``      ``axi_rdata[0]`` next value                  its old ``D`` net, a tie-high
 ``sg13g2_slgcp_1``     bit 4's clock gate                           the enable, ``scan_en``
-``sg13g2_tiehi``       bit 4's ``RESET_B``                          the gate cluster's own
+``sg13g2_tiehi``       bit 4's ``RESET_B``, the ``ID`` bit              nearest tie-high nets with room
 =====================  ===========================================  ==========================
 
 The patch stage takes each spare as the rules of Using the spares give: the
@@ -1218,9 +1218,14 @@ Clear, gate and scan
 
 The register file clears synchronously, and its registers have ``RESET_B`` on
 tie-high cells. The spare flip-flop would clear asynchronously from the
-register-port reset, so its ``RESET_B`` moves to the tie-high cell of the
-gate's cluster (``spare_c00_tiehi_0``, which drove nothing), and the clear
-reaches it through ``D``, because ``step`` is low while ``clear_n`` is low. The
+register-port reset, so its ``RESET_B`` moves to the nearest tie-high net with
+room for a load, and the clear reaches it through ``D``, because ``step`` is low
+while ``clear_n`` is low. The spare tie-high cells of the gate clusters drive
+nothing in release 1.4, so the netlist holds each as a cell with no
+connection, and sign-off counts one that gains a load as an added cell
+(``cells_added`` 1 in the first sign-off run of the ECO). The clear therefore
+takes a tie-high net that already drives flops, as the multiplexer of
+``axi_rdata[0]`` does. The
 gate opens in every ``clear_n`` cycle, so the clear acts within the register
 file's clear window, as for the other bits. The value after each reset is
 the same as with an asynchronous clear, and the equivalence check compares

@@ -283,16 +283,28 @@ set bit4 [new_net {u_axi_regs/angles_taken[4]}]
 join_pin $flop Q $bit4
 
 # Clear it as the register file clears, through D: the asynchronous clear goes
-# to the gate cluster's tie-high cell.
-regexp "^(${prefix}_c\\d+)_" [$gate getName] -> gate_cluster
-set tie_high [find_inst ${gate_cluster}_tiehi_0]
-set high [[$tie_high findITerm L_HI] getNet]
-if {$high eq "NULL"} {
-    set high [new_net ${gate_cluster}_tiehi_0_net]
-    $tie_high setDoNotTouch 0
-    [$tie_high findITerm L_HI] connect $high
+# to the tie-high net nearest the flop with room for a load. A spare tie-high
+# cell drives nothing in release 1.4, so the netlist holds it as a cell with no
+# connection, and one that gained a load would count as an added cell.
+proc nearest_tie_high {target} {
+    lassign [origin $target] target_x target_y
+    set best ""
+    foreach inst [$::block getInsts] {
+        if {[[$inst getMaster] getName] ne "sg13g2_tiehi"} continue
+        set net [[$inst findITerm L_HI] getNet]
+        if {$net eq "NULL" || [load_count $net] >= 8} continue
+        lassign [origin $inst] x y
+        set distance [expr {abs($x - $target_x) + abs($y - $target_y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+            set best_cell $inst
+        }
+    }
+    puts [format "patch: take the one of %s, %.1f um from %s" [$best_cell getName] [um $best_distance] [$target getName]]
+    return $best
 }
-join_pin $flop RESET_B $high
+join_pin $flop RESET_B [nearest_tie_high $flop]
 
 # all four low bits ones: inverter and NAND
 set low_ones [new_net u_axi_regs/eco2_low_ones]
@@ -364,28 +376,7 @@ join_pin $id_nand B $id_fire
 join_pin $id_nand Y $id_select_n
 set id_data [new_net u_axi_regs/eco2_id_0]
 set id_mux [take_spare sg13g2_mux2_1 [list $id_bit $id_nand [net_anchor $id_old $id_bit]]]
-regexp "^(${prefix}_c\\d+)_" [$id_mux getName] -> id_cluster
-# Take the one from the tie-high cell nearest the multiplexer with room for a load.
-set best ""
-lassign [origin $id_mux] mux_x mux_y
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "sg13g2_tiehi"} continue
-    set net [[$inst findITerm L_HI] getNet]
-    if {$net ne "NULL" && [load_count $net] >= 8} continue
-    lassign [origin $inst] x y
-    set distance [expr {abs($x - $mux_x) + abs($y - $mux_y)}]
-    if {$best eq "" || $distance < $best_distance} {
-        set best $inst
-        set best_distance $distance
-    }
-}
-set id_high [[$best findITerm L_HI] getNet]
-if {$id_high eq "NULL"} {
-    set id_high [new_net [$best getName]_net]
-    $best setDoNotTouch 0
-    [$best findITerm L_HI] connect $id_high
-}
-puts [format "patch: take the one of %s, %.1f um from %s" [$best getName] [um $best_distance] [$id_mux getName]]
+set id_high [nearest_tie_high $id_mux]
 join_pin $id_mux A0 $id_high
 join_pin $id_mux A1 $id_old
 join_pin $id_mux S $id_select_n
