@@ -1184,7 +1184,6 @@ Spare                  Function                                     Joins
 ``sg13g2_nand2_1``     ``ID`` read, inverted                        word 5 decode, read strobe
 ``sg13g2_mux2_1``      ``axi_rdata[0]`` next value                  its old ``D`` net, a tie-high
 ``sg13g2_slgcp_1``     bit 4's clock gate                           the enable, ``scan_en``
-``sg13g2_tiehi``       bit 4's ``RESET_B``, the ``ID`` bit              nearest tie-high nets with room
 =====================  ===========================================  ==========================
 
 The patch stage takes each spare as the rules of Using the spares give: the
