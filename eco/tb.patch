@@ -19,7 +19,25 @@
    localparam logic [31:0] IRQ_ANGLE = 32'h0000_0004;
  
    // Ports
-@@ -678,6 +679,13 @@
+@@ -581,12 +582,16 @@
+   // then offered so that it is accepted three core cycles after an edge of the other phase.
+   localparam int STEER_IDLE_CYCLES = 4;
+   bit steer_phases = 0;
++  // With the FIFO drained for four cycles only, the take can move by a clk_axi edge from one angle to the
++  // next. Angles whose event edge is to be hit by a read are held for this many cycles, which fixes it.
++  localparam int STEER_SETTLE_CYCLES = 16;
++  bit steer_settle = 0;
+   int steer_idle = 0;
+   int steer_count = 0;
+ 
+   function automatic bit steer_hold(input logic [131:0] beat);
+     if (!steer_phases || !beat[128]) return 1'b0;
+-    if (steer_idle < STEER_IDLE_CYCLES) begin
++    if (steer_idle < (steer_settle ? STEER_SETTLE_CYCLES : STEER_IDLE_CYCLES)) begin
+       steer_idle++;
+       return 1'b1;
+     end
+@@ -678,6 +683,13 @@
    endtask
  
    // Image sink, sampling on the rising edge of clk_core and driving img_ready on the falling edge
@@ -33,7 +51,7 @@
    int expected_images [$];
    int image_beat = 0;
    int image_errors = 0;
-@@ -703,7 +711,7 @@
+@@ -703,7 +715,7 @@
          if (expected_images.size() == 0)
            fail($sformatf("image beat with no image expected (img_data %016h, img_last %b)", img_data, img_last));
          index = expected_images[0];
@@ -42,7 +60,7 @@
          if (img_data !== expected) begin
            if (image_errors < 8)
              note($sformatf("%s beat %0d (x %0d, z %0d): img_data %016h, expected %016h", case_names[index],
-@@ -712,15 +720,18 @@
+@@ -712,15 +724,18 @@
            image_errors++;
          end
          if (img_last !== (image_beat == IMAGE_BEATS - 1))
@@ -64,7 +82,7 @@
            void'(expected_images.pop_front());
            image_beat = 0;
            image_errors = 0;
-@@ -879,7 +890,7 @@
+@@ -879,7 +894,7 @@
    end
  
    function automatic logic [31:0] status_angles(input int count);
@@ -73,7 +91,7 @@
    endfunction
  
    // Write with bready held high, the address and data offered for the rising edge of clk_axi numbered
-@@ -926,8 +937,51 @@
+@@ -926,8 +941,52 @@
      expect_register(REG_IRQ_STATUS, 32'h0, MASK_IRQ_ALL, {"IRQ_STATUS after W1C of bit 2, ", what});
    endtask
  
@@ -119,13 +137,21 @@
 +
    // Follow the angle events of a frame with IRQ_ENABLE 4. With coincide set, the W1C for an angle is
    // timed to meet its event, from the delays seen in earlier angles of the same clk_axi phase.
-+  // With edge_read_last set, the last angle's W1C is replaced by a read of STATUS timed to be accepted
-+  // on its event edge.
++  // With edge_read_last set, the last three angles are held as STEER_SETTLE_CYCLES says, and the last
++  // angle's W1C is replaced by a read of STATUS, timed by the delay of the angle two before it to be
++  // accepted on its event edge.
 +  bit edge_read_last = 0;
    localparam int COINCIDE_STEPS = 4;
    int coincide_step [COINCIDE_STEPS] = '{0, 0, -1, 1};
  
-@@ -945,12 +999,19 @@
+@@ -939,20 +998,29 @@
+     int image_wait;
+     int phase_count [2];
+     longint delay_of_phase [2];
++    longint settled_delay [2];
+     longint clear_edges;
+     longint planned;
+     longint written;
      longint effect;
      longint rise;
      int coincided;
@@ -144,16 +170,20 @@
 +    end
      phase_count = '{0, 0};
      delay_of_phase = '{-1, -1};
++    settled_delay = '{-1, -1};
      clear_edges = -1;
-@@ -960,6 +1021,7 @@
+     coincided = 0;
+     early = 0;
+@@ -960,6 +1028,8 @@
      for (int angle = 0; angle < angles; angle++) begin
        what = $sformatf("%s angle %0d", case_names[index], angle);
        timed = 1'b0;
 +      edge_timed = 1'b0;
++      steer_settle = edge_read_last && angle >= angles - 3;
  
        // Mask the event of one angle and raise it with the enable afterwards
        if (mask_one && angle == 1) begin
-@@ -967,8 +1029,8 @@
+@@ -967,8 +1037,8 @@
          axi_write(REG_IRQ_ENABLE, 32'h3);
          do begin
            axi_read(REG_STATUS, value);
@@ -164,7 +194,7 @@
          angle_rise_edge.push_back(-1);
          angle_rises++;
          expect_irq_low({"with IRQ_STATUS[2] set and IRQ_ENABLE 3, ", what});
-@@ -983,8 +1045,15 @@
+@@ -983,8 +1053,15 @@
          continue;
        end
  
@@ -173,17 +203,20 @@
 +      // Read STATUS on the last angle's event edge, or meet the event with a W1C once its delay is known
 +      if (edge_read_last && angle == angles - 1) begin
 +        while (angle_accepted <= angle) @(posedge clk_core);
-+        if (delay_of_phase[angle_accept_phase[angle]] < 0)
-+          fail($sformatf("%s: no earlier event in clk_axi phase %0d to time the read by", what, angle_accept_phase[angle]));
-+        planned = angle_accept_edge[angle] + delay_of_phase[angle_accept_phase[angle]];
++        if (settled_delay[angle_accept_phase[angle]] < 0)
++          fail($sformatf("%s: no earlier held angle in clk_axi phase %0d to time the read by", what, angle_accept_phase[angle]));
++        planned = angle_accept_edge[angle] + settled_delay[angle_accept_phase[angle]];
 +        read_at_edge(REG_STATUS, planned, edge_value, edge_read);
 +        edge_timed = 1'b1;
 +      end else if (coincide && clear_edges >= 0) begin
          while (angle_accepted <= angle) @(posedge clk_core);
          if (delay_of_phase[angle_accept_phase[angle]] >= 0) begin
            planned = angle_accept_edge[angle] + delay_of_phase[angle_accept_phase[angle]] - clear_edges +
-@@ -1008,6 +1077,12 @@
+@@ -1006,8 +1083,15 @@
+       phase_count[angle_accept_phase[angle]]++;
+       if (delay_of_phase[angle_accept_phase[angle]] < 0)
          delay_of_phase[angle_accept_phase[angle]] = rise - angle_accept_edge[angle];
++      if (steer_settle) settled_delay[angle_accept_phase[angle]] = rise - angle_accept_edge[angle];
        note($sformatf("%s: acq_last accepted in core cycle %0d of a clk_axi period, IRQ_STATUS[2] set %0d clk_axi edges later",
                       what, angle_accept_phase[angle], rise - angle_accept_edge[angle]));
 +      if (edge_timed) begin
@@ -195,7 +228,15 @@
        expect_register(REG_STATUS, 32'h1 | status_angles(angle + 1), MASK_ANGLES | 32'h1, {"STATUS.ANGLES_TAKEN after ", what});
  
        // The event wins over a W1C that acts on its own edge or before it
-@@ -1075,9 +1150,9 @@
+@@ -1037,6 +1121,7 @@
+       end
+     end
+ 
++    steer_settle = 1'b0;
+     if (angle_rises != angles) fail($sformatf("%s: %0d angle events, expected %0d", case_names[index], angle_rises, angles));
+     passed($sformatf("%s: one IRQ_STATUS[2] event for each of %0d angles, %0d and %0d acq_last beats accepted in the two core cycles of clk_axi",
+                      case_names[index], angles, phase_count[0], phase_count[1]));
+@@ -1075,9 +1160,9 @@
      start = core_cycle;
      while (images_done < images) begin
        axi_read(REG_STATUS, value);
@@ -208,7 +249,7 @@
        end
        if (core_cycle - start > timeout_cycles)
          fail($sformatf("%s: image %0d not complete after %0d core cycles", what, images, timeout_cycles));
-@@ -1094,9 +1169,9 @@
+@@ -1094,9 +1179,9 @@
      do begin
        axi_read(REG_STATUS, value);
        if (core_cycle - start > timeout_cycles)
@@ -220,7 +261,7 @@
      passed($sformatf("%s: STATUS.ANGLES_TAKEN reached %0d", what, count));
    endtask
  
-@@ -1436,14 +1511,126 @@
+@@ -1436,14 +1521,126 @@
      if (beats_accepted - base != case_beats(FRAME4B)) fail("frame4b: beat count wrong");
      print_frame_figures("frame4b");
      check_frame_done_registers();
@@ -348,7 +389,7 @@
    endtask
  
    task automatic test_backpressure();
-@@ -1470,6 +1657,7 @@
+@@ -1470,6 +1667,7 @@
      expect_register(REG_IRQ_ENABLE, 32'h0, MASK_IRQ, "IRQ_ENABLE at reset");
      expect_register(REG_ID, ID_VALUE, MASK_ALL, "ID");
      expect_register(REG_STATUS, 32'h0, MASK_ANGLES, "STATUS.ANGLES_TAKEN at reset");
@@ -356,7 +397,7 @@
      expect_register(REG_IRQ_STATUS, 32'h0, MASK_IRQ_ALL, "IRQ_STATUS[2:0] at reset");
      expect_register(REG_IRQ_ENABLE, 32'h0, MASK_IRQ_ALL, "IRQ_ENABLE[2:0] at reset");
      for (int word = 0; word < 32; word++) expect_register(entry_address(word), 32'h0, MASK_ALL, {entry_name(word), " at reset"});
-@@ -1489,6 +1677,7 @@
+@@ -1489,6 +1687,7 @@
      axi_write(REG_STATUS, 32'hFFFF_FFFF);
      expect_register(REG_STATUS, 32'h0, MASK_STATUS, "STATUS after a write");
      expect_register(REG_STATUS, 32'h0, MASK_ANGLES, "STATUS.ANGLES_TAKEN after a write");
@@ -364,7 +405,7 @@
      axi_write(REG_IRQ_STATUS, 32'h3);
      expect_register(REG_IRQ_STATUS, 32'h0, MASK_IRQ, "IRQ_STATUS after W1C with nothing pending");
      axi_write(REG_IRQ_STATUS, 32'h7);
-@@ -1786,6 +1975,7 @@
+@@ -1786,6 +1985,7 @@
        run_frame(FRAME1);
        core_reset_in_image();
        test_mode_core_reset();
@@ -372,7 +413,7 @@
      end
      if (acq) begin
        wait_images(images_done + 1, 100000, "frame1 after rst_acq_n");
-@@ -2357,7 +2547,9 @@
+@@ -2357,7 +2557,9 @@
      void'($value$plusargs("load_end_offsets=%d", load_end_offsets));
      case (test_name)
        "frame16": timeout_us = 6000;
