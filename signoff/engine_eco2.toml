@@ -91,21 +91,50 @@ fails = "bench"
 patch = "eco/faults/angle_clear_wins.patch"
 fails = "bench"
 
+# faults of the new function
+[[fault]]
+patch = "eco/faults/id_unchanged.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/angle_bit28_reads_bit27.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/angle_bit29_reads_bit28.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/angle_count_high_bit_kept.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/angle_count_high_bit_reset_lost.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/angle_count_high_bit_core_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/angle_edge_read_after_event.patch"
+fails = "bench"
+
 # The fault check's bench item runs the design's own bench alone, so these are
 # judged by the patched review bench's script, which reads the patched RTL.
 [[fault]]
 patch = "eco/faults/count_cleared_while_waiting.patch"
-command = "env REVIEW_DESIGN=designs/engine_eco2.json REVIEW_BUILD=build/eco2/review sh build/eco2/bench/run.sh next_frame"
+command = "env REVIEW_ROOT=. REVIEW_DESIGN=designs/engine_eco2.json REVIEW_BUILD=build/eco2/review sh build/eco2/bench/run.sh next_frame"
 says = "BENCH FAIL"
 
 [[fault]]
 patch = "eco/faults/clear_in_reset.patch"
-command = "env REVIEW_DESIGN=designs/engine_eco2.json REVIEW_BUILD=build/eco2/review sh build/eco2/bench/run.sh clear_window"
+command = "env REVIEW_ROOT=. REVIEW_DESIGN=designs/engine_eco2.json REVIEW_BUILD=build/eco2/review sh build/eco2/bench/run.sh clear_window"
 says = "BENCH FAIL"
 
 [[fault]]
 patch = "eco/faults/edge_read_after_event.patch"
-command = "env REVIEW_DESIGN=designs/engine_eco2.json REVIEW_BUILD=build/eco2/review sh build/eco2/bench/run.sh event_edge"
+command = "env REVIEW_ROOT=. REVIEW_DESIGN=designs/engine_eco2.json REVIEW_BUILD=build/eco2/review sh build/eco2/bench/run.sh event_edge"
 says = "BENCH FAIL"
 
 [[coverage.exclude]]
