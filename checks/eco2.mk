@@ -139,9 +139,26 @@ eco2-mask-list:
 	set -o pipefail; $(PYTHON_EXE) $(ECO2_MASK_LIST) $(ECO2_BASE_GDS) $(ECO2_ENGINE)/final.gds \
 	    2>&1 | tee $(ECO2_CHECKS)/mask_list.log
 
+# The ECO's own checks on faulty inputs: each must fail. The timing check of
+# the changed pins is run with a hold limit that no path meets.
+.PHONY: eco2-bad-inputs
+
+eco2-bad-inputs:
+	@mkdir -p $(ECO2_CHECKS)
+	@status=0; \
+	env PNR_EXE=$(PNR_EXE) DESIGN_CONFIG=$(ENGINE_CONFIG) SPARE_ECO_DIR=$(ECO2_CHECKS)/spare_bad \
+	    bash $(PROJECT_ROOT)/tests/eco/spares_bad_input.sh $(ECO2_SPARE_CHECK) $(ECO2_BASE_DB) || status=1; \
+	env PYTHON_EXE=$(PYTHON_EXE) bash $(PROJECT_ROOT)/tests/eco/mask_bad_input.sh $(ECO2_BASE_GDS) || status=1; \
+	if $(MAKE) --no-print-directory eco2-paths ECO2_PATH_HOLD=5.0 > $(ECO2_CHECKS)/paths_bad.log 2>&1; then \
+	    echo "$@: FAIL, the timing check of the changed pins passed with a hold limit of 5 ns"; status=1; \
+	else \
+	    echo "$@: pass, the timing check of the changed pins fails with a hold limit of 5 ns"; \
+	fi; \
+	exit $$status
+
 # every check, each run even after one fails
-ECO2_CHECK_STEPS = eco2-scan-check eco2-reset-check eco2-flat-checks eco2-power-ratio eco2-review-check \
-                   eco2-spare-check eco2-mask-list
+ECO2_CHECK_STEPS = eco2-scan-check eco2-reset-check eco2-flat-checks eco2-paths eco2-power-ratio eco2-review-check \
+                   eco2-spare-check eco2-mask-list eco2-bad-inputs
 
 eco2-checks:
 	@start=$$(date +%s); failed=0; summary=; \

@@ -94,6 +94,8 @@ eco2-picture: eco2-final
 ECO2_PATH_RUN ?= $(shell python3 $(PROJECT_ROOT)/checks/select_run.py $(PROJECT_ROOT) \
                      $(patsubst $(PROJECT_ROOT)/%,%,$(ECO2_ENGINE)/final.def) $(wildcard $(PROJECT_ROOT)/build/signoff/engine*))
 ECO2_PATH_CASES = slow:func fast:func fast:shift
+ECO2_PATH_SETUP ?= 0.25
+ECO2_PATH_HOLD  ?= 0.05
 
 .PHONY: eco2-paths
 
@@ -110,7 +112,7 @@ eco2-paths:
 	        PATHS_LIBS="$(PLATFORM_DIR)/lib/sg13g2_stdcell_$$name.lib $(ENGINE_SLICE_VIEWS)/mig_slice_$$corner.lib" \
 	        PATHS_DB=$(ECO2_RESULTS)/6_final.odb PATHS_SDC=$(PROJECT_ROOT)/constraints/engine_$$mode.sdc \
 	        PATHS_SPEF=$$run/parasitics/$$name.spef PATHS_PINS="$$(cat $(ECO2_LAYOUT)/paths.txt)" \
-	        PATHS_SETUP=0.25 PATHS_HOLD=0.05 \
+	        PATHS_SETUP=$(ECO2_PATH_SETUP) PATHS_HOLD=$(ECO2_PATH_HOLD) \
 	        $(PNR_EXE) -no_init -exit -threads $(NUM_CORES) $(ECO2_SCRIPTS)/eco2_paths.tcl > $(ECO2_LAYOUT)/paths_$${corner}_$${mode}.log 2>&1 \
 	        || status=1; \
 	    grep '^paths: \|ERROR' $(ECO2_LAYOUT)/paths_$${corner}_$${mode}.log; \

@@ -37,6 +37,9 @@ engine_eco1,setup_slack_ns,0.48983
 engine_eco1,synth_cells,13987
 engine_eco1,timed_endpoints,20731
 engine_eco1,wire_length_um,2.71789e+06
+engine_eco2,hold_slack_ns,0.09563
+engine_eco2,period_ns,8.333
+engine_eco2,setup_slack_ns,0.381595
 slice,bench_angle_cycles,21519
 slice,bench_frame_tail_cycles,33649
 slice,bench_idle_end_ns,25348
