@@ -54,6 +54,42 @@ largest fanout of any tie cell is 8. The flop joins chain 17 between
 ``u_axi_regs/stolt[8][10]`` and ``u_axi_regs/stolt[8][12]``, which adds no
 wire in the patch's measure, and the chain is 1,114 flops long (1,113).
 
+Benches
+-------
+
+The patched copies of the locked bench and of the review bench
+(``eco/tb.patch``, ``eco/review_tb.patch``) change these locked expectations,
+by line of release 1.4:
+
+=========================================  ===========================================  ==========================================
+Line                                       Release 1.4                                  ECO 2
+=========================================  ===========================================  ==========================================
+``tb/mig_engine_tb.sv:35``                 ``ID_VALUE 32'h4D49_4702``                   ``32'h4D49_4703``, for every ID check
+``tb/mig_engine_tb.sv:44``                 ``MASK_ANGLES 32'h0F00_0000``                ``32'h1F00_0000``, every count check
+``tb/mig_engine_tb.sv:882``                ``{4'h0, 4'(count % 16), 24'h0}``            ``{3'h0, 5'(count % 32), 24'h0}``
+``tb/mig_engine_tb.sv:970-971``            ``value[27:24]``, ``4'(angle + 1)``          ``value[28:24]``, ``5'(angle + 1)``
+``tb/mig_engine_tb.sv:1078-1080``          ``value[27:24]``                             ``value[28:24]``
+``tb/mig_engine_tb.sv:1097, 1099``         ``value[27:24]``, ``4'(count)``              ``value[28:24]``, ``5'(count)``
+review bench, line 17                      ``ID`` 0x4D494702                            0x4D494703
+review bench, lines 256, 267, 679          ``[27:24]``                                  ``[28:24]``
+=========================================  ===========================================  ==========================================
+
+The new tests extend existing runs, so the bench list is unchanged:
+``frame16`` reads ``STATUS`` on the 16th event's edge (15, then 16) and reads 16
+while the next frame's first beat waits, ``back_to_back`` ends with a frame of 15
+angles, ``core_reset`` resets each domain alone at a count of 16 and reads
+``STATUS`` in the first ``clk_axi`` cycle after each reset, ``registers`` reads
+``STATUS[31:29]`` as 0, and the review bench's ``clear_window`` sends the rest of
+each lost angle and sees the count stay. The single-angle frame is read through
+the existing done checks. No port sequence takes the count past 16, so the
+modulo-32 case has no test (interface, Angle events); a mutant that changes only
+that wrap would survive. On the release 1.4 RTL the patched benches fail
+``registers``, ``axi_reset``, ``core_reset``, ``reset_min`` and ``frame16`` and all
+three review runs. Seven new planted faults (``eco/faults/``) are each caught, and
+the eight release faults, moved to the patched copy, still are. The twelve runs
+of the locked bench take about 75 s together, over the 40 s aim that release
+1.4 already missed (46 s).
+
 Route with held layers
 ----------------------
 
