@@ -1305,4 +1305,7 @@ views         hand-off views as for release 1.4                ``views/``
 ============  ===============================================  ===================
 
 The scripts are ``eco/scripts/eco2_*.tcl`` and ``eco2_def.py``, and the rules
-are in ``eco/eco2_layout.mk``.
+are in ``eco/eco2_layout.mk``. ``make eco2-paths`` times the changed pins,
+``make eco2-region-picture`` draws the register file's region with the added
+wire, and ``make eco2-checks`` runs every own check of the ECO top, among them
+the mask list and the spare check (Checking a change).
