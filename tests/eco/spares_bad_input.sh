@@ -140,9 +140,9 @@ make_copy ungated "$work/ungated.edit"
 
 # Run the check on each
 expect same 0 "$base" "base against itself" \
-    '^spares_eco: .* 0 used$' '^spares_eco: every check passes'
+    '^spares_eco: .* 0 used, 0 free again' '^spares_eco: every check passes'
 expect used 0 "$work/used.odb" "two spares used" \
-    '^spares_eco: .* 2 used$' '^spares_eco: used .* um from the mean origin of' '^spares_eco: every check passes'
+    '^spares_eco: .* 2 used, ' '^spares_eco: used .* um from the mean origin of' '^spares_eco: every check passes'
 expect bad 1 "$work/bad.odb" "an open spare input and a moved cell" \
     '^spares_eco: FAIL cells .* 1 moved' '^spares_eco: FAIL used inputs' '^spares_eco: FAIL floating'
 expect ungated 1 "$work/ungated.odb" "a used spare flop clocked ahead of its gate" \
