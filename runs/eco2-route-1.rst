@@ -1,5 +1,5 @@
 Metal-only ECO 2 on the release 1.4 top (eco2-route-1)
-=====================================================
+======================================================
 
 ECO 2 widens ``STATUS.ANGLES_TAKEN`` to five bits and sets ``ID`` to
 0x4D494703 on the routed release 1.4 top (commit 95e4594), in Metal1 to Metal4
@@ -20,20 +20,20 @@ inverted ``q0 & q1 & q2``, bit 3 after its hold delay cell, the word 2 and word
 5 decodes and the read strobe. Ten spares build bit 4, its gate enable and the
 two read bits (specification, Metal-only ECO 2):
 
-=========================  ====================  =======  ==========================================
+=========================  ====================  ========  ==========================================
 Spare                      Use                   Distance  Joins
-=========================  ====================  =======  ==========================================
-``spare_c01_sdfrbpq_1_1``  bit 4                 293.2    ``clk_axi_int`` gate tree, scan chain 17
-``spare_c00_inv_1_0``      ``q0 & q1 & q2``      132.2    ``u_axi_regs/_02162_``
-``spare_c39_nand2_1_0``    ``~full``             47.9     bit 3 (``u_axi_regs/net10554``)
-``spare_c24_a22oi_1_0``    gate enable           65.7     ``step``, ``~full``, ``hold`` twice
-``spare_c24_nor2_1_0``     bit 4's next value    108.1    ``~step``, bit 4
-``spare_c13_nand2_1_0``    STATUS read           119.4    word 2 (``_00218_``), strobe (``net8692``)
-``spare_c13_mux2_1_0``     ``axi_rdata[28]``     94.4     its old ``D`` net, bit 4
-``spare_c01_nand2_1_0``    ID read               84.4     word 5 (``_00256_``), strobe (``net8693``)
-``spare_c32_mux2_1_0``     ``axi_rdata[0]``      68.4     its old ``D`` net, a tie-high net
-``spare_c00_slgcp_1_0``    bit 4's clock gate    in place ``GATE`` on the enable, ``SCE`` on ``scan_en``
-=========================  ====================  =======  ==========================================
+=========================  ====================  ========  ==========================================
+``spare_c01_sdfrbpq_1_1``  bit 4                 293.2     ``clk_axi_int`` gate tree, scan chain 17
+``spare_c00_inv_1_0``      ``q0 & q1 & q2``      132.2     ``u_axi_regs/_02162_``
+``spare_c39_nand2_1_0``    ``~full``             47.9      bit 3 (``u_axi_regs/net10554``)
+``spare_c24_a22oi_1_0``    gate enable           65.7      ``step``, ``~full``, ``hold`` twice
+``spare_c24_nor2_1_0``     bit 4's next value    108.1     ``~step``, bit 4
+``spare_c13_nand2_1_0``    STATUS read           119.4     word 2 (``_00218_``), strobe (``net8692``)
+``spare_c13_mux2_1_0``     ``axi_rdata[28]``     94.4      its old ``D`` net, bit 4
+``spare_c01_nand2_1_0``    ID read               84.4      word 5 (``_00256_``), strobe (``net8693``)
+``spare_c32_mux2_1_0``     ``axi_rdata[0]``      68.4      its old ``D`` net, a tie-high net
+``spare_c00_slgcp_1_0``    bit 4's clock gate    in place  ``GATE`` on the enable, ``SCE`` on ``scan_en``
+=========================  ====================  ========  ==========================================
 
 Distance is in um from the spare's origin to the mean of the cells that it
 joins (``build/eco2/layout/spares.tsv``). Two spares were passed over:
@@ -117,8 +117,8 @@ The blockages overlap other nets' fixed wire, which the router counts as
 violations (17,403 in the first pass); ``detailed_route -check_only`` after
 removing them found 0 in both passes, and ``check_wiring`` found no open, dead
 end or loop in the spliced database. ``tools/logs/eco2-route-1.txt`` has the
-lines. The routes take about 20 s a pass; the whole stage with the final report
-and GDS takes 2 minutes with ``NUM_CORES=8``.
+lines. A pass of the router takes 3 to 12 s, and the whole ECO with its two tries,
+the final report, the GDS and the views took 52 s in ``signoff-clean-8``.
 
 Sign-off counted ``nets_rerouted`` 40. They are the 39 nets that the patch
 touched (``build/eco2/layout/nets.tsv``) and the old enable net of the gate,
@@ -166,7 +166,7 @@ Figures
      - Target
    * - New function
      - none
-     - FIGURES_FUNCTION
+     - 12 bench runs at RTL and on both netlists (gatesim 24 of 24), review bench on both netlists
      - every new test passes on RTL and both netlists
    * - Cells added, moved, resized, removed
      - n/a
@@ -186,35 +186,35 @@ Figures
      - reported
    * - Top setup, func, slow
      - +0.382 ns
-     - FIGURES_SETUP
+     - +0.382 ns
      - +0.25 ns
    * - Top hold, func and shift, fast
      - +0.096 ns
-     - FIGURES_HOLD
+     - +0.096 ns
      - +0.05 ns
    * - Changed pins (``make eco2-paths``)
      - n/a
-     - FIGURES_PATHS
+     - setup +0.701 ns (gate enable), hold +0.150 ns (scan link into bit 4), +0.309 ns (link out), +0.635 ns (bit 4's data)
      - +0.25 setup, +0.05 hold
    * - Flat setup and hold, every mode
      - +0.321, +0.064 ns
-     - FIGURES_FLAT
+     - +0.321, +0.064 ns
      - +0.20, +0.05 ns
    * - Port skew, slow: clk_core, clk_acq, clk_axi_int, shift
      - 0.0833, 0.0576, 0.1048, 0.6884 ns
-     - FIGURES_SKEW
+     - 0.0834, 0.0576, 0.1050, 0.6885 ns (pending)
      - no worse than release 1.4
    * - Remote read
      - 9 cycles
-     - FIGURES_REMOTE
+     - 9 cycles, every hop met
      - 9 cycles
    * - Full-load power, idle ratio
      - 90.96 mW, 6.5%
-     - FIGURES_POWER
+     - 90.98 mW, 6.5%
      - 91 mW, 15%
    * - DRC, LVS, antennas
      - 0, match, 0
-     - FIGURES_DRC
+     - 0, match, 0; 0 on the stricter antenna deck
      - 0, match, 0
    * - Scan
      - 20 chains, 990 to 1,137
@@ -222,11 +222,11 @@ Figures
      - chain 17 one longer
    * - Mutants
      - 26 of 30, 17 of 20
-     - FIGURES_MUTANTS
+     - 26 of 30, 17 of 20, the same survivors
      - 26 of 30, 14 of 20
    * - Sign-off
      - PASS slice, engine
-     - FIGURES_SIGNOFF
+     - PASS slice, engine, engine_eco2; release bars pass
      - PASS slice, engine, engine_eco2
 
 Not rerun

@@ -48,3 +48,6 @@ engine-route-13,mig_engine,097264c (make signoff in a clean clone; run signoff-c
 engine-flat-8 t5,mig_engine,95e4594 (working build r15; slice as signoff-clean-6),2829.12 x 2829.12,routed (sign-off parasitics slack clocks electrical; flat timing),0.382,0.00,0.096,not read,not run,not read,not read,not measured,not measured
 slice-route-12,mig_slice,95e4594 (make signoff in a clean clone; run signoff-clean-7),1304.16 x 1213.38,routed (sign-off),1.016,0.00,0.061,0 edges short of tracks at the end (global route),0 (router and KLayout deck),28185,487747,48.7 (placed; floorplan check),70.1
 engine-route-14,mig_engine,95e4594 (make signoff in a clean clone; run signoff-clean-7) on slice-route-12,2829.12 x 2829.12,routed (sign-off),0.382,0.00,0.096,0 edges short of tracks at the end (global route),0 (router and KLayout deck),23669,475630,not measured,not measured
+eco2-route-1,mig_engine,dbed314 (make signoff in a clean clone; run signoff-clean-8) on engine-route-15,2829.12 x 2829.12,routed metal-only ECO (sign-off),0.382,0.00,0.096,no global route (held layers),0 (router and KLayout deck),23669,475630,not measured,not measured
+slice-route-13,mig_slice,dbed314 (make signoff in a clean clone; run signoff-clean-8),1304.16 x 1213.38,routed (sign-off),1.016,0.00,0.061,0 edges short of tracks at the end (global route),0 (router and KLayout deck),28185,487747,48.7 (placed; floorplan check),70.1
+engine-route-15,mig_engine,dbed314 (make signoff in a clean clone; run signoff-clean-8) on slice-route-13,2829.12 x 2829.12,routed (sign-off),0.382,0.00,0.096,0 edges short of tracks at the end (global route),0 (router and KLayout deck),23669,475630,not measured,not measured

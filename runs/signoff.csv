@@ -37,9 +37,25 @@ engine_eco1,setup_slack_ns,0.48983
 engine_eco1,synth_cells,13987
 engine_eco1,timed_endpoints,20731
 engine_eco1,wire_length_um,2.71789e+06
+engine_eco2,bench_angle_cycles,21519
+engine_eco2,bench_frame_tail_cycles,33649
+engine_eco2,bench_idle_end_ns,25348
+engine_eco2,bench_idle_start_ns,5346
+engine_eco2,bench_load_end_ns,593516
+engine_eco2,bench_load_start_ns,55491
+engine_eco2,cell_area_um2,475630
+engine_eco2,core_area_um2,7.95071e+06
+engine_eco2,die_area_um2,8.00392e+06
+engine_eco2,excepted_endpoints,422
+engine_eco2,exceptions,11
 engine_eco2,hold_slack_ns,0.09563
+engine_eco2,max_delays_ns,8.333
 engine_eco2,period_ns,8.333
+engine_eco2,power_mw,124.636
 engine_eco2,setup_slack_ns,0.381595
+engine_eco2,synth_cells,14001
+engine_eco2,timed_endpoints,20877
+engine_eco2,wire_length_um,2.41918e+06
 slice,bench_angle_cycles,21519
 slice,bench_frame_tail_cycles,33649
 slice,bench_idle_end_ns,25348
