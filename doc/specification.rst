@@ -1055,11 +1055,13 @@ spare's origin to the mean of those pins, and for its repair the nearest free
 buffers, inverters and delay cells. A new register takes a spare flip-flop of
 its own clock domain, which keeps its clock. It keeps its reset too, unless
 its register clears synchronously, as the register file's do: its ``RESET_B``
-then goes to a tie-high cell.
+then goes to a tie-high net that already drives cells. The spare tie-high cells
+drive nothing, so the netlist holds each as a cell without connections, and
+sign-off counts one that gains a load as an added cell (Metal-only ECO 2).
 
 To use a spare flip-flop, you also open its gate: move the gate's ``GATE`` from
-the flip-flop that holds it to the tie-high cell of the gate's cluster, or to
-the new register's enable. The other spares behind that gate then run too,
+the flip-flop that holds it to the new register's enable, or to a tie-high net
+as above. The other spares behind that gate then run too,
 with their data tied, which costs their clock pins. The flip-flop that held
 the enable is free again once its ``Q`` is cut from ``GATE``.
 
