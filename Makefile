@@ -231,15 +231,14 @@ slice-final-picture: $(SLICE_BUILD)/final.def
 include checks/timing.mk
 include checks/sim.mk
 include checks/signoff.mk
-include eco/eco2.mk
-include checks/eco2.mk
+include checks/bench.mk
 
 # continuous integration
 # Every step runs even after one fails, so that a run shows all that is broken, and the
 # run fails at the end if any step did.
-.PHONY: ci ci-lock ci-function-slice ci-function-engine ci-function-eco2 ci-early-engine
+.PHONY: ci ci-lock ci-function-slice ci-function-engine ci-early-engine
 
-CI_STEPS = ci-lock ci-function-slice ci-function-engine ci-function-eco2 slice-place slice-equivalence \
+CI_STEPS = ci-lock ci-function-slice ci-function-engine slice-place slice-equivalence \
            slice-early ci-early-engine slice-floorplan-check
 CI_FUNCTION = lock,design,bench,coverage,mutants
 
@@ -259,18 +258,12 @@ ci:
 ci-lock:
 	signoff lock
 
-ci-function-slice:
+ci-function-slice: bench-sources
 	signoff run signoff/slice.toml -j $(NUM_CORES) --only $(CI_FUNCTION) --out build/signoff/ci-slice
 
 # The top also runs its planted faults, which stay fixed while the mutant draw follows the netlist.
-ci-function-engine:
+ci-function-engine: bench-sources
 	signoff run signoff/engine.toml -j $(NUM_CORES) --only $(CI_FUNCTION),faults --out build/signoff/ci-engine
-
-# ECO 2 reads patched copies of the RTL and benches, made first; its bench needs
-# no netlist. Its mutants and faults run in make signoff, since the release
-# top's draw and planted faults already run above.
-ci-function-eco2: eco2-sources
-	signoff run signoff/engine_eco2.toml -j $(NUM_CORES) --only lock,design,bench --out build/signoff/ci-eco2
 
 ci-early-engine: engine-synth
 	signoff run signoff/engine.toml -j $(NUM_CORES) --early $(ENGINE_NETLIST)

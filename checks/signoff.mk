@@ -1,32 +1,27 @@
 # Whole sign-off of both levels and the project's own checks
 
-.PHONY: signoff signoff-slice signoff-engine signoff-engine-eco2
+.PHONY: signoff signoff-slice signoff-engine
 
 # extra options of the sign-off runs, such as --record or --release
 SIGNOFF_ARGS ?=
 
-signoff-slice:
+signoff-slice: bench-sources
 	signoff run signoff/slice.toml -j $(NUM_CORES) $(SIGNOFF_ARGS)
 
 # The top's level check reads the slice's run, so the slice goes first.
-signoff-engine:
+signoff-engine: bench-sources
 	signoff run signoff/engine.toml -j $(NUM_CORES) $(SIGNOFF_ARGS)
-
-# ECO 2 is built on the routed release 1.4 top and signed off after it, mutants
-# and planted faults included.
-signoff-engine-eco2: eco2-sources eco2-synth
-	signoff run signoff/engine_eco2.toml -j $(NUM_CORES) $(SIGNOFF_ARGS)
 
 SIGNOFF_STEPS = signoff-slice signoff-engine scan-check reset-check flat-checks \
                 slice-floorplan-check engine-floorplan-check slice-spares-routed engine-spares-routed \
-                power-ratio review-check review-bad-input eco2-views signoff-engine-eco2 eco2-checks
+                power-ratio review-check review-bad-input
 
 # Build every view first and stop if that fails; then run every step even after
 # one fails, and fail at the end if any did.
 signoff:
 	@start=$$(date +%s); \
 	echo "signoff: views"; \
-	$(MAKE) --no-print-directory views || { echo "signoff: views FAIL, nothing signed off"; exit 1; }; \
+	$(MAKE) --no-print-directory bench-sources views || { echo "signoff: views FAIL, nothing signed off"; exit 1; }; \
 	failed=0; summary=; \
 	for step in $(SIGNOFF_STEPS); do \
 	    echo "signoff: $$step"; begin=$$(date +%s); \

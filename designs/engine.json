@@ -60,7 +60,7 @@
  "bench": {
   "top": "mig_engine_tb",
   "files": [
-   "tb/mig_engine_tb.sv"
+   "build/tb/mig_engine_tb.sv"
   ],
   "inc": [],
   "data": [

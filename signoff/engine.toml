@@ -64,6 +64,34 @@ fails = "bench"
 patch = "tests/faults/angle_clear_wins.patch"
 fails = "bench"
 
+[[fault]]
+patch = "tests/faults/id_unchanged.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/angle_bit28_reads_bit27.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/angle_bit29_reads_bit28.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/angle_count_high_bit_kept.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/angle_count_high_bit_reset_lost.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/angle_count_high_bit_core_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/angle_edge_read_after_event.patch"
+fails = "bench"
+
 # The fault check's bench item runs only the design's own bench, so these
 # faults are judged by the review bench's own script instead.
 [[fault]]

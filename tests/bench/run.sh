@@ -3,15 +3,16 @@
 
 set -u
 here=$(cd "$(dirname "$0")" && pwd)
-root=$(cd "$here/../.." && pwd)
+root=${REVIEW_ROOT:-$(cd "$here/../.." && pwd)}
 build=${REVIEW_BUILD:-$root/build/checks/review}
 kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
 mkdir -p "$build"
 cd "$root"
 
 # list the design's RTL, the PDK's models and the bench
+design=${REVIEW_DESIGN:-designs/engine.json}
 list=$build/files.f
-python3 -c 'import json; print("\n".join(json.load(open("designs/engine.json"))["files"]))' > "$list"
+python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design" > "$list" || exit 2
 printf '%s\n' "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v" \
   "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
   "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v" "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v" \
@@ -19,7 +20,7 @@ printf '%s\n' "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v" \
 
 # Build on one thread, because the fault check runs several copies of this script at once.
 # Verilator stands in for the project's simulator here, as sign-off runs its benches there.
-echo "== review bench: building"
+echo "== review bench: building from $design"
 if ! verilator --binary --timing --timescale 1ns/1ps -j 1 -DFUNCTIONAL \
     -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-TIMESCALEMOD -Wno-MODDUP \
     --x-initial unique --x-assign unique \
