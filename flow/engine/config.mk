@@ -37,8 +37,8 @@ SLICE_SIZE := $(shell awk '$$1 == "SIZE" { print $$2, $$4; exit }' $(ADDITIONAL_
 export ENGINE_SLICE_WIDTH  = $(or $(word 1,$(SLICE_SIZE)),1304.16)
 export ENGINE_SLICE_HEIGHT = $(or $(word 2,$(SLICE_SIZE)),1213.38)
 export ENGINE_BAND    = 300
-export ENGINE_CHANNEL = 50.40
-export ENGINE_EDGE    = 50.40
+export ENGINE_CHANNEL = 49.92
+export ENGINE_EDGE    = 49.98
 export ENGINE_MARGIN  = 9.60
 export ENGINE_SIDE := $(shell awk 'BEGIN { \
     high = 2 * $(ENGINE_SLICE_HEIGHT) + $(ENGINE_BAND) + 2 * $(ENGINE_EDGE); \
