@@ -67,13 +67,22 @@ module mig_axi_regs (
   wire        write_table = write_fire & (write_word[9:5] == 5'b00010);
   wire [3:0]  write_entry = write_word[4:1];
 
-  wire        done_event = settled & core_flag_n & (done_toggle != done_seen);
-  wire        abort_event = settled & core_flag_n & (abort_toggle != abort_seen);
-  wire        reset_event = settled & core_up & ~core_flag_n & busy_seen;
-  wire        angle_event = settled & core_flag_n & (angle_toggle != angle_seen);
-  wire        begin_event = settled & core_flag_n & (begin_toggle != begin_seen);
+  // The copies that come with the core's reset flag on its first edge were
+  // made before the flag, so their events stand. Later copies are dropped,
+  // because the core's toggles are cleared under the flag. The abort of the
+  // reset takes the busy copied with the flag, which a frame whose img_last
+  // went before has already lowered.
+  wire        flag_first = core_up & ~core_flag_n;
+  wire        core_events = settled & (core_flag_n | core_up);
+  wire        done_event = core_events & (done_toggle != done_seen);
+  wire        abort_event = core_events & (abort_toggle != abort_seen);
+  wire        reset_event = settled & flag_first & core_busy;
+  wire        angle_event = core_events & (angle_toggle != angle_seen);
+  wire        begin_event = core_events & (begin_toggle != begin_seen);
   wire [2:0]  irq_set = {angle_event, abort_event | reset_event, done_event};
   wire [2:0]  irq_clear = (write_fire && write_word == 10'h003 && axi_wstrb[0]) ? axi_wdata[2:0] : 3'b000;
+  wire        enable_write = write_fire && write_word == 10'h004 && axi_wstrb[0];
+  wire [2:0]  irq_enable_next = enable_write ? axi_wdata[2:0] : irq_enable;
   reg  [31:0] read_value;
   wire        table_clk;
   wire        access_clk;
@@ -174,7 +183,7 @@ module mig_axi_regs (
       if (write_word == 10'h001) begin
         scale_reg <= ((scale_reg & ~strobe_mask) | (axi_wdata & strobe_mask)) & 32'h00001FFF;
       end
-      if (write_word == 10'h004 && axi_wstrb[0]) begin
+      if (enable_write) begin
         irq_enable <= axi_wdata[2:0];
       end
     end
@@ -231,7 +240,7 @@ module mig_axi_regs (
       if (done_event) begin
         frames <= frames + 16'd1;
       end
-      axi_irq <= |(((irq_status & ~irq_clear) | irq_set) & irq_enable);
+      axi_irq <= |(((irq_status & ~irq_clear) | irq_set) & irq_enable_next);
     end
   end
 
