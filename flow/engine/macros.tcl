@@ -21,7 +21,9 @@ set channel $::env(ENGINE_CHANNEL)
 set edge $::env(ENGINE_EDGE)
 
 # Snap the west column to the 0.48 um grid and keep the channel between the columns.
-set west [expr {floor(($side - 2 * $width - $channel) / 2 / 0.48) * 0.48}]
+# The small term keeps a quotient that is whole but rounded just below from
+# losing a grid step.
+set west [expr {floor(($side - 2 * $width - $channel) / 2 / 0.48 + 1e-6) * 0.48}]
 set east [expr {$west + $width + $channel}]
 set south $edge
 set north [expr {$side - $edge - $height}]

@@ -10,7 +10,7 @@ set width $::env(ENGINE_SLICE_WIDTH)
 set height $::env(ENGINE_SLICE_HEIGHT)
 set channel $::env(ENGINE_CHANNEL)
 set edge $::env(ENGINE_EDGE)
-set west [expr {floor(($side - 2 * $width - $channel) / 2 / 0.48) * 0.48}]
+set west [expr {floor(($side - 2 * $width - $channel) / 2 / 0.48 + 1e-6) * 0.48}]
 set band [format {%.2f-%.2f} [expr {$edge + $height}] [expr {$side - $edge - $height}]]
 set middle [expr {$west + $width + $channel / 2}]
 

@@ -32,7 +32,7 @@ set width $::env(ENGINE_SLICE_WIDTH)
 set height $::env(ENGINE_SLICE_HEIGHT)
 set channel $::env(ENGINE_CHANNEL)
 set edge $::env(ENGINE_EDGE)
-set west [expr {floor(($side - 2 * $width - $channel) / 2 / 0.48) * 0.48}]
+set west [expr {floor(($side - 2 * $width - $channel) / 2 / 0.48 + 1e-6) * 0.48}]
 set channel_x0 [ord::microns_to_dbu [expr {$west + $width}]]
 set channel_x1 [ord::microns_to_dbu [expr {$west + $width + $channel}]]
 set band_bottom [expr {$edge + $height}]
