@@ -523,9 +523,10 @@ transfer while the logic behind it is in reset.
 
 The divider is held low only while the synchronized core and AXI resets are
 both asserted, as at power-up, and runs through a reset of either alone. The
-hold starts four core cycles after both are asserted, so that the register
-driving ``axi_rst_n`` takes the reset on a last ``clk_axi`` edge, and
-``clk_axi`` is low within 12 core cycles of the later reset's fall.
+hold starts once both synchronized resets are asserted and the AXI one has
+been asserted for four core cycles, so that the register driving
+``axi_rst_n`` takes the reset on a last ``clk_axi`` edge, and ``clk_axi`` is
+low within 12 core cycles of the later reset's fall.
 ``axi_rst_n`` falls within 12 core cycles of ``rst_axi_n`` falling. The
 hold is synchronous, so ``clk_axi`` never carries a runt pulse, and the
 divider leaves power-up in a known phase. Because ``clk_axi`` runs through an
