@@ -256,8 +256,9 @@ Reset              Effect
 
 ``acq_ready`` falls a few cycles after ``rst_core_n`` or ``rst_acq_n``, once the
 synchronizers have passed the reset on. Beats accepted in between are lost with
-the rest of the FIFO, so send a frame's first beat only after ``acq_ready`` has
-fallen and risen again, or 400 ns after the reset ends.
+the rest of the FIFO or, if the core takes them first, count as taken before the
+reset, so send a frame's first beat only after ``acq_ready`` has fallen and
+risen again, or 400 ns after the reset ends.
 
 Every reset must be held low for at least 400 ns. No port accepts a transfer
 while the logic behind it is in reset: ``acq_ready``, ``img_valid``,
