@@ -147,11 +147,12 @@ Offset         Name             Type  Reset       Fields
 0x104 + 8n     ``PHASE[n]``     RW    0x00000000  ``[15:0]`` phase0, ``[31:16]`` phase_step
 =============  ===============  ====  ==========  =================================================
 
-Write strobes select bytes. ``STATUS.FRAMES`` counts done frames modulo
-65,536 and survives a core reset. A write is accepted when address and data
-are both valid and no write response is pending. A read is accepted only while
-no read response is pending, so ``axi_arready`` is low while ``axi_rvalid`` is
-high. The acquisition FIFO holds eight beats.
+Write strobes select bytes. Bits outside the fields read 0 and ignore writes.
+``STATUS.FRAMES`` counts done frames modulo 65,536 and survives a core reset.
+A write is accepted when address and data are both valid and no write response
+is pending. A read is accepted only while no read response is pending, so
+``axi_arready`` is low while ``axi_rvalid`` is high. The acquisition FIFO holds
+eight beats.
 
 Angle events
 ~~~~~~~~~~~~
@@ -182,7 +183,7 @@ the next frame starts. Where the next frame's first beat already waits in the
 FIFO, that is a few core cycles after the engine becomes idle. The clear and
 the count change with the same latency as ``IRQ_STATUS[2]``. The field is five
 bits wide and reads 0 to 16 in a frame, so a frame of 16 angles reads 16 once
-all of them are taken. Bits ``[31:29]`` read 0.
+all of them are taken.
 
 A frame has at most 16 angles, so the count never passes 16. A first beat lost
 to ``rst_core_n`` (see Reset of one domain alone) loses its frame too, and no
