@@ -138,8 +138,11 @@ Offset         Name             Type  Reset       Fields
 =============  ===============  ====  ==========  =================================================
 0x000          ``CTRL``         RW    0x00000000  ``[0]`` ENABLE, ``[7:4]`` ANGLES (angles per frame minus one)
 0x004          ``SCALE``        RW    0x00001FFF  ``[6:0]`` KZ_INV stage scaling, ``[12:7]`` X_INV stage scaling
-0x008          ``STATUS``       RO    0x00000000  ``[0]`` BUSY, ``[1]`` ABORT reads ``IRQ_STATUS[1]``, ``[23:8]`` FRAMES done,
-                                                  ``[28:24]`` ANGLES_TAKEN
+0x008          ``STATUS``       RO    0x00000000  ``[0]`` BUSY, set from a frame's start until its
+                                                  ``img_last`` is accepted or, after an abort, until
+                                                  the running step has ended; 0 while the core is in
+                                                  reset, ``[1]`` ABORT reads ``IRQ_STATUS[1]``,
+                                                  ``[23:8]`` FRAMES done, ``[28:24]`` ANGLES_TAKEN
 0x00C          ``IRQ_STATUS``   W1C   0x00000000  ``[0]`` frame done, ``[1]`` frame aborted, ``[2]`` angle taken
 0x010          ``IRQ_ENABLE``   RW    0x00000000  ``[2:0]``, one enable for each ``IRQ_STATUS`` bit
 0x014          ``ID``           RO    0x4D494703  constant
