@@ -200,38 +200,39 @@ earlier values.
 Where requests meet
 -------------------
 
-=====================================================  ==========================================================
-Case                                                   Outcome
-=====================================================  ==========================================================
-AXI read and write of one register accepted together   the read returns the value before the write
-Write to ``IRQ_STATUS`` in the cycle an event sets it  each bit is decided alone: a bit whose event comes on the
-                                                       edge that accepts the write stays set, and the other bits
-                                                       written with 1 are cleared
-Read of ``IRQ_STATUS`` or ``STATUS`` on an event edge  the read returns the value before the event
-Angle taken in either phase of ``clk_axi``             the event reaches ``IRQ_STATUS[2]`` exactly once,
-                                                       whichever of the two ``clk_core`` cycles of a
-                                                       ``clk_axi`` period takes the beat
-Last angle of a frame taken                            ``IRQ_STATUS[2]`` is set for it some time before
-                                                       ``IRQ_STATUS[0]``, which waits for ``img_last``
-Frame aborted before an angle's ``acq_last`` is taken  that angle sets no ``IRQ_STATUS[2]``; ``ANGLES_TAKEN``
-                                                       holds the number of angles taken before the abort
-                                                       until the next frame's first beat is taken
-AXI write to ``CTRL`` or ``SCALE`` during a frame      takes effect at the next frame start
-AXI write to an angle entry during a frame             takes effect at that entry's next angle start; an angle
-                                                       that starts in the cycle of the write samples the old
-                                                       value, so write an entry only before its angle starts
-Write and address channels                             a write is accepted when address and data are both valid,
-                                                       and only while no write response is pending
-Two crossbar requests to one slave port in one cycle   never scheduled; an assertion fails
-A local and a remote access to one bank in one cycle   never scheduled; the SRAM wrapper's assertion fails
-FIFO full                                              ``acq_ready`` low; the beat waits at the front end
-FIFO empty                                             the distributor waits; the slices idle or transform
-Image back-pressure                                    the image reader stops issuing reads while its 16-entry
-                                                       buffer could overflow; no beat is lost or repeated
-Beat with ``acq_first`` while a frame runs             the running frame is aborted, and that beat starts the next
-                                                       frame once the engine is idle; ``ANGLES_TAKEN`` holds
-                                                       until that beat is taken, then returns to zero
-=====================================================  ==========================================================
+===================================================================  ==========================================================
+Case                                                                 Outcome
+===================================================================  ==========================================================
+AXI read and write of one register accepted together                 the read returns the value before the write
+AXI read accepted on a later edge than a write to the same register  the read returns the written value
+Write to ``IRQ_STATUS`` in the cycle an event sets it                each bit is decided alone: a bit whose event comes on the
+                                                                     edge that accepts the write stays set, and the other bits
+                                                                     written with 1 are cleared
+Read of ``IRQ_STATUS`` or ``STATUS`` on an event edge                the read returns the value before the event
+Angle taken in either phase of ``clk_axi``                           the event reaches ``IRQ_STATUS[2]`` exactly once,
+                                                                     whichever of the two ``clk_core`` cycles of a
+                                                                     ``clk_axi`` period takes the beat
+Last angle of a frame taken                                          ``IRQ_STATUS[2]`` is set for it some time before
+                                                                     ``IRQ_STATUS[0]``, which waits for ``img_last``
+Frame aborted before an angle's ``acq_last`` is taken                that angle sets no ``IRQ_STATUS[2]``; ``ANGLES_TAKEN``
+                                                                     holds the number of angles taken before the abort
+                                                                     until the next frame's first beat is taken
+AXI write to ``CTRL`` or ``SCALE`` during a frame                    takes effect at the next frame start
+AXI write to an angle entry during a frame                           takes effect at that entry's next angle start; an angle
+                                                                     that starts in the cycle of the write samples the old
+                                                                     value, so write an entry only before its angle starts
+Write and address channels                                           a write is accepted when address and data are both valid,
+                                                                     and only while no write response is pending
+Two crossbar requests to one slave port in one cycle                 never scheduled; an assertion fails
+A local and a remote access to one bank in one cycle                 never scheduled; the SRAM wrapper's assertion fails
+FIFO full                                                            ``acq_ready`` low; the beat waits at the front end
+FIFO empty                                                           the distributor waits; the slices idle or transform
+Image back-pressure                                                  the image reader stops issuing reads while its 16-entry
+                                                                     buffer could overflow; no beat is lost or repeated
+Beat with ``acq_first`` while a frame runs                           the running frame is aborted, and that beat starts the next
+                                                                     frame once the engine is idle; ``ANGLES_TAKEN`` holds
+                                                                     until that beat is taken, then returns to zero
+===================================================================  ==========================================================
 
 Reset of one domain alone
 -------------------------
