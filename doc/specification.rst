@@ -434,8 +434,10 @@ An aborted frame sets ``STATUS.ABORT`` and the abort interrupt and sends no
 image. A reset of the acquisition side alone and a reset of the AXI port alone
 also abort the frame, so that the next image holds exactly one frame's angles.
 These aborts apply only until the distributor has taken the frame's last
-``acq_last`` beat from the FIFO; after that the tail and the image complete. An abort by an AXI reset is not
-recorded, because the register file is being cleared. A core reset ends
+``acq_last`` beat from the FIFO; after that the tail and the image complete.
+Later beats wait in the FIFO until the engine is idle, and are then handled as
+while no frame runs. An abort by an AXI reset is not recorded, because the
+register file is being cleared. A core reset ends
 everything in the core at once, and an image in progress stops without
 ``img_last``. Because the frame was running until ``img_last``, the register
 file records that abort in ``STATUS.ABORT``.
