@@ -472,7 +472,11 @@ kind are at least 2,047 beats apart (a frame's first beat and its first
 core's reset flag is raised, and in the first cycle after its own clear, the
 register file ignores the difference but still loads the sample, as for the
 frame events. A reset of either domain therefore gives no false event, and an
-event whose copy arrives while the flag is raised is lost.
+event whose copy arrives while the flag is raised is lost. ``IRQ_STATUS[0]``
+and ``STATUS.FRAMES`` change on the second ``clk_axi`` rising edge after the
+``clk_core`` edge that accepts ``img_last``, and ``IRQ_STATUS[1]`` two or three
+core cycles after the edge at which the distributor reads the beat that breaks
+the link rule.
 
 The sequencer keeps to three rules towards the slices. It raises ``ctl_run``
 at least four cycles before the first command of a frame and lowers it no
