@@ -138,8 +138,11 @@ Offset         Name             Type  Reset       Fields
 =============  ===============  ====  ==========  =================================================
 0x000          ``CTRL``         RW    0x00000000  ``[0]`` ENABLE, ``[7:4]`` ANGLES (angles per frame minus one)
 0x004          ``SCALE``        RW    0x00001FFF  ``[6:0]`` KZ_INV stage scaling, ``[12:7]`` X_INV stage scaling
-0x008          ``STATUS``       RO    0x00000000  ``[0]`` BUSY, ``[1]`` ABORT (cleared with IRQ_STATUS[1]), ``[23:8]`` FRAMES done,
-                                                  ``[28:24]`` ANGLES_TAKEN
+0x008          ``STATUS``       RO    0x00000000  ``[0]`` BUSY, set from a frame's start until its
+                                                  ``img_last`` is accepted or, after an abort, until
+                                                  the running step has ended; 0 while the core is in
+                                                  reset, ``[1]`` ABORT reads ``IRQ_STATUS[1]``,
+                                                  ``[23:8]`` FRAMES done, ``[28:24]`` ANGLES_TAKEN
 0x00C          ``IRQ_STATUS``   W1C   0x00000000  ``[0]`` frame done, ``[1]`` frame aborted, ``[2]`` angle taken
 0x010          ``IRQ_ENABLE``   RW    0x00000000  ``[2:0]``, one enable for each ``IRQ_STATUS`` bit
 0x014          ``ID``           RO    0x4D494703  constant
@@ -147,11 +150,12 @@ Offset         Name             Type  Reset       Fields
 0x104 + 8n     ``PHASE[n]``     RW    0x00000000  ``[15:0]`` phase0, ``[31:16]`` phase_step
 =============  ===============  ====  ==========  =================================================
 
-Write strobes select bytes. ``STATUS.FRAMES`` counts done frames modulo
-65,536 and survives a core reset. A write is accepted when address and data
-are both valid and no write response is pending. A read is accepted only while
-no read response is pending, so ``axi_arready`` is low while ``axi_rvalid`` is
-high. The acquisition FIFO holds eight beats.
+Write strobes select bytes. Bits outside the fields read 0 and ignore writes.
+``STATUS.FRAMES`` counts done frames modulo 65,536 and survives a core reset.
+A write is accepted when address and data are both valid and no write response
+is pending. A read is accepted only while no read response is pending, so
+``axi_arready`` is low while ``axi_rvalid`` is high. The acquisition FIFO holds
+eight beats.
 
 Angle events
 ~~~~~~~~~~~~
@@ -182,7 +186,7 @@ the next frame starts. Where the next frame's first beat already waits in the
 FIFO, that is a few core cycles after the engine becomes idle. The clear and
 the count change with the same latency as ``IRQ_STATUS[2]``. The field is five
 bits wide and reads 0 to 16 in a frame, so a frame of 16 angles reads 16 once
-all of them are taken. Bits ``[31:29]`` read 0.
+all of them are taken.
 
 A frame has at most 16 angles, so the count never passes 16. A first beat lost
 to ``rst_core_n`` (see Reset of one domain alone) loses its frame too, and no
@@ -196,38 +200,39 @@ earlier values.
 Where requests meet
 -------------------
 
-=====================================================  ==========================================================
-Case                                                   Outcome
-=====================================================  ==========================================================
-AXI read and write of one register accepted together   the read returns the value before the write
-Write to ``IRQ_STATUS`` in the cycle an event sets it  each bit is decided alone: a bit whose event comes on the
-                                                       edge that accepts the write stays set, and the other bits
-                                                       written with 1 are cleared
-Read of ``IRQ_STATUS`` or ``STATUS`` on an event edge  the read returns the value before the event
-Angle taken in either phase of ``clk_axi``             the event reaches ``IRQ_STATUS[2]`` exactly once,
-                                                       whichever of the two ``clk_core`` cycles of a
-                                                       ``clk_axi`` period takes the beat
-Last angle of a frame taken                            ``IRQ_STATUS[2]`` is set for it some time before
-                                                       ``IRQ_STATUS[0]``, which waits for ``img_last``
-Frame aborted before an angle's ``acq_last`` is taken  that angle sets no ``IRQ_STATUS[2]``; ``ANGLES_TAKEN``
-                                                       holds the number of angles taken before the abort
-                                                       until the next frame's first beat is taken
-AXI write to ``CTRL`` or ``SCALE`` during a frame      takes effect at the next frame start
-AXI write to an angle entry during a frame             takes effect at that entry's next angle start; an angle
-                                                       that starts in the cycle of the write samples the old
-                                                       value, so write an entry only before its angle starts
-Write and address channels                             a write is accepted when address and data are both valid,
-                                                       and only while no write response is pending
-Two crossbar requests to one slave port in one cycle   never scheduled; an assertion fails
-A local and a remote access to one bank in one cycle   never scheduled; the SRAM wrapper's assertion fails
-FIFO full                                              ``acq_ready`` low; the beat waits at the front end
-FIFO empty                                             the distributor waits; the slices idle or transform
-Image back-pressure                                    the image reader stops issuing reads while its 16-entry
-                                                       buffer could overflow; no beat is lost or repeated
-Beat with ``acq_first`` while a frame runs             the running frame is aborted, and that beat starts the next
-                                                       frame once the engine is idle; ``ANGLES_TAKEN`` holds
-                                                       until that beat is taken, then returns to zero
-=====================================================  ==========================================================
+===================================================================  ==========================================================
+Case                                                                 Outcome
+===================================================================  ==========================================================
+AXI read and write of one register accepted together                 the read returns the value before the write
+AXI read accepted on a later edge than a write to the same register  the read returns the written value
+Write to ``IRQ_STATUS`` in the cycle an event sets it                each bit is decided alone: a bit whose event comes on the
+                                                                     edge that accepts the write stays set, and the other bits
+                                                                     written with 1 are cleared
+Read of ``IRQ_STATUS`` or ``STATUS`` on an event edge                the read returns the value before the event
+Angle taken in either phase of ``clk_axi``                           the event reaches ``IRQ_STATUS[2]`` exactly once,
+                                                                     whichever of the two ``clk_core`` cycles of a
+                                                                     ``clk_axi`` period takes the beat
+Last angle of a frame taken                                          ``IRQ_STATUS[2]`` is set for it some time before
+                                                                     ``IRQ_STATUS[0]``, which waits for ``img_last``
+Frame aborted before an angle's ``acq_last`` is taken                that angle sets no ``IRQ_STATUS[2]``; ``ANGLES_TAKEN``
+                                                                     holds the number of angles taken before the abort
+                                                                     until the next frame's first beat is taken
+AXI write to ``CTRL`` or ``SCALE`` during a frame                    takes effect at the next frame start
+AXI write to an angle entry during a frame                           takes effect at that entry's next angle start; an angle
+                                                                     that starts in the cycle of the write samples the old
+                                                                     value, so write an entry only before its angle starts
+Write and address channels                                           a write is accepted when address and data are both valid,
+                                                                     and only while no write response is pending
+Two crossbar requests to one slave port in one cycle                 never scheduled; an assertion fails
+A local and a remote access to one bank in one cycle                 never scheduled; the SRAM wrapper's assertion fails
+FIFO full                                                            ``acq_ready`` low; the beat waits at the front end
+FIFO empty                                                           the distributor waits; the slices idle or transform
+Image back-pressure                                                  the image reader stops issuing reads while its 16-entry
+                                                                     buffer could overflow; no beat is lost or repeated
+Beat with ``acq_first`` while a frame runs                           the running frame is aborted, and that beat starts the next
+                                                                     frame once the engine is idle; ``ANGLES_TAKEN`` holds
+                                                                     until that beat is taken, then returns to zero
+===================================================================  ==========================================================
 
 Reset of one domain alone
 -------------------------
@@ -256,8 +261,9 @@ Reset              Effect
 
 ``acq_ready`` falls a few cycles after ``rst_core_n`` or ``rst_acq_n``, once the
 synchronizers have passed the reset on. Beats accepted in between are lost with
-the rest of the FIFO, so send a frame's first beat only after ``acq_ready`` has
-fallen and risen again, or 400 ns after the reset ends.
+the rest of the FIFO or, if the core takes them first, count as taken before the
+reset, so send a frame's first beat only after ``acq_ready`` has fallen and
+risen again, or 400 ns after the reset ends.
 
 Every reset must be held low for at least 400 ns. No port accepts a transfer
 while the logic behind it is in reset: ``acq_ready``, ``img_valid``,

@@ -434,8 +434,10 @@ An aborted frame sets ``STATUS.ABORT`` and the abort interrupt and sends no
 image. A reset of the acquisition side alone and a reset of the AXI port alone
 also abort the frame, so that the next image holds exactly one frame's angles.
 These aborts apply only until the distributor has taken the frame's last
-``acq_last`` beat from the FIFO; after that the tail and the image complete. An abort by an AXI reset is not
-recorded, because the register file is being cleared. A core reset ends
+``acq_last`` beat from the FIFO; after that the tail and the image complete.
+Later beats wait in the FIFO until the engine is idle, and are then handled as
+while no frame runs. An abort by an AXI reset is not recorded, because the
+register file is being cleared. A core reset ends
 everything in the core at once, and an image in progress stops without
 ``img_last``. Because the frame was running until ``img_last``, the register
 file records that abort in ``STATUS.ABORT``.
@@ -470,7 +472,11 @@ kind are at least 2,047 beats apart (a frame's first beat and its first
 core's reset flag is raised, and in the first cycle after its own clear, the
 register file ignores the difference but still loads the sample, as for the
 frame events. A reset of either domain therefore gives no false event, and an
-event whose copy arrives while the flag is raised is lost.
+event whose copy arrives while the flag is raised is lost. ``IRQ_STATUS[0]``
+and ``STATUS.FRAMES`` change on the second ``clk_axi`` rising edge after the
+``clk_core`` edge that accepts ``img_last``, and ``IRQ_STATUS[1]`` two or three
+core cycles after the edge at which the distributor reads the beat that breaks
+the link rule.
 
 The sequencer keeps to three rules towards the slices. It raises ``ctl_run``
 at least four cycles before the first command of a frame and lowers it no
@@ -523,9 +529,10 @@ transfer while the logic behind it is in reset.
 
 The divider is held low only while the synchronized core and AXI resets are
 both asserted, as at power-up, and runs through a reset of either alone. The
-hold starts four core cycles after both are asserted, so that the register
-driving ``axi_rst_n`` takes the reset on a last ``clk_axi`` edge, and
-``clk_axi`` is low within 12 core cycles of the later reset's fall.
+hold starts once both synchronized resets are asserted and the AXI one has
+been asserted for four core cycles, so that the register driving
+``axi_rst_n`` takes the reset on a last ``clk_axi`` edge, and ``clk_axi`` is
+low within 12 core cycles of the later reset's fall.
 ``axi_rst_n`` falls within 12 core cycles of ``rst_axi_n`` falling. The
 hold is synchronous, so ``clk_axi`` never carries a runt pulse, and the
 divider leaves power-up in a known phase. Because ``clk_axi`` runs through an
