@@ -244,8 +244,10 @@ Reset              Effect
                    without ``img_last``; both FIFO pointers are cleared and ``acq_ready`` is low until
                    both FIFO sides are out of reset; the register file keeps its contents and sets
                    ``STATUS.ABORT`` if a frame was running; ``clk_axi`` keeps running.
+                   A frame whose ``img_last`` was accepted before ``rst_core_n`` falls is done: its
+                   done is counted and no abort is recorded.
                    ``IRQ_STATUS[2]``, ``IRQ_ENABLE[2]`` and ``ANGLES_TAKEN`` keep their values. An
-                   ``acq_last`` or first beat taken from four core cycles before to three after
+                   ``acq_last`` or first beat that the core takes two to three core cycles after
                    ``rst_core_n`` falls may be lost, so ``ANGLES_TAKEN`` can miss that angle or keep
                    the previous frame's count; earlier events are counted once
 ``rst_acq_n``      both FIFO pointers are cleared; a frame whose last ``acq_last`` has not been

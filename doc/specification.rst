@@ -440,7 +440,9 @@ while no frame runs. An abort by an AXI reset is not recorded, because the
 register file is being cleared. A core reset ends
 everything in the core at once, and an image in progress stops without
 ``img_last``. Because the frame was running until ``img_last``, the register
-file records that abort in ``STATUS.ABORT``.
+file records that abort in ``STATUS.ABORT``. It takes the busy flag that is
+copied with the reset flag, so a frame whose ``img_last`` was accepted before
+``rst_core_n`` falls is done: its done is counted and no abort is recorded.
 
 Where the slices are in ``LOAD_TT`` at an abort, the sequencer sends ``ABORT``
 at least four cycles after the last load word it sent; otherwise it lets the
@@ -468,11 +470,13 @@ core edge and seen on the following rise, and a beat taken between rises is
 copied two edges later and seen one edge after that, so every event gives
 exactly one set, two or three core cycles after the take. Two events of one
 kind are at least 2,047 beats apart (a frame's first beat and its first
-``acq_last``), so a toggle never flips twice between two samples. While the
-core's reset flag is raised, and in the first cycle after its own clear, the
+``acq_last``), so a toggle never flips twice between two samples. The core's
+reset flag is copied with the toggles, so a copy that arrives with the flag's
+first ``clk_axi_int`` rise was made before the flag and its event is counted.
+At the later rises of the flag, and in the first cycle after its own clear, the
 register file ignores the difference but still loads the sample, as for the
 frame events. A reset of either domain therefore gives no false event, and an
-event whose copy arrives while the flag is raised is lost. ``IRQ_STATUS[0]``
+event whose copy arrives after the flag's first rise is lost. ``IRQ_STATUS[0]``
 and ``STATUS.FRAMES`` change on the second ``clk_axi`` rising edge after the
 ``clk_core`` edge that accepts ``img_last``, and ``IRQ_STATUS[1]`` two or three
 core cycles after the edge at which the distributor reads the beat that breaks
