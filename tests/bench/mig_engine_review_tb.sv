@@ -743,6 +743,121 @@ module mig_engine_review_tb;
     passed("reads of STATUS and IRQ_STATUS landed one edge before, on and one edge after the event edge");
   endtask
 
+  // axi_irq through writes of IRQ_ENABLE and IRQ_STATUS
+  logic [2:0] status_model = 3'b000;
+  logic [2:0] enable_model = 3'b000;
+
+  function automatic logic irq_model();
+    return |(status_model & enable_model);
+  endfunction
+
+  task automatic wait_image_last(input longint last, input longint limit, input string what);
+    longint start;
+    start = core_cycle;
+    wait (image_last_cycle != last || core_cycle - start > limit);
+    if (image_last_cycle == last) fail($sformatf("%s: no img_last within %0d core cycles", what, limit));
+  endtask
+
+  // Offer address and data together and keep bready high, then compare axi_irq with the registers on
+  // each falling clk_axi edge, from before the accepting edge to two edges after it
+  task automatic irq_write(input logic [11:0] address, input logic [2:0] data);
+    string name;
+    logic old_level;
+    logic new_level;
+    bit accepted;
+    longint start;
+    longint write_edge;
+
+    name = address == REG_IRQ_ENABLE ? "IRQ_ENABLE" : "IRQ_STATUS";
+    old_level = irq_model();
+    if (address == REG_IRQ_ENABLE) enable_model = data;
+    else status_model = status_model & ~data;
+    new_level = irq_model();
+    start = core_cycle;
+
+    @(negedge clk_axi);
+    axi_awvalid = 1'b1;
+    axi_awaddr = address;
+    axi_wvalid = 1'b1;
+    axi_wdata = {29'd0, data};
+    axi_wstrb = 4'hF;
+    axi_bready = 1'b1;
+    do begin
+      @(posedge clk_axi);
+      accepted = axi_awready === 1'b1;
+      @(negedge clk_axi);
+      if (!accepted && axi_irq !== old_level)
+        fail($sformatf("%s write %03b not yet accepted: axi_irq %b after clk_axi edge %0d, expected %b", name, data,
+                       axi_irq, axi_edge, old_level));
+      if (core_cycle - start > 200) fail($sformatf("%s write %03b not accepted", name, data));
+    end while (!accepted);
+    write_edge = axi_edge;
+    axi_awvalid = 1'b0;
+    axi_wvalid = 1'b0;
+
+    for (int step = 0; step < 3; step++) begin
+      if (step > 0) begin
+        @(posedge clk_axi);
+        @(negedge clk_axi);
+      end
+      if (axi_irq !== new_level)
+        fail($sformatf("%s write %03b accepted on clk_axi edge %0d: axi_irq %b after edge %0d, expected %b (IRQ_STATUS %03b, IRQ_ENABLE %03b)",
+                       name, data, write_edge, axi_irq, write_edge + step, new_level, status_model, enable_model));
+      if (step == 0 && (axi_bvalid !== 1'b1 || axi_bresp !== 2'b00))
+        fail($sformatf("%s write %03b accepted on clk_axi edge %0d: bvalid %b bresp %b after it", name, data, write_edge,
+                       axi_bvalid, axi_bresp));
+      if (step == 1) begin
+        if (axi_bvalid !== 1'b0)
+          fail($sformatf("%s write %03b: response not taken on clk_axi edge %0d", name, data, write_edge + 1));
+        axi_bready = 1'b0;
+      end
+    end
+    passed($sformatf("%s write %03b on clk_axi edge %0d: axi_irq %b through edge %0d (IRQ_STATUS %03b, IRQ_ENABLE %03b)",
+                     name, data, write_edge, new_level, write_edge + 2, status_model, enable_model));
+  endtask
+
+  task automatic test_irq_enable();
+    logic [31:0] value;
+    longint last;
+
+    setup(1);
+    clear_interrupts();
+    last = image_last_cycle;
+    queue_angle(1'b1, 1'b0, 1'b0);
+    note("one-angle frame queued");
+    wait_image_last(last, 80000, "one-angle frame");
+    note($sformatf("img_last accepted at core cycle %0d", image_last_cycle));
+
+    // Expect done and angle taken
+    repeat (20) @(posedge clk_core);
+    @(negedge clk_axi);
+    axi_read(REG_IRQ_STATUS, value);
+    if (value !== 32'h0000_0005) fail($sformatf("IRQ_STATUS %08h after the frame, expected 00000005", value));
+    passed("IRQ_STATUS 00000005 after the frame");
+    status_model = 3'b101;
+    enable_model = 3'b100;
+    if (axi_irq !== irq_model()) fail($sformatf("axi_irq %b before the writes, expected %b", axi_irq, irq_model()));
+
+    // Step IRQ_ENABLE through every value twice
+    for (int write = 1; write <= 16; write++) irq_write(REG_IRQ_ENABLE, 3'(write));
+
+    // Interleave clears and enables
+    irq_write(REG_IRQ_ENABLE, 3'b001);
+    irq_write(REG_IRQ_STATUS, 3'b001);
+    irq_write(REG_IRQ_ENABLE, 3'b100);
+    irq_write(REG_IRQ_ENABLE, 3'b010);
+    irq_write(REG_IRQ_ENABLE, 3'b100);
+    irq_write(REG_IRQ_STATUS, 3'b100);
+    irq_write(REG_IRQ_ENABLE, 3'b111);
+
+    // Read both registers back
+    axi_read(REG_IRQ_STATUS, value);
+    if (value !== {29'd0, status_model}) fail($sformatf("IRQ_STATUS %08h at the end, expected %08h", value, status_model));
+    axi_read(REG_IRQ_ENABLE, value);
+    if (value !== {29'd0, enable_model}) fail($sformatf("IRQ_ENABLE %08h at the end, expected %08h", value, enable_model));
+    passed("IRQ_STATUS and IRQ_ENABLE read back as written");
+  endtask
+
   // Watchdog
   initial begin
     void'($value$plusargs("timeout_us=%d", timeout_us));
@@ -776,6 +891,7 @@ module mig_engine_review_tb;
       "next_frame": test_next_frame();
       "clear_window": test_clear_window();
       "event_edge": test_event_edge();
+      "irq_enable": test_irq_enable();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -29,8 +29,8 @@ if ! verilator --binary --timing --timescale 1ns/1ps -j 1 -DFUNCTIONAL \
   exit 2
 fi
 
-# run each test named, or all three
-tests=${*:-next_frame clear_window event_edge}
+# run each test named, or all of them
+tests=${*:-next_frame clear_window event_edge irq_enable}
 failed=0
 for test in $tests; do
   log=$build/$test.log
