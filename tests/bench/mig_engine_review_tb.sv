@@ -382,6 +382,7 @@ module mig_engine_review_tb;
   // img_last.
   int image_beats = 0;
   longint image_last_cycle = -1;
+  realtime image_last_time = 0.0;
 
   always @(posedge clk_core) begin
     if (!monitors_armed || rst_core_n !== 1'b1) begin
@@ -390,6 +391,7 @@ module mig_engine_review_tb;
       image_beats++;
       if (img_last === 1'b1) begin
         image_last_cycle = core_cycle;
+        image_last_time = $realtime;
         if (image_beats != IMAGE_BEATS) fail($sformatf("img_last on beat %0d of %0d", image_beats, IMAGE_BEATS));
         image_beats = 0;
       end
@@ -858,10 +860,106 @@ module mig_engine_review_tb;
     passed("IRQ_STATUS and IRQ_ENABLE read back as written");
   endtask
 
+  // Fall of rst_core_n just after img_last
+  // The offsets are in ns from the clk_core edge that accepts img_last, 2 ns apart over three core
+  // cycles. Each offset is taken by two frames whose first beats are steered to the two clk_axi
+  // phases, which puts that edge on a clk_axi rise in one frame and between rises in the other.
+  localparam int RESET_OFFSETS = 7;
+
+  task automatic test_reset_after_done();
+    logic [31:0] start_status;
+    logic [31:0] status;
+    logic [31:0] irq;
+    longint last;
+    longint released;
+    realtime fall_after;
+    realtime fall_after_rise;
+    realtime image_after_rise;
+    realtime axi_period;
+    int fall_phase;
+    int image_phase;
+    int expected_frames;
+    int falls [2] = '{0, 0};
+    bit placed [RESET_OFFSETS][2];
+    int wrong = 0;
+    string first_wrong = "";
+    string image_where;
+    string result;
+    real offset_ns;
+
+    axi_period = 4.0 * half_ns;
+    if (!$value$plusargs("timeout_us=%d", timeout_us)) timeout_us = 2000 + 800 * RESET_OFFSETS;
+    setup(1);
+    for (int index = 0; index < 2 * RESET_OFFSETS; index++) begin
+      offset_ns = 0.5 + 2.0 * real'(index / 2);
+      steer_phase = index % 2;
+      clear_interrupts();
+      axi_read(REG_STATUS, start_status);
+      if (start_status[1:0] !== 2'b00)
+        fail($sformatf("STATUS %08h before the frame, BUSY and ABORT should be clear", start_status));
+      last = image_last_cycle;
+      queue_angle(1'b1, 1'b1, 1'b0);
+      wait_image_last(last, 80000, $sformatf("offset %0.1f ns", offset_ns));
+
+      // Drop rst_core_n at the offset, hold it and release it on a falling core edge
+      #(offset_ns - ($realtime - image_last_time));
+      rst_core_n = 1'b0;
+      fall_after = $realtime - image_last_time;
+      fall_after_rise = $realtime - axi_rise_time;
+      fall_phase = fall_after_rise < 2.0 * half_ns ? 0 : 1;
+      image_after_rise = image_last_time - axi_rise_time;
+      image_after_rise = image_after_rise - axi_period * $floor(image_after_rise / axi_period);
+      image_phase = (image_after_rise > half_ns && image_after_rise < 3.0 * half_ns) ? 1 : 0;
+      image_where = image_phase == 0 ? "a clk_axi rise" : "between clk_axi rises";
+      placed[index / 2][image_phase] = 1'b1;
+      falls[fall_phase]++;
+      #(400.0);
+      @(negedge clk_core);
+      rst_core_n = 1'b1;
+      released = core_cycle;
+
+      // Read both registers 100 core cycles after the release
+      repeat (100) @(posedge clk_core);
+      @(negedge clk_axi);
+      axi_read(REG_IRQ_STATUS, irq);
+      axi_read(REG_STATUS, status);
+      expected_frames = (frames_done(start_status) + 1) % 65536;
+      result = $sformatf("offset %0.1f ns (img_last on core cycle %0d, %s; fall %0.1f ns after a clk_axi rise): %s",
+                         fall_after, image_last_cycle, image_where, fall_after_rise,
+                         $sformatf("IRQ_STATUS %08h, FRAMES %0d -> %0d, ABORT %b, BUSY %b", irq, frames_done(start_status),
+                                   frames_done(status), status[1], status[0]));
+      if (irq !== 32'h0000_0005 || frames_done(status) != expected_frames || status[1:0] !== 2'b00) begin
+        wrong++;
+        if (first_wrong == "")
+          first_wrong = $sformatf("%s, expected IRQ_STATUS 00000005, FRAMES %0d, ABORT 0, BUSY 0", result, expected_frames);
+        note({result, ", WRONG"});
+      end else begin
+        passed(result);
+      end
+
+      // Wait for the FIFO to leave reset
+      while (acq_ready !== 1'b1) begin
+        @(posedge clk_acq);
+        if (core_cycle - released > 400) fail("acq_ready still low 400 core cycles after rst_core_n rose");
+      end
+    end
+
+    if (wrong > 0)
+      fail($sformatf("%0d of %0d frames lost their done; first %s", wrong, 2 * RESET_OFFSETS, first_wrong));
+    for (int index = 0; index < RESET_OFFSETS; index++)
+      if (!placed[index][0] || !placed[index][1])
+        fail($sformatf("offset %0.1f ns: img_last was not taken both on and between clk_axi rises", 0.5 + 2.0 * real'(index)));
+    if (falls[0] == 0 || falls[1] == 0)
+      fail($sformatf("the falls did not cover both core cycles of a clk_axi period (%0d and %0d)", falls[0], falls[1]));
+    passed($sformatf("done counted and no abort in all %0d frames, img_last on and between clk_axi rises at each offset", 2 * RESET_OFFSETS));
+    passed($sformatf("%0d and %0d falls in the first and second core cycle of a clk_axi period", falls[0], falls[1]));
+  endtask
+
   // Watchdog
+  // A test may raise the limit as it starts, so the wait is renewed until the limit holds.
   initial begin
     void'($value$plusargs("timeout_us=%d", timeout_us));
-    #(real'(timeout_us) * 1000.0);
+    while ($realtime < real'(timeout_us) * 1000.0) #(real'(timeout_us) * 1000.0 - $realtime);
     fail($sformatf("watchdog: %s not finished after %0d us", test_name, timeout_us));
   end
 
@@ -892,6 +990,7 @@ module mig_engine_review_tb;
       "clear_window": test_clear_window();
       "event_edge": test_event_edge();
       "irq_enable": test_irq_enable();
+      "reset_after_done": test_reset_after_done();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -30,7 +30,7 @@ if ! verilator --binary --timing --timescale 1ns/1ps -j 1 -DFUNCTIONAL \
 fi
 
 # run each test named, or all of them
-tests=${*:-next_frame clear_window event_edge irq_enable}
+tests=${*:-next_frame clear_window event_edge irq_enable reset_after_done}
 failed=0
 for test in $tests; do
   log=$build/$test.log
