@@ -35,12 +35,11 @@ workload = "test=workload"
 from_ns = "load_start_ns"
 to_ns = "load_end_ns"
 
-# Second bench of the top: the angle count while the next frame waits, the core
-# reset's fall swept across the count's clear, and reads on the angle event's edge
+# Second bench of the top: angle count, core reset timing, event edges and axi_irq
 [[extra_bench]]
 top = "mig_engine_review_tb"
 files = ["tests/bench/mig_engine_review_tb.sv"]
-plusargs = ["+test=next_frame", "+test=clear_window", "+test=event_edge"]
+plusargs = ["+test=next_frame", "+test=clear_window", "+test=event_edge", "+test=irq_enable", "+test=reset_after_done"]
 
 # Planted faults that the bench must catch. They run beside the mutant check
 # and, unlike its draw, stay the same from one netlist to the next.
