@@ -108,6 +108,16 @@ patch = "tests/faults/edge_read_after_event.patch"
 command = "sh tests/bench/run.sh event_edge"
 says = "BENCH FAIL"
 
+[[fault]]
+patch = "tests/faults/irq_enable_late.patch"
+command = "sh tests/bench/run.sh irq_enable"
+says = "BENCH FAIL"
+
+[[fault]]
+patch = "tests/faults/done_lost_to_reset.patch"
+command = "sh tests/bench/run.sh reset_after_done"
+says = "BENCH FAIL"
+
 [[coverage.exclude]]
 module = "mig_interp"
 text = ["if (!value[18] && value[17:15] != 3'b000)", "else if (value[18] && value[17:15] != 3'b111)"]
