@@ -382,6 +382,7 @@ module mig_engine_review_tb;
   // img_last.
   int image_beats = 0;
   longint image_last_cycle = -1;
+  realtime image_last_time = 0.0;
 
   always @(posedge clk_core) begin
     if (!monitors_armed || rst_core_n !== 1'b1) begin
@@ -390,6 +391,7 @@ module mig_engine_review_tb;
       image_beats++;
       if (img_last === 1'b1) begin
         image_last_cycle = core_cycle;
+        image_last_time = $realtime;
         if (image_beats != IMAGE_BEATS) fail($sformatf("img_last on beat %0d of %0d", image_beats, IMAGE_BEATS));
         image_beats = 0;
       end
@@ -743,10 +745,221 @@ module mig_engine_review_tb;
     passed("reads of STATUS and IRQ_STATUS landed one edge before, on and one edge after the event edge");
   endtask
 
+  // axi_irq through writes of IRQ_ENABLE and IRQ_STATUS
+  logic [2:0] status_model = 3'b000;
+  logic [2:0] enable_model = 3'b000;
+
+  function automatic logic irq_model();
+    return |(status_model & enable_model);
+  endfunction
+
+  task automatic wait_image_last(input longint last, input longint limit, input string what);
+    longint start;
+    start = core_cycle;
+    wait (image_last_cycle != last || core_cycle - start > limit);
+    if (image_last_cycle == last) fail($sformatf("%s: no img_last within %0d core cycles", what, limit));
+  endtask
+
+  // Offer address and data together and keep bready high, then compare axi_irq with the registers on
+  // each falling clk_axi edge, from before the accepting edge to two edges after it
+  task automatic irq_write(input logic [11:0] address, input logic [2:0] data);
+    string name;
+    logic old_level;
+    logic new_level;
+    bit accepted;
+    longint start;
+    longint write_edge;
+
+    name = address == REG_IRQ_ENABLE ? "IRQ_ENABLE" : "IRQ_STATUS";
+    old_level = irq_model();
+    if (address == REG_IRQ_ENABLE) enable_model = data;
+    else status_model = status_model & ~data;
+    new_level = irq_model();
+    start = core_cycle;
+
+    @(negedge clk_axi);
+    axi_awvalid = 1'b1;
+    axi_awaddr = address;
+    axi_wvalid = 1'b1;
+    axi_wdata = {29'd0, data};
+    axi_wstrb = 4'hF;
+    axi_bready = 1'b1;
+    do begin
+      @(posedge clk_axi);
+      accepted = axi_awready === 1'b1;
+      @(negedge clk_axi);
+      if (!accepted && axi_irq !== old_level)
+        fail($sformatf("%s write %03b not yet accepted: axi_irq %b after clk_axi edge %0d, expected %b", name, data,
+                       axi_irq, axi_edge, old_level));
+      if (core_cycle - start > 200) fail($sformatf("%s write %03b not accepted", name, data));
+    end while (!accepted);
+    write_edge = axi_edge;
+    axi_awvalid = 1'b0;
+    axi_wvalid = 1'b0;
+
+    for (int step = 0; step < 3; step++) begin
+      if (step > 0) begin
+        @(posedge clk_axi);
+        @(negedge clk_axi);
+      end
+      if (axi_irq !== new_level)
+        fail($sformatf("%s write %03b accepted on clk_axi edge %0d: axi_irq %b after edge %0d, expected %b (IRQ_STATUS %03b, IRQ_ENABLE %03b)",
+                       name, data, write_edge, axi_irq, write_edge + step, new_level, status_model, enable_model));
+      if (step == 0 && (axi_bvalid !== 1'b1 || axi_bresp !== 2'b00))
+        fail($sformatf("%s write %03b accepted on clk_axi edge %0d: bvalid %b bresp %b after it", name, data, write_edge,
+                       axi_bvalid, axi_bresp));
+      if (step == 1) begin
+        if (axi_bvalid !== 1'b0)
+          fail($sformatf("%s write %03b: response not taken on clk_axi edge %0d", name, data, write_edge + 1));
+        axi_bready = 1'b0;
+      end
+    end
+    passed($sformatf("%s write %03b on clk_axi edge %0d: axi_irq %b through edge %0d (IRQ_STATUS %03b, IRQ_ENABLE %03b)",
+                     name, data, write_edge, new_level, write_edge + 2, status_model, enable_model));
+  endtask
+
+  task automatic test_irq_enable();
+    logic [31:0] value;
+    longint last;
+
+    setup(1);
+    clear_interrupts();
+    last = image_last_cycle;
+    queue_angle(1'b1, 1'b0, 1'b0);
+    note("one-angle frame queued");
+    wait_image_last(last, 80000, "one-angle frame");
+    note($sformatf("img_last accepted at core cycle %0d", image_last_cycle));
+
+    // Expect done and angle taken
+    repeat (20) @(posedge clk_core);
+    @(negedge clk_axi);
+    axi_read(REG_IRQ_STATUS, value);
+    if (value !== 32'h0000_0005) fail($sformatf("IRQ_STATUS %08h after the frame, expected 00000005", value));
+    passed("IRQ_STATUS 00000005 after the frame");
+    status_model = 3'b101;
+    enable_model = 3'b100;
+    if (axi_irq !== irq_model()) fail($sformatf("axi_irq %b before the writes, expected %b", axi_irq, irq_model()));
+
+    // Step IRQ_ENABLE through every value twice
+    for (int write = 1; write <= 16; write++) irq_write(REG_IRQ_ENABLE, 3'(write));
+
+    // Interleave clears and enables
+    irq_write(REG_IRQ_ENABLE, 3'b001);
+    irq_write(REG_IRQ_STATUS, 3'b001);
+    irq_write(REG_IRQ_ENABLE, 3'b100);
+    irq_write(REG_IRQ_ENABLE, 3'b010);
+    irq_write(REG_IRQ_ENABLE, 3'b100);
+    irq_write(REG_IRQ_STATUS, 3'b100);
+    irq_write(REG_IRQ_ENABLE, 3'b111);
+
+    // Read both registers back
+    axi_read(REG_IRQ_STATUS, value);
+    if (value !== {29'd0, status_model}) fail($sformatf("IRQ_STATUS %08h at the end, expected %08h", value, status_model));
+    axi_read(REG_IRQ_ENABLE, value);
+    if (value !== {29'd0, enable_model}) fail($sformatf("IRQ_ENABLE %08h at the end, expected %08h", value, enable_model));
+    passed("IRQ_STATUS and IRQ_ENABLE read back as written");
+  endtask
+
+  // Fall of rst_core_n just after img_last
+  // The offsets are in ns from the clk_core edge that accepts img_last, 2 ns apart over three core
+  // cycles. Each offset is taken by two frames whose first beats are steered to the two clk_axi
+  // phases, which puts that edge on a clk_axi rise in one frame and between rises in the other.
+  localparam int RESET_OFFSETS = 7;
+
+  task automatic test_reset_after_done();
+    logic [31:0] start_status;
+    logic [31:0] status;
+    logic [31:0] irq;
+    longint last;
+    longint released;
+    realtime fall_after;
+    realtime fall_after_rise;
+    realtime image_after_rise;
+    realtime axi_period;
+    int fall_phase;
+    int image_phase;
+    int expected_frames;
+    int falls [2] = '{0, 0};
+    bit placed [RESET_OFFSETS][2];
+    int wrong = 0;
+    string first_wrong = "";
+    string image_where;
+    string result;
+    real offset_ns;
+
+    axi_period = 4.0 * half_ns;
+    if (!$value$plusargs("timeout_us=%d", timeout_us)) timeout_us = 2000 + 800 * RESET_OFFSETS;
+    setup(1);
+    for (int index = 0; index < 2 * RESET_OFFSETS; index++) begin
+      offset_ns = 0.5 + 2.0 * real'(index / 2);
+      steer_phase = index % 2;
+      clear_interrupts();
+      axi_read(REG_STATUS, start_status);
+      if (start_status[1:0] !== 2'b00)
+        fail($sformatf("STATUS %08h before the frame, BUSY and ABORT should be clear", start_status));
+      last = image_last_cycle;
+      queue_angle(1'b1, 1'b1, 1'b0);
+      wait_image_last(last, 80000, $sformatf("offset %0.1f ns", offset_ns));
+
+      // Drop rst_core_n at the offset, hold it and release it on a falling core edge
+      #(offset_ns - ($realtime - image_last_time));
+      rst_core_n = 1'b0;
+      fall_after = $realtime - image_last_time;
+      fall_after_rise = $realtime - axi_rise_time;
+      fall_phase = fall_after_rise < 2.0 * half_ns ? 0 : 1;
+      image_after_rise = image_last_time - axi_rise_time;
+      image_after_rise = image_after_rise - axi_period * $floor(image_after_rise / axi_period);
+      image_phase = (image_after_rise > half_ns && image_after_rise < 3.0 * half_ns) ? 1 : 0;
+      image_where = image_phase == 0 ? "a clk_axi rise" : "between clk_axi rises";
+      placed[index / 2][image_phase] = 1'b1;
+      falls[fall_phase]++;
+      #(400.0);
+      @(negedge clk_core);
+      rst_core_n = 1'b1;
+      released = core_cycle;
+
+      // Read both registers 100 core cycles after the release
+      repeat (100) @(posedge clk_core);
+      @(negedge clk_axi);
+      axi_read(REG_IRQ_STATUS, irq);
+      axi_read(REG_STATUS, status);
+      expected_frames = (frames_done(start_status) + 1) % 65536;
+      result = $sformatf("offset %0.1f ns (img_last on core cycle %0d, %s; fall %0.1f ns after a clk_axi rise): %s",
+                         fall_after, image_last_cycle, image_where, fall_after_rise,
+                         $sformatf("IRQ_STATUS %08h, FRAMES %0d -> %0d, ABORT %b, BUSY %b", irq, frames_done(start_status),
+                                   frames_done(status), status[1], status[0]));
+      if (irq !== 32'h0000_0005 || frames_done(status) != expected_frames || status[1:0] !== 2'b00) begin
+        wrong++;
+        if (first_wrong == "")
+          first_wrong = $sformatf("%s, expected IRQ_STATUS 00000005, FRAMES %0d, ABORT 0, BUSY 0", result, expected_frames);
+        note({result, ", WRONG"});
+      end else begin
+        passed(result);
+      end
+
+      // Wait for the FIFO to leave reset
+      while (acq_ready !== 1'b1) begin
+        @(posedge clk_acq);
+        if (core_cycle - released > 400) fail("acq_ready still low 400 core cycles after rst_core_n rose");
+      end
+    end
+
+    if (wrong > 0)
+      fail($sformatf("%0d of %0d frames lost their done; first %s", wrong, 2 * RESET_OFFSETS, first_wrong));
+    for (int index = 0; index < RESET_OFFSETS; index++)
+      if (!placed[index][0] || !placed[index][1])
+        fail($sformatf("offset %0.1f ns: img_last was not taken both on and between clk_axi rises", 0.5 + 2.0 * real'(index)));
+    if (falls[0] == 0 || falls[1] == 0)
+      fail($sformatf("the falls did not cover both core cycles of a clk_axi period (%0d and %0d)", falls[0], falls[1]));
+    passed($sformatf("done counted and no abort in all %0d frames, img_last on and between clk_axi rises at each offset", 2 * RESET_OFFSETS));
+    passed($sformatf("%0d and %0d falls in the first and second core cycle of a clk_axi period", falls[0], falls[1]));
+  endtask
+
   // Watchdog
+  // A test may raise the limit as it starts, so the wait is renewed until the limit holds.
   initial begin
     void'($value$plusargs("timeout_us=%d", timeout_us));
-    #(real'(timeout_us) * 1000.0);
+    while ($realtime < real'(timeout_us) * 1000.0) #(real'(timeout_us) * 1000.0 - $realtime);
     fail($sformatf("watchdog: %s not finished after %0d us", test_name, timeout_us));
   end
 
@@ -776,6 +989,8 @@ module mig_engine_review_tb;
       "next_frame": test_next_frame();
       "clear_window": test_clear_window();
       "event_edge": test_event_edge();
+      "irq_enable": test_irq_enable();
+      "reset_after_done": test_reset_after_done();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
