@@ -463,20 +463,20 @@ settings derive them again from the abstract's size.
 =============================================  ====================================
 Quantity                                       Value (um)
 =============================================  ====================================
-Up: north channel, two slices, band, south     50.40 + 2 x 1213.38 + 300 + 50.40
-channel                                        = 2827.56
-Across: margin, two slices, channel, margin    9.60 + 2 x 1304.16 + 50.40 + 9.60
-                                               = 2677.92
+Up: north channel, two slices, band, south     49.98 + 2 x 1213.38 + 300 + 49.98
+channel                                        = 2826.72
+Across: margin, two slices, channel, margin    9.60 + 2 x 1304.16 + 49.92 + 9.60
+                                               = 2677.44
 Side, rounded up to 842 x 3.36                 2829.12
-Band, what is left of the side up the die      2829.12 - 2 x 1213.38 - 2 x 50.40
-                                               = 301.56
+Band, what is left of the side up the die      2829.12 - 2 x 1213.38 - 2 x 49.98
+                                               = 302.40
 Core                                           4.80 across and 3.78 up from the die
                                                edge
 =============================================  ====================================
 
 The stack up the die sets the side, and the pair across it is centered, with
-84.96 um from the west column to the die edge and 85.44 um from the east one
-(the west column snaps to the 0.48 um grid). With the earlier slice of
+85.44 um from each column to its die edge, so the channel's middle falls on
+``clk_core``'s pin at 1414.56 um. With the earlier slice of
 1386.24 um the pair across set the side at 2842.56 um.
 
 Slices
@@ -484,22 +484,23 @@ Slices
 
 The slices are found by their master, ``mig_slice``, and placed by name with
 ``place_macro``. The west column starts on the 0.48 um grid, the east column
-follows after the 50.40 um channel, and the rows keep 50.40 um to the north and
-south edges. The flow stops if a corner is off the 0.48 um grid across or the
+follows after the 49.92 um channel, and the rows keep 49.98 um to the north and
+south edges. These are the plain channels, which the requirements hold within
+50 um, and the floorplan check fails if any is wider. The flow stops if a corner is off the 0.48 um grid across or the
 0.42 um grid up.
 
 ==========  ===========  ======  ==================
 Instance    Quadrant     Orient  Lower left (um)
 ==========  ===========  ======  ==================
-u_slice0    north-west   R0      84.96, 1565.34
-u_slice1    north-east   MY      1439.52, 1565.34
-u_slice2    south-west   MX      84.96, 50.40
-u_slice3    south-east   R180    1439.52, 50.40
+u_slice0    north-west   R0      85.44, 1565.76
+u_slice1    north-east   MY      1439.52, 1565.76
+u_slice2    south-west   MX      85.44, 49.98
+u_slice3    south-east   R180    1439.52, 49.98
 ==========  ===========  ======  ==================
 
 The slice pins span 815.52 um to 1270.56 um of the slice's width, on Metal4 along
-its south edge. In the top they lie along both edges of the band, from 900.48 um
-to 1355.52 um for the west slices and from 1473.12 um to 1928.16 um for the east
+its south edge. In the top they lie along both edges of the band, from 900.96 um
+to 1356.00 um for the west slices and from 1473.12 um to 1928.16 um for the east
 slices.
 
 Band regions
@@ -541,9 +542,9 @@ Edge            Pins                                             Span (um)
 ==============  ===============================================  =====================
 west            ``clk_acq``, ``acq_*`` (133)                     the band, 1279 to 1554
 east            ``img_*`` (67)                                   the band, 1287 to 1546
-north           ``clk_axi``, ``axi_*`` (109), on Metal2 and      1393.92 to 1434.72,
+north           ``clk_axi``, ``axi_*`` (109), on Metal2 and      1394.40 to 1434.72,
                 Metal4                                           over the channel
-south           ``clk_core`` at the middle (1414.56), resets,    1393.92 to 1434.72,
+south           ``clk_core`` at the middle (1414.56), resets,    1394.40 to 1434.72,
                 ``test_mode``, ``scan_*`` (46)                   under the channel
 ==============  ===============================================  =====================
 
@@ -598,7 +599,7 @@ Tracks and layers
 
 Signals route on Metal2 to TopMetal2. Over the slices only TopMetal2 is free,
 so the register port, the clock, the resets and the scan wires reach the band
-through the two 50.40 um channels between the slices.
+through the two 49.92 um channels between the slices.
 
 ==============  =================  ==================
 Layer           Pitch across (um)  Pitch up (um)

@@ -209,6 +209,9 @@ Write to ``IRQ_STATUS`` in the cycle an event sets it                each bit is
                                                                      edge that accepts the write stays set, and the other bits
                                                                      written with 1 are cleared
 Read of ``IRQ_STATUS`` or ``STATUS`` on an event edge                the read returns the value before the event
+Write to ``IRQ_ENABLE`` or ``IRQ_STATUS``, or an event               ``axi_irq`` after that ``clk_axi`` edge is
+                                                                     ``IRQ_STATUS & IRQ_ENABLE`` not zero, of the registers
+                                                                     as the edge leaves them
 Angle taken in either phase of ``clk_axi``                           the event reaches ``IRQ_STATUS[2]`` exactly once,
                                                                      whichever of the two ``clk_core`` cycles of a
                                                                      ``clk_axi`` period takes the beat
