@@ -5,6 +5,7 @@ module mig_axi_regs (
   input  wire        clear_n,
   input  wire        port_rst_n,
   input  wire        scan_en,
+  input  wire        test_mode,
 
   input  wire        axi_awvalid,
   output reg         axi_awready,
@@ -67,16 +68,18 @@ module mig_axi_regs (
   wire        write_table = write_fire & (write_word[9:5] == 5'b00010);
   wire [3:0]  write_entry = write_word[4:1];
 
-  // The copies that come with the core's reset flag on its first edge were
-  // made before the flag, so their events stand. Later copies are dropped,
-  // because the core's toggles are cleared under the flag. The abort of the
-  // reset takes the busy copied with the flag, which a frame whose img_last
-  // went before has already lowered.
+  // The core is cleared 16 cycles after its reset flag, so the copies that
+  // come with the flag's first edge were made before the clear and their
+  // events stand, and the reset's abort takes the busy copied with the flag,
+  // which a frame whose img_last went before has already lowered. In test
+  // mode the reset bypass clears the core with the flag, so those copies are
+  // dropped and the abort takes the busy seen before the flag.
   wire        flag_first = core_up & ~core_flag_n;
-  wire        core_events = settled & (core_flag_n | core_up);
+  wire        core_events = settled & (core_flag_n | (core_up & ~test_mode));
+  wire        busy_before = test_mode ? busy_seen : core_busy;
   wire        done_event = core_events & (done_toggle != done_seen);
   wire        abort_event = core_events & (abort_toggle != abort_seen);
-  wire        reset_event = settled & flag_first & core_busy;
+  wire        reset_event = settled & flag_first & busy_before;
   wire        angle_event = core_events & (angle_toggle != angle_seen);
   wire        begin_event = core_events & (begin_toggle != begin_seen);
   wire [2:0]  irq_set = {angle_event, abort_event | reset_event, done_event};

@@ -322,6 +322,7 @@ module mig_engine (
     .clear_n(axi_clear_n),
     .port_rst_n(axi_rst_n),
     .scan_en(scan_en),
+    .test_mode(test_mode),
     .axi_awvalid(axi_awvalid),
     .axi_awready(axi_awready),
     .axi_awaddr(axi_awaddr),

@@ -41,6 +41,7 @@ module tb_axi_regs;
     .clear_n(clear_n),
     .port_rst_n(port_rst_n),
     .scan_en(1'b0),
+    .test_mode(1'b0),
     .axi_awvalid(awvalid),
     .axi_awready(awready),
     .axi_awaddr(awaddr),
