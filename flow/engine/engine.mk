@@ -3,7 +3,7 @@
 include $(PROJECT_ROOT)/tools/engine.mk
 
 .PHONY: engine-synth engine-abstract engine-floorplan engine-place engine-early engine-placed-picture \
-        engine-floorplan-check engine-cts engine-grt engine-route engine-layout-finish engine-gds engine-views \
+        engine-floorplan-check engine-channel-check engine-cts engine-grt engine-route engine-layout-finish engine-gds engine-views \
         engine-timing engine-picture engine-utilization engine-spares-routed
 
 ENGINE_BUILD   ?= $(PROJECT_ROOT)/build/engine
@@ -80,13 +80,44 @@ $(ENGINE_BUILD)/placed.def: $(ENGINE_RESULTS)/3_place.odb
 engine-early: $(ENGINE_BUILD)/placed.def
 	$(ENGINE_EARLY)
 
+# slice channels against the floorplan rules' limit, then the same check on faulty
+# copies of the layout
+# The channel settings are read from the flow's settings file, not from the
+# environment, because the flow's own assignments there override the environment.
+ENGINE_CHANNEL_CHECK = $(PROJECT_ROOT)/flow/scripts/check_channels.tcl
+CHANNEL_TEST         = $(PROJECT_ROOT)/tests/floorplan/channel_bad_input.sh
+CHANNEL_LIMIT        = 50
+channel_settings     = CHANNEL_LIMIT=$(CHANNEL_LIMIT) \
+    $(foreach name,ENGINE_CHANNEL ENGINE_EDGE,$(name)=$$(sed -n 's/^export $(name) *= *//p' $(ENGINE_CONFIG)))
+
+# $(call channel_check,database,work folder)
+define channel_check
+env PLACED_DESIGN=$(1) $(channel_settings) \
+	    $(PNR_EXE) -no_init -exit -threads $(NUM_CORES) $(ENGINE_CHANNEL_CHECK) || status=1; \
+	env FPCHECK_DIR=$(2) PNR_EXE=$(PNR_EXE) $(channel_settings) \
+	    bash $(CHANNEL_TEST) $(ENGINE_CHANNEL_CHECK) $(1) || status=1;
+endef
+
+# Macro placement fixes the channels, and any later stage's database can be checked.
+ENGINE_CHANNEL_DB ?= $(ENGINE_RESULTS)/2_2_floorplan_macro.odb
+
+engine-channel-check: $(ENGINE_CHANNEL_DB)
+	@for file in $(ENGINE_CHANNEL_CHECK) $(CHANNEL_TEST) $(ENGINE_CONFIG); do \
+	    test -f $$file || { echo "engine-channel-check: FAIL, $$file is missing"; exit 1; }; \
+	done
+	status=0; \
+	$(call channel_check,$<,$(ENGINE_BUILD)/channel_check_$(basename $(notdir $<))) \
+	exit $$status
+
 # placed pins against the plan, then the same check on faulty copies of the plan,
-# then the spare cells, on the placement as built and on faulty copies
+# then the spare cells and the slice channels, on the placement as built and on
+# faulty copies
 ENGINE_PIN_PLAN  = $(PROJECT_ROOT)/flow/engine/pin_plan.tsv
 ENGINE_PIN_CHECK = $(PROJECT_ROOT)/flow/scripts/check_pins.tcl
 
 engine-floorplan-check: $(ENGINE_RESULTS)/3_place.odb
-	@for file in $(ENGINE_PIN_CHECK) $(ENGINE_PIN_PLAN) $(PIN_PLAN_TEST) $(SPARE_CHECK) $(SPARE_TEST); do \
+	@for file in $(ENGINE_PIN_CHECK) $(ENGINE_PIN_PLAN) $(PIN_PLAN_TEST) $(SPARE_CHECK) $(SPARE_TEST) \
+	    $(ENGINE_CHANNEL_CHECK) $(CHANNEL_TEST); do \
 	    test -f $$file || { echo "engine-floorplan-check: FAIL, $$file is missing"; exit 1; }; \
 	done
 	status=0; \
@@ -98,6 +129,7 @@ engine-floorplan-check: $(ENGINE_RESULTS)/3_place.odb
 	    $(PNR_EXE) -no_init -exit -threads $(NUM_CORES) $(SPARE_CHECK) || status=1; \
 	env FPCHECK_DIR=$(ENGINE_BUILD)/spare_check DESIGN_CONFIG=$(ENGINE_CONFIG) PNR_EXE=$(PNR_EXE) \
 	    bash $(SPARE_TEST) $(SPARE_CHECK) $< || status=1; \
+	$(call channel_check,$<,$(ENGINE_BUILD)/channel_check) \
 	exit $$status
 
 engine-placed-picture: $(ENGINE_BUILD)/placed.def
