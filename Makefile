@@ -236,10 +236,10 @@ include checks/bench.mk
 # continuous integration
 # Every step runs even after one fails, so that a run shows all that is broken, and the
 # run fails at the end if any step did.
-.PHONY: ci ci-lock ci-function-slice ci-function-engine ci-early-engine
+.PHONY: ci ci-lock ci-function-slice ci-function-engine ci-early-engine ci-engine-floorplan
 
 CI_STEPS = ci-lock ci-function-slice ci-function-engine slice-place slice-equivalence \
-           slice-early ci-early-engine slice-floorplan-check
+           slice-early ci-early-engine ci-engine-floorplan slice-floorplan-check
 CI_FUNCTION = lock,design,bench,coverage,mutants
 
 ci:
@@ -267,3 +267,12 @@ ci-function-engine: bench-sources
 
 ci-early-engine: engine-synth
 	signoff run signoff/engine.toml -j $(NUM_CORES) --early $(ENGINE_NETLIST)
+
+# The top's floorplan on stand-in slice views, in a build folder of its own, and the
+# channel check on the slices as macro placement leaves them. The stage takes the
+# netlist of ci-early-engine, where the slice is a black box whatever views are read.
+CI_ENGINE_BUILD = $(PROJECT_ROOT)/build/ci-engine
+
+ci-engine-floorplan: slice-place engine-synth
+	$(MAKE) --no-print-directory ENGINE_BUILD=$(CI_ENGINE_BUILD) ENGINE_SLICE_VIEWS=$(CI_ENGINE_BUILD)/abstract \
+	    ENGINE_NETLIST=$(ENGINE_NETLIST) engine-floorplan engine-channel-check
