@@ -247,8 +247,8 @@ Reset              Effect
                    without ``img_last``; both FIFO pointers are cleared and ``acq_ready`` is low until
                    both FIFO sides are out of reset; the register file keeps its contents and sets
                    ``STATUS.ABORT`` if a frame was running; ``clk_axi`` keeps running.
-                   A frame whose ``img_last`` was accepted before ``rst_core_n`` falls is done: its
-                   done is counted and no abort is recorded.
+                   Outside test mode, a frame whose ``img_last`` was accepted before ``rst_core_n``
+                   falls is done: its done is counted and no abort is recorded.
                    ``IRQ_STATUS[2]``, ``IRQ_ENABLE[2]`` and ``ANGLES_TAKEN`` keep their values. An
                    ``acq_last`` or first beat that the core takes two to three core cycles after
                    ``rst_core_n`` falls may be lost, so ``ANGLES_TAKEN`` can miss that angle or keep

@@ -443,6 +443,9 @@ everything in the core at once, and an image in progress stops without
 file records that abort in ``STATUS.ABORT``. It takes the busy flag that is
 copied with the reset flag, so a frame whose ``img_last`` was accepted before
 ``rst_core_n`` falls is done: its done is counted and no abort is recorded.
+In test mode the reset bypass clears the core together with the flag, so the
+register file drops the copies that come with the flag as well and takes the
+abort from the busy flag that it sampled before the flag.
 
 Where the slices are in ``LOAD_TT`` at an abort, the sequencer sends ``ABORT``
 at least four cycles after the last load word it sent; otherwise it lets the
@@ -472,7 +475,8 @@ exactly one set, two or three core cycles after the take. Two events of one
 kind are at least 2,047 beats apart (a frame's first beat and its first
 ``acq_last``), so a toggle never flips twice between two samples. The core's
 reset flag is copied with the toggles, so a copy that arrives with the flag's
-first ``clk_axi_int`` rise was made before the flag and its event is counted.
+first ``clk_axi_int`` rise was made before the core's clear and its event is
+counted, except in test mode.
 At the later rises of the flag, and in the first cycle after its own clear, the
 register file ignores the difference but still loads the sample, as for the
 frame events. A reset of either domain therefore gives no false event, and an
