@@ -7,7 +7,7 @@ level=${1:-synth}
 work=${REVIEW_WORK:-$root/build/simcheck/review}/$level
 kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
 bench=${REVIEW_BENCH:-$root/tests/bench/mig_engine_review_tb.sv}
-tests=${REVIEW_TESTS:-next_frame clear_window event_edge}
+tests=${REVIEW_TESTS:-next_frame clear_window event_edge irq_enable reset_after_done}
 starts=${REVIEW_STARTS:-unknown}
 
 fail() {
