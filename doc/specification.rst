@@ -900,7 +900,8 @@ it. A register that a change builds from a ``clk_axi_int`` spare would
 therefore clear asynchronously from the same reset. Its value after reset is
 the same, but the equivalence check compares the kind of clear, so such a
 change moves the spare's ``RESET_B`` to a tie-high cell and drives its ``D``
-through the register file's synchronous clear, as ECO 2 does (Metal-only ECO 2).
+through the register file's synchronous clear, as release 1.5's ECO did (run
+``eco2-route-1``).
 
 Spare clock gates
 ~~~~~~~~~~~~~~~~~
@@ -1072,7 +1073,8 @@ its own clock domain, which keeps its clock. It keeps its reset too, unless
 its register clears synchronously, as the register file's do: its ``RESET_B``
 then goes to a tie-high net that already drives cells. The spare tie-high cells
 drive nothing, so the netlist holds each as a cell without connections, and
-sign-off counts one that gains a load as an added cell (Metal-only ECO 2).
+sign-off counts one that gains a load as an added cell, as it did in release
+1.5's ECO (run ``eco2-route-1``).
 
 To use a spare flip-flop, you also open its gate: move the gate's ``GATE`` from
 the flip-flop that holds it to the new register's enable, or to a tie-high net
@@ -1143,186 +1145,24 @@ Item               Fails when
                    a tie-high cell (a register with a synchronous clear)
 =================  ==============================================================
 
-Each check has a test that writes faulty copies of the release into
-``build/eco2`` and expects the failure (``tests/eco/mask_bad_input.sh`` and
-``tests/eco/spares_bad_input.sh``).
+Each check has a test that writes faulty copies of the base release and
+expects the failure (``tests/eco/mask_bad_input.sh`` and
+``tests/eco/spares_bad_input.sh``). Set ``MASK_CHECK_DIR`` and
+``SPARE_ECO_DIR`` to folders of the change's own build, because the tests
+otherwise write under ``build/eco2``.
 
-Metal-only ECO 2
-----------------
+No make target of this release runs the two checks or their tests. They ran
+with release 1.5's ECO rules (``make eco2-checks``) at commit a7ce3de, and a
+later metal-only change takes them up again in rules of its own.
 
-Release 1.5 is the routed release 1.4 top changed in Metal1 to Metal4 and Via1
-to Via3 alone, so that only seven masks change. It widens
-``STATUS.ANGLES_TAKEN`` to five bits and gives ``ID`` the value 0x4D494703
-(Interface, Registers and Angle events). The RTL change is ``eco/rtl.patch``,
-which ``make`` applies to a copy of ``rtl/`` in ``build/eco2/rtl``. The slice,
-``rtl/``, ``tb/``, the constraints and the flow scripts stay as release 1.4 has
-them, so ``make`` still rebuilds release 1.4's databases and sign-off.
+Five-bit angle count
+--------------------
 
-Logic from spares
-~~~~~~~~~~~~~~~~~
-
-The four low bits of the count stay as they are, a register that synthesis
-holds with a multiplexer. The new bit 4 is a spare flip-flop of ``clk_axi_int``
-behind that domain's spare gate, which the bit's own enable opens. The count
-changes in three cases, and bit 4 changes only in the cycles below, so those
-make its enable:
-
-=========================================  ====================  =============
-Cycle                                      Low bits next         Bit 4 next
-=========================================  ====================  =============
-register-port clear (``clear_n`` low)      0                     0
-frame event                                0                     0
-angle event with the low bits at 15        0                     inverted
-angle event otherwise                      count plus one        held
-none of these                              held                  held
-=========================================  ====================  =============
-
-The gate's ``GATE`` takes ``~(step & ~full | hold)``, where ``step`` is the
-netlist's own signal for an angle event without a clear or frame event,
-``hold`` its signal for a cycle with none of the three, and ``full`` the low
-bits at 15. The flip-flop's ``D`` takes ``step & ~bit4``, which is 0 in a clear
-or frame event cycle and inverts the bit on the 16th and 32nd angle. The read
-path takes bit 4 into ``axi_rdata[28]`` through a multiplexer that selects it
-when ``STATUS`` is read, and drives ``axi_rdata[0]`` high through a second
-multiplexer when ``ID`` is read. The names are the release netlist's, found by
-simulating it against each function, and the equivalence check proves the
-whole.
-
-=====================  ===========================================  ==========================
-Spare                  Function                                     Joins
-=====================  ===========================================  ==========================
-``sg13g2_sdfrbpq_1``   bit 4 (``u_axi_regs/angles_taken[4]``)        its gate's clock tree
-``sg13g2_inv_1``       low three bits all ones                      ``u_axi_regs/_02162_``
-``sg13g2_nand2_1``     ``~full``                                    that and bit 3
-``sg13g2_a22oi_1``     the gate's enable                            ``step``, ``~full``, ``hold`` on both B inputs
-``sg13g2_nor2_1``      bit 4's next value                           ``~step``, bit 4
-``sg13g2_nand2_1``     ``STATUS`` read, inverted                    word 2 decode, read strobe
-``sg13g2_mux2_1``      ``axi_rdata[28]`` next value                 its old ``D`` net, bit 4
-``sg13g2_nand2_1``     ``ID`` read, inverted                        word 5 decode, read strobe
-``sg13g2_mux2_1``      ``axi_rdata[0]`` next value                  its old ``D`` net, a tie-high
-``sg13g2_slgcp_1``     bit 4's clock gate                           the enable, ``scan_en``
-=====================  ===========================================  ==========================
-
-The patch stage takes each spare as the rules of Using the spares give: the
-free spare of its kind nearest the mean of the pins that it joins, in the
-order of the table. Each net that it joins counts by its cell nearest the
-register that the new logic feeds (bit 4, ``axi_rdata[28]`` or
-``axi_rdata[0]``), where a new branch of that net would start, and a spare
-already taken counts as such a cell. For bit 4's flip-flop the pins are the
-four bits of the count. The spare check reports its own, coarser figure, the
-mean over every cell on the spare's new nets, which is larger for a long net,
-so it reports the choice and does not judge it. Of several nets of the release that carry one signal (a buffered copy,
-or a hold-repaired one), it takes one without wire on a held layer if there is
-one, then the one with a cell nearest the register that the path feeds. The
-stage prints every choice with its distance, and ``spares.tsv`` keeps them.
-
-Two exceptions are allowed, and each is printed:
-
-* The flip-flop nearest the count, ``spare_c00_sdfrbpq_1_1``, is left out
-  (``ECO2_SKIP``). Its ``RESET_B`` sits under the register-port reset's Metal2
-  wire, which runs on from the driver over that pin up to the Metal5 trunk.
-  With the via taken off, no tie-high wire can reach the pin unless that reset
-  net is routed again, and its trunk lies on Metal5. The next nearest,
-  ``spare_c01_sdfrbpq_1_1``, ends a branch of the same reset net, which the
-  trim removes on Metal1 to Metal3 alone.
-* A spare whose pin the router finds shut in by other nets' held wire
-  (DRT-0073) is passed over, and the patch runs again with the next nearest.
-  The make rule tries up to eight times and lists each spare so passed over.
-
-Clear, gate and scan
-~~~~~~~~~~~~~~~~~~~~
-
-The register file clears synchronously, and its registers have ``RESET_B`` on
-tie-high cells. The spare flip-flop would clear asynchronously from the
-register-port reset, so its ``RESET_B`` moves to the nearest tie-high net with
-room for a load, and the clear reaches it through ``D``, because ``step`` is low
-while ``clear_n`` is low. The spare tie-high cells of the gate clusters drive
-nothing in release 1.4, so the netlist holds each as a cell with no
-connection, and sign-off counts one that gains a load as an added cell
-(``cells_added`` 1 in the first sign-off run of the ECO). The clear therefore
-takes a tie-high net that already drives flops, as the multiplexer of
-``axi_rdata[0]`` does. The
-gate opens in every ``clear_n`` cycle, so the clear acts within the register
-file's clear window, as for the other bits. The value after each reset is
-the same as with an asynchronous clear, and the equivalence check compares
-the same kind of clear as the RTL's.
-
-The gate's ``GATE`` moves from the flip-flop that held it, whose ``Q`` is then
-left open, to the enable above. The five other spare flip-flops behind the
-gate run in the cycles that it is open, with ``D`` tied low, and hold 0. They
-are spent for any register that needs its own enable: a later change that
-opened the gate in other cycles would load bit 4 with ``step & ~bit4`` and
-clear it, unless it also gave bit 4 a path that holds it. The gate's ``SCE`` moves from its tie cell to the nearest net
-of the ``scan_en`` tree with room under the fanout limit, so that the gate is
-open in shift like every other.
-
-The paths that the change makes are timed at their pins by ``make
-eco2-paths``, at the slow corner for setup (at least 0.25 ns) and at the fast
-one for hold in both modes (at least 0.05 ns), with sign-off's own parasitics
-and constraints. Bit 4's data and the gate's enable come partly from the
-sequencer's ``clk_core`` copy registers, whose clock arrives about 1 ns before
-the spare's at the fast corner, so that check covers their hold too. A
-shortfall would be closed with the nearest spare delay cell.
-
-The flip-flop joins the ``clk_axi_int`` chain between the two neighbouring
-flops of that domain whose link it lengthens least: it takes the first flop's
-``Q`` on ``SCD``, and the second flop's ``SCD`` takes bit 4. Its ``SCE`` moves to
-the nearest ``scan_en`` net with room. The chain is then one flop longer, and
-the shift hold of both new links is checked at the fast corner in shift mode.
-
-Every input that the change uses is moved off its tie net, and the tie nets
-that lose inputs are routed again. No tie cell drives more than eight inputs,
-and every input of every cell is on a driven net, which the spare check tests.
-
-Held masks
-~~~~~~~~~~
-
-The router also moves neighbouring wires, and it routes a net with wire above
-its top layer anew, so the change's wiring is drawn in sessions that hold
-every other net's wire as fixed special wire. The nets that the change touches
-fall into three kinds:
-
-* New nets, and nets with no wire on a held layer whose pins changed (the tie
-  nets that lose inputs, the nets that gain a spare input, the old ``D`` nets of
-  ``axi_rdata[28]`` and ``axi_rdata[0]``, and the scan link): their wire is
-  removed, and they are routed again with Metal4 as the top layer.
-* Nets that gain an input and have wire on a held layer, such as ``hold`` and
-  ``~step``, whose trunks run on Metal5: they keep their wire, and the router
-  adds the branches. Via4 is blocked for 100 um around their pins, except
-  within 1 um of their own Via4s, and Metal5 likewise except within 1 um of
-  their own Metal5 wires, so that no branch can reach a held layer. A new Via4
-  could only stand within 1 um of one of theirs, where the cut spacing rule
-  forbids it. The session then compares every shape of theirs on the held
-  layers with the start and stops if one differs.
-* A net that loses a pin and has wire on a held layer (the register-port reset,
-  which leaves bit 4's ``RESET_B``): the via onto the pin is removed, then every
-  wire and via that leads nowhere once it is gone, none of them on a held
-  layer.
-
-The first pass routes the second kind, the next the first kind, each with the
-other held. The routes are spliced back into the patched DEF, and the database
-is read from it. ``check_wiring`` must then find no open, dead end or loop. A net
-that would need Metal5, because no route on Metal2 to Metal4 reaches its pins,
-stops the stage with the router's error, and the plan must change.
-
-Stages
-~~~~~~
-
-``make eco2-views`` runs, on ``build/engine/results/.../6_final.odb``:
-
-============  ===============================================  ===================
-Stage         Work                                             Output
-============  ===============================================  ===================
-patch         spares connected, ties cut, scan linked          ``1_patch.odb``, ``.def``
-trim          wire of lost pins removed                        ``1_trim.def``
-route         two passes with every other wire held            ``2_route.def``
-finish        database read, wiring and antennas checked       ``3_eco.odb``
-report        the flow's final report and GDS merge            ``6_final.*``
-views         hand-off views as for release 1.4                ``views/``
-============  ===============================================  ===================
-
-The scripts are ``eco/scripts/eco2_*.tcl`` and ``eco2_def.py``, and the rules
-are in ``eco/eco2_layout.mk``. ``make eco2-paths`` times the changed pins,
-``make eco2-region-picture`` draws the register file's region with the added
-wire, and ``make eco2-checks`` runs every own check of the ECO top, among them
-the mask list and the spare check (Checking a change).
+``STATUS.ANGLES_TAKEN`` is five bits wide (``[28:24]``) and ``ID`` reads
+0x4D494703 (Interface, Registers and Angle events). Both are in the RTL since
+release 1.6, where bit 4 of the count is an ordinary register of the register
+file. The top is synthesized and laid out afresh from that RTL, so every spare
+cell of both levels is free. Release 1.5 made the same change in metal on
+release 1.4's layout, from ten spare cells of the top. Its plan, spare use and
+layout stages stand in this document at commit a7ce3de, and its results in run
+record ``eco2-route-1``.
