@@ -290,5 +290,10 @@ Release     ``ID``          Change at this interface
 1.5         0x4D494703      ``STATUS.ANGLES_TAKEN`` widened to ``[28:24]``, 0 to
                             16, made as the metal-only ECO 2 on the release
                             1.4 layout
+1.6         0x4D494703      ``axi_irq`` follows an ``IRQ_ENABLE`` write on
+                            the edge that accepts it; outside test mode a
+                            frame whose ``img_last`` was accepted before
+                            ``rst_core_n`` falls counts as done; ECO 2
+                            taken into the RTL and the top laid out again
 ==========  ==============  ===============================================
 
