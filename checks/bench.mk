@@ -1,4 +1,4 @@
-# The top's bench with the register map of ECO 2
+# Patched copy of the top's bench
 #
 # The bench in tb/ is kept as it was handed over, and reads ID 0x4D494702 and a
 # four-bit ANGLES_TAKEN. The design reads ID 0x4D494703 and ANGLES_TAKEN [28:24]

@@ -729,7 +729,8 @@ Review of the ECO 2 plan
 ------------------------
 
 The plan of ECO 2 (specification, Spare cells and Metal-only ECO 2, and the
-interface's register and reset sections) was reviewed against the requirements
+interface's register and reset sections, as they stand at commit a7ce3de, where
+the make targets below also run) was reviewed against the requirements
 alone, and the reviewer worked each case through it cycle by cycle. The cases
 that the plan handled as written are not listed: a read of ``STATUS`` on the
 16th angle's edge returns 15 and the next read 16, ``rst_core_n`` and
