@@ -629,7 +629,12 @@ register clock gates, which change no RTL, at 49.8% in ``slice-route-10``.
 Release 1.4 takes ECO 1 of release 1.3 into the RTL (commit 87bb94f): the
 angle-taken interrupt and the angle count of the register file and the
 sequencer (Interface, Angle events), with ``ID`` 0x4D494702. Its reason is the
-released ECO, whose patch it applies unchanged.
+released ECO, whose patch it applies unchanged. Release 1.6 takes ECO 2 into
+the RTL in the same way (commit c88fc08, ``ID`` 0x4D494703) and mends the
+register file's ``axi_irq`` and its decode of core events around a core reset
+(commits 991ba1d and 0b0f210), because the review bench's tests
+``irq_enable`` and ``reset_after_done`` failed on the released register file
+(``regfile-faults-1``).
 Halos count as free area, so the figure does not move with the halo. The layout's own figure, which counts
 the SRAMs as used area, is reported beside it. The plain channels between the
 slices are 49.92 um wide between the two slices of a row and 49.98 um along the
