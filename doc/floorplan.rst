@@ -485,9 +485,9 @@ Slices
 The slices are found by their master, ``mig_slice``, and placed by name with
 ``place_macro``. The west column starts on the 0.48 um grid, the east column
 follows after the 49.92 um channel, and the rows keep 49.98 um to the north and
-south edges. These are the plain channels, which the requirements hold within
-50 um, and the floorplan check fails if any is wider. The flow stops if a corner is off the 0.48 um grid across or the
-0.42 um grid up.
+south edges. These are the plain channels, which the requirements hold within 50
+um, and the floorplan check fails if any is wider. The flow stops if a corner is
+off the 0.48 um grid across or the 0.42 um grid up.
 
 ==========  ===========  ======  ==================
 Instance    Quadrant     Orient  Lower left (um)
@@ -599,7 +599,7 @@ Tracks and layers
 
 Signals route on Metal2 to TopMetal2. Over the slices only TopMetal2 is free,
 so the register port, the clock, the resets and the scan wires reach the band
-through the two 49.92 um channels between the slices.
+through the two channels between the slices.
 
 ==============  =================  ==================
 Layer           Pitch across (um)  Pitch up (um)

@@ -613,7 +613,7 @@ over the core area less the four SRAM footprints. The RTL is frozen at commit
 outlines are fixed with it: the slice is 1304.16 x 1213.38 um, from a routed
 standard-cell area of 496,601 um2 (``slice-route-2``) at 52% (the slice routed
 on it at 52.3% in ``slice-route-7``), and the top is 2829.12 um square, set by
-two slices, the 300 um band and the two channels of 49.98 um up the die. After
+two slices, the 300 um band and the two channels up the die. After
 freeze an RTL change needs a reason from a report, a review or a failing test.
 Three have been made. Commit 651f8dc declares every function automatic, gives
 each crossbar block its own loop variable and writes the transform's slot
@@ -635,11 +635,13 @@ register file's ``axi_irq`` and its decode of core events around a core reset
 (commits 991ba1d and 0b0f210), because the review bench's tests
 ``irq_enable`` and ``reset_after_done`` failed on the released register file
 (``regfile-faults-1``).
-Halos count as free area, so the figure does not move with the halo. The layout's own figure, which counts
-the SRAMs as used area, is reported beside it. The plain channels between the
-slices are 49.92 um wide between the two slices of a row and 49.98 um along the
-north and south edges of the die, within the 50 um of the requirements. The derivation of the outlines and the port budgets,
-with the figures of the runs they rest on, is in the floorplan guide.
+Halos count as free area, so the figure does not move with the halo. The
+layout's own figure, which counts the SRAMs as used area, is reported beside it.
+The plain channels between the slices, between the two slices of a row and along
+the north and south edges of the die, stay within the 50 um of the requirements,
+and the floorplan check holds them there. The derivation of the outlines and the
+port budgets, with the figures of the runs they rest on, is in the floorplan
+guide.
 
 Slices route on Metal1 to Metal5 and TopMetal1, and the top adds TopMetal2. The
 slice's grid has Metal1 rails, Metal5 straps across the SRAMs' Metal4 supply
