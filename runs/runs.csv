@@ -51,3 +51,6 @@ engine-route-14,mig_engine,95e4594 (make signoff in a clean clone; run signoff-c
 eco2-route-1,mig_engine,dbed314 (make signoff in a clean clone; run signoff-clean-8) on engine-route-15,2829.12 x 2829.12,routed metal-only ECO (sign-off),0.382,0.00,0.096,no global route (held layers),0 (router and KLayout deck),23669,475630,not measured,not measured
 slice-route-13,mig_slice,dbed314 (make signoff in a clean clone; run signoff-clean-8),1304.16 x 1213.38,routed (sign-off),1.016,0.00,0.061,0 edges short of tracks at the end (global route),0 (router and KLayout deck),28185,487747,48.7 (placed; floorplan check),70.1
 engine-route-15,mig_engine,dbed314 (make signoff in a clean clone; run signoff-clean-8) on slice-route-13,2829.12 x 2829.12,routed (sign-off),0.382,0.00,0.096,0 edges short of tracks at the end (global route),0 (router and KLayout deck),23669,475630,not measured,not measured
+engine-route-16,mig_engine,991ba1d and 0b0f210 (working builds; channels 49.92 and 49.98 um) on slice views rebuilt as slice-route-13,2829.12 x 2829.12,routed (sign-off parasitics slack clocks electrical power; flat timing),0.546,0.00,0.097,0 edges short of tracks at the end (global route),not run,not read,not read,not measured,not measured
+slice-route-14,mig_slice,09566b4 (make signoff in a clean clone; run signoff-clean-9),1304.16 x 1213.38,routed (sign-off),1.016,0.00,0.061,0 edges short of tracks at the end (global route),0 (router and KLayout deck),28185,487747,48.7 (placed; floorplan check),70.1
+engine-route-17,mig_engine,09566b4 (make signoff in a clean clone; run signoff-clean-9; DEF equal to engine-route-16's) on slice-route-14,2829.12 x 2829.12,routed (sign-off),0.546,0.00,0.097,0 edges short of tracks at the end (global route),0 (router and KLayout deck),23356,466290,not measured,85.5

@@ -5,19 +5,19 @@ engine,bench_idle_end_ns,25348
 engine,bench_idle_start_ns,5346
 engine,bench_load_end_ns,593516
 engine,bench_load_start_ns,55491
-engine,cell_area_um2,475630
+engine,cell_area_um2,466290
 engine,core_area_um2,7.95071e+06
 engine,die_area_um2,8.00392e+06
 engine,excepted_endpoints,422
 engine,exceptions,11
-engine,hold_slack_ns,0.09563
+engine,hold_slack_ns,0.097309
 engine,max_delays_ns,8.333
 engine,period_ns,8.333
-engine,power_mw,124.635
-engine,setup_slack_ns,0.381686
-engine,synth_cells,13957
-engine,timed_endpoints,20875
-engine,wire_length_um,2.41634e+06
+engine,power_mw,124.314
+engine,setup_slack_ns,0.545931
+engine,synth_cells,13974
+engine,timed_endpoints,20879
+engine,wire_length_um,2.38164e+06
 engine_eco1,bench_angle_cycles,21519
 engine_eco1,bench_frame_tail_cycles,33649
 engine_eco1,bench_idle_end_ns,25348
