@@ -57,25 +57,27 @@ capacity still holding free tracks::
 Builds
 ------
 
-============================  =========  ========  ===============================  =============  ========
-Build                         Top setup  Top hold  Port skew, slow: ``clk_core``,   Flat setup /   Full load
-                              (slow)     (fast)    ``clk_acq``, ``clk_axi_int``,    hold           (mW)
-                                                   shift
-============================  =========  ========  ===============================  =============  ========
-Release 1.4 (signoff-clean-7) +0.382     +0.096    0.083, 0.058, 0.105, 0.688       +0.321 /       90.96
-                                                                                    +0.064
-991ba1d, 49.92 / 49.98 um     +0.309     +0.091    0.115, 0.071, 0.024, 0.427       +0.240 /       91.08
-                                                                                    +0.064
-Variant a: c88fc08's          not read   not read  not read                         not run        90.73
+==============================  =========  ========  ===============================  =============  ========
+Build                           Top setup  Top hold  Port skew, slow: ``clk_core``,   Flat setup /   Full load
+                                (slow)     (fast)    ``clk_acq``, ``clk_axi_int``,    hold           (mW)
+                                                     shift
+==============================  =========  ========  ===============================  =============  ========
+Release 1.4 (signoff-clean-7)   +0.382     +0.096    0.083, 0.058, 0.105, 0.688       +0.321 /       90.96
+                                                                                      +0.064
+991ba1d, 49.92 / 49.98 um       +0.309     +0.091    0.115, 0.071, 0.024, 0.427       +0.240 /       91.08
+                                                                                      +0.064
+Variant a: c88fc08's            not read   not read  not read                         not run        90.73
 register file, 49.92 / 49.98
-Variant b: 991ba1d, 50.40 um  not read   not read  not read                         not run        91.16
-0b0f210 (release 1.6 RTL)     +0.546     +0.097    0.083, 0.056, 0.025, 0.411       +0.436 /       90.55
-                                                                                    +0.052
-============================  =========  ========  ===============================  =============  ========
+Variant b: 991ba1d, 50.40 um    not read   not read  not read                         not run        91.16
+0b0f210 (release 1.6 RTL)       +0.546     +0.097    0.083, 0.056, 0.025, 0.411       +0.436 /       90.55
+                                                                                      +0.052
+==============================  =========  ========  ===============================  =============  ========
 
 The worst top setup path is ``axi_wvalid`` into ``axi_irq``, whose data now
 passes the enable's write multiplexer. The worst flat hold is +0.052 ns at the
-fast corner in func, against the target of +0.05 ns.
+fast corner in func, against the target of +0.05 ns. These flat figures come
+from the flat check's own extraction of the top; with sign-off's parasitics
+the same layout reads +0.483 ns and +0.043 ns (``signoff-clean-9``).
 
 The first build met every target but full-load power, 91.08 mW against 91 mW.
 Its split put the difference in the top's clock tree, 3.98 mW against 3.72 mW
