@@ -80,12 +80,16 @@ Antenna
 -------
 
 The stricter antenna deck of the sign-off notes (the kit's deck with a diode
-counted only where it joins a net) ran on this run's top GDS. @@STRICT@@
+counted only where it joins a net) ran on this run's top GDS
+(``build/engine/final.gds``, top cell ``mig_engine``) in 773 s and reported no
+violation (0 items in its report database). The deck's response to a faulty
+layout was shown in ``signoff-clean-7`` and was not repeated.
 
 Not run
 -------
 
 * ``make flat-copy-slack`` and ``make flat-clock-axi``, which ``make signoff``
-  does not run, were run on this build afterwards for the integration notes.
+  does not run, were run on this build afterwards for the integration notes,
+  on this run's sign-off folders.
 * The reset simulation printed ``axi_rst_n rose 270.887 ns after release``, as
   in earlier releases.
