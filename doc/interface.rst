@@ -270,9 +270,9 @@ the rest of the FIFO or, if the core takes them first, count as taken before the
 reset, so send a frame's first beat only after ``acq_ready`` has fallen and
 risen again, or 400 ns after the reset ends.
 
-Every reset must be held low for at least 400 ns. No port accepts a transfer
-while the logic behind it is in reset: ``acq_ready``, ``img_valid``,
-``axi_awready``, ``axi_wready`` and ``axi_arready`` are low.
+Every reset must be held low for at least 400 ns and 16 ``clk_acq`` periods. No
+port accepts a transfer while the logic behind it is in reset: ``acq_ready``,
+``img_valid``, ``axi_awready``, ``axi_wready`` and ``axi_arready`` are low.
 
 Revisions
 ---------

@@ -551,9 +551,9 @@ the ports, with the synchronizer's latency, that is the 16th to 20th rising
 edge of ``clk_axi`` after ``rst_axi_n`` rises. The register file accepts no
 transfer before ``axi_rst_n`` rises.
 
-Each reset must be held low for at least 400 ns (16 ``clk_acq`` periods), which
-covers every synchronizer, the 16-cycle hold-off and the pointer handshake of
-the FIFO.
+Each reset must be held low for at least 400 ns and 16 ``clk_acq`` periods,
+which covers every synchronizer, the 16-cycle hold-off and the pointer handshake
+of the FIFO.
 
 Test modes
 ----------
