@@ -232,9 +232,11 @@ FIFO full                                                            ``acq_ready
 FIFO empty                                                           the distributor waits; the slices idle or transform
 Image back-pressure                                                  the image reader stops issuing reads while its 16-entry
                                                                      buffer could overflow; no beat is lost or repeated
-Beat with ``acq_first`` while a frame runs                           the running frame is aborted, and that beat starts the next
-                                                                     frame once the engine is idle; ``ANGLES_TAKEN`` holds
-                                                                     until that beat is taken, then returns to zero
+Beat with ``acq_first`` while a frame runs                           before the frame's last ``acq_last`` is taken, the frame
+                                                                     is aborted, and after it the frame completes; either way
+                                                                     that beat starts the next frame once the engine is idle;
+                                                                     ``ANGLES_TAKEN`` holds until that beat is taken, then
+                                                                     returns to zero
 ===================================================================  ==========================================================
 
 Reset of one domain alone
