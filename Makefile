@@ -231,7 +231,6 @@ slice-final-picture: $(SLICE_BUILD)/final.def
 include checks/timing.mk
 include checks/sim.mk
 include checks/signoff.mk
-include checks/bench.mk
 
 # continuous integration
 # Every step runs even after one fails, so that a run shows all that is broken, and the
@@ -258,11 +257,11 @@ ci:
 ci-lock:
 	signoff lock
 
-ci-function-slice: bench-sources
+ci-function-slice:
 	signoff run signoff/slice.toml -j $(NUM_CORES) --only $(CI_FUNCTION) --out build/signoff/ci-slice
 
 # The top also runs its planted faults, which stay fixed while the mutant draw follows the netlist.
-ci-function-engine: bench-sources
+ci-function-engine:
 	signoff run signoff/engine.toml -j $(NUM_CORES) --only $(CI_FUNCTION),faults --out build/signoff/ci-engine
 
 ci-early-engine: engine-synth

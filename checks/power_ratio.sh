@@ -10,7 +10,7 @@ platform=${PLATFORM_DIR:-/opt/orfs/flow/platforms/ihp-sg13g2}
 kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
 limit=${POWER_IDLE_LIMIT:-0.15}
 full_limit=${POWER_FULL_LIMIT_MW:-}
-bench=${POWER_BENCH:-$root/build/tb/mig_engine_tb.sv}
+bench=${POWER_BENCH:-$root/tb/mig_engine_tb.sv}
 min_annotated=95
 
 fail() {

@@ -5,11 +5,11 @@
 # extra options of the sign-off runs, such as --record or --release
 SIGNOFF_ARGS ?=
 
-signoff-slice: bench-sources
+signoff-slice:
 	signoff run signoff/slice.toml -j $(NUM_CORES) $(SIGNOFF_ARGS)
 
 # The top's level check reads the slice's run, so the slice goes first.
-signoff-engine: bench-sources
+signoff-engine:
 	signoff run signoff/engine.toml -j $(NUM_CORES) $(SIGNOFF_ARGS)
 
 SIGNOFF_STEPS = signoff-slice signoff-engine scan-check reset-check flat-checks \
@@ -21,7 +21,7 @@ SIGNOFF_STEPS = signoff-slice signoff-engine scan-check reset-check flat-checks 
 signoff:
 	@start=$$(date +%s); \
 	echo "signoff: views"; \
-	$(MAKE) --no-print-directory bench-sources views || { echo "signoff: views FAIL, nothing signed off"; exit 1; }; \
+	$(MAKE) --no-print-directory views || { echo "signoff: views FAIL, nothing signed off"; exit 1; }; \
 	failed=0; summary=; \
 	for step in $(SIGNOFF_STEPS); do \
 	    echo "signoff: $$step"; begin=$$(date +%s); \

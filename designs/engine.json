@@ -60,7 +60,7 @@
  "bench": {
   "top": "mig_engine_tb",
   "files": [
-   "build/tb/mig_engine_tb.sv"
+   "tb/mig_engine_tb.sv"
   ],
   "inc": [],
   "data": [

@@ -43,7 +43,7 @@
    "rtl/mig_reset_sync.v",
    "rtl/mig_reset_ctrl.v",
    "rtl/mig_reset_delay.v",
-   "build/tb/mig_engine_tb.sv"
+   "tb/mig_engine_tb.sv"
   ],
   "inc": [],
   "data": [
